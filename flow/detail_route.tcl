@@ -13,7 +13,9 @@ free_mode_pins
 
 # Route in detail along the global route's guides, on the layers that set_layers gives, M2 to M7
 read_guides $build/route.guide
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
+# Stop at iteration 20: one marker at a macro pin spun to the router's last iteration, 64, for
+# half an hour, and the ECO stage routes such nets again.
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -verbose 1 -droute_end_iter 20
 stamp "routed in detail"
 write_db $build/5_2_route.odb
 

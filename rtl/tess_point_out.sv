@@ -13,6 +13,7 @@ module tess_point_out #(
   input  logic [LANES-1:0]      beat_mask,
   input  logic                  beat_last,
   input  logic [15:0]           beat_patch_id,
+  input  logic [3:0]            beat_tag,
   input  logic                  upstream_busy,
   output logic                  point_valid,
   input  logic                  point_ready,
@@ -21,6 +22,8 @@ module tess_point_out #(
   output logic                  point_last,
   output logic [15:0]           point_patch_id,
   output logic [2:0]            point_count,
+  output logic                  sent_valid,
+  output logic [3:0]            sent_tag,
   output logic                  front_idle
 );
 
@@ -34,7 +37,7 @@ module tess_point_out #(
     return bits;
   endfunction
 
-  localparam int BITS = 32 * LANES + LANES + 17;
+  localparam int BITS = 32 * LANES + LANES + 21;
   localparam int POINTER = pointer_bits(DEPTH);
 
   logic [BITS-1:0]    entries [DEPTH];
@@ -67,7 +70,7 @@ module tess_point_out #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= {beat_patch_id, beat_last, beat_mask, beat_data};
+      entry <= {beat_tag, beat_patch_id, beat_last, beat_mask, beat_data};
     end
 
     assign entries[i] = entry;
@@ -125,7 +128,11 @@ module tess_point_out #(
     port <= transit;
   end
 
-  assign {point_patch_id, point_last, point_mask, point_data} = port;
+  assign {sent_tag, point_patch_id, point_last, point_mask, point_data} = port;
+
+  // Report each beat that leaves, with its ring slot and macro, so that the stitcher uses a ring word
+  // only once launch has its points.
+  assign sent_valid = point_valid & point_ready;
 
   // count the points that leave
   always_comb begin

@@ -23,7 +23,11 @@ module tess_ring_buffer
   output ring_info_t            record,
   input  logic                  record_take,
 
-  output logic [7:0][1:0][5:0]  written,
+  input  logic                  sent_valid,
+  input  logic [2:0]            sent_slot,
+  input  logic                  sent_macro,
+
+  output logic [7:0][1:0][5:0]  available,
 
   input  logic [1:0]            read_valid,
   input  logic [1:0][7:0]       read_address,
@@ -65,17 +69,29 @@ module tess_ring_buffer
       end
     end
 
-    // count words in each macro, restarted by a new ring
+    // count words written in each macro and beats sent at the point port, restarted by a new ring
     for (genvar m = 0; m < 2; m++) begin : count
-      logic [5:0] base;
+      logic restart;
+      logic [5:0] written;
+      logic [5:0] sent;
+      logic [5:0] written_next;
+      logic [5:0] sent_next;
 
-      assign base = ring_valid && ring_slot == 3'(s) ? 6'd0 : written[s][m];
+      assign restart = ring_valid && ring_slot == 3'(s);
+      assign written_next = (restart ? 6'd0 : written) + 6'(macro_write[m] && macro_write_slot[m] == 3'(s));
+      assign sent_next = (restart ? 6'd0 : sent) + 6'(sent_valid && sent_slot == 3'(s) && sent_macro == 1'(m));
 
+      // A word is available once it is in the macro and its beat has left the point port. The write
+      // queue can hold a word past the port, so either count can lead.
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          written[s][m] <= '0;
+          written <= '0;
+          sent <= '0;
+          available[s][m] <= '0;
         end else begin
-          written[s][m] <= base + 6'(macro_write[m] && macro_write_slot[m] == 3'(s));
+          written <= written_next;
+          sent <= sent_next;
+          available[s][m] <= written_next < sent_next ? written_next : sent_next;
         end
       end
     end

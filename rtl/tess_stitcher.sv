@@ -15,7 +15,7 @@ module tess_stitcher
   input  ring_info_t            record,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                  record_take,
-  input  logic [7:0][1:0][5:0]  written,
+  input  logic [7:0][1:0][5:0]  available,
 
   output logic [1:0]            rb_read_valid,
   output logic [1:0][7:0]       rb_read_address,
@@ -162,9 +162,9 @@ module tess_stitcher
   logic [8:0] cache_written_count;
 
   // Written words per slot and macro, flat for variable selects
-  logic [95:0] written_bits;
+  logic [95:0] available_bits;
 
-  assign written_bits = written;
+  assign available_bits = available;
 
   // Slot bookkeeping
   logic [RING_SLOTS-1:0] slot_done;
@@ -641,13 +641,13 @@ module tess_stitcher
       pend.domain <= current.domain;
     end
 
-    // Check a planned word against the written count a cycle ahead, for the run that will be
+    // Check a planned word against the available count a cycle ahead, for the run that will be
     // pending next cycle. The count only grows, so the check can only be late, never wrong.
     assign planned_slot = current.slot;
     assign pending_slot = pend.slot;
     assign pending_word = pend.word;
-    assign ready_planned = written_bits[6 * {planned_slot, point_first[2]} +: 6] > 6'(point_first[7:3]);
-    assign ready_pending = written_bits[6 * {pending_slot, pending_word[0]} +: 6] > 6'(pending_word[5:1]);
+    assign ready_planned = available_bits[6 * {planned_slot, point_first[2]} +: 6] > 6'(point_first[7:3]);
+    assign ready_pending = available_bits[6 * {pending_slot, pending_word[0]} +: 6] > 6'(pending_word[5:1]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -1132,8 +1132,8 @@ module tess_stitcher
   assign job_pop = load_next && job_count != 0;
   assign job_point_slot = job_head.point_slot;
   assign next_point_slot = next_job.point_slot;
-  assign job_gate = !job_head.wait_point || written_bits[12 * job_point_slot +: 6] != 0;
-  assign next_gate = !next_job.wait_point || written_bits[12 * next_point_slot +: 6] != 0;
+  assign job_gate = !job_head.wait_point || available_bits[12 * job_point_slot +: 6] != 0;
+  assign next_gate = !next_job.wait_point || available_bits[12 * next_point_slot +: 6] != 0;
 
   tess_clock_gate next_job_gate (
     .clk         (clk),

@@ -329,6 +329,9 @@ module tessellator
   );
 
   // Point port
+  logic sent_valid;
+  logic [3:0] sent_tag;
+
   tess_point_out #(
     .LANES (LANES),
     .DEPTH (4)
@@ -342,6 +345,7 @@ module tessellator
     .beat_mask      (beat_mask),
     .beat_last      (beat_last),
     .beat_patch_id  (beat_patch_id),
+    .beat_tag       ({wr_slot, wr_word[0]}),
     .upstream_busy  (patch_busy | setup_busy),
     .point_valid    (point_valid),
     .point_ready    (point_ready),
@@ -350,6 +354,8 @@ module tessellator
     .point_last     (point_last),
     .point_patch_id (point_patch_id),
     .point_count    (point_count),
+    .sent_valid     (sent_valid),
+    .sent_tag       (sent_tag),
     .front_idle     (front_idle)
   );
 
@@ -358,7 +364,7 @@ module tessellator
   logic [2:0] record_slot;
   ring_info_t stitch_record;
   logic record_take;
-  logic [7:0][1:0][5:0] written;
+  logic [7:0][1:0][5:0] available;
   logic [1:0] rb_read_valid;
   logic [1:0][7:0] rb_read_address;
   logic [1:0][127:0] rb_read_data;
@@ -380,7 +386,10 @@ module tessellator
     .record_slot  (record_slot),
     .record       (stitch_record),
     .record_take  (record_take),
-    .written      (written),
+    .sent_valid   (sent_valid),
+    .sent_slot    (sent_tag[3:1]),
+    .sent_macro   (sent_tag[0]),
+    .available    (available),
     .read_valid   (rb_read_valid),
     .read_address (rb_read_address),
     .read_data    (rb_read_data)
@@ -410,7 +419,7 @@ module tessellator
     .record_slot         (record_slot),
     .record              (stitch_record),
     .record_take         (record_take),
-    .written             (written),
+    .available           (available),
     .rb_read_valid       (rb_read_valid),
     .rb_read_address     (rb_read_address),
     .rb_read_data        (rb_read_data),
