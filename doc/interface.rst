@@ -90,11 +90,13 @@ two cycles after every accepted patch. A patch that is offered while ``patch_rea
 With ``point_ready`` high from the accept on, the first point beat of every patch that is not culled
 is at the port exactly 27 cycles after the accept. A culled patch gives neither beats nor triangles.
 
-The streams of successive patches never interleave on one port. Between the two ports the order is
-free: triangles of a patch can leave before its last point beat, and point beats of the next patch
-can leave before the last triangle of this one. ``point_ready`` low stalls the walker and, through
-the ring slots, the stitcher. ``tri_ready`` low stalls the stitcher and, once the eight ring slots are
-full, the walker. Neither changes any value in either stream.
+The streams of successive patches never interleave on one port. Between the two ports one rule
+holds: a triangle leaves only after every point that it names has left the point port, in an earlier
+cycle. Otherwise the order is free, so triangles of a patch can leave before its last point beat,
+and point beats of the next patch can leave before the last triangle of this one. ``point_ready``
+low stalls the walker and the stitcher, which waits for the points it needs. ``tri_ready`` low
+stalls the stitcher and, once the eight ring slots are full, the walker. Neither changes any value
+in either stream.
 
 Registers
 ---------
@@ -188,8 +190,8 @@ First cycle after an APB reset
 
 Ring buffer, read against write
     The stitcher's read of a macro wins. The walker's write waits in a two-entry queue for that macro,
-    and the stitcher reads a word only after its write has left the queue. The order is invisible at
-    the ports.
+    and the stitcher reads a word only after its write has left the queue and its beat has left the
+    point port. The order is invisible at the ports.
 
 Factor buffer, read against write
     Factor processing writes words 0, 1 and 2 of a slot in cycles 13, 15 and 17 after the accept, and

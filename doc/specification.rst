@@ -349,11 +349,22 @@ Later rings
 Ring setup issues one descriptor per ring while the walker has a free ring slot. The walker writes
 ring ``r`` of the whole stream into ring slot ``r mod 8``, word ``w`` of the ring into ring-buffer
 macro ``w mod 2``, and the same beat into the point FIFO. It stalls while the point FIFO is full or
-no slot is free. The stitcher frees a slot once it has issued the last read of that slot. It reads a
-ring-buffer word only after that word has been written into the macro, by a count of written words
-per slot and per macro (the two write queues drain independently, so word ``w + 1`` can reach its
-macro before word ``w``), and it reads the index cache as described below. A triangle leaves only
-after all its points have been written. Ring changes cost the stitcher no cycle once the outer ring
+no slot is free. The stitcher marks a slot done once it has issued the last read of that slot, and
+frees slots in ring order, so a done slot waits until every earlier slot is free. The free slot is
+then always the one that the walker takes next, even when a single-point inner ring is read before
+the rest of its outer ring.
+
+The stitcher reads a ring-buffer word only when that word is available, that is, written into the
+macro and sent as a beat on the point port. The ring buffer keeps two counts per slot and per macro,
+of words written and of beats sent, and the stitcher sees the smaller one (a write can wait in its
+queue after the beat has left, and the two queues drain independently, so word ``w + 1`` can reach
+its macro before word ``w``). A beat that leaves the port is reported to the counts one cycle later,
+from a register at the east edge. Both counts of a slot restart in the cycle in which the walker
+stores the slot's new ring record, which is before the stitcher can take that record. Each beat is
+one ring-buffer word at four lanes, so a beat sent is a word sent. An isoline segment
+``(q, q + 1)`` waits for the word that holds ``q + 1``. It reads the index cache as described below.
+A triangle therefore leaves only after all its points have left the point port, so launch never
+receives an index before its point. Ring changes cost the stitcher no cycle once the outer ring
 has about 12 positions or more. Below that, and for isoline lines of one segment, the last cache
 entries of a ring are written only a few cycles before they are read back, and a pair can start a
 few cycles late.
@@ -376,10 +387,11 @@ Throughput
 The walker issues one beat a cycle on every ring while a slot is free and the point port is ready.
 A tri patch whose ring 0 has at most eight points waits one or two cycles before ring 1, because
 ``t`` needs a multiply after ``s``.
-The stitcher issues one triangle a cycle while the tri port is ready and the next words are written.
-For the quad-64 patch the first triangle needs the first word of ring 1, which is written after the
-64 beats of ring 0, and then a read, a read register and the decision window, so it leaves about 103
-cycles after the accept and the last one about 8,294.
+The stitcher issues one triangle a cycle while the tri port is ready and the next words are
+available. For the quad-64 patch the first triangle needs the first word of ring 1, which leaves the
+point port after the 64 beats of ring 0, and then a read, a read register and the decision window,
+so it leaves about 104 cycles after the accept and the last one about 8,295 (the bench's quad-64
+figure counts to the last triangle).
 
 Clocks, resets and modes
 ------------------------

@@ -30,7 +30,7 @@ Run                          Covers
                              huge values clamped
 ``+test=quad64``             a quad patch with every factor at 64, then smaller patches of each
                              domain; its triangles must leave one a cycle (up to four idle cycles
-                             only before the last pair) and the last within 8,294 cycles; prints
+                             only before the last pair) and the last within 8,296 cycles; prints
                              ``quad64_cycles`` and ``point_rate``
 ``+test=workload``           70 mixed patches back to back, the activity for power
 ``+test=point_stall``        random ``point_ready`` with long holds, then both readies random

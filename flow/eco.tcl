@@ -38,8 +38,10 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_pins $net]
 }
 set places {}
+set masters {}
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # Repair the test_mode nets
@@ -84,7 +86,22 @@ puts "ECO: $delayed port registers delayed"
 
 # Repair hold with the routed wires
 repair_timing -hold -hold_margin 5
+
+# Legalize the new and resized cells only
+# Every other placed cell is locked, so that legalization moves no cell whose wires are routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $locked] cells held in place"
 check_placement -verbose
 stamp "hold repaired"
 

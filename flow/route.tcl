@@ -49,7 +49,11 @@ estimate_parasitics -global_routing
 report_stage "global route, before repair"
 
 # Repair slew and capacitance on the routed estimate
+# test_mode is left free for this step: held low, its nets are constant and repair leaves them alone, so
+# the inverter behind its buffer drove 13 loads across the die at 0.8 ns of slew.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

@@ -128,11 +128,26 @@ module tess_point_out #(
     port <= transit;
   end
 
-  assign {sent_tag, point_patch_id, point_last, point_mask, point_data} = port;
+  assign {point_patch_id, point_last, point_mask, point_data} = port[BITS-5:0];
 
   // Report each beat that leaves, with its ring slot and macro, so that the stitcher uses a ring word
-  // only once launch has its points.
-  assign sent_valid = point_valid & point_ready;
+  // only once launch has its points. The report is registered here at the east edge, because
+  // point_ready arrives late in the cycle and the counts sit beside the ring buffer.
+  logic [3:0] port_tag;
+
+  assign port_tag = port[BITS-1 -: 4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= point_valid & point_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_tag <= port_tag;
+  end
 
   // count the points that leave
   always_comb begin

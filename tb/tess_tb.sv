@@ -14,7 +14,7 @@ module tess_tb;
   localparam longint STALL_CYCLES = 6000;
   localparam int APB_WAIT_LIMIT = 64;
   localparam int L_FIRST_POINT = 27;
-  localparam longint QUAD64_LAST_BOUND = 8294;
+  localparam longint QUAD64_LAST_BOUND = 8296;
   localparam int QUAD64_LAST_PAIR = 8;
   localparam int QUAD64_LAST_PAIR_BUBBLES = 4;
 
