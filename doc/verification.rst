@@ -15,7 +15,9 @@ It drives ``core_clk`` from ``+period_ns`` (0.943 ns) and ``apb_clk`` at 10 ns w
 between them, compares the point and triangle streams patch by patch in acceptance order, and checks
 on every run that each output changes only right after its own clock's rising edge, that a beat or
 triangle offered but not taken stays at the port unchanged, that ``patch_ready`` stays low for two
-cycles after each accept, and the counters at the end. Two
+cycles after each accept, that no beat or triangle carries the ID of a culled patch, and the
+counters at the end. Every index of a triangle must also name a point of its patch whose beat has
+been taken on the point port at the same edge as the triangle or earlier. Two
 watchdogs stop a run that makes no progress. The last line of a run is ``BENCH PASS`` or
 ``BENCH FAIL`` with the reason.
 
@@ -24,22 +26,32 @@ Run                          Covers
 ============================ ======================================================================
 ``+test=domains``            every domain and mode, factors at 1 and at the maximum, fractional
                              values, unequal inside factors giving line, point, strip and tri-centre
-                             endings
+                             endings; quads and tris with every factor at 1 and at 3, and
+                             fractional odd ones with odd centres up to 15 segments
 ``+test=culls``              used slots with NaN, +0, -0, negative and -inf culled; unused slots with
                              0, -0, -1, NaN and -inf not culled; domain code 3; +inf, denormal and
-                             huge values clamped
+                             huge values clamped; eight culled patches between live ones, each
+                             followed by an accept within four edges and a first beat at L
 ``+test=quad64``             a quad patch with every factor at 64, then smaller patches of each
                              domain; its triangles must leave one a cycle (up to four idle cycles
                              only before the last pair) and the last within 8,296 cycles; prints
-                             ``quad64_cycles`` and ``point_rate``
+                             ``quad64_cycles`` and ``point_rate``; then isolines of 8, 31 and 64
+                             lines of one segment, 16 quads and 16 tris with every factor at 2, and
+                             24 small patches whose inner ring fits one ring-buffer word
 ``+test=workload``           70 mixed patches back to back, the activity for power
-``+test=point_stall``        random ``point_ready`` with long holds, then both readies random
+``+test=point_stall``        random ``point_ready`` with long holds, then both readies random, then
+                             a quad-64 patch whose ``point_ready`` is held low for 300 cycles from
+                             cycle 90 after its accept, with ``tri_ready`` high
 ``+test=tri_stall``          random ``tri_ready`` with holds that fill all eight ring slots
 ``+test=core_reset``         three core resets at random phases in mid-traffic after 2, 3 and 4 CTRL
 (seeds 1 and 2)              writes, one too short for the APB side to see; twenty one-cycle and four
                              two-cycle resets 1 to 20 cycles after an accept, with nothing out and
                              exact patches after; a snapshot during a reset; a patch and an APB
-                             access in the first cycle after release
+                             access in the first cycle after release; three resets of five cycles
+                             between two ``apb_clk`` edges (after even and odd CTRL writes and
+                             during a counter read that waits for a snapshot), after which
+                             ``patch_ready`` must rise within 12 ``apb_clk`` cycles with no CTRL
+                             write and the read must complete
 ``+test=apb_reset``          APB resets in mid-traffic after even and odd CTRL writes; an access in
 (seeds 1 and 2)              the first cycle after release; ENABLE and CW restored by the reset
 ``+test=registers``          reset values, read-write and read-only fields, unmapped addresses,
@@ -53,6 +65,16 @@ Run                          Covers
 
 Every run without point backpressure prints ``FIGURE first_point_latency`` and fails if two patches
 differ.
+
+The quad64 run also prints figures that no goal reads. ``isoline_one_segment_cycles_d8``, ``_d31``
+and ``_d64`` give the cycles from the first to the last segment of each isoline patch.
+``small_quad_rate_x1000``, ``small_tri_rate_x1000`` and ``one_word_inner_rate_x1000`` give a thousand
+times the triangles of each group over the cycles from its first accept to its last triangle.
+
+The generator stops if the model's point or triangle count of an odd-centre patch differs from the
+count that the ring and centre rules of the specification give, if a patch of the one-word group has
+an inner ring of more than four points, or if a culled patch marked for the prompt accept is not
+followed at once by a live patch.
 
 Figures
 -------

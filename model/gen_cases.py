@@ -21,6 +21,15 @@ MAX_TRIS = 65536
 FLAG_CULLED = 1 << 0
 FLAG_CW = 1 << 1
 FLAG_FIGURE = 1 << 2
+FLAG_PROMPT = 1 << 3
+
+# Measured groups in bits 31:24 of the patch flags, numbered as in tb/tess_tb.sv
+GROUP_ISOLINE_8 = 1
+GROUP_ISOLINE_31 = 2
+GROUP_ISOLINE_64 = 3
+GROUP_SMALL_QUAD = 4
+GROUP_SMALL_TRI = 5
+GROUP_ONE_WORD_INNER = 6
 
 FP = {
     "qnan": 0x7FC00000,
@@ -53,7 +62,8 @@ class Run:
         self.next_id = (sum(map(ord, name)) * 97) & 0xFF00 | 0x10
         self.phase = 0
 
-    def add(self, factors, domain, mode, cw=False, gap=0, figure=False, used=None):
+    def add(self, factors, domain, mode, cw=False, gap=0, figure=False, used=None, prompt=False,
+            group=0):
         """Add a patch. Unused slots of tri and isoline get garbage unless given."""
         slots = list(factors) + [1.0] * (6 - len(factors))
         if used is None and domain in (tm.TRI, tm.ISOLINE):
@@ -66,7 +76,7 @@ class Run:
         filler = self.rng.getrandbits(44)
         word = tm.make_patch_word(slots, patch_id, domain, mode, filler)
         self.entries.append({"word": word, "cw": cw, "gap": gap, "figure": figure,
-                             "phase": self.phase})
+                             "phase": self.phase, "prompt": prompt, "group": group})
         return word
 
 
@@ -123,6 +133,32 @@ def third_at_edge(value, mode):
         if rings[0] != rings[1]:
             return True
     return False
+
+
+def ring_counts(domain, edge_n, inside_n):
+    """Points and triangles of a tri or quad patch whose edges share one count, from the ring and
+    centre rules of the specification."""
+    sides = 4 if domain == tm.QUAD else 3
+    positions = [sides * edge_n]
+    for k in range(1, inside_n // 2 + 1):
+        positions.append(sides * (inside_n - 2 * k))
+    points = sum(positions) + (1 if positions[-1] == 0 else 0)
+    triangles = sum(positions[k] + positions[k + 1] for k in range(len(positions) - 1))
+    if inside_n % 2:
+        triangles += 2 if domain == tm.QUAD else 1
+    return points, triangles
+
+
+def add_counted(run, factors, domain, mode, edge_n, inside_n):
+    """Add a patch and stop unless the model gives the counts of the specification."""
+    word = run.add(factors, domain, mode)
+    beats, triangles = tm.tessellate(word)
+    points = sum(bin(mask).count("1") for _, mask, _ in beats)
+    expected = ring_counts(domain, edge_n, inside_n)
+    if (points, len(triangles)) != expected:
+        raise SystemExit(f"{run.name}: patch {len(run.entries) - 1} gives {points} points and "
+                         f"{len(triangles)} triangles, the specification {expected[0]} and "
+                         f"{expected[1]}")
 
 
 def run_domains():
@@ -185,6 +221,17 @@ def run_domains():
         if third_at_edge(inside, mode):
             run.add(tri(inside, [rng.uniform(1.0, 8.0) for _ in range(3)]), tm.TRI, mode)
             found += 1
+
+    # Centres of odd patches. An inside factor of 1 is clamped to 2 (3 in fractional odd), so the
+    # patch keeps an inner ring.
+    for value, mode, edge_n, inside_n in ((3.0, tm.INTEGER, 3, 3), (1.0, tm.INTEGER, 1, 2),
+                                          (1.0, tm.FRAC_ODD, 1, 3), (2.2, tm.FRAC_ODD, 3, 3),
+                                          (3.5, tm.FRAC_ODD, 5, 5), (6.9, tm.FRAC_ODD, 7, 7),
+                                          (13.01, tm.FRAC_ODD, 15, 15)):
+        add_counted(run, [value] * 6, tm.QUAD, mode, edge_n, inside_n)
+        add_counted(run, tri(value, (value, value, value)), tm.TRI, mode, edge_n, inside_n)
+    for nu, nv in ((3.5, 7.2), (9.9, 4.1), (5.0, 3.0)):
+        run.add(quad(nu, nv, (3.0, 5.5, 2.0, 7.0)), tm.QUAD, tm.FRAC_ODD)
     return run
 
 
@@ -227,16 +274,37 @@ def run_culls():
                 tm.QUAD, mode)
         run.add([FP["inf"], FP["denorm"]], tm.ISOLINE, mode)
         run.add([FP["tiny"], FP["huge"]], tm.ISOLINE, mode)
+
+    # One culled patch between two live ones, the next taken at once
+    run.add(quad(3.0, 3.0, (2.0, 4.0, 3.0, 5.0)), tm.QUAD, tm.INTEGER)
+    for domain, slot, value in ((tm.TRI, 4, "qnan"), (tm.QUAD, 1, "zero"),
+                                (tm.ISOLINE, 0, "minus_one"), (tm.QUAD, 5, "zero_neg"),
+                                (tm.TRI, 0, "inf_neg"), (tm.ISOLINE, 1, "snan"),
+                                (tm.CULL_DOMAIN, 0, "zero")):
+        factors = [3.0, 2.0, 4.0, 5.0, 3.0, 2.0]
+        if domain != tm.CULL_DOMAIN:
+            factors[slot] = FP[value]
+        run.add(factors, domain, tm.INTEGER, prompt=True)
+        run.add(tri(4.0, (3.0, 2.0, 5.0)), tm.TRI, rng.choice(MODES))
+    run.add([64.0] * 6, tm.QUAD, tm.INTEGER)
+    run.add([FP["qnan"]] * 6, tm.QUAD, tm.INTEGER, prompt=True)
+    run.add([4.0, 2.0], tm.ISOLINE, tm.INTEGER)
     return run
 
 
-def run_stall(name, seed):
+def run_stall(name, seed, point_hold=False):
     run = Run(name, seed)
     for _ in range(36):
         random_patch(run, high=12.0, gap_max=3)
     run.phase = 1
     for _ in range(14):
         random_patch(run, high=12.0, gap_max=3)
+
+    # Point port held while ring 1 of a quad-64 patch is walked
+    if point_hold:
+        run.phase = 2
+        run.add([64.0] * 6, tm.QUAD, tm.INTEGER)
+        run.add(tri(5.0, (4.0, 6.0, 3.0)), tm.TRI, tm.INTEGER)
     return run
 
 
@@ -252,6 +320,34 @@ def run_quad64():
     run.add([7.0, 5.0], tm.ISOLINE, tm.FRAC_ODD)
     run.add(tri(7.0, (9.0, 9.0, 9.0)), tm.TRI, tm.FRAC_ODD)
     run.add(quad(3.0, 5.0, (4.0, 4.0, 4.0, 4.0)), tm.QUAD, tm.INTEGER)
+
+    # Isolines of one-segment lines, one ring-buffer word each
+    for density, group in ((8.0, GROUP_ISOLINE_8), (31.0, GROUP_ISOLINE_31),
+                           (64.0, GROUP_ISOLINE_64)):
+        run.add([density, 1.0], tm.ISOLINE, tm.INTEGER, group=group)
+
+    # Small patches back to back
+    for _ in range(16):
+        run.add([2.0] * 6, tm.QUAD, tm.INTEGER, group=GROUP_SMALL_QUAD)
+    for _ in range(16):
+        run.add(tri(2.0, (2.0, 2.0, 2.0)), tm.TRI, tm.INTEGER, group=GROUP_SMALL_TRI)
+
+    # Inner rings of one word
+    rng = run.rng
+    for number in range(24):
+        edges = [float(rng.randint(1, 6)) for _ in range(4)]
+        mode = MODES[number % 4]
+        if mode in (tm.INTEGER, tm.FRAC_ODD):
+            inside = rng.choice((1.0, 2.0, 2.5, 3.0))
+        else:
+            inside = rng.choice((1.0, 2.0))
+        if number % 2:
+            word = run.add(tri(inside, edges[:3]), tm.TRI, mode, group=GROUP_ONE_WORD_INNER)
+        else:
+            word = run.add(quad(inside, inside, edges), tm.QUAD, mode, group=GROUP_ONE_WORD_INNER)
+        if any(ring["points"] > tm.LANES for ring in tm.ring_infos(word)[1:]):
+            raise SystemExit(f"{run.name}: patch {len(run.entries) - 1} has an inner ring of more "
+                             "than one word")
     return run
 
 
@@ -272,6 +368,11 @@ def run_core_reset():
     run.phase = 3
     for _ in range(6):
         random_patch(run, high=8.0)
+
+    # Traffic around core resets that the APB side never sees asserted, and after them
+    run.phase = 4
+    for _ in range(24):
+        random_patch(run, high=10.0, gap_max=1)
     return run
 
 
@@ -385,6 +486,8 @@ def write_run(run):
         patch_flags |= FLAG_FIGURE if entry["figure"] else 0
         patch_flags |= (entry["gap"] & 0xFF) << 8
         patch_flags |= (entry["phase"] & 0xFF) << 16
+        patch_flags |= FLAG_PROMPT if entry["prompt"] else 0
+        patch_flags |= (entry["group"] & 0xFF) << 24
         line = (len(triangles) << 384) | (len(tri_lines) << 352) | (len(beats) << 320)
         line |= (len(point_lines) << 288) | (patch_flags << 256) | word
         patch_lines.append(f"{line:0104x}")
@@ -394,6 +497,13 @@ def write_run(run):
             point_lines.append(f"{value:034x}")
         for a, b, c, last in triangles:
             tri_lines.append(f"{a | (b << 16) | (c << 32) | (int(last) << 48):013x}")
+        if entry["prompt"]:
+            following = run.entries.index(entry) + 1
+            if not culled or following == len(run.entries) or \
+                    tm.Patch(run.entries[following]["word"]).culled or \
+                    run.entries[following]["gap"]:
+                raise SystemExit(f"{run.name}: a patch marked for the prompt accept must be culled "
+                                 "and followed at once by a live patch")
         triangles_total += len(triangles)
         cycles += 3 if culled else max(len(triangles), 30 + len(beats))
     if len(patch_lines) > MAX_PATCHES or len(point_lines) > MAX_BEATS or len(tri_lines) > MAX_TRIS:
@@ -409,9 +519,9 @@ def write_run(run):
 
 def main():
     os.makedirs(OUT, exist_ok=True)
-    runs = [run_domains(), run_culls(), run_stall("point_stall", 13), run_stall("tri_stall", 14),
-            run_quad64(), run_core_reset(), run_apb_reset(), run_registers(), run_workload(),
-            run_ports()]
+    runs = [run_domains(), run_culls(), run_stall("point_stall", 13, point_hold=True),
+            run_stall("tri_stall", 14), run_quad64(), run_core_reset(), run_apb_reset(),
+            run_registers(), run_workload(), run_ports()]
     for run in runs:
         write_run(run)
     total = sum(os.path.getsize(os.path.join(OUT, name)) for name in os.listdir(OUT))

@@ -17,6 +17,12 @@ module tess_tb;
   localparam longint QUAD64_LAST_BOUND = 8296;
   localparam int QUAD64_LAST_PAIR = 8;
   localparam int QUAD64_LAST_PAIR_BUBBLES = 4;
+  localparam int CULLED_NEXT_ACCEPT_BOUND = 4;
+  localparam int BLIND_RESET_CYCLES = 5;
+  localparam int BLIND_RESET_APB_BOUND = 12;
+  localparam int POINT_HOLD_START = 90;
+  localparam int POINT_HOLD_CYCLES = 300;
+  localparam int GROUPS = 7;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -148,6 +154,11 @@ module tess_tb;
   int accepted_total = 0;
   int dropped_total = 0;
   bit no_latency [MAX_PATCHES];
+  bit exact_latency [MAX_PATCHES];
+  longint prompt_accept_edge = -1;
+  int prompt_count = 0;
+  longint prompt_gap_max = 0;
+  bit culled_id [logic [15:0]];
 
   // Scoreboard
   int point_queue[$];
@@ -179,6 +190,23 @@ module tess_tb;
   longint figure_first_tri_edge = -1;
   int figure_bubbles = 0;
   int figure_late_bubbles = 0;
+
+  // Measured groups, numbered as in model/gen_cases.py
+  string group_names [GROUPS] = '{"", "isoline_one_segment_cycles_d8",
+                                  "isoline_one_segment_cycles_d31",
+                                  "isoline_one_segment_cycles_d64", "small_quad_rate_x1000",
+                                  "small_tri_rate_x1000", "one_word_inner_rate_x1000"};
+  bit group_per_patch [GROUPS] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0};
+  longint group_first_accept [GROUPS];
+  longint group_first_tri [GROUPS];
+  longint group_last_tri [GROUPS];
+  longint group_tris [GROUPS];
+  int group_patches [GROUPS];
+
+  // Points of each patch taken so far, for the order of triangles against points
+  longint points_taken [MAX_PATCHES];
+  longint points_before_edge [MAX_PATCHES];
+  longint last_beat_edge [MAX_PATCHES];
 
   // Port checks
   int point_watch = -1;
@@ -250,6 +278,14 @@ module tess_tb;
 
   function automatic int patch_phase(int index);
     return int'(patch_flags(index)[23:16]);
+  endfunction
+
+  function automatic bit patch_prompt(int index);
+    return patch_flags(index)[3];
+  endfunction
+
+  function automatic int patch_group(int index);
+    return int'(patch_flags(index)[31:24]);
   endfunction
 
   // Messages
@@ -438,6 +474,7 @@ module tess_tb;
     tri_queue.delete();
     point_beat = 0;
     tri_index = 0;
+    prompt_accept_edge = -1;
     patches_since_reset = 0;
     culled_since_reset = 0;
     points_since_reset = 0;
@@ -468,8 +505,35 @@ module tess_tb;
     accepted_total++;
     patches_since_reset++;
     last_progress = cycle;
+    points_taken[index] = 0;
+    last_beat_edge[index] = -1;
+    if (patch_group(index) != 0) begin
+      group_patches[patch_group(index)]++;
+      if (group_first_accept[patch_group(index)] < 0) begin
+        group_first_accept[patch_group(index)] = edge_number;
+      end
+    end
+
+    // A culled patch counts as done, so the patch behind it is taken at once
+    if (prompt_accept_edge >= 0) begin
+      if (edge_number - prompt_accept_edge > longint'(CULLED_NEXT_ACCEPT_BOUND)) begin
+        fail($sformatf("patch %0d accepted %0d edges after the culled patch ahead, at most %0d",
+                       index, edge_number - prompt_accept_edge, CULLED_NEXT_ACCEPT_BOUND));
+      end
+      prompt_count++;
+      if (edge_number - prompt_accept_edge > prompt_gap_max) begin
+        prompt_gap_max = edge_number - prompt_accept_edge;
+      end
+      exact_latency[index] = 1'b1;
+      prompt_accept_edge = -1;
+    end
+    if (patch_prompt(index)) begin
+      prompt_accept_edge = edge_number;
+    end
+
     if (patch_culled(index)) begin
       culled_since_reset++;
+      culled_id[patch_id(index)] = 1'b1;
     end else begin
       point_queue.push_back(index);
       tri_queue.push_back(index);
@@ -485,6 +549,9 @@ module tess_tb;
       fail($sformatf("point beat with no patch outstanding: data %h mask %h last %b id %h",
                      point_data, point_mask, point_last, point_patch_id));
       return;
+    end
+    if (culled_id.exists(point_patch_id)) begin
+      fail($sformatf("point beat with the ID %h of a culled patch", point_patch_id));
     end
     index = point_queue[0];
     entry = beat_first(index) + point_beat;
@@ -511,6 +578,13 @@ module tess_tb;
       end
       latency_count++;
     end
+    if (point_beat == 0 && exact_latency[index] &&
+        edge_number - accept_edge[index] != longint'(L_FIRST_POINT + 1)) begin
+      fail({$sformatf("patch %0d behind a culled patch: first beat taken %0d edges after the ",
+                      index, edge_number - accept_edge[index]),
+            $sformatf("accept, expected at the port after L = %0d and taken at edge %0d",
+                      L_FIRST_POINT, L_FIRST_POINT + 1)});
+    end
 
     // Point rate over the rings of the figure patch
     if (patch_figure(index)) begin
@@ -536,6 +610,9 @@ module tess_tb;
       end
     end
 
+    points_before_edge[index] = points_taken[index];
+    last_beat_edge[index] = edge_number;
+    points_taken[index] += longint'(popcount4(point_mask));
     points_since_reset += longint'(popcount4(point_mask));
     beats_total++;
     last_progress = cycle;
@@ -554,6 +631,9 @@ module tess_tb;
       fail($sformatf("triangle with no patch outstanding: data %h last %b", tri_data, tri_last));
       return;
     end
+    if (culled_id.exists(tri_data[63:48])) begin
+      fail($sformatf("triangle with the ID %h of a culled patch", tri_data[63:48]));
+    end
     index = tri_queue[0];
     entry = tri_first(index) + tri_index;
     expected = {patch_id(index), tri_table[entry][47:0]};
@@ -565,8 +645,16 @@ module tess_tb;
             $sformatf("got %h last %b (indices %0d %0d %0d)", tri_data, tri_last,
                       tri_data[15:0], tri_data[31:16], tri_data[47:32])});
     end
+    check_points_taken(index, edge_number);
     if (patch_figure(index) && tri_index == 0) begin
       figure_first_tri_edge = edge_number;
+    end
+    if (patch_group(index) != 0) begin
+      if (group_first_tri[patch_group(index)] < 0) begin
+        group_first_tri[patch_group(index)] = edge_number;
+      end
+      group_last_tri[patch_group(index)] = edge_number;
+      group_tris[patch_group(index)]++;
     end
     tris_since_reset++;
     tris_total++;
@@ -580,6 +668,27 @@ module tess_tb;
       end
       void'(tri_queue.pop_front());
       tri_index = 0;
+    end
+  endfunction
+
+  // Every index of a triangle must name a point whose beat was taken at an earlier edge
+  function automatic void check_points_taken(int index, longint edge_number);
+    longint highest = -1;
+    longint earlier;
+    logic [15:0] point_index;
+    for (int corner = 0; corner < 3; corner++) begin
+      point_index = tri_data[16 * corner +: 16];
+      if (point_index != 16'hFFFF && longint'(point_index) > highest) begin
+        highest = longint'(point_index);
+      end
+    end
+    earlier = last_beat_edge[index] == edge_number ? points_before_edge[index] : points_taken[index];
+    if (highest >= earlier) begin
+      fail({$sformatf("patch %0d (id %h) triangle %0d (indices %0d %0d %0d) taken at edge %0d ",
+                      index, patch_id(index), tri_index, tri_data[15:0], tri_data[31:16],
+                      tri_data[47:32], edge_number),
+            $sformatf("uses point %0d while only %0d points of the patch were taken before it",
+                      highest, earlier)});
     end
   endfunction
 
@@ -1232,7 +1341,30 @@ module tess_tb;
     wait_drained();
     tri_stalls = 1'b1;
     say("random point_ready and tri_ready");
+    play(phase_end(1));
+    wait_drained();
+    point_hold_on_ring();
+  endtask
+
+  // Hold the point port of a quad-64 patch once ring 1 is being walked, with tri_ready high
+  task automatic point_hold_on_ring();
+    int index;
+    point_stalls = 1'b0;
+    tri_stalls = 1'b0;
+    point_ready_dropped = 1'b1;
+    index = next_patch;
+    no_latency[index] = 1'b1;
     play(patch_count);
+    wait_accepted(index + 1);
+    while (cycle < accept_edge[index] + longint'(POINT_HOLD_START)) begin
+      @(posedge core_clk);
+    end
+    point_hold = 1'b1;
+    say($sformatf("point_ready held low from %0d cycles after the accept of patch %0d",
+                  POINT_HOLD_START, index));
+    repeat (POINT_HOLD_CYCLES) @(posedge core_clk);
+    point_hold = 1'b0;
+    say($sformatf("point_ready released after %0d cycles", POINT_HOLD_CYCLES));
   endtask
 
   task automatic run_tri_stall();
@@ -1272,7 +1404,103 @@ module tess_tb;
     end
     wait_drained();
     short_resets();
+    play(phase_end(3));
+    wait_drained();
+    blind_resets();
     play(patch_count);
+  endtask
+
+  // Core resets of five core cycles between two apb_clk edges, after an even and an odd number of
+  // CTRL writes and during a counter read that waits for a snapshot
+  task automatic blind_resets();
+    logic [31:0] value;
+    longint patches_before;
+    int first;
+    bit slverr;
+    int waits;
+    string window;
+    if (ctrl_writes % 2 != 0) begin
+      write_reg(ADDR_CTRL, 32'h1);
+    end
+    for (int pass = 0; pass < 3; pass++) begin
+      if (pass == 1) begin
+        write_reg(ADDR_CTRL, 32'h1);
+      end
+      first = next_patch;
+      play(first + 6);
+      wait_accepted(first + 2);
+      wait_outstanding();
+      repeat (random_range(0, 40)) @(posedge core_clk);
+      if (pass < 2) begin
+        say($sformatf("short core reset after %0d CTRL writes (%s), %0d patches outstanding",
+                      ctrl_writes, parity(ctrl_writes), tri_queue.size()));
+        blind_core_reset();
+      end else begin
+        wait_status(STATUS_CORE_WAIT, 1'b0, "core ready before the snapshot");
+        window = "the snapshot request crossing";
+        if (seed % 2 == 0) begin
+          window = "the counter read set up";
+        end
+        say($sformatf("short core reset with %s, %0d patches outstanding", window,
+                      tri_queue.size()));
+        patches_before = patches_since_reset;
+        write_reg(ADDR_SNAP, 32'h0, 1'b1);
+        fork
+          apb_access(1'b0, ADDR_PATCHES, '0, value, slverr, waits);
+          begin
+            if (seed % 2 == 0) begin
+              @(posedge apb_clk);
+            end
+            blind_core_reset();
+          end
+        join
+        if (slverr || (value !== copy_patches &&
+                       longint'(value) > patches_before + longint'(patches_since_reset))) begin
+          fail($sformatf("PATCHES read %0d, pslverr %b, across a short core reset, old copy %0d",
+                         value, slverr, copy_patches));
+        end
+        say({$sformatf("counter read across the short core reset completed after %0d wait ",
+                       waits),
+             $sformatf("cycles with %0d (old copy %0d, %0d patches before the reset)", value,
+                       copy_patches, patches_before)});
+        copy_patches = value;
+        wait_status(STATUS_SNAP_BUSY, 1'b0, "snapshot after a short core reset");
+      end
+      wait_accepted(first + 6);
+    end
+    wait_drained();
+    wait_status(STATUS_IDLE, 1'b1, "idle after the short core resets");
+    snapshot_exact("after the short core resets");
+  endtask
+
+  // The pulse starts just after an apb_clk edge and ends before the next one
+  task automatic blind_core_reset();
+    longint apb_edge_ps;
+    longint release_apb;
+    longint release_cycle;
+    @(posedge apb_clk);
+    apb_edge_ps = now_ps();
+    delay_ps(longint'(random_range(400, 3000)));
+    clear_of_edges();
+    exit_check_armed = 1'b1;
+    core_rst_n = 1'b0;
+    delay_ps(longint'(BLIND_RESET_CYCLES) * core_period_ps);
+    core_rst_n = 1'b1;
+    if (now_ps() >= apb_edge_ps + APB_PERIOD_PS) begin
+      fail("bench: the short core reset spanned an apb_clk edge");
+    end
+    release_apb = apb_cycle;
+    release_cycle = cycle;
+    offer_now();
+    while (!patch_ready) begin
+      @(negedge core_clk);
+      if (apb_cycle - release_apb > longint'(BLIND_RESET_APB_BOUND)) begin
+        fail($sformatf("patch_ready still low %0d apb_clk edges after a %0d-cycle core reset",
+                       apb_cycle - release_apb, BLIND_RESET_CYCLES));
+      end
+    end
+    say($sformatf("patch_ready back %0d core cycles (%0d apb_clk edges) after the short reset",
+                  cycle - release_cycle, apb_cycle - release_apb));
   endtask
 
   // Resets of one and two cycles while a patch is in factor processing
@@ -1488,6 +1716,34 @@ module tess_tb;
     play(patch_count);
   endtask
 
+  // Rates of the measured groups, both readies high
+  function automatic void report_groups();
+    longint span;
+    longint first_span;
+    for (int group = 1; group < GROUPS; group++) begin
+      if (group_tris[group] == 0) begin
+        continue;
+      end
+      span = group_last_tri[group] - group_first_accept[group];
+      first_span = group_last_tri[group] - group_first_tri[group] + 1;
+      say({$sformatf("%s: %0d patches, %0d triangles, ", group_names[group], group_patches[group],
+                     group_tris[group]),
+           $sformatf("%0d cycles from the first accept and %0d from the first triangle ",
+                     span, first_span),
+           "to the last, ",
+           $sformatf("%.3f and %.3f a cycle", real'(group_tris[group]) / real'(span),
+                     real'(group_tris[group]) / real'(first_span))});
+      if (!readies_always_high) begin
+        continue;
+      end
+      if (group_per_patch[group]) begin
+        $display("FIGURE %s %0d", group_names[group], first_span);
+      end else begin
+        $display("FIGURE %s %0d", group_names[group], group_tris[group] * 1000 / span);
+      end
+    end
+  endfunction
+
   // End of every run
   task automatic finish_run();
     wait_drained();
@@ -1502,6 +1758,11 @@ module tess_tb;
     if (failed) begin
       return;
     end
+    if (prompt_count > 0) begin
+      say($sformatf("%0d patches behind a culled patch, accepted at most %0d edges after it",
+                    prompt_count, prompt_gap_max));
+    end
+    report_groups();
     if (latency_count > 0 && !point_stalls && !point_ready_dropped) begin
       say($sformatf("first-point latency %0d cycles for all %0d patches", latency_value,
                     latency_count));
@@ -1551,6 +1812,15 @@ module tess_tb;
     foreach (tri_table[i]) tri_table[i] = '0;
     foreach (accept_edge[i]) accept_edge[i] = 0;
     foreach (no_latency[i]) no_latency[i] = 1'b0;
+    foreach (exact_latency[i]) exact_latency[i] = 1'b0;
+    foreach (points_taken[i]) points_taken[i] = 0;
+    foreach (points_before_edge[i]) points_before_edge[i] = 0;
+    foreach (last_beat_edge[i]) last_beat_edge[i] = -1;
+    foreach (group_first_accept[i]) group_first_accept[i] = -1;
+    foreach (group_first_tri[i]) group_first_tri[i] = -1;
+    foreach (group_last_tri[i]) group_last_tri[i] = 0;
+    foreach (group_tris[i]) group_tris[i] = 0;
+    foreach (group_patches[i]) group_patches[i] = 0;
     $readmemh({"tests/cases/", test_name, "_patches.hex"}, patch_table);
     $readmemh({"tests/cases/", test_name, "_points.hex"}, point_table);
     $readmemh({"tests/cases/", test_name, "_tris.hex"}, tri_table);
