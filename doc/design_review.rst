@@ -9,6 +9,9 @@ stitcher's decision rule and the point-rate figure), done the same way with only
 the plan and the specification. Rows R18 to R26 come from a review, done the same way, of the
 changes that the first full pass made: the scan chain order, the port-register clock balancing, the
 scan port budgets in func, the M8 feed points, the spare cells and the hold repair on scan links.
+Rows R27 to R32 are the cases of a second review of the plan, each worked as a bench case on the
+design. Rows R33 to R37 come from a review, done the same way, of the change that made the stitcher
+wait for the point port (R32).
 
 The last column names the test or run that covers each row, and its state. Bench runs are named by
 their ``+test=`` value (see *Tessellator slice verification*).
@@ -191,3 +194,94 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - low
      - None: the groups are small (seven cells) and legalized beside the macros.
      - Sign-off ``placement`` and ``routing``, run ``first-pass``: ``placement`` passes; ``routing`` fails on one marker at an index-cache pin, away from the spare cells.
+   * - R27
+     - A core reset of five cycles falls between two ``apb_clk`` edges, so the APB side never sees
+       the core in reset, sends no toggle, and ``patch_ready`` stays low until software writes CTRL.
+     - high
+     - Already in the specification: the core's waiting flag is set by reset and cleared only by a
+       taken toggle, and the APB side repeats the toggle while the flag reads 1, so any reset that
+       the core sees ends in a restart.
+     - Bench ``+test=core_reset`` (seeds 1 and 2): three five-cycle resets between two ``apb_clk``
+       edges, after even and odd CTRL writes and during a counter read that waits for a snapshot.
+       ``patch_ready`` returned 60 to 62 cycles later with no write, the read completed and the
+       streams were exact. Passes, run ``second-pass``.
+   * - R28
+     - Word 0 of every ring goes to macro A, so isoline lines of one segment write macro A every
+       cycle while the stitcher reads it, and the two-entry queue overflows and loses a word.
+     - medium
+     - Wrong for this design: the walker stalls while the addressed queue is full, so no word is
+       lost, and isoline segments need only the available count, not a read, so macro A sees only
+       writes.
+     - Bench ``+test=quad64``: isolines of 8, 31 and 64 one-segment lines and 24 patches whose inner
+       ring is one word, streams exact. 64 lines take 99 cycles. Passes, run ``second-pass``.
+   * - R29
+     - A culled patch has no defined output and no defined release of ``patch_ready``.
+     - medium
+     - Already in the specification: a culled patch is accepted, gives no beat and no triangle,
+       and counts as done for the acceptance rule once its cull test is registered.
+     - Bench ``+test=culls``: eight culled patches between live ones; the next patch was accepted
+       at most 3 edges later and showed its first beat 27 cycles after its accept; no beat or
+       triangle carried a culled ID. Passes, run ``second-pass``.
+   * - R30
+     - Odd inside factors leave the centre of the patch empty (a quad at 3 gives 16 triangles, not
+       18).
+     - high
+     - Already in the specification (Centre of the patch): the strip or the single triangle fills
+       it. The case's counts for factor 1 do not apply, because the inside factor is clamped to 2:
+       a quad at 1 gives 5 points and 4 triangles.
+     - Bench ``+test=domains``: quads and tris at 3 and fractional-odd patches at 5, 7 and 15, the
+       generator checking the model's counts against the rules. Passes, run ``second-pass``.
+   * - R31
+     - The acceptance rule serializes patches: quads at 2 give 0.27 triangles a cycle, tris at 2
+       0.19, against one a cycle, and at most eight patches are in flight, not 128.
+     - high
+     - Open. The fix is an acceptance rule that admits the next patch while the walker still works
+       on the one ahead: a bound on the beats and rings of each patch from its factors, and a count
+       of the cycles that the walker still needs, kept against stalls. Listed in ``signoff/pending``.
+     - Bench ``+test=quad64`` prints ``small_quad_rate_x1000`` (265) and ``small_tri_rate_x1000``
+       (193), run ``second-pass``. Misses the requirement.
+   * - R32
+     - A triangle can leave before launch has received its points: with ``point_ready`` low from
+       cycle 90 of a quad-64 patch, triangle 0 names point 256 while it waits in the block.
+     - high
+     - Fixed: the stitcher reads a ring word only once its beat has left the point port
+       (specification, Later rings).
+     - Check in every bench run that every index names a point taken at an earlier edge, and a
+       quad-64 patch in ``+test=point_stall`` with ``point_ready`` low for 300 cycles from cycle
+       90. It failed on the previous RTL (``point_stall`` and ``ports``; 46 triangles ahead of
+       their points in the directed case) and passes, run ``second-pass``.
+   * - R33
+     - Slots freed out of ring order let the walker take a slot that an outer ring still holds:
+       with ``tri_ready`` low, a single-point inner ring is freed before its outer ring.
+     - high
+     - Wrong for this design: the stitcher frees slots in ring order, so the free slot is the
+       next one that the walker takes. The specification now states it.
+     - Bench ``+test=tri_stall`` with the review's patch sequence (a quad with edges 64 and inside
+       2, three tris at 2, a fifth patch) and ``tri_ready`` low.
+   * - R34
+     - A freed slot shows its old counts until its next ring arrives, so the stitcher could read a
+       stale word.
+     - high
+     - Wrong for this design: the counts restart in the cycle in which the walker stores the new
+       record, before the stitcher can take it. The specification now states it.
+     - Every bench run reuses each slot many times (``+test=quad64`` reuses them after a quad-64
+       patch). Passes, run ``second-pass``.
+   * - R35
+     - With fewer than four lanes a beat is not a word, so one macro tag per beat is wrong.
+     - medium
+     - Not built: the design has four lanes. The specification states the rule for four lanes.
+     - None; applies only to a build with fewer lanes.
+   * - R36
+     - A segment ``(q, q + 1)`` could wait only for the word of ``q``.
+     - medium
+     - Wrong for this design: segments are planned by their end point, so each waits for the word
+       of ``q + 1``. The specification now states it.
+     - Bench ``+test=point_stall`` with an isoline of density 1 and detail 4 and ``point_ready`` low
+       after its first beat, judged by the ordering check.
+   * - R37
+     - ``point_ready`` arrives 470 ps into the cycle and would have to pass the tag decode, an
+       increment and a compare before the counts' registers.
+     - medium
+     - Fixed: the transfer and its tag are registered at the east edge, and the counts take them a
+       cycle later.
+     - Sign-off ``slack`` at SS in func, run ``second-pass``.

@@ -315,7 +315,10 @@ The rule costs throughput on small patches. The next patch is accepted only afte
 one ahead is written, so a stream of tri patches with every factor at 2 (three beats and six
 triangles each) runs at one patch every 29 cycles, about 0.2 triangles a cycle. Every patch that is
 not culled holds at least one ring slot, so at most eight such patches are in flight, and the 128
-factor-buffer slots are a capacity that this rule never fills.
+factor-buffer slots are a capacity that this rule never fills. The bench measures 0.19 triangles a
+cycle for tris and 0.27 for quads with every factor at 2, against the one a cycle that the
+requirements ask for, so the rule misses the triangle rate on small patches. It meets it on large
+ones (the quad-64 patch gives one triangle a cycle once its first ring is walked).
 
 Latency of the first point
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,19 +358,21 @@ then always the one that the walker takes next, even when a single-point inner r
 the rest of its outer ring.
 
 The stitcher reads a ring-buffer word only when that word is available, that is, written into the
-macro and sent as a beat on the point port. The ring buffer keeps two counts per slot and per macro,
-of words written and of beats sent, and the stitcher sees the smaller one (a write can wait in its
-queue after the beat has left, and the two queues drain independently, so word ``w + 1`` can reach
-its macro before word ``w``). A beat that leaves the port is reported to the counts one cycle later,
-from a register at the east edge. Both counts of a slot restart in the cycle in which the walker
-stores the slot's new ring record, which is before the stitcher can take that record. Each beat is
-one ring-buffer word at four lanes, so a beat sent is a word sent. An isoline segment
-``(q, q + 1)`` waits for the word that holds ``q + 1``. It reads the index cache as described below.
+macro and sent as a beat on the point port, and it reads the index cache as described below. The
+ring buffer keeps two counts per slot and per macro, of words written and of beats sent, and the
+stitcher sees the smaller one (a write can wait in its queue after the beat has left, and the two
+queues drain independently, so word ``w + 1`` can reach its macro before word ``w``). A beat that
+leaves the port is reported to the counts one cycle later, from a register at the east edge. Both
+counts of a slot restart in the cycle in which the walker stores the slot's new ring record, which
+is before the stitcher can take that record. At four lanes each beat is one ring-buffer word, so a
+beat sent is a word sent. An isoline segment ``(q, q + 1)`` waits for the word that holds ``q + 1``.
 A triangle therefore leaves only after all its points have left the point port, so launch never
-receives an index before its point. Ring changes cost the stitcher no cycle once the outer ring
-has about 12 positions or more. Below that, and for isoline lines of one segment, the last cache
-entries of a ring are written only a few cycles before they are read back, and a pair can start a
-few cycles late.
+receives an index before its point.
+
+Ring changes cost the stitcher no cycle once the outer ring has about 12 positions or more. Below
+that, and for isoline lines of one segment, the last entries of a ring become available only a few
+cycles before they are needed, and a pair can start a few cycles late. The bench's isolines of 64
+one-segment lines take 99 cycles from the first segment to the last.
 
 Index cache
 ~~~~~~~~~~~
