@@ -16,8 +16,8 @@ between them, compares the point and triangle streams patch by patch in acceptan
 on every run that each output changes only right after its own clock's rising edge, that a beat or
 triangle offered but not taken stays at the port unchanged, that ``patch_ready`` stays low for two
 cycles after each accept, that no beat or triangle carries the ID of a culled patch, and the
-counters at the end. Every index of a triangle must also name a point of its patch whose beat has
-been taken on the point port at the same edge as the triangle or earlier. Two
+counters at the end. Every index of a triangle must also name a point of its patch whose beat was
+taken on the point port at an earlier edge than the triangle. Two
 watchdogs stop a run that makes no progress. The last line of a run is ``BENCH PASS`` or
 ``BENCH FAIL`` with the reason.
 
