@@ -238,6 +238,8 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Open. The fix is an acceptance rule that admits the next patch while the walker still works
        on the one ahead: a bound on the beats and rings of each patch from its factors, and a count
        of the cycles that the walker still needs, kept against stalls. Listed in ``signoff/pending``.
+       Under the present rule only one patch is ever between factor processing and ring setup, so
+       the 128 factor-buffer slots and their 128 x 20 flop array serve as one.
      - Bench ``+test=quad64`` prints ``small_quad_rate_x1000`` (265) and ``small_tri_rate_x1000``
        (193), run ``second-pass``. Misses the requirement.
    * - R32
@@ -257,7 +259,10 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Wrong for this design: the stitcher frees slots in ring order, so the free slot is the
        next one that the walker takes. The specification now states it.
      - Bench ``+test=tri_stall`` with the review's patch sequence (a quad with edges 64 and inside
-       2, three tris at 2, a fifth patch) and ``tri_ready`` low.
+       2, three tris at 2, a fifth patch) and ``tri_ready`` low: the fifth patch waits for a slot
+       and shows its first beat 27 cycles after its accept. With the slot test taken out of
+       ``patch_ready`` in a scratch copy of the RTL, the case fails (latency 354). Passes, run
+       ``second-pass``.
    * - R34
      - A freed slot shows its old counts until its next ring arrives, so the stitcher could read a
        stale word.
@@ -277,7 +282,9 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Wrong for this design: segments are planned by their end point, so each waits for the word
        of ``q + 1``. The specification now states it.
      - Bench ``+test=point_stall`` with an isoline of density 1 and detail 4 and ``point_ready`` low
-       after its first beat, judged by the ordering check.
+       for 50 cycles after its first beat, judged by the ordering check: three segments leave in
+       the hold and the last waits for the second beat. With the sent count ignored in a scratch
+       copy of the RTL, the case fails. Passes, run ``second-pass``.
    * - R37
      - ``point_ready`` arrives 470 ps into the cycle and would have to pass the tag decode, an
        increment and a compare before the counts' registers.

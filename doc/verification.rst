@@ -41,8 +41,15 @@ Run                          Covers
 ``+test=workload``           70 mixed patches back to back, the activity for power
 ``+test=point_stall``        random ``point_ready`` with long holds, then both readies random, then
                              a quad-64 patch whose ``point_ready`` is held low for 300 cycles from
-                             cycle 90 after its accept, with ``tri_ready`` high
-``+test=tri_stall``          random ``tri_ready`` with holds that fill all eight ring slots
+                             cycle 90 after its accept, with ``tri_ready`` high; last, an isoline
+                             of five points in two beats whose ``point_ready`` drops for 50 cycles
+                             after the first beat, so its last segment must wait for the second
+``+test=tri_stall``          random ``tri_ready`` with holds that fill all eight ring slots, then
+                             ``tri_ready`` held low from before a quad with edges at 64 and inside
+                             factors at 2 (a 256-point ring 0 and a one-point ring 1) and three
+                             tris with every factor at 2, which take all eight slots; it is
+                             released once the fifth patch has waited 100 cycles, and that patch
+                             must show the same first-point latency as the others
 ``+test=core_reset``         three core resets at random phases in mid-traffic after 2, 3 and 4 CTRL
 (seeds 1 and 2)              writes, one too short for the APB side to see; twenty one-cycle and four
                              two-cycle resets 1 to 20 cycles after an accept, with nothing out and

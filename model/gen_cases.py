@@ -300,11 +300,28 @@ def run_stall(name, seed, point_hold=False):
     for _ in range(14):
         random_patch(run, high=12.0, gap_max=3)
 
-    # Point port held while ring 1 of a quad-64 patch is walked
     if point_hold:
+        # Point port held while ring 1 of a quad-64 patch is walked
         run.phase = 2
         run.add([64.0] * 6, tm.QUAD, tm.INTEGER)
         run.add(tri(5.0, (4.0, 6.0, 3.0)), tm.TRI, tm.INTEGER)
+
+        # Isoline of five points in two beats, the point port held after the first
+        run.phase = 3
+        word = run.add([1.0, 4.0], tm.ISOLINE, tm.INTEGER)
+        if len(tm.tessellate(word)[0]) != 2:
+            raise SystemExit(f"{run.name}: the held isoline must give two beats")
+    else:
+        # Triangle port held from a quad whose ring 0 fills its slot and whose ring 1 is one
+        # point, while three small tris take the other six slots
+        run.phase = 2
+        word = run.add(quad(2.0, 2.0, (64.0, 64.0, 64.0, 64.0)), tm.QUAD, tm.INTEGER)
+        points = [ring["points"] for ring in tm.ring_infos(word)]
+        if points != [256, 1]:
+            raise SystemExit(f"{run.name}: the slot-filling quad gives rings of {points} points")
+        for _ in range(3):
+            run.add(tri(2.0, (2.0, 2.0, 2.0)), tm.TRI, tm.INTEGER)
+        run.add(quad(3.0, 5.0, (4.0, 2.5, 6.0, 3.0)), tm.QUAD, tm.FRAC_EVEN)
     return run
 
 

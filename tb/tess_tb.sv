@@ -22,6 +22,8 @@ module tess_tb;
   localparam int BLIND_RESET_APB_BOUND = 12;
   localparam int POINT_HOLD_START = 90;
   localparam int POINT_HOLD_CYCLES = 300;
+  localparam int BEAT_HOLD_CYCLES = 50;
+  localparam int SLOT_HOLD_MARGIN = 100;
   localparam int GROUPS = 7;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -123,6 +125,7 @@ module tess_tb;
   bit point_ready_dropped = 1'b0;
   bit tri_hold_last = 1'b0;
   bit tri_release = 1'b0;
+  int hold_after_beat_patch = -1;
   int unsigned random_state = 32'h1;
   int unsigned ready_state = 32'h2;
 
@@ -608,6 +611,12 @@ module tess_tb;
       if (point_beat == beat_count(index) - 1) begin
         close_ring();
       end
+    end
+
+    // Drop point_ready from the next edge once the first beat of the marked patch is taken
+    if (index == hold_after_beat_patch && point_beat == 0) begin
+      point_hold = 1'b1;
+      hold_after_beat_patch = -1;
     end
 
     points_before_edge[index] = points_taken[index];
@@ -1344,6 +1353,8 @@ module tess_tb;
     play(phase_end(1));
     wait_drained();
     point_hold_on_ring();
+    wait_drained();
+    point_hold_after_beat();
   endtask
 
   // Hold the point port of a quad-64 patch once ring 1 is being walked, with tri_ready high
@@ -1354,7 +1365,7 @@ module tess_tb;
     point_ready_dropped = 1'b1;
     index = next_patch;
     no_latency[index] = 1'b1;
-    play(patch_count);
+    play(phase_end(2));
     wait_accepted(index + 1);
     while (cycle < accept_edge[index] + longint'(POINT_HOLD_START)) begin
       @(posedge core_clk);
@@ -1367,11 +1378,67 @@ module tess_tb;
     say($sformatf("point_ready released after %0d cycles", POINT_HOLD_CYCLES));
   endtask
 
+  // Take the first beat of a two-beat isoline, then hold the point port with tri_ready high
+  task automatic point_hold_after_beat();
+    int index;
+    int segments;
+    index = next_patch;
+    hold_after_beat_patch = index;
+    say($sformatf("point_ready to drop after the first beat of patch %0d", index));
+    play(patch_count);
+    while (!point_hold) begin
+      @(posedge core_clk);
+    end
+    repeat (BEAT_HOLD_CYCLES) @(posedge core_clk);
+    segments = tri_queue.size() == 0 ? tri_count(index) : tri_index;
+    say($sformatf("point_ready released after %0d cycles, %0d of %0d segments taken while held",
+                  BEAT_HOLD_CYCLES, segments, tri_count(index)));
+    point_hold = 1'b0;
+  endtask
+
   task automatic run_tri_stall();
     tri_stalls = 1'b1;
     readies_always_high = 1'b0;
     say("random tri_ready, point_ready high");
+    play(phase_end(1));
+    wait_drained();
+    tri_hold_on_slots();
+  endtask
+
+  // Hold tri_ready low from before a quad whose ring 0 fills its slot, until the three small
+  // tris behind it hold the other slots and the last patch waits, then release it
+  task automatic tri_hold_on_slots();
+    int first;
+    int last;
+    longint release_cycle;
+    string state;
+    tri_stalls = 1'b0;
+    tri_hold = 1'b1;
+    first = next_patch;
+    last = patch_count - 1;
+    say($sformatf("tri_ready held low from before patch %0d", first));
     play(patch_count);
+    wait_accepted(last);
+    while (point_queue.size() != 0 && point_queue[0] < last) begin
+      @(posedge core_clk);
+    end
+    repeat (SLOT_HOLD_MARGIN) @(posedge core_clk);
+    state = "waiting for a ring slot";
+    if (next_patch > last) begin
+      state = "accepted";
+    end
+    say($sformatf("patches %0d to %0d walked with no triangle taken, patch %0d %s", first,
+                  last - 1, last, state));
+    tri_hold = 1'b0;
+    release_cycle = cycle;
+    wait_accepted(last + 1);
+    while (points_taken[last] == 0) begin
+      @(posedge core_clk);
+    end
+    say({$sformatf("patch %0d accepted %0d cycles after the release, ", last,
+                   accept_edge[last] - release_cycle),
+         $sformatf("its first beat at the port %0d cycles after the accept",
+                   last_beat_edge[last] - accept_edge[last] - 1)});
   endtask
 
   task automatic run_core_reset();
