@@ -56,23 +56,28 @@ set_case_analysis 0 [get_ports test_mode]
 # The routed tree clocks a few port registers up to 47 ps ahead of the mean register arrival, against
 # 47 ps allowed, so each that is more than 30 ps early gets a delay buffer at its clock pin.
 set port_inputs [get_ports {patch_valid patch_data[*] point_ready tri_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+# Find them by the timing graph's fan-out and fan-in, since path searches from every port took minutes.
 set port_pins {}
-foreach path [find_timing_paths -from $port_inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  lappend port_pins [get_full_name [get_property $path endpoint]]
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+  lappend port_pins [get_full_name $pin]
 }
-foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_pins [get_full_name [get_property $path startpoint]]
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  lappend port_pins [get_full_name $pin]
 }
 set dbu [$block getDbUnitsPerMicron]
 set delayed 0
+set checked 0
+set means [dict create core_clk [mean_clock_arrival core_clk slow] apb_clk [mean_clock_arrival apb_clk slow]]
+puts "ECO: mean register arrivals $means"
 foreach pin [lsort -unique $port_pins] {
   set slash [string last / $pin]
   if {$slash < 0} continue
   set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
   if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  incr checked
   set clock_pin [get_pins [$inst getName]/CLK]
   set clock [expr {[string match u_apb_regs* [$inst getName]] ? "apb_clk" : "core_clk"}]
-  set mean [mean_clock_arrival $clock slow]
+  set mean [dict get $means $clock]
   if {[get_property $clock_pin arrival_max_rise] >= $mean - 30} continue
   lassign [$inst getLocation] x y
   incr delayed
@@ -82,7 +87,7 @@ foreach pin [lsort -unique $port_pins] {
   puts [format "%s: delay buffer at %.0f ps, mean %.0f" [$inst getName] \
     [get_property $clock_pin arrival_max_rise] $mean]
 }
-puts "ECO: $delayed port registers delayed"
+puts "ECO: $checked port registers, $delayed delayed"
 
 # Repair hold with the routed wires
 repair_timing -hold -hold_margin 5
