@@ -11,7 +11,7 @@ changes that the first full pass made: the scan chain order, the port-register c
 scan port budgets in func, the M8 feed points, the spare cells and the hold repair on scan links.
 Rows R27 to R32 are the cases of a second review of the plan, each worked as a bench case on the
 design. Rows R33 to R37 come from a review, done the same way, of the change that made the stitcher
-wait for the point port (R32).
+wait for the point port (R32). Row R38 was found by the runs.
 
 The last column names the test or run that covers each row, and its state. Bench runs are named by
 their ``+test=`` value (see *Tessellator slice verification*).
@@ -81,8 +81,8 @@ their ``+test=`` value (see *Tessellator slice verification*).
    * - R9
      - The split index-cache column needed the whole core height.
      - medium
-     - Index cache abutted in one column flush north; floorplan written as rules for core heights
-       from 89 to 99 um.
+     - Index cache in one column flush north (abutted at first, 0.48 um apart since R38); floorplan
+       written as rules for core heights from 89 to 99 um.
      - Floorplan check script in CI (19 of 19); congestion at global route in the run record
        *First full pass*: no overflow, M2 43.9% and M3 40.7% used.
    * - R10
@@ -292,3 +292,12 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Fixed: the transfer and its tag are registered at the east edge, and the counts take them a
        cycle later.
      - Sign-off ``slack`` at SS in func, run ``second-pass``.
+   * - R38
+     - The two index-cache macros abutted in one column: the upper macro's first read-data pin lies
+       48 nm above its lower edge, closer to the lower macro's M4 obstruction than the 72 nm that
+       wide metal needs, so the detailed router leaves one spacing marker that no route can remove
+       (runs ``first-pass`` and ``droute-3``, at the same pin).
+     - medium
+     - Found by the runs, not by a review. The column now keeps ten M4 tracks (0.48 um) between the
+       macros; both stay R0, flush north, in the same band.
+     - Floorplan check in CI; sign-off ``routing``, run ``second-pass``.

@@ -493,7 +493,7 @@ Core width      Contents, west to east
 27 to 47%       ring setup and walker, lanes as horizontal slices
 47 to 65%       ring buffer, macro A in R0 (pins west) and B in MY (pins east), back to back
 65 to 81%       stitcher and index logic
-81 to 85%       index cache, both macros abutted in one column, R0, pins west
+81 to 85%       index cache, both macros in one column 0.48 um apart, R0, pins west
 85 to 100%      output FIFOs and port registers
 =============== =====================================================================
 

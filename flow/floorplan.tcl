@@ -95,15 +95,18 @@ put_macro [lindex $ring_buffer 0] $x $y R0
 put_macro [lindex $ring_buffer 1] [expr {$x + ceil($width / $site_width) * $site_width}] $y MY
 
 # Index cache
-# Both macros abutted in one column on 81 to 85%, R0 so that the pins face west.
+# Both macros in one column on 81 to 85%, R0 so that the pins face west. The upper macro's first read pin
+# lies 48 nm above its lower edge, where the lower macro's M4 obstruction would stand closer than the
+# 72 nm that wide metal needs, so the two are ten M4 tracks apart instead of abutted.
 set master [[$block findInst [lindex $index_cache 0]] getMaster]
 set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
 set x [expr {$margin + 0.83 * $core_width - $width / 2}]
 set y [expr {$core_top - $height}]
+set index_gap [expr {10.0 * $m4_pitch / $dbu}]
 foreach name $index_cache {
   set bottom [put_macro $name $x $y R0]
-  set y [expr {$bottom - $height}]
+  set y [expr {$bottom - $index_gap - $height}]
 }
 
 # Rows, keep-outs and taps
