@@ -24,6 +24,17 @@ report_worst_slack -max
 report_worst_slack -min
 stamp "extracted"
 
+# Route globally again
+# A new session holds no global route, and without one the incremental route below gives guides only to
+# the changed nets, so the detailed router lost the others and reported 683,895 markers within 30%.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+foreach layer {M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer 0.2
+}
+global_route -congestion_iterations 30
+stamp "routed globally"
+
 # Note every net's pins and every cell's place
 proc net_pins {net} {
   set pins {}
@@ -53,8 +64,9 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 
 # Pull early port registers to the mean
-# The routed tree clocks a few port registers up to 47 ps ahead of the mean register arrival, against
-# 47 ps allowed, so each that is more than 30 ps early gets a delay buffer at its clock pin.
+# The routed tree clocks port registers up to 57 ps ahead of the mean register arrival, against 47 ps
+# allowed, so each that is more than 30 ps early gets a delay buffer at its clock pin. A register's
+# arrival is taken midway between its early and late arrival, as the mean is.
 set port_inputs [get_ports {patch_valid patch_data[*] point_ready tri_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 # Find them by the timing graph's fan-out and fan-in, since path searches from every port took minutes.
 set port_pins {}
@@ -78,14 +90,14 @@ foreach pin [lsort -unique $port_pins] {
   set clock_pin [get_pins [$inst getName]/CLK]
   set clock [expr {[string match u_apb_regs* [$inst getName]] ? "apb_clk" : "core_clk"}]
   set mean [dict get $means $clock]
-  if {[get_property $clock_pin arrival_max_rise] >= $mean - 30} continue
+  set arrival [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2}]
+  if {$arrival >= $mean - 30} continue
   lassign [$inst getLocation] x y
   incr delayed
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed
-  puts [format "%s: delay buffer at %.0f ps, mean %.0f" [$inst getName] \
-    [get_property $clock_pin arrival_max_rise] $mean]
+  puts [format "%s: delay buffer, %.0f ps before, mean %.0f" [$inst getName] $arrival $mean]
 }
 puts "ECO: $checked port registers, $delayed delayed"
 

@@ -19,9 +19,12 @@ handoff: $(HANDOFF)/tessellator.lef $(HANDOFF)/tessellator.v $(HANDOFF)/tessella
 	$(HANDOFF)/tessellator_func.sdc $(HANDOFF)/tessellator_shift.sdc
 
 # Fill, final database and report
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb $(SETUP) $(SDC) flow/final.tcl
+# The final stage takes the detailed route as it is. ROUTED=$(BUILD)/5_3_eco.odb puts the ECO stage in
+# between when sign-off finds misses that it repairs.
+ROUTED ?= $(BUILD)/5_2_route.odb
+$(BUILD)/6_final.odb: $(ROUTED) $(SETUP) $(SDC) flow/final.tcl
 	@mkdir -p $(BUILD)/logs
-	PARASITICS=$(PARASITICS) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
+	ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final_pg.v: $(BUILD)/6_final.odb ;
 

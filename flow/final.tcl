@@ -2,7 +2,7 @@
 
 set corners {slow fast}
 source flow/setup.tcl
-open_design $build/5_3_eco.odb
+open_design $::env(ROUTED)
 set block [ord::get_db_block]
 
 # Fill the rows
