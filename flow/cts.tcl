@@ -153,7 +153,7 @@ foreach inst $port_registers {
 proc group_arrival {registers} {
   set sum 0.0
   foreach inst $registers {
-    set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    set sum [expr {$sum + [register_arrival [get_pins [$inst getName]/CLK]]}]
   }
   return [expr {$sum / [llength $registers]}]
 }

@@ -9,12 +9,10 @@ stamp "eco start"
 
 # Annotate the routed wires
 # Setup and hold after detailed route differ from the global-route estimate, mostly in clock skew, so the
-# repair reads extracted parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/objects/eco.spef
+# repair reads the detailed route's extraction. Extracting here would drop the router's patches from the
+# database that is routed again, and the router then met 683,895 markers within 30% of its first pass.
 foreach corner $corners {
-  read_spef -corner $corner $build/objects/eco.spef
+  read_spef -corner $corner $build/objects/5_2_route.spef
 }
 set ::clock_tree_built 1
 read_constraints
@@ -22,18 +20,7 @@ free_mode_pins
 set_dont_use $dont_use
 report_worst_slack -max
 report_worst_slack -min
-stamp "extracted"
-
-# Route globally again
-# A new session holds no global route, and without one the incremental route below gives guides only to
-# the changed nets, so the detailed router lost the others and reported 683,895 markers within 30%.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-foreach layer {M4 M5 M6 M7} {
-  set_global_routing_layer_adjustment $layer 0.2
-}
-global_route -congestion_iterations 30
-stamp "routed globally"
+stamp "annotated"
 
 # Note every net's pins and every cell's place
 proc net_pins {net} {
@@ -65,20 +52,43 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Pull early port registers to the mean
 # The routed tree clocks port registers up to 57 ps ahead of the mean register arrival, against 47 ps
-# allowed, so each that is more than 30 ps early gets a delay buffer at its clock pin. A register's
-# arrival is taken midway between its early and late arrival, as the mean is.
+# allowed. Each register more than 40 ps early gets a delay buffer at its clock pin, or at the clock pin
+# of the clock gate that drives it, once for the gate, since the 149 point port registers share one.
+# The port registers are those of the functional ports in func, found by the timing graph's fan-out and
+# fan-in with scan_en held low, since path searches from every port took minutes.
 set port_inputs [get_ports {patch_valid patch_data[*] point_ready tri_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-# Find them by the timing graph's fan-out and fan-in, since path searches from every port took minutes.
+set port_outputs [get_ports {patch_ready point_valid point_data[*] point_mask[*] point_last point_patch_id[*] tri_valid tri_data[*] tri_last apb_prdata[*] apb_pready apb_pslverr}]
+set_case_analysis 0 [get_ports scan_en]
 set port_pins {}
-foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
+foreach pin [get_fanout -from $port_inputs -endpoints_only -flat -trace_arcs enabled] {
   lappend port_pins [get_full_name $pin]
 }
-foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+foreach pin [get_fanin -to $port_outputs -startpoints_only -flat -trace_arcs enabled] {
   lappend port_pins [get_full_name $pin]
 }
+unset_case_analysis [get_ports scan_en]
+
+# Find the clock gate above a register, through the tree's buffers
+proc clock_gate_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "NULL" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return $driver }
+    if {![string match BUF* $master] && ![string match CLKBUF* $master] && ![string match HB* $master]} { return "NULL" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+# Choose the clock pins to delay
 set dbu [$block getDbUnitsPerMicron]
-set delayed 0
 set checked 0
+set targets {}
 set means [dict create core_clk [mean_clock_arrival core_clk slow] apb_clk [mean_clock_arrival apb_clk slow]]
 puts "ECO: mean register arrivals $means"
 foreach pin [lsort -unique $port_pins] {
@@ -86,20 +96,30 @@ foreach pin [lsort -unique $port_pins] {
   if {$slash < 0} continue
   set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
   if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[dict exists $targets [$inst getName]]} continue
   incr checked
-  set clock_pin [get_pins [$inst getName]/CLK]
   set clock [expr {[string match u_apb_regs* [$inst getName]] ? "apb_clk" : "core_clk"}]
   set mean [dict get $means $clock]
-  set arrival [expr {([get_property $clock_pin arrival_min_rise] + [get_property $clock_pin arrival_max_rise]) / 2}]
-  if {$arrival >= $mean - 30} continue
-  lassign [$inst getLocation] x y
+  set arrival [register_arrival [get_pins [$inst getName]/CLK]]
+  if {$arrival >= $mean - 40} continue
+  set target [clock_gate_above $inst]
+  if {$target eq "NULL"} { set target $inst }
+  if {![dict exists $targets [$target getName]]} {
+    puts [format "%s: %.0f ps, mean %.0f, delayed at %s" [$inst getName] $arrival $mean [$target getName]]
+  }
+  dict set targets [$target getName] $target
+}
+
+# Insert the delay buffers
+set delayed 0
+dict for {name target} $targets {
+  lassign [$target getLocation] x y
   incr delayed
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pin \
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed
-  puts [format "%s: delay buffer, %.0f ps before, mean %.0f" [$inst getName] $arrival $mean]
 }
-puts "ECO: $checked port registers, $delayed delayed"
+puts "ECO: $checked port registers, $delayed delay buffers"
 
 # Repair hold with the routed wires
 repair_timing -hold -hold_margin 5
@@ -161,6 +181,7 @@ stamp "routed in detail"
 write_db $build/5_3_eco.odb
 
 # Time with extracted parasitics
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/objects/eco.spef
 foreach corner $corners {

@@ -77,6 +77,15 @@ proc free_mode_pins {} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# Clock arrival at a register's clock pin, at the slow corner, midway between early and late
+# This is the constraints' own measure of the mean register arrival, so the two compare. With both corners
+# loaded, a pin's early arrival property is the fast corner's.
+proc register_arrival {pin} {
+  get_property $pin arrival_max_rise
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get [lindex [dict values $times] 0] slow]]
+}
+
 # Time stamps in the logs
 set ::stamp_start [clock seconds]
 proc stamp {what} {
