@@ -6,7 +6,8 @@ swapped in, 5% derates and 28 ps uncertainty, with ideal clocks up to placement 
 after it. Hold is at SS up to placement and at both corners after the tree, with 8 ps uncertainty.
 The cell area leaves out the 4,595 um2 of macros. cts-1 and grt-1 run the scripts of commit 400429c
 on the RTL of a51a5a7. Runs from place-2 on are the first full pass (``first-pass.rst``), with the
-scan chains stitched, on the same RTL.
+scan chains stitched, on the same RTL. Runs from place-3 on are the second pass
+(``second-pass.rst``), on the RTL of f8d0382, in which the stitcher waits for the point port.
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -34,6 +35,25 @@ droute-2     2ba9db9  detailed     +13.0     0         -3.0      0 at       1   
 first-pass   15d8a04  sign-off     met       0         -2.4      0 at       see    11,235
                       of the                                     global     record
                       final GDS                                  route
+place-3      f8d0382  detailed     +16.5     0         +16.2     not run    not    10,198
+                      placement                                             run
+cts-3        f8d0382  clock tree   -4.12     -4.12     +9.78     not run    not    11,410
+                                                                            run
+grt-3        f8d0382  global       +0.21     0         +7.61     0          not    11,432
+                      route                                                 run
+droute-3     f8d0382  detailed     +14.1     0         +0.46     0 at       1      11,432
+                      route,                                     global
+                      extracted                                  route
+place-4      1fd54d1  detailed     +41.7     0         +17.2     not run    not    10,199
+                      placement                                             run
+cts-4        1fd54d1  clock tree   -0.40     -0.40     +9.79     not run    not    11,453
+                                                                            run
+grt-4        1fd54d1  global       +0.16     0         +10.00    0          not    11,489
+                      route                                                 run
+cts-5        eff14e8  clock tree   +1.68     0         +9.52     not run    not    11,452
+                                                                            run
+grt-5        eff14e8  global       -0.55     -0.55     +10.01    0          not    11,480
+                      route                                                 run
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records

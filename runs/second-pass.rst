@@ -1,0 +1,102 @@
+Second pass
+===========
+
+This pass takes the RTL of commit ``f8d0382``, in which the stitcher uses a ring word only once its
+beat has left the point port, from synthesis to GDS and runs the whole sign-off on the result. It
+also moves the two index-cache macros apart and changes how the clock tree balances the port
+registers, after the routed runs below showed why each was needed. Synthesis, placement and the
+clock tree ran on eight threads (four for cts-5 and grt-5), detailed route on fourteen.
+
+RTL and bench
+-------------
+
+The ring buffer now counts the beats that leave the point port beside the words written into each
+macro, per ring slot, and the stitcher sees the smaller count, so no triangle leaves before its
+points. The transfer is registered at the east edge before it reaches the counts, because
+``point_ready`` arrives 470 ps into the cycle. Synthesis gave 221 more flops (12,552 scan flops).
+All twelve bench runs pass; the quad-64 patch now takes 8,295 cycles (8,292 before), and every run
+checks that each triangle names only points taken on the point port at an earlier edge. On the
+previous RTL that check failed in ``point_stall`` and ``ports``.
+
+Placement, clock tree and global route
+--------------------------------------
+
+==================== ============ ============ ============ ============ ============
+Figure               place-3      cts-3        grt-3        cts-5        grt-5
+==================== ============ ============ ============ ============ ============
+setup WNS (SS)       +16.5 ps     -4.12 ps     +0.21 ps     +1.68 ps     -0.55 ps
+hold WNS (FF)        +16.2 (SS)   +9.78 ps     +7.61 ps     +9.52 ps     +10.01 ps
+hold buffers                      8,887        278 more     9,440        374 more
+port delay buffers                                          125
+cell area            10,198 um2   11,410 um2   11,432 um2   11,452 um2   11,480 um2
+overflow                                       0                         0
+==================== ============ ============ ============ ============ ============
+
+Areas leave out the macros. place-4, cts-4 and grt-4 repeat place-3 to grt-3 on the floorplan with
+the index-cache gap (commit ``1fd54d1``) and give +41.7, -0.40 and +0.16 ps; cts-5 and grt-5 start
+from place-4. The worst path at cts-3 runs from ``patch_valid`` into the enable of
+``u_patch_in.context_gate``, whose clock arrives 165 ps before the mean so that its registers sit
+at the mean; repair at global route closed it. grt-5 uses 44.2% of M2, 40.5% of M3 and 19.8% of M4,
+with no overflow, and 499,962 um of global wire.
+
+Detailed route of the abutted index cache
+-----------------------------------------
+
+droute-3 (``make route`` on grt-3, eleven threads) took 1 h 8 min and peaked at 26.1 GB. The
+iterations left 17,121, 1,956, 984 and 15 markers, then one marker to the iteration cap of 20::
+
+    violation type: Metal Spacing
+        srcs: inst:u_index_cache.macro\[1\].ram.macro net:u_index_cache.macro\[0\].ram.rdata\[0\]
+        bbox = (187.5420, 72.1920) - (187.5660, 72.2400) on Layer M4
+
+It is the same marker as in the first pass. The upper index-cache macro's ``rd_out[0]`` pin lies
+48 nm above its lower edge, and the lower macro's M4 obstruction reaches that edge, so pin and
+obstruction stand 48 nm apart where wide metal needs 72 nm. No route can remove it. The floorplan
+now keeps ten M4 tracks (0.48 um) between the two macros (``1fd54d1``, design review R38).
+
+Port registers on the routed tree
+---------------------------------
+
+``slack``, ``clocks`` and ``electrical`` were run on droute-3 (before fill) to see the timing of
+the routed tree::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.056763 ns (at most 0.04715),
+            u_point_out.port[77]$_DFF_P_/CLK at 0.3374, mean 0.3942; 145 of 468 port registers over
+
+Setup slack was +14.1 ps and hold +0.46 ps. The constraints measure the mean register arrival at
+the slow corner midway between the early and the late arrival. The clock-tree step balanced each
+port-register group by its late arrival alone, which on the point port registers runs 26 ps later
+than the midpoint, so a group that the tree put 12 ps early came out 57 ps early. From ``eff14e8``
+on, the clock-tree step and the ECO stage measure a register as the constraints measure the mean.
+cts-5 then needed 125 delay buffers in six rounds to bring every group within 15 ps of the mean.
+
+ECO stage
+---------
+
+The ECO stage (``flow/eco.tcl``) was tried on droute-3. Its first run extracted parasitics on the
+database that it then routed again; extraction drops the detailed router's patches, and the router
+met 683,895 markers within 30% of its first iteration, so the run was stopped. The stage now reads
+the detailed route's own extraction instead. A run up to the detailed route on droute-3 found 529
+port registers, put delay buffers at 19 clock pins (one of them the clock gate of the 149 point port
+registers) and added 13 hold buffers, with setup at +14.1 ps and hold at +5.1 ps. Its detailed route
+works over the whole die: at four threads beside another route it reached 10% of the first iteration
+in 4 min 45 s at 13 GB and was stopped to keep memory for the main route. The final stage therefore
+takes the detailed route directly (``ROUTED`` names the ECO's database when it is wanted).
+
+droute-4, the detailed route of grt-4, was stopped in its third iteration when cts-5 was ready,
+since the sign-off of its tree would have missed the port-register skew as droute-3 did.
+
+Detailed route and sign-off
+---------------------------
+
+The detailed route of grt-5 (droute-5) and the sign-off of its final database were running when
+this record was first written.
+
+Not run or not finished
+-----------------------
+
+- The ECO stage's detailed route has not run to the end on any database.
+- The sign-off of droute-4 was not run; droute-4 was stopped.

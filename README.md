@@ -6,9 +6,10 @@ FP32 factors one per cycle, walks the domain points of each ring on four lanes, 
 rings into triangles, one a cycle. Points and triangle indices leave on two valid/ready streams to
 domain-shader launch. Seven SRAM macros hold the factors, the rings and the point indices.
 
-The block is **not signed off**. The first full pass took the design with its scan chains through
-clock tree, routing and GDS, and ran the whole sign-off on it; what failed there is listed in
-`signoff/pending` and under [Status](#status).
+The block is **not signed off**. The second pass takes the RTL of commit f8d0382, in which no
+triangle leaves before the points that it names, through the flow and the whole sign-off; the
+figures below are still those of the first full pass (RTL of a51a5a7) where the table says so. What
+failed is listed in `signoff/pending` and under [Status](#status).
 
 ![layout by unit](runs/first-pass/layout.png)
 
@@ -71,16 +72,22 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 
 ## Status
 
-The RTL is frozen at commit a51a5a7: the first full pass called for no RTL change, since the bench,
-gate-level simulation, equivalence, the RTL match and the crossing checks all pass on the routed
-netlist. Open items are listed in `signoff/pending`. In short:
+The RTL changed after the first full pass at commit f8d0382: the stitcher now uses a ring word only
+once its beat has left the point port, so launch never receives a triangle index before its point
+(`doc/design_review.rst`, R32). All twelve bench runs pass on it, and the quad-64 patch takes 8,295
+cycles. Open items are listed in `signoff/pending`. In short:
 
-- The first full pass misses three timing checks by small margins: one hold path by 2.4 ps, the port
-  registers' clock skew by 0.3 ps, and the slew behind the `test_mode` buffer, which the flow held
-  constant so that repair never buffered it. `flow/eco.tcl` (`make eco`) repairs all three on the
-  routed database; its result is not yet signed off.
-- The detailed router left one spacing marker on M4 at an index-cache macro pin, so the routing
-  check fails on it; the ECO stage routes that net again.
+- Small patches miss the triangle rate: 0.265 triangles a cycle for quads with every factor at 2
+  and 0.193 for tris, because the acceptance rule takes the next patch only after the last beat of
+  the one ahead (R31). The fix is a new acceptance rule and is not built.
+- On the routed layout of the second pass's first floorplan (run droute-3), setup, hold and the slew
+  limits are met, but port registers sit up to 57 ps ahead of the mean clock arrival against 47 ps,
+  because the clock-tree step balanced them by their late arrival while the constraints take the
+  midpoint of early and late. The clock-tree step now measures them the same way (eff14e8); the
+  detailed route of that tree was running at this commit.
+- The two index-cache macros now stand 0.48 um apart: abutted, the upper one's first read pin sat
+  closer than the wide-metal spacing to the lower one's obstruction, and the router left a marker
+  there that no route removes (R38).
 - The placed cell count is 77,271 against the plan's 47,000 (66,518 cells at synthesis, 12,335
   flops). About 8,400 are hold buffers, most of them on scan links, because the chains are ordered
   before the tree is built (`doc/design_review.rst`, R23).
