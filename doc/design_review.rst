@@ -291,7 +291,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - medium
      - Fixed: the transfer and its tag are registered at the east edge, and the counts take them a
        cycle later.
-     - Sign-off ``slack`` at SS in func, run ``second-pass``.
+     - Sign-off ``slack`` at SS in func, run ``second-pass``: passes, setup +3.7 ps.
    * - R38
      - The two index-cache macros abutted in one column: the upper macro's first read-data pin lies
        48 nm above its lower edge, closer to the lower macro's M4 obstruction than the 72 nm that
@@ -300,4 +300,4 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - medium
      - Found by the runs, not by a review. The column now keeps ten M4 tracks (0.48 um) between the
        macros; both stay R0, flush north, in the same band.
-     - Floorplan check in CI; sign-off ``routing``, run ``second-pass``.
+     - Floorplan check in CI; sign-off ``routing``, run ``second-pass``: passes, no marker.

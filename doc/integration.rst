@@ -11,8 +11,8 @@ Outline and pins
 
 The outline is a 2:1 rectangle, long side east-west, sized at each floorplan so that cells and
 macros fill 54% of the core. It therefore follows the synthesized area, and the LEF abstract of the
-build that you take is the reference. The clock-tree database of 2026-12-20 04:46 UTC has a die of
-231.66 x 115.83 um with its origin at the lower left corner, and a core of 227.34 x 111.51 um inset by
+build that you take is the reference. The final database of run ``second-pass`` has a die of
+232.74 x 116.37 um with its origin at the lower left corner, and a core of 228.42 x 112.05 um inset by
 2.16 um on every side.
 
 Each group of pins is placed within a fixed stretch of its edge, on M4 along the west and east edges

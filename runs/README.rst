@@ -54,6 +54,12 @@ cts-5        eff14e8  clock tree   +1.68     0         +9.52     not run    not 
                                                                             run
 grt-5        eff14e8  global       -0.55     -0.55     +10.01    0          not    11,480
                       route                                                 run
+droute-5     eff14e8  detailed     +3.7      0         +0.90     0 at       0      11,480
+                      route,                                     global
+                      extracted                                  route
+second-pass  eff14e8  sign-off     +3.7      0         +0.9      0 at       see    11,370
+                      of the                                     global     record
+                      final GDS                                  route
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records
@@ -64,5 +70,7 @@ Records
 - ``clock-and-route.rst``: the clock tree with the SRAM clocks at the register mean, and the first
   global route.
 - ``first-pass.rst``: scan chains, port-register balancing, routing, GDS and the whole sign-off.
+- ``second-pass.rst``: the stitcher's wait for the point port, the index-cache gap, port-register
+  balancing by the constraints' measure, the ECO stage's first failure, and the whole sign-off.
 - ``signoff.csv``: written by ``signoff run --record`` (``RECORD=1 make signoff``) in run
-  ``first-pass``; the sign-off check ``record`` compares later runs with it.
+  ``second-pass``; the sign-off check ``record`` compares later runs with it.

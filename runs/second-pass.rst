@@ -92,11 +92,56 @@ since the sign-off of its tree would have missed the port-register skew as drout
 Detailed route and sign-off
 ---------------------------
 
-The detailed route of grt-5 (droute-5) and the sign-off of its final database were running when
-this record was first written.
+droute-5 (``make route`` on grt-5, fourteen threads) took 59 min and peaked at 27.5 GB. The
+iterations left 17,714, 1,947, 1,042, 21 and then no marker, so the router stopped after its fifth
+iteration. With extracted parasitics, setup at SS is +3.7 ps and hold at FF +0.9 ps. The final stage
+filled the rows, wrote the database and netlists, and streamed the GDS (the per-layer via check
+passed).
+
+``make signoff`` (``RECORD=1``, twelve threads) ran every sign-off group on this layout, at commit
+``eff14e8``. The verdict was SIGNOFF FAIL with 23 checks passed, but every fail was one line::
+
+    fail pending/hold/*: nothing fails under the pending row tessellator:slack:hold/*: remove the row
+
+and the same for the first pass's rows on slew, port skew and the router marker. The checks
+themselves passed, and the four rows are removed. Mutants stayed open at 25 of 30.
+
+====================== ======= =========================================================================
+Check                  Result  Figure or first miss
+====================== ======= =========================================================================
+lock, design, size     pass
+bench, coverage, goals pass    quad64 8,295 cycles, latency 28 with no spread, point rate 4.000
+mutants                open    25 of 30 (26 needed), the same five survivors
+gatesim                pass    24 of 24 runs on the synthesized and the final netlist
+equiv, structure       pass    compared with scan_en and test_mode low
+crossings              pass    10 of 10
+corners, parasitics    pass
+sdc, constrained       pass
+exceptions             pass
+slack                  pass    setup +3.7 ps at SS in func, hold +0.9 ps at FF; stale pending row only
+clocks                 pass    port skew 27.2 ps against 47.15 ps; stale pending row only
+electrical             pass    stale pending row only
+placement, macros      pass
+power                  pass    31.0 mW on the bench workload
+lvs                    pass    pins traced through the GDS; the kit has no device deck
+rtl                    pass    2 of 38,775 points rest on 20,000 random cycles (reciprocal multiplier)
+grid, ir               pass    drop 0.91% (6.3 mV), fed only at the 84 and 63 M8 crossings
+routing                pass    no marker; stale pending row only
+drc                    pass    on 58 of the die's 288 windows; 24,564 markers in rules that stock blocks break too are not judged
+record                 n/a     23 figures written to ``runs/signoff.csv``
+====================== ======= =========================================================================
+
+Placed cells 79,622 (62,838 logic), cell area 11,370 um2, wire 369,179 um, 722,228 vias.
+
+The project's own checks passed: floorplan 19 of 19 (57.8% placed utilization), largest flop fanout
+23, SLVT 4.38% of 79,582 cells, the four-state reset run on the RTL and on the final netlist, the
+scan shift through all eight chains (578 s), the hand-off reports at SS and FF, and every SRAM
+within its power budget (at most 1.05 mW, ``fakeram7_256x32``, against 2 mW).
 
 Not run or not finished
 -----------------------
 
 - The ECO stage's detailed route has not run to the end on any database.
 - The sign-off of droute-4 was not run; droute-4 was stopped.
+- The sign-off was not run again after the stale pending rows were removed.
+
