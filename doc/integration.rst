@@ -99,17 +99,17 @@ under the build folder, with the latency of every SRAM pin, the clock-to-output 
 output and the first cell behind every input. A latency there is the clock arrival at the pin,
 midway between its early and late arrival under the 5% derates.
 
-The figures below come from the clock-tree database of 2026-12-20 04:46 UTC with placement
-parasitics, in ps. They are estimates, and the routed block's own report replaces them.
+The figures below come from the final database of run ``second-pass`` with extracted parasitics,
+in ps.
 
 ============ ===================== ===== ======================= =======================
 Clock        Sinks                 Count Slow min / mean / max   Fast min / mean / max
 ============ ===================== ===== ======================= =======================
-``core_clk`` registers             12153 368.0 / 416.8 / 500.3   208.4 / 237.6 / 303.7
-``core_clk`` west port registers   220   405.8 / 420.0 / 500.3   236.4 / 239.9 / 303.7
-``core_clk`` east port registers   233   406.7 / 414.0 / 435.6   232.4 / 237.0 / 250.2
-``core_clk`` SRAM clock pins       7     394.4 / 401.8 / 413.9   221.7 / 226.5 / 233.7
-``apb_clk``  registers             182   130.0 / 131.2 / 132.7   68.5 / 69.8 / 71.6
+``core_clk`` registers             12374 312.3 / 396.4 / 476.8   182.9 / 229.3 / 292.9
+``core_clk`` west port registers   220   380.7 / 387.3 / 398.7   220.0 / 223.9 / 230.8
+``core_clk`` east port registers   234   377.9 / 390.9 / 403.2   221.3 / 226.1 / 231.7
+``core_clk`` SRAM clock pins       7     373.5 / 381.6 / 396.0   214.1 / 218.3 / 224.9
+``apb_clk``  registers             182   113.2 / 114.9 / 118.7   60.9 / 62.8 / 66.2
 ============ ===================== ===== ======================= =======================
 
 The clock-to-output arrival, from the clock edge at the clock pin to the output pin, is:
@@ -117,10 +117,10 @@ The clock-to-output arrival, from the clock edge at the clock pin to the output 
 ============================== ======================= =======================
 Outputs                        Slow, early to late     Fast, early to late
 ============================== ======================= =======================
-``patch_ready``                620.9 to 715.1          365.0 to 414.4
-``point_*`` (150 bits)         497.1 to 726.6          279.8 to 395.0
-``tri_*`` (66 bits)            511.7 to 671.8          286.9 to 370.5
-``apb_*`` (34 bits)            238.8 to 303.7          127.2 to 158.2
+``patch_ready``                500.0 to 576.8          279.1 to 319.5
+``point_*`` (150 bits)         477.4 to 671.0          270.5 to 367.4
+``tri_*`` (66 bits)            474.2 to 609.0          268.0 to 333.8
+``apb_*`` (34 bits)            226.7 to 315.0          122.2 to 159.9
 ============================== ======================= =======================
 
 Port timing
@@ -161,9 +161,9 @@ gates pass the clock while ``scan_en`` or ``test_mode`` is high. Every flop but 
 synchronizers is scanned, in eight chains stitched by placement:
 
 ======== ============ ===================================
-Chain    Clock        Registers (04:46 UTC database)
+Chain    Clock        Registers (run ``second-pass``)
 ======== ============ ===================================
-0 to 6   ``core_clk`` 1,735 to 1,738 each
+0 to 6   ``core_clk`` 1,767 to 1,769 each
 7        ``apb_clk``  180
 ======== ============ ===================================
 
