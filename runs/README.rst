@@ -60,6 +60,9 @@ droute-5     eff14e8  detailed     +3.7      0         +0.90     0 at       0   
 second-pass  eff14e8  sign-off     +3.7      0         +0.9      0 at       see    11,370
                       of the                                     global     record
                       final GDS                                  route
+second-pass  4472e4d  sign-off     +3.7      0         +0.9      0 at       see    11,370
+-2                    again                                      global     record
+                                                                 route
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records

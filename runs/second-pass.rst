@@ -138,10 +138,18 @@ The project's own checks passed: floorplan 19 of 19 (57.8% placed utilization), 
 scan shift through all eight chains (578 s), the hand-off reports at SS and FF, and every SRAM
 within its power budget (at most 1.05 mW, ``fakeram7_256x32``, against 2 mW).
 
+Run again once the four rows were gone (``scripts/signoff.sh`` at commit ``4472e4d``, the same
+layout), the command gave::
+
+    SIGNOFF OPEN tessellator (not signed off): 28 passed; open: mutants; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
+``record`` passed, 25 of 25 figures against ``runs/signoff.csv``, and the project's own checks
+passed again, 10 of 10.
+
 Not run or not finished
 -----------------------
 
 - The ECO stage's detailed route has not run to the end on any database.
 - The sign-off of droute-4 was not run; droute-4 was stopped.
-- The sign-off was not run again after the stale pending rows were removed.
 

@@ -6,9 +6,10 @@ FP32 factors one per cycle, walks the domain points of each ring on four lanes, 
 rings into triangles, one a cycle. Points and triangle indices leave on two valid/ready streams to
 domain-shader launch. Seven SRAM macros hold the factors, the rings and the point indices.
 
-The block is **not signed off**. The second full pass (RTL of f8d0382, flow of eff14e8) meets every
-timing, layout and electrical check of the sign-off; the one check that stays open is the mutant
-score, 25 of 30 against 26, listed in `signoff/pending` with the reason. Small patches also miss the
+The block is **not signed off**: the sign-off command gives SIGNOFF OPEN, 28 checks passed. The
+second full pass (RTL of f8d0382, flow of eff14e8) meets every timing, layout and electrical check;
+the one check that stays open is the mutant score, 25 of 30 against 26, listed in `signoff/pending`
+with the reason. Small patches also miss the
 triangle rate; see [Status](#status).
 
 ![layout by unit](runs/second-pass/layout.png)
@@ -81,9 +82,10 @@ cycles. Open items are listed in `signoff/pending`. In short:
 - Small patches miss the triangle rate: 0.265 triangles a cycle for quads with every factor at 2
   and 0.193 for tris, because the acceptance rule takes the next patch only after the last beat of
   the one ahead (R31). The fix is a new acceptance rule and is not built.
-- The second pass's sign-off run ended SIGNOFF FAIL only because four rows of `signoff/pending`
-  from the first pass (hold, slew, port skew, the router marker) named misses that no longer fail;
-  the checks themselves passed, and the rows are removed. The fixes were a slew repair at global
+- The second pass's first sign-off run ended SIGNOFF FAIL only because four rows of
+  `signoff/pending` from the first pass (hold, slew, port skew, the router marker) named misses that
+  no longer fail. With the rows removed, the run on the same layout gave SIGNOFF OPEN with 28
+  checks passed and only the mutants open (run second-pass, `runs/second-pass.rst`). The fixes were a slew repair at global
   route with `test_mode` free, the port-register balancing measured as the constraints measure the
   mean, and the 0.48 um gap between the index-cache macros (R38).
 - The mutant score is 25 of 30 against a bar of 26. Three survivors fall under the sign-off
