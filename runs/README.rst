@@ -61,7 +61,7 @@ second-pass  eff14e8  sign-off     +3.7      0         +0.9      0 at       see 
                       of the                                     global     record
                       final GDS                                  route
 second-pass  4472e4d  sign-off     +3.7      0         +0.9      0 at       see    11,370
--2                    again                                      global     record
+                      again                                      global     record
                                                                  route
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
