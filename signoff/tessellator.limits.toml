@@ -95,3 +95,9 @@ max = 30
 figure = "first_point_latency_spread"
 value = "bench_max_first_point_latency - bench_min_first_point_latency"
 max = 0
+
+# Outline at RTL freeze: 2:1 at 54% starting utilization, 232.74 x 116.37 um
+[[goal]]
+figure = "die_area_um2"
+min = 27000
+max = 27100

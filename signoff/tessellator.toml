@@ -28,8 +28,8 @@ name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
 # Scan ports in func
-# The limits budget the scan ports only in shift. In func they are ports of the block all the same, so
-# each takes its domain's budget: chain 7 the APB port's, the others the point and triangle ports'.
+# No functional budget is set for the scan ports. The block closes them in func to its own choice, so
+# each takes the budget of its clock domain: chain 7 the APB port's, the others the point and triangle ports'.
 [[timing.port]]
 name = ["scan_in[7]", "scan_out[7]"]
 modes = ["func"]
