@@ -22,7 +22,21 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_J
 SETUP = flow/setup.tcl
 SDC = constraints/tessellator.sdc
 
-.PHONY: synth floorplan place cts grt route eco ci-flow check-floorplan clean ci check-scan check-xcheck-netlist signoff
+.PHONY: synth floorplan place cts grt route eco ci-flow check-floorplan clean ci check-scan check-xcheck-netlist signoff \
+	FORCE
+
+# Content stamps
+# A checkout gives every file a new date, so each stage depends on a stamp of its inputs instead of the
+# files. The stamp holds the hash and name of every input and the stage's settings, and is rewritten only
+# when these change. A stage takes the rule $(STAMPS)/NAME: INPUTS, with $(STAMPS)/NAME: settings = ...
+# where a variable changes its result, and depends on $(STAMPS)/NAME and on the earlier stage's database.
+# The update runs in $(shell), so that make -n updates the stamps too and lists only the stages to run.
+STAMPS = $(BUILD)/stamps
+$(STAMPS)/%: FORCE
+	+$(shell mkdir -p $(@D) && { echo 'settings: $(settings)'; sha256sum $(sort $(filter-out FORCE,$^)); } > $@.new \
+		&& if cmp -s $@.new $@; then rm $@.new; \
+		elif [ -f $@ ]; then echo "stamp: $* changed:" $$(diff $@ $@.new | sed -n 's/^> \(settings\):.*/\1/p; s/^> [0-9a-f]*  //p') >&2; mv $@.new $@; \
+		else echo "stamp: $* is new" >&2; mv $@.new $@; fi)
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -30,27 +44,34 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 
 # Synthesis
-$(BUILD)/1_synth.v: $(DESIGN_JSON) $(RTL) flow/config.mk
+$(STAMPS)/synth: $(DESIGN_JSON) $(RTL) flow/config.mk $(SDC)
+$(STAMPS)/synth: settings = $(DONT_USE)
+$(BUILD)/1_synth.v: $(STAMPS)/synth
 	rm -f $(BUILD)/1_* $(BUILD)/clock_period.txt
 	$(ORFS) $(BUILD)/1_2_yosys.v
 	cp $(BUILD)/1_2_yosys.v $@
 
 # Floorplan and power grid
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(SETUP) flow/floorplan.tcl
+$(STAMPS)/floorplan: $(SETUP) flow/floorplan.tcl
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_1_floorplan.log
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/2_1_floorplan.odb $(SETUP) flow/pdn.tcl
+$(STAMPS)/pdn: $(SETUP) flow/pdn.tcl
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_1_floorplan.odb $(STAMPS)/pdn
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/2_2_pdn.log
 
 # Placement
-$(BUILD)/3_1_global.odb: $(BUILD)/2_floorplan.odb $(SETUP) $(SDC) flow/place.tcl flow/scan.tcl
+$(STAMPS)/global: $(SETUP) $(SDC) flow/place.tcl flow/scan.tcl
+$(BUILD)/3_1_global.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/global
 	PLACE_STEP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_1_global.log
 
-$(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb $(SETUP) $(SDC) flow/place.tcl
+$(STAMPS)/detail: $(SETUP) $(SDC) flow/place.tcl
+$(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb $(STAMPS)/detail
 	PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_2_detail.log
 
 # Clock tree
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/cts.tcl
+$(STAMPS)/cts: $(SETUP) $(SDC) flow/cts.tcl
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
 
 # Checks
@@ -70,14 +91,16 @@ ci:
 	scripts/ci.sh
 
 # Global route
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/route.tcl
+$(STAMPS)/grt: $(SETUP) $(SDC) flow/route.tcl
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt
 	@mkdir -p $(BUILD)/reports
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log
 
 grt: $(BUILD)/5_1_grt.odb
 
 # Detailed route
-$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(SETUP) $(SDC) flow/detail_route.tcl
+$(STAMPS)/route: $(SETUP) $(SDC) flow/detail_route.tcl
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
 
 route: $(BUILD)/5_2_route.odb
@@ -100,7 +123,8 @@ check-xcheck-netlist: $(XCHECK_DB)
 	scripts/xcheck.sh --netlist $(XCHECK_DB)
 
 # Hold ECO on the routed database
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(SETUP) $(SDC) flow/eco.tcl
+$(STAMPS)/eco: $(SETUP) $(SDC) flow/eco.tcl
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
 
 eco: $(BUILD)/5_3_eco.odb

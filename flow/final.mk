@@ -22,7 +22,9 @@ handoff: $(HANDOFF)/tessellator.lef $(HANDOFF)/tessellator.v $(HANDOFF)/tessella
 # The final stage takes the detailed route as it is. ROUTED=$(BUILD)/5_3_eco.odb puts the ECO stage in
 # between when sign-off finds misses that it repairs.
 ROUTED ?= $(BUILD)/5_2_route.odb
-$(BUILD)/6_final.odb: $(ROUTED) $(SETUP) $(SDC) flow/final.tcl
+$(STAMPS)/final: $(SETUP) $(SDC) flow/final.tcl
+$(STAMPS)/final: settings = ROUTED=$(ROUTED) PARASITICS=$(PARASITICS)
+$(BUILD)/6_final.odb: $(ROUTED) $(STAMPS)/final
 	@mkdir -p $(BUILD)/logs
 	ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
@@ -36,7 +38,8 @@ $(BUILD)/objects/klayout.lyt: $(KIT)/KLayout/asap7.lyt
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
 # The kit ships no layout for the SRAMs, so their cells stay empty in the stream.
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/objects/klayout.lyt flow/check_gds.py
+$(STAMPS)/gds: flow/check_gds.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/objects/klayout.lyt $(STAMPS)/gds
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tessellator -rd in_def=$(BUILD)/6_final.def \
 		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 		-rd tech_file=$(BUILD)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
@@ -44,15 +47,18 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/objects/klayout.lyt flow/che
 		-rd tech_file=$(BUILD)/objects/klayout.lyt -r flow/check_gds.py 2>&1 | tee $(BUILD)/logs/6_gds_check.log
 
 # Hand-off views
-$(HANDOFF)/tessellator_%.lib $(HANDOFF)/tessellator_%.spef: $(BUILD)/6_final.odb $(SETUP) $(SDC) flow/handoff.tcl
+$(STAMPS)/handoff: $(SETUP) $(SDC) flow/handoff.tcl
+$(STAMPS)/handoff: settings = PARASITICS=$(PARASITICS)
+$(HANDOFF)/tessellator_%.lib $(HANDOFF)/tessellator_%.spef: $(BUILD)/6_final.odb $(STAMPS)/handoff
 	HANDOFF_CORNER=$* SIGNOFF_MODE=func PARASITICS=$(PARASITICS) $(OPENROAD) flow/handoff.tcl 2>&1 \
 		| tee $(BUILD)/logs/handoff_$*.log
 
-$(HANDOFF)/tessellator_%.sdc: $(HANDOFF)/tessellator_slow.spef $(HANDOFF)/tessellator_fast.spef $(SETUP) $(SDC) \
-		flow/handoff_sdc.tcl
+$(STAMPS)/handoff_sdc: $(SETUP) $(SDC) flow/handoff_sdc.tcl
+$(HANDOFF)/tessellator_%.sdc: $(HANDOFF)/tessellator_slow.spef $(HANDOFF)/tessellator_fast.spef $(STAMPS)/handoff_sdc
 	SIGNOFF_MODE=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*_sdc.log
 
-$(HANDOFF)/tessellator.lef: $(BUILD)/6_final.odb $(SETUP) flow/abstract.tcl
+$(STAMPS)/abstract: $(SETUP) flow/abstract.tcl
+$(HANDOFF)/tessellator.lef: $(BUILD)/6_final.odb $(STAMPS)/abstract
 	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/logs/handoff_lef.log
 
 $(HANDOFF)/tessellator.v: $(BUILD)/6_final.v

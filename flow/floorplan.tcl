@@ -19,24 +19,21 @@ foreach inst [$block getInsts] {
 }
 puts [format "Cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size a 2:1 outline at 54% utilization
-# The die height h solves (2h - 2m)(h - 2m) = core area, so that the die rather than the core is 2:1.
-set utilization 0.54
+# Frozen outline
+# The 2:1 die is fixed from RTL freeze on, so a later netlist fits into it and only the utilization moves.
+set die_width 232.74
+set die_height 116.37
 set margin 2.16
-set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(6 * $margin + sqrt(4 * $margin ** 2 + 8 * $core_area)) / 4}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round((2 * $core_height + 2 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, %.1f%% utilization" \
-  $die_width $die_height $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "Starting utilization %.1f%% of the core, macros included" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Find macros by master
 proc macros_of {master_name} {

@@ -34,18 +34,30 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 puts "Checking $placed_file against $floorplan_file"
 
-# Outline and utilization at the floorplan
+# Frozen outline
+# Both databases must have it, at the origin.
+set die_width 232.74
+set die_height 116.37
 set fp_block [[$floorplan_db getChip] getBlock]
+set fp_die [$fp_block getDieArea]
+set frozen [list 0 0 [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+set die_ok [expr {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] eq $frozen &&
+  [list [$fp_die xMin] [$fp_die yMin] [$fp_die xMax] [$fp_die yMax]] eq $frozen}]
+verdict "die size" $die_ok [format "die %.3f x %.3f um, at the floorplan %.3f x %.3f um, frozen at %.3f x %.3f um" \
+  [um [$die dx]] [um [$die dy]] [um [$fp_die dx]] [um [$fp_die dy]] $die_width $die_height]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict aspect [expr {abs($aspect - 2) <= 0.002}] [format "width to height %.4f, 2:1 expected" $aspect]
+
+# Utilization at the floorplan
+# Reported only: the outline is fixed, so the utilization follows the netlist.
 set area 0.0
 foreach inst [$fp_block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set utilization [expr {100 * $area / ($core_width * $core_height)}]
-verdict utilization [expr {abs($utilization - 54) <= 0.5}] [format "%.2f%% of the core at the floorplan, target 54%%" $utilization]
-set aspect [expr {double([$die dx]) / [$die dy]}]
-verdict outline [expr {abs($aspect - 2) <= 0.002}] [format "die %.3f x %.3f um, aspect %.4f" [um [$die dx]] [um [$die dy]] $aspect]
+puts [format "Starting utilization %.2f%% of the core at the floorplan, macros included" \
+  [expr {100 * $area / ($core_width * $core_height)}]]
 
 # Macros by master
 set expected {

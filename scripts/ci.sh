@@ -3,52 +3,72 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${NUM_CORES:-6}
+threads=${NUM_CORES:-4}
+jobs=${SIGNOFF_JOBS:-4}
+build=${BUILD:-build/tessellator}
 out=build/ci
 mkdir -p "$out"
+rm -f "$out"/*.log "$out"/*.status "$out"/times.txt
+started=$(date +%s)
+declare -A pids
 passed=0
 failed=0
 
-# record one check's result
-check() {
+# start one check in the background
+# Its output goes to build/ci/NAME.log and its exit status, with its start and end, to build/ci/NAME.status.
+start() {
   local name=$1
   shift
-  echo "ci: running $name"
-  if "$@" > "$out/$name.log" 2>&1; then
-    echo "ci: $name passed"
-    passed=$((passed + 1))
-  else
-    echo "ci: $name FAILED, last lines of $out/$name.log:"
-    tail -20 "$out/$name.log"
-    failed=$((failed + 1))
-  fi
+  echo "ci: $name starts at $(( $(date +%s) - started )) s"
+  (
+    begin=$(date +%s)
+    "$@" > "$out/$name.log" 2>&1
+    status=$?
+    echo "$status $(( begin - started )) $(( $(date +%s) - started ))" > "$out/$name.status"
+  ) &
+  pids[$name]=$!
 }
 
-# start the function checks beside the flow
-echo "ci: function checks and the flow start side by side"
-signoff run signoff/tessellator.toml --only lock,design,bench,goals,coverage,mutants \
-  -j 4 --out build/ci-function > "$out/function.log" 2>&1 &
-function_pid=$!
+# wait for checks and record each result
+finish() {
+  local name status begin end
+  for name in "$@"; do
+    wait "${pids[$name]}"
+    read -r status begin end < "$out/$name.status" || status=missing
+    echo "$name $begin $end" >> "$out/times.txt"
+    if [ "$status" = 0 ]; then
+      echo "ci: $name passed, $begin to $end s"
+      passed=$((passed + 1))
+    else
+      echo "ci: $name FAILED (exit $status), $begin to $end s, last lines of $out/$name.log:"
+      tail -20 "$out/$name.log"
+      failed=$((failed + 1))
+    fi
+  done
+}
 
-check model python3 model/selfcheck.py
-check xcheck scripts/xcheck.sh
-check flow make ci-flow NUM_CORES="$threads"
-check fanout env DB=build/tessellator/3_place.odb openroad -no_init -exit scripts/check_fanout.tcl
-check slvt env DB=build/tessellator/3_place.odb openroad -no_init -exit scripts/check_slvt.tcl
-check early signoff run signoff/tessellator.toml --early build/tessellator/3_place.odb --out build/ci-early
+# start the function checks, the model and the flow side by side
+# signoff exits 0 on PASS, PARTIAL, or OPEN with every miss listed in signoff/pending.
+start function signoff run signoff/tessellator.toml --only lock,design,coverage,mutants \
+  -j "$jobs" --out build/ci-function
+start model python3 model/selfcheck.py
+start xcheck scripts/xcheck.sh
+start flow make ci-flow NUM_CORES="$threads"
 
-echo "ci: waiting for the function checks"
-# signoff exits 0 on PASS, PARTIAL, or OPEN with every miss listed in signoff/pending
-wait "$function_pid"
-status=$?
-cat "$out/function.log"
-if [ "$status" -eq 0 ]; then
-  echo "ci: function passed"
-  passed=$((passed + 1))
-else
-  echo "ci: function FAILED"
-  failed=$((failed + 1))
-fi
+# check the placed database once the flow is through
+# The goals include the frozen outline, which the placement check measures on a layout database, so the
+# bench and its goals run here, on the placed database.
+finish flow
+start fanout env DB="$build/3_place.odb" openroad -no_init -threads 1 -exit scripts/check_fanout.tcl
+start slvt env DB="$build/3_place.odb" openroad -no_init -threads 1 -exit scripts/check_slvt.tcl
+start early signoff run signoff/tessellator.toml --early "$build/3_place.odb" -j "$jobs" --out build/ci-early
+start goals signoff run signoff/tessellator.toml --only bench,placement,goals -D odb="$build/3_place.odb" \
+  -j "$jobs" --out build/ci-goals
 
+finish model xcheck fanout slvt early function goals
+for name in function goals; do
+  cat "$out/$name.log"
+done
+echo "ci: $(( $(date +%s) - started )) s in all"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,9 +2,14 @@ include = "signoff/tessellator.limits.toml"
 design = "design.json"
 patience = 4
 
+# Layout database
+# CI gives the placed database with -D odb=..., so that the outline goal is judged before routing.
+[vars]
+odb = "build/tessellator/6_final.odb"
+
 [files]
 synth = "build/tessellator/1_synth.v"
-odb = "build/tessellator/6_final.odb"
+odb = "$odb"
 gds = "build/tessellator/6_final.gds"
 
 [[mode]]

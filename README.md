@@ -53,14 +53,16 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state reset check, `signoff run --only lock,design,bench,goals,coverage,mutants`, the flow through detailed placement with the floorplan, fanout and SLVT checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model self-check, four-state reset check, `signoff run --only lock,design,coverage,mutants`, the flow through detailed placement with the floorplan, fanout and SLVT checks, then `signoff run --early` and `signoff run --only bench,placement,goals` on the placed database (the goals include the die area), with each check's start and end in `build/ci/times.txt` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stage by stage, databases in `build/tessellator/` |
 | `make handoff` | the hand-off views: abstract LEF, Liberty at SS and FF, SPEF, netlists, SDC per mode |
 | `make signoff` | the flow to GDS, then `signoff run signoff/tessellator.toml` with every group beside the project's own checks (`scripts/signoff.sh`) |
 | `make check-scan`, `make check-xcheck-netlist` | the scan shift through every chain and the four-state reset run, on the final netlist |
 | `python3 model/gen_cases.py` | regenerates the bench's expected streams from the model |
 
-`build/` may be a link to a folder of your own; every stage rebuilds from the committed files.
+`build/` may be a link to a folder of your own; every stage rebuilds from the committed files. A stage
+reruns when the content of its inputs or its settings changes, not their dates, so a new checkout over
+an existing build folder rebuilds only what changed.
 
 ## Documents
 
