@@ -477,11 +477,11 @@ The seven macros cover 4,595 um2.
 Floorplan
 ~~~~~~~~~
 
-The outline is a 2:1 rectangle, long side east-west, sized so that cells and macros fill 54% of the
-core at the floorplan. With the trial netlist's 9,095 um2 of cells (run ``trial-2``) and the 4,595 um2
-of macros, the core needs about 25,300 um2, and the flow gives a core of 227.3 x 111.5 um in a die of
-231.7 x 115.8 um. The plan's rules were written for core heights of 89 to 99 um, and the 84 um macro
-columns flush north now leave a band of about 27 um below them. Macros are placed by fractions of the core width, flush with the north edge,
+The outline is frozen at a 2:1 die of 232.74 x 116.37 um (27,084 um2), long side east-west, with a
+core of 228.42 x 112.05 um inside a 2.16 um margin. It is the die of run ``second-pass``, where cells
+and macros filled 54% of the core at the floorplan, and later RTL changes must fit into it. The
+floorplan prints the starting utilization of each netlist. The 84 um macro columns flush north leave
+a band of about 27 um below them. Macros are placed by fractions of the core width, flush with the north edge,
 in R0 or MY only, and their M1 to M4 obstruction leaves M5 to M7 free for routing across them.
 Routing uses M1 to M7.
 
