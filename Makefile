@@ -84,6 +84,7 @@ route: $(BUILD)/5_2_route.odb
 
 # Fill, GDS and hand-off views
 include flow/final.mk
+include flow/handoff.mk
 
 # Scan shift through every chain
 SCAN_DB ?= $(BUILD)/6_final.odb

@@ -8,41 +8,45 @@ Ports
 -----
 
 All data ports are valid/ready. A transfer takes place at a rising edge of ``core_clk`` where valid and
-ready are both high. Every output is driven from a register.
+ready are both high. Every output is driven from a register. Once ``point_valid`` or ``tri_valid`` is
+high, it and the data of its port hold until the transfer. Data outputs are not reset, so they hold
+their last value while valid is low and are unknown after power-up. The reset column gives the value
+from the third edge of the port's clock after its domain's reset is asserted (the first edge in
+``test_mode``).
 
-================== ===== ====== ========= ===========================================================
-Port               Width Dir    Clock     Use
-================== ===== ====== ========= ===========================================================
-core_clk           1     in               datapath clock, 943 ps
-core_rst_n         1     in     any       core reset, active low, synchronized inside
-patch_valid        1     in     core_clk  a patch word is offered
-patch_ready        1     out    core_clk  the block takes it at this edge
-patch_data         256   in     core_clk  patch word
-point_valid        1     out    core_clk  a point beat is offered
-point_ready        1     in     core_clk  the launch logic takes it
-point_data         128   out    core_clk  one (u, v) pair per lane
-point_mask         4     out    core_clk  lane carries a point
-point_last         1     out    core_clk  last beat of the patch
-point_patch_id     16    out    core_clk  patch ID of the beat
-tri_valid          1     out    core_clk  a triangle or segment is offered
-tri_ready          1     in     core_clk  the launch logic takes it
-tri_data           64    out    core_clk  three indices and the patch ID
-tri_last           1     out    core_clk  last triangle or segment of the patch
-apb_clk            1     in               register clock, 10 ns, asynchronous
-apb_rst_n          1     in     any       register reset, active low, synchronized inside
-apb_psel           1     in     apb_clk   APB select
-apb_penable        1     in     apb_clk   APB access phase
-apb_pwrite         1     in     apb_clk   APB write
-apb_paddr          12    in     apb_clk   byte address
-apb_pwdata         32    in     apb_clk   write data
-apb_prdata         32    out    apb_clk   read data
-apb_pready         1     out    apb_clk   access completes
-apb_pslverr        1     out    apb_clk   unmapped address
-scan_en            1     in     any       scan shift enable
-test_mode          1     in     any       test mode: reset bypass, macros disabled
-scan_in            8     in     core_clk  chain inputs (chain 7 on apb_clk)
-scan_out           8     out    core_clk  chain outputs, low in the RTL until chains are stitched
-================== ===== ====== ========= ===========================================================
+================== ===== ====== ========= ========= ==================================================
+Port               Width Dir    Clock     Reset     Use
+================== ===== ====== ========= ========= ==================================================
+core_clk           1     in                         datapath clock, 943 ps
+core_rst_n         1     in     any                 core reset, active low, synchronized inside
+patch_valid        1     in     core_clk            a patch word is offered
+patch_ready        1     out    core_clk  0         the block takes it at this edge
+patch_data         256   in     core_clk            patch word
+point_valid        1     out    core_clk  0         a point beat is offered
+point_ready        1     in     core_clk            the launch logic takes it
+point_data         128   out    core_clk  held      one (u, v) pair per lane
+point_mask         4     out    core_clk  held      lane carries a point
+point_last         1     out    core_clk  held      last beat of the patch
+point_patch_id     16    out    core_clk  held      patch ID of the beat
+tri_valid          1     out    core_clk  0         a triangle or segment is offered
+tri_ready          1     in     core_clk            the launch logic takes it
+tri_data           64    out    core_clk  held      three indices and the patch ID
+tri_last           1     out    core_clk  held      last triangle or segment of the patch
+apb_clk            1     in                         register clock, 10 ns, asynchronous
+apb_rst_n          1     in     any                 register reset, active low, synchronized inside
+apb_psel           1     in     apb_clk             APB select
+apb_penable        1     in     apb_clk             APB access phase
+apb_pwrite         1     in     apb_clk             APB write
+apb_paddr          12    in     apb_clk             byte address
+apb_pwdata         32    in     apb_clk             write data
+apb_prdata         32    out    apb_clk   0         read data, zero after a write
+apb_pready         1     out    apb_clk   0         access completes
+apb_pslverr        1     out    apb_clk   0         unmapped address
+scan_en            1     in     any                 scan shift enable
+test_mode          1     in     any                 test mode: reset bypass, macros disabled
+scan_in            8     in     core_clk            chain inputs (chain 7 on apb_clk)
+scan_out           8     out    core_clk            chain outputs, low in the RTL until chains are stitched
+================== ===== ====== ========= ========= ==================================================
 
 Patch word
 ~~~~~~~~~~
@@ -61,6 +65,11 @@ Bits       Field
 211:210    partitioning: 0 integer, 1 pow2, 2 fractional odd, 3 fractional even
 255:212    ignored
 ========== =================================================================
+
+A tri patch reads slots 0, 1, 2 and 4, a quad patch all six, and an isoline slots 0 (density) and 1
+(detail). The other slots are ignored. A patch is culled when its domain is 3 or a slot that it reads
+holds a NaN, a zero or a value with the sign bit set (``-0.0`` included). Infinities and denormals are
+not culled, and are clamped as the specification describes.
 
 Point beat
 ~~~~~~~~~~
@@ -101,11 +110,13 @@ in either stream.
 Registers
 ---------
 
-The register port is APB with a 12-bit byte address. Accesses complete with no wait state, except a
-counter read while a snapshot is in progress (below). Only the listed byte addresses are mapped. Reads of
-unmapped addresses return zero and writes to them are dropped, both with ``apb_pslverr`` high. SNAP
-reads as zero. Writes to read-only registers are
-dropped without an error.
+The register port is APB3 with a 12-bit byte address and no ``pstrb`` or ``pprot``, so every write
+is a whole word. Accesses complete with no wait state, except a counter read while a snapshot is in
+progress (below). Only the listed byte addresses are mapped, so an address that is not a multiple of
+four is unmapped. Reads of unmapped addresses return zero and writes to them are dropped, both with
+``apb_pslverr`` high. SNAP reads as zero. Writes to read-only registers are dropped without an error.
+Bits that the table does not list read as zero, and CTRL ignores write data bits 31:2. A CTRL write
+reads back at once, while the core takes the new word a few cycles later (see below).
 
 .. list-table::
    :header-rows: 1
@@ -124,9 +135,9 @@ dropped without an error.
    * - 0x004
      - STATUS
      - RO
-     - [0] IDLE: no patch in the core; [1] CORE_WAIT: core in reset or waiting for the control
-       word; [2] SNAP_BUSY
-     -
+     - [0] IDLE: no patch in the core and nothing waiting at either output port; [1] CORE_WAIT:
+       core in reset or waiting for the control word; [2] SNAP_BUSY
+     - SNAP_BUSY 0; IDLE and CORE_WAIT follow the core
    * - 0x008
      - SNAP
      - WO
@@ -160,7 +171,8 @@ dropped without an error.
 
 The counters count in the core, wrap at 2^32 and are cleared by a core reset. The four counter
 registers read the copy that the APB side took at the last completed snapshot, and read zero after an
-APB reset until the first snapshot completes.
+APB reset until the first snapshot completes. IDLE and CORE_WAIT pass two ``apb_clk`` flops, so they
+show the core as it was two to three ``apb_clk`` edges earlier.
 
 Where requests meet
 -------------------
@@ -177,6 +189,18 @@ Snapshot
     for its control word (after a core reset) the snapshot is abandoned, SNAP_BUSY falls and the read
     completes at once with the old copy.
 
+Snapshot against counting
+    The core copies all four counters at one ``core_clk`` edge. An event reaches its counter some
+    edges after the edge at which it happens: a point transfer one edge later, an accept and a
+    triangle transfer two, and the cull of a patch three. An event closer to the copy than that is
+    counted in the next snapshot, so one snapshot can hold a culled patch in PATCHES but not yet in
+    CULLED.
+
+Two control writes
+    Successive APB accesses are at least two ``apb_clk`` cycles apart, far longer than the few
+    ``core_clk`` cycles that the core needs to take a word, so the core takes every CTRL write, in
+    order.
+
 First cycle after a core reset
     ``patch_ready`` stays low until the core has taken a control toggle, which takes a few ``apb_clk``
     cycles. A patch offered in the first cycle after the reset ends is taken once ``patch_ready``
@@ -186,7 +210,9 @@ First cycle after an APB reset
     ``apb_pready`` is low while the APB reset is asserted. An access whose setup phase is the first
     cycle after it ends completes with no wait state and sees reset values. An access whose setup
     phase fell in the reset gets one wait state. The core keeps running on its copy of the control word
-    until the toggle that follows the APB reset brings it the reset value.
+    until the toggle that follows the APB reset brings it the reset value. An APB reset alone
+    therefore sets the core's ENABLE back to 1 and CW back to 0, and a patch accepted after that
+    toggle uses them.
 
 Ring buffer, read against write
     The stitcher's read of a macro wins. The walker's write waits in a two-entry queue for that macro,
@@ -208,6 +234,12 @@ Resets
 
 A core reset drops every patch in flight and holds ``patch_ready``, ``point_valid`` and ``tri_valid``
 low from the third ``core_clk`` edge after ``core_rst_n`` falls (two synchronizer flops, then the
-synchronous reset), and release takes effect at the third edge after it rises. An APB reset holds
-``apb_pready`` low from the third ``apb_clk`` edge in the same way. Each reset is synchronized to its own clock on assertion and release, so every port changes only
-on its own clock edge.
+synchronous reset), and release takes effect at the third edge after it rises. It clears the four
+counters in the core, and STATUS.CORE_WAIT reads 1 until the core has taken the control word again.
+The data outputs of both streams keep their last value. An APB reset holds ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` low from the third ``apb_clk`` edge in the same way and returns
+CTRL and the counter copies to their reset values. Each reset is synchronized to its own clock on
+assertion and release, so every port changes only on its own clock edge.
+
+In ``test_mode`` both synchronizers are bypassed, and each reset acts at the first edge of its clock
+while it is low.

@@ -1,4 +1,4 @@
-# Tessellator final stage and hand-off views
+# Tessellator final stage
 
 KIT = $(abspath $(FLOW_HOME)/platforms/asap7)
 KIT_MACROS = fakeram7_128x64 fakeram_256x128 fakeram7_256x32
@@ -6,17 +6,13 @@ STREAM_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(KIT_MACROS),$(KIT)/lef/$(macro).lef)
 STREAM_GDS = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-HANDOFF = $(BUILD)/handoff
 # Extracted parasitics, or placement estimates for an unrouted stand-in
 PARASITICS ?= extracted
 
-.PHONY: final gds handoff
+.PHONY: final gds
 
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
-handoff: $(HANDOFF)/tessellator.lef $(HANDOFF)/tessellator.v $(HANDOFF)/tessellator_pg.v \
-	$(HANDOFF)/tessellator_slow.lib $(HANDOFF)/tessellator_fast.lib \
-	$(HANDOFF)/tessellator_func.sdc $(HANDOFF)/tessellator_shift.sdc
 
 # Fill, final database and report
 # The final stage takes the detailed route as it is. ROUTED=$(BUILD)/5_3_eco.odb puts the ECO stage in
@@ -42,23 +38,3 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/objects/klayout.lyt flow/che
 		-rd tech_file=$(BUILD)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
 	klayout -zz -rd gds=$@ -rd def_file=$(BUILD)/6_final.def -rd top=tessellator \
 		-rd tech_file=$(BUILD)/objects/klayout.lyt -r flow/check_gds.py 2>&1 | tee $(BUILD)/logs/6_gds_check.log
-
-# Hand-off views
-$(HANDOFF)/tessellator_%.lib $(HANDOFF)/tessellator_%.spef: $(BUILD)/6_final.odb $(SETUP) $(SDC) flow/handoff.tcl
-	HANDOFF_CORNER=$* SIGNOFF_MODE=func PARASITICS=$(PARASITICS) $(OPENROAD) flow/handoff.tcl 2>&1 \
-		| tee $(BUILD)/logs/handoff_$*.log
-
-$(HANDOFF)/tessellator_%.sdc: $(HANDOFF)/tessellator_slow.spef $(HANDOFF)/tessellator_fast.spef $(SETUP) $(SDC) \
-		flow/handoff_sdc.tcl
-	SIGNOFF_MODE=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*_sdc.log
-
-$(HANDOFF)/tessellator.lef: $(BUILD)/6_final.odb $(SETUP) flow/abstract.tcl
-	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/logs/handoff_lef.log
-
-$(HANDOFF)/tessellator.v: $(BUILD)/6_final.v
-	@mkdir -p $(HANDOFF)
-	cp $< $@
-
-$(HANDOFF)/tessellator_pg.v: $(BUILD)/6_final_pg.v
-	@mkdir -p $(HANDOFF)
-	cp $< $@

@@ -130,6 +130,20 @@ sources.VSS = [
   ["M7", 4.160, 90.300], ["M7", 14.960, 90.300], ["M7", 25.760, 90.300], ["M7", 36.560, 90.300], ["M7", 47.360, 90.300], ["M7", 58.160, 90.300], ["M7", 68.960, 90.300], ["M7", 79.760, 90.300], ["M7", 90.560, 90.300], ["M7", 101.360, 90.300], ["M7", 112.160, 90.300], ["M7", 122.960, 90.300], ["M7", 133.760, 90.300], ["M7", 144.560, 90.300], ["M7", 155.360, 90.300], ["M7", 166.160, 90.300], ["M7", 176.960, 90.300], ["M7", 187.760, 90.300], ["M7", 198.560, 90.300], ["M7", 209.360, 90.300], ["M7", 220.160, 90.300]
 ]
 
+# Hand-off views
+# 'make views' copies them from 'make handoff' into views/, where each names its generator.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/tessellator/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/tessellator/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/tessellator/handoff/*.sdc"
+
 # Registers that synthesis renames
 [[retimed]]
 registers = ["u_factor.decode_role"]

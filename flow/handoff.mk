@@ -1,0 +1,87 @@
+# Tessellator hand-off views
+
+HANDOFF = $(BUILD)/handoff
+# Commit whose flow built the final database; name it when the database is older than the checkout.
+DATABASE_COMMIT ?= $(shell git rev-parse --short HEAD)
+HANDOFF_VIEWS = tessellator.gds tessellator.lef tessellator.v tessellator_pg.v \
+	tessellator_slow.spef tessellator_fast.spef tessellator_slow.lib tessellator_fast.lib \
+	tessellator_func.sdc tessellator_shift.sdc latency.rpt fanout.rpt
+
+.PHONY: handoff check-handoff views integration-tables
+
+handoff: $(HANDOFF)/manifest.txt
+
+# Layout and netlists as the final stage wrote them
+$(HANDOFF)/tessellator.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)
+	cp -p $< $@
+
+$(HANDOFF)/tessellator.v: $(BUILD)/6_final.v
+	@mkdir -p $(HANDOFF)
+	cp -p $< $@
+
+$(HANDOFF)/tessellator_pg.v: $(BUILD)/6_final_pg.v
+	@mkdir -p $(HANDOFF)
+	cp -p $< $@
+
+# Abstract
+$(HANDOFF)/tessellator.lef: $(BUILD)/6_final.odb $(SETUP) flow/abstract.tcl
+	@mkdir -p $(BUILD)/logs
+	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/logs/handoff_lef.log
+
+# Parasitics and timing model, one session a corner
+$(HANDOFF)/tessellator_%.lib $(HANDOFF)/tessellator_%.spef $(BUILD)/reports/handoff_model_%.rpt: $(BUILD)/6_final.odb $(SETUP) $(SDC) flow/handoff.tcl
+	@mkdir -p $(BUILD)/logs
+	HANDOFF_CORNER=$* SIGNOFF_MODE=func PARASITICS=$(PARASITICS) $(OPENROAD) flow/handoff.tcl 2>&1 \
+		| tee $(BUILD)/logs/handoff_$*.log
+
+# Constraints per mode
+$(HANDOFF)/tessellator_func.sdc $(HANDOFF)/tessellator_shift.sdc: $(HANDOFF)/tessellator_%.sdc: \
+		$(BUILD)/6_final.odb $(HANDOFF)/tessellator_slow.spef $(HANDOFF)/tessellator_fast.spef \
+		$(SETUP) $(SDC) flow/handoff_sdc.tcl
+	SIGNOFF_MODE=$* $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*_sdc.log
+
+# Clock latency at each corner, then the latency report
+$(BUILD)/reports/handoff_latency_%.rpt: $(BUILD)/6_final.odb $(HANDOFF)/tessellator_%.spef $(SETUP) $(SDC) \
+		scripts/report_handoff.tcl
+	CORNER=$* DB=$(BUILD)/6_final.odb SPEF=$(HANDOFF)/tessellator_$*.spef $(OPENROAD) scripts/report_handoff.tcl \
+		2>&1 | tee $(BUILD)/logs/handoff_latency_$*.log
+
+$(HANDOFF)/latency.rpt: $(BUILD)/reports/handoff_latency_slow.rpt $(BUILD)/reports/handoff_latency_fast.rpt \
+		doc/specification.rst runs/signoff.csv scripts/handoff_reports.py
+	python3 scripts/handoff_reports.py latency $@ doc/specification.rst runs/signoff.csv $(filter %.rpt,$^)
+
+# Flop fanout after placement and after routing
+$(BUILD)/reports/flop_fanout_placement.rpt: $(BUILD)/3_place.odb scripts/report_fanout.tcl
+	DB=$< STAGE=placement REPORT=$@ $(OPENROAD) scripts/report_fanout.tcl
+
+$(BUILD)/reports/flop_fanout_routing.rpt: $(BUILD)/6_final.odb scripts/report_fanout.tcl
+	DB=$< STAGE=routing REPORT=$@ $(OPENROAD) scripts/report_fanout.tcl
+
+$(HANDOFF)/fanout.rpt: $(BUILD)/reports/flop_fanout_placement.rpt $(BUILD)/reports/flop_fanout_routing.rpt \
+		scripts/handoff_reports.py
+	python3 scripts/handoff_reports.py fanout $@ $(filter %.rpt,$^)
+
+# Manifest
+$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(BUILD)/6_final.odb scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py write $(HANDOFF) $(BUILD)/6_final.odb $(DATABASE_COMMIT) $(HANDOFF_VIEWS)
+
+# Read every view back
+check-handoff: $(HANDOFF)/manifest.txt $(BUILD)/reports/handoff_model_slow.rpt $(BUILD)/reports/handoff_model_fast.rpt
+	scripts/check_handoff.sh $(HANDOFF) 2>&1 | tee $(BUILD)/logs/check_handoff.log
+
+# Committed copies of the views that sign-off compares with a fresh build
+COMMITTED_VIEWS = tessellator.lef tessellator_slow.lib tessellator_fast.lib tessellator_func.sdc tessellator_shift.sdc
+views: $(HANDOFF)/manifest.txt
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
+
+# Integration tables from the views, the latency reports and a sign-off report
+SIGNOFF_REPORT ?= build/signoff/tessellator/report.json
+integration-tables: $(HANDOFF)/tessellator.lef $(HANDOFF)/tessellator.v $(BUILD)/reports/handoff_latency_slow.rpt \
+		$(BUILD)/reports/handoff_latency_fast.rpt signoff/tessellator.toml $(SIGNOFF_REPORT) scripts/integration_tables.py
+	@test -n "$(RUN)" || { echo "name the run that built the database: RUN=..."; exit 1; }
+	python3 scripts/integration_tables.py --run $(RUN) --lef $(HANDOFF)/tessellator.lef \
+		--netlist $(HANDOFF)/tessellator.v --slow $(BUILD)/reports/handoff_latency_slow.rpt \
+		--fast $(BUILD)/reports/handoff_latency_fast.rpt --configuration signoff/tessellator.toml \
+		--signoff $(SIGNOFF_REPORT) --out doc/integration
