@@ -107,6 +107,7 @@ route: $(BUILD)/5_2_route.odb
 
 # Fill, GDS and hand-off views
 include flow/final.mk
+include flow/handoff.mk
 
 # Scan shift through every chain
 SCAN_DB ?= $(BUILD)/6_final.odb
@@ -114,7 +115,7 @@ check-scan: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB)
 
 # Whole sign-off: the flow to GDS, every sign-off group and the project's own checks
-signoff: $(BUILD)/6_final.gds $(BUILD)/3_place.odb
+signoff: $(BUILD)/6_final.gds $(BUILD)/3_place.odb $(HANDOFF)/manifest.txt
 	scripts/signoff.sh
 
 # Four-state reset check on the netlist
