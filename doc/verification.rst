@@ -15,11 +15,32 @@ It drives ``core_clk`` from ``+period_ns`` (0.943 ns) and ``apb_clk`` at 10 ns w
 between them, compares the point and triangle streams patch by patch in acceptance order, and checks
 on every run that each output changes only right after its own clock's rising edge, that a beat or
 triangle offered but not taken stays at the port unchanged, that ``patch_ready`` stays low for two
-cycles after each accept, that no beat or triangle carries the ID of a culled patch, and the
-counters at the end. Every index of a triangle must also name a point of its patch whose beat was
-taken on the point port at an earlier edge than the triangle. Two
-watchdogs stop a run that makes no progress. The last line of a run is ``BENCH PASS`` or
-``BENCH FAIL`` with the reason.
+cycles after each accept and for five after a patch that is not culled, that no beat or triangle
+carries the ID of a culled patch, and the counters at the end. Every index of a triangle must also
+name a point of its patch whose beat was taken on the point port at an earlier edge than the
+triangle. Two watchdogs stop a run that makes no progress. The last line of a run is ``BENCH PASS``
+or ``BENCH FAIL`` with the reason.
+
+The bench also follows the factor-buffer slots from the port events alone, so that it runs
+unchanged on a netlist. A patch that is not culled holds a slot from cycle 1 after its accept until
+ring setup reads it. The read is in cycle 18 when the first beat is at the port in cycle 27, and
+otherwise it lies between cycle 18 and nine cycles before the first beat reaches the port. A patch
+that a core reset drops holds its slot until the reset acts, or until cycle 18 if that comes first
+and ``point_ready`` stayed high. An accept that finds more than four slots held even with every
+read as early as possible fails the run. At
+the end the run prints ``FIGURE factor_buffer_patches_max``, the largest number of slots held at
+once, when the earliest and the latest reads give the same number. Otherwise, which needs
+``point_ready`` low, it logs both numbers and prints no figure. Each run also logs the largest number
+of patches in flight, accepted and not culled, with a beat or triangle still to come.
+
+The five-cycle ``patch_ready`` check, the factor-buffer check and the slot wait of
+``+test=tri_stall`` (below) were seen to fail on scratch copies of the RTL of the earlier acceptance
+rule, which admitted a patch once the walker had finished the one ahead. With the test of the patch
+ahead taken out, the ``patch_ready`` check fails in the second cycle after the first accept, and
+with that check also taken out of a copy of the bench, the factor-buffer check fails at the fifth
+accept of the run. With the ring-slot test taken out, the run ``+test=tri_stall`` cut down to its
+last five patches fails because the fifth is accepted while the eight slots are held. The full run
+stops earlier on that copy, at a first-point latency of 34 cycles.
 
 ============================ ======================================================================
 Run                          Covers
@@ -31,25 +52,38 @@ Run                          Covers
 ``+test=culls``              used slots with NaN, +0, -0, negative and -inf culled; unused slots with
                              0, -0, -1, NaN and -inf not culled; domain code 3; +inf, denormal and
                              huge values clamped; eight culled patches between live ones, each
-                             followed by an accept within four edges and a first beat at L
+                             followed by an accept within four edges and a first beat at L; a
+                             back-to-back stream of 18 small patches with five culled ones, two of
+                             them in a row
 ``+test=quad64``             a quad patch with every factor at 64, then smaller patches of each
                              domain; its triangles must leave one a cycle (up to four idle cycles
                              only before the last pair) and the last within 8,296 cycles; prints
                              ``quad64_cycles`` and ``point_rate``; then isolines of 8, 31 and 64
-                             lines of one segment, 16 quads and 16 tris with every factor at 2, and
-                             24 small patches whose inner ring fits one ring-buffer word
+                             lines of one segment, back-to-back streams of 64 quads and 64 tris
+                             with every factor at 2 and 64 of each at 3, 24 small patches whose
+                             inner ring fits one ring-buffer word, and last a quad-64 patch with
+                             a small quad and the smallest isoline (one segment) right behind it,
+                             another quad-64 right behind that isoline, and the isoline again
 ``+test=workload``           70 mixed patches back to back, the activity for power
 ``+test=point_stall``        random ``point_ready`` with long holds, then both readies random, then
                              a quad-64 patch whose ``point_ready`` is held low for 300 cycles from
-                             cycle 90 after its accept, with ``tri_ready`` high; last, an isoline
-                             of five points in two beats whose ``point_ready`` drops for 50 cycles
-                             after the first beat, so its last segment must wait for the second
+                             cycle 90 after its accept, with ``tri_ready`` high; then a
+                             back-to-back stream of 120 small patches in which ``point_ready``
+                             drops for 40 cycles, ``tri_ready`` for 80 and both for 40, each with
+                             several patches in flight, followed by up to 40 ``point_ready`` holds
+                             of 1 to 12 cycles spaced 20 to 48 cycles apart, so that patches are
+                             accepted while the point FIFO refills; last, an isoline of five
+                             points in two beats whose ``point_ready`` drops for 50 cycles after
+                             the first beat, so its last segment must wait for the second
 ``+test=tri_stall``          random ``tri_ready`` with holds that fill all eight ring slots, then
+                             a back-to-back stream of 36 small patches with ``tri_ready`` low for
+                             150 cycles and for 80, each with several patches in flight, then
                              ``tri_ready`` held low from before a quad with edges at 64 and inside
                              factors at 2 (a 256-point ring 0 and a one-point ring 1) and three
                              tris with every factor at 2, which take all eight slots; it is
                              released once the fifth patch has waited 100 cycles, and that patch
-                             must show the same first-point latency as the others
+                             must not have been accepted by then and must show the same
+                             first-point latency as the others
 ``+test=core_reset``         three core resets at random phases in mid-traffic after 2, 3 and 4 CTRL
 (seeds 1 and 2)              writes, one too short for the APB side to see; twenty one-cycle and four
                              two-cycle resets 1 to 20 cycles after an accept, with nothing out and
@@ -58,7 +92,10 @@ Run                          Covers
                              between two ``apb_clk`` edges (after even and odd CTRL writes and
                              during a counter read that waits for a snapshot), after which
                              ``patch_ready`` must rise within 12 ``apb_clk`` cycles with no CTRL
-                             write and the read must complete
+                             write and the read must complete; last, three back-to-back streams of
+                             12 small patches, each cut by a core reset of 2 to 6 cycles once 4, 6
+                             and 8 of them are accepted, and an exact stream of 12 with culled
+                             patches after
 ``+test=apb_reset``          APB resets in mid-traffic after even and odd CTRL writes; an access in
 (seeds 1 and 2)              the first cycle after release; ENABLE and CW restored by the reset
 ``+test=registers``          reset values, read-write and read-only fields, unmapped addresses,
@@ -70,13 +107,19 @@ Run                          Covers
                              acting at the first edge
 ============================ ======================================================================
 
-Every run without point backpressure prints ``FIGURE first_point_latency`` and fails if two patches
-differ.
+Every patch whose ``point_ready`` stays high from its accept to its first beat must show the same
+first-point latency, in every run but the phases of ``+test=point_stall`` with random
+``point_ready``. A patch accepted just after ``point_ready`` was low is judged too, and the run logs
+how many were. Every run without point backpressure prints ``FIGURE first_point_latency``.
 
 The quad64 run also prints figures that no goal reads. ``isoline_one_segment_cycles_d8``, ``_d31``
 and ``_d64`` give the cycles from the first to the last segment of each isoline patch.
-``small_quad_rate_x1000``, ``small_tri_rate_x1000`` and ``one_word_inner_rate_x1000`` give a thousand
-times the triangles of each group over the cycles from its first accept to its last triangle.
+``small_quad_rate_x1000`` and ``small_tri_rate_x1000`` (every factor at 2),
+``small_quad3_rate_x1000`` and ``small_tri3_rate_x1000`` (every factor at 3) and
+``one_word_inner_rate_x1000`` give a thousand times the triangles of each group over the cycles
+from its first accept to its last triangle. The specification sets no bound on them, so they are
+printed and not judged. Each small-patch group is 64 patches long, so the 40 to 65 cycles from the
+first accept to the first triangle lower each figure by a few percent only.
 
 The generator stops if the model's point or triangle count of an odd-centre patch differs from the
 count that the ring and centre rules of the specification give, if a patch of the one-word group has

@@ -17,6 +17,12 @@ MAX_PATCHES = 512
 MAX_BEATS = 16384
 MAX_TRIS = 65536
 
+# Patches in each back-to-back stream of small patches
+SMALL_STREAM = 64
+
+# Patches in each stream that a core reset cuts
+RESET_STREAM = 12
+
 # Patch flags
 FLAG_CULLED = 1 << 0
 FLAG_CW = 1 << 1
@@ -30,6 +36,8 @@ GROUP_ISOLINE_64 = 3
 GROUP_SMALL_QUAD = 4
 GROUP_SMALL_TRI = 5
 GROUP_ONE_WORD_INNER = 6
+GROUP_SMALL_QUAD_3 = 7
+GROUP_SMALL_TRI_3 = 8
 
 FP = {
     "qnan": 0x7FC00000,
@@ -289,7 +297,40 @@ def run_culls():
     run.add([64.0] * 6, tm.QUAD, tm.INTEGER)
     run.add([FP["qnan"]] * 6, tm.QUAD, tm.INTEGER, prompt=True)
     run.add([4.0, 2.0], tm.ISOLINE, tm.INTEGER)
+
+    # Culled patches inside a back-to-back stream of small ones, two of them in a row
+    stream = ("quad", "tri", "culled", "quad", "isoline", "tri", "culled", "quad", "culled",
+              "culled", "tri", "quad", "tri", "culled", "isoline", "quad", "tri", "quad")
+    for kind in stream:
+        if kind == "quad":
+            run.add([rng.choice((2.0, 3.0))] * 6, tm.QUAD, rng.choice(MODES))
+        elif kind == "tri":
+            run.add(tri(2.0, (2.0, 3.0, 2.0)), tm.TRI, rng.choice(MODES))
+        elif kind == "isoline":
+            run.add([2.0, 3.0], tm.ISOLINE, rng.choice(MODES))
+        else:
+            domain = rng.choice((tm.TRI, tm.QUAD, tm.ISOLINE, tm.CULL_DOMAIN))
+            factors = [2.0] * 6
+            if domain != tm.CULL_DOMAIN:
+                factors[rng.choice(tm.USED_SLOTS[domain])] = FP[rng.choice(CULLING)]
+            run.add(factors, domain, rng.choice(MODES))
     return run
+
+
+def small_stream(run, count, culled_every=0):
+    """Small patches of every domain for a back-to-back stream."""
+    rng = run.rng
+    for number in range(count):
+        kind = number % 5
+        mode = rng.choice(MODES)
+        if culled_every and number % culled_every == culled_every - 1:
+            run.add([2.0, FP[rng.choice(CULLING)], 2.0, 2.0, 2.0, 2.0], tm.QUAD, mode)
+        elif kind in (0, 3):
+            run.add([rng.choice((2.0, 3.0))] * 6, tm.QUAD, mode)
+        elif kind in (1, 4):
+            run.add(tri(rng.choice((2.0, 3.0)), (2.0, 2.0, 3.0)), tm.TRI, mode)
+        else:
+            run.add([rng.choice((1.0, 2.0)), 3.0], tm.ISOLINE, mode)
 
 
 def run_stall(name, seed, point_hold=False):
@@ -306,15 +347,23 @@ def run_stall(name, seed, point_hold=False):
         run.add([64.0] * 6, tm.QUAD, tm.INTEGER)
         run.add(tri(5.0, (4.0, 6.0, 3.0)), tm.TRI, tm.INTEGER)
 
-        # Isoline of five points in two beats, the point port held after the first
+        # Point port held in a back-to-back stream of small patches
         run.phase = 3
+        small_stream(run, 120)
+
+        # Isoline of five points in two beats, the point port held after the first
+        run.phase = 4
         word = run.add([1.0, 4.0], tm.ISOLINE, tm.INTEGER)
         if len(tm.tessellate(word)[0]) != 2:
             raise SystemExit(f"{run.name}: the held isoline must give two beats")
     else:
+        # Triangle port held in a back-to-back stream of small patches
+        run.phase = 2
+        small_stream(run, 36)
+
         # Triangle port held from a quad whose ring 0 fills its slot and whose ring 1 is one
         # point, while three small tris take the other six slots
-        run.phase = 2
+        run.phase = 3
         word = run.add(quad(2.0, 2.0, (64.0, 64.0, 64.0, 64.0)), tm.QUAD, tm.INTEGER)
         points = [ring["points"] for ring in tm.ring_infos(word)]
         if points != [256, 1]:
@@ -343,11 +392,15 @@ def run_quad64():
                            (64.0, GROUP_ISOLINE_64)):
         run.add([density, 1.0], tm.ISOLINE, tm.INTEGER, group=group)
 
-    # Small patches back to back
-    for _ in range(16):
+    # Small patches back to back, every factor at 2 and at 3
+    for _ in range(SMALL_STREAM):
         run.add([2.0] * 6, tm.QUAD, tm.INTEGER, group=GROUP_SMALL_QUAD)
-    for _ in range(16):
+    for _ in range(SMALL_STREAM):
         run.add(tri(2.0, (2.0, 2.0, 2.0)), tm.TRI, tm.INTEGER, group=GROUP_SMALL_TRI)
+    for _ in range(SMALL_STREAM):
+        run.add([3.0] * 6, tm.QUAD, tm.INTEGER, group=GROUP_SMALL_QUAD_3)
+    for _ in range(SMALL_STREAM):
+        run.add(tri(3.0, (3.0, 3.0, 3.0)), tm.TRI, tm.INTEGER, group=GROUP_SMALL_TRI_3)
 
     # Inner rings of one word
     rng = run.rng
@@ -365,6 +418,13 @@ def run_quad64():
         if any(ring["points"] > tm.LANES for ring in tm.ring_infos(word)[1:]):
             raise SystemExit(f"{run.name}: patch {len(run.entries) - 1} has an inner ring of more "
                              "than one word")
+
+    # Largest and smallest patches next to each other
+    run.add([64.0] * 6, tm.QUAD, tm.INTEGER)
+    run.add([2.0] * 6, tm.QUAD, tm.INTEGER)
+    run.add([1.0, 1.0], tm.ISOLINE, tm.INTEGER)
+    run.add([64.0] * 6, tm.QUAD, tm.FRAC_EVEN)
+    run.add([1.0, 1.0], tm.ISOLINE, tm.POW2)
     return run
 
 
@@ -390,6 +450,12 @@ def run_core_reset():
     run.phase = 4
     for _ in range(24):
         random_patch(run, high=10.0, gap_max=1)
+
+    # Back-to-back streams cut by core resets with several patches in flight, then one exact
+    run.phase = 5
+    small_stream(run, 3 * RESET_STREAM)
+    run.phase = 6
+    small_stream(run, RESET_STREAM, culled_every=4)
     return run
 
 

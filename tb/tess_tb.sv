@@ -24,7 +24,20 @@ module tess_tb;
   localparam int POINT_HOLD_CYCLES = 300;
   localparam int BEAT_HOLD_CYCLES = 50;
   localparam int SLOT_HOLD_MARGIN = 100;
-  localparam int GROUPS = 7;
+  localparam int GROUPS = 9;
+  localparam int STREAM_POINT_HOLD = 40;
+  localparam int STREAM_TRI_HOLD = 80;
+  localparam int STREAM_BOTH_HOLD = 40;
+  localparam int STREAM_SLOT_HOLD = 150;
+  localparam int SHORT_HOLDS = 40;
+  localparam int AFTER_HOLD_WINDOW = 40;
+  localparam int STREAM_RESETS = 3;
+  localparam int RESET_STREAM = 12;
+  localparam int LIVE_ACCEPT_GAP = 6;
+  localparam int SLOT_TAKE_CYCLE = 1;
+  localparam int SLOT_READ_CYCLE = 18;
+  localparam int READ_TO_PORT_CYCLES = 9;
+  localparam int SLOT_PATCHES_MAX = 4;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -198,8 +211,9 @@ module tess_tb;
   string group_names [GROUPS] = '{"", "isoline_one_segment_cycles_d8",
                                   "isoline_one_segment_cycles_d31",
                                   "isoline_one_segment_cycles_d64", "small_quad_rate_x1000",
-                                  "small_tri_rate_x1000", "one_word_inner_rate_x1000"};
-  bit group_per_patch [GROUPS] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0};
+                                  "small_tri_rate_x1000", "one_word_inner_rate_x1000",
+                                  "small_quad3_rate_x1000", "small_tri3_rate_x1000"};
+  bit group_per_patch [GROUPS] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
   longint group_first_accept [GROUPS];
   longint group_first_tri [GROUPS];
   longint group_last_tri [GROUPS];
@@ -210,6 +224,23 @@ module tess_tb;
   longint points_taken [MAX_PATCHES];
   longint points_before_edge [MAX_PATCHES];
   longint last_beat_edge [MAX_PATCHES];
+
+  // Patches in flight, and point_ready low between a patch's accept and its first beat
+  int in_flight_max = 0;
+  int held_first_beats = 0;
+  bit point_low_seen [MAX_PATCHES];
+  longint last_point_low_edge = -1000;
+  bit accepted_after_hold [MAX_PATCHES];
+  int judged_after_hold = 0;
+
+  // Factor-buffer slots seen from the ports. A slot is held from cycle 1 after the accept to the
+  // read, which is cycle 18 when the first beat is at the port in cycle 27, and otherwise lies
+  // between cycle 18 and nine cycles before the first beat reaches the port.
+  longint last_live_accept_edge = -100;
+  bit slot_live [MAX_PATCHES];
+  longint slot_first [MAX_PATCHES];
+  longint slot_last_early [MAX_PATCHES];
+  longint slot_last_late [MAX_PATCHES];
 
   // Port checks
   int point_watch = -1;
@@ -473,6 +504,17 @@ module tess_tb;
   function automatic void flush_after_reset();
     dropped_total += point_queue.size() > tri_queue.size() ? point_queue.size() : tri_queue.size();
     say($sformatf("core reset took effect, %0d patches outstanding dropped", tri_queue.size()));
+    // Release the slots of dropped patches, at cycle 18 if point_ready stayed high
+    foreach (point_queue[i]) begin
+      if (i > 0 || point_beat == 0) begin
+        if (slot_last_early[point_queue[i]] > cycle) begin
+          slot_last_early[point_queue[i]] = cycle;
+        end
+        slot_last_late[point_queue[i]] = point_low_seen[point_queue[i]] ?
+                                         cycle : slot_last_early[point_queue[i]];
+      end
+    end
+    last_live_accept_edge = -100;
     point_queue.delete();
     tri_queue.delete();
     point_beat = 0;
@@ -510,6 +552,8 @@ module tess_tb;
     last_progress = cycle;
     points_taken[index] = 0;
     last_beat_edge[index] = -1;
+    point_low_seen[index] = 1'b0;
+    accepted_after_hold[index] = edge_number - last_point_low_edge <= longint'(AFTER_HOLD_WINDOW);
     if (patch_group(index) != 0) begin
       group_patches[patch_group(index)]++;
       if (group_first_accept[patch_group(index)] < 0) begin
@@ -540,7 +584,51 @@ module tess_tb;
     end else begin
       point_queue.push_back(index);
       tri_queue.push_back(index);
+      last_live_accept_edge = edge_number;
+      take_factor_slot(index, edge_number);
     end
+  endfunction
+
+  // Count the patches whose slots are surely held in the cycle in which this one takes its slot
+  function automatic void take_factor_slot(int index, longint edge_number);
+    int held = 0;
+    slot_live[index] = 1'b1;
+    slot_first[index] = edge_number + longint'(SLOT_TAKE_CYCLE);
+    slot_last_early[index] = edge_number + longint'(SLOT_READ_CYCLE);
+    slot_last_late[index] = -1;
+    for (int other = index; other >= 0; other--) begin
+      if (slot_live[other] && slot_first[other] <= slot_first[index] &&
+          slot_last_early[other] >= slot_first[index]) begin
+        held++;
+      end
+    end
+    if (held > SLOT_PATCHES_MAX) begin
+      fail({$sformatf("patch %0d accepted at edge %0d while %0d patches hold factor-buffer ",
+                      index, edge_number, held),
+            $sformatf("slots, at most %0d", SLOT_PATCHES_MAX)});
+    end
+  endfunction
+
+  // Largest number of slots held at once, with every read as early or as late as the ports allow
+  function automatic int factor_slots_max(bit late);
+    int most = 0;
+    int held;
+    for (int index = 0; index < next_patch; index++) begin
+      if (!slot_live[index]) begin
+        continue;
+      end
+      held = 0;
+      for (int other = 0; other < next_patch; other++) begin
+        if (slot_live[other] && slot_first[other] <= slot_first[index] &&
+            (late ? slot_last_late[other] : slot_last_early[other]) >= slot_first[index]) begin
+          held++;
+        end
+      end
+      if (held > most) begin
+        most = held;
+      end
+    end
+    return most;
   endfunction
 
   function automatic void take_beat(longint edge_number);
@@ -570,7 +658,13 @@ module tess_tb;
     end
 
     // First-point latency
-    if (point_beat == 0 && !point_stalls && !no_latency[index]) begin
+    if (point_beat == 0 && !point_stalls && point_low_seen[index]) begin
+      held_first_beats++;
+    end
+    if (point_beat == 0 && !point_stalls && !no_latency[index] && !point_low_seen[index]) begin
+      if (accepted_after_hold[index]) begin
+        judged_after_hold++;
+      end
       latency = edge_number - accept_edge[index];
       if (latency_count == 0) begin
         latency_value = latency;
@@ -617,6 +711,13 @@ module tess_tb;
     if (index == hold_after_beat_patch && point_beat == 0) begin
       point_hold = 1'b1;
       hold_after_beat_patch = -1;
+    end
+
+    if (point_beat == 0) begin
+      slot_last_late[index] = edge_number - 1 - longint'(READ_TO_PORT_CYCLES);
+      if (slot_last_late[index] < slot_last_early[index]) begin
+        slot_last_late[index] = slot_last_early[index];
+      end
     end
 
     points_before_edge[index] = points_taken[index];
@@ -864,6 +965,25 @@ module tess_tb;
     end
   endfunction
 
+  // Patches accepted and not culled whose streams have not both ended. Both queues hold the same
+  // patches in acceptance order, so the longer one holds them all.
+  function automatic int in_flight();
+    return point_queue.size() > tri_queue.size() ? point_queue.size() : tri_queue.size();
+  endfunction
+
+  // Excuse a patch from the latency check once point_ready is low before its first beat
+  function automatic void note_point_low();
+    if (point_ready) begin
+      return;
+    end
+    last_point_low_edge = cycle + 1;
+    foreach (point_queue[i]) begin
+      if (i > 0 || point_beat == 0) begin
+        point_low_seen[point_queue[i]] = 1'b1;
+      end
+    end
+  endfunction
+
   function automatic void count_figure_bubbles();
     int index;
     if (tri_queue.size() == 0 || !tri_ready || tri_valid) begin
@@ -907,6 +1027,11 @@ module tess_tb;
       if (expect_patch_ready_low && patch_ready) begin
         fail("patch_ready high while CTRL.ENABLE is 0");
       end
+      if (monitors_on && patch_ready && cycle + 1 - last_live_accept_edge < LIVE_ACCEPT_GAP) begin
+        fail({$sformatf("patch_ready high in cycle %0d after the accept of a patch that is not ",
+                        cycle + 1 - last_live_accept_edge),
+              $sformatf("culled, low for the first %0d expected", LIVE_ACCEPT_GAP - 1)});
+      end
       check_held_ports();
       check_reset_exit();
 
@@ -925,6 +1050,10 @@ module tess_tb;
         end
         watch_first_point();
         count_figure_bubbles();
+        note_point_low();
+        if (in_flight() > in_flight_max) begin
+          in_flight_max = in_flight();
+        end
         point_waiting = point_valid && !point_ready;
         point_waiting_value = {point_patch_id, point_last, point_mask, point_data};
         tri_waiting = tri_valid && !tri_ready;
@@ -1354,7 +1483,56 @@ module tess_tb;
     wait_drained();
     point_hold_on_ring();
     wait_drained();
+    holds_in_stream(3, 1'b1);
+    wait_drained();
     point_hold_after_beat();
+  endtask
+
+  // Drop the readies in a back-to-back stream of small patches while several are in flight
+  task automatic holds_in_stream(input int phase, input bit point_port);
+    int first;
+    point_stalls = 1'b0;
+    tri_stalls = 1'b0;
+    first = next_patch;
+    play(phase_end(phase));
+    if (point_port) begin
+      wait_accepted(first + 8);
+      hold_readies(1'b1, 1'b0, STREAM_POINT_HOLD);
+      wait_accepted(first + 18);
+      hold_readies(1'b0, 1'b1, STREAM_TRI_HOLD);
+      wait_accepted(first + 28);
+      hold_readies(1'b1, 1'b1, STREAM_BOTH_HOLD);
+
+      // Short holds at random phases, so patches are accepted while the point FIFO refills
+      for (int hold = 0; hold < SHORT_HOLDS && next_patch < phase_end(phase); hold++) begin
+        point_hold = 1'b1;
+        repeat (random_range(1, 12)) @(posedge core_clk);
+        point_hold = 1'b0;
+        repeat (random_range(20, 48)) @(posedge core_clk);
+      end
+      say($sformatf("short point_ready holds done at patch %0d", next_patch));
+    end else begin
+      wait_accepted(first + 6);
+      hold_readies(1'b0, 1'b1, STREAM_SLOT_HOLD);
+      wait_accepted(first + 20);
+      hold_readies(1'b0, 1'b1, STREAM_TRI_HOLD);
+    end
+  endtask
+
+  task automatic hold_readies(input bit point_port, input bit tri_port, input int cycles);
+    string ports;
+    ports = point_port ? "point_ready" : "tri_ready";
+    if (point_port && tri_port) begin
+      ports = "point_ready and tri_ready";
+    end
+    say($sformatf("%s low for %0d cycles from patch %0d on, %0d patches in flight", ports,
+                  cycles, next_patch, in_flight()));
+    point_hold = point_port;
+    tri_hold = tri_port;
+    repeat (cycles) @(posedge core_clk);
+    point_hold = 1'b0;
+    tri_hold = 1'b0;
+    say($sformatf("%s released, %0d patches in flight", ports, in_flight()));
   endtask
 
   // Hold the point port of a quad-64 patch once ring 1 is being walked, with tri_ready high
@@ -1402,6 +1580,8 @@ module tess_tb;
     say("random tri_ready, point_ready high");
     play(phase_end(1));
     wait_drained();
+    holds_in_stream(2, 1'b0);
+    wait_drained();
     tri_hold_on_slots();
   endtask
 
@@ -1411,7 +1591,6 @@ module tess_tb;
     int first;
     int last;
     longint release_cycle;
-    string state;
     tri_stalls = 1'b0;
     tri_hold = 1'b1;
     first = next_patch;
@@ -1423,12 +1602,12 @@ module tess_tb;
       @(posedge core_clk);
     end
     repeat (SLOT_HOLD_MARGIN) @(posedge core_clk);
-    state = "waiting for a ring slot";
     if (next_patch > last) begin
-      state = "accepted";
+      fail($sformatf("patch %0d accepted while the eight ring slots were held with tri_ready low",
+                     last));
     end
-    say($sformatf("patches %0d to %0d walked with no triangle taken, patch %0d %s", first,
-                  last - 1, last, state));
+    say($sformatf("patches %0d to %0d walked with no triangle taken, patch %0d waiting for a slot",
+                  first, last - 1, last));
     tri_hold = 1'b0;
     release_cycle = cycle;
     wait_accepted(last + 1);
@@ -1474,7 +1653,28 @@ module tess_tb;
     play(phase_end(3));
     wait_drained();
     blind_resets();
+    play(phase_end(4));
+    wait_drained();
+    stream_resets();
     play(patch_count);
+  endtask
+
+  // Core resets in back-to-back streams of small patches while several are in flight
+  task automatic stream_resets();
+    int first;
+    if (phase_end(5) - next_patch != STREAM_RESETS * RESET_STREAM) begin
+      fail("bench: the reset streams do not match the cases");
+    end
+    for (int pass = 0; pass < STREAM_RESETS; pass++) begin
+      first = next_patch;
+      play(first + RESET_STREAM);
+      wait_accepted(first + 4 + 2 * pass);
+      repeat (random_range(0, 12)) @(posedge core_clk);
+      say($sformatf("core reset in a stream of small patches, %0d in flight", in_flight()));
+      core_reset_pulse(random_range(2, 6), 1'b0, 1'b0);
+      wait_drained();
+    end
+    say("stream resets done, nothing came out of the dropped patches");
   endtask
 
   // Core resets of five core cycles between two apb_clk edges, after an even and an odd number of
@@ -1811,6 +2011,20 @@ module tess_tb;
     end
   endfunction
 
+  function automatic void report_factor_slots();
+    int early;
+    int late;
+    early = factor_slots_max(1'b0);
+    late = factor_slots_max(1'b1);
+    if (early == late) begin
+      say($sformatf("largest number of patches holding factor-buffer slots at once: %0d", early));
+      $display("FIGURE factor_buffer_patches_max %0d", early);
+    end else begin
+      say({$sformatf("between %0d and %0d patches held factor-buffer slots at once, ", early, late),
+           "point_ready low leaves some reads unseen"});
+    end
+  endfunction
+
   // End of every run
   task automatic finish_run();
     wait_drained();
@@ -1830,6 +2044,16 @@ module tess_tb;
                     prompt_count, prompt_gap_max));
     end
     report_groups();
+    say($sformatf("at most %0d patches in flight at once", in_flight_max));
+    report_factor_slots();
+    if (held_first_beats > 0) begin
+      say($sformatf("%0d patch(es) with point_ready low before their first beat, not judged",
+                    held_first_beats));
+    end
+    if (judged_after_hold > 0) begin
+      say($sformatf("%0d patch(es) accepted up to %0d cycles after point_ready was low, judged",
+                    judged_after_hold, AFTER_HOLD_WINDOW));
+    end
     if (latency_count > 0 && !point_stalls && !point_ready_dropped) begin
       say($sformatf("first-point latency %0d cycles for all %0d patches", latency_value,
                     latency_count));
@@ -1883,6 +2107,8 @@ module tess_tb;
     foreach (points_taken[i]) points_taken[i] = 0;
     foreach (points_before_edge[i]) points_before_edge[i] = 0;
     foreach (last_beat_edge[i]) last_beat_edge[i] = -1;
+    foreach (point_low_seen[i]) point_low_seen[i] = 1'b0;
+    foreach (slot_live[i]) slot_live[i] = 1'b0;
     foreach (group_first_accept[i]) group_first_accept[i] = -1;
     foreach (group_first_tri[i]) group_first_tri[i] = -1;
     foreach (group_last_tri[i]) group_last_tri[i] = 0;
