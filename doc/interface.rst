@@ -86,7 +86,9 @@ Transfers at the ports
 ----------------------
 
 ``patch_ready`` rises only under the acceptance rule of the specification, so it is low for at least
-two cycles after every accepted patch. A patch that is offered while ``patch_ready`` is low waits.
+two cycles after every accepted patch and for at least seven after a patch that is not culled. It can
+rise while earlier patches are still being walked and stitched. A patch that is offered while
+``patch_ready`` is low waits.
 With ``point_ready`` high from the accept on, the first point beat of every patch that is not culled
 is at the port exactly 27 cycles after the accept. A culled patch gives neither beats nor triangles.
 
@@ -194,9 +196,9 @@ Ring buffer, read against write
     point port. The order is invisible at the ports.
 
 Factor buffer, read against write
-    Factor processing writes words 0, 1 and 2 of a slot in cycles 13, 15 and 17 after the accept, and
-    ring setup reads all three in cycle 18. Only one patch is between the accept and the walker at a
-    time, so no other access meets these.
+    Factor processing writes words 2, 0 and 1 of a slot in cycles 13, 15 and 17 after the accept, and
+    ring setup reads all three in cycle 18, or later if it still holds the patch ahead. A write goes
+    first, and a read that meets one waits a cycle. Up to three patches hold slots at once.
 
 Index cache roles
     Each macro serves one ring. The inner ring's entries are written as the stitcher first takes

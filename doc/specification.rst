@@ -297,28 +297,143 @@ Flow of a patch
 Acceptance
 ~~~~~~~~~~
 
-``patch_ready`` is driven from a register and is high in a cycle exactly when, in the cycle before,
-every one of these held:
+The block takes a new patch while earlier patches are still in the pipe, as long as the new one can
+show its first point at the fixed latency. ``patch_ready`` is driven from a register and is high in a
+cycle exactly when, in the cycle before, every one of these held:
 
 1. the core is out of reset, has taken the control word since its reset ended, and its copy of
    ``CTRL.ENABLE`` is 1;
-2. no accepted patch is pending, that is, every accepted patch was either culled or has written its
-   last point beat into the point FIFO, and no patch was accepted in that cycle;
-3. at least one of the eight ring slots is free.
+2. no patch was accepted in that cycle, and the patch accepted last has either had its bounds
+   counted (cycle 6 after its accept) or been culled, with its cull test registered;
+3. the owed count, after that cycle's count-down, is at most 19;
+4. the counted rings, after that cycle's slot release, number at most seven, so the free ring
+   slots cover the rings not yet started of every accepted patch plus one.
 
-Because the walker is then idle and a ring slot is free, an accepted patch that is not culled shows
-its first point beat at the port exactly ``L`` = 27 cycles after the cycle in which it was accepted,
-as long as ``point_ready`` has been high since. The point FIFO holds four beats, so the beats of the
-patch ahead have left by then.
+Condition 2 admits a patch that is not culled every eight cycles at most. Factor processing would
+take one every six, because a patch holds the factor sequence from cycle 1 to cycle 6, but the rule
+waits for the patch's bounds. A culled patch leaves the sequence once its cull test is registered,
+so the patch behind it can be accepted three cycles after it. A culled patch adds nothing to the
+counts below and counts as done for acceptance from then on.
 
-The rule costs throughput on small patches. The next patch is accepted only after the last beat of the
-one ahead is written, so a stream of tri patches with every factor at 2 (three beats and six
-triangles each) runs at one patch every 29 cycles, about 0.2 triangles a cycle. Every patch that is
-not culled holds at least one ring slot, so at most eight such patches are in flight, and the 128
-factor-buffer slots are a capacity that this rule never fills. The bench measures 0.19 triangles a
-cycle for tris and 0.27 for quads with every factor at 2, against the one a cycle that the
-requirements ask for, so the rule misses the triangle rate on small patches. It meets it on large
-ones (the quad-64 patch gives one triangle a cycle once its first ring is walked).
+The rule needs no test for a free factor-buffer slot, because the buffer never holds more than three
+patches (see *Factor-buffer slots*).
+
+Because the walker is then idle when the new patch's first descriptor arrives and a ring slot is free
+for its ring 0, a patch that is not culled shows its first point beat at the port exactly ``L`` = 27
+cycles after the cycle in which it was accepted, as long as ``point_ready`` has been high since. The
+point FIFO holds four beats, so the beats of the patches ahead have left by then.
+
+Patch bounds
+^^^^^^^^^^^^
+
+Factor processing takes the slots in the order 4, 5, 0, 1, 2, 3, so the exact segment counts of the
+inside factors leave it in cycles 3 and 4 and the count of slot 0, the line count of an isoline, in
+cycle 5. The edges are bounded in cycle 1 from their exponents alone: an edge whose factor is below
+``2^c`` has at most ``2^c`` segments, one more in fractional odd, and ``E`` is that bound for the
+largest edge of the patch (``c`` at least 1, and ``E`` at most 64). In cycle 5 the block forms the
+patch's ring count ``R``, which is exact, and a bound ``W`` on its walker cycles, the beats of all its
+rings plus the cycles in which the walker waits between them, and it counts both in cycle 6.
+
+========= ============ ===================================================================
+Domain    R            W
+========= ============ ===================================================================
+quad      K + 1        ``floor((2^(lg(nu - 1) + lg(nv + 1)) + 4E + 2) / 4)``
+tri       K + 1        ``floor((2^(lg(n - 1) + lg(n + 1)) + 4 max(E, 3) + 3) / 4)``
+isoline   nd           ``2^lg(nd) * b``
+========= ============ ===================================================================
+
+Here ``lg(x)`` is the smallest ``c`` with ``2^c >= x``, ``K`` is the number of inner rings,
+``floor(min(nu, nv) / 2)`` for a quad and ``floor(n / 2)`` for a tri with inside count ``n``, and ``b``
+bounds the beats of one isoline line from the class ``c`` of its detail factor (1, 2, 3, 5, 9 and 17
+for ``c`` = 1 to 6).
+
+``W`` is an upper bound. Ring 0 has at most four edges of at most ``E`` segments, so its beats
+``B0`` number at most ``E``. A ring of ``p`` points takes ``ceil(p / 4) <= (p + 3) / 4`` beats, so the ``K``
+inner rings take at most a quarter of their points plus ``3K``. The inner rings of a quad hold
+exactly the ``(nu - 1)(nv - 1)`` interior points of its grid, lines and single points included, and
+``3K <= 2(nu - 1) + 2``, so points and rounding together are at most ``(nu - 1)(nv + 1) + 2``. The
+inner rings of a tri hold ``3n(n - 2)/4 + 1`` points for ``n`` even and ``3(n - 1)^2/4`` for ``n`` odd,
+so with the rounding they stay below ``(n - 1)(n + 1) + 3``. Each product is at most the power of
+two of the table. An isoline line is one ring of ``n + 1`` points. The walker waits between two rings
+only before ring 1 of a tri, whose descriptor needs ``t`` from a multiply after ``s`` and reaches the
+walker in cycle 25 at the earliest, three cycles after ring 0, so a tri takes ``max(B0, 3)`` cycles
+from its first beat to the first beat of ring 1. Every other ring follows the one before it with no
+gap.
+
+For the patches with every factor at 2 the bound gives ``R`` = 2 and ``W`` = 5 for quads and for
+tris, against 3 and 4 walker cycles. The largest ``W`` is 2,112, for a quad with every factor at 64
+(1,057 beats), so the owed count has 12 bits.
+
+Owed count
+^^^^^^^^^^
+
+The owed count is the number of cycles from the current one until the walker has issued the last
+beat of every accepted patch, as long as the walker is never held. It counts down by one in every
+cycle, and stops at zero, except in a held cycle:
+
+* the walker is held at its output, that is, a beat waits in its skid register because the point
+  FIFO or a ring-buffer write queue is full;
+* the walker waits for a free ring slot to start a ring;
+* a written patch waits in the factor buffer because ring setup can't take it yet.
+
+A held cycle moves the end of the walker's work one cycle later, so the count keeps its value. The
+walker can also idle without being held, before ring 1 of a tri and before the first descriptor of a
+patch, but those cycles are already part of the count.
+
+When a patch is accepted in cycle 0, a lead counter holds 21 in cycle 1 and counts down under the
+same rule, so it gives the cycles left before the patch's first issue in cycle 22. If the patch is not
+culled, the owed count takes the lead plus ``W`` in cycle 6, which is 16 + ``W`` in cycle 7 when no
+cycle was held. That is one more than the walker needs, because the sum leaves out the count-down of
+cycle 6 to keep the late held signal out of the adder. The old value can be dropped, because it was
+at most 19 at the accept and counts down with the lead, so it is below the lead.
+
+An accept with the owed count at most 19 lets the walker issue the last beat of every earlier patch
+by cycle 18, and the walker idles in cycles 19 to 21 before it takes the new patch's first
+descriptor in cycle 22. The three idle cycles are the ring-setup handover below. A one-beat ring is
+queued no earlier than the cycle before the walker takes it, so ring setup has queued the last ring
+of the patch ahead by cycle 17, and can take the new patch in cycle 18, only if the walker has
+finished it by cycle 18.
+
+Ring slots
+^^^^^^^^^^
+
+A ring is counted from cycle 7 of its patch (``R`` is added in cycle 6 for a patch that is not
+culled) until the stitcher frees its ring slot. The count is therefore the rings not yet started plus
+the slots in use, and a ring that starts leaves it unchanged. An accept with at most seven counted
+rings leaves the free slots (eight less the slots in use) at least one above the rings not yet
+started. Until those rings start, slots only become free, and the rings start in order, so every
+ring of the earlier patches and ring 0 of the new one find a free slot when the walker reaches them,
+even if the stitcher frees no slot in the meantime (``tri_ready`` low). Later rings of the newest
+patch can wait for a slot. Such a wait holds the owed count, and the next patch waits for slots too,
+because its accept counts those rings.
+
+Ring-setup handover
+^^^^^^^^^^^^^^^^^^^
+
+Ring setup keeps the counts, steps and constants of one patch while it queues the patch's rings, and
+a new record replaces them in the second and third cycle after its read. The factor buffer therefore
+reads a written patch in the first cycle after ring setup has queued the last descriptor of the
+patch ahead in which no factor-buffer word is written. Ring setup registers this condition, so the
+read decision takes only registers. With ``point_ready`` high since the accept, an owed count of at
+most 19 at the accept makes this cycle 18, the read cycle of the table below. After a held cycle the read can wait. The patch then stays in its
+factor-buffer slot, the owed count is held as well, and its first point comes later by the wait.
+
+Factor-buffer slots
+^^^^^^^^^^^^^^^^^^^
+
+Every accepted patch writes its patch ID, domain and mode into the row of the next free factor-buffer
+slot in cycle 1, and a patch that is not culled takes that slot, so a culled patch leaves its row to
+the next patch. Its three words are written in cycles 13, 15 and 17 (word 2, then 0, then 1) and read
+in cycle 18 or later, and the slot is released in the cycle of the read. Slots are taken and released
+in order, so every patch carries its own ID, domain and mode from cycle 1 to ring setup.
+
+A slot is held from cycle 1 to cycle 18 and live patches are at least eight cycles apart, so with
+``point_ready`` high at most three patches hold slots at once. A read waits only in held cycles, in
+which neither the owed count nor the lead counts down. A patch accepted in cycle ``a`` is read in
+cycle ``a + 18`` unless it waits, and the third patch after it could be accepted no earlier than cycle
+``a + 24`` and only after at least three cycles that are not held since the accept before it. Those
+cycles can't come while the first patch waits, so at most three patches hold slots at once, against
+the 128 slots of the buffer.
 
 Latency of the first point
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,7 +442,7 @@ Every stage is balanced against 943 ps, so the path is the same for every domain
 slots are processed and all three factor-buffer words written and read.
 
 ====== ===========================================================================
-Cycle  Stage (slot k of the factor path runs k cycles later)
+Cycle  Stage (the k-th slot of the sequence 4, 5, 0, 1, 2, 3 runs k cycles later)
 ====== ===========================================================================
 0      handshake, patch word registered at the west edge, unused slots forced to 1.0
 1      cull test, FP32 to u7.16 shift, clamp compares on the float bits
@@ -397,6 +512,37 @@ available. For the quad-64 patch the first triangle needs the first word of ring
 point port after the 64 beats of ring 0, and then a read, a read register and the decision window,
 so it leaves about 104 cycles after the accept and the last one about 8,295 (the bench's quad-64
 figure counts to the last triangle).
+
+A stream of patches that each give ``T`` triangles from ``R`` rings, with walker bound ``W``, is
+accepted at most once every ``P`` cycles, where ``P`` is the largest of four limits:
+
+1. the rule waits for the bounds of a patch that is not culled, so ``P >= 8``;
+2. the owed count is 16 + ``W`` in cycle 7 and must be down to 19 for the next accept, so
+   ``P >= W + 4``;
+3. a ring is counted from cycle 7 of its patch until the stitcher frees its slot in cycle ``S``
+   after the accept, and an accept finds at most seven counted rings; in a steady stream ring
+   ``r`` of a patch is still counted at ``floor((S_r - 1) / P)`` later accepts, so
+   ``sum over the rings of floor((S_r - 1) / P) <= 7``;
+4. the stitcher needs ``T`` cycles for the triangles and ``G`` cycles between rings and between
+   patches, so ``P >= T + G``.
+
+The rate is then ``T / P``. Large patches are bounded by the stitcher alone and reach one triangle a
+cycle, because ``G`` becomes small against ``T``. For patches with every factor at 2 (``W`` = 5),
+limits 1 and 2 give ``P`` = 8 for quads (``T`` = 8) and tris (``T`` = 6), which would be 1.0 and
+0.75 triangles a cycle. Limit 3 is the one that binds. A ring cannot start before cycle 22, its beats
+leave the port from cycle 27, and the stitcher frees the slot once it has read the ring, so ``S`` is
+at least about 35. In run ``+test=quad64`` the two slots of a small quad or tri were freed in cycles
+36 to 38 after its accept, which gives ``P`` = 9, or 10 where a slot came a cycle late, 9.25 cycles
+on average, and so 0.86 triangles a cycle for quads and 0.65 for tris in a long stream. The stitcher
+kept up, with at most four slots in use, so limit 4 was not reached. In general a stream of
+``R``-ring patches reaches one triangle a cycle only with about ``T >= R S / 8`` triangles per patch,
+nine for two rings, because the eight ring slots must cover every ring from its patch's accept to the
+end of its stitching.
+
+The bench's groups of 16 patches include the 39 cycles from the first accept to the first triangle
+and give 0.68 triangles a cycle for quads and 0.52 for tris (``small_quad_rate_x1000`` 680 and
+``small_tri_rate_x1000`` 521, run ``+test=quad64``), and 0.86 and 0.66 from the first triangle to the
+last.
 
 Clocks, resets and modes
 ------------------------

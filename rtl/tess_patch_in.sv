@@ -12,10 +12,16 @@ module tess_patch_in (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         ctrl_valid,
   input  logic         ctrl_enable,
-  input  logic         ring_slot_free,
+  input  logic         slot_release,
+  input  logic         count_valid,
+  input  logic [2:0]   count_slot,
+  input  logic [6:0]   count_value,
+  input  logic         walker_held,
+  input  logic         buffer_held,
   input  logic         patch_done,
   output logic         patch_accepted,
   output logic         patch_culled,
+  output logic         patch_live,
   output logic         patch_busy,
   output logic         slot_valid,
   output logic [2:0]   slot_index,
@@ -39,7 +45,6 @@ module tess_patch_in (
   logic [5:0][31:0] slots;
   logic [5:0]       bad;
   logic             cull;
-  logic             pending;
   logic             sequencing;
   logic [2:0]       slot_count;
 
@@ -60,7 +65,9 @@ module tess_patch_in (
     assign forced[f] = used[f] ? patch_data[32 * f +: 32] : FLOAT_ONE;
   end
 
-  // Register the six slots, then shift one out a cycle
+  // Register the six slots, then shift one out a cycle, the inside slots 4 and 5 first. Their
+  // counts then come out of factor processing in cycles 3 and 4, and slot 0's in cycle 5, early
+  // enough for the acceptance rule.
   tess_clock_gate word_gate (
     .clk         (clk),
     .enable      (accept | sequencing),
@@ -70,7 +77,7 @@ module tess_patch_in (
 
   always_ff @(posedge word_clk) begin
     if (accept) begin
-      slots <= forced;
+      slots <= {forced[3:0], forced[5:4]};
     end else begin
       slots <= {32'd0, slots[5:1]};
     end
@@ -89,7 +96,7 @@ module tess_patch_in (
     patch_mode <= patch_data[211:210];
   end
 
-  // Test for NaN, zero and negative factors. The slots are still in order in the cycle after
+  // Test for NaN, zero and negative factors. All six slots are still in place in the cycle after
   // the accept, the only cycle in which the result is used.
   for (genvar f = 0; f < 6; f++) begin : g_cull
     logic [7:0]  exponent;
@@ -120,37 +127,249 @@ module tess_patch_in (
   end
 
   assign slot_valid = sequencing & ~(patch_accepted & cull);
-  assign slot_index = slot_count;
+  assign slot_index = (slot_count < 3'd2) ? slot_count + 3'd4 : slot_count - 3'd2;
   assign slot_bits = slots[0];
 
   always_comb begin
-    if (patch_domain == tess_pkg::DOMAIN_ISOLINE && slot_count == 3'd0) begin
+    if (patch_domain == tess_pkg::DOMAIN_ISOLINE && slot_index == 3'd0) begin
       slot_role = ROLE_DENSITY;
-    end else if (patch_domain != tess_pkg::DOMAIN_ISOLINE && slot_count >= 3'd4) begin
+    end else if (patch_domain != tess_pkg::DOMAIN_ISOLINE && slot_index >= 3'd4) begin
       slot_role = ROLE_INSIDE;
     end else begin
       slot_role = ROLE_EDGE;
     end
   end
 
-  // A culled patch stops pending once its cull test is registered, and any other patch once
-  // its last point beat is in the point FIFO.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending <= 1'b0;
-    end else if (accept) begin
-      pending <= 1'b1;
-    end else if ((patch_accepted && cull) || patch_done) begin
-      pending <= 1'b0;
+  // Power-of-two class of an edge: its count is at most 2^class, one more in fractional odd
+  function automatic logic [2:0] edge_class(input logic [7:0] exponent);
+    if (exponent < 8'd128) begin
+      return 3'd1;
+    end else if (exponent > 8'd131) begin
+      return 3'd6;
+    end
+    return 3'(exponent - 8'd126);
+  endfunction
+
+  // Smallest c with 2^c at least the value
+  function automatic logic [2:0] ceiling_log(input logic [6:0] value);
+    for (int c = 0; c < 7; c++) begin
+      if (value <= 7'(1 << c)) begin
+        return 3'(c);
+      end
+    end
+    return 3'd7;
+  endfunction
+
+  // Patch bounds. The edges are bounded by their classes in cycle 1, and the exact counts of
+  // slots 4, 5 and 0 come from factor processing in cycles 3, 4 and 5. In cycle 5, from terms
+  // registered as they come,
+  //   W = (2^(log A + log B) + Z) / 4, with A = nu - 1, B = nv + 1 and Z = 4 E + 2 for a quad,
+  //   A = n - 1, B = n + 1 and Z = 4 max(E, 3) + 3 for a tri,
+  // where E, the largest edge bound, bounds the ring-0 beats, and W = 2^(log nd) times the beats
+  // of a line for an isoline. W and the exact ring count are added to the counts in cycle 6.
+  logic            class_clk;
+  logic            count_clk;
+  logic            bound_clk;
+  logic            is_quad;
+  logic            is_tri;
+  logic [3:0][2:0] classes;
+  logic [2:0]      class_ab;
+  logic [2:0]      class_cd;
+  logic [4:0]      line_beats;
+  logic [2:0]      edge_class_top;
+  logic [4:0]      edge_line_beats;
+  logic [6:0]      edge_top;
+  logic [6:0]      beats_first;
+  logic [8:0]      addend;
+  logic            bound_quad;
+  logic            bound_isoline;
+  logic [2:0]      log_u_below;
+  logic [2:0]      log_u_above;
+  logic [2:0]      log_second;
+  logic [5:0]      half_u;
+  logic [5:0]      half_least;
+  logic [3:0]      product_log;
+  logic [13:0]     product_sum;
+  logic [11:0]     walk_bound;
+  logic [6:0]      ring_bound;
+  logic            counts_live;
+  logic            bounds_live;
+  logic            bounding;
+
+  assign is_quad = patch_domain == tess_pkg::DOMAIN_QUAD;
+  assign is_tri = patch_domain == tess_pkg::DOMAIN_TRI;
+
+  // edge classes, slots 0 to 3 sitting in 2 to 5
+  for (genvar f = 0; f < 4; f++) begin : g_class
+    assign classes[f] = edge_class(slots[f + 2][30:23]);
+  end
+
+  assign class_ab = (classes[1] > classes[0]) ? classes[1] : classes[0];
+  assign class_cd = (classes[3] > classes[2] && is_quad) ? classes[3] : classes[2];
+
+  // beats of an isoline line, at most (2^class + 5) / 4 for its detail
+  always_comb begin
+    case (classes[1])
+      3'd1: edge_line_beats = 5'd1;
+      3'd2: edge_line_beats = 5'd2;
+      3'd3: edge_line_beats = 5'd3;
+      3'd4: edge_line_beats = 5'd5;
+      3'd5: edge_line_beats = 5'd9;
+      default: edge_line_beats = 5'd17;
+    endcase
+  end
+
+  assign edge_class_top = (class_cd > class_ab) ? class_cd : class_ab;
+  assign edge_top = (edge_class_top == 3'd6) ? 7'd64 :
+                    (7'd1 << edge_class_top) | {6'd0, patch_mode == tess_pkg::MODE_FRACTIONAL_ODD};
+  assign beats_first = (is_tri && edge_top < 7'd3) ? 7'd3 : edge_top;
+
+  tess_clock_gate class_gate (
+    .clk         (clk),
+    .enable      (patch_accepted),
+    .test_enable (test_enable),
+    .gated_clk   (class_clk)
+  );
+
+  always_ff @(posedge class_clk) begin
+    addend <= {beats_first, 2'd0} + (is_tri ? 9'd3 : 9'd2);
+    line_beats <= edge_line_beats;
+    bound_quad <= is_quad;
+    bound_isoline <= patch_domain == tess_pkg::DOMAIN_ISOLINE;
+  end
+
+  // inside counts as factor processing gives them, kept as halves and logarithms
+  tess_clock_gate count_gate (
+    .clk         (clk),
+    .enable      (count_valid & count_slot[2]),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (count_slot[0]) begin
+      if (bound_quad) begin
+        log_second <= ceiling_log(count_value + 7'd1);
+        half_least <= (count_value[6:1] < half_u) ? count_value[6:1] : half_u;
+      end else begin
+        log_second <= log_u_above;
+        half_least <= half_u;
+      end
+    end else begin
+      log_u_below <= ceiling_log(count_value - 7'd1);
+      log_u_above <= ceiling_log(count_value + 7'd1);
+      half_u <= count_value[6:1];
     end
   end
 
-  // raise ready under the acceptance rule
+  // walker cycles and rings once slot 0's count arrives
+  assign product_log = {1'b0, log_u_below} + {1'b0, log_second};
+  assign product_sum = (14'd1 << product_log) + 14'(addend);
+
+  tess_clock_gate bound_gate (
+    .clk         (clk),
+    .enable      (counts_live & count_valid & (count_slot == 3'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (bound_clk)
+  );
+
+  always_ff @(posedge bound_clk) begin
+    if (bound_isoline) begin
+      walk_bound <= 12'(line_beats) << ceiling_log(count_value);
+      ring_bound <= count_value;
+    end else begin
+      walk_bound <= 12'(product_sum >> 2);
+      ring_bound <= {1'b0, half_least} + 7'd1;
+    end
+  end
+
+  // A live patch holds the rule closed from its accept until its bounds are counted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counts_live <= 1'b0;
+      bounds_live <= 1'b0;
+      bounding <= 1'b0;
+    end else begin
+      if (patch_accepted) begin
+        counts_live <= ~cull;
+      end else if (bounds_live) begin
+        counts_live <= 1'b0;
+      end
+      bounds_live <= counts_live & count_valid & (count_slot == 3'd0);
+      if (accept) begin
+        bounding <= 1'b1;
+      end else if ((patch_accepted && cull) || bounds_live) begin
+        bounding <= 1'b0;
+      end
+    end
+  end
+
+  assign patch_live = patch_accepted & ~cull;
+
+  // Owed walker cycles and counted rings. A held cycle delays the walker's work by one, so
+  // neither the owed count nor the lead of the newest patch counts down in it. A ring is counted
+  // from its patch's bounds until the stitcher frees its slot, so the count is the rings not yet
+  // started and the slots in use together.
+  logic        held;
+  logic [4:0]  lead;
+  logic [11:0] owed;
+  logic [11:0] owed_next;
+  logic [11:0] owed_added;
+  logic [6:0]  counted;
+  logic        lead_down;
+  logic        owed_down;
+
+  assign held = walker_held | buffer_held;
+  assign lead_down = ~held & (lead != '0);
+  assign owed_down = ~held & (owed != '0);
+
+  // The new patch's count is the lead plus its walker cycles, taken before this cycle's count-down
+  // so that the held signal, which arrives late, stays out of the sum.
+  assign owed_added = 12'(lead) + walk_bound;
+
+  always_comb begin
+    if (bounds_live) begin
+      owed_next = owed_added;
+    end else if (owed_down) begin
+      owed_next = owed - 12'd1;
+    end else begin
+      owed_next = owed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead <= '0;
+      owed <= '0;
+      counted <= '0;
+    end else begin
+      if (accept) begin
+        lead <= 5'd21;
+      end else if (lead_down) begin
+        lead <= lead - 5'd1;
+      end
+      owed <= owed_next;
+      counted <= counted - {6'd0, slot_release} + (bounds_live ? ring_bound : 7'd0);
+    end
+  end
+
+  // Raise ready under the acceptance rule: bounds of the last patch counted, walker done by cycle
+  // 18 of the new patch, and free ring slots for every unstarted ring plus one. The two counts
+  // are looked at after this cycle's count-down and slot release. In the cycle that adds a
+  // patch's bounds the rule is still closed, so the compares leave the addition out.
+  logic sequence_free;
+  logic owed_free;
+  logic slots_free;
+
+  assign sequence_free = ~bounding;
+  assign owed_free = (owed <= 12'd19) | ((owed == 12'd20) & ~held);
+  assign slots_free = (counted <= 7'd7) | ((counted == 7'd8) & slot_release);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       patch_ready <= 1'b0;
     end else begin
-      patch_ready <= ctrl_valid & ctrl_enable & ~pending & ~accept & ring_slot_free;
+      patch_ready <= ctrl_valid & ctrl_enable & ~accept & sequence_free & owed_free & slots_free;
     end
   end
 
@@ -165,6 +384,18 @@ module tess_patch_in (
     end
   end
 
-  assign patch_busy = pending | accept;
+  // count the live patches until their last beat is in the point FIFO
+  logic [3:0] in_flight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= in_flight + {3'd0, accept} - {3'd0, patch_accepted & cull} -
+                   {3'd0, patch_done};
+    end
+  end
+
+  assign patch_busy = accept | (in_flight != '0);
 
 endmodule

@@ -4,6 +4,8 @@ module tess_ring_setup (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    test_enable,
+  input  logic                    read_start,
+  output logic                    setup_ready,
   input  logic                    read_valid,
   input  logic [5:0][6:0]         read_count,
   input  logic [5:0][23:0]        read_step,
@@ -422,6 +424,20 @@ module tess_ring_setup (
       end
     end else if (split_valid) begin
       ring_valid <= 1'b1;
+    end
+  end
+
+  // The record, constants and ring registers serve one patch, so a new patch may be read only once
+  // the last descriptor of the one ahead is queued.
+  logic open_patch;
+
+  assign setup_ready = ~open_patch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_patch <= 1'b0;
+    end else begin
+      open_patch <= read_start | (open_patch & ~(fire & (ring_remaining == '0)));
     end
   end
 

@@ -35,7 +35,7 @@ module tess_walker #(
   output logic [LANES-1:0]       beat_mask,
   output logic                   beat_last,
   output logic [15:0]            beat_patch_id,
-  output logic                   ring_slot_free,
+  output logic                   held,
   output logic                   patch_done
 );
 
@@ -97,7 +97,8 @@ module tess_walker #(
     end
   end
 
-  assign ring_slot_free = ~slots_used[3];
+  // report the cycles in which the walker is held at its output or waits for a slot
+  assign held = ~advance | (head_valid & first & slots_used[3]);
 
   // hand the ring record to the stitcher as the ring starts
   logic ring_clk;

@@ -127,8 +127,14 @@ module tessellator
   );
 
   // Patch input
-  logic ring_slot_free;
+  logic factor_valid;
+  logic [2:0] factor_slot;
+  logic [6:0] factor_count;
+  logic slot_release;
+  logic walker_held;
+  logic buffer_held;
   logic patch_done;
+  logic patch_live;
   logic patch_busy;
   logic slot_valid;
   logic [2:0] slot_index;
@@ -147,10 +153,16 @@ module tessellator
     .patch_data     (patch_data),
     .ctrl_valid     (ctrl_valid),
     .ctrl_enable    (ctrl_enable),
-    .ring_slot_free (ring_slot_free),
+    .slot_release   (slot_release),
+    .count_valid    (factor_valid),
+    .count_slot     (factor_slot),
+    .count_value    (factor_count),
+    .walker_held    (walker_held),
+    .buffer_held    (buffer_held),
     .patch_done     (patch_done),
     .patch_accepted (patch_accepted),
     .patch_culled   (patch_culled),
+    .patch_live     (patch_live),
     .patch_busy     (patch_busy),
     .slot_valid     (slot_valid),
     .slot_index     (slot_index),
@@ -162,9 +174,6 @@ module tessellator
   );
 
   // Factor processing
-  logic factor_valid;
-  logic [2:0] factor_slot;
-  logic [6:0] factor_count;
   logic [22:0] factor_divisor;
   logic step_valid;
   logic [2:0] step_slot;
@@ -206,6 +215,8 @@ module tessellator
   logic [5:0][23:0] factor_read_step;
   logic [15:0] factor_read_patch_id;
   logic [1:0] factor_read_domain;
+  logic setup_ready;
+  logic factor_read_start;
 
   tess_factor_buffer u_factor_buffer (
     .clk             (core_clk),
@@ -219,6 +230,11 @@ module tessellator
     .patch_id        (patch_id),
     .patch_domain    (patch_domain),
     .patch_mode      (patch_mode),
+    .patch_accepted  (patch_accepted),
+    .patch_live      (patch_live),
+    .setup_ready     (setup_ready),
+    .read_start      (factor_read_start),
+    .read_held       (buffer_held),
     .read_valid      (factor_read_valid),
     .read_count      (factor_read_count),
     .read_step       (factor_read_step),
@@ -250,6 +266,8 @@ module tessellator
     .clk             (core_clk),
     .rst_n           (core_rst),
     .test_enable     (test_enable),
+    .read_start      (factor_read_start),
+    .setup_ready     (setup_ready),
     .read_valid      (factor_read_valid),
     .read_count      (factor_read_count),
     .read_step       (factor_read_step),
@@ -281,7 +299,6 @@ module tessellator
   logic [2:0] wr_slot;
   logic [5:0] wr_word;
   logic [32*LANES-1:0] wr_data;
-  logic slot_release;
   logic beat_valid;
   logic beat_ready;
   logic [32*LANES-1:0] beat_data;
@@ -324,7 +341,7 @@ module tessellator
     .beat_mask       (beat_mask),
     .beat_last       (beat_last),
     .beat_patch_id   (beat_patch_id),
-    .ring_slot_free  (ring_slot_free),
+    .held            (walker_held),
     .patch_done      (patch_done)
   );
 
