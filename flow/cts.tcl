@@ -235,6 +235,10 @@ set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+
+# Stitch the chains again along the tree
+source flow/scan.tcl
+restitch_scan_chains
 detailed_placement
 
 # Repair setup, slew and hold at both corners

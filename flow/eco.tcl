@@ -1,7 +1,8 @@
-# Tessellator hold ECO on the routed database
+# Tessellator timing ECO on the routed database
 
 set corners {slow fast}
 source flow/setup.tcl
+file delete $build/5_3_eco.odb $build/5_3_eco.txt
 open_design $build/5_2_route.odb
 set block [ord::get_db_block]
 set_layers
@@ -18,11 +19,45 @@ set ::clock_tree_built 1
 read_constraints
 free_mode_pins
 set_dont_use $dont_use
-report_worst_slack -max
-report_worst_slack -min
 stamp "annotated"
 
-# Note every net's pins and every cell's place
+# Hold margin, 0 unless ECO_HOLD_MARGIN gives one in ps
+set hold_margin 0
+if {[info exists ::env(ECO_HOLD_MARGIN)]} { set hold_margin $::env(ECO_HOLD_MARGIN) }
+
+# Count the endpoints that routing left below zero, or below the hold margin
+proc worst_slack_of {delay} {
+  set worst inf
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc endpoints_below {delay margin} {
+  llength [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max [expr {$margin - 1e-6}]]
+}
+set setup_count [endpoints_below max 0]
+set hold_count [endpoints_below min $hold_margin]
+puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack_of max] [worst_slack_of min]]
+puts "ECO: $setup_count setup endpoints below 0 ps, $hold_count hold endpoints below $hold_margin ps"
+
+# Tell the final stage which database to take
+proc write_result {text} {
+  set file [open $::build/5_3_eco.txt w]
+  puts $file $text
+  close $file
+}
+
+# Stop here when there is nothing to mend
+if {!$setup_count && !$hold_count} {
+  puts "ECO: no setup violation and no hold slack below $hold_margin ps after routing, nothing changed, the final stage takes 5_2_route.odb"
+  write_result "unchanged: the final stage takes 5_2_route.odb"
+  stamp "eco end"
+  exit
+}
+
+# Note every net's pins and every cell's place and master
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -42,87 +77,16 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair the test_mode nets
-# The flow holds test_mode low, and repair leaves a constant net alone, so the inverter behind the
-# test_mode buffer drove 13 loads across the die at 0.8 ns of slew. Repair sees them with the pin free.
+# Repair only the endpoints that miss
 global_route -start_incremental
-unset_case_analysis [get_ports test_mode]
-repair_design
-set_case_analysis 0 [get_ports test_mode]
-
-# Pull early port registers to the mean
-# The routed tree clocks port registers up to 57 ps ahead of the mean register arrival, against 47 ps
-# allowed. Each register more than 40 ps early gets a delay buffer at its clock pin, or at the clock pin
-# of the clock gate that drives it, once for the gate, since the 149 point port registers share one.
-# The port registers are those of the functional ports in func, found by the timing graph's fan-out and
-# fan-in with scan_en held low, since path searches from every port took minutes.
-set port_inputs [get_ports {patch_valid patch_data[*] point_ready tri_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set port_outputs [get_ports {patch_ready point_valid point_data[*] point_mask[*] point_last point_patch_id[*] tri_valid tri_data[*] tri_last apb_prdata[*] apb_pready apb_pslverr}]
-set_case_analysis 0 [get_ports scan_en]
-set port_pins {}
-foreach pin [get_fanout -from $port_inputs -endpoints_only -flat -trace_arcs enabled] {
-  lappend port_pins [get_full_name $pin]
+if {$setup_count} {
+  repair_timing -setup -setup_margin 0
+  stamp "setup repaired"
 }
-foreach pin [get_fanin -to $port_outputs -startpoints_only -flat -trace_arcs enabled] {
-  lappend port_pins [get_full_name $pin]
+if {$hold_count} {
+  repair_timing -hold -hold_margin $hold_margin
+  stamp "hold repaired"
 }
-unset_case_analysis [get_ports scan_en]
-
-# Find the clock gate above a register, through the tree's buffers
-proc clock_gate_above {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "NULL"} { return "NULL" }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} { return $driver }
-    if {![string match BUF* $master] && ![string match CLKBUF* $master] && ![string match HB* $master]} { return "NULL" }
-    set net [[$driver findITerm A] getNet]
-  }
-  return "NULL"
-}
-
-# Choose the clock pins to delay
-set dbu [$block getDbUnitsPerMicron]
-set checked 0
-set targets {}
-set means [dict create core_clk [mean_clock_arrival core_clk slow] apb_clk [mean_clock_arrival apb_clk slow]]
-puts "ECO: mean register arrivals $means"
-foreach pin [lsort -unique $port_pins] {
-  set slash [string last / $pin]
-  if {$slash < 0} continue
-  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
-  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[dict exists $targets [$inst getName]]} continue
-  incr checked
-  set clock [expr {[string match u_apb_regs* [$inst getName]] ? "apb_clk" : "core_clk"}]
-  set mean [dict get $means $clock]
-  set arrival [register_arrival [get_pins [$inst getName]/CLK]]
-  if {$arrival >= $mean - 40} continue
-  set target [clock_gate_above $inst]
-  if {$target eq "NULL"} { set target $inst }
-  if {![dict exists $targets [$target getName]]} {
-    puts [format "%s: %.0f ps, mean %.0f, delayed at %s" [$inst getName] $arrival $mean [$target getName]]
-  }
-  dict set targets [$target getName] $target
-}
-
-# Insert the delay buffers
-set delayed 0
-dict for {name target} $targets {
-  lassign [$target getLocation] x y
-  incr delayed
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_clock_delay_$delayed -net_name eco_clock_delay_net_$delayed
-}
-puts "ECO: $checked port registers, $delayed delay buffers"
-
-# Repair hold with the routed wires
-repair_timing -hold -hold_margin 5
 
 # Legalize the new and resized cells only
 # Every other placed cell is locked, so that legalization moves no cell whose wires are routed.
@@ -138,54 +102,105 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "ECO: [llength $locked] cells held in place"
 check_placement -verbose
-stamp "hold repaired"
 
-# Unroute what changed
-# Nets with new or lost pins and nets of moved cells lose their wires, so that the router routes them again.
-set changed {}
+# List what changed
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend added "$name [[$inst getMaster] getName]"
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized "$name [dict get $masters $name] to [[$inst getMaster] getName]"
+  }
+}
+set removed [lmap name [dict keys $masters] { if {[$block findInst $name] ne "NULL"} continue; set name }]
+foreach line $added { puts "ECO: added $line" }
+foreach line $resized { puts "ECO: resized $line" }
+foreach line $removed { puts "ECO: removed $line" }
+
+# Find the nets to route again
+# Nets with new or lost pins and nets of moved or resized cells lose their wires.
+set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    dict set changed $name 1
+    dict set touched $name 1
   }
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
   }
 }
-# The nets of the detailed router's last markers go too
-set report [open $build/reports/5_2_route_drc.rpt]
-foreach {line name} [regexp -all -inline -line {net:(\S+)} [read $report]] {
-  dict set changed $name 1
+puts "ECO: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed, [dict size $touched] nets to route again"
+if {![dict size $touched]} {
+  puts "ECO: repair changed nothing, the final stage takes 5_2_route.odb"
+  write_result "unchanged: the final stage takes 5_2_route.odb"
+  stamp "eco end"
+  exit
 }
-close $report
-foreach name [dict keys $changed] {
+foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "ECO: [dict size $changed] nets to route again"
 global_route -end_incremental
 global_connect
 stamp "rerouted globally"
 
-# Route the changed nets in detail
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 20
+# Keep the guides of the touched nets only
+# The router keeps the wires of every net that has them, but it still assigns tracks and builds boundary
+# pins for every guide, which took the whole die's time and memory. Nets without a guide are left as routed.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  if {[llength [$net getGuides]]} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "ECO: guides cleared on $cleared untouched nets"
+
+# Route the touched nets in detail
+# A pin without an access point (DRT-1231) can stop the router on a net that the ECO did not touch. That
+# net loses its wires, gets its guides again from the global router, and the router runs again, up to
+# three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 20} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt == 3 || ![llength $pins]} { utl::error FLW 60 "ECO detailed route: $message" }
+  global_route -start_incremental
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    puts "ECO: [$net getName] is routed again, since the router found no access to $pin"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    # Reconnect the pin, which marks the net for the global router
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+}
 stamp "routed in detail"
 write_db $build/5_3_eco.odb
+write_result "changed: the final stage takes 5_3_eco.odb"
 
 # Time with extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/objects/eco.spef
+write_spef $build/objects/5_3_eco.spef
 foreach corner $corners {
-  read_spef -corner $corner $build/objects/eco.spef
+  read_spef -corner $corner $build/objects/5_3_eco.spef
 }
-report_stage "hold ECO"
+report_stage "timing ECO"
 stamp "eco end"

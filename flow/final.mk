@@ -19,9 +19,11 @@ handoff: $(HANDOFF)/tessellator.lef $(HANDOFF)/tessellator.v $(HANDOFF)/tessella
 	$(HANDOFF)/tessellator_func.sdc $(HANDOFF)/tessellator_shift.sdc
 
 # Fill, final database and report
-# The final stage takes the detailed route as it is. ROUTED=$(BUILD)/5_3_eco.odb puts the ECO stage in
-# between when sign-off finds misses that it repairs.
-ROUTED ?= $(BUILD)/5_2_route.odb
+# The timing ECO writes in 5_3_eco.txt whether it changed the routed database. The final stage takes the
+# ECO's database if it did and the detailed route otherwise, also when the ECO has not run. The choice is
+# made when make reads this file, so run the ECO in a make call of its own ahead of the final stage.
+ECO_RESULT = $(BUILD)/5_3_eco.txt
+ROUTED ?= $(if $(filter changed:,$(shell cat $(ECO_RESULT) 2>/dev/null)),$(BUILD)/5_3_eco.odb,$(BUILD)/5_2_route.odb)
 $(BUILD)/6_final.odb: $(ROUTED) $(SETUP) $(SDC) flow/final.tcl
 	@mkdir -p $(BUILD)/logs
 	ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log

@@ -2,6 +2,7 @@
 #
 # Sourced by flow/place.tcl after global placement. The scan flops are already in place (SDFH, scan input
 # tied to the flop's own QN), so this file only orders them into chains by location and wires the chains.
+# flow/cts.tcl sources it again to order each chain along the built tree.
 
 # Clock domain of a register
 # Follows the clock pin up through buffers, inverters and clock gates to a clock port.
@@ -44,6 +45,25 @@ proc registers_behind {net} {
     }
   }
   return $found
+}
+
+# Synchronizer stages
+# A first stage is a scan flop of a tess_sync whose output reaches another stage of the same synchronizer.
+# Its second stage follows it directly in the chain, so that the first stage feeds nothing but the second
+# and no chain ends on a first stage.
+proc synchronizer_pairs {} {
+  set follows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^(.*_sync)\.stage} $name -> sync]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    foreach next [registers_behind [[$inst findITerm QN] getNet]] {
+      if {[string first $sync.stage [string map {\\ {}} [$next getName]]] == 0} {
+        dict set follows $inst $next
+      }
+    }
+  }
+  return $follows
 }
 
 # Order a strip of registers as a loop that starts and ends at the south edge
@@ -99,21 +119,7 @@ proc stitch_scan_chains {} {
     dict lappend domains $port $inst
   }
 
-  # Synchronizer stages
-  # A first stage is a scan flop of a tess_sync whose output reaches another stage of the same synchronizer.
-  # Its second stage follows it directly in the chain, so that the first stage feeds nothing but the second
-  # and no chain ends on a first stage.
-  set follows {}
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {^(.*_sync)\.stage} $name -> sync]} continue
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    foreach next [registers_behind [[$inst findITerm QN] getNet]] {
-      if {[string first $sync.stage [string map {\\ {}} [$next getName]]] == 0} {
-        dict set follows $inst $next
-      }
-    }
-  }
+  set follows [synchronizer_pairs]
   puts "Scan: [dict size $follows] synchronizer first stages, each followed by its second stage"
   set seconds [dict values $follows]
 
@@ -201,6 +207,250 @@ proc stitch_scan_chains {} {
   set scanned [expr {[llength [dict get $domains core_clk]] + [llength [dict get $domains apb_clk]]}]
   if {$total != $scanned} { utl::error FLW 53 "chains hold $total of $scanned scan flops" }
   puts "Scan: $total registers in 8 chains"
+}
+
+# Trace the chains from the netlist
+# Each chain is read back from its scan output through buffers to its scan input. A chain is returned as
+# its head net (at the first register's scan input), its registers from first to last, and the cell that
+# drives the scan output port.
+proc scan_driver {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} { return [list flop $inst] }
+    if {![string match BUF* $master] && ![string match HB* $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc trace_scan_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set out_buffer [[$out_net getFirstOutput] getInst]
+    set registers {}
+    set net [[$out_buffer findITerm A] getNet]
+    while 1 {
+      set found [scan_driver $net]
+      lassign $found kind what
+      if {$kind eq "port" && $what eq "scan_in\[$chain\]"} break
+      if {$kind ne "flop" || [llength $registers] > 100000} {
+        utl::error FLW 55 "chain $chain breaks after [llength $registers] registers"
+      }
+      set registers [linsert $registers 0 $what]
+      set net [[$what findITerm SI] getNet]
+    }
+    lappend chains [list [[[lindex $registers 0] findITerm SI] getNet] $registers $out_buffer]
+  }
+  return $chains
+}
+
+# Buffers in front of a scan input
+proc link_buffers {net} {
+  set buffers {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} break
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $buffers
+}
+
+# Clock gate above a register, or the clock port for an ungated one
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} { return [$cell getName] }
+    if {![string match BUF* $master] && ![string match INV* $master] && ![string match HB* $master]} break
+    set net [[$cell findITerm A] getNet]
+  }
+  utl::error FLW 56 "clock of [$inst getName] not traced to a clock gate or port"
+}
+
+# Check the chains against the stitching rules
+# Every chain keeps the registers that it had, in one domain; each synchronizer's first stage is followed
+# directly by its second stage, and no chain ends on a first stage.
+proc check_scan_chains {members} {
+  set follows [synchronizer_pairs]
+  set chains [trace_scan_chains]
+  set failures {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set registers [lindex $chains $chain 1]
+    set names [lsort [lmap inst $registers {$inst getName}]]
+    if {$names ne [lindex $members $chain]} {
+      lappend failures "chain $chain holds [llength $names] registers, not the [llength [lindex $members $chain]] it had"
+    }
+    set domain [expr {$chain < 7 ? "core_clk" : "apb_clk"}]
+    foreach inst $registers next [lrange $registers 1 end] {
+      if {[clock_port_of $inst] ne $domain} { lappend failures "chain $chain: [$inst getName] is not in $domain" }
+      if {![dict exists $follows $inst]} continue
+      if {$next eq ""} {
+        lappend failures "chain $chain ends on the synchronizer first stage [$inst getName]"
+      } elseif {$next ne [dict get $follows $inst]} {
+        lappend failures "chain $chain: [$inst getName] is followed by [$next getName], not its second stage"
+      }
+    }
+  }
+  foreach failure [lrange $failures 0 9] { puts "Scan check: $failure" }
+  if {[llength $failures]} { utl::error FLW 57 "scan chains break [llength $failures] stitching rules" }
+  puts "Scan check: 8 chains keep their registers and the synchronizer order"
+}
+
+# Chain members by name, in the order of the chains
+proc scan_members {} {
+  lmap chain [trace_scan_chains] { lsort [lmap inst [lindex $chain 1] {$inst getName}] }
+}
+
+# Stitch again by leaf net
+# After the tree, each chain keeps its registers but walks them leaf net by leaf net. Neighbours on one
+# leaf net share their clock edge, so their links need no hold buffer, while most links between leaf nets
+# needed one. A synchronizer's second stage stays behind its first.
+proc restitch_scan_chains {} {
+  set block [ord::get_db_block]
+  set follows [synchronizer_pairs]
+  set seconds {}
+  foreach second [dict values $follows] { dict set seconds $second 1 }
+  set chains [trace_scan_chains]
+  set members [lmap chain $chains { lsort [lmap inst [lindex $chain 1] {$inst getName}] }]
+
+  set candidates {}
+  set total_links 0
+  set total_shared 0
+  set chain 0
+  foreach item $chains {
+    lassign $item head registers out_buffer
+
+    # Group the registers by leaf net
+    set leaves {}
+    set gate_of {}
+    set arrival_of {}
+    foreach inst $registers {
+      if {[dict exists $seconds $inst]} continue
+      set unit [list $inst]
+      if {[dict exists $follows $inst]} { lappend unit [dict get $follows $inst] }
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      lassign [$inst getLocation] x y
+      dict lappend leaves $leaf [list $x $y $unit]
+      if {![dict exists $gate_of $leaf]} {
+        dict set gate_of $leaf [clock_gate_of $inst]
+        dict set arrival_of $leaf [register_arrival [get_pins [$inst getName]/CLK]]
+      }
+    }
+
+    # Walk the leaf nets, each one whole
+    # From the scan input, the next leaf net is the one whose nearest register is closest, counting 1 um
+    # for each ps by which its clock arrives after the current one's and 5 um less under the same clock
+    # gate. A link into a later clock edge is what needs hold buffers, while an earlier one costs only
+    # shift setup time, of which the 10 ns shift clock has plenty.
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[[$head getFirstOutput] getInst] getLocation] x y
+    set gate ""
+    set arrival inf
+    set order {}
+    while {[dict size $leaves]} {
+      set best ""
+      dict for {leaf units} $leaves {
+        set distance inf
+        foreach unit $units {
+          set distance [expr {min($distance, abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y))}]
+        }
+        set cost [expr {double($distance) / $dbu + max(0.0, [dict get $arrival_of $leaf] - $arrival)}]
+        if {[dict get $gate_of $leaf] eq $gate} { set cost [expr {$cost - 5}] }
+        if {$best eq "" || $cost < $best_cost} {
+          set best $leaf
+          set best_cost $cost
+        }
+      }
+      set arrival [dict get $arrival_of $best]
+      set gate [dict get $gate_of $best]
+      set units [dict get $leaves $best]
+      dict unset leaves $best
+      while {[llength $units]} {
+        set nearest 0
+        set nearest_distance inf
+        set index 0
+        foreach unit $units {
+          set distance [expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}]
+          if {$distance < $nearest_distance} {
+            set nearest $index
+            set nearest_distance $distance
+          }
+          incr index
+        }
+        lassign [lindex $units $nearest] x y unit
+        lappend order {*}$unit
+        set units [lreplace $units $nearest $nearest]
+      }
+    }
+    if {[llength $order] != [llength $registers]} {
+      utl::error FLW 58 "chain $chain: [llength $order] of [llength $registers] registers ordered"
+    }
+
+    # Rewire the scan inputs and the scan output
+    foreach inst $registers {
+      foreach buffer [link_buffers [[$inst findITerm SI] getNet]] { dict set candidates [$buffer getName] 1 }
+    }
+    foreach buffer [link_buffers [[$out_buffer findITerm A] getNet]] { dict set candidates [$buffer getName] 1 }
+    foreach inst $registers { [$inst findITerm SI] disconnect }
+    set previous ""
+    set shared 0
+    foreach inst $order {
+      if {$previous eq ""} {
+        [$inst findITerm SI] connect $head
+      } else {
+        [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
+        if {[[$previous findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} { incr shared }
+      }
+      set previous $inst
+    }
+    [$out_buffer findITerm A] disconnect
+    [$out_buffer findITerm A] connect [[$previous findITerm QN] getNet]
+    set links [expr {[llength $order] - 1}]
+    puts [format "Scan chain %d: %d registers in %d leaf nets under %d gates, %d of %d links within a leaf net" \
+      $chain [llength $order] [dict size $gate_of] [llength [lsort -unique [dict values $gate_of]]] $shared $links]
+    incr total_links $links
+    incr total_shared $shared
+    incr chain
+  }
+
+  # Remove the buffers that drove only the old links
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach name [dict keys $candidates] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && ([llength [$out getBTerms]] || [llength [$out getITerms]] > 1)} continue
+      set in [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} { odb::dbNet_destroy $out }
+      if {$in ne "NULL" && ![llength [$in getBTerms]] && ![llength [$in getITerms]]} { odb::dbNet_destroy $in }
+      dict unset candidates $name
+      incr removed
+      set again 1
+    }
+  }
+  puts "Scan: $total_shared of $total_links links within a leaf net, $removed unloaded link buffers removed"
+  check_scan_chains $members
 }
 
 # Spare cells
