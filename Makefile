@@ -23,6 +23,7 @@ SETUP = flow/setup.tcl
 SDC = constraints/tessellator.sdc
 
 .PHONY: synth floorplan place cts grt route eco ci-flow check-floorplan clean ci check-scan check-xcheck-netlist signoff \
+	signoff-inputs \
 	FORCE
 
 # Content stamps
@@ -70,7 +71,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb $(STAMPS)/detail
 	PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_2_detail.log
 
 # Clock tree
-$(STAMPS)/cts: $(SETUP) $(SDC) flow/cts.tcl
+$(STAMPS)/cts: $(SETUP) $(SDC) flow/cts.tcl flow/scan.tcl
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
 
@@ -115,17 +116,24 @@ check-scan: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB)
 
 # Whole sign-off: the flow to GDS, every sign-off group and the project's own checks
-signoff: $(BUILD)/6_final.gds $(BUILD)/3_place.odb $(HANDOFF)/manifest.txt
+# The ECO runs in a make call of its own, so that the final stage sees its result.
+signoff:
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-inputs
 	scripts/signoff.sh
+
+signoff-inputs: $(BUILD)/6_final.gds $(BUILD)/3_place.odb $(HANDOFF)/manifest.txt
 
 # Four-state reset check on the netlist
 XCHECK_DB ?= $(BUILD)/6_final.odb
 check-xcheck-netlist: $(XCHECK_DB)
 	scripts/xcheck.sh --netlist $(XCHECK_DB)
 
-# Hold ECO on the routed database
+# Timing ECO on the routed database
+# 5_3_eco.txt says whether the ECO changed anything, and the final stage reads it when make starts.
 $(STAMPS)/eco: $(SETUP) $(SDC) flow/eco.tcl
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(STAMPS)/eco
+$(BUILD)/5_3_eco.txt: $(BUILD)/5_2_route.odb $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.txt ;
 
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_3_eco.txt

@@ -20,7 +20,9 @@ gds: $(BUILD)/6_final.gds
 # made when make reads this file, so run the ECO in a make call of its own ahead of the final stage.
 ECO_RESULT = $(BUILD)/5_3_eco.txt
 ROUTED ?= $(if $(filter changed:,$(shell cat $(ECO_RESULT) 2>/dev/null)),$(BUILD)/5_3_eco.odb,$(BUILD)/5_2_route.odb)
-$(BUILD)/6_final.odb: $(ROUTED) $(SETUP) $(SDC) flow/final.tcl
+$(STAMPS)/final: $(SETUP) $(SDC) flow/final.tcl
+$(STAMPS)/final: settings = ROUTED=$(ROUTED) PARASITICS=$(PARASITICS)
+$(BUILD)/6_final.odb: $(ROUTED) $(STAMPS)/final
 	@mkdir -p $(BUILD)/logs
 	ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
@@ -34,7 +36,8 @@ $(BUILD)/objects/klayout.lyt: $(KIT)/KLayout/asap7.lyt
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(STREAM_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
 # The kit ships no layout for the SRAMs, so their cells stay empty in the stream.
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/objects/klayout.lyt flow/check_gds.py
+$(STAMPS)/gds: flow/check_gds.py
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def $(BUILD)/objects/klayout.lyt $(STAMPS)/gds
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tessellator -rd in_def=$(BUILD)/6_final.def \
 		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 		-rd tech_file=$(BUILD)/objects/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
