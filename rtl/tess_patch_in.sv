@@ -385,17 +385,17 @@ module tess_patch_in (
   end
 
   // count the live patches until their last beat is in the point FIFO
+  // The count takes the registered accept and cull, because patch_valid arrives late in the cycle.
   logic [3:0] in_flight;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= '0;
     end else begin
-      in_flight <= in_flight + {3'd0, accept} - {3'd0, patch_accepted & cull} -
-                   {3'd0, patch_done};
+      in_flight <= in_flight + {3'd0, patch_accepted} - {3'd0, patch_culled} - {3'd0, patch_done};
     end
   end
 
-  assign patch_busy = accept | (in_flight != '0);
+  assign patch_busy = accept | patch_accepted | (in_flight != '0);
 
 endmodule
