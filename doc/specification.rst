@@ -321,7 +321,10 @@ patches (see *Factor-buffer slots*).
 Because the walker is then idle when the new patch's first descriptor arrives and a ring slot is free
 for its ring 0, a patch that is not culled shows its first point beat at the port exactly ``L`` = 27
 cycles after the cycle in which it was accepted, as long as ``point_ready`` has been high since. The
-point FIFO holds four beats, so the beats of the patches ahead have left by then.
+point FIFO holds four beats, so the beats of the patches ahead have left by then. A ring-buffer write
+queue that fills between the accept and the first beat holds the walker and makes the first beat late
+by the held cycles even with ``point_ready`` high. The count stays an upper bound in that case, but
+no argument yet shows that a queue can't fill in that window, and the bench does not check it.
 
 Patch bounds
 ^^^^^^^^^^^^
@@ -371,14 +374,30 @@ The owed count is the number of cycles from the current one until the walker has
 beat of every accepted patch, as long as the walker is never held. It counts down by one in every
 cycle, and stops at zero, except in a held cycle:
 
+* a beat waits at the point port (``point_valid`` high and ``point_ready`` low);
 * the walker is held at its output, that is, a beat waits in its skid register because the point
   FIFO or a ring-buffer write queue is full;
 * the walker waits for a free ring slot to start a ring;
-* a written patch waits in the factor buffer because ring setup can't take it yet.
+* a written patch waits in the factor buffer, because ring setup has not finished the patch ahead or
+  because a factor-buffer word is written in that cycle.
 
-A held cycle moves the end of the walker's work one cycle later, so the count keeps its value. The
-walker can also idle without being held, before ring 1 of a tri and before the first descriptor of a
-patch, but those cycles are already part of the count.
+A held cycle moves the end of the walker's work, or the departure of the beats behind it, one cycle
+later, so the count keeps its value. A wait at the port is counted even while the point FIFO still
+takes the walker's beats, because the beats that collect in the FIFO, the transit register and the
+skid register leave the port later by one cycle for every such wait. Once the FIFO is full, a wait at
+the port and the hold of the walker fall on nearly the same cycles and are counted once, but the
+walker stays held for a few cycles after ``point_ready`` returns, and those cycles are counted as well.
+Under backpressure the count is therefore a few cycles above the true value. The walker can also idle
+without being held, before ring 1 of a tri and before the first descriptor of a patch, but those
+cycles are already part of the count.
+
+The wait at the port is taken from a register at the east edge (``point_ready`` arrives late in the
+cycle), so it holds the count one cycle after the wait. At an accept, at most one such wait is not yet
+in the count. The walker side needs no margin for it, because a wait at the port delays the walker
+only through a full point FIFO, which holds the walker and is counted in the same cycle. The port side
+has three cycles of margin: with the count at most 19 at the accept, the last beat of the patches
+ahead leaves the port by cycle 23 when nothing waits, and the new patch's first beat needs the port
+register in cycle 27 only, so one uncounted wait still leaves it clear in time.
 
 When a patch is accepted in cycle 0, a lead counter holds 21 in cycle 1 and counts down under the
 same rule, so it gives the cycles left before the patch's first issue in cycle 22. If the patch is not
@@ -393,6 +412,10 @@ descriptor in cycle 22. The three idle cycles are the ring-setup handover below.
 queued no earlier than the cycle before the walker takes it, so ring setup has queued the last ring
 of the patch ahead by cycle 17, and can take the new patch in cycle 18, only if the walker has
 finished it by cycle 18.
+
+A core reset clears the owed count, the lead and the counted rings to zero, restarts the ring
+numbering, the ring-slot and factor-buffer pointers at slot 0, and empties the descriptor and write
+queues.
 
 Ring slots
 ^^^^^^^^^^
@@ -415,8 +438,10 @@ a new record replaces them in the second and third cycle after its read. The fac
 reads a written patch in the first cycle after ring setup has queued the last descriptor of the
 patch ahead in which no factor-buffer word is written. Ring setup registers this condition, so the
 read decision takes only registers. With ``point_ready`` high since the accept, an owed count of at
-most 19 at the accept makes this cycle 18, the read cycle of the table below. After a held cycle the read can wait. The patch then stays in its
-factor-buffer slot, the owed count is held as well, and its first point comes later by the wait.
+most 19 at the accept makes this cycle 18, the read cycle of the table below. After a held cycle the
+read can wait. The patch then stays in its factor-buffer slot and the owed count is held as well,
+whether the read waits for ring setup or for a word written in the same cycle, so its first point
+comes later by the wait.
 
 Factor-buffer slots
 ^^^^^^^^^^^^^^^^^^^

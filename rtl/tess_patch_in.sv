@@ -18,6 +18,7 @@ module tess_patch_in (
   input  logic [6:0]   count_value,
   input  logic         walker_held,
   input  logic         buffer_held,
+  input  logic         port_held,
   input  logic         patch_done,
   output logic         patch_accepted,
   output logic         patch_culled,
@@ -306,8 +307,10 @@ module tess_patch_in (
 
   assign patch_live = patch_accepted & ~cull;
 
-  // Owed walker cycles and counted rings. A held cycle delays the walker's work by one, so
-  // neither the owed count nor the lead of the newest patch counts down in it. A ring is counted
+  // Owed walker cycles and counted rings. A held cycle delays the walker's work or the beats
+  // behind it by one, so neither the owed count nor the lead of the newest patch counts down in it.
+  // A beat waiting at the point port is seen a cycle late, from the register at the east edge,
+  // which the port's three idle cycles before a new patch cover. A ring is counted
   // from its patch's bounds until the stitcher frees its slot, so the count is the rings not yet
   // started and the slots in use together.
   logic        held;
@@ -319,7 +322,7 @@ module tess_patch_in (
   logic        lead_down;
   logic        owed_down;
 
-  assign held = walker_held | buffer_held;
+  assign held = walker_held | buffer_held | port_held;
   assign lead_down = ~held & (lead != '0);
   assign owed_down = ~held & (owed != '0);
 

@@ -24,6 +24,7 @@ module tess_point_out #(
   output logic [2:0]            point_count,
   output logic                  sent_valid,
   output logic [3:0]            sent_tag,
+  output logic                  port_held,
   output logic                  front_idle
 );
 
@@ -131,8 +132,9 @@ module tess_point_out #(
   assign {point_patch_id, point_last, point_mask, point_data} = port[BITS-5:0];
 
   // Report each beat that leaves, with its ring slot and macro, so that the stitcher uses a ring word
-  // only once launch has its points. The report is registered here at the east edge, because
-  // point_ready arrives late in the cycle and the counts sit beside the ring buffer.
+  // only once launch has its points, and each cycle in which a beat waits at the port, for the
+  // owed count. Both reports are registered here at the east edge, because point_ready arrives late
+  // in the cycle and their users sit far to the west.
   logic [3:0] port_tag;
 
   assign port_tag = port[BITS-1 -: 4];
@@ -140,8 +142,10 @@ module tess_point_out #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent_valid <= 1'b0;
+      port_held <= 1'b0;
     end else begin
       sent_valid <= point_valid & point_ready;
+      port_held <= point_valid & ~point_ready;
     end
   end
 

@@ -133,6 +133,7 @@ module tessellator
   logic slot_release;
   logic walker_held;
   logic buffer_held;
+  logic port_held;
   logic patch_done;
   logic patch_live;
   logic patch_busy;
@@ -159,6 +160,7 @@ module tessellator
     .count_value    (factor_count),
     .walker_held    (walker_held),
     .buffer_held    (buffer_held),
+    .port_held      (port_held),
     .patch_done     (patch_done),
     .patch_accepted (patch_accepted),
     .patch_culled   (patch_culled),
@@ -373,6 +375,7 @@ module tessellator
     .point_count    (point_count),
     .sent_valid     (sent_valid),
     .sent_tag       (sent_tag),
+    .port_held      (port_held),
     .front_idle     (front_idle)
   );
 
