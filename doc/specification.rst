@@ -564,10 +564,14 @@ kept up, with at most four slots in use, so limit 4 was not reached. In general 
 nine for two rings, because the eight ring slots must cover every ring from its patch's accept to the
 end of its stitching.
 
-The bench's groups of 16 patches include the 39 cycles from the first accept to the first triangle
-and give 0.68 triangles a cycle for quads and 0.52 for tris (``small_quad_rate_x1000`` 680 and
-``small_tri_rate_x1000`` 521, run ``+test=quad64``), and 0.86 and 0.66 from the first triangle to the
-last.
+Limit 3 holds as a long-run average. The rule accepts a burst of patches at the cadence of limits 1
+and 2 until the counted rings reach eight, and then waits for the stitcher to free the oldest slots,
+so single periods range from 8 to about 20 cycles.
+
+The bench's streams of 64 patches with every factor at 2 count from the first accept to the last
+triangle and give 0.802 triangles a cycle for quads and 0.611 for tris (``small_quad_rate_x1000`` 802
+and ``small_tri_rate_x1000`` 611, run ``+test=quad64``). With every factor at 3 (18 and 13 triangles
+from two rings) they give 0.963 and 0.927.
 
 Clocks, resets and modes
 ------------------------
