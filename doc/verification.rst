@@ -74,7 +74,18 @@ Run                          Covers
                              of 1 to 12 cycles spaced 20 to 48 cycles apart, so that patches are
                              accepted while the point FIFO refills; last, an isoline of five
                              points in two beats whose ``point_ready`` drops for 50 cycles after
-                             the first beat, so its last segment must wait for the second
+                             the first beat, so its last segment must wait for the second; then
+                             four pairs from an empty pipe, a tri with edges at 64 and inside 2 or
+                             a quad with edges at 64 and inside 2 (``W`` equal to its 65 walker
+                             cycles), each with a quad of factors 2 offered from cycle 1, and
+                             ``point_ready`` low at edges 29 to 78 after the first accept, or at
+                             edges 29, 39 and 49 only; three pairs of tris with one-segment edges
+                             and inside 5, 6 and 7, both readies high; a back-to-back stream of
+                             24 small patches with ``point_ready`` low at edges 29, 39 and 49
+                             after the accept of its fifth patch; last, six isolines of 64 lines
+                             whose ``W`` equals their beats, each with a patch right behind it
+                             whose accept is followed by ``point_ready`` low for 3 to 33 cycles,
+                             and a quad of factors 2 after that
 ``+test=tri_stall``          random ``tri_ready`` with holds that fill all eight ring slots, then
                              a back-to-back stream of 36 small patches with ``tri_ready`` low for
                              150 cycles and for 80, each with several patches in flight, then
@@ -111,6 +122,35 @@ Every patch whose ``point_ready`` stays high from its accept to its first beat m
 first-point latency, in every run but the phases of ``+test=point_stall`` with random
 ``point_ready``. A patch accepted just after ``point_ready`` was low is judged too, and the run logs
 how many were. Every run without point backpressure prints ``FIGURE first_point_latency``.
+
+In the pairs, the stream and the isoline cases of ``+test=point_stall``, every patch accepted after
+the last planned drop of ``point_ready`` must show its first beat at exactly ``L``. The second patch
+of each pair is judged wherever it is accepted. The walker of the first is held through most of the
+long drop, and in the single drops the owed count alone keeps it out to about cycle 70, so by the
+acceptance rule the second patch can't be accepted before ``point_ready`` is high again. A judged
+patch that sees ``point_ready`` low before its first beat fails the run. In the isoline cases the owed count lets the patch behind the isoline in while ring setup
+still has lines of the isoline to queue, so the drop holds the walker and the factor-buffer read of
+the new patch waits. Only the exact streams are judged for that patch. When the patch behind is a
+tri with inside 5 to 7, its ring 0 is queued after its ring-1 values are computed.
+
+These cases pass on the RTL, and the late first beat that they look for was not seen there. The
+tri of the first pair has ``W`` = 65 against 49 walker cycles, and a scratch sweep of 168 pairs
+(the tri and the quad with edges at 64, drops starting at edges 24 to 47 and lasting 1 to 50 cycles)
+gave every second patch a first-point latency of 28. On a scratch copy of the RTL whose owed count
+was not held while the walker was held, ``+test=point_stall`` failed at the first pair, whose quad
+was accepted 69 edges after the tri, inside the drop.
+
+Every run also judges the walker bound ``W`` of the specification. ``model/gen_cases.py`` writes
+``R`` and ``W`` of each patch into the patch table, from the exponent classes of the edges and the
+exact inside and line counts. The bench judges a patch when ``point_ready`` stays high from its
+accept to its last beat and its ``R`` rings together with every ring of the patches still in flight
+at its accept (counted until their last triangle is taken) fit into the eight ring slots. The
+walker then never waits for a slot or for the point FIFO, so the edges from its first beat to its
+last must be at most ``W`` - 1. A hold by a full ring-buffer write queue is the one held cycle that
+the ports can't show, so a patch held that way could fail the check without a fault. The run logs
+how many patches were judged and the smallest margin, which is 0 in ten of the twelve runs. A copy
+of the bench with every bound one lower failed in ``+test=domains`` (patch 0, a tri with ``W`` = 4
+whose beats spanned 3 cycles), ``+test=quad64`` and ``+test=point_stall``.
 
 The quad64 run also prints figures that no goal reads. ``isoline_one_segment_cycles_d8``, ``_d31``
 and ``_d64`` give the cycles from the first to the last segment of each isoline patch.
@@ -196,21 +236,23 @@ multiplexers held by ``scan_en``, it passed 24 of 24. Coverage and mutants run i
 Mutants
 -------
 
-``signoff run signoff/tessellator.toml --only mutants`` caught 25 of the 30 mutants drawn over all
-modules (26 are needed) and 20 of the 20 in control logic. The first draw caught 21 and 17. The five
-survivors change no output that the specification lets a test reach, so the miss stands in
-``signoff/pending``:
+``signoff run signoff/tessellator.toml --only design,bench,mutants`` on the RTL of the present
+acceptance rule caught 26 of the 30 mutants drawn over all modules (26 are needed) and 20 of the 20
+in control logic. The same draw on the bench before the cases of the walker bound caught 25 and 20.
+The pairs of tris with one-segment edges in ``+test=point_stall`` catch the mutant that lowers
+``lg(n + 1)`` of a tri's ``W`` (inside 5 to 7 lose up to 12 cycles of the bound), because the second
+patch is then accepted while the walker is still on the first and shows its first beat late. The
+four survivors are:
 
 ============================== ==================================================================
-Survivor                       Why no legal test sees it
+Survivor                       Why no test sees it
 ============================== ==================================================================
-ring setup ``ring_carry``      matters only when a tri patch's ring 0 issues after its ring-1 value
-                               is computed; the acceptance rule keeps the descriptor queue empty at
-                               ring 0
+ring setup ``ring_carry``      changes ring 2 and later of a tri only when its ring 0 is queued
+                               after its ring-1 values are computed; the isoline cases queue the
+                               tri's ring 0 late only when the walker is held in the three cycles
+                               after the factor-buffer read, which their drops did not reach
 stitcher ``word_span`` bit     a forward read always starts at position 0 or 1 modulo 4, where the
                                bit is 1 anyway
-slot 116 clock-gate test pin   the always-clocked row copies the current patch, and it is read only
-                               just after its own patch wrote it
 index-cache chip enable on     adds reads whose data is never registered
 ``scan_en`` stuck at 0         ``scan_en`` equals ``test_mode`` in both defined modes
 ============================== ==================================================================

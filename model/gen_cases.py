@@ -20,6 +20,9 @@ MAX_TRIS = 65536
 # Patches in each back-to-back stream of small patches
 SMALL_STREAM = 64
 
+# Patches in the stream with one-cycle point_ready drops
+POINT_DROP_STREAM = 24
+
 # Patches in each stream that a core reset cuts
 RESET_STREAM = 12
 
@@ -155,6 +158,41 @@ def ring_counts(domain, edge_n, inside_n):
     if inside_n % 2:
         triangles += 2 if domain == tm.QUAD else 1
     return points, triangles
+
+
+def ceil_log2(value):
+    """Smallest c with 2^c >= value."""
+    c = 0
+    while (1 << c) < value:
+        c += 1
+    return c
+
+
+def factor_class(bits):
+    """Smallest c of at least 1 with the factor below 2^c, from the exponent alone, at most 7."""
+    exponent = (bits >> 23) & 0xFF
+    return max(1, min(7, exponent - 127 + 1))
+
+
+def walker_bound(word):
+    """Ring count R and walker-cycle bound W of a patch, from the patch bounds of the
+    specification, or (0, 0) for a culled patch."""
+    patch = tm.Patch(word)
+    if patch.culled:
+        return 0, 0
+    factors = patch.factors()
+    rings = len(tm.ring_infos(word))
+    if patch.domain == tm.ISOLINE:
+        beats = (1, 2, 3, 5, 9, 17)[min(6, factor_class(patch.bits[1])) - 1]
+        return rings, (1 << ceil_log2(factors[0][0])) * beats
+    extra = 1 if patch.mode == tm.FRAC_ODD else 0
+    edges = (0, 1, 2, 3) if patch.domain == tm.QUAD else (0, 1, 2)
+    edge_bound = max(min(64, (1 << factor_class(patch.bits[slot])) + extra) for slot in edges)
+    if patch.domain == tm.QUAD:
+        nu, nv = factors[4][0], factors[5][0]
+        return rings, ((1 << (ceil_log2(nu - 1) + ceil_log2(nv + 1))) + 4 * edge_bound + 2) // 4
+    n = factors[4][0]
+    return rings, ((1 << (ceil_log2(n - 1) + ceil_log2(n + 1))) + 4 * max(edge_bound, 3) + 3) // 4
 
 
 def add_counted(run, factors, domain, mode, edge_n, inside_n):
@@ -356,6 +394,48 @@ def run_stall(name, seed, point_hold=False):
         word = run.add([1.0, 4.0], tm.ISOLINE, tm.INTEGER)
         if len(tm.tessellate(word)[0]) != 2:
             raise SystemExit(f"{run.name}: the held isoline must give two beats")
+
+        # A quad right behind a patch whose ring 0 is held at the point port, first a tri whose
+        # bound W leaves 16 cycles to spare, then a quad whose W is exactly its walker cycles
+        run.phase = 5
+        for _ in range(2):
+            run.add(tri(2.0, (64.0, 64.0, 64.0)), tm.TRI, tm.INTEGER)
+            run.add([2.0] * 6, tm.QUAD, tm.INTEGER)
+            word = run.add(quad(2.0, 2.0, (64.0, 64.0, 64.0, 64.0)), tm.QUAD, tm.INTEGER)
+            if walker_bound(word)[1] != len(tm.tessellate(word)[0]):
+                raise SystemExit(f"{run.name}: patch {len(run.entries) - 1} must have a tight W")
+            run.add([2.0] * 6, tm.QUAD, tm.INTEGER)
+
+        # Pairs of tris with one-segment edges, each from an empty pipe. The first patch's walker
+        # cycles, which W bounds, decide when the second is accepted.
+        for inside in (5.0, 6.0, 7.0):
+            for _ in range(2):
+                run.add(tri(inside, (1.0, 1.0, 1.0)), tm.TRI, tm.INTEGER)
+
+        # One-cycle point_ready drops in a back-to-back stream
+        run.phase = 6
+        for number in range(POINT_DROP_STREAM):
+            if number % 3 == 1:
+                run.add(tri(2.0, (2.0, 2.0, 2.0)), tm.TRI, MODES[number % 4])
+            elif number % 3 == 2:
+                run.add([2.0] * 6, tm.QUAD, MODES[number % 4])
+            else:
+                run.add(quad(2.0, 2.0, (3.5, 3.5, 3.5, 3.5)), tm.QUAD, tm.INTEGER)
+
+        # point_ready low while the rings of a tight isoline are still queued, then a judged patch
+        run.phase = 7
+        for detail, factors, domain in ((1.0, [2.0] * 6, tm.QUAD),
+                                        (3.5, tri(2.0, (2.0, 2.0, 2.0)), tm.TRI),
+                                        (1.0, tri(6.0, (2.0, 2.0, 2.0)), tm.TRI),
+                                        (3.5, tri(5.0, (1.0, 3.0, 2.0)), tm.TRI),
+                                        (1.0, tri(7.0, (2.0, 1.0, 1.0)), tm.TRI),
+                                        (3.5, [3.0] * 6, tm.QUAD)):
+            word = run.add([64.0, detail], tm.ISOLINE, tm.INTEGER)
+            if walker_bound(word)[1] != len(tm.tessellate(word)[0]):
+                raise SystemExit(f"{run.name}: the bound of isoline {len(run.entries) - 1} is not "
+                                 "its beat count")
+            run.add(factors, domain, tm.INTEGER)
+            run.add([2.0] * 6, tm.QUAD, tm.INTEGER)
     else:
         # Triangle port held in a back-to-back stream of small patches
         run.phase = 2
@@ -571,9 +651,13 @@ def write_run(run):
         patch_flags |= (entry["phase"] & 0xFF) << 16
         patch_flags |= FLAG_PROMPT if entry["prompt"] else 0
         patch_flags |= (entry["group"] & 0xFF) << 24
-        line = (len(triangles) << 384) | (len(tri_lines) << 352) | (len(beats) << 320)
+        rings, bound = walker_bound(word)
+        if not culled and bound < len(beats):
+            raise SystemExit(f"{run.name}: walker bound {bound} below the {len(beats)} beats")
+        line = (rings << 428) | (bound << 416)
+        line |= (len(triangles) << 384) | (len(tri_lines) << 352) | (len(beats) << 320)
         line |= (len(point_lines) << 288) | (patch_flags << 256) | word
-        patch_lines.append(f"{line:0104x}")
+        patch_lines.append(f"{line:0112x}")
         for (data, mask, last), (ring_first, full) in zip(beats, flags):
             value = data | (mask << 128) | (int(last) << 132) | (int(ring_first) << 133)
             value |= int(full) << 134

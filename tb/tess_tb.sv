@@ -38,6 +38,10 @@ module tess_tb;
   localparam int SLOT_READ_CYCLE = 18;
   localparam int READ_TO_PORT_CYCLES = 9;
   localparam int SLOT_PATCHES_MAX = 4;
+  localparam int RING_SLOTS = 8;
+  localparam int TAIL_DROP_START = 29;
+  localparam int TAIL_DROP_CYCLES = 50;
+  localparam int STREAM_DROP_PATCH = 4;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -117,7 +121,7 @@ module tess_tb;
   );
 
   // Cases from model/gen_cases.py
-  logic [415:0] patch_table [MAX_PATCHES];
+  logic [447:0] patch_table [MAX_PATCHES];
   logic [135:0] point_table [MAX_BEATS];
   logic [63:0] tri_table [MAX_TRIS];
   int patch_count = 0;
@@ -233,6 +237,26 @@ module tess_tb;
   bit accepted_after_hold [MAX_PATCHES];
   int judged_after_hold = 0;
 
+  // point_ready drops planned against the accept of a patch, and the patches that must then show
+  // their first beat at exactly L
+  int drop_patch [$];
+  int drop_offset [$];
+  int drop_length [$];
+  longint drop_from [$];
+  longint drop_to [$];
+  longint last_drop_edge = -1;
+  bit exact_phase [int];
+  bit judge_exact [MAX_PATCHES];
+  bit judge_always [MAX_PATCHES];
+  int exact_judged = 0;
+
+  // Walker bound: span from first to last beat, for patches whose rings all find a free slot
+  bit bound_judged [MAX_PATCHES];
+  longint first_beat_edge [MAX_PATCHES];
+  int bound_count = 0;
+  longint bound_margin_min = -1;
+  int bound_margin_patch = -1;
+
   // Factor-buffer slots seen from the ports. A slot is held from cycle 1 after the accept to the
   // read, which is cycle 18 when the first beat is at the port in cycle 27, and otherwise lies
   // between cycle 18 and nine cycles before the first beat reaches the port.
@@ -288,6 +312,14 @@ module tess_tb;
 
   function automatic int tri_count(int index);
     return int'(patch_table[index][415:384]);
+  endfunction
+
+  function automatic int walker_bound(int index);
+    return int'(patch_table[index][427:416]);
+  endfunction
+
+  function automatic int patch_rings(int index);
+    return int'(patch_table[index][439:428]);
   endfunction
 
   function automatic logic [15:0] patch_id(int index);
@@ -538,6 +570,63 @@ module tess_tb;
     return int'(value[0]) + int'(value[1]) + int'(value[2]) + int'(value[3]);
   endfunction
 
+  // Turn the drops planned for this patch into edges
+  function automatic void plan_drops(int index, longint edge_number);
+    foreach (drop_patch[i]) begin
+      if (drop_patch[i] == index) begin
+        drop_from.push_back(edge_number + longint'(drop_offset[i]));
+        drop_to.push_back(edge_number + longint'(drop_offset[i] + drop_length[i] - 1));
+        if (drop_to[$] > last_drop_edge) begin
+          last_drop_edge = drop_to[$];
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit planned_drop(longint edge_number);
+    foreach (drop_from[i]) begin
+      if (edge_number >= drop_from[i] && edge_number <= drop_to[i]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Rings of the patches still in flight, every one counted until its last triangle is taken
+  function automatic int rings_ahead();
+    int rings = 0;
+    if (tri_queue.size() >= point_queue.size()) begin
+      foreach (tri_queue[i]) rings += patch_rings(tri_queue[i]);
+    end else begin
+      foreach (point_queue[i]) rings += patch_rings(point_queue[i]);
+    end
+    return rings;
+  endfunction
+
+  // With point_ready high from the accept to the last beat and a free ring slot for every ring,
+  // the walker is never held, so the beats leave within its bound W
+  function automatic void check_walker_bound(int index, longint edge_number);
+    longint span;
+    longint margin;
+    if (!bound_judged[index] || point_low_seen[index] || point_stalls ||
+        last_point_low_edge > accept_edge[index]) begin
+      return;
+    end
+    span = edge_number - first_beat_edge[index];
+    margin = longint'(walker_bound(index) - 1) - span;
+    bound_count++;
+    if (bound_margin_min < 0 || margin < bound_margin_min) begin
+      bound_margin_min = margin;
+      bound_margin_patch = index;
+    end
+    if (margin < 0) begin
+      fail({$sformatf("patch %0d (id %h): %0d cycles from its first beat to its last, ", index,
+                      patch_id(index), span),
+            $sformatf("walker bound W = %0d allows at most %0d", walker_bound(index),
+                      walker_bound(index) - 1)});
+    end
+  endfunction
+
   function automatic void accept_patch(longint edge_number);
     int index = next_patch;
     if (edge_number - last_accept_edge <= 2) begin
@@ -554,6 +643,10 @@ module tess_tb;
     last_beat_edge[index] = -1;
     point_low_seen[index] = 1'b0;
     accepted_after_hold[index] = edge_number - last_point_low_edge <= longint'(AFTER_HOLD_WINDOW);
+    plan_drops(index, edge_number);
+    judge_exact[index] = judge_always[index] ||
+                         (exact_phase.exists(patch_phase(index)) && edge_number > last_drop_edge);
+    bound_judged[index] = !patch_culled(index) && rings_ahead() + patch_rings(index) <= RING_SLOTS;
     if (patch_group(index) != 0) begin
       group_patches[patch_group(index)]++;
       if (group_first_accept[patch_group(index)] < 0) begin
@@ -675,6 +768,17 @@ module tess_tb;
       end
       latency_count++;
     end
+    if (point_beat == 0 && judge_exact[index]) begin
+      if (point_low_seen[index]) begin
+        fail($sformatf("patch %0d accepted before point_ready was high again for good", index));
+      end else if (edge_number - accept_edge[index] != longint'(L_FIRST_POINT + 1)) begin
+        fail({$sformatf("patch %0d (id %h), accepted with point_ready high after planned drops: ",
+                        index, patch_id(index)),
+              $sformatf("first beat taken %0d edges after the accept, expected %0d (L = %0d)",
+                        edge_number - accept_edge[index], L_FIRST_POINT + 1, L_FIRST_POINT)});
+      end
+      exact_judged++;
+    end
     if (point_beat == 0 && exact_latency[index] &&
         edge_number - accept_edge[index] != longint'(L_FIRST_POINT + 1)) begin
       fail({$sformatf("patch %0d behind a culled patch: first beat taken %0d edges after the ",
@@ -718,6 +822,13 @@ module tess_tb;
       if (slot_last_late[index] < slot_last_early[index]) begin
         slot_last_late[index] = slot_last_early[index];
       end
+    end
+
+    if (point_beat == 0) begin
+      first_beat_edge[index] = edge_number;
+    end
+    if (point_beat == beat_count(index) - 1) begin
+      check_walker_bound(index, edge_number);
     end
 
     points_before_edge[index] = points_taken[index];
@@ -841,7 +952,7 @@ module tess_tb;
       end
       point_ready_left--;
     end else begin
-      point_ready = !point_hold;
+      point_ready = !point_hold && !planned_drop(cycle + 1);
     end
 
     if (tri_stalls) begin
@@ -1486,6 +1597,82 @@ module tess_tb;
     holds_in_stream(3, 1'b1);
     wait_drained();
     point_hold_after_beat();
+    wait_drained();
+    drop_in_tail();
+    wait_drained();
+    drops_in_stream();
+    wait_drained();
+    drops_behind_tight_patch();
+  endtask
+
+  // Hold point_ready in ring 0 of a patch, with a small quad offered right behind it, first for
+  // 50 cycles and then for three single cycles, each pair from an empty pipe. The walker is held
+  // in the long drop, so the owed count keeps the quad out until point_ready is high again, and
+  // the quad must show its first beat at L. Pairs of small tris follow with
+  // point_ready high.
+  task automatic drop_in_tail();
+    int first;
+    first = next_patch;
+    exact_phase[patch_phase(first)] = 1'b1;
+    for (int index = first; index < phase_end(5); index += 2) begin
+      if (index - first >= 8) begin
+        say($sformatf("patches %0d and %0d with point_ready high", index, index + 1));
+      end else if (index - first < 4) begin
+        drop_patch.push_back(index);
+        drop_offset.push_back(TAIL_DROP_START);
+        drop_length.push_back(TAIL_DROP_CYCLES);
+        say($sformatf("point_ready low at edges %0d to %0d after the accept of patch %0d",
+                      TAIL_DROP_START, TAIL_DROP_START + TAIL_DROP_CYCLES - 1, index));
+      end else begin
+        for (int drop = 0; drop < 3; drop++) begin
+          drop_patch.push_back(index);
+          drop_offset.push_back(TAIL_DROP_START + 10 * drop);
+          drop_length.push_back(1);
+        end
+        say($sformatf("point_ready low at edges %0d, %0d and %0d after the accept of patch %0d",
+                      TAIL_DROP_START, TAIL_DROP_START + 10, TAIL_DROP_START + 20, index));
+      end
+      judge_always[index + 1] = 1'b1;
+      play(index + 2);
+      wait_drained();
+      say($sformatf("patch %0d accepted %0d edges after patch %0d", index + 1,
+                    accept_edge[index + 1] - accept_edge[index], index));
+    end
+  endtask
+
+  // Three one-cycle drops in a back-to-back stream, every patch accepted after the last one judged
+  task automatic drops_in_stream();
+    int first;
+    first = next_patch;
+    exact_phase[patch_phase(first)] = 1'b1;
+    for (int drop = 0; drop < 3; drop++) begin
+      drop_patch.push_back(first + STREAM_DROP_PATCH);
+      drop_offset.push_back(TAIL_DROP_START + 10 * drop);
+      drop_length.push_back(1);
+    end
+    say($sformatf("point_ready low for one cycle at edges 29, 39 and 49 after the accept of patch %0d",
+                  first + STREAM_DROP_PATCH));
+    play(phase_end(6));
+  endtask
+
+  // Drop point_ready right after a patch is accepted behind an isoline whose walker bound is
+  // exact, so ring setup still has lines of the isoline to queue and the read of the new patch
+  // must wait
+  task automatic drops_behind_tight_patch();
+    int first;
+    int pair;
+    first = next_patch;
+    pair = 0;
+    for (int index = first; index < phase_end(7); index += 3) begin
+      exact_phase[patch_phase(index)] = 1'b1;
+      drop_patch.push_back(index + 1);
+      drop_offset.push_back(1 + 4 * pair);
+      drop_length.push_back(3 + 6 * pair);
+      say($sformatf("point_ready low for %0d cycles from edge %0d after the accept of patch %0d",
+                    3 + 6 * pair, 1 + 4 * pair, index + 1));
+      pair++;
+    end
+    play(phase_end(7));
   endtask
 
   // Drop the readies in a back-to-back stream of small patches while several are in flight
@@ -1563,7 +1750,7 @@ module tess_tb;
     index = next_patch;
     hold_after_beat_patch = index;
     say($sformatf("point_ready to drop after the first beat of patch %0d", index));
-    play(patch_count);
+    play(phase_end(4));
     while (!point_hold) begin
       @(posedge core_clk);
     end
@@ -2054,6 +2241,15 @@ module tess_tb;
       say($sformatf("%0d patch(es) accepted up to %0d cycles after point_ready was low, judged",
                     judged_after_hold, AFTER_HOLD_WINDOW));
     end
+    if (exact_judged > 0) begin
+      say($sformatf("%0d patch(es) accepted after planned point_ready drops, first beat at L",
+                    exact_judged));
+    end
+    if (bound_count > 0) begin
+      say({$sformatf("walker bound held for %0d patch(es), smallest margin %0d cycles ",
+                     bound_count, bound_margin_min),
+           $sformatf("(patch %0d, W = %0d)", bound_margin_patch, walker_bound(bound_margin_patch))});
+    end
     if (latency_count > 0 && !point_stalls && !point_ready_dropped) begin
       say($sformatf("first-point latency %0d cycles for all %0d patches", latency_value,
                     latency_count));
@@ -2104,6 +2300,10 @@ module tess_tb;
     foreach (accept_edge[i]) accept_edge[i] = 0;
     foreach (no_latency[i]) no_latency[i] = 1'b0;
     foreach (exact_latency[i]) exact_latency[i] = 1'b0;
+    foreach (judge_exact[i]) judge_exact[i] = 1'b0;
+    foreach (judge_always[i]) judge_always[i] = 1'b0;
+    foreach (bound_judged[i]) bound_judged[i] = 1'b0;
+    foreach (first_beat_edge[i]) first_beat_edge[i] = -1;
     foreach (points_taken[i]) points_taken[i] = 0;
     foreach (points_before_edge[i]) points_before_edge[i] = 0;
     foreach (last_beat_edge[i]) last_beat_edge[i] = -1;
