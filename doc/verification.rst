@@ -148,7 +148,7 @@ at its accept (counted until their last triangle is taken) fit into the eight ri
 walker then never waits for a slot or for the point FIFO, so the edges from its first beat to its
 last must be at most ``W`` - 1. A hold by a full ring-buffer write queue is the one held cycle that
 the ports can't show, so a patch held that way could fail the check without a fault. The run logs
-how many patches were judged and the smallest margin, which is 0 in ten of the twelve runs. A copy
+how many patches were judged and the smallest margin, which is 0 in nine of the twelve runs. A copy
 of the bench with every bound one lower failed in ``+test=domains`` (patch 0, a tri with ``W`` = 4
 whose beats spanned 3 cycles), ``+test=quad64`` and ``+test=point_stall``.
 
