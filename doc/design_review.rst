@@ -11,7 +11,9 @@ changes that the first full pass made: the scan chain order, the port-register c
 scan port budgets in func, the M8 feed points, the spare cells and the hold repair on scan links.
 Rows R27 to R32 are the cases of a second review of the plan, each worked as a bench case on the
 design. Rows R33 to R37 come from a review, done the same way, of the change that made the stitcher
-wait for the point port (R32). Row R38 was found by the runs.
+wait for the point port (R32). Row R38 was found by the runs. Rows R39 to R45 come from a review, done
+the same way, of the new acceptance rule that replaced the one of R31. It was worked on an early draft
+of that rule with a small cycle model, so each row says how it stands against the rule as built.
 
 The last column names the test or run that covers each row, and its state. Bench runs are named by
 their ``+test=`` value (see *Tessellator slice verification*).
@@ -235,13 +237,14 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - The acceptance rule serializes patches: quads at 2 give 0.27 triangles a cycle, tris at 2
        0.19, against one a cycle, and at most eight patches are in flight, not 128.
      - high
-     - Open. The fix is an acceptance rule that admits the next patch while the walker still works
-       on the one ahead: a bound on the beats and rings of each patch from its factors, and a count
-       of the cycles that the walker still needs, kept against stalls. Listed in ``signoff/pending``.
-       Under the present rule only one patch is ever between factor processing and ring setup, so
-       the 128 factor-buffer slots and their 128 x 20 flop array serve as one.
-     - Bench ``+test=quad64`` prints ``small_quad_rate_x1000`` (265) and ``small_tri_rate_x1000``
-       (193), run ``second-pass``. Misses the requirement.
+     - Fixed in part: the next patch is accepted while earlier ones are walked, from an exact ring
+       count and a walker-cycle bound of each patch, an owed-cycle count held on stalls, and ring
+       slots counted from decode to release (specification, Acceptance). The ring slots now bind
+       for small patches (R44). Every patch carries its own row in the factor buffer, which holds
+       at most three patches with ``point_ready`` high.
+     - Bench ``+test=quad64`` prints ``small_quad_rate_x1000`` (802, was 265) and
+       ``small_tri_rate_x1000`` (611, was 193) and ``factor_buffer_patches_max`` (3), run
+       ``third-pass``. Misses the requirement for factor 2 (R44).
    * - R32
      - A triangle can leave before launch has received its points: with ``point_ready`` low from
        cycle 90 of a quad-64 patch, triangle 0 names point 256 while it waits in the block.
@@ -301,3 +304,67 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Found by the runs, not by a review. The column now keeps ten M4 tracks (0.48 um) between the
        macros; both stay R0, flush north, in the same band.
      - Floorplan check in CI; sign-off ``routing``, run ``second-pass``: passes, no marker.
+   * - R39
+     - The owed count was held only once the walker was held, so stall cycles that the point FIFO and
+       skid absorb stay as a backlog at the port. A tri with edges 64 and inside 2, then a quad at 2,
+       with ``point_ready`` low 29 to 78 cycles after the first accept: the second patch's first
+       beat comes one or two cycles after ``L`` although ``point_ready`` is high from before its
+       accept. Three one-cycle drops in a stream of small patches do the same.
+     - high
+     - Fixed: the owed count and the lead are also held in every cycle in which a beat waits at the
+       port, taken from a register at the east edge (specification, Owed count). In the rule as
+       built the bound ``W`` of the review's tri is 65, not 49, which leaves it 16 spare cycles.
+     - Bench ``+test=point_stall``: four pairs with the review's stalls and a 24-patch stream with
+       three one-cycle drops, each judged patch at ``L``. They pass on the RTL before the fix as
+       well, so the case has no fail on the design. With the walker hold taken out of the count in a
+       scratch copy of the RTL, the run fails. Passes, run ``third-pass``.
+   * - R40
+     - A factor-buffer read that a write defers was not a held cycle, so the count could run one
+       cycle low.
+     - low
+     - Already handled as built: the deferred read counts as held. The specification states it.
+     - No bench case of its own; the ports cannot show that a read waited.
+   * - R41
+     - A ring-buffer write queue that fills between an accept and the patch's first beat, with
+       ``point_ready`` high, would make that beat late. Nothing shows that it cannot happen.
+     - medium
+     - Open. A full queue holds the walker and the count, so the count stays an upper bound, but the
+       first beat of the new patch could still come late. The specification lists it as open.
+     - None. No run has shown a late patch with ``point_ready`` high; the bench's latency check on
+       every judged patch of every run would fail on one.
+   * - R42
+     - The bound ``W`` has no margin for the smallest patches, so it holds only if ring setup hands
+       every descriptor after a tri's ring 1 to the walker without a gap.
+     - medium
+     - Checked by the bench. The walker bound as built is a power-of-two bound with margin for
+       large patches (2,112 against 1,057 beats for the quad-64 patch).
+     - Every bench run judges, for each patch with ``point_ready`` high from its accept to its last
+       beat, that its beats span at most ``W`` - 1 cycles. A copy of the bench with every bound one
+       lower fails in ``domains``, ``quad64`` and ``point_stall``. Passes, run ``third-pass``.
+   * - R43
+     - A decode of the counts in cycle 1 that clamps the integer part before adding the fraction
+       gives an inside count of 65 for 63.5 in fractional odd, one ring too many.
+     - low
+     - Not in the rule as built: the inside counts come exact from factor processing, which takes
+       the slots in the order 4, 5, 0, 1, 2, 3, and only the edges are bounded from their exponents.
+     - Bench ``+test=domains`` (fractional factors of every mode) with the walker-bound check.
+       Passes, run ``third-pass``.
+   * - R44
+     - The plan says that patches of six triangles or more can reach one triangle a cycle. Under its
+       own ring-slot rule a stream of two-ring patches needs about nine: quads at 2 (8 triangles) run
+       at 0.80 and tris at 2 (6) at 0.61, accepted in bursts that then wait for slots.
+     - high
+     - Open. The specification derives the rate from four limits, of which the ring slots bind for
+       small patches, and states it as a long-run average. Two design changes would lift it and were
+       not tried: a single-point centre ring carried in the ring record instead of a slot, and a
+       ring buffer allocated by words. Listed in ``signoff/pending``.
+     - Bench ``+test=quad64``: ``small_quad_rate_x1000`` 802, ``small_tri_rate_x1000`` 611, and 963
+       and 927 at factor 3, run ``third-pass``. Misses the requirement for factor 2.
+   * - R45
+     - The reset values of the owed count, the lead, the counted rings, the ring and slot numbering
+       and the queues were not stated, so a core reset with patches in flight was undefined for the
+       bench.
+     - low
+     - Fixed in the specification: all return to zero and ring numbering restarts at slot 0.
+     - Bench ``+test=core_reset``: three streams of 12 small patches cut by a reset with four or five
+       patches in flight, then an exact stream. Passes, run ``third-pass``.
