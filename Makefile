@@ -119,7 +119,7 @@ check-scan: $(SCAN_DB)
 # The ECO runs in a make call of its own, so that the final stage sees its result.
 signoff:
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory signoff-inputs
+	$(MAKE) --no-print-directory -j 4 signoff-inputs
 	scripts/signoff.sh
 
 signoff-inputs: $(BUILD)/6_final.gds $(BUILD)/3_place.odb $(HANDOFF)/manifest.txt
