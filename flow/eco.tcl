@@ -77,6 +77,85 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Slow the hold paths by threshold first
+# A cell swapped for its twin of a higher threshold keeps its footprint and pins, so its wires stay as
+# routed. A swap stays only if the endpoint gains and setup stays at 0 ps or more.
+proc slower_twin {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master]} {
+      set twin [string range $master 0 end-[string length $from]]$to
+      if {[llength [get_lib_cells -quiet */$twin]]} { return $twin }
+    }
+  }
+  return ""
+}
+set swapped {}
+proc hold_slack_at {pin} {
+  set worst inf
+  foreach path [find_timing_paths -path_delay min -to $pin -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+if {$hold_count && !$setup_count} {
+  for {set round 0} {$round < 6} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max [expr {$hold_margin - 1e-6}]]
+    if {![llength $paths]} break
+    # Read the paths before any swap, which leaves the path objects stale
+    set work {}
+    foreach path $paths {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        lappend cells $cell
+      }
+      lappend work [list [get_property $path endpoint] $cells]
+    }
+    set gained 0
+    foreach item $work {
+      lassign $item endpoint cells
+      foreach cell $cells {
+        set inst_name [get_full_name $cell]
+        if {[dict exists $swapped $inst_name]} continue
+        set master [get_property $cell ref_name]
+        set twin [slower_twin $master]
+        if {$twin eq ""} continue
+        set hold_before [hold_slack_at $endpoint]
+        replace_cell $inst_name [lindex [get_lib_cells */$twin] 0]
+        set hold_after [hold_slack_at $endpoint]
+        if {$hold_after > $hold_before && [worst_slack_of max] >= 0} {
+          dict set swapped $inst_name "$master to $twin"
+          incr gained
+          if {$hold_after >= $hold_margin} break
+        } else {
+          replace_cell $inst_name [lindex [get_lib_cells */$master] 0]
+        }
+      }
+    }
+    puts "ECO: threshold round $round, [llength $paths] hold endpoints, $gained cells swapped"
+    if {!$gained} break
+  }
+  dict for {name change} $swapped { puts "ECO: swapped $name $change" }
+  set setup_count [endpoints_below max 0]
+  set hold_count [endpoints_below min $hold_margin]
+  puts [format "ECO: after %d swaps, worst setup slack %.1f ps, worst hold slack %.1f ps" [dict size $swapped] \
+    [worst_slack_of max] [worst_slack_of min]]
+  stamp "thresholds swapped"
+}
+
+# Write the swaps alone when they mended every endpoint
+if {[dict size $swapped] && !$setup_count && !$hold_count} {
+  write_db $build/5_3_eco.odb
+  write_result "changed: the final stage takes 5_3_eco.odb"
+  puts "ECO: [dict size $swapped] cells swapped for their twins, no net routed again"
+  stamp "eco end"
+  exit
+}
+
 # Repair only the endpoints that miss
 global_route -start_incremental
 if {$setup_count} {
@@ -94,7 +173,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {![dict exists $masters $name]} continue
+  if {[dict get $masters $name] ne [[$inst getMaster] getName] && ![dict exists $swapped [string map {\\ {}} $name]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -133,7 +213,7 @@ foreach net [$block getNets] {
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+      && ([dict get $masters $name] eq [[$inst getMaster] getName] || [dict exists $swapped [string map {\\ {}} $name]])} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
@@ -192,6 +272,15 @@ for {set attempt 1} {1} {incr attempt} {
   global_route -end_incremental
 }
 stamp "routed in detail"
+
+# Stop on any marker the router left
+set markers 0
+if {[file exists $build/reports/5_3_eco_drc.rpt]} {
+  set report [open $build/reports/5_3_eco_drc.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+}
+if {$markers} { utl::error FLW 61 "ECO detailed route left $markers markers, see $build/reports/5_3_eco_drc.rpt" }
 write_db $build/5_3_eco.odb
 write_result "changed: the final stage takes 5_3_eco.odb"
 
