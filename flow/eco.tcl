@@ -147,11 +147,24 @@ if {$hold_count && !$setup_count} {
   stamp "thresholds swapped"
 }
 
-# Write the swaps alone when they mended every endpoint
-if {[dict size $swapped] && !$setup_count && !$hold_count} {
-  write_db $build/5_3_eco.odb
-  write_result "changed: the final stage takes 5_3_eco.odb"
-  puts "ECO: [dict size $swapped] cells swapped for their twins, no net routed again"
+# Write the swaps alone unless new cells are asked for
+# Routing new cells has not yet finished without markers on this block, so it runs only with ECO_ROUTE=1,
+# and the misses that are left are printed for the record.
+set route_new [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
+if {!$route_new || (!$setup_count && !$hold_count)} {
+  if {$setup_count || $hold_count} {
+    puts "ECO: $setup_count setup and $hold_count hold endpoints still miss; new cells need ECO_ROUTE=1"
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -slack_max [expr {$hold_margin - 1e-6}] \
+      -format end
+  }
+  if {[dict size $swapped]} {
+    write_db $build/5_3_eco.odb
+    write_result "changed: the final stage takes 5_3_eco.odb"
+    puts "ECO: [dict size $swapped] cells swapped for their twins, no net routed again"
+  } else {
+    write_result "unchanged: the final stage takes 5_2_route.odb"
+    puts "ECO: nothing changed, the final stage takes 5_2_route.odb"
+  }
   stamp "eco end"
   exit
 }

@@ -1,24 +1,27 @@
 name,figure,value
+tessellator,bench_factor_buffer_patches_max,1
 tessellator,bench_first_point_latency,28
 tessellator,bench_isoline_one_segment_cycles_d31,46
 tessellator,bench_isoline_one_segment_cycles_d64,99
 tessellator,bench_isoline_one_segment_cycles_d8,8
-tessellator,bench_one_word_inner_rate_x1000,513
+tessellator,bench_one_word_inner_rate_x1000,869
 tessellator,bench_point_rate,4
 tessellator,bench_quad64_cycles,8295
-tessellator,bench_small_quad_rate_x1000,265
-tessellator,bench_small_tri_rate_x1000,193
-tessellator,cell_area_um2,11369.6
+tessellator,bench_small_quad3_rate_x1000,963
+tessellator,bench_small_quad_rate_x1000,802
+tessellator,bench_small_tri3_rate_x1000,927
+tessellator,bench_small_tri_rate_x1000,611
+tessellator,cell_area_um2,10956.8
 tessellator,core_area_um2,25594.5
 tessellator,die_area_um2,27084
-tessellator,excepted_endpoints,2324
+tessellator,excepted_endpoints,2420
 tessellator,exceptions,9
 tessellator,first_point_latency_spread,0
-tessellator,hold_slack_ns,0.000898
+tessellator,hold_slack_ns,-0.003436
 tessellator,max_delays_ns,10.943
 tessellator,period_ns,0.943
-tessellator,power_mw,31.0027
-tessellator,setup_slack_ns,0.003711
-tessellator,synth_cells,67431
-tessellator,timed_endpoints,52369
-tessellator,wire_length_um,369179
+tessellator,power_mw,31.0397
+tessellator,setup_slack_ns,0.01117
+tessellator,synth_cells,68114
+tessellator,timed_endpoints,52787
+tessellator,wire_length_um,373716
