@@ -169,17 +169,24 @@ followed at once by a live patch.
 Figures
 -------
 
-The sign-off run ``signoff run signoff/tessellator.toml --only design,bench,goals`` on commit
-``b02cd09`` gave:
+The whole sign-off run ``third-pass`` (``make signoff`` on commit ``86af959``) gave:
 
-======================== ========= =========
-Figure                   Goal      Result
-======================== ========= =========
-quad64_cycles            <= 8,400  8,292
-first_point_latency      <= 30     28
-spread of the latency    0         0
-point_rate               >= 4.0    4.000
-======================== ========= =========
+=========================== ========= =========
+Figure                      Goal      Result
+=========================== ========= =========
+quad64_cycles               <= 8,400  8,295
+first_point_latency         <= 30     28
+spread of the latency       0         0
+point_rate                  >= 4.0    4.000
+small_quad_rate_x1000                 802
+small_tri_rate_x1000                  611
+small_quad3_rate_x1000                963
+small_tri3_rate_x1000                 927
+factor_buffer_patches_max             3
+lines and branches covered  90%       100% and 99.8%
+mutants caught              26 of 30  26 of 30
+control mutants caught      14 of 20  20 of 20
+=========================== ========= =========
 
 Four-state check
 ----------------

@@ -76,6 +76,9 @@ droute-6     936ca53  detailed     +9.9      0         -3.4      0 at       0   
                       extracted                                  route
 eco-6        936ca53  ECO route,   not       not       not       not run    578    11,067
                       stopped      timed     timed     timed
+third-pass   86af959  sign-off     +11.2     0         -0.35     0 at       see    10,957
+                      of the                                     global     record
+                      final GDS                                  route
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records

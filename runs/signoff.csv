@@ -17,7 +17,7 @@ tessellator,die_area_um2,27084
 tessellator,excepted_endpoints,2420
 tessellator,exceptions,9
 tessellator,first_point_latency_spread,0
-tessellator,hold_slack_ns,-0.003436
+tessellator,hold_slack_ns,-0.000351
 tessellator,max_delays_ns,10.943
 tessellator,period_ns,0.943
 tessellator,power_mw,31.0397

@@ -73,3 +73,101 @@ hold cells (HB1xp67 to HB4xp67) stay barred. Freed, repair picked HB4 for its de
 ps at SS for each 46 ps it gives at FF, and the paths left after the reordering are functional paths
 with little setup slack at SS. Their pins were all reached by the router in a test of 200 abutting
 cells of each kind, so pin access is not the reason.
+
+Placement, clock tree and routes
+--------------------------------
+
+Setup is at SS, hold at FF. The worst path of each group is named with the pipeline stage that it
+belongs to (*Tessellator slice specification*, Latency of the first point). The apb_clk group and the
+reset paths under ``set_max_delay`` kept 4.6 ns and 0.43 ns or more at every stage.
+
+============ ========= ========= ===================================================================
+Stage        Setup     Hold      Worst core_clk path and what was done
+============ ========= ========= ===================================================================
+place-6      +34.0 ps  +16.3 ps  ``point_ready`` to ``u_point_out.count`` (east-edge transfer
+                                 register). The first placement of this RTL gave -60 ps from
+                                 ``patch_valid`` into ``u_patch_in.in_flight``; the count now takes
+                                 the registered accept (commit 1fe1edc)
+cts-6        -4.27 ps  +9.78 ps  ``patch_data[209]`` (domain bits) to ``u_patch_in.g_cull[5]``
+                                 (cycle 0, unused slots forced to 1.0), after setup repair; left to
+                                 global route
+grt-6        +0.35 ps  +9.20 ps  ``u_factor_buffer.read_slot`` to ``u_ring_setup.record_patch_id``
+                                 (cycle 18, the context row read with the factor words); 157 more
+                                 hold buffers
+droute-6     +9.9 ps   -3.4 ps   route extracted: ``u_recip.out_count[4]`` to the factor-buffer
+                                 macro's ``wd_in`` (cycle 12, the step into the buffer) misses hold
+                                 by 3.4 ps, and ``scan_in[0]`` to a slot-row scan input by 1.9 ps
+============ ========= ========= ===================================================================
+
+grt-6 used 44.8% of M2, 40.4% of M3 and 20.0% of M4 with no overflow, and 499,822 um of global wire.
+droute-6 (``make route``, fourteen threads) took 51 min 42 s with a peak of 26.4 GB. Its iterations
+left 17,470, 1,853, 949 and 19 markers, then none.
+
+ECO
+---
+
+The first ECO on droute-6 added two hold buffers and routed their four nets. The router found no
+access point on a scan-enable pin of ``u_stitcher.reader[1].entries[178]`` (DRT-1231), the stage
+rerouted that net as its retry rule says, and the route then ended with 578 markers in every later
+iteration, after 17 min at 25 GB. The stage nevertheless wrote its database, so the final stage
+started on it and was stopped by hand. Two fixes followed. The stage now stops when its detailed route
+leaves a marker (the count reads 578 in the saved report of that route; the stop itself has not run
+on a bad route). And it first tries to slow each hold path by swapping a cell for its twin of a higher
+threshold, which keeps its footprint, pins and wires. New cells are routed only with ``ECO_ROUTE=1``.
+
+::
+
+    ECO: worst setup slack 9.9 ps, worst hold slack -3.4 ps
+    ECO: swapped u_recip.out_count[4]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R
+    ECO: after 1 swaps, worst setup slack 9.9 ps, worst hold slack -1.9 ps
+    ECO: 0 setup and 1 hold endpoints still miss; new cells need ECO_ROUTE=1
+
+The path left runs from ``scan_in[0]`` through its input buffer, a BUFx2 of the highest threshold
+that has no slower twin, to a scan input. Its flop on the next threshold up misses by more, since
+that flop's hold time is longer. It needs a buffer, and so a route of new cells that has not yet
+finished clean on this block.
+
+Sign-off
+--------
+
+``make eco`` swapped one flop, the final stage and the hand-off views were built from its database,
+``make views`` refreshed the committed views, and ``RECORD=1 scripts/signoff.sh`` ran every sign-off
+group beside the project's own checks on commit ``86af959``. The command's last line::
+
+    SIGNOFF FAIL tessellator (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, levels, faults, record
+    FAIL  slack        32 of 36 items passed, 249 s
+            fail hold/func/FF: -0.000351 ns (at least 0), scan_in[0] to u_factor_buffer.g_slot[126].slot_row[7]$_DFF_P_/SI; 1 of 26130 endpoints miss, by 0.000351 ns in all
+
+The same endpoint misses by 0.03 ps at TT, and both again in shift. That miss is now a row of
+``signoff/pending``. An earlier run on droute-6 without the ECO (run ``third-pass-noeco``, same flow
+otherwise) also missed 3.4 ps on the ``u_recip.out_count[4]`` path, and its ``rebuilt`` check failed
+because ``views/`` still held the second pass's views.
+
+========================== =============== ===============
+Figure                     second-pass     third-pass
+========================== =============== ===============
+setup WNS, SS func         +3.7 ps         +11.2 ps
+hold WNS, FF               +0.9 ps         -0.35 ps (one endpoint)
+port-register skew         27.2 ps         45.6 ps (limit 47.15)
+placed cells               79,622          73,234
+logic cells                62,838          63,435
+hold buffers               about 9,800     2,608
+cell area                  11,370 um2      10,957 um2
+wire                       369,179 um      373,716 um
+synthesized cells          67,431          68,114
+scan flops                 12,552          12,655
+power, sustained workload  31.0 mW         31.0 mW
+IR drop                    0.91% (6.3 mV)  0.91% (6.4 mV)
+SLVT share                 4.38%           4.76%
+largest flop fanout        23              24
+mutants                    25 of 30        26 of 30, 20 of 20 in control
+========================== =============== ===============
+
+The project's own checks passed 9 of 9: floorplan (die, aspect and pin sides held, utilization
+reported), fanout (24), SLVT share, the four-state runs on the RTL and on the final netlist, the scan
+shift through 8 of 8 chains on the final netlist (524 s), the hand-off latency reports at both corners,
+and the macro power (at most 1.05 mW against 2 mW). DRC drew 58 of the 288 windows, as before. LVS
+traced pins only, since the kit has no device deck.
+
+The port-register skew rose from 27.2 to 45.6 ps, close to its limit of 47.15 ps. The new RTL moved
+the registers at the ports, and the balancing of the clock tree was not retuned for this pass.

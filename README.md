@@ -3,45 +3,60 @@
 `tessellator` is the fixed-function tessellator of one shader engine, hardened as a flat ASAP7 block
 at 943 ps (1.06 GHz). It takes one hull-shader patch a transfer on a 256-bit port, processes its six
 FP32 factors one per cycle, walks the domain points of each ring on four lanes, and zips each pair of
-rings into triangles, one a cycle. Points and triangle indices leave on two valid/ready streams to
-domain-shader launch. Seven SRAM macros hold the factors, the rings and the point indices.
+rings into triangles, one a cycle. A new patch is accepted while earlier ones are still walked, and
+every patch shows its first point 27 cycles after its accept. Points and triangle indices leave on two
+valid/ready streams to domain-shader launch. Seven SRAM macros hold the factors, the rings and the
+point indices.
 
-The block is **not signed off**: the sign-off command gives SIGNOFF OPEN, 28 checks passed. The
-second full pass (RTL of f8d0382, flow of eff14e8) meets every timing, layout and electrical check;
-the one check that stays open is the mutant score, 25 of 30 against 26, listed in `signoff/pending`
-with the reason. Small patches also miss the
-triangle rate; see [Status](#status).
+The block is **not signed off**. The third full pass (run `third-pass`, commit 86af959) gives
+SIGNOFF FAIL with 28 checks passed and only `slack` failed. Every timing, layout, electrical and function check passes but hold, where one scan-input
+path misses by 0.35 ps at FF, and small patches miss the triangle rate. Both are listed in
+`signoff/pending`; see [Status](#status).
 
-![layout by unit](runs/second-pass/layout.png)
+![layout by unit](runs/third-pass/layout.png)
 
-The picture shows the final placement of the second full pass by unit, with the seven SRAMs in dark
-grey and the repair, clock and hold buffers in light grey.
+The picture shows the final placement of the third pass, with each register coloured by its unit.
+Flat synthesis leaves the logic gates without a unit name, so they are light grey, as are the repair,
+clock and hold buffers. The seven SRAMs are dark grey.
+
+| Unit | Colour | Unit | Colour |
+|---|---|---|---|
+| patch input | dark blue | walker | orange |
+| factor processing | cyan | point output | light orange |
+| reciprocal | pale cyan | ring buffer | red |
+| factor buffer | green | stitcher | purple |
+| ring setup | light green | index cache | lilac |
+| triangle output | brown | APB registers | pink |
+| core registers | light pink | SRAM macros | dark grey |
 
 ## Targets
 
-Figures come from `make signoff` on commit eff14e8 (RTL of f8d0382), run `second-pass` in `runs/`;
-the run record is `runs/second-pass.rst`.
+Figures come from `make signoff` on commit 86af959, run `third-pass` in `runs/`; the run record is
+`runs/third-pass.rst`.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 | second-pass, eff14e8 |
-| First point after accept | <= 30 cycles, same for every patch | 28, no spread | second-pass, eff14e8 |
-| Point rate | 4 points a cycle | 4.000 while walking rings | second-pass, eff14e8 |
-| Triangle rate | one a cycle | one a cycle on the quad-64 patch; 0.265 for quads and 0.193 for tris with every factor at 2 (missed) | second-pass, eff14e8 |
-| `core_clk` setup, routed and extracted | 943 ps at SS and FF, func and shift | +3.7 ps at SS (func); met in every mode and corner | second-pass, eff14e8 |
-| Hold, routed and extracted | met at SS and FF | +0.9 ps at FF; met in every mode and corner | second-pass, eff14e8 |
-| Port registers at the mean clock arrival | within 47 ps (5% of the period) | 27.2 ps | second-pass, eff14e8 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | second-pass, eff14e8 |
-| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route | grt-5, eff14e8 |
-| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn); LVS passes (pins traced, the kit has no device deck) | second-pass, eff14e8 |
-| Equivalence, RTL match, crossings, gate-level simulation | pass | all pass | second-pass, eff14e8 |
-| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.91% (6.3 mV) | second-pass, eff14e8 |
-| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.05 mW (`fakeram7_256x32`), 0.70 mW (`fakeram_256x128`) | second-pass, eff14e8 |
-| Scan chains | 8 chains, every flop but the reset synchronizers | 12,552 flops, 8 of 8 shift correctly | second-pass, eff14e8 |
-| Placed cells | about 47,000 | 79,622 (62,838 logic cells), of which about 9,800 hold buffers | second-pass, eff14e8 |
-| Utilization at the floorplan | 54%, 2:1 | 54.0%, 232.74 x 116.37 um die | second-pass, eff14e8 |
-| SLVT share | <= 28% | 4.38% | second-pass, eff14e8 |
-| Flop fanout after placement | <= 24 | 23 | second-pass, eff14e8 |
+| Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 | third-pass, 86af959 |
+| First point after accept | <= 30 cycles, same for every patch | 28, no spread | third-pass, 86af959 |
+| Point rate | 4 points a cycle | 4.000 while walking rings | third-pass, 86af959 |
+| Triangle rate | one a cycle | one a cycle on the quad-64 patch; 0.963 for quads and 0.927 for tris with every factor at 3; 0.802 and 0.611 at factor 2 (missed) | third-pass, 86af959 |
+| Patches held in the factor buffer | figure | at most 3 | third-pass, 86af959 |
+| `core_clk` setup, routed and extracted | 943 ps at SS and FF, func and shift | +11.2 ps at SS (func); met in every mode and corner | third-pass, 86af959 |
+| Hold, routed and extracted | met at SS and FF | one endpoint misses by 0.35 ps at FF and 0.03 ps at TT (listed); +2.4 ps at SS; every other endpoint met | third-pass, 86af959 |
+| Port registers at the mean clock arrival | within 47 ps (5% of the period) | 45.6 ps | third-pass, 86af959 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | third-pass, 86af959 |
+| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route | grt-6, 936ca53 |
+| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn); LVS passes (pins traced, the kit has no device deck) | third-pass, 86af959 |
+| Equivalence, RTL match, crossings, gate-level simulation | pass | all pass | third-pass, 86af959 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | third-pass, 86af959 |
+| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.91% (6.4 mV) | third-pass, 86af959 |
+| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.05 mW (`fakeram7_256x32`), 0.70 mW (`fakeram_256x128`) | third-pass, 86af959 |
+| Scan chains | 8 chains, every flop but the reset synchronizers | 12,655 scan flops in chains of 1,781 to 1,784 (core) and 180 (APB), 8 of 8 shift correctly | third-pass, 86af959 |
+| Placed cells | about 47,000 | 73,234 (63,435 logic cells), of which 2,608 hold buffers (9,800 in the second pass) | third-pass, 86af959 |
+| Outline | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2), 54.3% of the core at the floorplan | third-pass, 86af959 |
+| SLVT share | <= 28% | 4.76% | third-pass, 86af959 |
+| Flop fanout after placement | <= 24 | 24 | third-pass, 86af959 |
+| Power on the sustained workload | figure | 31.0 mW | third-pass, 86af959 |
 
 ## Tools
 
@@ -55,8 +70,11 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 |---|---|
 | `make ci` | the test command: model self-check, four-state reset check, `signoff run --only lock,design,coverage,mutants`, the flow through detailed placement with the floorplan, fanout and SLVT checks, then `signoff run --early` and `signoff run --only bench,placement,goals` on the placed database (the goals include the die area), with each check's start and end in `build/ci/times.txt` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stage by stage, databases in `build/tessellator/` |
-| `make handoff` | the hand-off views: abstract LEF, Liberty at SS and FF, SPEF, netlists, SDC per mode |
-| `make signoff` | the flow to GDS, then `signoff run signoff/tessellator.toml` with every group beside the project's own checks (`scripts/signoff.sh`) |
+| `make handoff` | the hand-off views in `build/tessellator/handoff/` with a manifest: GDS, abstract LEF, netlists with and without physical cells, SPEF and Liberty at SS and FF, SDC per mode, the latency and fanout reports |
+| `make check-handoff` | reads every view back: LEF and Liberty against the GDS pins, the timing models against flat timing, the SDC in a fresh timing session |
+| `make views` | copies the LEF, Liberty and SDC into `views/`, which sign-off compares with a fresh build |
+| `make eco` | the timing ECO on the routed database: threshold swaps that keep every wire, and new cells only with `ECO_ROUTE=1` |
+| `make signoff` | the flow to GDS with the ECO and the hand-off views, then `signoff run signoff/tessellator.toml` with every group beside the project's own checks (`scripts/signoff.sh`) |
 | `make check-scan`, `make check-xcheck-netlist` | the scan shift through every chain and the four-state reset run, on the final netlist |
 | `python3 model/gen_cases.py` | regenerates the bench's expected streams from the model |
 
@@ -76,31 +94,32 @@ an existing build folder rebuilds only what changed.
 
 ## Status
 
-The RTL changed after the first full pass at commit f8d0382: the stitcher now uses a ring word only
-once its beat has left the point port, so launch never receives a triangle index before its point
-(`doc/design_review.rst`, R32). All twelve bench runs pass on it, and the quad-64 patch takes 8,295
-cycles. Open items are listed in `signoff/pending`. In short:
+The third pass changed the RTL once more for throughput: a patch is now accepted while earlier ones
+are still walked (`doc/specification.rst`, Acceptance; `doc/design_review.rst`, R31 and R39 to R45).
+The outline is frozen at the second pass's die. The scan chains are stitched again along the clock
+tree, which cut the hold buffers at the tree from 9,440 to 2,451. Open items are listed in
+`signoff/pending`. In short:
 
-- Small patches miss the triangle rate: 0.265 triangles a cycle for quads with every factor at 2
-  and 0.193 for tris, because the acceptance rule takes the next patch only after the last beat of
-  the one ahead (R31). The fix is a new acceptance rule and is not built.
-- The second pass's first sign-off run ended SIGNOFF FAIL only because four rows of
-  `signoff/pending` from the first pass (hold, slew, port skew, the router marker) named misses that
-  no longer fail. With the rows removed, the run on the same layout gave SIGNOFF OPEN with 28
-  checks passed and only the mutants open (run second-pass, `runs/second-pass.rst`). The fixes were a slew repair at global
-  route with `test_mode` free, the port-register balancing measured as the constraints measure the
-  mean, and the 0.48 um gap between the index-cache macros (R38).
-- The mutant score is 25 of 30 against a bar of 26. Three survivors fall under the sign-off
-  command's own set-aside rules (a clock gate's test pin, an SRAM enable while idle), which its
-  analysis does not settle on this design, and two are redundant logic that no legal input
-  reaches. The pending row gives the reason as a tool limitation; no own check stands in for it.
-- The ECO stage (`make eco`, `flow/eco.tcl`) is not part of the signed path: the final stage takes
-  the detailed route. Its detailed route covers the whole die and has not run to the end.
-- The placed cell count is 79,622 against the plan's 47,000 (67,431 cells at synthesis, 12,556
-  flops). About 9,800 are hold buffers, most of them on scan links, because the chains are ordered
-  before the tree is built (`doc/design_review.rst`, R23).
+- Hold: one scan-input path misses by 0.35 ps at FF and 0.03 ps at TT, in func and shift
+  (`scan_in[0]` through its input buffer to a factor-buffer slot flop). It needs a buffer, and the
+  ECO routes new cells only on request since its first such route failed (below). The other hold
+  miss after routing, 3.4 ps, was mended by a threshold swap that keeps every wire.
+- Small patches miss the triangle rate: 0.802 triangles a cycle for quads with every factor at 2
+  and 0.611 for tris (0.963 and 0.927 at factor 3). The rule may accept only while the free ring
+  slots cover every ring not yet started plus one, and each ring holds its slot from its patch's
+  decode until the stitcher frees it, so the eight slots bind (R44). Two design changes would lift
+  it and were not tried: a single-point centre ring carried in the ring record instead of a slot,
+  and a ring buffer allocated by words.
+- The ECO stage routes new cells only with `ECO_ROUTE=1`. Its first route of two hold buffers on the
+  third pass left 578 router markers after a pin-access retry on the scan-enable net, so by default it
+  swaps cells for higher-threshold twins only, which needs no route.
+- A full ring-buffer write queue between an accept and the patch's first beat would make that beat
+  late with `point_ready` high. No run has shown it, and nothing proves that it cannot happen (R41).
+- The placed cell count is 73,234 (63,435 logic cells) against the plan's 47,000 (68,114 cells at synthesis,
+  12,659 flops).
 - The point rate of 4.0 counts the cycles in which each ring is walked. Over the whole quad-64 patch
   the walker waits for ring slots, since the stitcher takes two cycles per point, which gives 0.55.
-- The limits give the scan ports a budget only in shift. The sign-off configuration adds budgets in
-  func (470 ps for chains 0 to 6, 4.5 ns for chain 7), so that every port is constrained in both
-  modes.
+- Mutant survivors 1 and 2 were reached by no stimulus that was tried, 14 changes only reads whose
+  data nothing registers, and 17 needs `scan_en` high with `test_mode` low, which no mode has.
+  A higher `patience` does not lengthen the command's set-aside proofs, which kept a 20 s CPU limit
+  at 4 and at 16.
