@@ -79,6 +79,9 @@ eco-6        936ca53  ECO route,   not       not       not       not run    578 
 third-pass   86af959  sign-off     +11.2     0         -0.35     0 at       see    10,957
                       of the                                     global     record
                       final GDS                                  route
+release-1.0  86af959  release      +11.2     0         -0.35     0 at       see    10,957
+                      sign-off                                   global     record
+                                                                 route
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records
@@ -93,5 +96,6 @@ Records
   balancing by the constraints' measure, the ECO stage's first failure, and the whole sign-off.
 - ``third-pass.rst``: the new acceptance rule, the scan chains along the clock tree, the ECO stage's
   route, and the whole sign-off.
+- ``release-1.0.rst``: the release run on the third pass.
 - ``signoff.csv``: written by ``signoff run --record`` (``RECORD=1 make signoff``) in run
   ``third-pass``; the sign-off check ``record`` compares later runs with it.

@@ -58,6 +58,32 @@ Figures come from `make signoff` on commit 86af959, run `third-pass` in `runs/`;
 | Flop fanout after placement | <= 24 | 24 | third-pass, 86af959 |
 | Power on the sustained workload | figure | 31.0 mW | third-pass, 86af959 |
 
+## Release
+
+Release 1.0 is commit 86af959 with the records of run `third-pass`. `signoff run
+signoff/tessellator.toml --release` on its final database (run `release-1.0`) gave **SIGNOFF FAIL**,
+29 checks passed and `slack` failed: one hold endpoint misses by 0.35 ps at FF and 0.03 ps at TT,
+in func and shift. The release bars admit no open item, so the listed miss fails there. The block is
+handed off as not signed off, with these known misses:
+
+- hold on `scan_in[0]` to the scan input of one factor-buffer slot flop, 0.35 ps at FF;
+- the triangle rate of small patches at factor 2 (0.802 for quads, 0.611 for tris);
+- the ring-buffer write-queue case of R41, neither shown nor ruled out.
+
+`make handoff` builds the views from the final database, and `make check-handoff` reads them back
+(8 of 9 checks passed on run `third-pass`; the ninth is the same hold endpoint, read back at -1.9 ps).
+
+| View | File | Checked by |
+|---|---|---|
+| GDS with filler cells | `tessellator.gds` | sign-off `drc`, `lvs`; manifest hash |
+| Abstract LEF | `tessellator.lef`, also in `views/` | `check-handoff` against the GDS pins; sign-off `rebuilt` |
+| Netlist, with and without physical cells | `tessellator_pg.v`, `tessellator.v` | sign-off `equiv`, `gatesim`; scan shift on the final netlist |
+| SPEF at SS and FF | `tessellator_slow.spef`, `tessellator_fast.spef` | `check-handoff` timing read-back |
+| Liberty at SS and FF, func | `tessellator_slow.lib`, `tessellator_fast.lib`, also in `views/` | `check-handoff` against the GDS pins and flat timing; sign-off `rebuilt` |
+| SDC for func and shift | `tessellator_func.sdc`, `tessellator_shift.sdc`, also in `views/` | `check-handoff` in a fresh timing session; sign-off `rebuilt` |
+| Latency report | `latency.rpt` | its generator against the bench figure (28 edges) |
+| Fanout report | `fanout.rpt` | sign-off `electrical`; 24 after placement and after routing |
+
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command, which judges every check),
