@@ -176,9 +176,12 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Chains ordered before the tree exists link flops on different leaves, so about 8,000 hold
        buffers went onto scan links, near the 20% cap of hold repair.
      - medium
-     - None yet: reordering each band by clock leaf after the tree is the fix for the next pass.
-       Repair stayed under its cap (8,059 buffers at the clock tree, 327 at global route).
-     - Run ``first-pass`` counts; sign-off ``slack`` hold in shift at FF: one scan-input path misses by 2.4 ps at FF, which the hold ECO stage repairs.
+     - Fixed: the clock-tree stage stitches each chain again along the tree, one leaf net at a time,
+       before timing repair, and a check traces the chains afterwards. The kit's hold cells stay
+       barred, because they cost about twice their hold gain in setup at SS.
+     - Hold buffers at the clock tree 2,451 and 157 more at global route (9,440 and 374 in the second
+       pass), placed cells 73,234 (79,622), scan shift through 8 of 8 chains on the final netlist,
+       run ``third-pass``. The chain check failed on a copy with one synchronizer pair swapped.
    * - R24
      - Balancing after hold repair could use up the hold margin.
      - medium
