@@ -556,7 +556,8 @@ cycle, because ``G`` becomes small against ``T``. For patches with every factor 
 limits 1 and 2 give ``P`` = 8 for quads (``T`` = 8) and tris (``T`` = 6), which would be 1.0 and
 0.75 triangles a cycle. Limit 3 is the one that binds. A ring cannot start before cycle 22, its beats
 leave the port from cycle 27, and the stitcher frees the slot once it has read the ring, so ``S`` is
-at least about 35. In run ``+test=quad64`` the two slots of a small quad or tri were freed in cycles
+at least about 35. A trace of bench run ``+test=quad64`` on the RTL of commit ``41d42bb``, printed
+from a scratch copy of the bench, showed the two slots of a small quad or tri freed in cycles
 36 to 38 after its accept, which gives ``P`` = 9, or 10 where a slot came a cycle late, 9.25 cycles
 on average, and so 0.86 triangles a cycle for quads and 0.65 for tris in a long stream. The stitcher
 kept up, with at most four slots in use, so limit 4 was not reached. In general a stream of
@@ -570,7 +571,7 @@ so single periods range from 8 to about 20 cycles.
 
 The bench's streams of 64 patches with every factor at 2 count from the first accept to the last
 triangle and give 0.802 triangles a cycle for quads and 0.611 for tris (``small_quad_rate_x1000`` 802
-and ``small_tri_rate_x1000`` 611, run ``+test=quad64``). With every factor at 3 (18 and 13 triangles
+and ``small_tri_rate_x1000`` 611, bench run ``+test=quad64`` of run ``third-pass``). With every factor at 3 (18 and 13 triangles
 from two rings) they give 0.963 and 0.927.
 
 Clocks, resets and modes
