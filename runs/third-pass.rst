@@ -171,3 +171,10 @@ traced pins only, since the kit has no device deck.
 
 The port-register skew rose from 27.2 to 45.6 ps, close to its limit of 47.15 ps. The new RTL moved
 the registers at the ports, and the balancing of the clock tree was not retuned for this pass.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``2ac723a`` with an empty HOME passed 8 of 8 checks in
+11 min 47 s, with the flow through detailed placement on the critical path (603 s) and the function
+checks beside it. The machine was otherwise idle.
