@@ -94,7 +94,11 @@ Run                          Covers
                              tris with every factor at 2, which take all eight slots; it is
                              released once the fifth patch has waited 100 cycles, and that patch
                              must not have been accepted by then and must show the same
-                             first-point latency as the others
+                             first-point latency as the others; last, 96 groups from an empty
+                             pipe of a small patch, an isoline of four lines of one or three
+                             beats whose ``W`` equals its beats, and a quad of factors 2 right
+                             behind it, with ``tri_ready`` low from before the small patch to
+                             edge 4 to 26 after the isoline's accept
 ``+test=core_reset``         three core resets at random phases in mid-traffic after 2, 3 and 4 CTRL
 (seeds 1 and 2)              writes, one too short for the APB side to see; twenty one-cycle and four
                              two-cycle resets 1 to 20 cycles after an accept, with nothing out and
@@ -139,6 +143,21 @@ tri of the first pair has ``W`` = 65 against 49 walker cycles, and a scratch swe
 gave every second patch a first-point latency of 28. On a scratch copy of the RTL whose owed count
 was not held while the walker was held, ``+test=point_stall`` failed at the first pair, whose quad
 was accepted 69 edges after the tri, inside the drop.
+
+The last phase of ``+test=tri_stall`` aims at a ring-buffer write queue in the window between an
+accept and its first beat. Every line of its isolines begins and ends on a word of macro 0, so the
+queue of macro 0 can fill while the stitcher reads the rings of the small patch ahead, and the
+patch behind the isoline is accepted while the lines are still to be walked. With ``point_ready``
+high and a free slot for every line, a cycle missing between two beats of the isoline can only be
+a hold by a full queue, so the run counts those cycles from the ports and leaves these isolines
+out of the check of ``W`` below. The patch behind each isoline must show its first beat at
+exactly ``L``. On the RTL, 44 of the 96 isolines, all of them of one-beat lines, were held for one
+cycle after the accept behind them, and their last beat was then issued in cycle 18 after that
+accept, the latest cycle that the acceptance rule counts on. Every judged patch was on time. On a
+scratch copy of the RTL that kept ``wr_ready`` low for one more cycle after each fill of the queue
+of macro 0, the run failed at the first group (patch 93, first beat taken 29 edges after its
+accept). A scratch copy of the bench without the comparison of latencies across patches failed
+there too, in the check of the judged patch.
 
 Every run also judges the walker bound ``W`` of the specification. ``model/gen_cases.py`` writes
 ``R`` and ``W`` of each patch into the patch table, from the exponent classes of the edges and the

@@ -26,6 +26,10 @@ POINT_DROP_STREAM = 24
 # Patches in each stream that a core reset cuts
 RESET_STREAM = 12
 
+# tri_ready releases tried behind each patch ahead of a queue-filling isoline, tb/tess_tb.sv must
+# agree
+QUEUE_FILL_RELEASES = 12
+
 # Patch flags
 FLAG_CULLED = 1 << 0
 FLAG_CW = 1 << 1
@@ -451,6 +455,22 @@ def run_stall(name, seed, point_hold=False):
         for _ in range(3):
             run.add(tri(2.0, (2.0, 2.0, 2.0)), tm.TRI, tm.INTEGER)
         run.add(quad(3.0, 5.0, (4.0, 2.5, 6.0, 3.0)), tm.QUAD, tm.FRAC_EVEN)
+
+        # Isolines of four lines whose W equals their beats, each behind a small patch whose rings
+        # the stitcher reads and ahead of a patch judged at L, every line ending on an even word
+        run.phase = 4
+        leads = ((quad(2.0, 2.0, (7.0, 9.0, 2.0, 1.0)), tm.QUAD), ([3.0] * 6, tm.QUAD),
+                 (tri(3.0, (5.0, 3.0, 2.0)), tm.TRI), (tri(4.0, (1.0, 7.0, 5.0)), tm.TRI))
+        for lead, domain in leads:
+            for detail in (1.0, 7.5):
+                for _ in range(QUEUE_FILL_RELEASES):
+                    run.add(lead, domain, tm.INTEGER, gap=200)
+                    word = run.add([4.0, detail], tm.ISOLINE, tm.INTEGER)
+                    beats = len(tm.tessellate(word)[0])
+                    if walker_bound(word)[1] != beats or (beats // 4) % 2 == 0:
+                        raise SystemExit(f"{run.name}: isoline {len(run.entries) - 1} must have "
+                                         "a tight W and lines of an odd number of beats")
+                    run.add([2.0] * 6, tm.QUAD, tm.INTEGER)
     return run
 
 

@@ -42,6 +42,11 @@ module tess_tb;
   localparam int TAIL_DROP_START = 29;
   localparam int TAIL_DROP_CYCLES = 50;
   localparam int STREAM_DROP_PATCH = 4;
+  localparam int QUEUE_FILL_RELEASES = 12;
+  localparam int QUEUE_FILL_FIRST_RELEASE = 4;
+  localparam int QUEUE_FILL_RELEASE_STEP = 2;
+  localparam int LAST_ISSUE_TO_TAKE = 6;
+  localparam int LAST_ISSUE_BOUND = 18;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -256,6 +261,15 @@ module tess_tb;
   int bound_count = 0;
   longint bound_margin_min = -1;
   int bound_margin_patch = -1;
+
+  // Isolines behind which a ring-buffer write queue may fill. With point_ready high and a free
+  // slot for every line, a cycle missing between their beats is a walker hold by a full queue.
+  bit fill_isoline [MAX_PATCHES];
+  int fill_held [MAX_PATCHES];
+  int fill_held_total = 0;
+  int fill_held_patches = 0;
+  int fill_held_max = 0;
+  longint fill_last_issue_max = -1;
 
   // Factor-buffer slots seen from the ports. A slot is held from cycle 1 after the accept to the
   // read, which is cycle 18 when the first beat is at the port in cycle 27, and otherwise lies
@@ -608,6 +622,10 @@ module tess_tb;
   function automatic void check_walker_bound(int index, longint edge_number);
     longint span;
     longint margin;
+    if (fill_isoline[index]) begin
+      fill_held[index] = int'(edge_number - first_beat_edge[index]) - (beat_count(index) - 1);
+      return;
+    end
     if (!bound_judged[index] || point_low_seen[index] || point_stalls ||
         last_point_low_edge > accept_edge[index]) begin
       return;
@@ -772,7 +790,7 @@ module tess_tb;
       if (point_low_seen[index]) begin
         fail($sformatf("patch %0d accepted before point_ready was high again for good", index));
       end else if (edge_number - accept_edge[index] != longint'(L_FIRST_POINT + 1)) begin
-        fail({$sformatf("patch %0d (id %h), accepted with point_ready high after planned drops: ",
+        fail({$sformatf("patch %0d (id %h), judged at L with point_ready high since its accept: ",
                         index, patch_id(index)),
               $sformatf("first beat taken %0d edges after the accept, expected %0d (L = %0d)",
                         edge_number - accept_edge[index], L_FIRST_POINT + 1, L_FIRST_POINT)});
@@ -1770,6 +1788,8 @@ module tess_tb;
     holds_in_stream(2, 1'b0);
     wait_drained();
     tri_hold_on_slots();
+    wait_drained();
+    queue_fill();
   endtask
 
   // Hold tri_ready low from before a quad whose ring 0 fills its slot, until the three small
@@ -1781,9 +1801,9 @@ module tess_tb;
     tri_stalls = 1'b0;
     tri_hold = 1'b1;
     first = next_patch;
-    last = patch_count - 1;
+    last = phase_end(3) - 1;
     say($sformatf("tri_ready held low from before patch %0d", first));
-    play(patch_count);
+    play(last + 1);
     wait_accepted(last);
     while (point_queue.size() != 0 && point_queue[0] < last) begin
       @(posedge core_clk);
@@ -1805,6 +1825,64 @@ module tess_tb;
                    accept_edge[last] - release_cycle),
          $sformatf("its first beat at the port %0d cycles after the accept",
                    last_beat_edge[last] - accept_edge[last] - 1)});
+  endtask
+
+  // Each group from an empty pipe: a small patch, an isoline of four lines of an odd number of
+  // beats whose W equals its beats, and a patch right behind it that must show its first beat at L.
+  // tri_ready is low from before the small patch and rises at a later edge in each group, so that
+  // the stitcher's reads of the small patch's rings move across the isoline's lines, which all go
+  // to ring-buffer macro 0 at their last word and at their first.
+  task automatic queue_fill();
+    int first;
+    int group;
+    int release_edge;
+    longint last_issue;
+    first = next_patch;
+    group = 0;
+    say($sformatf("%0d groups of a small patch, an isoline of four lines and a judged patch",
+                  (phase_end(4) - first) / 3));
+    for (int index = first; index < phase_end(4); index += 3) begin
+      release_edge = QUEUE_FILL_FIRST_RELEASE +
+                     QUEUE_FILL_RELEASE_STEP * (group % QUEUE_FILL_RELEASES);
+      fill_isoline[index + 1] = 1'b1;
+      judge_always[index + 2] = 1'b1;
+      tri_hold = 1'b1;
+      play(index + 3);
+      wait_accepted(index + 2);
+      while (cycle < accept_edge[index + 1] + longint'(release_edge)) begin
+        @(posedge core_clk);
+      end
+      tri_hold = 1'b0;
+      wait_drained();
+
+      // Find the cycle, counted from the accept behind it, in which the walker issued the
+      // isoline's last beat. The acceptance rule counts on cycle LAST_ISSUE_BOUND at the latest.
+      last_issue = last_beat_edge[index + 1] - longint'(LAST_ISSUE_TO_TAKE) -
+                   accept_edge[index + 2];
+      if (last_issue > fill_last_issue_max) begin
+        fill_last_issue_max = last_issue;
+      end
+      if (fill_held[index + 1] > 0) begin
+        fill_held_patches++;
+        fill_held_total += fill_held[index + 1];
+        if (fill_held[index + 1] > fill_held_max) begin
+          fill_held_max = fill_held[index + 1];
+        end
+      end
+      say({$sformatf("patches %0d to %0d, tri_ready low to edge %0d after the isoline's accept: ",
+                     index, index + 2, release_edge),
+           $sformatf("%0d held cycle(s) in its %0d beats, last one issued in cycle %0d of ",
+                     fill_held[index + 1], beat_count(index + 1), last_issue),
+           $sformatf("patch %0d, which was accepted %0d edges after it ", index + 2,
+                     accept_edge[index + 2] - accept_edge[index + 1]),
+           $sformatf("and took its first beat %0d edges after its accept",
+                     first_beat_edge[index + 2] - accept_edge[index + 2])});
+      group++;
+    end
+    say({$sformatf("write queue full in %0d of %0d isolines, %0d held cycles, at most %0d in one; ",
+                   fill_held_patches, group, fill_held_total, fill_held_max),
+         $sformatf("last isoline beat issued by cycle %0d of the accept behind it (rule: %0d)",
+                   fill_last_issue_max, LAST_ISSUE_BOUND)});
   endtask
 
   task automatic run_core_reset();
@@ -2242,7 +2320,7 @@ module tess_tb;
                     judged_after_hold, AFTER_HOLD_WINDOW));
     end
     if (exact_judged > 0) begin
-      say($sformatf("%0d patch(es) accepted after planned point_ready drops, first beat at L",
+      say($sformatf("%0d patch(es) judged at L after planned drops or queue-filling isolines",
                     exact_judged));
     end
     if (bound_count > 0) begin
@@ -2303,6 +2381,8 @@ module tess_tb;
     foreach (judge_exact[i]) judge_exact[i] = 1'b0;
     foreach (judge_always[i]) judge_always[i] = 1'b0;
     foreach (bound_judged[i]) bound_judged[i] = 1'b0;
+    foreach (fill_isoline[i]) fill_isoline[i] = 1'b0;
+    foreach (fill_held[i]) fill_held[i] = 0;
     foreach (first_beat_edge[i]) first_beat_edge[i] = -1;
     foreach (points_taken[i]) points_taken[i] = 0;
     foreach (points_before_edge[i]) points_before_edge[i] = 0;
