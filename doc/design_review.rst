@@ -331,10 +331,16 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - A ring-buffer write queue that fills between an accept and the patch's first beat, with
        ``point_ready`` high, would make that beat late. Nothing shows that it cannot happen.
      - medium
-     - Open. A full queue holds the walker and the count, so the count stays an upper bound, but the
-       first beat of the new patch could still come late. The specification lists it as open.
-     - None. No run has shown a late patch with ``point_ready`` high; the bench's latency check on
-       every judged patch of every run would fail on one.
+     - Checked by the bench, partly argued. The specification shows that only macro 0's queue can
+       fill and that it holds the walker for one cycle at a time, after an isoline of one-beat
+       lines, moving its last beat to cycle 18, the latest the rule counts on. No argument limits
+       the held cycles in the window to one, so that part stays open.
+     - ``+test=tri_stall`` ends with 96 groups of a small patch, an isoline of four lines and a
+       judged patch behind it, with ``tri_ready`` released at 12 different edges. The queue filled
+       and held the walker in 44 of the 96 isolines, once each, and every judged patch showed its
+       first beat at 28 edges. A scratch copy of the RTL whose ``wr_ready`` stays low one cycle
+       longer after each fill failed the run at 29 edges. The existing ``W`` check would fail on
+       such a hold with no RTL fault, so the 96 isolines are left out of it.
    * - R42
      - The bound ``W`` has no margin for the smallest patches, so it holds only if ring setup hands
        every descriptor after a tri's ring 1 to the walker without a gap.

@@ -321,10 +321,23 @@ patches (see *Factor-buffer slots*).
 Because the walker is then idle when the new patch's first descriptor arrives and a ring slot is free
 for its ring 0, a patch that is not culled shows its first point beat at the port exactly ``L`` = 27
 cycles after the cycle in which it was accepted, as long as ``point_ready`` has been high since. The
-point FIFO holds four beats, so the beats of the patches ahead have left by then. A ring-buffer write
-queue that fills between the accept and the first beat holds the walker and makes the first beat late
-by the held cycles even with ``point_ready`` high. The count stays an upper bound in that case, but
-no argument yet shows that a queue can't fill in that window, and the bench does not check it.
+point FIFO holds four beats, so the beats of the patches ahead have left by then.
+
+The write queues of the ring buffer can still hold the walker in this window, but only in a narrow
+case. The stitcher never reads one macro in two consecutive cycles, and the walker sends at most one
+word a cycle, word w of a ring to macro w mod 2, so a queue grows only in a cycle in which the
+stitcher reads its macro. The queue of macro 1 never holds more than one word, because in the next
+cycle that macro is neither read nor sent a word, and the waiting word is written. Macro 0 is sent
+words in two consecutive cycles only where a ring of an odd number of beats is followed at once by
+the next ring, since every ring starts at word 0. Its queue is full only after two such ring changes
+with no cycle in which it empties, and it holds the walker, for one cycle at a time, only at a third.
+An isoline whose detail factor is at most 2 has lines of one beat, so an isoline of four such lines
+can be held for one cycle while the stitcher reads the rings of the patch ahead. Its ``W`` is then
+exact, and the patch behind it can be accepted before the lines are walked, so the held cycle falls
+after that accept and moves the isoline's last beat to cycle 18, the latest cycle that the rule
+counts on. The bench run ``+test=tri_stall`` drives this case 96 times and judges the first beat of
+each patch behind such an isoline at ``L``. No argument yet limits the held cycles in this window to
+one, and a second held cycle there can make the first beat late.
 
 Patch bounds
 ^^^^^^^^^^^^
