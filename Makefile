@@ -1,6 +1,10 @@
 # Tessellator build
 
 NUM_CORES ?= 4
+# Placement and routing depend on the thread count, so each stage runs at a fixed one, whatever NUM_CORES
+# gives. NUM_CORES sets only synthesis and the sign-off run's parallel jobs.
+STAGE_THREADS = 8
+ROUTE_THREADS = 14
 FLOW_HOME ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
 BUILD ?= build/tessellator
@@ -16,7 +20,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(BUILD) RESULTS_DIR=$(BUILD) LOG_DIR=$(BUILD)/logs REPORTS_DIR=$(BUILD)/reports \
 	OBJECTS_DIR=$(BUILD)/objects 'DONT_USE_CELLS=$(DONT_USE)'
-OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+THREADS = $(STAGE_THREADS)
+OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SETUP = flow/setup.tcl
@@ -46,32 +51,37 @@ cts: $(BUILD)/4_cts.odb
 
 # Synthesis
 $(STAMPS)/synth: $(DESIGN_JSON) $(RTL) flow/config.mk $(SDC)
-$(STAMPS)/synth: settings = $(DONT_USE)
+$(STAMPS)/synth: settings = $(DONT_USE) threads $(STAGE_THREADS)
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	rm -f $(BUILD)/1_* $(BUILD)/clock_period.txt
-	$(ORFS) $(BUILD)/1_2_yosys.v
+	$(ORFS) NUM_CORES=$(STAGE_THREADS) $(BUILD)/1_2_yosys.v
 	cp $(BUILD)/1_2_yosys.v $@
 
 # Floorplan and power grid
 $(STAMPS)/floorplan: $(SETUP) flow/floorplan.tcl
+$(STAMPS)/floorplan: settings = threads $(STAGE_THREADS)
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_1_floorplan.log
 
 $(STAMPS)/pdn: $(SETUP) flow/pdn.tcl
+$(STAMPS)/pdn: settings = threads $(STAGE_THREADS)
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_1_floorplan.odb $(STAMPS)/pdn
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/2_2_pdn.log
 
 # Placement
 $(STAMPS)/global: $(SETUP) $(SDC) flow/place.tcl flow/scan.tcl
+$(STAMPS)/global: settings = threads $(STAGE_THREADS)
 $(BUILD)/3_1_global.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/global
 	PLACE_STEP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_1_global.log
 
 $(STAMPS)/detail: $(SETUP) $(SDC) flow/place.tcl
+$(STAMPS)/detail: settings = threads $(STAGE_THREADS)
 $(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb $(STAMPS)/detail
 	PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_2_detail.log
 
 # Clock tree
 $(STAMPS)/cts: $(SETUP) $(SDC) flow/cts.tcl flow/scan.tcl
+$(STAMPS)/cts: settings = threads $(STAGE_THREADS)
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
 
@@ -93,6 +103,7 @@ ci:
 
 # Global route
 $(STAMPS)/grt: $(SETUP) $(SDC) flow/route.tcl
+$(STAMPS)/grt: settings = threads $(STAGE_THREADS)
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt
 	@mkdir -p $(BUILD)/reports
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log
@@ -101,6 +112,8 @@ grt: $(BUILD)/5_1_grt.odb
 
 # Detailed route
 $(STAMPS)/route: $(SETUP) $(SDC) flow/detail_route.tcl
+$(STAMPS)/route: settings = threads $(ROUTE_THREADS)
+$(BUILD)/5_2_route.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
 
@@ -132,6 +145,7 @@ check-xcheck-netlist: $(XCHECK_DB)
 # Timing ECO on the routed database
 # 5_3_eco.txt says whether the ECO changed anything, and the final stage reads it when make starts.
 $(STAMPS)/eco: $(SETUP) $(SDC) flow/eco.tcl
+$(STAMPS)/eco: settings = threads $(STAGE_THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 $(BUILD)/5_3_eco.txt: $(BUILD)/5_2_route.odb $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.txt ;

@@ -110,7 +110,7 @@ stamp "SRAM clocks hung"
 # Port budgets count from the mean register arrival, so a register on a port path that the tree clocks far
 # from it eats the budget. The clock pin that moves is the register's own on the ungated tree, or its clock
 # gate's. A late one moves to an earlier tree net near it, and an early one gets delay buffers, until its
-# port registers lie within 15 ps of the mean on average.
+# port registers are centred within 10 ps of the mean.
 estimate_parasitics -placement
 set port_inputs [get_ports {patch_valid patch_data[*] point_ready tri_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set port_pins {}
@@ -149,13 +149,12 @@ foreach inst $port_registers {
   dict lappend groups $element $inst
 }
 
-# Mean arrival of a group's registers
+# Centre of a group's register arrivals
+# Sign-off judges each port register on its own, so a group is placed by the middle of its earliest and
+# latest arrivals, not by their mean.
 proc group_arrival {registers} {
-  set sum 0.0
-  foreach inst $registers {
-    set sum [expr {$sum + [register_arrival [get_pins [$inst getName]/CLK]]}]
-  }
-  return [expr {$sum / [llength $registers]}]
+  set arrivals [lmap inst $registers { register_arrival [get_pins [$inst getName]/CLK] }]
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
 }
 
 # Early tree nets of each clock
@@ -176,7 +175,7 @@ dict for {element registers} $groups {
   set clock [[lindex [[clock_root [[$element findITerm CLK] getNet]] getBTerms] 0] getName]
   set mean [mean_clock_arrival $clock slow]
   set offset [expr {[group_arrival $registers] - $mean}]
-  if {abs($offset) <= 15} continue
+  if {abs($offset) <= 10} continue
   lappend moved [list $element $registers $mean]
   if {$offset < 0} continue
   set target [expr {[get_property [get_pins [$element getName]/CLK] arrival_max_rise] - $offset}]
@@ -185,7 +184,7 @@ dict for {element registers} $groups {
   set best_distance inf
   foreach candidate [dict get $port_taps $clock] {
     lassign $candidate tap x y tap_arrival
-    if {$tap_arrival > $target - 15 || $tap_arrival < $target - 150} continue
+    if {$tap_arrival > $target - 10 || $tap_arrival < $target - 150} continue
     set distance [expr {abs($x - $element_x) + abs($y - $element_y)}]
     if {$distance < $best_distance} {
       set best $tap
@@ -207,7 +206,7 @@ for {set round 0} {$round < 8} {incr round} {
   set early 0
   foreach item $moved {
     lassign $item element registers mean
-    if {[group_arrival $registers] >= $mean - 15} continue
+    if {[group_arrival $registers] >= $mean - 10} continue
     lassign [$element getLocation] x y
     incr delay_buffers
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$element getName]/CLK] \
@@ -248,8 +247,10 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 stamp "setup repaired"
 repair_design
+hold_margins
 repair_timing -hold -hold_margin 10
 stamp "hold repaired"
+drop_hold_margins
 detailed_placement
 check_placement -verbose
 

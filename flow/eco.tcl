@@ -21,8 +21,10 @@ free_mode_pins
 set_dont_use $dont_use
 stamp "annotated"
 
-# Hold margin, 0 unless ECO_HOLD_MARGIN gives one in ps
-set hold_margin 0
+# Hold margin, 1 ps unless ECO_HOLD_MARGIN gives one
+# The routed extraction here gives sign-off's FF hold slack, and the margin covers the TT corner,
+# which this stage does not time.
+set hold_margin 1
 if {[info exists ::env(ECO_HOLD_MARGIN)]} { set hold_margin $::env(ECO_HOLD_MARGIN) }
 
 # Count the endpoints that routing left below zero, or below the hold margin
@@ -148,12 +150,11 @@ if {$hold_count && !$setup_count} {
 }
 
 # Write the swaps alone unless new cells are asked for
-# Routing new cells has not yet finished without markers on this block, so it runs only with ECO_ROUTE=1,
-# and the misses that are left are printed for the record.
-set route_new [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
+# New cells are routed unless ECO_ROUTE=0, which leaves the misses that are left printed for the record.
+set route_new [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"}]
 if {!$route_new || (!$setup_count && !$hold_count)} {
   if {$setup_count || $hold_count} {
-    puts "ECO: $setup_count setup and $hold_count hold endpoints still miss; new cells need ECO_ROUTE=1"
+    puts "ECO: $setup_count setup and $hold_count hold endpoints still miss; ECO_ROUTE=0 leaves them"
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -slack_max [expr {$hold_margin - 1e-6}] \
       -format end
   }
@@ -247,23 +248,23 @@ global_route -end_incremental
 global_connect
 stamp "rerouted globally"
 
-# Keep the guides of the touched nets only
-# The router keeps the wires of every net that has them, but it still assigns tracks and builds boundary
-# pins for every guide, which took the whole die's time and memory. Nets without a guide are left as routed.
-set cleared 0
+# Take the non-default rule off the clock nets
+# The router judges the tree's kept wires by their double spacing at the clock pins, where they pass
+# beside the rails, and reported 566 spacing markers on untouched clock nets. The wires stay as routed.
+set clock_rules 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-  if {[llength [$net getGuides]]} {
-    $net clearGuides
-    incr cleared
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr clock_rules
   }
 }
-puts "ECO: guides cleared on $cleared untouched nets"
+puts "ECO: non-default rule taken off $clock_rules nets"
 
 # Route the touched nets in detail
+# Every net keeps its guides, so that the router can rip up and route again any net near the new cells.
 # A pin without an access point (DRT-1231) can stop the router on a net that the ECO did not touch. That
-# net loses its wires, gets its guides again from the global router, and the router runs again, up to
-# three times.
+# net loses its wires as well, keeps its guides, and the router runs again, up to three times.
+set rerouted {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 20} message]
@@ -271,19 +272,19 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
   if {$attempt == 3 || ![llength $pins]} { utl::error FLW 60 "ECO detailed route: $message" }
-  global_route -start_incremental
   foreach {line pin} $pins {
     set slash [string last / $pin]
-    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { utl::error FLW 62 "ECO detailed route: no instance for $pin" }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     set net [$iterm getNet]
-    puts "ECO: [$net getName] is routed again, since the router found no access to $pin"
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    puts "ECO: [$net getName] loses its wires and keeps its guides, since the router found no access to $pin"
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    # Reconnect the pin, which marks the net for the global router
-    $iterm disconnect
-    $iterm connect $net
+    lappend rerouted [$net getName]
   }
-  global_route -end_incremental
 }
+puts "ECO: detailed route took $attempt attempts, [llength [lsort -unique $rerouted]] untouched nets routed again"
 stamp "routed in detail"
 
 # Stop on any marker the router left

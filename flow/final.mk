@@ -21,7 +21,7 @@ gds: $(BUILD)/6_final.gds
 ECO_RESULT = $(BUILD)/5_3_eco.txt
 ROUTED ?= $(if $(filter changed:,$(shell cat $(ECO_RESULT) 2>/dev/null)),$(BUILD)/5_3_eco.odb,$(BUILD)/5_2_route.odb)
 $(STAMPS)/final: $(SETUP) $(SDC) flow/final.tcl
-$(STAMPS)/final: settings = ROUTED=$(ROUTED) PARASITICS=$(PARASITICS)
+$(STAMPS)/final: settings = threads $(STAGE_THREADS) ROUTED=$(ROUTED) PARASITICS=$(PARASITICS)
 $(BUILD)/6_final.odb: $(ROUTED) $(STAMPS)/final
 	@mkdir -p $(BUILD)/logs
 	ROUTED=$(ROUTED) PARASITICS=$(PARASITICS) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log

@@ -45,7 +45,15 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/co
 stamp "routed globally"
 
 # Time with global-route parasitics
-estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick
+# from the current parasitics, so they are read again after each estimate.
+proc time_global_route {} {
+  estimate_parasitics -global_routing
+  read_constraints
+  free_mode_pins
+  set_max_fanout 24 [current_design]
+}
+time_global_route
 report_stage "global route, before repair"
 
 # Repair slew and capacitance on the routed estimate
@@ -60,17 +68,32 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 stamp "design repaired"
 
 # Repair setup, then hold at both corners
-estimate_parasitics -global_routing
+# Hold slack fell by up to 12 ps from this estimate to the routed extraction on flop paths, so these
+# are repaired to 15 ps. The SRAM and scan-input paths get more (hold_margins).
+time_global_route
 repair_timing -setup -repair_tns 100
 stamp "setup repaired"
-repair_timing -hold -hold_margin 10
+time_global_route
+hold_margins
+repair_timing -hold -hold_margin 15
 stamp "hold repaired"
+drop_hold_margins
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt
+
+# Repair setup again, keeping the hold buffers
+# Legalizing the hold buffers and routing them took 8 ps from a port path that setup repair had left
+# at +0.5 ps.
+time_global_route
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+stamp "setup repaired after hold"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_final.rpt
 check_placement -verbose
 
-estimate_parasitics -global_routing
+time_global_route
 report_stage "global route"
 global_connect
 write_guides $build/route.guide

@@ -154,3 +154,32 @@ proc check_constraints {} {
   set findings [regexp -all -line {^Warning: There (is|are) [0-9]+} $log]
   if {$findings} { utl::error FLW 3 "constraints: check_setup reports $findings kinds of problem" }
 }
+
+# Extra hold margin for the path classes that drift most after routing
+# The estimates overrate the wire from each scan_in port to its first flop, whose hold slack fell by up
+# to 52 ps after routing, and SRAM input pins lost up to 18 ps, against 15 ps on other paths. The scan
+# inputs' minimum delay is lowered and the SRAM clock pins get more hold uncertainty while hold is
+# repaired. drop_hold_margins takes the uncertainty back and reads the constraints again.
+proc hold_margins {} {
+  source /opt/signoff/sdc.tcl
+  foreach {clock ports} {core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+                          apb_clk {scan_in[7]}} {
+    set_input_delay {*}[at_mean_arrival $clock] -min -45 [get_ports $ports]
+  }
+  set_clock_uncertainty -hold 14 [sram_clock_pins]
+}
+
+proc drop_hold_margins {} {
+  unset_clock_uncertainty -hold [sram_clock_pins]
+  read_constraints
+  free_mode_pins
+  set_max_fanout 24 [current_design]
+}
+
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend pins [get_pins [$inst getName]/clk] }
+  }
+  return $pins
+}
