@@ -33,6 +33,12 @@ once, when the earliest and the latest reads give the same number. Otherwise, wh
 ``point_ready`` low, it logs both numbers and prints no figure. Each run also logs the largest number
 of patches in flight, accepted and not culled, with a beat or triangle still to come.
 
+Sign-off keeps the workload run's figure as ``bench_factor_buffer_patches_max``, which is the one in
+``runs/signoff.csv``, and the largest over all runs as ``bench_max_factor_buffer_patches_max``. In the
+workload run no two patches held slots at once, so its figure is 1.
+The documents give the largest over all runs, which ``+test=domains``, ``+test=point_stall``,
+``+test=ports``, ``+test=quad64`` and ``+test=tri_stall`` reach.
+
 The five-cycle ``patch_ready`` check, the factor-buffer check and the slot wait of
 ``+test=tri_stall`` (below) were seen to fail on scratch copies of the RTL of the earlier acceptance
 rule, which admitted a patch once the walker had finished the one ahead. With the test of the patch

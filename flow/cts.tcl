@@ -112,7 +112,10 @@ stamp "SRAM clocks hung"
 # gate's. A late one moves to an earlier tree net near it, and an early one gets delay buffers, until its
 # port registers are centred within 10 ps of the mean.
 estimate_parasitics -placement
-set port_inputs [get_ports {patch_valid patch_data[*] point_ready tri_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+# The first flop of each scan chain counts too: sign-off judges it as a port register of scan_in, and
+# on the third pass it was the one 45.6 ps late.
+set port_inputs [get_ports {patch_valid patch_data[*] point_ready tri_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]
+  scan_in[*]}]
 set port_pins {}
 foreach path [find_timing_paths -from $port_inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
   lappend port_pins [get_full_name [get_property $path endpoint]]

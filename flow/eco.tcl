@@ -150,11 +150,13 @@ if {$hold_count && !$setup_count} {
 }
 
 # Write the swaps alone unless new cells are asked for
-# New cells are routed unless ECO_ROUTE=0, which leaves the misses that are left printed for the record.
-set route_new [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"}]
+# New cells are routed only with ECO_ROUTE=1. Their route on the third pass left 13 markers, 12 of them
+# on a port net that the router drew along the die's edge, so by default the misses that are left are
+# printed for the record.
+set route_new [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
 if {!$route_new || (!$setup_count && !$hold_count)} {
   if {$setup_count || $hold_count} {
-    puts "ECO: $setup_count setup and $hold_count hold endpoints still miss; ECO_ROUTE=0 leaves them"
+    puts "ECO: $setup_count setup and $hold_count hold endpoints still miss; new cells need ECO_ROUTE=1"
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -slack_max [expr {$hold_margin - 1e-6}] \
       -format end
   }
@@ -171,6 +173,11 @@ if {!$route_new || (!$setup_count && !$hold_count)} {
 }
 
 # Repair only the endpoints that miss
+# Port nets are kept as routed. A hold buffer between scan_in[0] and its input buffer sent the port net
+# along the die's bottom edge, where it shorted 12 times with the neighbouring pins' wires and no
+# iteration of the router mended it.
+set port_nets [lsort -unique [lmap bterm [$block getBTerms] { [$bterm getNet] getName }]]
+set_dont_touch [get_nets $port_nets]
 global_route -start_incremental
 if {$setup_count} {
   repair_timing -setup -setup_margin 0
@@ -180,6 +187,7 @@ if {$hold_count} {
   repair_timing -hold -hold_margin $hold_margin
   stamp "hold repaired"
 }
+unset_dont_touch [get_nets $port_nets]
 
 # Legalize the new and resized cells only
 # Every other placed cell is locked, so that legalization moves no cell whose wires are routed.
@@ -234,6 +242,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed, [dict size $touched] nets to route again"
+foreach name [lrange [lsort [dict keys $touched]] 0 49] { puts "ECO: routed again $name" }
 if {![dict size $touched]} {
   puts "ECO: repair changed nothing, the final stage takes 5_2_route.odb"
   write_result "unchanged: the final stage takes 5_2_route.odb"

@@ -47,7 +47,8 @@ def main():
     parser.add_argument("routed")
     parser.add_argument("signoff")
     parser.add_argument("--corner", default="fast")
-    parser.add_argument("--below", type=float, default=30.0, help="judge endpoints under this global-route slack, ps")
+    parser.add_argument("--below", type=float, default=30.0,
+                        help="judge endpoints under this slack at global route or at sign-off, ps")
     args = parser.parse_args()
 
     grt = read_flow(args.grt, args.corner)
@@ -57,17 +58,18 @@ def main():
     classes = {}
     missing = 0
     for endpoint, (startpoint, slack) in grt.items():
-        if slack >= args.below:
-            continue
         if endpoint not in routed or endpoint not in signoff:
-            missing += 1
+            if slack < args.below:
+                missing += 1
+            continue
+        if min(slack, signoff[endpoint][1]) >= args.below:
             continue
         drift_routed = slack - routed[endpoint][1]
         drift_signoff = slack - signoff[endpoint][1]
         classes.setdefault(path_class(endpoint, startpoint), []).append(
             (drift_routed, drift_signoff, endpoint, slack, signoff[endpoint][1]))
 
-    print(f"endpoints under {args.below} ps at global route ({args.corner}): "
+    print(f"endpoints under {args.below} ps at global route or sign-off ({args.corner}): "
           f"{sum(len(v) for v in classes.values())}, {missing} not found in both later tables")
     print(f"{'class':20} {'count':>6} {'routed mean':>12} {'routed p99':>11} {'routed max':>11} "
           f"{'sign-off mean':>14} {'sign-off p99':>13} {'sign-off max':>13}")
