@@ -11,17 +11,17 @@ tessellator,bench_small_quad3_rate_x1000,963
 tessellator,bench_small_quad_rate_x1000,802
 tessellator,bench_small_tri3_rate_x1000,927
 tessellator,bench_small_tri_rate_x1000,611
-tessellator,cell_area_um2,10956.8
+tessellator,cell_area_um2,11040.5
 tessellator,core_area_um2,25594.5
 tessellator,die_area_um2,27084
 tessellator,excepted_endpoints,2420
 tessellator,exceptions,9
 tessellator,first_point_latency_spread,0
-tessellator,hold_slack_ns,-0.000351
+tessellator,hold_slack_ns,0.00321
 tessellator,max_delays_ns,10.943
 tessellator,period_ns,0.943
-tessellator,power_mw,31.0397
-tessellator,setup_slack_ns,0.01117
+tessellator,power_mw,31.1567
+tessellator,setup_slack_ns,0.01515
 tessellator,synth_cells,68114
 tessellator,timed_endpoints,52787
-tessellator,wire_length_um,373716
+tessellator,wire_length_um,373930
