@@ -79,7 +79,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Ungated macro clocks exceeded the macro power budget.
      - medium
      - Each SRAM wrapper gates its macro's clock with its chip enable.
-     - ``scripts/check_macro_power.py`` on the sign-off power run, run ``first-pass``: passes, at most 1.05 mW against 2 mW.
+     - ``scripts/check_macro_power.py`` on the sign-off power run, run ``release-1.1``: passes, at most 1.05 mW against 2 mW.
    * - R9
      - The split index-cache column needed the whole core height.
      - medium
@@ -106,7 +106,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
        and the held words have no reset.
      - Four-state Icarus run ``scripts/xcheck.sh`` in CI: outputs known while the reset acts and
        after release, on the RTL (passes). ``scripts/xcheck.sh --netlist`` on the final netlist,
-       run ``first-pass``: passes.
+       run ``release-1.1``: passes.
    * - R13
      - The start offset ``s`` was negative for about 240 fractional factor values just above an
        integer (9 + 2^-16 in fractional odd), giving u = 1.0 for a point at the edge.
@@ -145,13 +145,13 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - No change to the block's limit, which is the specification's for the grid below the M8
        crossings. The integration notes state that the chip's drop adds to it and must be budgeted
        at the chip level.
-     - Sign-off ``ir`` fed only at the crossings, run ``first-pass``: 0.93% (6.5 mV), passes.
+     - Sign-off ``ir`` fed only at the crossings, run ``release-1.1``: 0.91% (6.4 mV), passes.
    * - R19
      - With the first M8 ``VDD`` strap 5.4 um above the lower edge, ``VSS`` had no feed in the
        north 29.4 um, over the macros, and dropped 3.3 times the worst ``VDD`` spot for the same load.
      - high
      - The stated phase moved to 9.3 um, which leaves 25.5 um at both ends for ``VSS``.
-     - Sign-off ``ir`` with the sources of ``scripts/power_sources.tcl``, run ``first-pass``: 0.93% on the worse rail, passes.
+     - Sign-off ``ir`` with the sources of ``scripts/power_sources.tcl``, run ``release-1.1``: 0.91% on the worse rail, passes.
    * - R20
      - A copy flipped north to south, or at another phase of the chip grid, sees other feed points
        (up to 21% more drop).
@@ -164,14 +164,15 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - medium
      - None yet: the paths meet timing with the shorter budget. Taking the ready pins off the gate
        enables is an RTL change for the next pass.
-     - Sign-off ``slack`` and ``clocks`` in func at both corners, run ``first-pass``: setup met at SS and FF; ``clocks`` counts the port registers and not the gates, and missed by 0.3 ps on four registers that the hold ECO stage delays.
+     - Sign-off ``slack`` and ``clocks`` in func at every corner, run ``release-1.1``: setup met
+       (+15.2 ps at SS), port-register skew 40.4 ps against 47.15.
    * - R22
      - Moving a gated group to an earlier tree net could hang it above an enclosing gate, so its
        registers load while the unit is gated off.
      - low
      - As built, only pins on the ungated tree move, and only to nets of the ungated tree, so every
        gate between a sink and the root stays.
-     - Sign-off ``equiv`` and ``rtl`` (clock gates proved as enables), run ``first-pass``: ``equiv`` and ``rtl`` pass (``rtl`` rests on random cycles for 2 of 38,112 points).
+     - Sign-off ``equiv`` and ``rtl`` (clock gates proved as enables), run ``release-1.1``: ``equiv`` and ``rtl`` pass (``rtl`` proves 12,753 of 12,755 registers' next states and rests on 64 random runs for the other 2).
    * - R23
      - Chains ordered before the tree exists link flops on different leaves, so about 8,000 hold
        buffers went onto scan links, near the 20% cap of hold repair.
@@ -179,26 +180,27 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Fixed: the clock-tree stage stitches each chain again along the tree, one leaf net at a time,
        before timing repair, and a check traces the chains afterwards. The kit's hold cells stay
        barred, because they cost about twice their hold gain in setup at SS.
-     - Hold buffers at the clock tree 2,451 and 157 more at global route (9,440 and 374 in the second
-       pass), placed cells 73,234 (79,622), scan shift through 8 of 8 chains on the final netlist,
-       run ``third-pass``. The chain check failed on a copy with one synchronizer pair swapped.
+     - Hold buffers at the clock tree 2,554 and 173 more at global route (9,440 and 374 in the second
+       pass), placed cells 74,379 (79,622), scan shift through 8 of 8 chains on the final netlist,
+       run ``release-1.1``. The chain check failed on a copy with one synchronizer pair swapped.
    * - R24
      - Balancing after hold repair could use up the hold margin.
      - medium
      - As built, balancing comes first, then setup and hold repair, and hold is repaired again at
        global route.
-     - Sign-off ``slack`` hold in both modes at FF, run ``first-pass``: one scan-input path misses by 2.4 ps at FF, which the hold ECO stage repairs.
+     - Sign-off ``slack`` hold in both modes at every corner, run ``release-1.1``: passes, +3.2 ps at
+       FF, with hold repaired to margins set from the measured drift after routing and no ECO.
    * - R25
      - Hold repair could put a buffer on a synchronizer's first-stage output, which must feed only
        the second stage.
      - low
      - None needed unless the check finds one.
-     - Sign-off ``crossings`` on the final netlist, run ``first-pass``: passes, 10 of 10.
+     - Sign-off ``crossings`` on the final netlist, run ``release-1.1``: passes, 10 of 10.
    * - R26
      - Nine of the 32 spare-cell groups fall on macros and are legalized into the macro channels.
      - low
      - None: the groups are small (seven cells) and legalized beside the macros.
-     - Sign-off ``placement`` and ``routing``, run ``first-pass``: ``placement`` passes; ``routing`` fails on one marker at an index-cache pin, away from the spare cells.
+     - Sign-off ``placement`` and ``routing``, run ``release-1.1``: both pass, with no router marker.
    * - R27
      - A core reset of five cycles falls between two ``apb_clk`` edges, so the APB side never sees
        the core in reset, sends no toggle, and ``patch_ready`` stays low until software writes CTRL.
@@ -209,7 +211,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Bench ``+test=core_reset`` (seeds 1 and 2): three five-cycle resets between two ``apb_clk``
        edges, after even and odd CTRL writes and during a counter read that waits for a snapshot.
        ``patch_ready`` returned 60 to 62 cycles later with no write, the read completed and the
-       streams were exact. Passes, run ``second-pass``.
+       streams were exact. Passes, run ``release-1.1``.
    * - R28
      - Word 0 of every ring goes to macro A, so isoline lines of one segment write macro A every
        cycle while the stitcher reads it, and the two-entry queue overflows and loses a word.
@@ -218,7 +220,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
        lost, and isoline segments need only the available count, not a read, so macro A sees only
        writes.
      - Bench ``+test=quad64``: isolines of 8, 31 and 64 one-segment lines and 24 patches whose inner
-       ring is one word, streams exact. 64 lines take 99 cycles. Passes, run ``second-pass``.
+       ring is one word, streams exact. 64 lines take 99 cycles. Passes, run ``release-1.1``.
    * - R29
      - A culled patch has no defined output and no defined release of ``patch_ready``.
      - medium
@@ -226,7 +228,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
        and counts as done for the acceptance rule once its cull test is registered.
      - Bench ``+test=culls``: eight culled patches between live ones; the next patch was accepted
        at most 3 edges later and showed its first beat 27 cycles after its accept; no beat or
-       triangle carried a culled ID. Passes, run ``second-pass``.
+       triangle carried a culled ID. Passes, run ``release-1.1``.
    * - R30
      - Odd inside factors leave the centre of the patch empty (a quad at 3 gives 16 triangles, not
        18).
@@ -235,7 +237,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
        it. The case's counts for factor 1 do not apply, because the inside factor is clamped to 2:
        a quad at 1 gives 5 points and 4 triangles.
      - Bench ``+test=domains``: quads and tris at 3 and fractional-odd patches at 5, 7 and 15, the
-       generator checking the model's counts against the rules. Passes, run ``second-pass``.
+       generator checking the model's counts against the rules. Passes, run ``release-1.1``.
    * - R31
      - The acceptance rule serializes patches: quads at 2 give 0.27 triangles a cycle, tris at 2
        0.19, against one a cycle, and at most eight patches are in flight, not 128.
@@ -246,8 +248,8 @@ their ``+test=`` value (see *Tessellator slice verification*).
        for small patches (R44). Every patch carries its own row in the factor buffer, which holds
        at most three patches with ``point_ready`` high.
      - Bench ``+test=quad64`` prints ``small_quad_rate_x1000`` (802, was 265) and
-       ``small_tri_rate_x1000`` (611, was 193) and ``factor_buffer_patches_max`` (3), run
-       ``third-pass``. Misses the requirement for factor 2 (R44).
+       ``small_tri_rate_x1000`` (611, was 193) and ``factor_buffer_patches_max`` (3), runs
+       ``third-pass`` and ``release-1.1``. Misses the requirement for factor 2 (R44).
    * - R32
      - A triangle can leave before launch has received its points: with ``point_ready`` low from
        cycle 90 of a quad-64 patch, triangle 0 names point 256 while it waits in the block.
@@ -257,7 +259,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Check in every bench run that every index names a point taken at an earlier edge, and a
        quad-64 patch in ``+test=point_stall`` with ``point_ready`` low for 300 cycles from cycle
        90. It failed on the previous RTL (``point_stall`` and ``ports``; 46 triangles ahead of
-       their points in the directed case) and passes, run ``second-pass``.
+       their points in the directed case) and passes, run ``release-1.1``.
    * - R33
      - Slots freed out of ring order let the walker take a slot that an outer ring still holds:
        with ``tri_ready`` low, a single-point inner ring is freed before its outer ring.
@@ -268,7 +270,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
        2, three tris at 2, a fifth patch) and ``tri_ready`` low: the fifth patch waits for a slot
        and shows its first beat 27 cycles after its accept. With the slot test taken out of
        ``patch_ready`` in a scratch copy of the RTL, the case fails (latency 354). Passes, run
-       ``second-pass``.
+       ``release-1.1``.
    * - R34
      - A freed slot shows its old counts until its next ring arrives, so the stitcher could read a
        stale word.
@@ -276,7 +278,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Wrong for this design: the counts restart in the cycle in which the walker stores the new
        record, before the stitcher can take it. The specification now states it.
      - Every bench run reuses each slot many times (``+test=quad64`` reuses them after a quad-64
-       patch). Passes, run ``second-pass``.
+       patch). Passes, run ``release-1.1``.
    * - R35
      - With fewer than four lanes a beat is not a word, so one macro tag per beat is wrong.
      - medium
@@ -290,14 +292,14 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Bench ``+test=point_stall`` with an isoline of density 1 and detail 4 and ``point_ready`` low
        for 50 cycles after its first beat, judged by the ordering check: three segments leave in
        the hold and the last waits for the second beat. With the sent count ignored in a scratch
-       copy of the RTL, the case fails. Passes, run ``second-pass``.
+       copy of the RTL, the case fails. Passes, run ``release-1.1``.
    * - R37
      - ``point_ready`` arrives 470 ps into the cycle and would have to pass the tag decode, an
        increment and a compare before the counts' registers.
      - medium
      - Fixed: the transfer and its tag are registered at the east edge, and the counts take them a
        cycle later.
-     - Sign-off ``slack`` at SS in func, run ``second-pass``: passes, setup +3.7 ps.
+     - Sign-off ``slack`` at SS in func, run ``release-1.1``: passes, setup +15.2 ps.
    * - R38
      - The two index-cache macros abutted in one column: the upper macro's first read-data pin lies
        48 nm above its lower edge, closer to the lower macro's M4 obstruction than the 72 nm that
@@ -306,7 +308,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - medium
      - Found by the runs, not by a review. The column now keeps ten M4 tracks (0.48 um) between the
        macros; both stay R0, flush north, in the same band.
-     - Floorplan check in CI; sign-off ``routing``, run ``second-pass``: passes, no marker.
+     - Floorplan check in CI; sign-off ``routing``, run ``release-1.1``: passes, no marker.
    * - R39
      - The owed count was held only once the walker was held, so stall cycles that the point FIFO and
        skid absorb stay as a backlog at the port. A tri with edges 64 and inside 2, then a quad at 2,
@@ -320,7 +322,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Bench ``+test=point_stall``: four pairs with the review's stalls and a 24-patch stream with
        three one-cycle drops, each judged patch at ``L``. They pass on the RTL before the fix as
        well, so the case has no fail on the design. With the walker hold taken out of the count in a
-       scratch copy of the RTL, the run fails. Passes, run ``third-pass``.
+       scratch copy of the RTL, the run fails. Passes, run ``release-1.1``.
    * - R40
      - A factor-buffer read that a write defers was not a held cycle, so the count could run one
        cycle low.
@@ -349,7 +351,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
        large patches (2,112 against 1,057 beats for the quad-64 patch).
      - Every bench run judges, for each patch with ``point_ready`` high from its accept to its last
        beat, that its beats span at most ``W`` - 1 cycles. A copy of the bench with every bound one
-       lower fails in ``domains``, ``quad64`` and ``point_stall``. Passes, run ``third-pass``.
+       lower fails in ``domains``, ``quad64`` and ``point_stall``. Passes, run ``release-1.1``.
    * - R43
      - A decode of the counts in cycle 1 that clamps the integer part before adding the fraction
        gives an inside count of 65 for 63.5 in fractional odd, one ring too many.
@@ -357,7 +359,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Not in the rule as built: the inside counts come exact from factor processing, which takes
        the slots in the order 4, 5, 0, 1, 2, 3, and only the edges are bounded from their exponents.
      - Bench ``+test=domains`` (fractional factors of every mode) with the walker-bound check.
-       Passes, run ``third-pass``.
+       Passes, run ``release-1.1``.
    * - R44
      - The plan says that patches of six triangles or more can reach one triangle a cycle. Under its
        own ring-slot rule a stream of two-ring patches needs about nine: quads at 2 (8 triangles) run
@@ -368,7 +370,8 @@ their ``+test=`` value (see *Tessellator slice verification*).
        not tried: a single-point centre ring carried in the ring record instead of a slot, and a
        ring buffer allocated by words. Listed in ``signoff/pending``.
      - Bench ``+test=quad64``: ``small_quad_rate_x1000`` 802, ``small_tri_rate_x1000`` 611, and 963
-       and 927 at factor 3, run ``third-pass``. Misses the requirement for factor 2.
+       and 927 at factor 3, runs ``third-pass`` and ``release-1.1``. Misses the requirement for
+       factor 2.
    * - R45
      - The reset values of the owed count, the lead, the counted rings, the ring and slot numbering
        and the queues were not stated, so a core reset with patches in flight was undefined for the
@@ -376,4 +379,4 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - low
      - Fixed in the specification: all return to zero and ring numbering restarts at slot 0.
      - Bench ``+test=core_reset``: three streams of 12 small patches cut by a reset with four or five
-       patches in flight, then an exact stream. Passes, run ``third-pass``.
+       patches in flight, then an exact stream. Passes, run ``release-1.1``.

@@ -584,7 +584,7 @@ so single periods range from 8 to about 20 cycles.
 
 The bench's streams of 64 patches with every factor at 2 count from the first accept to the last
 triangle and give 0.802 triangles a cycle for quads and 0.611 for tris (``small_quad_rate_x1000`` 802
-and ``small_tri_rate_x1000`` 611, bench run ``+test=quad64`` of run ``third-pass``). With every factor at 3 (18 and 13 triangles
+and ``small_tri_rate_x1000`` 611, bench run ``+test=quad64`` of runs ``third-pass`` and ``release-1.1``). With every factor at 3 (18 and 13 triangles
 from two rings) they give 0.963 and 0.927.
 
 Clocks, resets and modes

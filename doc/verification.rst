@@ -194,7 +194,8 @@ followed at once by a live patch.
 Figures
 -------
 
-The whole sign-off run ``third-pass`` (``make signoff`` on commit ``86af959``) gave:
+The whole sign-off run ``release-1.1`` (``make signoff`` on a clean clone of commit ``f43ce41``) gave
+the same bench figures as run ``third-pass``:
 
 =========================== ========= =========
 Figure                      Goal      Result
@@ -207,7 +208,7 @@ small_quad_rate_x1000                 802
 small_tri_rate_x1000                  611
 small_quad3_rate_x1000                963
 small_tri3_rate_x1000                 927
-factor_buffer_patches_max             3
+factor_buffer_patches_max             3 (1 in the workload run)
 lines and branches covered  90%       100% and 99.8%
 mutants caught              26 of 30  26 of 30
 control mutants caught      14 of 20  20 of 20

@@ -9,7 +9,11 @@ on the RTL of a51a5a7. Runs from place-2 on are the first full pass (``first-pas
 scan chains stitched, on the same RTL. Runs from place-3 on are the second pass
 (``second-pass.rst``), on the RTL of f8d0382, in which the stitcher waits for the point port. Runs
 from place-6 on are the third pass (``third-pass.rst``), on the RTL with the new acceptance rule, at
-the frozen outline, with the scan chains stitched again along the tree.
+the frozen outline, with the scan chains stitched again along the tree. Runs from cts-7 on belong to
+release 1.1 (``release-1.1.rst``) on the same RTL: cts-7 and grt-7 try the new hold margins on the
+third pass's placement, with the edits of that record's first section made one at a time ("with
+edits" marks the scripts of 8b0ff06 before they were complete), eco-7 routes ECO buffers on
+droute-6, and place-8 on is the one ``make signoff`` on a clean clone of f43ce41.
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -82,6 +86,40 @@ third-pass   86af959  sign-off     +11.2     0         -0.35     0 at       see 
 release-1.0  86af959  release      +11.2     0         -0.35     0 at       see    10,957
                       sign-off                                   global     record
                                                                  route
+cts-7        8b0ff06  clock tree   +0.58     0         +9.12     not run    not    11,048
+                                                                            run
+grt-7a       8b0ff06  global       -18.55    -361.8    +14.67    0          not    11,164
+             with     route                                                 run
+             edits
+grt-7b       8b0ff06  global       -7.70     -57.0     +14.67    0          not    11,150
+             with     route                                                 run
+             edits
+grt-7c       8b0ff06  global       +0.50     0         +14.67    0          not    11,150
+                      route                                                 run
+eco-7a       8b0ff06  ECO route    not       not       not       not run    13     11,067
+                      on droute-6, timed     timed     timed
+                      stopped
+eco-7b       f43ce41  ECO route    not       not       not       not run    6 after 11,067
+                      on droute-6, timed     timed     timed                iter 0
+                      stopped
+place-8      f43ce41  detailed     +34.0     0         +16.3     not run    not    10,286
+                      placement                                             run
+cts-8        f43ce41  clock tree   -3.85     -46.2     +9.47     not run    not    11,050
+                                                                            run
+grt-8        f43ce41  global       +0.74     0         +14.63    0          not    11,151
+                      route                                                 run
+droute-8     f43ce41  detailed     +16.7     0         +3.2      0 at       0      11,151
+                      route,                                     global
+                      extracted                                  route
+eco-8        f43ce41  ECO          +15.5     0         +3.2      0 at       0      11,151
+                      (nothing                                   global
+                      to mend)                                   route
+release-1.1  f43ce41  sign-off     +15.2     0         +3.2      0 at       see    11,041
+                      of the                                     global     record
+                      final GDS                                  route
+release-1.1  36734c1  release      +15.2     0         +3.2      0 at       see    11,041
+                      sign-off,                                  global     record
+                      PASS                                       route
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records
@@ -97,5 +135,8 @@ Records
 - ``third-pass.rst``: the new acceptance rule, the scan chains along the clock tree, the ECO stage's
   route, and the whole sign-off.
 - ``release-1.0.rst``: the release run on the third pass.
+- ``release-1.1.rst``: hold drift by path class and the margins set from it, the ECO routes of new
+  cells, the one ``make signoff`` on a clean clone, and the release run that passed. ``release-1.1/``
+  holds the drift tables, the ECO route's lines, the two runs' last lines and the layout picture.
 - ``signoff.csv``: written by ``signoff run --record`` (``RECORD=1 make signoff``) in run
-  ``third-pass``; the sign-off check ``record`` compares later runs with it.
+  ``release-1.1``; the sign-off check ``record`` compares later runs with it.

@@ -8,14 +8,13 @@ every patch shows its first point 27 cycles after its accept. Points and triangl
 valid/ready streams to domain-shader launch. Seven SRAM macros hold the factors, the rings and the
 point indices.
 
-The block is **not signed off**. The third full pass (run `third-pass`, commit 86af959) gives
-SIGNOFF FAIL with 28 checks passed and only `slack` failed. Every timing, layout, electrical and function check passes but hold, where one scan-input
-path misses by 0.35 ps at FF, and small patches miss the triangle rate. Both are listed in
-`signoff/pending`; see [Status](#status).
+The block is **signed off**: release 1.1 (commit 36734c1, run `release-1.1`) gives SIGNOFF PASS with
+30 checks passed. Small patches still miss one triangle a cycle at factor 2, a figure that sign-off
+does not judge, listed in `signoff/pending`; see [Status](#status).
 
-![layout by unit](runs/third-pass/layout.png)
+![layout by unit](runs/release-1.1/layout.png)
 
-The picture shows the final placement of the third pass, with each register coloured by its unit.
+The picture shows the final placement of run `release-1.1`, with each register coloured by its unit.
 Flat synthesis leaves the logic gates without a unit name, so they are light grey, as are the repair,
 clock and hold buffers. The seven SRAMs are dark grey.
 
@@ -31,47 +30,51 @@ clock and hold buffers. The seven SRAMs are dark grey.
 
 ## Targets
 
-Figures come from `make signoff` on commit 86af959, run `third-pass` in `runs/`; the run record is
-`runs/third-pass.rst`.
+Figures come from one `make signoff NUM_CORES=14 RECORD=1` on a clean clone of commit f43ce41 with
+an empty build folder, run `release-1.1` in `runs/`; the run record is `runs/release-1.1.rst`.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 | third-pass, 86af959 |
-| First point after accept | <= 30 cycles, same for every patch | 28, no spread | third-pass, 86af959 |
-| Point rate | 4 points a cycle | 4.000 while walking rings | third-pass, 86af959 |
-| Triangle rate | one a cycle | one a cycle on the quad-64 patch; 0.963 for quads and 0.927 for tris with every factor at 3; 0.802 and 0.611 at factor 2 (missed) | third-pass, 86af959 |
-| Patches held in the factor buffer | figure | at most 3 | third-pass, 86af959 |
-| `core_clk` setup, routed and extracted | 943 ps at SS and FF, func and shift | +11.2 ps at SS (func); met in every mode and corner | third-pass, 86af959 |
-| Hold, routed and extracted | met at SS and FF | one endpoint misses by 0.35 ps at FF and 0.03 ps at TT (listed); +2.4 ps at SS; every other endpoint met | third-pass, 86af959 |
-| Port registers at the mean clock arrival | within 47 ps (5% of the period) | 45.6 ps | third-pass, 86af959 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | third-pass, 86af959 |
-| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route | grt-6, 936ca53 |
-| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn); LVS passes (pins traced, the kit has no device deck) | third-pass, 86af959 |
-| Equivalence, RTL match, crossings, gate-level simulation | pass | all pass | third-pass, 86af959 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | third-pass, 86af959 |
-| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.91% (6.4 mV) | third-pass, 86af959 |
-| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.05 mW (`fakeram7_256x32`), 0.70 mW (`fakeram_256x128`) | third-pass, 86af959 |
-| Scan chains | 8 chains, every flop but the reset synchronizers | 12,655 scan flops in chains of 1,781 to 1,784 (core) and 180 (APB), 8 of 8 shift correctly | third-pass, 86af959 |
-| Placed cells | about 47,000 | 73,234 (63,435 logic cells), of which 2,608 hold buffers (9,800 in the second pass) | third-pass, 86af959 |
-| Outline | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2), 54.3% of the core at the floorplan | third-pass, 86af959 |
-| SLVT share | <= 28% | 4.76% | third-pass, 86af959 |
-| Flop fanout after placement | <= 24 | 24 | third-pass, 86af959 |
-| Power on the sustained workload | figure | 31.0 mW | third-pass, 86af959 |
+| Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 | release-1.1, f43ce41 |
+| First point after accept | <= 30 cycles, same for every patch | 28, no spread | release-1.1, f43ce41 |
+| Point rate | 4 points a cycle | 4.000 while walking rings | release-1.1, f43ce41 |
+| Triangle rate | one a cycle | one a cycle on the quad-64 patch; 0.963 for quads and 0.927 for tris with every factor at 3; 0.802 and 0.611 at factor 2 (missed) | release-1.1, f43ce41 |
+| Patches held in the factor buffer | figure | at most 3 over all bench runs (`bench_max_factor_buffer_patches_max`); 1 in the workload run (`bench_factor_buffer_patches_max`, the figure in `runs/signoff.csv`) | release-1.1, f43ce41 |
+| `core_clk` setup, routed and extracted | 943 ps at SS and FF, func and shift | +15.2 ps at SS (func); met in every mode and corner | release-1.1, f43ce41 |
+| Hold, routed and extracted | met at SS and FF | +3.2 ps at FF, +11.7 ps at TT, +21.7 ps at SS, func and shift | release-1.1, f43ce41 |
+| Port registers at the mean clock arrival | within 47 ps (5% of the period) | 40.4 ps | release-1.1, f43ce41 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | release-1.1, f43ce41 |
+| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route | grt-8, f43ce41 |
+| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn); LVS passes (pins traced, the kit has no device deck) | release-1.1, f43ce41 |
+| Equivalence, RTL match, crossings, gate-level simulation | pass | all pass | release-1.1, f43ce41 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | release-1.1, f43ce41 |
+| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.91% (6.4 mV) | release-1.1, f43ce41 |
+| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.05 mW (`fakeram7_256x32`), 0.70 mW (`fakeram_256x128`) | release-1.1, f43ce41 |
+| Scan chains | 8 chains, every flop but the reset synchronizers | 12,655 scan flops in chains of 1,781 to 1,784 (core) and 180 (APB), 8 of 8 shift correctly | release-1.1, f43ce41 |
+| Placed cells | about 47,000 | 74,379 (63,435 logic cells), of which 2,727 hold buffers | release-1.1, f43ce41 |
+| Outline | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2), 54.3% of the core at the floorplan | release-1.1, f43ce41 |
+| SLVT share | <= 28% | 4.67% | release-1.1, f43ce41 |
+| Flop fanout after placement | <= 24 | 24 | release-1.1, f43ce41 |
+| Power on the sustained workload | figure | 31.2 mW | release-1.1, f43ce41 |
 
 ## Release
 
-Release 1.0 is commit 86af959 with the records of run `third-pass`. `signoff run
-signoff/tessellator.toml --release` on its final database (run `release-1.0`) gave **SIGNOFF FAIL**,
-29 checks passed and `slack` failed: one hold endpoint misses by 0.35 ps at FF and 0.03 ps at TT,
-in func and shift. The release bars admit no open item, so the listed miss fails there. The block is
-handed off as not signed off, with these known misses:
+Release 1.1 is commit 36734c1: the flow of commit f43ce41, whose one `make signoff` on a clean clone
+built the database (run `release-1.1`), with the views and `runs/signoff.csv` of that run.
+`signoff run signoff/tessellator.toml --release` on that database gave **SIGNOFF PASS**, 30 checks
+passed and none open (`runs/release-1.1.rst`). The `make signoff` run itself ended in SIGNOFF FAIL,
+27 passed, because its checkout still held release 1.0's views and the pending row of the hold miss
+that the run had closed; both were brought up to date in 36734c1 before the release run. Known
+limits that sign-off does not judge:
 
-- hold on `scan_in[0]` to the scan input of one factor-buffer slot flop, 0.35 ps at FF;
-- the triangle rate of small patches at factor 2 (0.802 for quads, 0.611 for tris);
-- the ring-buffer write-queue case of R41, neither shown nor ruled out.
+- the triangle rate of small patches at factor 2 (0.802 for quads, 0.611 for tris), listed in
+  `signoff/pending`;
+- the ring-buffer write-queue case of R41, shown to hold the walker one cycle at a time and on time
+  in 96 bench cases, but not bounded by an argument;
+- new cells in the ECO are routed only on request, since no such route has finished clean.
 
 `make handoff` builds the views from the final database, and `make check-handoff` reads them back
-(8 of 9 checks passed on run `third-pass`; the ninth is the same hold endpoint, read back at -1.9 ps).
+(9 of 9 checks passed on run `release-1.1`).
 
 | View | File | Checked by |
 |---|---|---|
@@ -100,9 +103,16 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 | `make check-handoff` | reads every view back: LEF and Liberty against the GDS pins, the timing models against flat timing, the SDC in a fresh timing session |
 | `make views` | copies the LEF, Liberty and SDC into `views/`, which sign-off compares with a fresh build |
 | `make eco` | the timing ECO on the routed database: threshold swaps that keep every wire, and new cells routed in place only with `ECO_ROUTE=1` |
-| `make signoff` | the flow to GDS with the ECO and the hand-off views, then `signoff run signoff/tessellator.toml` with every group beside the project's own checks (`scripts/signoff.sh`) |
+| `make signoff` | the flow to GDS with the ECO and the hand-off views, then `signoff run signoff/tessellator.toml` with every group beside the project's own checks (`scripts/signoff.sh`); `RECORD=1` renews `runs/signoff.csv` |
 | `make check-scan`, `make check-xcheck-netlist` | the scan shift through every chain and the four-state reset run, on the final netlist |
 | `python3 model/gen_cases.py` | regenerates the bench's expected streams from the model |
+
+The whole build and sign-off is `make signoff NUM_CORES=14 RECORD=1` (leave out `RECORD=1` to keep
+`runs/signoff.csv`). On a clean clone with an empty build folder and an empty HOME it took 1 h 53 min
+with a peak of 27.6 GB, in the detailed route, on 15 cores (run `release-1.1`). Each stage runs at a
+fixed thread count, 8 and 14 for the detailed route, whatever `NUM_CORES` gives, since placement and
+routing depend on it; `NUM_CORES` sets only the jobs of the sign-off run. Synthesis and placement of
+that run were byte for byte those of the third pass, built in another folder the day before.
 
 `build/` may be a link to a folder of your own; every stage rebuilds from the committed files. A stage
 reruns when the content of its inputs or its settings changes, not their dates, so a new checkout over
@@ -120,29 +130,27 @@ an existing build folder rebuilds only what changed.
 
 ## Status
 
-The third pass changed the RTL once more for throughput: a patch is now accepted while earlier ones
-are still walked (`doc/specification.rst`, Acceptance; `doc/design_review.rst`, R31 and R39 to R45).
-The outline is frozen at the second pass's die. The scan chains are stitched again along the clock
-tree, which cut the hold buffers at the tree from 9,440 to 2,451. Open items are listed in
-`signoff/pending`. In short:
+Release 1.1 builds the block with one `make signoff` on a clean checkout and meets hold without an
+ECO. The RTL is the third pass's, unchanged. Hold is repaired at the clock tree and at global route
+to margins set from the drift that was measured between the global-route estimate and the routed
+extraction, by path class, and the scan chains' first flops are balanced with the other port
+registers (`runs/release-1.1.rst`). Open items are listed in `signoff/pending`. In short:
 
-- Hold: one scan-input path misses by 0.35 ps at FF and 0.03 ps at TT, in func and shift
-  (`scan_in[0]` through its input buffer to a factor-buffer slot flop). It needs a buffer, and the
-  ECO routes new cells only on request since its first such route failed (below). The other hold
-  miss after routing, 3.4 ps, was mended by a threshold swap that keeps every wire.
 - Small patches miss the triangle rate: 0.802 triangles a cycle for quads with every factor at 2
   and 0.611 for tris (0.963 and 0.927 at factor 3). The rule may accept only while the free ring
   slots cover every ring not yet started plus one, and each ring holds its slot from its patch's
   decode until the stitcher frees it, so the eight slots bind (R44). Two design changes would lift
   it and were not tried: a single-point centre ring carried in the ring record instead of a slot,
   and a ring buffer allocated by words.
-- The ECO stage routes new cells only with `ECO_ROUTE=1`. Its first route of two hold buffers on the
-  third pass left 578 router markers after a pin-access retry on the scan-enable net, so by default it
-  swaps cells for higher-threshold twins only, which needs no route.
-- A full ring-buffer write queue between an accept and the patch's first beat would make that beat
-  late with `point_ready` high. No run has shown it, and nothing proves that it cannot happen (R41).
-- The placed cell count is 73,234 (63,435 logic cells) against the plan's 47,000 (68,114 cells at synthesis,
-  12,659 flops).
+- The ECO stage routes new cells only with `ECO_ROUTE=1`, because no route of new cells has yet
+  finished clean on this block. Three attempts on the third pass's route ended with 578, 13 and (cut
+  short) 6 markers; `runs/release-1.1.rst` gives each cause. Release 1.1 needed no ECO: hold was
+  +3.2 ps at FF after detailed route.
+- A ring-buffer write queue can fill between an accept and the patch's first beat and hold the
+  walker for one cycle, which the rule's count absorbs (`+test=tri_stall` drives it 96 times, every
+  judged first beat on time). Nothing yet limits the held cycles in that window to one (R41).
+- The placed cell count is 74,379 (63,435 logic cells) against the plan's 47,000 (68,114 cells at
+  synthesis, 12,659 flops).
 - The point rate of 4.0 counts the cycles in which each ring is walked. Over the whole quad-64 patch
   the walker waits for ring slots, since the stitcher takes two cycles per point, which gives 0.55.
 - Mutant survivors 1 and 2 were reached by no stimulus that was tried, 14 changes only reads whose
