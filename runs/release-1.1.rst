@@ -212,6 +212,13 @@ part of R41 stays open. The isolines of the phase are left out of the ``W`` chec
 breaks with no RTL fault. The run grew from about 18,500 to 46,000 cycles, and ``mutants`` took
 817 s against 771 s.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``879ce2c`` with an empty HOME passed 8 of 8 checks in
+12 min 12 s, beside an ECO run of six threads. The longer ``+test=tri_stall`` run did not put it past
+its aim of 20 minutes.
+
 Not run
 -------
 
