@@ -102,6 +102,9 @@ eco-7a       8b0ff06  ECO route    not       not       not       not run    13  
 eco-7b       f43ce41  ECO route    not       not       not       not run    6 after 11,067
                       on droute-6, timed     timed     timed                iter 0
                       stopped
+eco-7c       f43ce41  ECO route    not       not       not       not run    1      11,067
+                      on droute-6, timed     timed     timed
+                      stopped
 place-8      f43ce41  detailed     +34.0     0         +16.3     not run    not    10,286
                       placement                                             run
 cts-8        f43ce41  clock tree   -3.85     -46.2     +9.47     not run    not    11,050

@@ -84,10 +84,21 @@ Run ``eco-7b`` repeated the ECO with that change. The nets routed again were the
 nets (``net12757`` to ``net12759``), ``scan_in_buffered_0``, ``_010488_`` and ``net12317``, and no
 port net. It met the same DRT-1231, and after the second attempt's first iteration 6 markers were left. The
 run was then stopped by a memory guard so that the detailed route of the release run could have the
-machine. Run ``eco-7c`` repeats it to the end, followed by the final stage, the GDS, and sign-off
-``drc`` and ``lvs`` on its output; it had not finished when this record was written.
+machine.
 
-``ECO_ROUTE`` stays off by default, since no route of new cells has yet finished clean on this block.
+Run ``eco-7c`` repeated it to the end at six threads (``runs/release-1.1/eco-route-3.txt``). After
+the second attempt the markers went 6, 3, 1, and one short stayed through the twentieth iteration,
+between ``net12317``, a net that the ECO routed again, and ``_002401_``, on M2 at (159.59, 3.46) um.
+The thirteenth marker of eco-7a lay 5 um from it, also a net of the ECO's against an untouched one
+on M2, near the scan inputs on the bottom edge. The stage stopped on it after 43 min at a peak of
+25.6 GB::
+
+    ECO: detailed route took 2 attempts, 1 untouched nets routed again
+    [ERROR FLW-0061] ECO detailed route left 1 markers, see .../eco-demo3/reports/5_3_eco_drc.rpt
+
+The three attempts on this block (578, 13 and 1 markers) each removed the cause that the one before
+showed, and the last marker's cause is not known. The final stage, DRC and LVS were therefore not run
+on an ECO route. ``ECO_ROUTE`` stays off by default and the miss is listed in ``signoff/pending``.
 Release 1.1 did not need it.
 
 The make signoff run

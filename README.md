@@ -71,7 +71,8 @@ limits that sign-off does not judge:
   `signoff/pending`;
 - the ring-buffer write-queue case of R41, shown to hold the walker one cycle at a time and on time
   in 96 bench cases, but not bounded by an argument;
-- new cells in the ECO are routed only on request, since no such route has finished clean.
+- new cells in the ECO are routed only on request, since no such route has finished clean (listed
+  in `signoff/pending`; the row was added after the release run and is no sign-off item).
 
 `make handoff` builds the views from the final database, and `make check-handoff` reads them back
 (9 of 9 checks passed on run `release-1.1`).
@@ -143,9 +144,9 @@ registers (`runs/release-1.1.rst`). Open items are listed in `signoff/pending`. 
   it and were not tried: a single-point centre ring carried in the ring record instead of a slot,
   and a ring buffer allocated by words.
 - The ECO stage routes new cells only with `ECO_ROUTE=1`, because no route of new cells has yet
-  finished clean on this block. Three attempts on the third pass's route ended with 578, 13 and (cut
-  short) 6 markers; `runs/release-1.1.rst` gives each cause. Release 1.1 needed no ECO: hold was
-  +3.2 ps at FF after detailed route.
+  finished clean on this block. Three attempts on the third pass's route ended with 578, 13 and 1
+  markers; `runs/release-1.1.rst` gives each cause, and the cause of the last short is not known.
+  Release 1.1 needed no ECO: hold was +3.2 ps at FF after detailed route.
 - A ring-buffer write queue can fill between an accept and the patch's first beat and hold the
   walker for one cycle, which the rule's count absorbs (`+test=tri_stall` drives it 96 times, every
   judged first beat on time). Nothing yet limits the held cycles in that window to one (R41).
