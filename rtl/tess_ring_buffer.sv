@@ -156,7 +156,6 @@ module tess_ring_buffer
     logic incoming;
     logic park;
     logic waiting;
-    logic park_clk;
     logic [7:0] parked_address;
     logic [2:0] parked_slot;
     logic [127:0] parked_data;
@@ -175,17 +174,15 @@ module tess_ring_buffer
     assign write_data = waiting ? parked_data : wr_data;
     assign macro_write_slot[m] = waiting ? parked_slot : wr_slot;
 
-    tess_clock_gate park_gate (
-      .clk         (clk),
-      .enable      (park),
-      .test_enable (test_enable),
-      .gated_clk   (park_clk)
-    );
-
-    always_ff @(posedge park_clk) begin
-      parked_address <= wr_address[8:1];
-      parked_slot <= wr_slot;
-      parked_data <= wr_data;
+    // The holding register loads by enable on the free clock, not behind a clock gate of its own:
+    // its flops lie on both sides of the macro, and a gated branch of its own gave their clock
+    // pins too slow a slew.
+    always_ff @(posedge clk) begin
+      if (park) begin
+        parked_address <= wr_address[8:1];
+        parked_slot <= wr_slot;
+        parked_data <= wr_data;
+      end
     end
 
     always_ff @(posedge clk) begin
