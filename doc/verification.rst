@@ -354,6 +354,16 @@ Run              Covers
                  to 6 edges after S's accept, so that S's lead counts down later than its owed
                  count allows for a quad. The run is there for the lead check below; A is not judged
                  at ``L``, since a window can reach past its accept.
+``late_ring``    110 groups, each from an empty pipe: an isoline of four lines of five or nine beats
+                 whose ``W`` equals its beats, and a tri of three rings or more offered right behind
+                 it, which must be accepted at the first edge that the isoline allows.
+                 ``point_ready`` is low in one window of 16 or 24 edges that starts 1, 3, 5 or 7 edges
+                 after the tri's accept (behind the lines of nine beats only 24 edges, from 1 or 3).
+                 The walker is then held with the isoline's last two lines in the descriptor queue
+                 from the tri's factor-buffer read until ring setup has formed the tri's ring-1
+                 values, so the tri's ring 0 is queued after them. For eight of the eleven tris the
+                 low halves of two thirds of ``s`` and of ``h`` carry into ``t`` of ring 2, for three
+                 they do not, and for every one a wrong carry there moves a point at the port.
 ================ =====================================================================================
 
 Every run also checks the lead of a small patch (*Tessellator slice specification*, Acceptance,
@@ -381,7 +391,9 @@ Each run logs how many first beats were judged at ``L``, how many patches were j
 and the smallest margin, the closest accepts after a live tri or quad, after a live isoline and after
 a culled patch, and the closest edge from a centre beat to the first triangle that names it. Every
 run takes well under a second, and on the RTL of commit ``f0347af`` all thirteen took about 2.3 s
-together. ``small_lead`` was added later, after mutants 8 and 106 survived.
+together. ``small_lead`` was added later, after mutants 8 and 106 survived, and ``late_ring``
+(0.7 s) after survivor 2 (see Mutants). ``late_ring`` also logs the edges from each tri's accept to
+its first beat, 37 to 48 on the RTL of commit ``76a5c92``, against 28 with ``point_ready`` high.
 
 ``port_margin`` also logs where each window ended, counted in edges from A's accept. On the RTL of
 commit ``f0347af`` the groups came out as follows, and every A whose window ended before its accept
@@ -426,7 +438,10 @@ expected at 4. ``port_margin`` failed with the windows started only one edge or 
 first accept (no judged window end at -3), with the held rule at 40 beats, and with the review's
 last drop lengthened to A's accept, when A was no longer judged. ``reset_points`` failed with the
 pin driven one edge late, when the reset acted at edge 3 against 2, and with one point lane of the
-first patch after a reset off by one.
+first patch after a reset off by one. ``late_ring`` failed on a scratch copy of the RTL whose ring
+setup inverts ``ring_carry`` as it queues a tri's ring 0 (survivor 2), at the first tri, whose
+beat 8 came with two coordinates one unit low. A copy of the bench that logs a mismatch instead of
+stopping found a wrong point in every one of the 110 tris there.
 
 The slot counts and the stall points hold only where a centre takes no slot. On the RTL of commit
 ``9f765ab``, in which every ring takes a slot of 64 fixed words, ``full`` stops after 260 beats and
@@ -526,21 +541,28 @@ acceptance rule caught 26 of the 30 mutants drawn over all modules (26 are neede
 in control logic. The same draw on the bench before the cases of the walker bound caught 25 and 20.
 The pairs of tris with one-segment edges in ``+test=point_stall`` catch the mutant that lowers
 ``lg(n + 1)`` of a tri's ``W`` (inside 5 to 7 lose up to 12 cycles of the bound), because the second
-patch is then accepted while the walker is still on the first and shows its first beat late. The
-four survivors are:
+patch is then accepted while the walker is still on the first and shows its first beat late. Three
+of the four survivors are still not caught:
 
 ============================== ==================================================================
 Survivor                       Why no test sees it
 ============================== ==================================================================
-ring setup ``ring_carry``      changes ring 2 and later of a tri only when its ring 0 is queued
-                               after its ring-1 values are computed; the isoline cases queue the
-                               tri's ring 0 late only when the walker is held in the three cycles
-                               after the factor-buffer read, which their drops did not reach
 stitcher ``word_span`` bit     a forward read always starts at position 0 or 1 modulo 4, where the
                                bit is 1 anyway
 index-cache chip enable on     adds reads whose data is never registered
 ``scan_en`` stuck at 0         ``scan_en`` equals ``test_mode`` in both defined modes
 ============================== ==================================================================
+
+The fourth, ring setup's ``ring_carry`` inverted when a tri's ring 0 is queued, changes ring 2 and
+later of a tri only when that ring 0 is queued after its ring-1 values are formed, because the
+ring-1 values load the register again. With the read in cycle 18, ring setup loads them in cycle 23,
+two cycles after ring 0 is normally queued, so ring 0 comes after them only while the two-entry
+descriptor queue stays full in cycles 21 to 23. The isoline cases of ``+test=point_stall`` never
+held the walker there. The ring bench's ``late_ring`` run does, behind isoline lines of five or nine
+beats, and a scratch copy of the RTL that printed every tri ring 0 queued after its ring-1 values
+showed it in all 110 groups. The run catches this survivor. The reading in which ``ring_carry`` is
+inverted where ring 2 and later add it fails ``+test=domains`` of the locked bench and does not
+survive.
 
 Coverage reached the 90% bars for lines and branches on the first run.
 
@@ -562,6 +584,10 @@ at 0                           tri or quad ring carries a centre, and both have 
                                reachable state changes. The command did not prove it equivalent
 ============================== ==================================================================
 
-Of the five survivors only 2 is left to a stimulus that was not found; the other four change no
-reachable state or need ``scan_en`` and ``test_mode`` apart, which no mode has. A test that catches
-survivor 2 would bring the draw to 26 of 30, the bar.
+The ring bench's ``late_ring`` run, added since, catches survivor 2. The same check on a scratch
+copy of the sources with that run, whose bench list again leaves out ``+test=tri_stall``
+(``signoff run signoff/tessellator.toml --only mutants -j 4``, 4 min 29 s), caught 26 of 30 (86.7%
+against the bar of 85%) and 20 of 20 in control logic, mutant 2 by ``late_ring``. The four
+survivors left, 0, 14, 17 and 21, change no reachable state or need ``scan_en`` and ``test_mode``
+apart, which no mode has. The locked bench alone, which is what counts at a release, still catches
+24 of 30 (80.0%).

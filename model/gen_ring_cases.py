@@ -138,6 +138,27 @@ def first_accept(word):
     return max(earliest, 23 + bound - limit)
 
 
+def ring2_carry(value, mode):
+    """Carry of the low halves of 43691 s and 43691 h into t of ring 2 of a tri, and whether t one
+    unit off in ring 2 and every later ring, where the inverted carry leaves it, moves a point."""
+    n, h = tm.process_factor(tm.float_bits(value), tm.INSIDE, mode)
+    inside = tm.Factor(n, h)
+    carry = (((inside.s * 43691) & 0xFFFF) + ((h * 43691) & 0xFFFF)) >> 16
+    moved = False
+    for k in range(2, n // 2 + 1):
+        sides = n - 2 * k
+        third = (inside.point(k) * 43691) >> 16
+        rings = []
+        for t in (third, third + 1 - 2 * carry):
+            points = [(tm.ONE - 2 * t, t), (t, tm.ONE - 2 * t), (t, t)] if sides else [(t, t)]
+            for j in range(1, sides):
+                points += [(tm.ONE - 2 * t - j * h, t + j * h), (t, tm.ONE - 2 * t - j * h),
+                           (t + j * h, t)]
+            rings.append([tm.to_u15_pair(point) for point in points])
+        moved |= rings[0] != rings[1]
+    return carry, moved
+
+
 def words_written(run):
     return sum(beats for entry in run.entries for beats, takes in rings(entry["word"]) if takes)
 
@@ -680,6 +701,47 @@ def run_reset_points():
     return run
 
 
+def run_late_ring():
+    run = RingRun("late_ring", 35)
+    rng = run.rng
+
+    # Tris of three rings or more. Ring 2 of the first eight takes a carry from the low halves of
+    # two thirds of s and of h, and that of the last three takes none.
+    tris = ((4.02, tm.FRAC_EVEN), (5.39, tm.FRAC_ODD), (6.14, tm.FRAC_EVEN), (7.25, tm.FRAC_ODD),
+            (8.04, tm.FRAC_EVEN), (9.04, tm.FRAC_ODD), (13.05, tm.FRAC_ODD), (19.0, tm.INTEGER),
+            (4.21, tm.FRAC_EVEN), (7.06, tm.FRAC_ODD), (18.0, tm.INTEGER))
+
+    # Isolines of four lines of five or nine beats, each with a point_ready window counted from the
+    # accept of the tri behind it. The window holds the walker with the last two lines queued from
+    # the tri's factor-buffer read until ring setup has formed the tri's ring-1 values, so that ring
+    # 0 is queued after them.
+    isolines = (([4.0, 16.0], 5, (1, 3, 5, 7), (16, 24)), ([4.0, 32.0], 9, (1, 3), (24,)))
+    for number, (inside, mode) in enumerate(tris):
+        carry, moved = ring2_carry(inside, mode)
+        if carry != (number < 8) or not moved:
+            raise SystemExit(f"{run.name}: a wrong carry into ring 2 of the tri at {inside} must "
+                             "move a point")
+        for isoline, line_beats, starts, lengths in isolines:
+            for start in starts:
+                for length in lengths:
+
+                    # Check that the isoline's W equals its beats
+                    word = run.add(isoline, tm.ISOLINE, tm.INTEGER, gap=20)
+                    if rule_bound(word)[1] != 4 * line_beats or \
+                            [beats for beats, _ in rings(word)] != [line_beats] * 4:
+                        raise SystemExit(f"{run.name}: the isoline must have a tight W")
+
+                    # Offer the tri at once, to be taken at the first edge that the isoline allows
+                    edges = [float(rng.randint(1, 9)) for _ in range(3)]
+                    tri_word = run.add(tri(inside, edges), tm.TRI, mode)
+                    if len(rings(tri_word)) < 3:
+                        raise SystemExit(f"{run.name}: the tri at {inside} has too few rings")
+                    run.mark(FLAG_WINDOW, (start, length))
+                    run.expect_gap(first_accept(word))
+                    run.phase += 1
+    return run
+
+
 def write_run(run):
     patch_lines = []
     point_lines = []
@@ -728,7 +790,8 @@ def main():
     os.makedirs(OUT, exist_ok=True)
     for run in (run_wrap(), run_full(), run_reset(), run_bound(), run_centre(), run_freed_record(),
                 run_idle_gap(), run_pair01(), run_centre_lead(), run_tri_window(),
-                run_port_margin(), run_culled_lead(), run_reset_points(), run_small_lead()):
+                run_port_margin(), run_culled_lead(), run_reset_points(), run_small_lead(),
+                run_late_ring()):
         write_run(run)
     return 0
 

@@ -39,7 +39,7 @@ min = 910
 top = "tess_ring_tb"
 files = ["tests/tess_ring_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=wrap", "+test=full", "+test=reset", "+test=bound", "+test=centre", "+test=freed_record", "+test=idle_gap", "+test=pair01", "+test=centre_lead", "+test=tri_window", "+test=port_margin", "+test=culled_lead", "+test=reset_points", "+test=small_lead"]
+plusargs = ["+test=wrap", "+test=full", "+test=reset", "+test=bound", "+test=centre", "+test=freed_record", "+test=idle_gap", "+test=pair01", "+test=centre_lead", "+test=tri_window", "+test=port_margin", "+test=culled_lead", "+test=reset_points", "+test=small_lead", "+test=late_ring"]
 
 [[mode]]
 name = "func"

@@ -33,6 +33,7 @@ module tess_ring_tb;
   localparam logic [11:0] ADDR_POINTS = 12'h018;
   localparam logic [11:0] ADDR_TRIS = 12'h01C;
   localparam int STATUS_CORE_WAIT = 1;
+  localparam logic [1:0] DOMAIN_TRI = 2'd0;
   localparam logic [1:0] DOMAIN_ISOLINE = 2'd2;
 
   // Patch flags and ready patterns, model/gen_ring_cases.py must agree
@@ -229,6 +230,11 @@ module tess_ring_tb;
   int gaps_checked = 0;
   int last_beat_patch = -1;
   longint last_beat_edge = -100;
+
+  // First beats of tris of three rings or more behind a window
+  int late_tris = 0;
+  longint late_first_min = -1;
+  longint late_first_max = -1;
 
   // Lead of the newest small patch (Acceptance, condition 3): 21 at its accept, one less in every
   // cycle that is not held. The bench sees only one cause of a held cycle, a beat that waits at the
@@ -509,9 +515,23 @@ module tess_ring_tb;
                       point_patch_id)});
     end
 
-    // First beat at L with point_ready high since the accept
+    // First beat of the patch
     if (point_beat == 0) begin
       first_beat_edge[index] = edge_number;
+
+      // Note how late a tri of three rings or more shows its first beat behind a window
+      if (patch_flag(index, FLAG_WINDOW) && !patch_small(index) &&
+          patch_domain(index) == DOMAIN_TRI) begin
+        late_tris++;
+        if (late_first_min < 0 || edge_number - accept_edge[index] < late_first_min) begin
+          late_first_min = edge_number - accept_edge[index];
+        end
+        if (edge_number - accept_edge[index] > late_first_max) begin
+          late_first_max = edge_number - accept_edge[index];
+        end
+      end
+
+      // Judge the first beat at L with point_ready high since the accept
       if (!point_low_early[index]) begin
         latency_judged++;
         judged_at_l[index] = 1'b1;
@@ -1175,6 +1195,13 @@ module tess_ring_tb;
     if (small_leads_checked > 0) begin
       say($sformatf("lead of a small patch checked at %0d accepts, %0d of them after a held cycle %s",
                     small_leads_checked, small_leads_held, "or a later accept"));
+    end
+
+    // Report the first beats of tris behind a window
+    if (late_tris > 0) begin
+      say($sformatf("%0d tris of three rings or more behind a point_ready window, %s %0d to %0d %s",
+                    late_tris, "first beats taken", late_first_min, late_first_max,
+                    "edges after their accepts"));
     end
     if (pairs_judged > 0) begin
       say({$sformatf("%0d pairs (0, 1) with an accept while they were stitched, the closest %0d ",

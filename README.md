@@ -55,7 +55,7 @@ Figures come from one `make signoff NUM_CORES=14 RECORD=1` on a clean clone of c
 | Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn); LVS passes (pins traced, the kit has no device deck) | release-1.2, c87cd60 |
 | Equivalence, RTL match, crossings | pass | all pass | release-1.2, c87cd60 |
 | Gate-level simulation | pass | 22 of 24; the locked `+test=tri_stall` fails on both netlists as on the RTL (open) | release-1.2, c87cd60 |
-| Mutants | 26 of 30, 14 of 20 in control logic | not measured by sign-off, which stops at `+test=tri_stall`; 25 of 30 and 20 of 20 on a copy without it (missed) | scratch copy, a9b7fba |
+| Mutants | 26 of 30, 14 of 20 in control logic | not measured by sign-off, which stops at `+test=tri_stall`; 26 of 30 and 20 of 20 on a copy without it, 24 of 30 by the locked bench alone, which counts at a release (missed) | scratch copy, 76a5c92 with the ring bench's `late_ring` |
 | Coverage | 90% of lines and branches | not measured by sign-off (as above); 100.0% and 99.8% on that copy | scratch copy, a9b7fba |
 | Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.93% (6.5 mV) | release-1.2, c87cd60 |
 | Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`), 0.61 mW (`fakeram_256x128`) | release-1.2, c87cd60 |
@@ -185,8 +185,9 @@ not signed off. Open items are listed in `signoff/pending`. In short:
 - Mutants, measured beside sign-off on a copy without `+test=tri_stall`: 25 of 30 (the bar is 85%,
   26) and 20 of 20 in control logic, 24 and 19 by the locked bench alone. Mutants 8 and 106, on the
   lead limit after a small patch, are caught only by the ring bench's lead check, which the locked
-  bench lacks. Survivor 0 changes no reachable state; 14, 17 and 21 are release 1.1's, and no
-  stimulus was found for 2 (`doc/verification.rst`, Mutants).
+  bench lacks. Survivor 0 changes no reachable state, and 14, 17 and 21 are release 1.1's. The ring
+  bench's later run `late_ring` catches 2, so the same check now gives 26 of 30, while the locked
+  bench alone, which counts at a release, stays at 24 (`doc/verification.rst`, Mutants).
 - Release 1.1's views do not come back from its tag on every run: its clock-tree stage sorted the port
   registers by the address of their handles, so the balancing could pick other taps from run to run
   (run `repro-1.1`: `rebuilt` failed, every other check passed). Commit c87cd60 sorts them by name,
