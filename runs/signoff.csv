@@ -11,17 +11,17 @@ tessellator,bench_small_quad3_rate_x1000,958
 tessellator,bench_small_quad_rate_x1000,929
 tessellator,bench_small_tri3_rate_x1000,925
 tessellator,bench_small_tri_rate_x1000,857
-tessellator,cell_area_um2,11080.5
+tessellator,cell_area_um2,11097.9
 tessellator,core_area_um2,25594.5
 tessellator,die_area_um2,27084
 tessellator,excepted_endpoints,2506
 tessellator,exceptions,9
 tessellator,first_point_latency_spread,0
-tessellator,hold_slack_ns,0.007208
+tessellator,hold_slack_ns,0.006702
 tessellator,max_delays_ns,10.943
 tessellator,period_ns,0.943
-tessellator,power_mw,31.2302
-tessellator,setup_slack_ns,0.006854
-tessellator,synth_cells,68078
-tessellator,timed_endpoints,52963
-tessellator,wire_length_um,379041
+tessellator,power_mw,32.0027
+tessellator,setup_slack_ns,0.016219
+tessellator,synth_cells,68447
+tessellator,timed_endpoints,52959
+tessellator,wire_length_um,376987
