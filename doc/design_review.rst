@@ -347,9 +347,10 @@ their ``+test=`` value (see *Tessellator slice verification*).
        comes.
      - Ring bench run ``+test=tri_window``: the 96 groups of a small patch, an isoline of four lines
        and a judged patch behind it, with ``tri_ready`` released at 12 different edges, every judged
-       first beat at ``L``, the isolines now inside the check of ``W``. Passes on 36726fd and on
-       3ba3a73, the RTL of run ``release-1.2``. The locked run ``+test=tri_stall`` stops before its
-       own last phase on this RTL (a row of ``signoff/pending``).
+       first beat at ``L``, the isolines now inside the check of ``W``. Passes on 36726fd, on
+       3ba3a73 (the RTL of run ``release-1.2``) and on 45d6712 (run ``release-1.2b``). The locked
+       run ``+test=tri_stall`` stops before its own last phase on this RTL (a row of
+       ``signoff/pending``).
    * - R42
      - The bound ``W`` has no margin for the smallest patches, so it holds only if ring setup hands
        every descriptor after a tri's ring 1 to the walker without a gap.
@@ -359,9 +360,10 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Every bench run judges, for each patch with ``point_ready`` high from its accept to its last
        beat, that its beats span at most ``W`` - 1 cycles. A copy of the bench with every bound one
        lower fails in ``domains``, ``quad64`` and ``point_stall``. Passes, run ``release-1.1``. On
-       the RTL of run ``release-1.2`` (3ba3a73), where ``W`` is exact for every factor at 2, it passes
-       in the eleven locked runs that run to their end and in every ring-bench run, which counts the
-       slots as ``R'``; ``+test=tri_stall`` stops before its end (a row of ``signoff/pending``).
+       the RTL of runs ``release-1.2`` (3ba3a73) and ``release-1.2b`` (45d6712), where ``W`` is
+       exact for every factor at 2, it passes in the eleven locked runs that run to their end and in
+       every ring-bench run, which counts the slots as ``R'``; ``+test=tri_stall`` stops before its
+       end (a row of ``signoff/pending``).
    * - R43
      - A decode of the counts in cycle 1 that clamps the integer part before adding the fraction
        gives an inside count of 65 for 63.5 in fractional odd, one ring too many.

@@ -16,8 +16,9 @@ edits" marks the scripts of 8b0ff06 before they were complete), eco-7 routes ECO
 droute-6, and place-8 on is the one ``make signoff`` on a clean clone of f43ce41. Runs from repro-1.1
 on belong to release 1.2 (``release-1.2.rst``): repro-1.1 is the ``make signoff`` on a clean clone of
 9f765ab (release 1.1's flow and RTL), place-9a to place-9 are the placements of the new RTL ("working"
-marks uncommitted RTL with the fixes of the rows above it), and cts-9 on is the one ``make signoff``
-on a clean clone of c87cd60.
+marks uncommitted RTL with the fixes of the rows above it), cts-9 to release-1.2 are the
+``make signoff`` on a clean clone of c87cd60, and place-10 on is the ``make signoff`` on a clean clone
+of 45d6712, whose holding registers load by enable.
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -158,6 +159,24 @@ release-1.2  c87cd60  sign-off     +6.9      0         +7.2      0 at       see 
 release-1.2  901833e  release      +6.9      0         +7.2      0 at       see    11,080
                       sign-off,                                  global     record
                       FAIL                                       route
+place-10     45d6712  detailed     +5.60     0         +21.7     not run    not    10,308
+                      placement                                             run
+cts-10       45d6712  clock tree   -2.91     -20.8     +3.06     not run    not    11,088
+                                                                            run
+grt-10       45d6712  global       +0.28     0         +14.87    0          not    11,209
+                      route                                                 run
+droute-10    45d6712  detailed     +16.31    0         +5.45     0 at       0      11,209
+                      route,                                     global
+                      extracted                                  route
+eco-10       45d6712  ECO          +16.3     0         +6.7      0 at       0      11,209
+                      (nothing                                   global
+                      to mend)                                   route
+release-1.2b 45d6712  sign-off     +16.2     0         +6.7      0 at       see    11,098
+                      of the                                     global     record
+                      final GDS                                  route
+release-1.2b 1e00450  release      +16.2     0         +6.7      0 at       see    11,098
+                      sign-off,                                  global     record
+                      FAIL                                       route
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records
@@ -179,8 +198,10 @@ Records
 - ``rate-attempts.rst``: the three design changes on the triangle rate of small patches and their
   bench figures.
 - ``release-1.2.rst``: the reproduction of release 1.1 and the clock-tree stage that did not repeat,
-  the timing of the new RTL at placement, the one ``make signoff`` of the candidate on a clean clone,
-  its release run, and coverage and mutants measured beside sign-off. ``release-1.2/`` holds the
-  runs' last lines and the layout picture.
+  the timing of the new RTL at placement, the two ``make signoff`` runs of the candidate on a clean
+  clone and their release runs, the clock slew trials, and coverage and mutants measured beside
+  sign-off. ``release-1.2/`` holds the runs' last lines and the layout picture of run
+  ``release-1.2b``.
 - ``signoff.csv``: written by ``signoff run --record`` (``RECORD=1 make signoff``) in run
-  ``release-1.2`` (``release-1.1`` before it); the sign-off check ``record`` compares later runs with it.
+  ``release-1.2b`` (``release-1.2`` and ``release-1.1`` before it); the sign-off check ``record``
+  compares later runs with it.

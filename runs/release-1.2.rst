@@ -4,9 +4,10 @@ Release 1.2 candidate
 Release 1.2 reopens the RTL of release 1.1 for the triangle rate of small patches. The three design
 changes and their bench figures are in ``rate-attempts.rst``. This record holds the reproduction of
 release 1.1 on a clean clone, the timing of the new RTL at placement and the RTL changes made there,
-the one ``make signoff`` of the candidate on a clean clone, its release run, and the coverage and
-mutant figures that sign-off cannot take while the locked run ``+test=tri_stall`` fails.
-``release-1.2/`` holds the tool's own lines of each run and the layout picture.
+the two ``make signoff`` runs of the candidate on a clean clone (the second after the fix of a
+clock slew miss), their release runs, and the coverage and mutant figures that sign-off cannot take
+while the locked run ``+test=tri_stall`` fails. ``release-1.2/`` holds the tool's own lines of each
+run and the layout picture of run ``release-1.2b``.
 
 Release 1.1 reproduced on a clean clone
 ---------------------------------------
@@ -240,10 +241,86 @@ The second was then taken on through global route (+0.28 ps, +14.87 ps, no overf
 
 Clock slew at TT was 48.5 ps (at most 60, 0 of 12,704 pins over), setup +16.2 ps at SS, hold +6.7 ps
 at FF, +16.0 ps at TT and +27.9 ps at SS, and port-register skew 29.9 ps; the only failure is the
-pending row of the candidate's miss, under which nothing failed on this database. No other check,
-no hand-off and no clean-clone ``make signoff`` ran on it, and the RTL change is not on main, so the
-clock slew row stays in ``signoff/pending`` for the candidate. It is the fix to carry into the next
-run of the flow.
+pending row of the candidate's miss, under which nothing failed on this database. No other check
+and no hand-off ran on it. The change went to main as commit ``45d6712``, which also removes the row,
+and the second ``make signoff`` below is its whole run.
+
+The second make signoff run
+---------------------------
+
+``make signoff NUM_CORES=14 RECORD=1`` ran on a clean clone of commit ``45d6712`` (the flow of
+``c87cd60`` and the enable-loaded holding registers) with an empty build folder and an empty HOME,
+run ``release-1.2b``. It took 2 h 09 min 05 s of wall time, 765% of a core on average, with a peak
+resident set of 27,898,736 kB (the detailed route). For its first 25 minutes sign-off's coverage and
+mutant checks ran beside it at two jobs on a scratch copy (see Coverage and mutants), and a ring-bench
+run was written and tried at up to four threads. Before it started, the locked bench on the new RTL
+gave the same figures and the same one failing run as on ``3ba3a73``
+(``signoff run --only design,bench``), and the ring bench passed 14 of 14.
+
+Setup is at SS and hold at FF, with the flow's own timing. Synthesis, placement and the clock tree
+gave the figures of the routed trial above, so the stages repeated on the same RTL.
+
+========== ========= ========= ==================================================================
+Stage      Setup     Hold      Worst core_clk path and what was done
+========== ========= ========= ==================================================================
+place-10   +5.60 ps  +21.72 ps ``u_walker.beat_count[3]`` to ``u_walker.write_address[7]``;
+                               67,585 placed cells, 12,704 flops, 248 clock gates, 10,197 um2
+                               (68,454 cells at synthesis)
+cts-10     -2.91 ps  +3.06 ps  ``u_ring_buffer.macro[1].waiting`` to the ring-buffer macro's
+                               write inputs, through the holding register's select, after setup
+                               repair; 2,796 hold buffers, 157 port-clock delay buffers in eight
+                               rounds
+grt-10     +0.28 ps  +14.87 ps ``u_stitcher.reader[0].arrived[46]`` to ``reader[0].entries[66]``
+                               after the second setup repair; 1,623 more hold buffers, no overflow
+                               (M2 45.5%, M3 40.3%, M4 19.5%)
+droute-10  +16.31 ps +5.45 ps  route extracted. 58 min at 14 threads, markers 17,458, 1,885, 1,077,
+                               23, then none
+eco-10     +16.3 ps  +6.7 ps   nothing below the 1 ps margin, nothing changed
+========== ========= ========= ==================================================================
+
+The hold repair took 4,419 buffers against 2,291 in run ``release-1.2``, on about as many endpoints
+below the margin (1,892 against 1,814 after the tree, 1,554 against 1,351 at global route) and a
+smaller total (-8,046 ps against -10,956 ps after the tree). Why it chose more buffers an endpoint
+was not looked into. The placed cells rose by 178 and the cell area by 18 um2.
+
+The run's last lines (``release-1.2/make-signoff-b.txt``)::
+
+    PASS  clocks       16 of 16 items passed, 868 s
+    SIGNOFF FAIL tessellator (not signed off): 22 passed; failed: rebuilt; open: bench, coverage, mutants, gatesim, goals; not applicable: lock, frozen, antenna, levels, faults, record
+    9 passed, 1 failed
+
+``clocks`` passed, with the clock slew at TT 48.5 ps at ``u_ring_setup.g_queue[1].stored[65]`` and no
+pin over 60 ps, and port-register skew 29.9 ps at SS. ``rebuilt`` compared the views of run
+``release-1.2`` in the checkout with the new ones and failed, as expected. The views,
+``runs/signoff.csv`` and the integration tables of this run were committed (``1e00450``). ``lock``
+was not applicable in the clone, which lies outside the project's folder and has no locked copy
+beside it; the release run below, in a clone beside the project, passed it. ``bench``, ``coverage``,
+``mutants``, ``gatesim`` and ``goals`` are open on the rows of ``signoff/pending``, as in run
+``release-1.2``. The project's own checks passed 9 of 9.
+
+Every other check passed: setup +16.2 ps at SS (``patch_data[209]`` into the patch input's cull
+logic), hold +6.7 ps at FF, +16.0 ps at TT and +27.9 ps at SS, routing with no marker, DRC on the 58
+windows drawn, LVS by traced pins, IR drop 0.94% (6.6 mV on VSS), equivalence, the RTL match and
+crossings. ``make check-handoff`` in the release clone passed 9 of 9 in 3 min 22 s.
+
+Second release run
+------------------
+
+``signoff run signoff/tessellator.toml --release -j 8`` ran in a clone of commit ``1e00450`` (the
+views and ``runs/signoff.csv`` of run ``release-1.2b``) on the database of that run, with the build
+folder linked to it. It took 18 min 33 s, beside ``make check-handoff``
+(``release-1.2/release-b.txt``)::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    FAIL  bench        15 of 16 items passed, 256 s
+    PASS  clocks       16 of 16 items passed, 982 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF FAIL tessellator (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, goals; not applicable: frozen, antenna, levels, faults
+
+Every failure is a row of ``signoff/pending``: the locked ``+test=tri_stall`` (``bench``, and
+``coverage``, ``mutants`` and ``gatesim``, which stop at it or fail it on both netlists) and three
+rate goals. Release 1.2 is therefore not released, and no tag was made.
 
 
 Coverage and mutants
@@ -272,48 +349,69 @@ reachable state changes. Survivor 21 holds bit 1 of ``word_span`` at 1 where a f
 rest of a word; a forward run starts at position 1 and then only at multiples of 4, where the bit is 1.
 The command proved neither equivalent.
 
+The same measure ran again on a scratch copy of commit ``45d6712`` (the enable-loaded holding
+registers), beside the run ``release-1.2b``, 9 min 45 s. It drew the same 30 and 20 mutants and gave
+the same figures: 100.0% of lines and 99.8% of branches, 25 of 30 and 20 of 20, 24 and 19 by the
+locked bench alone, with survivors 0, 2, 14, 17 and 21.
+
+The ring bench's run ``+test=late_ring`` (commit ``556ab3e``) then took survivor 2. It holds the
+walker with an isoline's last two lines in the descriptor queue until ring setup has formed a tri's
+ring-1 values, so the tri's ring 0 is queued after them, and it failed at its first tri on a scratch
+copy of the RTL with that mutant (*Tessellator slice verification*, Ring bench and Mutants).
+``signoff run signoff/tessellator.toml --only mutants -j 4`` on a scratch copy with that run, whose
+bench list again leaves out ``+test=tri_stall``, caught 26 of 30 (86.7%, the bar is 85%) and 20 of 20,
+mutant 2 by ``late_ring``. The locked bench alone, which is what counts at a release, still catches
+24 of 30 (80.0%).
+
 Before and after
 ----------------
 
-Release 1.1 is run ``release-1.1`` (``runs/release-1.1.rst``), release 1.2's candidate run
-``release-1.2``; sign-off's figures unless named otherwise.
+Release 1.1 is run ``release-1.1`` (``runs/release-1.1.rst``), release 1.2's candidates are runs
+``release-1.2`` and ``release-1.2b``; sign-off's figures unless named otherwise. The clock gates are
+counted at placement.
 
-=============================== ================ ================
-Figure                          release-1.1      release-1.2
-=============================== ================ ================
-``small_quad_rate_x1000``       802              929
-``small_tri_rate_x1000``        611              857
-``small_quad3_rate_x1000``      963              958
-``small_tri3_rate_x1000``       927              925
-``one_word_inner_rate_x1000``   869              882
-quad-64 cycles                  8,295            8,295
-first point latency             28, no spread    28, no spread
-patches in the factor buffer    3 (1 workload)   3 (1 workload)
-setup WNS, SS func              +15.2 ps         +6.9 ps
-hold WNS, FF                    +3.2 ps          +7.2 ps
-hold WNS, TT                    +11.7 ps         +14.6 ps
-hold WNS, SS                    +21.7 ps         +21.6 ps
-port-register skew              40.4 ps          29.7 ps (limit 47.15)
-clock slew, TT                  met              77.6 ps (limit 60, missed)
-setup at placement              +34.0 ps         -2.76 ps
-hold buffers                    2,727            2,291 (1,343 + 948)
-cells at synthesis              68,114           68,078
-placed cells                    74,379           74,969
-logic cells                     63,435           63,438
-flops                           12,659           12,704
-cell area                       11,041 um2       11,080 um2
-wire                            373,930 um       379,041 um
-power, sustained workload       31.2 mW          31.2 mW
-IR drop                         0.91% (6.4 mV)   0.93% (6.5 mV)
-SLVT share                      4.67%            4.91%
-scan flops                      12,655           12,700
-mutants (sign-off)              26 of 30         not measured
-ECO                             nothing to mend  nothing to mend
-=============================== ================ ================
+=============================== ================ ================ ================
+Figure                          release-1.1      release-1.2      release-1.2b
+=============================== ================ ================ ================
+``small_quad_rate_x1000``       802              929              929
+``small_tri_rate_x1000``        611              857              857
+``small_quad3_rate_x1000``      963              958              958
+``small_tri3_rate_x1000``       927              925              925
+``one_word_inner_rate_x1000``   869              882              882
+quad-64 cycles                  8,295            8,295            8,295
+first point latency             28, no spread    28, no spread    28, no spread
+patches in the factor buffer    3 (1 workload)   3 (1 workload)   3 (1 workload)
+setup WNS, SS func              +15.2 ps         +6.9 ps          +16.2 ps
+hold WNS, FF                    +3.2 ps          +7.2 ps          +6.7 ps
+hold WNS, TT                    +11.7 ps         +14.6 ps         +16.0 ps
+hold WNS, SS                    +21.7 ps         +21.6 ps         +27.9 ps
+port-register skew              40.4 ps          29.7 ps          29.9 ps
+clock slew, TT (limit 60)       met              77.6 ps, missed  48.5 ps
+setup at placement              +34.0 ps         -2.76 ps         +5.60 ps
+hold buffers                    2,727            2,291            4,419
+cells at synthesis              68,114           68,078           68,447
+placed cells                    74,379           74,969           75,147
+logic cells                     63,435           63,438           63,792
+flops                           12,659           12,704           12,704
+clock gates                     252              250              248
+cell area                       11,041 um2       11,080 um2       11,098 um2
+wire                            373,930 um       379,041 um       376,987 um
+power, sustained workload       31.2 mW          31.2 mW          32.0 mW
+clock network power             4.6 mW           4.6 mW           5.0 mW
+IR drop                         0.91% (6.4 mV)   0.93% (6.5 mV)   0.94% (6.6 mV)
+SLVT share                      4.67%            4.91%            4.36%
+scan flops                      12,655           12,700           12,700
+mutants (sign-off)              26 of 30         not measured     not measured
+ECO                             nothing to mend  nothing to mend  nothing to mend
+=============================== ================ ================ ================
 
 The rates at factor 3 fell by 5 and 2 thousandths: the block now accepts a group's first patch
 earlier, behind more triangles of the group ahead (``rate-attempts.rst``). Setup at SS has 8.3 ps
-less margin; its worst path runs from a factor-buffer macro into ring setup's span sums.
+less margin in run ``release-1.2``, where its worst path runs from a factor-buffer macro into ring
+setup's span sums. In run ``release-1.2b`` the holding registers load by enable, which costs 369 cells
+at synthesis and 0.8 mW of power (0.46 mW of it in the clock network and 0.34 mW in the flops,
+since no gate stops the clock to the 278 holding flops any longer), and the worst setup path comes
+from a patch input port.
 
 
 Not run
@@ -325,10 +423,11 @@ Not run
   verification*, Bench.
 - The small-patch lead check exists only in the ring bench, which does not count at a release; the
   locked bench lacks it, so mutants 8 and 106 survive there.
-- No test catches survivor 2 (ring setup's ``ring_carry``), as in release 1.1.
-- The clock slew miss was not mended on main: the enable-loaded holding register was routed in a
-  scratch clone and judged by ``clocks`` and ``slack`` only, not by a whole sign-off run.
-- No second ``make signoff`` on a clean clone of the candidate. That the committed views come back
-  rests on the pinned thread counts, the byte-identical placement and clock-tree databases above, and
-  on the release run's ``rebuilt``, which compared them with the views of the same database.
+- The ring bench's ``late_ring`` catches survivor 2 only in the ring bench, so the locked bench
+  alone still catches 24 of 30.
+- The clock slew fix was judged by a whole run (``release-1.2b``) once. No third ``make signoff``
+  on a clean clone was run. That the committed views come back rests on the pinned thread counts, on
+  synthesis, placement and the clock tree giving the scratch trial's figures, and on the release run's
+  ``rebuilt``, which compared them with the views of the same database.
+- The cause of the larger hold repair in run ``release-1.2b`` was not looked into.
 - Release 1.1 was not built again with the corrected clock-tree stage.

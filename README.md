@@ -9,16 +9,15 @@ valid/ready streams to domain-shader launch. Seven SRAM macros hold the factors,
 point indices.
 
 The block is **signed off** at release 1.1 (commit 36734c1, tag `release-1.1`, run `release-1.1`):
-SIGNOFF PASS with 30 checks passed. Release 1.2's candidate (RTL of commit 3ba3a73, flow of c87cd60)
-raises the triangle rate of small patches at factor 2 from 0.802 to 0.929 for quads and from 0.611
-to 0.857 for tris, and is built and routed with setup and hold met (run `release-1.2`), but it is
-**not signed off**: the locked bench's run `+test=tri_stall` judges the slot rule of release 1.1, the
-clock slew at TT misses on one clock gate's tree, and three of five rate goals are missed. See
-[Status](#status).
+SIGNOFF PASS with 30 checks passed. Release 1.2's candidate (commit 45d6712) raises the triangle
+rate of small patches at factor 2 from 0.802 to 0.929 for quads and from 0.611 to 0.857 for tris,
+and is built, routed and timed with every layout and timing check passing (run `release-1.2b`), but
+it is **not signed off**: the locked bench's run `+test=tri_stall` judges the slot rule of release
+1.1, and three of five rate goals are missed. See [Status](#status).
 
 ![layout by unit](runs/release-1.2/layout.png)
 
-The picture shows the final placement of run `release-1.2`, with each register coloured by its unit.
+The picture shows the final placement of run `release-1.2b`, with each register coloured by its unit.
 Flat synthesis leaves the logic gates without a unit name, so they are light grey, as are the repair,
 clock and hold buffers. The seven SRAMs are dark grey.
 
@@ -34,37 +33,36 @@ clock and hold buffers. The seven SRAMs are dark grey.
 
 ## Targets
 
-Figures come from one `make signoff NUM_CORES=14 RECORD=1` on a clean clone of commit c87cd60 (RTL of
-3ba3a73) with an empty build folder, run `release-1.2` in `runs/`; the run record is
-`runs/release-1.2.rst`. Release 1.1's figures are in that record's before-and-after table and in
-`runs/release-1.1.rst`.
+Figures come from one `make signoff NUM_CORES=14 RECORD=1` on a clean clone of commit 45d6712 with
+an empty build folder, run `release-1.2b` in `runs/`; the run record is `runs/release-1.2.rst`.
+Release 1.1's figures are in that record's before-and-after table and in `runs/release-1.1.rst`.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 | release-1.2, c87cd60 |
-| First point after accept | <= 30 cycles, same for every patch | 28, no spread | release-1.2, c87cd60 |
-| Point rate | 4 points a cycle | 4.000 while walking rings | release-1.2, c87cd60 |
-| Triangle rate | one a cycle | one a cycle on the quad-64 patch; small patches (thousandths, goal of the ideal block in brackets): quads at 2 929 (929), tris at 2 857 (874, missed), quads at 3 958 (967, missed), tris at 3 925 (923), one-word inner rings 882 (910, missed) | release-1.2, c87cd60 |
-| Patches held in the factor buffer | figure | at most 3 over all bench runs (`bench_max_factor_buffer_patches_max`); 1 in the workload run (`bench_factor_buffer_patches_max`, the figure in `runs/signoff.csv`) | release-1.2, c87cd60 |
-| `core_clk` setup, routed and extracted | 943 ps at SS and FF, func and shift | +6.9 ps at SS (func); met in every mode and corner | release-1.2, c87cd60 |
-| Hold, routed and extracted | met at SS and FF | +7.2 ps at FF, +14.6 ps at TT, +21.6 ps at SS, func and shift | release-1.2, c87cd60 |
-| Port registers at the mean clock arrival | within 47 ps (5% of the period) | 29.7 ps | release-1.2, c87cd60 |
-| Clock slew | <= 60 ps | 77.6 ps at TT on 32 flops of one clock gate's tree (missed) | release-1.2, c87cd60 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | release-1.2, c87cd60 |
-| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route (M2 45.2%, M3 40.6%) | grt-9, c87cd60 |
-| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn); LVS passes (pins traced, the kit has no device deck) | release-1.2, c87cd60 |
-| Equivalence, RTL match, crossings | pass | all pass | release-1.2, c87cd60 |
-| Gate-level simulation | pass | 22 of 24; the locked `+test=tri_stall` fails on both netlists as on the RTL (open) | release-1.2, c87cd60 |
-| Mutants | 26 of 30, 14 of 20 in control logic | not measured by sign-off, which stops at `+test=tri_stall`; 26 of 30 and 20 of 20 on a copy without it, 24 of 30 by the locked bench alone, which counts at a release (missed) | scratch copy, 76a5c92 with the ring bench's `late_ring` |
-| Coverage | 90% of lines and branches | not measured by sign-off (as above); 100.0% and 99.8% on that copy | scratch copy, a9b7fba |
-| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.93% (6.5 mV) | release-1.2, c87cd60 |
-| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`), 0.61 mW (`fakeram_256x128`) | release-1.2, c87cd60 |
-| Scan chains | 8 chains, every flop but the reset synchronizers | 12,700 scan flops in chains of 1,788 to 1,791 (core) and 180 (APB), 8 of 8 shift correctly | release-1.2, c87cd60 |
-| Placed cells | about 47,000 | 74,969 (63,438 logic cells), of which 2,291 hold buffers | release-1.2, c87cd60 |
-| Outline | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2), 54.3% of the core at the floorplan | release-1.2, c87cd60 |
-| SLVT share | <= 28% | 4.91% | release-1.2, c87cd60 |
-| Flop fanout after placement | <= 24 | 24 | release-1.2, c87cd60 |
-| Power on the sustained workload | figure | 31.2 mW | release-1.2, c87cd60 |
+| Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 | release-1.2b, 45d6712 |
+| First point after accept | <= 30 cycles, same for every patch | 28, no spread | release-1.2b, 45d6712 |
+| Point rate | 4 points a cycle | 4.000 while walking rings | release-1.2b, 45d6712 |
+| Triangle rate | one a cycle | one a cycle on the quad-64 patch; small patches (thousandths, goal of the ideal block in brackets): quads at 2 929 (929), tris at 2 857 (874, missed), quads at 3 958 (967, missed), tris at 3 925 (923), one-word inner rings 882 (910, missed) | release-1.2b, 45d6712 |
+| Patches held in the factor buffer | figure | at most 3 over all bench runs (`bench_max_factor_buffer_patches_max`); 1 in the workload run (`bench_factor_buffer_patches_max`, the figure in `runs/signoff.csv`) | release-1.2b, 45d6712 |
+| `core_clk` setup, routed and extracted | 943 ps at SS and FF, func and shift | +16.2 ps at SS (func); met in every mode and corner | release-1.2b, 45d6712 |
+| Hold, routed and extracted | met at SS and FF | +6.7 ps at FF, +16.0 ps at TT, +27.9 ps at SS, func and shift | release-1.2b, 45d6712 |
+| Port registers at the mean clock arrival | within 47 ps (5% of the period) | 29.9 ps | release-1.2b, 45d6712 |
+| Clock slew | <= 60 ps | 48.5 ps at TT, no pin over | release-1.2b, 45d6712 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | release-1.2b, 45d6712 |
+| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route (M2 45.5%, M3 40.3%) | grt-10, 45d6712 |
+| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn); LVS passes (pins traced, the kit has no device deck) | release-1.2b, 45d6712 |
+| Equivalence, RTL match, crossings | pass | all pass | release-1.2b, 45d6712 |
+| Gate-level simulation | pass | 22 of 24; the locked `+test=tri_stall` fails on both netlists as on the RTL (open) | release-1.2b, 45d6712 |
+| Mutants | 26 of 30, 14 of 20 in control logic | not measured by sign-off, which stops at `+test=tri_stall`; 26 of 30 and 20 of 20 on a copy without it, 24 of 30 by the locked bench alone, which counts at a release (missed) | scratch copy, 76a5c92 with the ring bench's `late_ring` (the same draw and figures without it on 45d6712) |
+| Coverage | 90% of lines and branches | not measured by sign-off (as above); 100.0% and 99.8% on a copy without it | scratch copy, 45d6712 |
+| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.94% (6.6 mV) | release-1.2b, 45d6712 |
+| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`), 0.61 mW (`fakeram_256x128`) | release-1.2b, 45d6712 |
+| Scan chains | 8 chains, every flop but the reset synchronizers | 12,700 scan flops in chains of 1,788 to 1,791 (core) and 180 (APB), 8 of 8 shift correctly | release-1.2b, 45d6712 |
+| Placed cells | about 47,000 | 75,147 (63,792 logic cells), of which 4,419 hold buffers | release-1.2b, 45d6712 |
+| Outline | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2), 54.3% of the core at the floorplan | release-1.2b, 45d6712 |
+| SLVT share | <= 28% | 4.36% | release-1.2b, 45d6712 |
+| Flop fanout after placement | <= 24 | 24 | release-1.2b, 45d6712 |
+| Power on the sustained workload | figure | 32.0 mW | release-1.2b, 45d6712 |
 
 ## Release
 
@@ -88,18 +86,20 @@ ps, hold +8.4 ps, against +15.2 and +3.2 in run `release-1.1`). Its timing, layo
 every target; its views differ from the committed ones. Commit c87cd60 sorts by name
 (`runs/release-1.2.rst`).
 
-**Release 1.2** is not released. Its candidate is commit 901833e: the flow of c87cd60, whose one
-`make signoff NUM_CORES=14 RECORD=1` on a clean clone built the database (run `release-1.2`, 1 h 54 min,
-peak 27.8 GB), with the views and `runs/signoff.csv` of that run. The release run on that database,
-`signoff run signoff/tessellator.toml --release`, gave **SIGNOFF FAIL**, 24 passed; failed: bench, coverage, mutants, gatesim,
-clocks and goals (`runs/release-1.2/release.txt`). `rebuilt` found the committed views equal to the
-run's and `record` found its 28 figures within 2% of `runs/signoff.csv`. Release bars admit no open
+**Release 1.2** is not released. Its candidate is commit 1e00450: the sources of 45d6712, whose one
+`make signoff NUM_CORES=14 RECORD=1` on a clean clone built the database (run `release-1.2b`, 2 h 9
+min, peak 27.9 GB), with the views, `runs/signoff.csv` and integration tables of that run. The release
+run on that database, `signoff run signoff/tessellator.toml --release`, gave **SIGNOFF FAIL**, 25
+passed; failed: bench, coverage, mutants, gatesim and goals (`runs/release-1.2/release-b.txt`).
+`rebuilt` found the committed views equal to the run's, `record` found its 28 figures within 2% of
+`runs/signoff.csv`, and `clocks`, `slack` and every layout check passed. Release bars admit no open
 item, and each failure is a row of `signoff/pending`: the locked `+test=tri_stall` (bench, and
-coverage, mutants and gatesim, which stop at it), the clock slew on one gate's tree, and three rate
-goals. No tag was made.
+coverage, mutants and gatesim, which stop at it) and three rate goals. No tag was made. The first
+candidate, run `release-1.2` on c87cd60, also failed `clocks` on the clock slew of one clock gate's
+tree, which commit 45d6712 mended.
 
 `make handoff` builds the views from the final database, and `make check-handoff` reads them back
-(9 of 9 checks passed on run `release-1.2`, in 3 min 5 s).
+(9 of 9 checks passed on run `release-1.2b`, in 3 min 22 s).
 
 | View | File | Checked by |
 |---|---|---|
@@ -133,12 +133,13 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 | `python3 model/gen_cases.py` | regenerates the bench's expected streams from the model |
 
 The whole build and sign-off is `make signoff NUM_CORES=14 RECORD=1` (leave out `RECORD=1` to keep
-`runs/signoff.csv`). On a clean clone with an empty build folder and an empty HOME it took 1 h 54 min
-with a peak of 27.8 GB, in the detailed route, on 15 cores (run `release-1.2`). Each stage runs at a
+`runs/signoff.csv`). On a clean clone with an empty build folder and an empty HOME it took 2 h 9 min
+with a peak of 27.9 GB, in the detailed route, on 15 cores (run `release-1.2b`). Each stage runs at a
 fixed thread count, 8 and 14 for the detailed route, whatever `NUM_CORES` gives, since placement and
-routing depend on it; `NUM_CORES` sets only the jobs of the sign-off run. Its synthesis and placement
-were byte for byte those of an earlier run of the same RTL, and its clock-tree database byte for byte
-that of the stage run by hand on the same placement.
+routing depend on it; `NUM_CORES` sets only the jobs of the sign-off run. In run `release-1.2`
+synthesis and placement were byte for byte those of an earlier run of the same RTL, and the
+clock-tree database byte for byte that of the stage run by hand on the same placement. Run
+`release-1.2b` gave the stage figures of a trial of its RTL in a scratch folder through global route.
 
 `build/` may be a link to a folder of your own; every stage rebuilds from the committed files. A stage
 reruns when the content of its inputs or its settings changes, not their dates, so a new checkout over
@@ -156,10 +157,10 @@ an existing build folder rebuilds only what changed.
 
 ## Status
 
-Release 1.1 is the signed-off release. Release 1.2's candidate (RTL of commit 3ba3a73, flow of
-c87cd60) raises the triangle rate of small patches by three design changes (`runs/rate-attempts.rst`)
-and is built and closed on the frozen outline (run `release-1.2`, `runs/release-1.2.rst`), but it is
-not signed off. Open items are listed in `signoff/pending`. In short:
+Release 1.1 is the signed-off release. Release 1.2's candidate (commit 45d6712) raises the triangle
+rate of small patches by three design changes (`runs/rate-attempts.rst`) and is built and closed on
+the frozen outline (run `release-1.2b`, `runs/release-1.2.rst`), but it is not signed off. Open
+items are listed in `signoff/pending`. In short:
 
 - The locked bench's run `+test=tri_stall` judges the slot rule of release 1.1. Its slot-wait phase
   expects a quad with edges at 64 and three tris at 2 to fill the eight ring slots, which they did
@@ -176,12 +177,10 @@ not signed off. Open items are listed in `signoff/pending`. In short:
   group's first accept to its first triangle: the block frees a ring's slot once the stitcher has
   read it and so accepts the group's first patch earlier than the ideal block, behind more triangles
   of the group ahead.
-- The clock slew at TT misses: 77.6 ps against 60 on 32 flops of the holding register of ring-buffer
-  macro 0, which has its own clock gate. Its flops lie on both sides of the macro, and four leaf
-  buffers of the gate's tree drive flops on both sides, up to 64 um away. In a scratch clone, the
-  holding registers loaded by enable on the ungated clock routed with 48.5 ps of clock slew and
-  setup +16.2 ps, judged by `clocks` and `slack` only (`runs/release-1.2.rst`, Clock slew trials);
-  that change is for the next run of the flow.
+- The first candidate (run `release-1.2`) missed the clock slew at TT: 77.6 ps against 60 on 32 flops
+  of ring-buffer macro 0's holding register, which had its own clock gate and flops on both sides of
+  the macro. In commit 45d6712 the holding registers load by enable on the free clock, and run
+  `release-1.2b` gave 48.5 ps with no pin over, at 0.8 mW more power and 369 more cells at synthesis.
 - Mutants, measured beside sign-off on a copy without `+test=tri_stall`: 25 of 30 (the bar is 85%,
   26) and 20 of 20 in control logic, 24 and 19 by the locked bench alone. Mutants 8 and 106, on the
   lead limit after a small patch, are caught only by the ring bench's lead check, which the locked
@@ -194,9 +193,10 @@ not signed off. Open items are listed in `signoff/pending`. In short:
   and the stage then wrote the same database twice on the candidate's placement.
 - The ECO stage routes new cells only with `ECO_ROUTE=1`, because no route of new cells has yet
   finished clean on this block (three attempts, `runs/release-1.1.rst`). Release 1.2 needed no ECO:
-  the routed database had +6.9 ps of setup and +7.2 ps of hold, and the ECO stage changed nothing.
-- The placed cell count is 74,969 (63,438 logic cells) against the plan's 47,000 (68,085 cells at
-  synthesis, 12,704 flops).
+  the routed database had +16.3 ps of setup and +6.7 ps of hold, and the ECO stage changed nothing.
+- The placed cell count is 75,147 (63,792 logic cells, 4,419 hold buffers) against the plan's 47,000
+  (68,454 cells at synthesis, 12,704 flops). The hold repair of run `release-1.2b` took 4,419 buffers
+  against 2,291 in run `release-1.2`, for about as many endpoints, and why was not looked into.
 - The point rate of 4.0 counts the cycles in which each ring is walked. Over the whole quad-64 patch
   the walker waits for ring slots, since the stitcher takes two cycles per point, which gives 0.55.
 - A higher `patience` does not lengthen the command's set-aside proofs, which kept a 20 s CPU limit
