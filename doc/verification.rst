@@ -453,31 +453,34 @@ edge.
 Figures
 -------
 
-The whole sign-off runs ``release-1.1`` (``make signoff`` on a clean clone of commit ``f43ce41``) and
-``release-1.2`` (the same on ``c87cd60``, RTL of ``3ba3a73``) gave these bench figures. The rate goals
-are those of ``signoff/tessellator.toml``. Coverage and mutants of run ``release-1.2`` come from the
-scratch copy without ``+test=tri_stall`` (see Mutants), since the run's own checks stop at that run.
+The whole sign-off runs ``release-1.1`` (``make signoff`` on a clean clone of commit ``f43ce41``),
+``release-1.2`` (the same on ``c87cd60``, RTL of ``3ba3a73``) and ``release-1.2b`` (the same on
+``45d6712``) gave these bench figures. The rate goals are those of ``signoff/tessellator.toml``.
+Coverage and mutants of the release 1.2 runs come from scratch copies without ``+test=tri_stall``
+(see Mutants), since the runs' own checks stop at that run: of ``a9b7fba`` for ``release-1.2``, and
+of ``1e00450``, whose ring bench has ``late_ring``, for ``release-1.2b``. The locked bench alone
+caught 24 of 30 and 19 of 20 on both.
 
-=========================== ========= ============ ============
-Figure                      Goal      release-1.1  release-1.2
-=========================== ========= ============ ============
-quad64_cycles               <= 8,400  8,295        8,295
-first_point_latency         <= 30     28           28
-spread of the latency       0         0            0
-point_rate                  >= 4.0    4.000        4.000
-small_quad_rate_x1000       >= 929    802          929
-small_tri_rate_x1000        >= 874    611          857
-small_quad3_rate_x1000      >= 967    963          958
-small_tri3_rate_x1000       >= 923    927          925
-one_word_inner_rate_x1000   >= 910    869          882
-factor_buffer_patches_max             3 (1 in the  3 (1 in the
-                                      workload     workload
-                                      run)         run)
-lines and branches covered  90%       100% and     100% and
-                                      99.8%        99.8%
-mutants caught              26 of 30  26 of 30     25 of 30
-control mutants caught      14 of 20  20 of 20     20 of 20
-=========================== ========= ============ ============
+=========================== ========= ============ ============ ============
+Figure                      Goal      release-1.1  release-1.2  release-1.2b
+=========================== ========= ============ ============ ============
+quad64_cycles               <= 8,400  8,295        8,295        8,295
+first_point_latency         <= 30     28           28           28
+spread of the latency       0         0            0            0
+point_rate                  >= 4.0    4.000        4.000        4.000
+small_quad_rate_x1000       >= 929    802          929          929
+small_tri_rate_x1000        >= 874    611          857          857
+small_quad3_rate_x1000      >= 967    963          958          958
+small_tri3_rate_x1000       >= 923    927          925          925
+one_word_inner_rate_x1000   >= 910    869          882          882
+factor_buffer_patches_max             3 (1 in the  3 (1 in the  3 (1 in the
+                                      workload     workload     workload
+                                      run)         run)         run)
+lines and branches covered  90%       100% and     100% and     100% and
+                                      99.8%        99.8%        99.8%
+mutants caught              26 of 30  26 of 30     25 of 30     26 of 30
+control mutants caught      14 of 20  20 of 20     20 of 20     20 of 20
+=========================== ========= ============ ============ ============
 
 Four-state check
 ----------------
@@ -590,4 +593,7 @@ copy of the sources with that run, whose bench list again leaves out ``+test=tri
 against the bar of 85%) and 20 of 20 in control logic, mutant 2 by ``late_ring``. The four
 survivors left, 0, 14, 17 and 21, change no reachable state or need ``scan_en`` and ``test_mode``
 apart, which no mode has. The locked bench alone, which is what counts at a release, still catches
-24 of 30 (80.0%).
+24 of 30 (80.0%). On commit ``1e00450`` (the RTL of run ``release-1.2b``, whose holding registers
+load by enable) the same check on a like scratch copy, ``--only coverage,mutants -j 6``, drew the
+same mutants and gave the same figures: 26 of 30 and 20 of 20, 24 and 19 by the locked bench alone,
+and 100.0% of lines and 99.8% of branches.

@@ -361,7 +361,9 @@ copy of the RTL with that mutant (*Tessellator slice verification*, Ring bench a
 ``signoff run signoff/tessellator.toml --only mutants -j 4`` on a scratch copy with that run, whose
 bench list again leaves out ``+test=tri_stall``, caught 26 of 30 (86.7%, the bar is 85%) and 20 of 20,
 mutant 2 by ``late_ring``. The locked bench alone, which is what counts at a release, still catches
-24 of 30 (80.0%).
+24 of 30 (80.0%). On a like scratch copy of commit ``1e00450``, the sources of run ``release-1.2b``
+with ``late_ring``, ``--only coverage,mutants -j 6`` (3 min 29 s) gave the same: 100.0% of lines,
+99.8% of branches, 26 of 30 and 20 of 20, 24 and 19 by the locked bench alone.
 
 Before and after
 ----------------

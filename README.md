@@ -53,8 +53,8 @@ Release 1.1's figures are in that record's before-and-after table and in `runs/r
 | Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn); LVS passes (pins traced, the kit has no device deck) | release-1.2b, 45d6712 |
 | Equivalence, RTL match, crossings | pass | all pass | release-1.2b, 45d6712 |
 | Gate-level simulation | pass | 22 of 24; the locked `+test=tri_stall` fails on both netlists as on the RTL (open) | release-1.2b, 45d6712 |
-| Mutants | 26 of 30, 14 of 20 in control logic | not measured by sign-off, which stops at `+test=tri_stall`; 26 of 30 and 20 of 20 on a copy without it, 24 of 30 by the locked bench alone, which counts at a release (missed) | scratch copy, 76a5c92 with the ring bench's `late_ring` (the same draw and figures without it on 45d6712) |
-| Coverage | 90% of lines and branches | not measured by sign-off (as above); 100.0% and 99.8% on a copy without it | scratch copy, 45d6712 |
+| Mutants | 26 of 30, 14 of 20 in control logic | not measured by sign-off, which stops at `+test=tri_stall`; 26 of 30 and 20 of 20 on a copy without it, 24 of 30 by the locked bench alone, which counts at a release (missed) | scratch copy, 1e00450 |
+| Coverage | 90% of lines and branches | not measured by sign-off (as above); 100.0% and 99.8% on a copy without it | scratch copy, 1e00450 |
 | Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.94% (6.6 mV) | release-1.2b, 45d6712 |
 | Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`), 0.61 mW (`fakeram_256x128`) | release-1.2b, 45d6712 |
 | Scan chains | 8 chains, every flop but the reset synchronizers | 12,700 scan flops in chains of 1,788 to 1,791 (core) and 180 (APB), 8 of 8 shift correctly | release-1.2b, 45d6712 |
@@ -181,12 +181,11 @@ items are listed in `signoff/pending`. In short:
   of ring-buffer macro 0's holding register, which had its own clock gate and flops on both sides of
   the macro. In commit 45d6712 the holding registers load by enable on the free clock, and run
   `release-1.2b` gave 48.5 ps with no pin over, at 0.8 mW more power and 369 more cells at synthesis.
-- Mutants, measured beside sign-off on a copy without `+test=tri_stall`: 25 of 30 (the bar is 85%,
-  26) and 20 of 20 in control logic, 24 and 19 by the locked bench alone. Mutants 8 and 106, on the
-  lead limit after a small patch, are caught only by the ring bench's lead check, which the locked
-  bench lacks. Survivor 0 changes no reachable state, and 14, 17 and 21 are release 1.1's. The ring
-  bench's later run `late_ring` catches 2, so the same check now gives 26 of 30, while the locked
-  bench alone, which counts at a release, stays at 24 (`doc/verification.rst`, Mutants).
+- Mutants, measured beside sign-off on a copy of 1e00450 without `+test=tri_stall`: 26 of 30 (the
+  bar is 85%, 26) and 20 of 20 in control logic, but 24 and 19 by the locked bench alone, which is
+  what counts at a release. Mutants 8 and 106, on the lead limit after a small patch, are caught only
+  by the ring bench's lead check, and mutant 2 only by its run `late_ring`. Survivor 0 changes no
+  reachable state, and 14, 17 and 21 are release 1.1's (`doc/verification.rst`, Mutants).
 - Release 1.1's views do not come back from its tag on every run: its clock-tree stage sorted the port
   registers by the address of their handles, so the balancing could pick other taps from run to run
   (run `repro-1.1`: `rebuilt` failed, every other check passed). Commit c87cd60 sorts them by name,
