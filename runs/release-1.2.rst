@@ -139,11 +139,12 @@ Stage     Setup     Hold      Worst core_clk path and what was done
 place-9   -2.76 ps  +16.19 ps ``u_stitcher.rb_read_valid[0]`` to ``reader[1].count_left[8]`` (see
                               above); 67,218 cells
 cts-9     -0.20 ps  +7.12 ps  ``u_walker.beat_count[3]`` to a walker lane's ``operand_base_v[22]``
-                              after setup repair; 1,343 hold buffers, 161 port-clock delay buffers
-                              in eight rounds
+                              after setup repair; 1,343 hold buffers by the log (3,123 in the
+                              database), 161 port-clock delay buffers in eight rounds
 grt-9     +0.12 ps  +14.62 ps ``u_ring_setup.ring_first`` to a descriptor register
                               (``head_base_v[34]``) after the second setup repair; 948 more hold
-                              buffers, no overflow (M2 45.2%, M3 40.6%, M4 20.3%)
+                              buffers by the log (1,527 in the database), no overflow (M2 45.2%,
+                              M3 40.6%, M4 20.3%)
 droute-9  +6.85 ps  +7.21 ps  route extracted; ``u_factor_buffer.g_macro[2].macro.macro`` to
                               ``u_ring_setup.g_span[4].near_stored[23]``. 51 min at 14 threads,
                               markers 16,963, 1,841, 1,001, 18, 1, 1, then none
@@ -278,10 +279,11 @@ droute-10  +16.31 ps +5.45 ps  route extracted. 58 min at 14 threads, markers 17
 eco-10     +16.3 ps  +6.7 ps   nothing below the 1 ps margin, nothing changed
 ========== ========= ========= ==================================================================
 
-The hold repair took 4,419 buffers against 2,291 in run ``release-1.2``, on about as many endpoints
-below the margin (1,892 against 1,814 after the tree, 1,554 against 1,351 at global route) and a
-smaller total (-8,046 ps against -10,956 ps after the tree). Why it chose more buffers an endpoint
-was not looked into. The placed cells rose by 178 and the cell area by 18 um2.
+The final database holds 4,419 hold buffers (instances named ``hold``, all ``BUFx2``), 2,796 from
+the tree stage and 1,623 from global route, as the log says. The log of run ``release-1.2`` counted
+1,343 and 948, but its databases hold 3,123 after the tree and 4,650 in the end (read by an odb
+script outside the repository), so its count in the log left some out. By the databases the new run
+has 231 fewer hold buffers. The placed cells rose by 178 and the cell area by 18 um2.
 
 The run's last lines (``release-1.2/make-signoff-b.txt``)::
 
@@ -390,7 +392,7 @@ hold WNS, SS                    +21.7 ps         +21.6 ps         +27.9 ps
 port-register skew              40.4 ps          29.7 ps          29.9 ps
 clock slew, TT (limit 60)       met              77.6 ps, missed  48.5 ps
 setup at placement              +34.0 ps         -2.76 ps         +5.60 ps
-hold buffers                    2,727            2,291            4,419
+hold buffers                    2,727 (log)      4,650            4,419
 cells at synthesis              68,114           68,078           68,447
 placed cells                    74,379           74,969           75,147
 logic cells                     63,435           63,438           63,792
@@ -431,5 +433,6 @@ Not run
   on a clean clone was run. That the committed views come back rests on the pinned thread counts, on
   synthesis, placement and the clock tree giving the scratch trial's figures, and on the release run's
   ``rebuilt``, which compared them with the views of the same database.
-- The cause of the larger hold repair in run ``release-1.2b`` was not looked into.
+- Why the log of run ``release-1.2`` counted fewer hold buffers than its database holds was not
+  looked into, and release 1.1's 2,727 is the count of its log.
 - Release 1.1 was not built again with the corrected clock-tree stage.

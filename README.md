@@ -194,8 +194,7 @@ items are listed in `signoff/pending`. In short:
   finished clean on this block (three attempts, `runs/release-1.1.rst`). Release 1.2 needed no ECO:
   the routed database had +16.3 ps of setup and +6.7 ps of hold, and the ECO stage changed nothing.
 - The placed cell count is 75,147 (63,792 logic cells, 4,419 hold buffers) against the plan's 47,000
-  (68,454 cells at synthesis, 12,704 flops). The hold repair of run `release-1.2b` took 4,419 buffers
-  against 2,291 in run `release-1.2`, for about as many endpoints, and why was not looked into.
+  (68,454 cells at synthesis, 12,704 flops).
 - The point rate of 4.0 counts the cycles in which each ring is walked. Over the whole quad-64 patch
   the walker waits for ring slots, since the stitcher takes two cycles per point, which gives 0.55.
 - A higher `patience` does not lengthen the command's set-aside proofs, which kept a 20 s CPU limit
