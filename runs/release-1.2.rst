@@ -303,7 +303,9 @@ beside it; the release run below, in a clone beside the project, passed it. ``be
 Every other check passed: setup +16.2 ps at SS (``patch_data[209]`` into the patch input's cull
 logic), hold +6.7 ps at FF, +16.0 ps at TT and +27.9 ps at SS, routing with no marker, DRC on the 58
 windows drawn, LVS by traced pins, IR drop 0.94% (6.6 mV on VSS), equivalence, the RTL match and
-crossings. ``make check-handoff`` in the release clone passed 9 of 9 in 3 min 22 s.
+crossings. ``make check-handoff`` in the release clone passed 9 of 9 in 3 min 22 s. ``.ci/run`` on a
+clean clone of the records' commit ``1895735``, with an empty HOME and build folder, passed 8 of 8 in
+12 min 30 s (``release-1.2/ci-b.txt``).
 
 Second release run
 ------------------
