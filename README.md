@@ -9,11 +9,11 @@ valid/ready streams to domain-shader launch. Seven SRAM macros hold the factors,
 point indices.
 
 The block is **signed off** at release 1.1 (commit 36734c1, tag `release-1.1`, run `release-1.1`):
-SIGNOFF PASS with 30 checks passed. Release 1.2's candidate (commit 45d6712) raises the triangle
-rate of small patches at factor 2 from 0.802 to 0.929 for quads and from 0.611 to 0.857 for tris,
-and is built, routed and timed with every layout and timing check passing (run `release-1.2b`), but
-it is **not signed off**: the locked bench's run `+test=tri_stall` judges the slot rule of release
-1.1, and three of five rate goals are missed. See [Status](#status).
+SIGNOFF PASS with 30 checks passed. Release 1.2's candidate (sources of commit 45d6712) raises the
+triangle rate of small patches at factor 2 from 0.802 to 0.929 for quads and from 0.611 to 0.857 for
+tris, and is built, routed and timed with every layout and timing check passing (run
+`release-1.2b`), but it is **not signed off**: the locked bench's run `+test=tri_stall` judges the
+slot rule of release 1.1, and three of five rate goals are missed. See [Status](#status).
 
 ![layout by unit](runs/release-1.2/layout.png)
 
@@ -157,9 +157,9 @@ an existing build folder rebuilds only what changed.
 
 ## Status
 
-Release 1.1 is the signed-off release. Release 1.2's candidate (commit 45d6712) raises the triangle
-rate of small patches by three design changes (`runs/rate-attempts.rst`) and is built and closed on
-the frozen outline (run `release-1.2b`, `runs/release-1.2.rst`), but it is not signed off. Open
+Release 1.1 is the signed-off release. Release 1.2's candidate (sources of commit 45d6712) raises the
+triangle rate of small patches by three design changes (`runs/rate-attempts.rst`) and is built and
+closed on the frozen outline (run `release-1.2b`, `runs/release-1.2.rst`), but it is not signed off. Open
 items are listed in `signoff/pending`. In short:
 
 - The locked bench's run `+test=tri_stall` judges the slot rule of release 1.1. Its slot-wait phase
