@@ -159,8 +159,8 @@ an existing build folder rebuilds only what changed.
 
 Release 1.1 is the signed-off release. Release 1.2's candidate (sources of commit 45d6712) raises the
 triangle rate of small patches by three design changes (`runs/rate-attempts.rst`) and is built and
-closed on the frozen outline (run `release-1.2b`, `runs/release-1.2.rst`), but it is not signed off. Open
-items are listed in `signoff/pending`. In short:
+closed on the frozen outline (run `release-1.2b`, `runs/release-1.2.rst`), but it is not signed off.
+Open items are listed in `signoff/pending`. In short:
 
 - The locked bench's run `+test=tri_stall` judges the slot rule of release 1.1. Its slot-wait phase
   expects a quad with edges at 64 and three tris at 2 to fill the eight ring slots, which they did
