@@ -25,6 +25,7 @@ module tess_tb;
   localparam int BEAT_HOLD_CYCLES = 50;
   localparam int SLOT_HOLD_MARGIN = 100;
   localparam int GROUPS = 9;
+  localparam int STREAM_GROUP = 4;
   localparam int STREAM_POINT_HOLD = 40;
   localparam int STREAM_TRI_HOLD = 80;
   localparam int STREAM_BOTH_HOLD = 40;
@@ -223,6 +224,9 @@ module tess_tb;
                                   "small_tri_rate_x1000", "one_word_inner_rate_x1000",
                                   "small_quad3_rate_x1000", "small_tri3_rate_x1000"};
   bit group_per_patch [GROUPS] = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+  string group_end_names [GROUPS] = '{"", "", "", "", "small_quad_end_cycles",
+                                      "small_tri_end_cycles", "one_word_inner_end_cycles",
+                                      "small_quad3_end_cycles", "small_tri3_end_cycles"};
   longint group_first_accept [GROUPS];
   longint group_first_tri [GROUPS];
   longint group_last_tri [GROUPS];
@@ -2276,6 +2280,27 @@ module tess_tb;
     end
   endfunction
 
+  // Ends of the rate groups from the first accept of the stream, both readies high. The rate groups
+  // run back to back from STREAM_GROUP on, so one origin covers the time that a group's first
+  // patch waits behind the group ahead.
+  function automatic void report_group_ends();
+    longint stream_start = group_first_accept[STREAM_GROUP];
+    if (test_name != "quad64" || stream_start < 0) begin
+      return;
+    end
+    for (int group = STREAM_GROUP; group < GROUPS; group++) begin
+      if (group_tris[group] == 0) begin
+        continue;
+      end
+      say({$sformatf("%s: first accept at %0d and last triangle at %0d ", group_names[group],
+                     group_first_accept[group] - stream_start, group_last_tri[group] - stream_start),
+           "edges after the first accept of the stream"});
+      if (readies_always_high) begin
+        $display("FIGURE %s %0d", group_end_names[group], group_last_tri[group] - stream_start);
+      end
+    end
+  endfunction
+
   function automatic void report_factor_slots();
     int early;
     int late;
@@ -2309,6 +2334,7 @@ module tess_tb;
                     prompt_count, prompt_gap_max));
     end
     report_groups();
+    report_group_ends();
     say($sformatf("at most %0d patches in flight at once", in_flight_max));
     report_factor_slots();
     if (held_first_beats > 0) begin
