@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Rate goals of the quad64 groups
 
-Generator: it plays the rate groups of tests/cases/quad64_patches.hex through an ideal block and
-prints the figure that the bench would give for each. The sign-off configuration takes these
-figures as the minimums of the bench figures.
+Generator of the rate goals: it plays the rate groups of tests/cases/quad64_patches.hex through an
+ideal block and prints, for each group, the edge of its last triangle counted from the first accept
+of the stream. The sign-off configuration takes these end figures as the maximums of the bench's
+end figures. The per-group rates, which count from each group's own first accept, are printed
+beside them and are not goals.
 """
 
 import os
@@ -14,13 +16,14 @@ import tessmodel as tm
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases",
                      "quad64_patches.hex")
 
-# Rate groups in stream order: bench name, patch count, triangles of each patch (None if mixed)
+# Rate groups in stream order: bench rate and end names, patch count, triangles of each patch
+# (None if mixed)
 GROUPS = {
-    4: ("small_quad_rate_x1000", 64, 8),
-    5: ("small_tri_rate_x1000", 64, 6),
-    7: ("small_quad3_rate_x1000", 64, 18),
-    8: ("small_tri3_rate_x1000", 64, 13),
-    6: ("one_word_inner_rate_x1000", 24, None),
+    4: ("small_quad_rate_x1000", "small_quad_end_cycles", 64, 8),
+    5: ("small_tri_rate_x1000", "small_tri_end_cycles", 64, 6),
+    7: ("small_quad3_rate_x1000", "small_quad3_end_cycles", 64, 18),
+    8: ("small_tri3_rate_x1000", "small_tri3_end_cycles", 64, 13),
+    6: ("one_word_inner_rate_x1000", "one_word_inner_end_cycles", 24, None),
 }
 
 # Ideal block, in bench edges counted from the accept
@@ -66,7 +69,7 @@ def group_stream(patches):
         if not order or order[-1][0] != patch["group"]:
             order.append([patch["group"], 0])
         order[-1][1] += 1
-    expected = [[group, count] for group, (_, count, _) in GROUPS.items()]
+    expected = [[group, count] for group, (_, _, count, _) in GROUPS.items()]
     if order != expected:
         fail(f"groups in the file {order}, expected {expected} ([group, patches] in stream order)")
     first = patches.index(stream[0])
@@ -86,7 +89,7 @@ def patch_terms(patch):
     if len(triangles) != patch["tris"] or len(rings) != patch["rings"]:
         fail(f"line {patch['line']}: the model gives {len(triangles)} triangles and {len(rings)} "
              f"rings, the file {patch['tris']} and {patch['rings']}")
-    expected = GROUPS[patch["group"]][2]
+    expected = GROUPS[patch["group"]][3]
     if expected is not None and len(triangles) != expected:
         fail(f"line {patch['line']}: {len(triangles)} triangles, the group has {expected}")
     slots = sum(1 for ring in rings if ring["points"] > 1)
@@ -144,7 +147,9 @@ def main():
     print(f"rate_goals: accept period {ACCEPT_PERIOD}, {RING_SLOTS} ring slots, first beat at edge "
           f"{FIRST_BEAT}, lead {LEAD}, last beat to triangle {STITCH}")
     results = play(stream)
-    for group, (name, count, tris) in GROUPS.items():
+    start = results[0]["accept"]
+    ends = []
+    for group, (name, end_name, count, tris) in GROUPS.items():
         rows = [row for row in results if row["group"] == group]
         total = sum(row["tris"] for row in rows)
         span = rows[-1]["last"] - rows[0]["accept"]
@@ -155,6 +160,13 @@ def main():
         print(f"{name}: {count} patches, T {tris or 'mixed'}, R' {slots}, {total} triangles, "
               f"first triangle {lead} after the first accept, accepts {min(gaps)} to {max(gaps)} "
               f"apart, {idle} idle triangle cycles, span {span}, figure {total * 1000 // span}")
+        ends.append((end_name, rows[0]["accept"] - start, rows[0]["first"] - start,
+                     rows[-1]["last"] - start))
+
+    # Print the goals, counted from the stream's first accept
+    for end_name, accept, first, last in ends:
+        print(f"{end_name}: first accept {accept}, first triangle {first}, last triangle {last}, "
+              f"goal at most {last}")
     return 0
 
 
