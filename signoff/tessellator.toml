@@ -12,27 +12,28 @@ synth = "build/tessellator/1_synth.v"
 odb = "$odb"
 gds = "build/tessellator/6_final.gds"
 
-# Rate goals: the figures of an ideal block on bench run +test=quad64 (model/rate_goals.py;
-# Tessellator slice specification, Throughput, Rate goals)
+# Rate goals: the end of each rate group on bench run +test=quad64, counted from the first accept of
+# the stream, may come no later than the ideal block's (the rate model; Tessellator slice
+# specification, Throughput, Rate goals)
 [[goal]]
-figure = "bench_small_quad_rate_x1000"
-min = 929
+figure = "bench_small_quad_end_cycles"
+max = 551
 
 [[goal]]
-figure = "bench_small_tri_rate_x1000"
-min = 874
+figure = "bench_small_tri_end_cycles"
+max = 935
 
 [[goal]]
-figure = "bench_small_quad3_rate_x1000"
-min = 967
+figure = "bench_small_quad3_end_cycles"
+max = 2091
 
 [[goal]]
-figure = "bench_small_tri3_rate_x1000"
-min = 923
+figure = "bench_small_tri3_end_cycles"
+max = 2939
 
 [[goal]]
-figure = "bench_one_word_inner_rate_x1000"
-min = 910
+figure = "bench_one_word_inner_end_cycles"
+max = 3338
 
 # Ring-space bench: word allocation, carried centres, slot waits and resets
 [[extra_bench]]
