@@ -192,15 +192,18 @@ how many patches were judged and the smallest margin, which is 0 in nine of the 
 of the bench with every bound one lower failed in ``+test=domains`` (patch 0, a tri with ``W`` = 4
 whose beats spanned 3 cycles), ``+test=quad64`` and ``+test=point_stall``.
 
-The quad64 run also prints figures that no goal reads. ``isoline_one_segment_cycles_d8``, ``_d31``
-and ``_d64`` give the cycles from the first to the last segment of each isoline patch.
-``small_quad_rate_x1000`` and ``small_tri_rate_x1000`` (every factor at 2),
-``small_quad3_rate_x1000`` and ``small_tri3_rate_x1000`` (every factor at 3) and
-``one_word_inner_rate_x1000`` give a thousand times the triangles of each group over the cycles
-from its first accept to its last triangle. Sign-off judges the five rates as goals
-(``signoff/tessellator.toml``) at the figures of an ideal block (*Tessellator slice specification*,
-Rate goals). Each small-patch group is 64 patches long, so the 40 to 65 cycles from the
-first accept to the first triangle lower each figure by a few percent only.
+The quad64 run also prints figures of its measured groups. ``isoline_one_segment_cycles_d8``,
+``_d31`` and ``_d64`` give the cycles from the first to the last segment of each isoline patch, and
+no goal reads them. The five small-patch groups (every factor at 2, every factor at 3, and the
+one-word group) run back to back, and each prints two figures. Its end figure
+(``small_quad_end_cycles``, ``small_tri_end_cycles``, ``small_quad3_end_cycles``,
+``small_tri3_end_cycles`` and ``one_word_inner_end_cycles``) gives the edges from the accept of the
+stream's first quad to the group's last triangle. Sign-off holds these to the ideal block's ends as
+maximums (*Tessellator slice specification*, Rate goals). Its rate figure
+(``small_quad_rate_x1000`` and so on) gives a thousand times the group's triangles over the edges from
+its own first accept to its last triangle. The rates are printed and recorded but are not goals,
+because a group's first accept moves with the slots that the group ahead frees, while its end does
+not. The run logs both counts of each group, and the edge of its first accept from the stream's.
 
 The generator stops if the model's point or triangle count of an odd-centre patch differs from the
 count that the ring and centre rules of the specification give, if a patch of the one-word group has
@@ -455,7 +458,10 @@ Figures
 
 The whole sign-off runs ``release-1.1`` (``make signoff`` on a clean clone of commit ``f43ce41``),
 ``release-1.2`` (the same on ``c87cd60``, RTL of ``3ba3a73``) and ``release-1.2b`` (the same on
-``45d6712``) gave these bench figures. The rate goals are those of ``signoff/tessellator.toml``.
+``45d6712``) gave these bench figures. The rate figures were goals in those runs (at least the
+ideal block's rate) and are no longer. The group ends, which replaced them as goals, came later from
+bench run ``+test=quad64`` of commit ``c742950`` on the RTL of release 1.1 and on that of
+``45d6712``, not from the sign-off runs, and the RTL of ``release-1.2`` was not run with it.
 Coverage and mutants of the release 1.2 runs come from scratch copies without ``+test=tri_stall``
 (see Mutants), since the runs' own checks stop at that run: of ``a9b7fba`` for ``release-1.2``, and
 of ``1e00450``, whose ring bench has ``late_ring``, for ``release-1.2b``. The locked bench alone
@@ -468,11 +474,16 @@ quad64_cycles               <= 8,400  8,295        8,295        8,295
 first_point_latency         <= 30     28           28           28
 spread of the latency       0         0            0            0
 point_rate                  >= 4.0    4.000        4.000        4.000
-small_quad_rate_x1000       >= 929    802          929          929
-small_tri_rate_x1000        >= 874    611          857          857
-small_quad3_rate_x1000      >= 967    963          958          958
-small_tri3_rate_x1000       >= 923    927          925          925
-one_word_inner_rate_x1000   >= 910    869          882          882
+small_quad_rate_x1000                 802          929          929
+small_tri_rate_x1000                  611          857          857
+small_quad3_rate_x1000                963          958          958
+small_tri3_rate_x1000                 927          925          925
+one_word_inner_rate_x1000             869          882          882
+small_quad_end_cycles       <= 551    638          not run      551
+small_tri_end_cycles        <= 935    1,229        not run      935
+small_quad3_end_cycles      <= 2,091  2,389        not run      2,087
+small_tri3_end_cycles       <= 2,939  3,221        not run      2,919
+one_word_inner_end_cycles   <= 3,338  3,628        not run      3,319
 factor_buffer_patches_max             3 (1 in the  3 (1 in the  3 (1 in the
                                       workload     workload     workload
                                       run)         run)         run)

@@ -195,8 +195,9 @@ Records
 - ``release-1.1.rst``: hold drift by path class and the margins set from it, the ECO routes of new
   cells, the one ``make signoff`` on a clean clone, and the release run that passed. ``release-1.1/``
   holds the drift tables, the ECO route's lines, the two runs' last lines and the layout picture.
-- ``rate-attempts.rst``: the three design changes on the triangle rate of small patches and their
-  bench figures.
+- ``rate-attempts.rst``: the three design changes on the triangle rate of small patches, their
+  bench figures, and the goals moved from the groups' rates to their ends, with the ends of release
+  1.1 and of the candidate.
 - ``release-1.2.rst``: the reproduction of release 1.1 and the clock-tree stage that did not repeat,
   the timing of the new RTL at placement, the two ``make signoff`` runs of the candidate on a clean
   clone and their release runs, the clock slew trials, and coverage and mutants measured beside
