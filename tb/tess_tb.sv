@@ -2280,9 +2280,8 @@ module tess_tb;
     end
   endfunction
 
-  // Ends of the rate groups from the first accept of the stream, both readies high. The rate groups
-  // run back to back from STREAM_GROUP on, so one origin covers the time that a group's first
-  // patch waits behind the group ahead.
+  // Ends of the rate groups, both readies high. They count from the stream's first accept, so that
+  // the moment a group's own first patch is accepted cannot move its figure.
   function automatic void report_group_ends();
     longint stream_start = group_first_accept[STREAM_GROUP];
     if (test_name != "quad64" || stream_start < 0) begin
