@@ -150,6 +150,13 @@ def third_at_edge(value, mode):
     return False
 
 
+def slot_count(word):
+    """Ring slots that a patch takes: every ring but a single-point centre."""
+    infos = tm.ring_infos(word)
+    centre = infos[-1]["domain"] != tm.ISOLINE and not any(infos[-1]["side_length"])
+    return len(infos) - (1 if centre else 0)
+
+
 def ring_counts(domain, edge_n, inside_n):
     """Points and triangles of a tri or quad patch whose edges share one count, from the ring and
     centre rules of the specification."""
@@ -445,15 +452,16 @@ def run_stall(name, seed, point_hold=False):
         run.phase = 2
         small_stream(run, 36)
 
-        # Triangle port held from a quad whose ring 0 fills its slot and whose ring 1 is one
-        # point, while three small tris take the other six slots
+        # Triangle port held from a quad whose ring 0 fills its slot and whose inner ring of four
+        # points takes a second, while three tris with an odd inside count take the other six, two
+        # each, because a centre that is not a single point takes a slot
         run.phase = 3
-        word = run.add(quad(2.0, 2.0, (64.0, 64.0, 64.0, 64.0)), tm.QUAD, tm.INTEGER)
-        points = [ring["points"] for ring in tm.ring_infos(word)]
-        if points != [256, 1]:
-            raise SystemExit(f"{run.name}: the slot-filling quad gives rings of {points} points")
+        words = [run.add(quad(3.0, 3.0, (64.0, 64.0, 64.0, 64.0)), tm.QUAD, tm.INTEGER)]
         for _ in range(3):
-            run.add(tri(2.0, (2.0, 2.0, 2.0)), tm.TRI, tm.INTEGER)
+            words.append(run.add(tri(3.0, (2.0, 2.0, 2.0)), tm.TRI, tm.INTEGER))
+        slots = [slot_count(word) for word in words]
+        if tm.ring_infos(words[0])[0]["points"] != 256 or sum(slots) != 8:
+            raise SystemExit(f"{run.name}: the slot-wait group takes {slots} slots, eight needed")
         run.add(quad(3.0, 5.0, (4.0, 2.5, 6.0, 3.0)), tm.QUAD, tm.FRAC_EVEN)
 
         # Isolines of four lines whose W equals their beats, each behind a small patch whose rings

@@ -1792,8 +1792,9 @@ module tess_tb;
     queue_fill();
   endtask
 
-  // Hold tri_ready low from before a quad whose ring 0 fills its slot, until the three small
-  // tris behind it hold the other slots and the last patch waits, then release it
+  // Hold tri_ready low from before a quad whose ring 0 fills its slot, until its ring 1 and the two
+  // rings of each of the three tris behind it hold the other seven slots and the last patch waits
+  // for its accept, then release it
   task automatic tri_hold_on_slots();
     int first;
     int last;
