@@ -47,6 +47,8 @@ module tess_tb;
   localparam int QUEUE_FILL_RELEASE_STEP = 2;
   localparam int LAST_ISSUE_TO_TAKE = 6;
   localparam int LAST_ISSUE_BOUND = 18;
+  localparam int LEAD_START = 21;
+  localparam int LEAD_LIMIT = 16;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -270,6 +272,16 @@ module tess_tb;
   int fill_held_patches = 0;
   int fill_held_max = 0;
   longint fill_last_issue_max = -1;
+
+  // Lead of the newest small patch: 21 at its accept and one less in every cycle that is not held.
+  // The bench sees one cause of a held cycle, a beat waiting at the point port, which the block
+  // counts one cycle after the wait. It therefore counts at least as many cycles that are not held
+  // as the block, so the lead that it derives is at most the block's.
+  bit port_wait_before = 1'b0;
+  int small_watch = -1;
+  int small_free_cycles = 0;
+  int small_leads_checked = 0;
+  int small_lead_max = -1;
 
   // Factor-buffer slots seen from the ports. A slot is held from cycle 1 after the accept to the
   // read, which is cycle 18 when the first beat is at the port in cycle 27, and otherwise lies
@@ -561,6 +573,7 @@ module tess_tb;
       end
     end
     last_live_accept_edge = -100;
+    small_watch = -1;
     point_queue.delete();
     tri_queue.delete();
     point_beat = 0;
@@ -647,6 +660,7 @@ module tess_tb;
 
   function automatic void accept_patch(longint edge_number);
     int index = next_patch;
+    int lead;
     if (edge_number - last_accept_edge <= 2) begin
       fail($sformatf("patch %0d accepted at edge %0d, %0d edges after the previous accept",
                      index, edge_number, edge_number - last_accept_edge));
@@ -671,6 +685,22 @@ module tess_tb;
         group_first_accept[patch_group(index)] = edge_number;
       end
     end
+
+    // The first accept after a small patch needs that patch's lead at 16 or less
+    if (small_watch >= 0) begin
+      lead = small_free_cycles < LEAD_START ? LEAD_START - small_free_cycles : 0;
+      small_leads_checked++;
+      if (lead > small_lead_max) begin
+        small_lead_max = lead;
+      end
+      if (lead > LEAD_LIMIT) begin
+        fail({$sformatf("patch %0d accepted %0d edges after the small patch %0d, whose lead was ",
+                        index, edge_number - accept_edge[small_watch], small_watch),
+              $sformatf("%0d or more after the count-down of the cycle before, at most %0d", lead,
+                        LEAD_LIMIT)});
+      end
+    end
+    small_watch = -1;
 
     // A culled patch counts as done, so the patch behind it is taken at once
     if (prompt_accept_edge >= 0) begin
@@ -697,6 +727,10 @@ module tess_tb;
       tri_queue.push_back(index);
       last_live_accept_edge = edge_number;
       take_factor_slot(index, edge_number);
+      if (patch_rings(index) <= 2) begin
+        small_watch = index;
+        small_free_cycles = 0;
+      end
     end
   endfunction
 
@@ -1180,6 +1214,10 @@ module tess_tb;
         watch_first_point();
         count_figure_bubbles();
         note_point_low();
+        if (small_watch >= 0 && cycle + 1 > accept_edge[small_watch] && !port_wait_before) begin
+          small_free_cycles++;
+        end
+        port_wait_before = point_valid && !point_ready;
         if (in_flight() > in_flight_max) begin
           in_flight_max = in_flight();
         end
@@ -2304,6 +2342,10 @@ module tess_tb;
     end
     if (failed) begin
       return;
+    end
+    if (small_leads_checked > 0) begin
+      say($sformatf("lead of a small patch checked at %0d accepts, at most %0d (limit %0d)",
+                    small_leads_checked, small_lead_max, LEAD_LIMIT));
     end
     if (prompt_count > 0) begin
       say($sformatf("%0d patches behind a culled patch, accepted at most %0d edges after it",
