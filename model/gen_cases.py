@@ -30,6 +30,14 @@ RESET_STREAM = 12
 # agree
 QUEUE_FILL_RELEASES = 12
 
+# Tris whose ring 0 is queued late, with their modes, and the beats of each line of the isoline
+# ahead of the tri, one entry for each point_ready window that tb/tess_tb.sv plans behind a tri
+LATE_RING_TRIS = ((4.02, tm.FRAC_EVEN), (5.39, tm.FRAC_ODD), (6.14, tm.FRAC_EVEN),
+                  (7.25, tm.FRAC_ODD), (8.04, tm.FRAC_EVEN), (9.04, tm.FRAC_ODD),
+                  (13.05, tm.FRAC_ODD), (19.0, tm.INTEGER), (4.21, tm.FRAC_EVEN),
+                  (7.06, tm.FRAC_ODD), (18.0, tm.INTEGER))
+LATE_RING_LINES = (5, 5, 5, 5, 5, 5, 5, 5, 9, 9)
+
 # Patch flags
 FLAG_CULLED = 1 << 0
 FLAG_CW = 1 << 1
@@ -148,6 +156,27 @@ def third_at_edge(value, mode):
         if rings[0] != rings[1]:
             return True
     return False
+
+
+def ring2_carry(value, mode):
+    """Carry of the low halves of 43691 s and 43691 h into t of ring 2 of a tri, and whether t one
+    unit off in ring 2 and every later ring, where the inverted carry leaves it, moves a point."""
+    n, h = tm.process_factor(tm.float_bits(value), tm.INSIDE, mode)
+    inside = tm.Factor(n, h)
+    carry = (((inside.s * 43691) & 0xFFFF) + ((h * 43691) & 0xFFFF)) >> 16
+    moved = False
+    for k in range(2, n // 2 + 1):
+        sides = n - 2 * k
+        third = (inside.point(k) * 43691) >> 16
+        rings = []
+        for t in (third, third + 1 - 2 * carry):
+            points = [(tm.ONE - 2 * t, t), (t, tm.ONE - 2 * t), (t, t)] if sides else [(t, t)]
+            for j in range(1, sides):
+                points += [(tm.ONE - 2 * t - j * h, t + j * h), (t, tm.ONE - 2 * t - j * h),
+                           (t + j * h, t)]
+            rings.append([tm.to_u15_pair(point) for point in points])
+        moved |= rings[0] != rings[1]
+    return carry, moved
 
 
 def slot_count(word):
@@ -384,6 +413,7 @@ def small_stream(run, count, culled_every=0):
 
 def run_stall(name, seed, point_hold=False):
     run = Run(name, seed)
+    rng = run.rng
     for _ in range(36):
         random_patch(run, high=12.0, gap_max=3)
     run.phase = 1
@@ -447,6 +477,27 @@ def run_stall(name, seed, point_hold=False):
                                  "its beat count")
             run.add(factors, domain, tm.INTEGER)
             run.add([2.0] * 6, tm.QUAD, tm.INTEGER)
+
+        # Tris of three rings or more, each behind an isoline of four lines of five or nine beats
+        # and from an empty pipe. Ring 2 of the first eight tris takes a carry from the low halves
+        # of two thirds of s and of h, and that of the last three takes none.
+        run.phase = 8
+        for number, (inside, mode) in enumerate(LATE_RING_TRIS):
+            carry, moved = ring2_carry(inside, mode)
+            if carry != (number < 8) or not moved:
+                raise SystemExit(f"{run.name}: a wrong carry into ring 2 of the tri at {inside} "
+                                 "must move a point")
+            for line_beats in LATE_RING_LINES:
+                detail = {5: 16.0, 9: 32.0}[line_beats]
+                word = run.add([4.0, detail], tm.ISOLINE, tm.INTEGER, gap=20)
+                if [math.ceil(ring["points"] / tm.LANES) for ring in tm.ring_infos(word)] != \
+                        [line_beats] * 4:
+                    raise SystemExit(f"{run.name}: isoline {len(run.entries) - 1} must have four "
+                                     f"lines of {line_beats} beats")
+                edges = [float(rng.randint(1, 9)) for _ in range(3)]
+                word = run.add(tri(inside, edges), tm.TRI, mode)
+                if len(tm.ring_infos(word)) < 3:
+                    raise SystemExit(f"{run.name}: the tri at {inside} has too few rings")
     else:
         # Triangle port held in a back-to-back stream of small patches
         run.phase = 2

@@ -47,6 +47,7 @@ module tess_tb;
   localparam int QUEUE_FILL_RELEASE_STEP = 2;
   localparam int LAST_ISSUE_TO_TAKE = 6;
   localparam int LAST_ISSUE_BOUND = 18;
+  localparam int LATE_WINDOWS = 10;
   localparam int LEAD_START = 21;
   localparam int LEAD_LIMIT = 16;
 
@@ -282,6 +283,12 @@ module tess_tb;
   int small_free_cycles = 0;
   int small_leads_checked = 0;
   int small_lead_max = -1;
+
+  // point_ready windows behind the tris of the late-ring groups, counted from the tri's accept, and
+  // the beats of each line of the isoline ahead, as model/gen_cases.py writes them
+  int late_start [LATE_WINDOWS] = '{1, 1, 3, 3, 5, 5, 7, 7, 1, 3};
+  int late_length [LATE_WINDOWS] = '{16, 24, 16, 24, 16, 24, 16, 24, 24, 24};
+  int late_line_beats [LATE_WINDOWS] = '{5, 5, 5, 5, 5, 5, 5, 5, 9, 9};
 
   // Factor-buffer slots seen from the ports. A slot is held from cycle 1 after the accept to the
   // read, which is cycle 18 when the first beat is at the port in cycle 27, and otherwise lies
@@ -1659,6 +1666,8 @@ module tess_tb;
     drops_in_stream();
     wait_drained();
     drops_behind_tight_patch();
+    wait_drained();
+    late_rings();
   endtask
 
   // Hold point_ready in ring 0 of a patch, with a small quad offered right behind it, first for
@@ -1729,6 +1738,56 @@ module tess_tb;
       pair++;
     end
     play(phase_end(7));
+  endtask
+
+  // Each group from an empty pipe: an isoline of four lines of five or nine beats and a tri of three
+  // rings or more offered right behind it, with point_ready low in a window counted from the tri's
+  // accept. The walker is held with the isoline's last lines queued from the tri's factor-buffer
+  // read until ring setup has formed the tri's ring-1 values, so the tri's ring 0 is queued after
+  // them and ring 2 must still get its carry.
+  task automatic late_rings();
+    int first;
+    int window;
+    int tri_patch;
+    longint first_beat;
+    longint first_min;
+    longint first_max;
+    first = next_patch;
+    if ((phase_end(8) - first) % (2 * LATE_WINDOWS) != 0) begin
+      fail("bench: the late-ring groups do not match the cases");
+    end
+    say($sformatf("%0d groups of an isoline and a tri with point_ready low after the tri's accept",
+                  (phase_end(8) - first) / 2));
+    first_min = -1;
+    first_max = -1;
+    for (int index = first; index < phase_end(8); index += 2) begin
+      window = ((index - first) / 2) % LATE_WINDOWS;
+      tri_patch = index + 1;
+      if (beat_count(index) != 4 * late_line_beats[window]) begin
+        fail($sformatf("bench: isoline %0d has %0d beats, the late-ring window %0d needs %0d",
+                       index, beat_count(index), window, 4 * late_line_beats[window]));
+      end
+      drop_patch.push_back(tri_patch);
+      drop_offset.push_back(late_start[window]);
+      drop_length.push_back(late_length[window]);
+      play(tri_patch + 1);
+      wait_drained();
+
+      // Log the first beats of the tris behind each run of windows
+      first_beat = first_beat_edge[tri_patch] - accept_edge[tri_patch];
+      if (first_min < 0 || first_beat < first_min) begin
+        first_min = first_beat;
+      end
+      if (first_beat > first_max) begin
+        first_max = first_beat;
+      end
+      if (window == LATE_WINDOWS - 1) begin
+        say($sformatf("tris %0d to %0d behind isolines: first beats %0d to %0d edges after accept",
+                      tri_patch - 2 * (LATE_WINDOWS - 1), tri_patch, first_min, first_max));
+        first_min = -1;
+        first_max = -1;
+      end
+    end
   endtask
 
   // Drop the readies in a back-to-back stream of small patches while several are in flight
