@@ -276,7 +276,11 @@ their ``+test=`` value (see *Tessellator slice verification*).
        2, three tris at 2, a fifth patch) and ``tri_ready`` low: the fifth patch waits for a slot
        and shows its first beat 27 cycles after its accept. With the slot test taken out of
        ``patch_ready`` in a scratch copy of the RTL, the case fails (latency 354). Passes, run
-       ``release-1.1``.
+       ``release-1.1``. Since single-point centres take no slot, the phase uses a quad with edges 64
+       and inside 3 and three tris with inside 3, whose eight rings take the eight slots. It passes
+       on commit ``a26bd90`` (fifth patch accepted 252 cycles after ``tri_ready`` returns, first
+       beat 27 cycles after its accept), and a scratch copy of the RTL whose rule admits a patch
+       with eight slots counted fails it.
    * - R34
      - A freed slot shows its old counts until its next ring arrives, so the stitcher could read a
        stale word.
@@ -348,9 +352,10 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Ring bench run ``+test=tri_window``: the 96 groups of a small patch, an isoline of four lines
        and a judged patch behind it, with ``tri_ready`` released at 12 different edges, every judged
        first beat at ``L``, the isolines now inside the check of ``W``. Passes on 36726fd, on
-       3ba3a73 (the RTL of run ``release-1.2``) and on 45d6712 (run ``release-1.2b``). The locked
-       run ``+test=tri_stall`` stops before its own last phase on this RTL (a row of
-       ``signoff/pending``).
+       3ba3a73 (the RTL of run ``release-1.2``) and on 45d6712 (run ``release-1.2b``). Bench
+       ``+test=tri_stall``, last phase: the same 96 groups, each judged patch at ``L``. It runs
+       again since the slot-wait phase before it takes the eight slots under the present rule, and
+       passes on commit ``a26bd90`` with no isoline held.
    * - R42
      - The bound ``W`` has no margin for the smallest patches, so it holds only if ring setup hands
        every descriptor after a tri's ring 1 to the walker without a gap.
@@ -361,9 +366,9 @@ their ``+test=`` value (see *Tessellator slice verification*).
        beat, that its beats span at most ``W`` - 1 cycles. A copy of the bench with every bound one
        lower fails in ``domains``, ``quad64`` and ``point_stall``. Passes, run ``release-1.1``. On
        the RTL of runs ``release-1.2`` (3ba3a73) and ``release-1.2b`` (45d6712), where ``W`` is
-       exact for every factor at 2, it passes in the eleven locked runs that run to their end and in
-       every ring-bench run, which counts the slots as ``R'``; ``+test=tri_stall`` stops before its
-       end (a row of ``signoff/pending``).
+       exact for every factor at 2, it passes in every ring-bench run, which counts the slots as
+       ``R'``, and in all twelve runs of the bench of commit ``a26bd90``, smallest margin 0 in nine
+       of them.
    * - R43
      - A decode of the counts in cycle 1 that clamps the integer part before adding the fraction
        gives an inside count of 65 for 63.5 in fractional odd, one ring too many.

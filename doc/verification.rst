@@ -91,21 +91,24 @@ Run                          Covers
                              after the accept of its fifth patch; last, six isolines of 64 lines
                              whose ``W`` equals their beats, each with a patch right behind it
                              whose accept is followed by ``point_ready`` low for 3 to 33 cycles,
-                             and a quad of factors 2 after that
+                             and a quad of factors 2 after that; last, 110 late-ring groups from
+                             an empty pipe, each an isoline of four lines of five or nine beats
+                             and a tri of three rings or more offered right behind it, with
+                             ``point_ready`` low for 16 or 24 edges from edge 1, 3, 5 or 7 after
+                             the tri's accept (see *Late ring 0 of a tri*)
 ``+test=tri_stall``          random ``tri_ready`` with holds that fill all eight ring slots, then
                              a back-to-back stream of 36 small patches with ``tri_ready`` low for
                              150 cycles and for 80, each with several patches in flight, then
-                             ``tri_ready`` held low from before a quad with edges at 64 and inside
-                             factors at 2 (a 256-point ring 0 and a one-point ring 1) and three
-                             tris with every factor at 2, which take all eight slots; it is
-                             released once the fifth patch has waited 100 cycles, and that patch
-                             must not have been accepted by then and must show the same
-                             first-point latency as the others; last, 96 groups from an empty
-                             pipe of a small patch, an isoline of four lines of one or three
-                             beats whose ``W`` equals its beats, and a quad of factors 2 right
-                             behind it, with ``tri_ready`` low from before the small patch to
-                             edge 4 to 26 after the isoline's accept. The run judges the slot rule
-                             of release 1.1 and fails on the word-allocated ring buffer (below)
+                             ``tri_ready`` held low from before a quad with edges at 64 and both
+                             inside factors at 3 (a 256-point ring 0 and a four-point ring 1) and
+                             three tris with inside 3 and edges at 2 (two rings each), whose eight
+                             rings take all eight slots; it is released once the fifth patch has
+                             waited 100 cycles, and that patch must not have been accepted by then
+                             and must show the same first-point latency as the others; last, 96
+                             groups from an empty pipe of a small patch, an isoline of four lines
+                             of one or three beats whose ``W`` equals its beats, and a quad of
+                             factors 2 right behind it, with ``tri_ready`` low from before the
+                             small patch to edge 4 to 26 after the isoline's accept
 ``+test=core_reset``         three core resets at random phases in mid-traffic after 2, 3 and 4 CTRL
 (seeds 1 and 2)              writes, one too short for the APB side to see; twenty one-cycle and four
                              two-cycle resets 1 to 20 cycles after an accept, with nothing out and
@@ -151,34 +154,39 @@ gave every second patch a first-point latency of 28. On a scratch copy of the RT
 was not held while the walker was held, ``+test=point_stall`` failed at the first pair, whose quad
 was accepted 69 edges after the tri, inside the drop.
 
-The run ``+test=tri_stall`` belongs to the locked bench and judges the slot rule of release 1.1, in
-which every single-point centre took a ring slot. Since a centre takes none (*Tessellator slice
-specification*, Later rings), the quad and the three tris of its slot-wait phase hold four slots,
-not eight, and the fifth patch is accepted while ``tri_ready`` is low, as the rule allows. The run
-stops there with ``patch 90 accepted while the eight ring slots were held with tri_ready low`` and
-never reaches its last phase. It is a row of ``signoff/pending``. Because the sign-off checks
-``coverage``, ``mutants`` and ``gatesim`` run every bench run first, they stop on it too and are
-listed with it. The change that brings the run up to date is to build the slot-wait phase from
-patches whose inner rings take slots (tris with an odd inside count, for example), so that eight
-slots are held, and to judge the last phase in a run of its own. The ring bench's ``tri_window``
-run judges that phase's window on the new RTL.
+The slot-wait phase of ``+test=tri_stall`` holds ``tri_ready`` low from before a quad whose
+256-point ring 0 fills one slot, so the stitcher can finish none of its rings. The quad's inner ring
+of four points and the two rings of each of the three tris behind it take the other seven slots,
+because a centre that is not a single point takes a slot (*Tessellator slice specification*, Ring
+slots). The counted slots are then eight, and the fifth patch must wait for its accept. Once every
+beat of the first four patches has left the port, the run waits 100 more cycles, fails if the fifth
+patch was accepted, and then releases ``tri_ready``. On the RTL the fifth patch was accepted 252
+cycles after the release, once the stitcher had read the quad's ring 0, and its first beat was at
+the port 27 cycles after its accept. An earlier version of this phase used a quad with inside 2 and
+tris at 2, whose single-point centres take no slot, so only four slots were held and the run failed
+at the fifth accept on the word-allocated ring buffer.
 
-The text below gives the last phase as it ran on release 1.1. It aims at a ring-buffer write queue
-in the window between an accept and its first beat. Every line of its isolines begins and ends on a word of macro 0, so the
-queue of macro 0 can fill while the stitcher reads the rings of the small patch ahead, and the
-patch behind the isoline is accepted while the lines are still to be walked. With ``point_ready``
-high and a free slot for every line, a cycle missing between two beats of the isoline can only be
-a hold by a full queue, so the run counts those cycles from the ports and leaves these isolines
-out of the check of ``W`` below. The patch behind each isoline must show its first beat at
-exactly ``L``. On the RTL, 44 of the 96 isolines, all of them of one-beat lines, were held for one
-cycle after the accept behind them, and their last beat was then issued in cycle 18 after that
-accept, the latest cycle that the acceptance rule counts on. Every judged patch was on time. On a
-scratch copy of the RTL that kept ``wr_ready`` low for one more cycle after each fill of the queue
-of macro 0, the run failed at the first group (patch 93, first beat taken 29 edges after its
-accept). A scratch copy of the bench without the comparison of latencies across patches failed
-there too, in the check of the judged patch. Since the ring buffer was allocated by words, each
-macro has one holding register and the walker no longer waits for the ring buffer, so no write
-queue can hold it in that window (review row R41).
+On a scratch copy of the RTL whose accept rule admits a patch with eight slots counted instead of
+seven, the whole run fails at its first phase (``first-point latency of patch 5 (id 7115) is 61
+cycles, patch 0 gave 28``), as every run but ``+test=culls`` does. A scratch copy of the bench that
+starts the run at the slot-wait phase fails there with ``patch 90 accepted while the eight ring
+slots were held with tri_ready low``, and passes on the RTL.
+
+The last phase aims at a ring-buffer write queue in the window between an accept and its first beat
+(review row R41). Every line of its isolines begins and ends on a word of macro 0, so the queue of
+macro 0 could fill while the stitcher reads the rings of the small patch ahead, and the patch behind
+the isoline is accepted while the lines are still to be walked. With ``point_ready`` high and a
+free slot for every line, a cycle missing between two beats of the isoline can only be a hold by
+the ring buffer, so the run counts those cycles from the ports and leaves these isolines out of the
+check of ``W`` below. The patch behind each isoline must show its first beat at exactly ``L``. On
+release 1.1, which had a two-entry write queue per macro, 44 of the 96 isolines, all of them of
+one-beat lines, were held for one cycle after the accept behind them, and their last beat was then
+issued in cycle 18 after that accept, the latest cycle that the acceptance rule counts on. A scratch
+copy of that RTL that kept ``wr_ready`` low for one more cycle after each fill of the queue of macro
+0 failed at the first group (patch 93, first beat taken 29 edges after its accept). The present ring
+buffer has one holding register per macro and never holds the walker. On it no isoline was held,
+the last isoline beat was issued by cycle 17 of the accept behind it, and all 96 judged patches were
+on time.
 
 Every run also judges the walker bound ``W`` of the specification. ``model/gen_cases.py`` writes
 ``R`` and ``W`` of each patch into the patch table, from the exponent classes of the edges and the
@@ -206,6 +214,50 @@ The generator stops if the model's point or triangle count of an odd-centre patc
 count that the ring and centre rules of the specification give, if a patch of the one-word group has
 an inner ring of more than four points, or if a culled patch marked for the prompt accept is not
 followed at once by a live patch.
+
+Lead of a small patch
+~~~~~~~~~~~~~~~~~~~~~
+
+Every run checks the lead of a small patch (*Tessellator slice specification*, Acceptance, condition
+3), as the ring bench does (below). At the first accept after a live patch of at most two rings,
+that patch's lead, 21 at its accept and one less in every cycle that is not held, must be 16 or less
+after the count-down of the cycle before. The bench takes a cycle as held only after a cycle in
+which a beat waited at the point port, because the block counts that wait one cycle late, from its
+register at the east edge. The bench therefore counts at least as many cycles that are not held as
+the block does, and the lead that it derives is at most the block's, so the check cannot fail on a
+block that keeps the rule. A culled patch in the accept ends the check, as it ends the condition in
+the block. Each run logs how many accepts it checked and the largest lead. On the RTL of commit
+``a26bd90`` every run passes, with 995 accepts checked in all and the largest lead at 16 in eight
+runs.
+
+The check was seen to fail on two scratch copies of that RTL, each with one mutant of the sign-off
+draw (see Mutants). With ``setup_free`` held at 1 (mutant 8) and with ``setup_watch`` held at 0
+(mutant 106), ``+test=point_stall`` failed in its stream of 120 small patches with short
+``point_ready`` holds: ``patch 110 accepted 8 edges after the small patch 109, whose lead was 18 or
+more after the count-down of the cycle before, at most 16``. The other eleven runs passed on both
+copies, so the check alone catches the two mutants.
+
+Late ring 0 of a tri
+~~~~~~~~~~~~~~~~~~~~
+
+The last phase of ``+test=point_stall`` repeats the ring bench's ``late_ring`` groups. Each starts
+from an empty pipe with an isoline of four lines of five or nine beats, whose ``W`` equals its
+beats, and offers a tri of three rings or more right behind it, so that the tri is accepted as soon
+as the rule allows. ``point_ready`` is then low for 16 or 24 edges from edge 1, 3, 5 or 7 after the
+tri's accept (behind the nine-beat lines only 24 edges, from edge 1 or 3). The walker is held with
+the isoline's last two lines in the descriptor queue from the tri's factor-buffer read until ring
+setup has formed the tri's ring-1 values, so the tri's ring 0 is queued after them, as in the ring
+bench. Ring 2 of the first eight of the eleven tris takes a carry from the low halves of two thirds
+of ``s`` and of ``h`` into ``t``, and ring 2 of the last three takes none. ``model/gen_cases.py``
+stops unless a wrong carry there moves a point of every tri. Every group goes through the usual
+checks, and the run logs the edges from each tri's accept to its first beat, 37 to 48 on the RTL of
+commit ``a26bd90``. The windows are listed in the bench, and it stops if the isoline of a group does
+not have the line length of its window.
+
+On a scratch copy of the RTL whose ring setup inverts ``ring_carry`` as it queues a tri's ring 0
+(mutant 2), the run failed at the first tri: ``patch 230 (id c4f6) beat 7 of 10: expected data
+35481571551f1571354835481571551f``, with two coordinates one unit low. The other eleven runs passed
+on that copy. The phase adds about 37,000 cycles, and the run takes about 1 s.
 
 Ring bench
 ----------
@@ -376,9 +428,9 @@ cannot fail on a block that keeps the rule. It passes in every run on the RTL of
 (287 accepts checked in ``small_lead``). A first version that counted the wait in its own cycle
 failed ``centre``, ``port_margin`` and ``small_lead`` on that RTL, which the specification's
 register at the east edge explains. On scratch copies of that RTL with ``setup_free`` held at 1, or
-with ``setup_watch`` held at 0 (mutants 8 and 106 of the command's set, which the locked bench
-does not catch), the check failed in ``centre`` and ``port_margin``, and for the second also in
-``small_lead``.
+with ``setup_watch`` held at 0 (mutants 8 and 106 of the command's set, which the main bench
+caught only once it had the same check), the check failed in ``centre`` and ``port_margin``, and
+for the second also in ``small_lead``.
 
 In ``freed_record`` and ``centre_lead`` the stitcher can run ahead of the triangle port by the
 triangles that its output path holds, which the interface does not state, so the beats, accepts and
@@ -533,8 +585,10 @@ Gate-level simulation
 The sign-off check ``gatesim`` runs all twelve bench runs on the synthesized netlist and on the
 final netlist, from three random starts and from all ones. On the stitched placement, with the scan
 multiplexers held by ``scan_en``, it passed 24 of 24. Coverage and mutants run in CI. On the
-word-allocated ring buffer the locked run ``+test=tri_stall`` fails (see above), so ``gatesim``
-fails there on both netlists, as ``coverage`` and ``mutants`` do.
+word-allocated ring buffer the bench of release 1.1 failed ``+test=tri_stall`` on both netlists
+(run ``release-1.2b``), as on the RTL. The bench of commit ``a26bd90``, whose slot-wait phase takes
+the eight slots under the present rule, has not yet been run on the netlists, so the pending row of
+``gatesim`` stands until a full sign-off run.
 
 Mutants
 -------
@@ -597,3 +651,26 @@ apart, which no mode has. The locked bench alone, which is what counts at a rele
 load by enable) the same check on a like scratch copy, ``--only coverage,mutants -j 6``, drew the
 same mutants and gave the same figures: 26 of 30 and 20 of 20, 24 and 19 by the locked bench alone,
 and 100.0% of lines and 99.8% of branches.
+
+With the lead check and the late-ring groups of ``+test=point_stall`` the main bench catches
+mutants 2, 8 and 106 itself, and with the slot-wait phase of ``+test=tri_stall`` built for the
+present rule every bench run passes, so the checks run on the project's own configuration again.
+``signoff run signoff/tessellator.toml --only coverage,mutants -j 6`` on commit ``a26bd90`` (3 min
+31 s) drew the same mutants as before. The check counts the ring bench as well, but every mutant
+was caught by a run of the main bench, and the check's own figures for the main bench alone, which
+bind at a release, equal its totals. A scratch copy of the configuration without the ring bench
+(3 min 22 s) gave the same verdict for every mutant:
+
+================================= ========================= ============================
+Figure                            ``1e00450``, main bench   ``a26bd90``, main bench
+================================= ========================= ============================
+mutants caught                    24 of 30                  26 of 30 (86.7%)
+control mutants caught            19 of 20                  20 of 20
+lines covered                     100.0%                    100.0% (1,539 of 1,539)
+branches covered                  99.8%                     99.8% (658 of 659)
+================================= ========================= ============================
+
+Mutants 2 (ring setup's ``ring_carry``), 8 (``setup_free``) and 106 (``setup_watch``) are caught by
+``+test=point_stall``. The survivors are 0, 14, 17 and 21 of the tables above. The one branch not
+reached is the arm of ``rtl/tess_ring_buffer.sv`` line 95 that takes the written count when it is
+below the sent count.
