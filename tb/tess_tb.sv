@@ -48,6 +48,9 @@ module tess_tb;
   localparam int QUEUE_FILL_RELEASE_STEP = 2;
   localparam int LAST_ISSUE_TO_TAKE = 6;
   localparam int LAST_ISSUE_BOUND = 18;
+  localparam int LATE_WINDOWS = 10;
+  localparam int LEAD_START = 21;
+  localparam int LEAD_LIMIT = 16;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -274,6 +277,22 @@ module tess_tb;
   int fill_held_patches = 0;
   int fill_held_max = 0;
   longint fill_last_issue_max = -1;
+
+  // Lead of the newest small patch: 21 at its accept and one less in every cycle that is not held.
+  // The bench sees one cause of a held cycle, a beat waiting at the point port, which the block
+  // counts one cycle after the wait. It therefore counts at least as many cycles that are not held
+  // as the block, so the lead that it derives is at most the block's.
+  bit port_wait_before = 1'b0;
+  int small_watch = -1;
+  int small_free_cycles = 0;
+  int small_leads_checked = 0;
+  int small_lead_max = -1;
+
+  // point_ready windows behind the tris of the late-ring groups, counted from the tri's accept, and
+  // the beats of each line of the isoline ahead, as model/gen_cases.py writes them
+  int late_start [LATE_WINDOWS] = '{1, 1, 3, 3, 5, 5, 7, 7, 1, 3};
+  int late_length [LATE_WINDOWS] = '{16, 24, 16, 24, 16, 24, 16, 24, 24, 24};
+  int late_line_beats [LATE_WINDOWS] = '{5, 5, 5, 5, 5, 5, 5, 5, 9, 9};
 
   // Factor-buffer slots seen from the ports. A slot is held from cycle 1 after the accept to the
   // read, which is cycle 18 when the first beat is at the port in cycle 27, and otherwise lies
@@ -565,6 +584,7 @@ module tess_tb;
       end
     end
     last_live_accept_edge = -100;
+    small_watch = -1;
     point_queue.delete();
     tri_queue.delete();
     point_beat = 0;
@@ -651,6 +671,7 @@ module tess_tb;
 
   function automatic void accept_patch(longint edge_number);
     int index = next_patch;
+    int lead;
     if (edge_number - last_accept_edge <= 2) begin
       fail($sformatf("patch %0d accepted at edge %0d, %0d edges after the previous accept",
                      index, edge_number, edge_number - last_accept_edge));
@@ -675,6 +696,22 @@ module tess_tb;
         group_first_accept[patch_group(index)] = edge_number;
       end
     end
+
+    // The first accept after a small patch needs that patch's lead at 16 or less
+    if (small_watch >= 0) begin
+      lead = small_free_cycles < LEAD_START ? LEAD_START - small_free_cycles : 0;
+      small_leads_checked++;
+      if (lead > small_lead_max) begin
+        small_lead_max = lead;
+      end
+      if (lead > LEAD_LIMIT) begin
+        fail({$sformatf("patch %0d accepted %0d edges after the small patch %0d, whose lead was ",
+                        index, edge_number - accept_edge[small_watch], small_watch),
+              $sformatf("%0d or more after the count-down of the cycle before, at most %0d", lead,
+                        LEAD_LIMIT)});
+      end
+    end
+    small_watch = -1;
 
     // A culled patch counts as done, so the patch behind it is taken at once
     if (prompt_accept_edge >= 0) begin
@@ -701,6 +738,10 @@ module tess_tb;
       tri_queue.push_back(index);
       last_live_accept_edge = edge_number;
       take_factor_slot(index, edge_number);
+      if (patch_rings(index) <= 2) begin
+        small_watch = index;
+        small_free_cycles = 0;
+      end
     end
   endfunction
 
@@ -1184,6 +1225,10 @@ module tess_tb;
         watch_first_point();
         count_figure_bubbles();
         note_point_low();
+        if (small_watch >= 0 && cycle + 1 > accept_edge[small_watch] && !port_wait_before) begin
+          small_free_cycles++;
+        end
+        port_wait_before = point_valid && !point_ready;
         if (in_flight() > in_flight_max) begin
           in_flight_max = in_flight();
         end
@@ -1625,6 +1670,8 @@ module tess_tb;
     drops_in_stream();
     wait_drained();
     drops_behind_tight_patch();
+    wait_drained();
+    late_rings();
   endtask
 
   // Hold point_ready in ring 0 of a patch, with a small quad offered right behind it, first for
@@ -1695,6 +1742,56 @@ module tess_tb;
       pair++;
     end
     play(phase_end(7));
+  endtask
+
+  // Each group from an empty pipe: an isoline of four lines of five or nine beats and a tri of three
+  // rings or more offered right behind it, with point_ready low in a window counted from the tri's
+  // accept. The walker is held with the isoline's last lines queued from the tri's factor-buffer
+  // read until ring setup has formed the tri's ring-1 values, so the tri's ring 0 is queued after
+  // them and ring 2 must still get its carry.
+  task automatic late_rings();
+    int first;
+    int window;
+    int tri_patch;
+    longint first_beat;
+    longint first_min;
+    longint first_max;
+    first = next_patch;
+    if ((phase_end(8) - first) % (2 * LATE_WINDOWS) != 0) begin
+      fail("bench: the late-ring groups do not match the cases");
+    end
+    say($sformatf("%0d groups of an isoline and a tri with point_ready low after the tri's accept",
+                  (phase_end(8) - first) / 2));
+    first_min = -1;
+    first_max = -1;
+    for (int index = first; index < phase_end(8); index += 2) begin
+      window = ((index - first) / 2) % LATE_WINDOWS;
+      tri_patch = index + 1;
+      if (beat_count(index) != 4 * late_line_beats[window]) begin
+        fail($sformatf("bench: isoline %0d has %0d beats, the late-ring window %0d needs %0d",
+                       index, beat_count(index), window, 4 * late_line_beats[window]));
+      end
+      drop_patch.push_back(tri_patch);
+      drop_offset.push_back(late_start[window]);
+      drop_length.push_back(late_length[window]);
+      play(tri_patch + 1);
+      wait_drained();
+
+      // Log the first beats of the tris behind each run of windows
+      first_beat = first_beat_edge[tri_patch] - accept_edge[tri_patch];
+      if (first_min < 0 || first_beat < first_min) begin
+        first_min = first_beat;
+      end
+      if (first_beat > first_max) begin
+        first_max = first_beat;
+      end
+      if (window == LATE_WINDOWS - 1) begin
+        say($sformatf("tris %0d to %0d behind isolines: first beats %0d to %0d edges after accept",
+                      tri_patch - 2 * (LATE_WINDOWS - 1), tri_patch, first_min, first_max));
+        first_min = -1;
+        first_max = -1;
+      end
+    end
   endtask
 
   // Drop the readies in a back-to-back stream of small patches while several are in flight
@@ -1796,8 +1893,9 @@ module tess_tb;
     queue_fill();
   endtask
 
-  // Hold tri_ready low from before a quad whose ring 0 fills its slot, until the three small
-  // tris behind it hold the other slots and the last patch waits, then release it
+  // Hold tri_ready low from before a quad whose ring 0 fills its slot, until its ring 1 and the two
+  // rings of each of the three tris behind it hold the other seven slots and the last patch waits
+  // for its accept, then release it
   task automatic tri_hold_on_slots();
     int first;
     int last;
@@ -2327,6 +2425,10 @@ module tess_tb;
     end
     if (failed) begin
       return;
+    end
+    if (small_leads_checked > 0) begin
+      say($sformatf("lead of a small patch checked at %0d accepts, at most %0d (limit %0d)",
+                    small_leads_checked, small_lead_max, LEAD_LIMIT));
     end
     if (prompt_count > 0) begin
       say($sformatf("%0d patches behind a culled patch, accepted at most %0d edges after it",
