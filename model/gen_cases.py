@@ -504,15 +504,19 @@ def run_stall(name, seed, point_hold=False):
         small_stream(run, 36)
 
         # Triangle port held from a quad whose ring 0 fills its slot and whose inner ring of four
-        # points takes a second, while three tris with an odd inside count take the other six, two
-        # each, because a centre that is not a single point takes a slot
+        # points takes a second, while two tris at inside 3 take four more and two tris at 2 take
+        # the last two. The centres of the tris at 2 are single points, so the last one is walked
+        # with all eight slots in use.
         run.phase = 3
         words = [run.add(quad(3.0, 3.0, (64.0, 64.0, 64.0, 64.0)), tm.QUAD, tm.INTEGER)]
-        for _ in range(3):
-            words.append(run.add(tri(3.0, (2.0, 2.0, 2.0)), tm.TRI, tm.INTEGER))
+        for inside in (3.0, 3.0, 2.0, 2.0):
+            words.append(run.add(tri(inside, (2.0, 2.0, 2.0)), tm.TRI, tm.INTEGER))
         slots = [slot_count(word) for word in words]
-        if tm.ring_infos(words[0])[0]["points"] != 256 or sum(slots) != 8:
-            raise SystemExit(f"{run.name}: the slot-wait group takes {slots} slots, eight needed")
+        centres = [len(tm.ring_infos(word)) - slot_count(word) for word in words]
+        if tm.ring_infos(words[0])[0]["points"] != 256 or sum(slots) != 8 or \
+                centres != [0, 0, 0, 1, 1]:
+            raise SystemExit(f"{run.name}: the slot-wait group takes {slots} slots with single-point "
+                             f"centres {centres}, eight slots and centres in the last two needed")
         run.add(quad(3.0, 5.0, (4.0, 2.5, 6.0, 3.0)), tm.QUAD, tm.FRAC_EVEN)
 
         # Isolines of four lines whose W equals their beats, each behind a small patch whose rings

@@ -49,6 +49,7 @@ module tess_tb;
   localparam int LAST_ISSUE_TO_TAKE = 6;
   localparam int LAST_ISSUE_BOUND = 18;
   localparam int LATE_WINDOWS = 10;
+  localparam int LATE_LAST_BEAT = 28;
   localparam int LEAD_START = 21;
   localparam int LEAD_LIMIT = 16;
 
@@ -262,7 +263,8 @@ module tess_tb;
   bit judge_always [MAX_PATCHES];
   int exact_judged = 0;
 
-  // Walker bound: span from first to last beat, for patches whose rings all find a free slot
+  // Walker bound: span from first to last beat, for patches whose rings all find a free slot. A
+  // single-point centre takes none.
   bit bound_judged [MAX_PATCHES];
   longint first_beat_edge [MAX_PATCHES];
   int bound_count = 0;
@@ -357,6 +359,19 @@ module tess_tb;
 
   function automatic int patch_rings(int index);
     return int'(patch_table[index][439:428]);
+  endfunction
+
+  // Ring slots R', one less than R when the last beat of a tri or quad is a ring of one point
+  function automatic int patch_slots(int index);
+    logic [135:0] last_beat;
+    if (beat_count(index) == 0 || patch_word(index)[209:208] == 2'd2) begin
+      return patch_rings(index);
+    end
+    last_beat = point_table[beat_first(index) + beat_count(index) - 1];
+    if (last_beat[133] && last_beat[131:128] == 4'b0001) begin
+      return patch_rings(index) - 1;
+    end
+    return patch_rings(index);
   endfunction
 
   function automatic logic [15:0] patch_id(int index);
@@ -630,15 +645,15 @@ module tess_tb;
     return 1'b0;
   endfunction
 
-  // Rings of the patches still in flight, every one counted until its last triangle is taken
-  function automatic int rings_ahead();
-    int rings = 0;
+  // Ring slots of the patches still in flight, every one counted until its last triangle is taken
+  function automatic int slots_ahead();
+    int slots = 0;
     if (tri_queue.size() >= point_queue.size()) begin
-      foreach (tri_queue[i]) rings += patch_rings(tri_queue[i]);
+      foreach (tri_queue[i]) slots += patch_slots(tri_queue[i]);
     end else begin
-      foreach (point_queue[i]) rings += patch_rings(point_queue[i]);
+      foreach (point_queue[i]) slots += patch_slots(point_queue[i]);
     end
-    return rings;
+    return slots;
   endfunction
 
   // With point_ready high from the accept to the last beat and a free ring slot for every ring,
@@ -689,7 +704,7 @@ module tess_tb;
     plan_drops(index, edge_number);
     judge_exact[index] = judge_always[index] ||
                          (exact_phase.exists(patch_phase(index)) && edge_number > last_drop_edge);
-    bound_judged[index] = !patch_culled(index) && rings_ahead() + patch_rings(index) <= RING_SLOTS;
+    bound_judged[index] = !patch_culled(index) && slots_ahead() + patch_slots(index) <= RING_SLOTS;
     if (patch_group(index) != 0) begin
       group_patches[patch_group(index)]++;
       if (group_first_accept[patch_group(index)] < 0) begin
@@ -1749,6 +1764,15 @@ module tess_tb;
   // accept. The walker is held with the isoline's last lines queued from the tri's factor-buffer
   // read until ring setup has formed the tri's ring-1 values, so the tri's ring 0 is queued after
   // them and ring 2 must still get its carry.
+  //
+  // Fail a group whose isoline ends too early to have held ring 0 back. The tri is read in cycle 18
+  // or later, and its ring-1 values need t, which comes after the ring-0 values of cycle 21, so they
+  // are not formed before cycle 22. Ring setup queues a descriptor in every cycle in which the queue
+  // has room, and the ring being walked keeps its entry, so ring 0 queued after them means that the
+  // isoline's last line was still waiting in the queue in cycle 22. Its beats are issued one a
+  // cycle from cycle 23 on and reach the port register five cycles after their issue, so the
+  // isoline's last beat is taken at edge 28 + line beats or later. A group that meets the bound is
+  // not proved to reach the state.
   task automatic late_rings();
     int first;
     int window;
@@ -1756,6 +1780,10 @@ module tess_tb;
     longint first_beat;
     longint first_min;
     longint first_max;
+    longint last_line_beat;
+    longint late_margin;
+    longint late_margin_min;
+    int late_reached [LATE_WINDOWS];
     first = next_patch;
     if ((phase_end(8) - first) % (2 * LATE_WINDOWS) != 0) begin
       fail("bench: the late-ring groups do not match the cases");
@@ -1764,6 +1792,8 @@ module tess_tb;
                   (phase_end(8) - first) / 2));
     first_min = -1;
     first_max = -1;
+    late_margin_min = -1;
+    foreach (late_reached[i]) late_reached[i] = 0;
     for (int index = first; index < phase_end(8); index += 2) begin
       window = ((index - first) / 2) % LATE_WINDOWS;
       tri_patch = index + 1;
@@ -1777,6 +1807,21 @@ module tess_tb;
       play(tri_patch + 1);
       wait_drained();
 
+      // Check that the isoline held ring 0 of the tri back
+      last_line_beat = last_beat_edge[index] - accept_edge[tri_patch];
+      late_margin = last_line_beat - longint'(LATE_LAST_BEAT + late_line_beats[window]);
+      if (late_margin < 0) begin
+        fail({$sformatf("late ring: isoline %0d took its last beat %0d edges after the accept of ",
+                        index, last_line_beat),
+              $sformatf("tri %0d (window %0d), so ring 0 was queued before the ring-1 values; ",
+                        tri_patch, window),
+              $sformatf("edge %0d or later needed", LATE_LAST_BEAT + late_line_beats[window])});
+      end
+      late_reached[window]++;
+      if (late_margin_min < 0 || late_margin < late_margin_min) begin
+        late_margin_min = late_margin;
+      end
+
       // Log the first beats of the tris behind each run of windows
       first_beat = first_beat_edge[tri_patch] - accept_edge[tri_patch];
       if (first_min < 0 || first_beat < first_min) begin
@@ -1786,10 +1831,18 @@ module tess_tb;
         first_max = first_beat;
       end
       if (window == LATE_WINDOWS - 1) begin
-        say($sformatf("tris %0d to %0d behind isolines: first beats %0d to %0d edges after accept",
-                      tri_patch - 2 * (LATE_WINDOWS - 1), tri_patch, first_min, first_max));
+        say({$sformatf("tris %0d to %0d behind isolines: first beats %0d to %0d edges after ",
+                       tri_patch - 2 * (LATE_WINDOWS - 1), tri_patch, first_min, first_max),
+             $sformatf("accept, last isoline beats at least %0d edges past their bound",
+                       late_margin_min)});
         first_min = -1;
         first_max = -1;
+        late_margin_min = -1;
+      end
+    end
+    foreach (late_reached[i]) begin
+      if (late_reached[i] == 0) begin
+        fail($sformatf("late ring: no group of window %0d held ring 0 of its tri back", i));
       end
     end
   endtask
@@ -1893,12 +1946,15 @@ module tess_tb;
     queue_fill();
   endtask
 
-  // Hold tri_ready low from before a quad whose ring 0 fills its slot, until its ring 1 and the two
-  // rings of each of the three tris behind it hold the other seven slots and the last patch waits
-  // for its accept, then release it
+  // Hold tri_ready low from before a quad whose ring 0 fills its slot, until its ring 1 and the
+  // tris behind it hold the other seven slots and the last patch waits for its accept, then release
+  // it. The last two tris have single-point centres, and the centre of the second is walked with all
+  // eight slots in use.
   task automatic tri_hold_on_slots();
     int first;
     int last;
+    int beats_ahead;
+    longint deadline;
     longint release_cycle;
     tri_stalls = 1'b0;
     tri_hold = 1'b1;
@@ -1907,7 +1963,22 @@ module tess_tb;
     say($sformatf("tri_ready held low from before patch %0d", first));
     play(last + 1);
     wait_accepted(last);
+
+    // Take every beat ahead of the last patch, whose rings all hold a slot or need none
+    beats_ahead = 0;
+    for (int index = first; index < last; index++) begin
+      beats_ahead += beat_count(index);
+    end
+    deadline = accept_edge[last - 1] + longint'(SLOT_HOLD_MARGIN + beats_ahead);
     while (point_queue.size() != 0 && point_queue[0] < last) begin
+      if (cycle > deadline) begin
+        fail({$sformatf("slot wait: %0d of %0d beats of patch %0d taken %0d cycles after the ",
+                        point_beat, beat_count(point_queue[0]), point_queue[0],
+                        cycle - accept_edge[last - 1]),
+              $sformatf("accept of patch %0d with tri_ready low, every beat ahead of patch %0d ",
+                        last - 1, last),
+              $sformatf("due within %0d", SLOT_HOLD_MARGIN + beats_ahead)});
+      end
       @(posedge core_clk);
     end
     repeat (SLOT_HOLD_MARGIN) @(posedge core_clk);
