@@ -19,7 +19,8 @@ specification, of the change that allocates the ring buffer by words and carries
 centre in the record of the ring before it. Rows R56 to R62 come from the review of the change that
 counts the bounds of a tri or quad in cycle 5 and lets a small patch be followed every six cycles,
 done the same way: R56 was found on the draft of that change by its writer, the others by a fresh
-reviewer.
+reviewer. Rows R63 to R65 come from a review, done the same way with only the specification and
+the interface description, of the bench changes that followed the new slot rule.
 
 The last column names the test or run that covers each row, and its state. Bench runs are named by
 their ``+test=`` value (see *Tessellator slice verification*).
@@ -531,3 +532,30 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Both documents now state the case. With 128 rows it costs nothing.
      - The main bench figure ``factor_buffer_patches_max`` (3 in every run). No run has shown the
        case.
+   * - R63
+     - The slot-wait phase of ``+test=tri_stall`` held its eight slots with strip and triangle
+       centres only, so no ring that it walked was a single-point centre. A walker that makes such a
+       centre wait for a free slot passed the main bench.
+     - medium
+     - The group is a quad at inside 3, two tris at 3 and two tris at 2, whose last single-point
+       centre is walked with eight slots in use. The generator stops unless the centres are there,
+       and the phase fails with its own message when the beats ahead are late.
+     - Main bench ``+test=tri_stall``, passes on the RTL. Fails on a scratch walker whose centre
+       waits for a slot (``slot wait: 2 of 3 beats of patch 90 taken 178 cycles after the accept``).
+   * - R64
+     - The walker-bound check counted ``R`` rings against the eight slots, so a patch with a
+       single-point centre counted one slot too many, and the patch that took the eighth slot was
+       never judged.
+     - low
+     - The check sums ``R'``, derived from the last beat of a tri or quad.
+     - Every main bench run, 435 patches judged on the RTL. Fails ``+test=registers`` on the same
+       scratch walker (patch 25, 413 cycles against ``W`` = 160).
+   * - R65
+     - The late-ring groups only printed the first beats of their tris, so a timing change that
+       freed the walker earlier would have left the carry into ring 2 unjudged with the run passing.
+     - low
+     - Each group fails when the isoline's last beat comes before edge 28 plus its line beats after
+       the tri's accept, the earliest edge for that beat when ring 0 is queued after the ring-1
+       values, and the run fails when a window has no group.
+     - Main bench ``+test=point_stall``, passes on the RTL with 3 edges to spare. Fails on a scratch
+       bench whose windows start 60 edges later.

@@ -100,11 +100,12 @@ Run                          Covers
                              a back-to-back stream of 36 small patches with ``tri_ready`` low for
                              150 cycles and for 80, each with several patches in flight, then
                              ``tri_ready`` held low from before a quad with edges at 64 and both
-                             inside factors at 3 (a 256-point ring 0 and a four-point ring 1) and
-                             three tris with inside 3 and edges at 2 (two rings each), whose eight
-                             rings take all eight slots; it is released once the fifth patch has
-                             waited 100 cycles, and that patch must not have been accepted by then
-                             and must show the same first-point latency as the others; last, 96
+                             inside factors at 3 (a 256-point ring 0 and a four-point ring 1), two
+                             tris with inside 3 and edges at 2 (two slots each) and two tris at 2
+                             (one slot each and a single-point centre), which take all eight
+                             slots; it is released once the sixth patch has waited 100 cycles, and
+                             that patch must not have been accepted by then and must show the same
+                             first-point latency as the others; last, 96
                              groups from an empty pipe of a small patch, an isoline of four lines
                              of one or three beats whose ``W`` equals its beats, and a quad of
                              factors 2 right behind it, with ``tri_ready`` low from before the
@@ -156,21 +157,37 @@ was accepted 69 edges after the tri, inside the drop.
 
 The slot-wait phase of ``+test=tri_stall`` holds ``tri_ready`` low from before a quad whose
 256-point ring 0 fills one slot, so the stitcher can finish none of its rings. The quad's inner ring
-of four points and the two rings of each of the three tris behind it take the other seven slots,
-because a centre that is not a single point takes a slot (*Tessellator slice specification*, Ring
-slots). The counted slots are then eight, and the fifth patch must wait for its accept. Once every
-beat of the first four patches has left the port, the run waits 100 more cycles, fails if the fifth
-patch was accepted, and then releases ``tri_ready``. On the RTL the fifth patch was accepted 252
-cycles after the release, once the stitcher had read the quad's ring 0, and its first beat was at
-the port 27 cycles after its accept. An earlier version of this phase used a quad with inside 2 and
-tris at 2, whose single-point centres take no slot, so only four slots were held and the run failed
-at the fifth accept on the word-allocated ring buffer.
+of four points and the two rings of each of the two tris at inside 3 behind it take five more
+slots, because a centre that is not a single point takes a slot (*Tessellator slice specification*,
+Ring slots). Two tris at 2 follow, whose ring 0 takes one slot each and whose centre is a single
+point that takes none. The last of them therefore walks its centre with all eight slots in use,
+which the rule allows because such a centre never waits for a slot. The counted slots are then
+eight, and the sixth patch must wait for its accept. ``model/gen_cases.py`` stops unless the group
+takes exactly eight slots and its last two patches have single-point centres.
+
+Every beat of the first five patches must leave the port within 100 cycles plus their beats after
+the fifth accept, or the run fails with its own message. The run then waits 100 more cycles, fails
+if the sixth patch was accepted, and releases ``tri_ready``. On the RTL of commit ``737f945`` the
+run logged ``patches 86 to 90 walked with no triangle taken, patch 91 waiting for a slot``, and the
+sixth patch was accepted 252 cycles after the release, once the stitcher had read the quad's ring
+0, with its first beat at the port 27 cycles after its accept. An earlier version of this phase used
+a quad with inside 2 and tris at 2 only, which held four slots, and the version after it held the
+eight slots with no single-point centre, so it could not see a walker that waits for a slot before a
+centre.
+
+On a scratch copy of the RTL whose walker makes a single-point centre wait for a free slot, and
+holds the owed count while it waits, the run fails in this phase:
+
+.. code-block:: text
+
+   BENCH FAIL slot wait: 2 of 3 beats of patch 90 taken 178 cycles after the accept of patch 90
+   with tri_ready low, every beat ahead of patch 91 due within 177
 
 On a scratch copy of the RTL whose accept rule admits a patch with eight slots counted instead of
 seven, the whole run fails at its first phase (``first-point latency of patch 5 (id 7115) is 61
 cycles, patch 0 gave 28``), as every run but ``+test=culls`` does. A scratch copy of the bench that
-starts the run at the slot-wait phase fails there with ``patch 90 accepted while the eight ring
-slots were held with tri_ready low``, and passes on the RTL.
+starts the run at the slot-wait phase failed there with ``patch 90 accepted while the eight ring
+slots were held with tri_ready low`` when the group had four patches, and passed on the RTL.
 
 The last phase aims at a ring-buffer write queue in the window between an accept and its first beat
 (review row R41). Every line of its isolines begins and ends on a word of macro 0, so the queue of
@@ -190,15 +207,29 @@ on time.
 
 Every run also judges the walker bound ``W`` of the specification. ``model/gen_cases.py`` writes
 ``R`` and ``W`` of each patch into the patch table, from the exponent classes of the edges and the
-exact inside and line counts. The bench judges a patch when ``point_ready`` stays high from its
-accept to its last beat and its ``R`` rings together with every ring of the patches still in flight
-at its accept (counted until their last triangle is taken) fit into the eight ring slots. The
-walker then never waits for a slot or for the point FIFO, so the edges from its first beat to its
-last must be at most ``W`` - 1. On release 1.1 a hold by a full ring-buffer write queue was the one
-held cycle that the ports can't show; the word-allocated ring buffer has no such hold. The run logs
-how many patches were judged and the smallest margin, which is 0 in nine of the twelve runs. A copy
-of the bench with every bound one lower failed in ``+test=domains`` (patch 0, a tri with ``W`` = 4
-whose beats spanned 3 cycles), ``+test=quad64`` and ``+test=point_stall``.
+exact inside and line counts. The bench derives the slot count ``R'`` from ``R``, one less for a
+tri or quad whose last beat is a ring start with ``point_mask`` 0001, that is, a single-point centre.
+It judges a patch when ``point_ready`` stays high from its accept to its last beat and its ``R'``
+slots together with the slots of every patch still in flight at its accept (counted until their last
+triangle is taken) number at most eight. The walker then never waits for a slot or for the point
+FIFO, so the edges from its first beat to its last must be at most ``W`` - 1. On release 1.1 a hold
+by a full ring-buffer write queue was the one held cycle that the ports can't show; the
+word-allocated ring buffer has no such hold. The run logs how many patches were judged and the
+smallest margin. On the RTL of commit ``737f945`` the twelve runs judged 435 patches, 204 of them in
+``+test=tri_stall``, and the smallest margin was 0 in nine runs. A version that summed ``R`` judged
+fewer patches in a stream of small ones, where a patch with a single-point centre counted two slots.
+
+On the scratch copy of the RTL whose walker makes a single-point centre wait for a slot, the check
+fails in ``+test=registers``, at a quad of nine rings whose centre is a single point (eight
+slots):
+
+.. code-block:: text
+
+   BENCH FAIL patch 25 (id 7429): 413 cycles from its first beat to its last, walker bound W = 160
+   allows at most 159
+
+A copy of the bench with every bound one lower failed in ``+test=domains`` (patch 0, a tri with
+``W`` = 4 whose beats spanned 3 cycles), ``+test=quad64`` and ``+test=point_stall``.
 
 The quad64 run also prints figures of its measured groups. ``isoline_one_segment_cycles_d8``,
 ``_d31`` and ``_d64`` give the cycles from the first to the last segment of each isoline patch, and
@@ -256,6 +287,28 @@ stops unless a wrong carry there moves a point of every tri. Every group goes th
 checks, and the run logs the edges from each tri's accept to its first beat, 37 to 48 on the RTL of
 commit ``a26bd90``. The windows are listed in the bench, and it stops if the isoline of a group does
 not have the line length of its window.
+
+Each group must also show, at the ports, that its isoline could have held ring 0 of the tri back.
+The tri's factor-buffer words are read in cycle 18 or later, and its ring-1 values need ``t``, which
+follows the ring-0 values of cycle 21, so they are not formed before cycle 22. Ring setup queues a
+descriptor in every cycle in which the two-entry queue has room, and the ring being walked keeps its
+entry (*Tessellator slice specification*, Ring-setup handover), so ring 0 queued after the ring-1
+values means that the isoline's last line still waited in the queue in cycle 22. Its beats are then
+issued one a cycle from cycle 23 on and reach the port register five cycles after their issue
+(Latency of the first point), so the isoline's last beat is taken at edge 28 plus the line's beats
+or later after the tri's accept. A group whose isoline ends earlier surely missed the state, and the
+run fails there. It also fails when a window has no group. A group that meets the bound is not
+proved to reach the state, so the check is a guard against a timing change that frees the walker,
+not a proof. On the RTL of commit ``737f945`` every group met it with at least 3 edges to spare in
+each run of windows.
+
+A scratch copy of the bench whose ``point_ready`` windows start 60 edges later, after the isoline
+has left, fails at the first group:
+
+.. code-block:: text
+
+   BENCH FAIL late ring: isoline 229 took its last beat 23 edges after the accept of tri 230
+   (window 0), so ring 0 was queued before the ring-1 values; edge 33 or later needed
 
 On a scratch copy of the RTL whose ring setup inverts ``ring_carry`` as it queues a tri's ring 0
 (mutant 2), the run failed at the first tri: ``patch 230 (id c4f6) beat 7 of 10: expected data
