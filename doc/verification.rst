@@ -650,9 +650,10 @@ The sign-off check ``gatesim`` runs all twelve bench runs on the synthesized net
 final netlist, from three random starts and from all ones. On the stitched placement, with the scan
 multiplexers held by ``scan_en``, it passed 24 of 24. Coverage and mutants run in CI. On the
 word-allocated ring buffer the bench of release 1.1 failed ``+test=tri_stall`` on both netlists
-(run ``release-1.2b``), as on the RTL. The bench of commit ``a26bd90``, whose slot-wait phase takes
-the eight slots under the present rule, has not yet been run on the netlists, so the pending row of
-``gatesim`` stands until a full sign-off run.
+(run ``release-1.2b``), as on the RTL. The bench at the present slot rule then passed 24 of 24 on
+the synthesized and the final netlist of that run, and the pending row of ``gatesim`` was removed.
+The bench of commit ``737f945``, whose slot-wait phase walks single-point centres, has not been run
+on the netlists.
 
 Mutants
 -------
@@ -684,6 +685,12 @@ beats, and a scratch copy of the RTL that printed every tri ring 0 queued after 
 showed it in all 110 groups. The run catches this survivor. The reading in which ``ring_carry`` is
 inverted where ring 2 and later add it fails ``+test=domains`` of the locked bench and does not
 survive.
+
+On commit ``737f945``, ``signoff run signoff/tessellator.toml --only bench,coverage,mutants -j 6``
+passed all three checks. The bench passed 16 of 16 runs, whose simulation took 3.8 s together.
+Coverage reached 100.0% of lines (1,539 of 1,539) and 99.8% of branches (658 of 659, not
+``rtl/tess_ring_buffer.sv:95``). The mutants check caught 26 of 30 and 20 of 20 in control logic,
+all of them by the main bench alone, with survivors 0, 14, 17 and 21 as above.
 
 Coverage reached the 90% bars for lines and branches on the first run.
 
