@@ -652,8 +652,9 @@ multiplexers held by ``scan_en``, it passed 24 of 24. Coverage and mutants run i
 word-allocated ring buffer the bench of release 1.1 failed ``+test=tri_stall`` on both netlists
 (run ``release-1.2b``), as on the RTL. The bench at the present slot rule then passed 24 of 24 on
 the synthesized and the final netlist of that run, and the pending row of ``gatesim`` was removed.
-The bench of commit ``737f945``, whose slot-wait phase walks single-point centres, has not been run
-on the netlists.
+The bench of commit ``737f945``, whose slot-wait phase walks single-point centres, passed 24 of 24
+on the same two netlists (``signoff run signoff/tessellator.toml --only bench,gatesim,goals,placement
+-j 6`` in a clone of ``7eafd4c`` on that run's database, 3 min 13 s for ``gatesim``).
 
 Mutants
 -------

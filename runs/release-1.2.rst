@@ -4,10 +4,11 @@ Release 1.2 candidate
 Release 1.2 reopens the RTL of release 1.1 for the triangle rate of small patches. The three design
 changes and their bench figures are in ``rate-attempts.rst``. This record holds the reproduction of
 release 1.1 on a clean clone, the timing of the new RTL at placement and the RTL changes made there,
-the two ``make signoff`` runs of the candidate on a clean clone (the second after the fix of a
-clock slew miss), their release runs, and the coverage and mutant figures that sign-off cannot take
-while the locked run ``+test=tri_stall`` fails. ``release-1.2/`` holds the tool's own lines of each
-run and the layout picture of run ``release-1.2b``.
+the three ``make signoff`` runs of the candidate on a clean clone (the second after the fix of a
+clock slew miss, the third with the bench brought up to the new slot rule and the rate goals judged
+over the stream), their release runs, and the coverage and mutant figures measured beside sign-off
+while the bench's run ``+test=tri_stall`` still judged the slot rule of release 1.1.
+``release-1.2/`` holds the tool's own lines of each run and the layout picture.
 
 Release 1.1 reproduced on a clean clone
 ---------------------------------------
@@ -368,6 +369,116 @@ mutant 2 by ``late_ring``. The locked bench alone, which is what counts at a rel
 24 of 30 (80.0%). On a like scratch copy of commit ``1e00450``, the sources of run ``release-1.2b``
 with ``late_ring``, ``--only coverage,mutants -j 6`` (3 min 29 s) gave the same: 100.0% of lines,
 99.8% of branches, 26 of 30 and 20 of 20, 24 and 19 by the locked bench alone.
+
+The bench at the new slot rule
+------------------------------
+
+The bench and its cases left the lock so that they could follow the ring-slot rule of release 1.2.
+Three changes came first (commits ``56d2f57``, ``58b0ea2`` and ``a26bd90``), and a review of the
+bench diff against the bench of release 1.1 then brought three more (``737f945``). The review read
+only the specification and *Tessellator slice interface* beside the diff, and its findings are rows
+R63 to R65 of *Tessellator slice design review*. The bench of ``05863a7`` equals that of release 1.1,
+so the table below lists each check against both. The bench keeps its twelve runs, and the cases
+that no change touched regenerate byte for byte.
+
+=============================================== ======== ================================================
+Check                                           State    Reason or what it catches
+=============================================== ======== ================================================
+slot wait of ``+test=tri_stall``: the patch     changed  Its group took four slots under the present
+behind a group that holds eight slots waits for          rule, since a single-point centre takes none,
+its accept while ``tri_ready`` is low                    so the fifth patch was accepted as the rule
+                                                         allows. The group is now a quad at inside 3,
+                                                         two tris at 3 and two tris at 2 (2, 2, 2, 1
+                                                         and 1 slots), and the last centre is walked
+                                                         with all eight slots in use (review row R63).
+                                                         The generator stops unless the group holds
+                                                         eight slots and the two centres
+every beat ahead of the waiting patch taken     added    A walker that makes a single-point centre wait
+within 100 cycles plus those beats after the             for a slot (R63); the watchdog caught it
+group's last accept                                      before, without a message of its own
+R41's 96 isolines (``queue_fill``)              kept     Reached again, after the slot-wait phase of
+                                                         the same run
+walker bound ``W``, judged for patches whose    changed  The sum counted rings, so a patch with a
+rings all find a slot                                    single-point centre counted one slot too many
+                                                         and fewer patches were judged (R64): 435 now
+lead of a small patch: at the first accept      added    Mutants 8 (``setup_free``) and 106
+after a live patch of at most two rings, 21              (``setup_watch``), which only the ring bench
+less the cycles not held is at most 16                   caught
+110 late-ring groups in ``+test=point_stall``   added    Mutant 2 (ring setup's ``ring_carry``), which
+(an isoline of five- or nine-beat lines, a tri           only the ring bench caught
+of three rings or more, ``point_ready`` low
+after the tri's accept)
+a late-ring group fails when the isoline's last added    A change of timing that would let the groups
+beat comes before edge 28 plus its line beats            miss the state that they judge (R65). A miss
+after the tri's accept, and when a window has            proves the state was missed; a pass does not
+no group                                                 prove that it was reached
+five group ends in ``+test=quad64``             added    Printed as figures for the rate goals (below)
+every other check                               kept
+=============================================== ======== ================================================
+
+Each changed or added check failed once on a scratch copy. The bench runs were built by Verilator
+as sign-off builds them and run from the project's root:
+
+================================================= ================= =============================================
+Scratch copy                                      Run               Failing line
+================================================= ================= =============================================
+acceptance admits a ninth ring slot               ``tri_stall``,    "BENCH FAIL patch 90 accepted while the
+                                                  from its          eight ring slots were held with tri_ready
+                                                  slot-wait phase   low"
+mutant 8, ``setup_free`` held at 1                ``point_stall``   "BENCH FAIL patch 110 accepted 8 edges after
+                                                                    the small patch 109, whose lead was 18 or
+                                                                    more"
+mutant 106, ``setup_watch`` held at 0             ``point_stall``   the same line
+mutant 2, ``ring_carry`` inverted                 ``point_stall``   "BENCH FAIL patch 230 (id c4f6) beat 7 of
+                                                                    10", two coordinates one unit low
+walker makes a single-point centre wait for a     ``tri_stall``     "BENCH FAIL slot wait: 2 of 3 beats of patch
+slot                                                                90 taken 178 cycles after the accept of
+                                                                    patch 90"
+the same walker                                   ``registers``     "BENCH FAIL patch 25 (id 7429): 413 cycles
+                                                                    from its first beat to its last, walker
+                                                                    bound W = 160 allows at most 159"
+bench with the ``point_ready`` windows of the     ``point_stall``   "BENCH FAIL late ring: isoline 229 took its
+late-ring groups 60 edges later                                     last beat 23 edges after the accept of tri
+                                                                    230 (window 0)"
+================================================= ================= =============================================
+
+The ninth-slot copy fails eleven of the twelve runs at an earlier check (a first point 61 cycles
+after its accept), so the slot-wait line was drawn from a scratch bench that starts ``tri_stall`` at
+that phase; the same bench passes on the RTL. The first guard of the late-ring groups allowed twice
+the line beats and failed on the RTL (36 edges against 38), since the ring being walked keeps its
+descriptor entry; the bound was set from the specification's handover text. The review also noted
+that ``queue_fill`` prints the cycle of an isoline's last issue against the rule of 18 without
+comparing it, as in release 1.1; the patch behind the isoline is judged at ``L``, which a late issue
+would break.
+
+On commit ``737f945``, ``signoff run signoff/tessellator.toml --only bench,coverage,mutants -j 6``
+passed every run, with 3.8 s of simulation for all twelve, 100.0% of lines (1,539 of 1,539) and
+99.8% of branches (658 of 659), and 26 of 30 mutants (86.7%) and 20 of 20 in control logic. A
+scratch copy of the configuration without the ring bench gave the same verdict for every mutant, and
+the check's own figures by the main bench alone equal its totals. Survivors 0, 14, 17 and 21 are
+those of *Tessellator slice verification*, Mutants. On the database of run ``release-1.2b``, every
+bench run of commit ``10cf93d`` passed on the synthesized and the final netlist (``gatesim``, 24 of
+24), and those of ``7eafd4c`` passed ``bench`` again.
+
+The rate goals over the stream
+------------------------------
+
+The five rate goals counted each small-patch group from its own first accept, which marks down a
+block that accepts a group's first patch early. They now hold the edge of each group's last triangle,
+counted from the first accept of the factor-2 quad group, to the ideal block's (*Tessellator slice
+specification*, Rate goals). ``rate-attempts.rst``, Group ends, gives the figures, among them those of
+release 1.1's RTL under the new bench, which misses all five:
+
+============================= ====== ============= ============
+Group end, edges              Goal   release 1.1   candidate
+============================= ====== ============= ============
+``small_quad_end_cycles``     551    638           551
+``small_tri_end_cycles``      935    1,229         935
+``small_quad3_end_cycles``    2,091  2,389         2,087
+``small_tri3_end_cycles``     2,939  3,221         2,919
+``one_word_inner_end_cycles`` 3,338  3,628         3,319
+============================= ====== ============= ============
+
 
 Before and after
 ----------------
