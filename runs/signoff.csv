@@ -4,12 +4,17 @@ tessellator,bench_first_point_latency,28
 tessellator,bench_isoline_one_segment_cycles_d31,46
 tessellator,bench_isoline_one_segment_cycles_d64,99
 tessellator,bench_isoline_one_segment_cycles_d8,8
+tessellator,bench_one_word_inner_end_cycles,3319
 tessellator,bench_one_word_inner_rate_x1000,882
 tessellator,bench_point_rate,4
 tessellator,bench_quad64_cycles,8295
+tessellator,bench_small_quad3_end_cycles,2087
 tessellator,bench_small_quad3_rate_x1000,958
+tessellator,bench_small_quad_end_cycles,551
 tessellator,bench_small_quad_rate_x1000,929
+tessellator,bench_small_tri3_end_cycles,2919
 tessellator,bench_small_tri3_rate_x1000,925
+tessellator,bench_small_tri_end_cycles,935
 tessellator,bench_small_tri_rate_x1000,857
 tessellator,cell_area_um2,11097.9
 tessellator,core_area_um2,25594.5
