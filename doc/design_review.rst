@@ -19,7 +19,7 @@ specification, of the change that allocates the ring buffer by words and carries
 centre in the record of the ring before it. Rows R56 to R62 come from the review of the change that
 counts the bounds of a tri or quad in cycle 5 and lets a small patch be followed every six cycles,
 done the same way: R56 was found on the draft of that change by its writer, the others by a fresh
-reviewer. Rows R63 to R65 come from a review, done the same way with only the specification and
+reviewer. Rows R63 to R66 come from a review, done the same way with only the specification and
 the interface description, of the bench changes that followed the new slot rule.
 
 The last column names the test or run that covers each row, and its state. Bench runs are named by
@@ -559,3 +559,12 @@ their ``+test=`` value (see *Tessellator slice verification*).
        values, and the run fails when a window has no group.
      - Main bench ``+test=point_stall``, passes on the RTL with 3 edges to spare. Fails on a scratch
        bench whose windows start 60 edges later.
+   * - R66
+     - ``queue_fill`` in ``+test=tri_stall`` prints the cycle in which the walker issued an
+       isoline's last beat against the rule of 18 without comparing it, as in release 1.1. A block
+       that issued it later would pass that line.
+     - low
+     - None in the bench. The patch behind each isoline is judged at ``L``, which the rule is there
+       to keep.
+     - Open, listed as a weakness of the bench. Main bench ``+test=tri_stall`` prints the cycle
+       (17 on the RTL).

@@ -377,7 +377,7 @@ The bench and its cases left the lock so that they could follow the ring-slot ru
 Three changes came first (commits ``56d2f57``, ``58b0ea2`` and ``a26bd90``), and a review of the
 bench diff against the bench of release 1.1 then brought three more (``737f945``). The review read
 only the specification and *Tessellator slice interface* beside the diff, and its findings are rows
-R63 to R65 of *Tessellator slice design review*. The bench of ``05863a7`` equals that of release 1.1,
+R63 to R66 of *Design review record*. The bench of ``05863a7`` equals that of release 1.1,
 so the table below lists each check against both. The bench keeps its twelve runs, and the cases
 that no change touched regenerate byte for byte.
 
@@ -480,6 +480,63 @@ Group end, edges              Goal   release 1.1   candidate
 ============================= ====== ============= ============
 
 
+The third make signoff run
+--------------------------
+
+``make signoff NUM_CORES=14 RECORD=1`` ran on a clean clone of commit ``7eafd4c`` (the sources of
+``45d6712`` with the bench and rate goals above) with an empty build folder and an empty HOME, run
+``release-1.2c``. It took 1 h 14 min 28 s of wall time with a peak resident set of 28,049,356 kB,
+35 minutes of it in the detailed route, with nothing else running beside it for most of the route.
+A first start on commit ``cbd0d56``, before the review fixes of the bench, was stopped in its
+detailed route and decided nothing.
+
+Synthesis, placement, the clock tree, both routes and the final stage repeated run
+``release-1.2b``: ``1_synth.v``, ``3_place.odb``, ``4_cts.odb``, ``6_final.def`` and ``6_final.odb``
+are byte for byte those of that run, and its log differs only in times and in the order of
+parallel jobs. The stage figures are therefore those of ``place-10`` to ``eco-10``. The run's last
+lines (``release-1.2/make-signoff-c.txt``)::
+
+    PASS  gatesim      24 of 24 items passed, 432 s
+    PASS  mutants      2 of 2 items passed, 539 s
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   record       31 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL tessellator (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+    9 passed, 1 failed
+
+Every bench run passed on the RTL and on both netlists, coverage and mutants passed (100.0% and
+99.8%, 26 of 30 and 20 of 20 by the main bench alone), and the five group-end goals passed. The lock
+passed in this clone. ``rebuilt`` failed on the two hand-off SDC files, whose LEF and Liberty were
+equal to the committed ones::
+
+    FAIL  rebuilt/views/tessellator_func.sdc: differs from build/tessellator/handoff/tessellator_func.sdc
+    FAIL  rebuilt/views/tessellator_shift.sdc: differs from build/tessellator/handoff/tessellator_shift.sdc
+
+The files held the same lines in another order. ``write_sdc`` writes the timing derates of the three
+macro cells once for each corner's library, and orders them by the cells' addresses in memory, which
+change from run to run. Commit ``b6c800f`` makes the SDC generator sort those lines and drop the
+copies, since each pair set the same derate on the same name. The new generator, run twice on the
+database of this run, wrote equal files, and they replace the committed views. That commit also holds
+``runs/signoff.csv`` as this run wrote it: every figure as in run ``release-1.2b``, and the five group
+ends added.
+
+Release run on the database of run release-1.2c
+-----------------------------------------------
+
+``signoff run signoff/tessellator.toml --release -j 6`` then ran in the clone of run
+``release-1.2c``, moved to commit ``b6c800f``, on that run's database, with the hand-off SDC written
+again by the new generator. It took 16 min 27 s, beside the first half hour of the next run
+(``release-1.2/release-c.txt``)::
+
+    PASS  bench        16 of 16 items passed, 512 s
+    PASS  gatesim      24 of 24 items passed, 810 s
+    PASS  mutants      2 of 2 items passed, 978 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS tessellator: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` found the committed views equal to the run's, and ``record`` found every figure equal
+to ``runs/signoff.csv``. ``make check-handoff`` in the same clone passed 9 of 9 in 2 min 4 s.
+
 Before and after
 ----------------
 
@@ -534,18 +591,12 @@ from a patch input port.
 Not run
 -------
 
-- The lock of the bench was not changed. The locked run ``+test=tri_stall`` judges the slot rule of
-  release 1.1, and ``bench``, ``coverage``, ``mutants`` and ``gatesim`` fail on it (rows of
-  ``signoff/pending``); the change that would bring it up to date is in *Tessellator slice
-  verification*, Bench.
-- The small-patch lead check exists only in the ring bench, which does not count at a release; the
-  locked bench lacks it, so mutants 8 and 106 survive there.
-- The ring bench's ``late_ring`` catches survivor 2 only in the ring bench, so the locked bench
-  alone still catches 24 of 30.
-- The clock slew fix was judged by a whole run (``release-1.2b``) once. No third ``make signoff``
-  on a clean clone was run. That the committed views come back rests on the pinned thread counts, on
-  synthesis, placement and the clock tree giving the scratch trial's figures, and on the release run's
-  ``rebuilt``, which compared them with the views of the same database.
+- Release 1.1 was not built again with the corrected clock-tree stage or SDC generator.
 - Why the log of run ``release-1.2`` counted fewer hold buffers than its database holds was not
   looked into, and release 1.1's 2,727 is the count of its log.
-- Release 1.1 was not built again with the corrected clock-tree stage.
+- The late-ring guard of the main bench proves only that a group missed its state, never that it
+  reached it, and the main bench does not check the exact accept edge of those tris; the ring bench,
+  which does, does not count at a release.
+- ``queue_fill`` prints the cycle of an isoline's last issue against the rule of 18 without comparing
+  it, as in release 1.1.
+- The rate of release 1.2's first candidate (``release-1.2``) was not measured by the group ends.
