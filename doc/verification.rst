@@ -562,41 +562,42 @@ Figures
 -------
 
 The whole sign-off runs ``release-1.1`` (``make signoff`` on a clean clone of commit ``f43ce41``),
-``release-1.2`` (the same on ``c87cd60``, RTL of ``3ba3a73``) and ``release-1.2b`` (the same on
-``45d6712``) gave these bench figures. The rate figures were goals in those runs (at least the
-ideal block's rate) and are no longer. The group ends, which replaced them as goals, came later from
-bench run ``+test=quad64`` of commit ``c742950`` on the RTL of release 1.1 and on that of
-``45d6712``, not from the sign-off runs, and the RTL of ``release-1.2`` was not run with it.
-Coverage and mutants of the release 1.2 runs come from scratch copies without ``+test=tri_stall``
-(see Mutants), since the runs' own checks stop at that run: of ``a9b7fba`` for ``release-1.2``, and
-of ``1e00450``, whose ring bench has ``late_ring``, for ``release-1.2b``. The locked bench alone
-caught 24 of 30 and 19 of 20 on both.
+``release-1.2`` (the same on ``c87cd60``, RTL of ``3ba3a73``), ``release-1.2b`` (the same on
+``45d6712``) and ``release-1.2d`` (the same on ``b6c800f``, the sources of ``45d6712`` with the bench
+at the new slot rule) gave these bench figures. The rate figures were goals up to run
+``release-1.2b`` (at least the ideal block's rate) and are no longer. The group ends, which replaced
+them as goals, come from run ``release-1.2d``; for release 1.1 and ``release-1.2b`` they come from
+bench run ``+test=quad64`` of commit ``c742950`` on those RTLs, and the RTL of ``release-1.2`` was not
+run with it. Coverage and mutants of runs ``release-1.2`` and ``release-1.2b`` come from scratch copies
+without ``+test=tri_stall`` (see Mutants), since the runs' own checks stopped at that run: of
+``a9b7fba`` and of ``1e00450``. The bench of that time alone caught 24 of 30 and 19 of 20 on both. In
+run ``release-1.2d`` the main bench alone caught 26 of 30 and 20 of 20.
 
-=========================== ========= ============ ============ ============
-Figure                      Goal      release-1.1  release-1.2  release-1.2b
-=========================== ========= ============ ============ ============
-quad64_cycles               <= 8,400  8,295        8,295        8,295
-first_point_latency         <= 30     28           28           28
-spread of the latency       0         0            0            0
-point_rate                  >= 4.0    4.000        4.000        4.000
-small_quad_rate_x1000                 802          929          929
-small_tri_rate_x1000                  611          857          857
-small_quad3_rate_x1000                963          958          958
-small_tri3_rate_x1000                 927          925          925
-one_word_inner_rate_x1000             869          882          882
-small_quad_end_cycles       <= 551    638          not run      551
-small_tri_end_cycles        <= 935    1,229        not run      935
-small_quad3_end_cycles      <= 2,091  2,389        not run      2,087
-small_tri3_end_cycles       <= 2,939  3,221        not run      2,919
-one_word_inner_end_cycles   <= 3,338  3,628        not run      3,319
-factor_buffer_patches_max             3 (1 in the  3 (1 in the  3 (1 in the
-                                      workload     workload     workload
-                                      run)         run)         run)
-lines and branches covered  90%       100% and     100% and     100% and
-                                      99.8%        99.8%        99.8%
-mutants caught              26 of 30  26 of 30     25 of 30     26 of 30
-control mutants caught      14 of 20  20 of 20     20 of 20     20 of 20
-=========================== ========= ============ ============ ============
+=========================== ========= ============ ============ ============ ============
+Figure                      Goal      release-1.1  release-1.2  release-1.2b release-1.2d
+=========================== ========= ============ ============ ============ ============
+quad64_cycles               <= 8,400  8,295        8,295        8,295        8,295
+first_point_latency         <= 30     28           28           28           28
+spread of the latency       0         0            0            0            0
+point_rate                  >= 4.0    4.000        4.000        4.000        4.000
+small_quad_rate_x1000                 802          929          929          929
+small_tri_rate_x1000                  611          857          857          857
+small_quad3_rate_x1000                963          958          958          958
+small_tri3_rate_x1000                 927          925          925          925
+one_word_inner_rate_x1000             869          882          882          882
+small_quad_end_cycles       <= 551    638          not run      551          551
+small_tri_end_cycles        <= 935    1,229        not run      935          935
+small_quad3_end_cycles      <= 2,091  2,389        not run      2,087        2,087
+small_tri3_end_cycles       <= 2,939  3,221        not run      2,919        2,919
+one_word_inner_end_cycles   <= 3,338  3,628        not run      3,319        3,319
+factor_buffer_patches_max             3 (1 in the  3 (1 in the  3 (1 in the  3 (1 in the
+                                      workload     workload     workload     workload
+                                      run)         run)         run)         run)
+lines and branches covered  90%       100% and     100% and     100% and     100% and
+                                      99.8%        99.8%        99.8%        99.8%
+mutants caught              26 of 30  26 of 30     25 of 30     26 of 30     26 of 30
+control mutants caught      14 of 20  20 of 20     20 of 20     20 of 20     20 of 20
+=========================== ========= ============ ============ ============ ============
 
 Four-state check
 ----------------
@@ -654,7 +655,8 @@ word-allocated ring buffer the bench of release 1.1 failed ``+test=tri_stall`` o
 the synthesized and the final netlist of that run, and the pending row of ``gatesim`` was removed.
 The bench of commit ``737f945``, whose slot-wait phase walks single-point centres, passed 24 of 24
 on the same two netlists (``signoff run signoff/tessellator.toml --only bench,gatesim,goals,placement
--j 6`` in a clone of ``7eafd4c`` on that run's database, 3 min 13 s for ``gatesim``).
+-j 6`` in a clone of ``7eafd4c`` on that run's database, 3 min 13 s for ``gatesim``). Run ``release-1.2d``, the
+``make signoff`` of release 1.2, passed 24 of 24.
 
 Mutants
 -------

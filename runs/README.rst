@@ -17,8 +17,10 @@ droute-6, and place-8 on is the one ``make signoff`` on a clean clone of f43ce41
 on belong to release 1.2 (``release-1.2.rst``): repro-1.1 is the ``make signoff`` on a clean clone of
 9f765ab (release 1.1's flow and RTL), place-9a to place-9 are the placements of the new RTL ("working"
 marks uncommitted RTL with the fixes of the rows above it), cts-9 to release-1.2 are the
-``make signoff`` on a clean clone of c87cd60, and place-10 on is the ``make signoff`` on a clean clone
-of 45d6712, whose holding registers load by enable.
+``make signoff`` on a clean clone of c87cd60, and place-10 to release-1.2b are the ``make signoff`` on a clean
+clone of 45d6712, whose holding registers load by enable. release-1.2c and release-1.2d are the
+``make signoff`` runs on clean clones of 7eafd4c and b6c800f, whose stages repeated place-10 to eco-10
+byte for byte, and the release runs on their databases.
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -177,6 +179,18 @@ release-1.2b 45d6712  sign-off     +16.2     0         +6.7      0 at       see 
 release-1.2b 1e00450  release      +16.2     0         +6.7      0 at       see    11,098
                       sign-off,                                  global     record
                       FAIL                                       route
+release-1.2c 7eafd4c  sign-off     +16.2     0         +6.7      0 at       see    11,098
+                      of the                                     global     record
+                      final GDS,                                 route
+                      FAIL
+                      (rebuilt)
+release-1.2c b6c800f  release      +16.2     0         +6.7      0 at       see    11,098
+                      sign-off,                                  global     record
+                      PASS                                       route
+release-1.2d b6c800f  sign-off     +16.2     0         +6.7      0 at       see    11,098
+                      of the                                     global     record
+                      final GDS,                                 route
+                      PASS
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records
@@ -199,10 +213,10 @@ Records
   bench figures, and the goals moved from the groups' rates to their ends, with the ends of release
   1.1 and of the candidate.
 - ``release-1.2.rst``: the reproduction of release 1.1 and the clock-tree stage that did not repeat,
-  the timing of the new RTL at placement, the two ``make signoff`` runs of the candidate on a clean
-  clone and their release runs, the clock slew trials, and coverage and mutants measured beside
-  sign-off. ``release-1.2/`` holds the runs' last lines and the layout picture of run
-  ``release-1.2b``.
+  the timing of the new RTL at placement, the four ``make signoff`` runs of the candidate on a clean
+  clone and their release runs, the clock slew trials, coverage and mutants measured beside
+  sign-off, the bench at the new slot rule and the rate goals over the stream. ``release-1.2/``
+  holds the runs' last lines and the layout picture of run ``release-1.2b``.
 - ``signoff.csv``: written by ``signoff run --record`` (``RECORD=1 make signoff``) in run
-  ``release-1.2b`` (``release-1.2`` and ``release-1.1`` before it); the sign-off check ``record``
-  compares later runs with it.
+  ``release-1.2c`` (``release-1.2b``, ``release-1.2`` and ``release-1.1`` before it); the sign-off
+  check ``record`` compares later runs with it.

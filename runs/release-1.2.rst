@@ -537,53 +537,80 @@ again by the new generator. It took 16 min 27 s, beside the first half hour of t
 ``rebuilt`` found the committed views equal to the run's, and ``record`` found every figure equal
 to ``runs/signoff.csv``. ``make check-handoff`` in the same clone passed 9 of 9 in 2 min 4 s.
 
+The fourth make signoff run
+---------------------------
+
+``make signoff NUM_CORES=14`` ran on a clean clone of commit ``b6c800f`` with an empty build folder
+and an empty HOME, run ``release-1.2d``. It took 1 h 11 min 14 s with a peak resident set of
+28,177,036 kB; the release run above and ``make check-handoff`` ran beside its first twenty minutes. It
+ran without ``RECORD=1``: a run that writes ``runs/signoff.csv`` leaves ``record`` not applicable, as
+run ``release-1.2c`` showed, and with the file of that run committed this one compares with it.
+Synthesis, placement, the clock tree and the final database are byte for byte those of runs
+``release-1.2b`` and ``release-1.2c``. Its last lines (``release-1.2/make-signoff-d.txt``)::
+
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS tessellator: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff: signoff run exited 0
+    signoff: running macro-power
+    signoff: macro-power passed
+    10 passed, 0 failed
+
+Every check passed, among them ``lock``, ``rebuilt`` (the views of commit ``b6c800f``), ``record``
+(all 31 figures equal to ``runs/signoff.csv``), ``bench``, ``gatesim`` (24 of 24), ``coverage``,
+``mutants`` (26 of 30 and 20 of 20 by the main bench alone) and the eleven goals, and so did the
+project's own checks, 10 of 10 with the sign-off run. No release so far had passed from the one
+command. The figures equal those of run ``release-1.2b``: setup +16.2 ps at SS, hold +6.7 ps at FF,
+75,147 placed cells, 11,098 um2 of cells, 32.0 mW on the sustained workload, and the group ends 551,
+935, 2,087, 2,919 and 3,319 edges.
+
 Before and after
 ----------------
 
 Release 1.1 is run ``release-1.1`` (``runs/release-1.1.rst``), release 1.2's candidates are runs
-``release-1.2`` and ``release-1.2b``; sign-off's figures unless named otherwise. The clock gates are
+``release-1.2`` and ``release-1.2b``, and release 1.2 is run ``release-1.2d``; sign-off's figures
+unless named otherwise. The clock gates are
 counted at placement.
 
-=============================== ================ ================ ================
-Figure                          release-1.1      release-1.2      release-1.2b
-=============================== ================ ================ ================
-``small_quad_rate_x1000``       802              929              929
-``small_tri_rate_x1000``        611              857              857
-``small_quad3_rate_x1000``      963              958              958
-``small_tri3_rate_x1000``       927              925              925
-``one_word_inner_rate_x1000``   869              882              882
-quad-64 cycles                  8,295            8,295            8,295
-first point latency             28, no spread    28, no spread    28, no spread
-patches in the factor buffer    3 (1 workload)   3 (1 workload)   3 (1 workload)
-setup WNS, SS func              +15.2 ps         +6.9 ps          +16.2 ps
-hold WNS, FF                    +3.2 ps          +7.2 ps          +6.7 ps
-hold WNS, TT                    +11.7 ps         +14.6 ps         +16.0 ps
-hold WNS, SS                    +21.7 ps         +21.6 ps         +27.9 ps
-port-register skew              40.4 ps          29.7 ps          29.9 ps
-clock slew, TT (limit 60)       met              77.6 ps, missed  48.5 ps
-setup at placement              +34.0 ps         -2.76 ps         +5.60 ps
-hold buffers                    2,727 (log)      4,650            4,419
-cells at synthesis              68,114           68,078           68,447
-placed cells                    74,379           74,969           75,147
-logic cells                     63,435           63,438           63,792
-flops                           12,659           12,704           12,704
-clock gates                     252              250              248
-cell area                       11,041 um2       11,080 um2       11,098 um2
-wire                            373,930 um       379,041 um       376,987 um
-power, sustained workload       31.2 mW          31.2 mW          32.0 mW
-clock network power             4.6 mW           4.6 mW           5.0 mW
-IR drop                         0.91% (6.4 mV)   0.93% (6.5 mV)   0.94% (6.6 mV)
-SLVT share                      4.67%            4.91%            4.36%
-scan flops                      12,655           12,700           12,700
-mutants (sign-off)              26 of 30         not measured     not measured
-ECO                             nothing to mend  nothing to mend  nothing to mend
-=============================== ================ ================ ================
+=============================== ================ ================ ================ ================
+Figure                          release-1.1      release-1.2      release-1.2b     release-1.2d
+=============================== ================ ================ ================ ================
+``small_quad_rate_x1000``       802              929              929              929
+``small_tri_rate_x1000``        611              857              857              857
+``small_quad3_rate_x1000``      963              958              958              958
+``small_tri3_rate_x1000``       927              925              925              925
+``one_word_inner_rate_x1000``   869              882              882              882
+quad-64 cycles                  8,295            8,295            8,295            8,295
+first point latency             28, no spread    28, no spread    28, no spread    28, no spread
+patches in the factor buffer    3 (1 workload)   3 (1 workload)   3 (1 workload)   3 (1 workload)
+setup WNS, SS func              +15.2 ps         +6.9 ps          +16.2 ps         +16.2 ps
+hold WNS, FF                    +3.2 ps          +7.2 ps          +6.7 ps          +6.7 ps
+hold WNS, TT                    +11.7 ps         +14.6 ps         +16.0 ps         +16.0 ps
+hold WNS, SS                    +21.7 ps         +21.6 ps         +27.9 ps         +27.9 ps
+port-register skew              40.4 ps          29.7 ps          29.9 ps          29.9 ps
+clock slew, TT (limit 60)       met              77.6 ps, missed  48.5 ps          48.5 ps
+setup at placement              +34.0 ps         -2.76 ps         +5.60 ps         +5.60 ps
+hold buffers                    2,727 (log)      4,650            4,419            4,419
+cells at synthesis              68,114           68,078           68,447           68,447
+placed cells                    74,379           74,969           75,147           75,147
+logic cells                     63,435           63,438           63,792           63,792
+flops                           12,659           12,704           12,704           12,704
+clock gates                     252              250              248              248
+cell area                       11,041 um2       11,080 um2       11,098 um2       11,098 um2
+wire                            373,930 um       379,041 um       376,987 um       376,987 um
+power, sustained workload       31.2 mW          31.2 mW          32.0 mW          32.0 mW
+clock network power             4.6 mW           4.6 mW           5.0 mW           5.0 mW
+IR drop                         0.91% (6.4 mV)   0.93% (6.5 mV)   0.94% (6.6 mV)   0.94% (6.6 mV)
+SLVT share                      4.67%            4.91%            4.36%            4.36%
+scan flops                      12,655           12,700           12,700           12,700
+mutants (sign-off)              26 of 30         not measured     not measured     26 of 30
+ECO                             nothing to mend  nothing to mend  nothing to mend  nothing to mend
+=============================== ================ ================ ================ ================
 
 The rates at factor 3 fell by 5 and 2 thousandths: the block now accepts a group's first patch
-earlier, behind more triangles of the group ahead (``rate-attempts.rst``). Setup at SS has 8.3 ps
+earlier, behind more triangles of the group ahead (``rate-attempts.rst``). Setup atSS has 8.3 ps
 less margin in run ``release-1.2``, where its worst path runs from a factor-buffer macro into ring
 setup's span sums. In run ``release-1.2b`` the holding registers load by enable, which costs 369 cells
-at synthesis and 0.8 mW of power (0.46 mW of it in the clock network and 0.34 mW in the flops,
+at synthesis and 0.8 mW of power (0.46 mW of it in the clock network and 0.34 mW inthe flops,
 since no gate stops the clock to the 278 holding flops any longer), and the worst setup path comes
 from a patch input port.
 
