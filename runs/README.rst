@@ -191,6 +191,9 @@ release-1.2d b6c800f  sign-off     +16.2     0         +6.7      0 at       see 
                       of the                                     global     record
                       final GDS,                                 route
                       PASS
+release-1.2d 8357c78  release      +16.2     0         +6.7      0 at       see    11,098
+                      sign-off,                                  global     record
+                      PASS                                       route
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records

@@ -563,6 +563,28 @@ command. The figures equal those of run ``release-1.2b``: setup +16.2 ps at SS, 
 75,147 placed cells, 11,098 um2 of cells, 32.0 mW on the sustained workload, and the group ends 551,
 935, 2,087, 2,919 and 3,319 edges.
 
+Release run
+-----------
+
+``signoff run signoff/tessellator.toml --release -j 8`` ran in the clone of run ``release-1.2d``,
+moved to commit ``8357c78`` (the records of that run), on that run's database. It took 12 min 35 s
+(``release-1.2/release-d.txt``)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 222 s
+    PASS  gatesim      24 of 24 items passed, 616 s
+    PASS  mutants      2 of 2 items passed, 746 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       33 of 33 items passed, 0 s
+    SIGNOFF PASS tessellator: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Commit ``8357c78`` is release 1.2, tag ``release-1.2``; no view and no figure of
+``runs/signoff.csv`` changed. ``make check-handoff`` beside it passed 9 of 9 in 1 min 56 s, with setup
++16.3 ps and hold +27.9 ps read back at SS in func and hold +6.7 ps at FF. ``.ci/run`` on a clean
+clone of the same commit, with an empty HOME and build folder, passed 8 of 8 in 7 min 51 s
+(``release-1.2/ci-d.txt``).
+
 Before and after
 ----------------
 

@@ -8,12 +8,12 @@ every patch shows its first point 27 cycles after its accept. Points and triangl
 valid/ready streams to domain-shader launch. Seven SRAM macros hold the factors, the rings and the
 point indices.
 
-The block is **signed off** at release 1.2 (tag `release-1.2`, run `release-1.2d`): one
-`make signoff` on a clean clone gave SIGNOFF PASS with 30 checks passed, and the release run on its
-database is recorded in `runs/release-1.2.rst`. Release 1.2 raises the
-triangle rate of small patches at factor 2 from 0.802 to 0.929 for quads and from 0.611 to 0.857 for
-tris, and ends every group of small patches in the rate test no later than an ideal block. Release
-1.1 (commit 36734c1, tag `release-1.1`) was signed off before it. See [Release](#release) and
+The block is **signed off** at release 1.2 (commit 8357c78, tag `release-1.2`, run
+`release-1.2d`): one `make signoff` on a clean clone gave SIGNOFF PASS with 30 checks passed, and
+`signoff run --release` on its database gave SIGNOFF PASS with 30 checks passed and none open.
+Release 1.2 raises the triangle rate of small patches at factor 2 from 0.802 to 0.929 for quads and
+from 0.611 to 0.857 for tris, and ends every group of small patches in the rate test no later than an
+ideal block. Release 1.1 (commit 36734c1, tag `release-1.1`) was signed off before it. See [Release](#release) and
 [Status](#status).
 
 ![layout by unit](runs/release-1.2/layout.png)
@@ -71,12 +71,12 @@ record's before-and-after table and in `runs/release-1.1.rst`.
 
 ## Release
 
-**Release 1.2** is tag `release-1.2`: the sources, views and `runs/signoff.csv` of
+**Release 1.2** is commit 8357c78, tag `release-1.2`: the sources, views and `runs/signoff.csv` of
 commit b6c800f with the records of its runs. One `make signoff NUM_CORES=14` on a clean clone of
 b6c800f with an empty build folder and an empty HOME built the database and gave **SIGNOFF PASS**
 with 30 checks passed, among them `rebuilt`, `record` and the goals (run `release-1.2d`, 1 h 11 min).
-`signoff run signoff/tessellator.toml --release` on that database is recorded in
-`runs/release-1.2.rst`, Release run.
+`signoff run signoff/tessellator.toml --release` on that database, in a clone of 8357c78, gave
+**SIGNOFF PASS**, 30 checks passed and none open (`runs/release-1.2/release-d.txt`).
 The earlier runs of the candidate are in `runs/release-1.2.rst`: `release-1.2` missed the
 clock slew, `release-1.2b` stopped on the bench of release 1.1's slot rule and on the per-group
 rate goals, and `release-1.2c` failed only `rebuilt`, on the order of lines in the hand-off SDC.
@@ -85,7 +85,7 @@ To build release 1.2 from its tag:
 
     git clone <this repository> tessellator-1.2
     cd tessellator-1.2
-    git checkout release-1.2
+    git checkout release-1.2        # or: git checkout 8357c78
     make signoff NUM_CORES=14
 
 with an empty `build/` (or `build/` a link to an empty folder of your own). It took 1 h 11 min on 15
@@ -115,7 +115,7 @@ every target; its views differ from the committed ones. Commit c87cd60 sorts by 
 from run to run, which commit b6c800f mended for release 1.2.
 
 `make handoff` builds the views from the final database, and `make check-handoff` reads them back
-(9 of 9 checks passed on the database of runs `release-1.2c` and `release-1.2d`, in 2 min 4 s).
+(9 of 9 checks passed on the database of run `release-1.2d`, in 1 min 56 s).
 
 | View | File | Checked by |
 |---|---|---|
