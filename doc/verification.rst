@@ -748,3 +748,73 @@ Mutants 2 (ring setup's ``ring_carry``), 8 (``setup_free``) and 106 (``setup_wat
 ``+test=point_stall``. The survivors are 0, 14, 17 and 21 of the tables above. The one branch not
 reached is the arm of ``rtl/tess_ring_buffer.sv`` line 95 that takes the written count when it is
 below the sent count.
+
+ECO 1 bench
+-----------
+
+In release 1.2 an accept reaches PATCHES two ``core_clk`` edges after it and the cull of that patch
+reaches CULLED three edges after it, so one snapshot can hold a culled patch in PATCHES and not yet
+in CULLED. ECO 1 counts the cull at the same edge as the accept. The bench of release 1.2 is locked,
+so the check of the change is kept as a patch, ``eco/eco1/tb.patch``, beside the RTL patch
+``eco/eco1/rtl.patch``. You apply both to a copy of the project and leave ``rtl/`` and ``tb/`` as
+they are:
+
+.. code-block:: sh
+
+   rsync -a --exclude .git --exclude build ./ COPY/
+   cd COPY
+   patch -p1 < eco/eco1/rtl.patch
+   patch -p1 < eco/eco1/tb.patch
+   signoff run signoff/tessellator.toml --only bench --out OUT -j 4
+
+The bench patch adds timed snapshots to ``+test=culls`` and changes no other run and no case file.
+Before the run plays the rest of its cases, it takes one snapshot at the accept of each of nine
+culled patches. The first seven factor culls (tris with a NaN, zero or negative value in a used slot)
+get offsets -3 to +3, and the first two patches with domain code 3 get +1 and +2. Culled patches
+that a check ties to the patch behind them are left in the normal flow. The patches ahead are
+drained first, so the culled patch is the only event near the copy.
+
+An offset is the copy edge less the accept edge, and the copy edge is the last ``core_clk`` edge
+whose counting the snapshot holds. The SNAP write completes at an ``apb_clk`` edge, and the request
+is raised at the next one. It then passes two ``core_clk`` flops, so the snapshot holds the counters
+as they stand after the second ``core_clk`` edge past that request edge. The bench picks a request
+edge at least 100 ps away from every ``core_clk`` edge, computes the copy edge from the two clocks,
+and offers the culled patch in the cycle before the accept that the offset calls for, with
+``patch_ready`` already high. It reads ports only, so the check runs unchanged on a netlist.
+
+Each snapshot is judged in two steps:
+
+* PATCHES must hold the accept exactly when the offset is +2 or more. This confirms the alignment.
+  With the copy edge predicted one edge early or one edge late, scratch copies of the bench failed
+  here, at offsets +1 and +2.
+* PATCHES minus CULLED must equal the number of accepted patches that are not culled.
+
+On the RTL of release 1.2, with only the bench patch applied to a copy of commit ``7b9cdc8``, run
+``+test=culls`` fails at the first snapshot that ECO 1 changes:
+
+.. code-block:: text
+
+   BENCH FAIL timed snapshot at offset +2 (patch 21, factor cull): PATCHES - CULLED read 17 (PATCHES 22, CULLED 5), expected 16 live patches
+
+The other eleven runs pass. With both patches applied, all twelve runs pass (``bench`` 16 of 16),
+and their simulation takes 3.1 s together against 3.2 s without the bench patch. The culls run grows
+from 13,136 to 15,299 cycles. Because of the drains it judges the walker bound on 35 patches
+instead of 31. The snapshots read:
+
+====== ========================= ==================== ==================== ===============
+Offset Patch                     Release 1.2          ECO 1                Live patches
+====== ========================= ==================== ==================== ===============
+-3     15, factor cull           PATCHES 15, CULLED 0 PATCHES 15, CULLED 0 15
+-2     16, factor cull           16, 1                16, 1                15
+-1     17, factor cull           17, 2                17, 2                15
+0      18, factor cull           18, 3                18, 3                15
++1     19, factor cull           19, 4                19, 4                15
++2     21, factor cull           22, 5 (fails)        22, 6                16
++3     22, factor cull           23, 7                23, 7                16
++1     130, domain code 3        130, 96              130, 96              34
++2     131, domain code 3        132, 97 (fails)      132, 98              34
+====== ========================= ==================== ==================== ===============
+
+The run on release 1.2 stops at the first failure, so its rows after it come from a scratch copy
+that logs the mismatch and goes on. The gate-level, coverage and mutant checks were not run with the
+bench patch.
