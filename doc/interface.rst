@@ -193,10 +193,13 @@ Snapshot
 
 Snapshot against counting
     The core copies all four counters at one ``core_clk`` edge. An event reaches its counter some
-    edges after the edge at which it happens: a point transfer one edge later, an accept and a
-    triangle transfer two, and the cull of a patch three. An event closer to the copy than that is
-    counted in the next snapshot, so one snapshot can hold a culled patch in PATCHES but not yet in
-    CULLED.
+    edges after the edge at which it happens: a point transfer one edge later, and an accept, the
+    cull of that patch and a triangle transfer two. An event closer to the copy than that is counted
+    in the next snapshot. The accept and the cull of a culled patch reach PATCHES and CULLED at the
+    same edge, so every snapshot holds a culled patch in both counters or in neither, and PATCHES
+    minus CULLED gives the live patches that the snapshot holds. Release 1.2 counted the cull one
+    edge after the accept, so one of its snapshots could hold a culled patch in PATCHES but not yet
+    in CULLED.
 
 Two control writes
     Successive APB accesses are at least two ``apb_clk`` cycles apart, far longer than the few

@@ -829,7 +829,8 @@ Control word to core        word held in ``apb_clk``, taken by the core on each 
 Core waiting for control    core flag set by reset and cleared by a taken toggle; while it reads 1
                             through a two-flop synchronizer, the APB side toggles every 4 cycles
 Counter snapshot            four-phase request and acknowledge, each through two flops; the core
-                            copies its counters into a held word, the APB side captures it
+                            copies its counters into a held word at one edge, the APB side
+                            captures it
 Core idle                   two-flop synchronizer
 Resets                      ``tess_reset_sync`` per domain
 =========================== ===================================================================
@@ -843,6 +844,11 @@ held in reset and never tears a capture in progress. The APB side repeats the to
 before the APB side sees it, or a toggle that arrives while the core is still in reset, would
 otherwise leave the core waiting for ever. While the core waits, the APB side abandons a snapshot in
 progress and answers counter reads at once with the values it holds.
+
+The core counts an accept two edges after it and, for a culled patch, the cull at the same edge, from
+the cull flag of the patch input (``patch_culled``), which is registered one edge after the accept. A
+snapshot therefore never holds a culled patch in PATCHES alone. Release 1.2 registered the cull flag
+once more in the register block and counted it one edge later.
 
 Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1, both clocks at 10 ns).
 Clock gates take ``scan_en | test_mode`` as their test enable, and every macro's chip enable is held
