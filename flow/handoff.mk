@@ -56,8 +56,10 @@ $(HANDOFF)/latency.rpt: $(BUILD)/reports/handoff_latency_slow.rpt $(BUILD)/repor
 	python3 scripts/handoff_reports.py latency $@ doc/specification.rst runs/signoff.csv $(filter %.rpt,$^)
 
 # Flop fanout after placement and after routing
+# An ECO keeps its start's placement and reads that start's placed database.
+PLACED_DB ?= $(BUILD)/3_place.odb
 $(STAMPS)/fanout: scripts/report_fanout.tcl
-$(BUILD)/reports/flop_fanout_placement.rpt: $(BUILD)/3_place.odb $(STAMPS)/fanout
+$(BUILD)/reports/flop_fanout_placement.rpt: $(PLACED_DB) $(STAMPS)/fanout
 	DB=$< STAGE=placement REPORT=$@ $(OPENROAD) scripts/report_fanout.tcl
 
 $(BUILD)/reports/flop_fanout_routing.rpt: $(BUILD)/6_final.odb $(STAMPS)/fanout

@@ -52,6 +52,8 @@ finish() {
 start function signoff run signoff/tessellator.toml --only lock,design,coverage,mutants \
   -j "$jobs" --out build/ci-function
 start model python3 model/selfcheck.py
+start eco1 bash -c "python3 scripts/eco_copy.py eco/eco1 build/tessellator_eco1/src && \
+  signoff run signoff/tessellator_eco1.toml --only lock,design,bench -j $jobs --out build/ci-eco1"
 start xcheck scripts/xcheck.sh
 start flow make ci-flow NUM_CORES="$threads"
 
@@ -65,8 +67,8 @@ start early signoff run signoff/tessellator.toml --early "$build/3_place.odb" -j
 start goals signoff run signoff/tessellator.toml --only bench,placement,goals -D odb="$build/3_place.odb" \
   -j "$jobs" --out build/ci-goals
 
-finish model xcheck fanout slvt early function goals
-for name in function goals; do
+finish model eco1 xcheck fanout slvt early function goals
+for name in function eco1 goals; do
   cat "$out/$name.log"
 done
 echo "ci: $(( $(date +%s) - started )) s in all"

@@ -16,7 +16,7 @@ case "$input" in
 esac
 cd "$(dirname "$0")/.."
 
-name=$(basename "$input")
+name=$(basename "$(dirname "$input")")_$(basename "$input")
 out=build/scanshift/${name%.*}
 mkdir -p "$out"
 for tool in openroad iverilog vvp python3 timeout; do

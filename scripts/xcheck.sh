@@ -15,7 +15,7 @@ cd "$(dirname "$0")/.."
 
 # run the bench on the gate-level netlist
 if [ -n "$input" ]; then
-  name=$(basename "$input")
+  name=$(basename "$(dirname "$input")")_$(basename "$input")
   out=build/xcheck-netlist/${name%.*}
   mkdir -p "$out"
   for tool in iverilog vvp timeout; do
@@ -103,12 +103,18 @@ if [ -n "$input" ]; then
   exit
 fi
 
+# An ECO's patched copy gives its own design file, and its run its own folder
+design=${DESIGN_JSON:-design.json}
 out=build/xcheck
+if [ "$design" != design.json ]; then
+  out=build/xcheck-$(basename "$(dirname "$(dirname "$design")")")
+fi
 mkdir -p "$out"
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 # compile the RTL with the macro and clock-gate models
-files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+echo "xcheck: RTL of $design"
+files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 echo "xcheck: compiling the RTL in Icarus"
 iverilog -g2012 -o "$out/xcheck.vvp" -s tess_xcheck_tb tb/tess_xcheck_tb.sv $files tb/models/*.v \
   "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/compile.log" 2>&1 || {
