@@ -192,14 +192,20 @@ Snapshot
     completes at once with the old copy.
 
 Snapshot against counting
-    The core copies all four counters at one ``core_clk`` edge. An event reaches its counter some
-    edges after the edge at which it happens: a point transfer one edge later, and an accept, the
-    cull of that patch and a triangle transfer two. An event closer to the copy than that is counted
-    in the next snapshot. The accept and the cull of a culled patch reach PATCHES and CULLED at the
-    same edge, so every snapshot holds a culled patch in both counters or in neither, and PATCHES
-    minus CULLED gives the live patches that the snapshot holds. Release 1.2 counted the cull one
-    edge after the accept, so one of its snapshots could hold a culled patch in PATCHES but not yet
-    in CULLED.
+    The core loads all four counters into its held word at one ``core_clk`` edge, the load edge, as
+    they stood after the edge before it. The load edge is the third ``core_clk`` edge after the SNAP
+    request reaches the core (two synchronizer flops, then the load), so in hardware it can fall one
+    edge later. An event is counted some edges after the edge at which it happens: a point transfer
+    at the next edge, and an accept, the cull of that patch and a triangle transfer at the second.
+    A snapshot therefore holds a point transfer made at least two edges before the load edge, and an
+    accept, a cull or a triangle transfer made at least three edges before it. Later events go into
+    the next snapshot.
+
+    The accept and the cull of a culled patch are counted at the same edge, so every snapshot holds a
+    culled patch in both counters or in neither. PATCHES minus CULLED, taken modulo 2^32 since both
+    counters wrap, is then the number of patches accepted and not culled that the snapshot holds.
+    Release 1.2 counted the cull one edge after the accept, so one of its snapshots could hold a
+    culled patch in PATCHES but not yet in CULLED.
 
 Two control writes
     Successive APB accesses are at least two ``apb_clk`` cycles apart, far longer than the few
@@ -240,8 +246,10 @@ Resets
 
 A core reset drops every patch in flight and holds ``patch_ready``, ``point_valid`` and ``tri_valid``
 low from the third ``core_clk`` edge after ``core_rst_n`` falls (two synchronizer flops, then the
-synchronous reset), and release takes effect at the third edge after it rises. It clears the four
-counters in the core, and STATUS.CORE_WAIT reads 1 until the core has taken the control word again.
+synchronous reset), and release takes effect at the third edge after it rises. A patch that transfers
+at that third edge, while ``patch_ready`` is still high, is dropped too and is counted in neither
+PATCHES nor CULLED. The reset clears the four counters in the core, and STATUS.CORE_WAIT reads 1
+until the core has taken the control word again.
 The data outputs of both streams keep their last value. An APB reset holds ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` low from the third ``apb_clk`` edge in the same way and returns
 CTRL and the counter copies to their reset values. Each reset is synchronized to its own clock on

@@ -845,10 +845,10 @@ before the APB side sees it, or a toggle that arrives while the core is still in
 otherwise leave the core waiting for ever. While the core waits, the APB side abandons a snapshot in
 progress and answers counter reads at once with the values it holds.
 
-The core counts an accept two edges after it and, for a culled patch, the cull at the same edge, from
-the cull flag of the patch input (``patch_culled``), which is registered one edge after the accept. A
-snapshot therefore never holds a culled patch in PATCHES alone. Release 1.2 registered the cull flag
-once more in the register block and counted it one edge later.
+The counters count registered events. The accept is registered twice (``patch_accepted`` in the patch
+input, then a flop in the core's register block), and the cull once, in ``patch_culled``, which the
+patch input sets one edge after the accept, so both reach their counters at the same edge (see *Tessellator
+slice interface*, Snapshot against counting).
 
 Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1, both clocks at 10 ns).
 Clock gates take ``scan_en | test_mode`` as their test enable, and every macro's chip enable is held

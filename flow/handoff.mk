@@ -7,7 +7,7 @@ HANDOFF_VIEWS = tessellator.gds tessellator.lef tessellator.v tessellator_pg.v \
 	tessellator_slow.spef tessellator_fast.spef tessellator_slow.lib tessellator_fast.lib \
 	tessellator_func.sdc tessellator_shift.sdc latency.rpt fanout.rpt
 
-.PHONY: handoff check-handoff views integration-tables
+.PHONY: handoff check-handoff check-handoff-views views integration-tables
 
 handoff: $(HANDOFF)/manifest.txt
 
@@ -75,8 +75,10 @@ $(STAMPS)/manifest: scripts/handoff_manifest.py
 $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(BUILD)/6_final.odb $(STAMPS)/manifest
 	python3 scripts/handoff_manifest.py write $(HANDOFF) $(BUILD)/6_final.odb $(DATABASE_COMMIT) $(HANDOFF_VIEWS)
 
-# Read every view back
-check-handoff: $(HANDOFF)/manifest.txt $(BUILD)/reports/handoff_model_slow.rpt $(BUILD)/reports/handoff_model_fast.rpt
+# Read every view back, of release 1.2 and of ECO 1
+check-handoff: check-handoff-views eco1-check-handoff
+
+check-handoff-views: $(HANDOFF)/manifest.txt $(BUILD)/reports/handoff_model_slow.rpt $(BUILD)/reports/handoff_model_fast.rpt
 	scripts/check_handoff.sh $(HANDOFF) 2>&1 | tee $(BUILD)/logs/check_handoff.log
 
 # Committed copies of the views that sign-off compares with a fresh build

@@ -7,7 +7,7 @@ ECO1_START ?= build/tessellator/6_final.odb
 ECO1_DESIGN = $(ECO1_BUILD)/src/design.json
 export ECO1_BUILD ECO1_START
 
-.PHONY: eco1 eco1-stages
+.PHONY: eco1 eco1-stages eco1-picture eco1-views eco1-check-handoff
 
 # Copy and patch the sources, then run the ECO's stages with its own build folder
 eco1: $(ECO1_START) $(dir $(ECO1_START))3_place.odb
@@ -33,3 +33,19 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco1
 	ECO_START=$(ECO1_START) openroad -python -no_init -threads $(THREADS) eco/eco1/eco.py splice 2>&1 \
 		| tee $(BUILD)/logs/5_eco_splice.log
 	$(OPENROAD) eco/eco1/timing.tcl 2>&1 | tee $(BUILD)/logs/5_eco_timing.log
+
+# Layout picture of the two nets before and after, for the run record
+ECO1_PICTURE ?= runs/release-1.3/eco1-nets.png
+eco1-picture: $(ECO1_BUILD)/6_final.odb
+	START=$(ECO1_START) DB=$(ECO1_BUILD)/6_final.odb CSV=$(ECO1_BUILD)/reports/eco1_nets.csv \
+		openroad -python -no_init eco/eco1/dump_nets.py
+	CSV=$(ECO1_BUILD)/reports/eco1_nets.csv IMAGE=$(ECO1_PICTURE) $(PYTHON_EXE) eco/eco1/picture.py
+
+# Committed views of release 1.3, and their read-back
+eco1-views: eco1
+	@mkdir -p views/eco1
+	cp $(addprefix $(ECO1_BUILD)/handoff/,$(COMMITTED_VIEWS)) views/eco1/
+
+eco1-check-handoff: eco1
+	$(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) DESIGN_JSON=$(ECO1_DESIGN) ROUTED=$(ECO1_BUILD)/5_eco.odb \
+		PLACED_DB=$(dir $(ECO1_START))3_place.odb check-handoff-views
