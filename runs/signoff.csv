@@ -30,3 +30,34 @@ tessellator,setup_slack_ns,0.016219
 tessellator,synth_cells,68447
 tessellator,timed_endpoints,52959
 tessellator,wire_length_um,376987
+tessellator_eco1,bench_factor_buffer_patches_max,1
+tessellator_eco1,bench_first_point_latency,28
+tessellator_eco1,bench_isoline_one_segment_cycles_d31,46
+tessellator_eco1,bench_isoline_one_segment_cycles_d64,99
+tessellator_eco1,bench_isoline_one_segment_cycles_d8,8
+tessellator_eco1,bench_one_word_inner_end_cycles,3319
+tessellator_eco1,bench_one_word_inner_rate_x1000,882
+tessellator_eco1,bench_point_rate,4
+tessellator_eco1,bench_quad64_cycles,8295
+tessellator_eco1,bench_small_quad3_end_cycles,2087
+tessellator_eco1,bench_small_quad3_rate_x1000,958
+tessellator_eco1,bench_small_quad_end_cycles,551
+tessellator_eco1,bench_small_quad_rate_x1000,929
+tessellator_eco1,bench_small_tri3_end_cycles,2919
+tessellator_eco1,bench_small_tri3_rate_x1000,925
+tessellator_eco1,bench_small_tri_end_cycles,935
+tessellator_eco1,bench_small_tri_rate_x1000,857
+tessellator_eco1,cell_area_um2,11097.9
+tessellator_eco1,core_area_um2,25594.5
+tessellator_eco1,die_area_um2,27084
+tessellator_eco1,excepted_endpoints,2506
+tessellator_eco1,exceptions,9
+tessellator_eco1,first_point_latency_spread,0
+tessellator_eco1,hold_slack_ns,0.006702
+tessellator_eco1,max_delays_ns,10.943
+tessellator_eco1,period_ns,0.943
+tessellator_eco1,power_mw,32.0026
+tessellator_eco1,setup_slack_ns,0.016219
+tessellator_eco1,synth_cells,68824
+tessellator_eco1,timed_endpoints,52959
+tessellator_eco1,wire_length_um,376982

@@ -1,0 +1,115 @@
+Release 1.3: ECO 1 on release 1.2
+==================================
+
+Release 1.2 counted an accept into PATCHES two ``core_clk`` edges after it and the cull of that patch
+into CULLED three edges after it, so one snapshot could hold a culled patch in PATCHES and not yet in
+CULLED. ECO 1 counts the cull at the same edge as the accept. It is an engineering change on release
+1.2's routed database: the RTL, bench, model and flow of release 1.2 stay as they are, and ``make
+eco1`` applies the RTL and bench patches of ``eco/eco1/`` to a copy, synthesizes the copy for
+equivalence, and changes the database. ``release-1.3/`` holds the tool's own lines of each run and the
+layout picture of the two rewired nets.
+
+The change
+----------
+
+Release 1.2 registers the cull flag twice, in ``patch_culled`` of the patch input (one edge after the
+accept) and again in ``culled_event`` of the core's register block, and the counter counts the
+second. The RTL patch counts ``patch_culled`` itself and drops ``culled_event``. In the netlist both
+are scan flops with only a QN output, so their output nets carry the inverted flags, and the counter's
+logic reads ``culled_event``'s net in that sense at four input pins (``_090357_/A``, ``_090441_/A``,
+``_090447_/A1`` and ``_090449_/A``). Moving those four pins to ``patch_culled``'s net makes the change.
+It needs no gate, since the two nets have the same sense, and no new flop. ``culled_event`` keeps its
+place and its D input and still drives the scan input of the next flop in its chain, so the chains
+and the scan flush are as before, and the flop no longer feeds the counter.
+
+The change is therefore metal-only, and its own targets follow from it:
+
+- ``cells_added``, ``cells_removed`` and ``cells_moved`` at most 0, since no cell is needed and the
+  spare cells stay unused;
+- ``nets_rerouted`` at most 2, the two nets whose pins change (``_001084_``, the QN net of
+  ``culled_event``, loses four loads, and ``_013044_``, that of ``patch_culled``, gains them).
+
+The ``[frozen]`` table of ``signoff/tessellator_eco1.toml`` keeps ports, pins, pin order, outline,
+placement, clock tree and base layers against ``build/tessellator/6_final.odb``, with no exception.
+
+ECO route
+---------
+
+The stage is ``eco/eco1/eco.py`` and two Tcl steps, run by ``make eco1``. The first route attempts
+are listed because they decide how the stage works.
+
+``eco1-a`` rewired the database in place and ran ``global_route -start_incremental`` and
+``-end_incremental`` around the change, then a plain ``detailed_route`` at 8 threads. The router
+ripped up and routed the whole block again: its first pass reported 1,294 markers at 80% after 11 min
+38 s and 24.4 GB, against 8,344 at 80% in the flow's own detailed route from scratch. The run was
+stopped. The earlier timing ECOs of release 1.1 met router markers the same way (row ``eco-route``).
+
+``eco1-b`` kept the route local. In a copy of the database the router sees only the two nets as
+signal nets: every other net is marked special without guides, and its wires within 15 um of the two
+nets' pins are obstructions (6,807 nets, 234,883 shapes). Run on the database copy in the same
+session, the router routed the two nets with no marker in 1 min but then crashed writing the access
+points back into the database (``odb::dbITerm::setAccessPoint``, signal 11).
+
+``eco1-c`` writes that copy as DEF and routes it in a fresh session, as ``eco/eco1/route.tcl``:
+global route found 2 nets, and detailed route left 18 markers after its first pass and none after the
+second, in 30 s. ``eco.py splice`` then copies the two wires into the rewired database, checks that
+each copy has exactly its route's shapes and that every shape lies inside the obstruction window, and
+checks that no cell was added, moved, changed or removed. ``eco/eco1/timing.tcl`` extracts the result
+and fails on any path through the two nets that misses. A second run of the stage into an empty
+folder wrote the same ``5_eco.odb`` byte for byte.
+
+The flow's final, stream and hand-off stages then run on ``5_eco.odb`` in ``build/tessellator_eco1``,
+so the ECO gets the same filler check, supply connection, netlists, GDS and views as the release.
+
+.. image:: release-1.3/eco1-nets.png
+
+The picture shows the cells near the change in light grey, the two flops in green and the four gates
+whose pins moved in olive. Hatched wires are release 1.2's (``culled_event``'s net in purple,
+``patch_culled``'s in orange) and solid wires are ECO 1's (``culled_event``'s net in blue, now a short
+scan link, and ``patch_culled``'s in red). The long vertical run of ``patch_culled``'s net to the
+exclusive-NOR near the top is the same before and after.
+
+Timing of the rewired paths
+---------------------------
+
+``eco/eco1/timing.tcl`` reports the paths through the two nets at both corners, with the
+extraction of the changed database. Run on release 1.2's database, it times the same two nets as
+they were wired there. The worst path of each kind:
+
+=================== ============= =============
+Through the nets    Release 1.2   ECO 1
+=================== ============= =============
+Setup, SS           +120.4 ps     +80.2 ps
+Hold, SS            +50.9 ps      +30.7 ps
+Setup, FF           +470.2 ps     +447.7 ps
+Hold, FF            +20.9 ps      +9.7 ps
+=================== ============= =============
+
+The counter's enable now comes from ``patch_culled`` one register earlier, so its setup and hold
+slack both fall, and both stay above the block's worst paths (+16.2 ps of setup at SS and +6.7 ps of
+hold at FF), which are elsewhere. Nothing needed repair.
+
+Before and after
+----------------
+
+ECO 1 on the database of run ``eco1-c`` (figures of ``signoff run signoff/tessellator_eco1.toml``,
+run ``eco1-d``), against release 1.2 (run ``release-1.2d``):
+
+====================== ============= =============
+Figure                 Release 1.2   ECO 1
+====================== ============= =============
+cells_added                          0
+cells_removed                        0
+cells_moved                          0
+cells_resized                        0
+nets_rerouted                        2
+Setup, SS              +16.219 ps    +16.219 ps
+Hold, FF               +6.702 ps     +6.702 ps
+Power                  32.0027 mW    32.0026 mW
+Placed cells           75,147        75,147
+Cells of files.synth   68,447        68,824
+Wire                   376,987 um    376,982 um
+====================== ============= =============
+
+``files.synth`` of ECO 1 is the patched RTL synthesized again, which the equivalence check compares
+with the changed netlist; the database keeps release 1.2's cells.
