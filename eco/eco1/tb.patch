@@ -46,7 +46,7 @@
        offering = 1'b0;
      end else if (!offering && next_patch < offer_limit && !hold_offers) begin
        if (gap_left > 0) begin
-@@ -1580,6 +1596,252 @@
+@@ -1580,6 +1596,253 @@
      play(patch_count);
    endtask
  
@@ -61,7 +61,8 @@
 +  // its second at the copy edge. POINTS then places the copy to the edge from both sides, and the
 +  // change under test does not touch how POINTS counts. The patch ahead of the target is accepted
 +  // at a planned edge, and the target is offered from then on, so it is taken as soon as
-+  // patch_ready allows and must land at the planned gap.
++  // patch_ready allows and must land at the planned gap. The SNAP write waits one apb_clk period,
++  // so that the first patch, taken 29 edges before the copy, can still be offered after the plan.
 +  task automatic snapshot_at_offset(input int first, input int target, input int offset,
 +                                    input int gap);
 +    longint request_ps;
@@ -188,8 +189,8 @@
 +    if (copy_points !== points_expected) begin
 +      fail({$sformatf("%s: POINTS read %0d, expected %0d from the beats taken before edge %0d ",
 +                      where, copy_points, points_expected, copy_edge),
-+            $sformatf("(one at that edge less one and one at it), so the copy is not at edge %0d",
-+                      copy_edge)});
++            $sformatf("(beats at edges %0d and %0d), so the copy is not at edge %0d", copy_edge - 1,
++                      copy_edge, copy_edge)});
 +    end
 +
 +    // Check the live count, then each counter against its two-edge delay
@@ -299,7 +300,7 @@
    task automatic run_ports();
      logic [31:0] status;
      int index;
-@@ -2638,7 +2900,8 @@
+@@ -2638,7 +2901,8 @@
      say("resets released");
  
      case (test_name)
