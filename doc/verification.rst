@@ -767,54 +767,140 @@ they are:
    patch -p1 < eco/eco1/tb.patch
    signoff run signoff/tessellator.toml --only bench --out OUT -j 4
 
-The bench patch adds timed snapshots to ``+test=culls`` and changes no other run and no case file.
-Before the run plays the rest of its cases, it takes one snapshot at the accept of each of nine
-culled patches. The first seven factor culls (tris with a NaN, zero or negative value in a used slot)
-get offsets -3 to +3, and the first two patches with domain code 3 get +1 and +2. Culled patches
-that a check ties to the patch behind them are left in the normal flow. The patches ahead are
-drained first, so the culled patch is the only event near the copy.
+The bench patch changes ``+test=culls`` only, and no case file. After the resets at its start, the
+run takes thirteen timed snapshots around culled patches, then applies two timed core resets, and
+then plays the rest of its cases. It reads ports only, so the check runs unchanged on a netlist.
 
-An offset is the copy edge less the accept edge, and the copy edge is the last ``core_clk`` edge
-whose counting the snapshot holds. The SNAP write completes at an ``apb_clk`` edge, and the request
-is raised at the next one. It then passes two ``core_clk`` flops, so the snapshot holds the counters
-as they stand after the second ``core_clk`` edge past that request edge. The bench picks a request
-edge at least 100 ps away from every ``core_clk`` edge, computes the copy edge from the two clocks,
-and offers the culled patch in the cycle before the accept that the offset calls for, with
-``patch_ready`` already high. It reads ports only, so the check runs unchanged on a netlist.
+Timed snapshots
+~~~~~~~~~~~~~~~
 
-Each snapshot is judged in two steps:
+An offset is the copy edge less the accept edge of the culled patch, and the copy edge is the last
+``core_clk`` edge whose counting the snapshot holds. The SNAP write completes at an ``apb_clk`` edge,
+and the request is raised at the next one. It then passes two ``core_clk`` flops, so the snapshot
+holds the counters as they stand after the second ``core_clk`` edge past that request edge. The
+bench picks a request edge at least 100 ps away from every ``core_clk`` edge and computes the copy
+edge from the two clocks. The SNAP write starts one ``apb_clk`` period after the bench has made its
+plan, because the first patch of a group must be accepted 29 edges before the copy edge.
 
-* PATCHES must hold the accept exactly when the offset is +2 or more. This confirms the alignment.
-  With the copy edge predicted one edge early or one edge late, scratch copies of the bench failed
-  here, at offsets +1 and +2.
-* PATCHES minus CULLED must equal the number of accepted patches that are not culled.
+Each snapshot uses a group of patches from the culls cases. The first patch is live and is
+accepted 29 edges before the copy edge, so that its first beat leaves the point port at the copy edge
+less one and its second beat at the copy edge. The culled target is accepted at the copy edge less
+the offset. Where a patch lies between the two, the one just ahead of the target is accepted at a
+planned edge, and the target is offered from then on, so it is taken as soon as ``patch_ready``
+allows. The patches ahead of a group are drained first.
 
-On the RTL of release 1.2, with only the bench patch applied to a copy of commit ``7b9cdc8``, run
-``+test=culls`` fails at the first snapshot that ECO 1 changes:
+============ ======= ================================================ =================
+Patches      Offset  Target                                           Gap to the target
+============ ======= ================================================ =================
+14, 15       -3      15, factor cull
+20, 21       -2      21, factor cull
+26, 27       -1      27, factor cull
+32, 33       0       33, factor cull
+44, 45       +1      45, factor cull
+50, 51       +2      51, factor cull
+56, 57       +3      57, factor cull
+62 to 64     +1      64, factor cull after the culled patch 63        3 edges
+68 to 70     +2      70, factor cull after the culled patch 69        3 edges
+128 to 130   +1      130, domain code 3 after the culled patch 129    3 edges
+167 to 169   +1      169, factor cull after the live patch 168        7 edges
+171 to 173   +2      173, factor cull after the live patch 172        7 edges
+174, 175     +2      175, domain code 3
+============ ======= ================================================ =================
+
+The gaps are the shortest that ``patch_ready`` gives there, because the target is offered from the
+accept of the patch ahead. Two culled patches are accepted three edges apart. After the live patches
+168 and 172, ``patch_ready`` rises one edge later than the five cycles that follow every live accept,
+so the gap is seven edges.
+
+Each snapshot is judged in this order, so that a counting fault is reported against the counters:
+
+#. Every planned accept lands at its edge, and the target lands at the gap above.
+#. POINTS must equal the points taken before the copy edge. POINTS counts a transfer one edge after
+   it, and a beat leaves the port at the copy edge less one and at the copy edge, so a copy one edge
+   early or one edge late gives another value. The run also fails if either beat is missing. ECO 1
+   does not change how POINTS counts, so this step confirms the alignment independently of the
+   counting under test.
+#. PATCHES minus CULLED must equal the live patches accepted at least two edges before the copy
+   edge.
+#. PATCHES and CULLED must each equal the accepts and the culls made at least two edges before the
+   copy edge.
+
+Timed core resets
+~~~~~~~~~~~~~~~~~
+
+The synchronized core reset acts at the second edge after the first edge that samples the pin low.
+The bench drops ``core_rst_n`` for one edge, sampled at the accept edge less one for the culled
+patch 176 and at the accept edge for the culled patch 180. The reset then acts one and two edges
+after the accept and lasts one edge, so the counters count again at the next edge. Because the pin is
+already low before patch 176 is accepted, the bench keeps that offer at the port while the pin is
+low, which it otherwise never does. Once ``patch_ready`` is back and STATUS.CORE_WAIT reads 0, a
+snapshot must read 0 in all four counters, since nothing has been accepted after the reset.
+
+Runs
+~~~~
+
+The scratch copies and their output folders are under ``/var/cache``. Copy ``eb2-patched`` has both
+patches applied, and ``eb2-rel12`` has only the bench patch on the RTL of release 1.2. Every other
+copy is ``eb2-patched`` with one fault injected:
+
+================= ======================================================== =========================
+Copy              Fault                                                    Step that fails
+================= ======================================================== =========================
+eb2-rel12         release 1.2, CULLED one edge after PATCHES               live count, offset +2
+eb2-early-cull    ``patch_culled`` combinational, CULLED one edge early    live count, offset +1
+eb2-late-accept   one more flop before PATCHES, PATCHES one edge late      live count, offset +2
+eb2-culled-only   PATCHES skips culled patches                             live count, offset -2
+eb2-both-late     one more flop before both counters                       each counter, offset +2
+eb2-copy-late     one more flop behind the request synchronizer            POINTS, offset -3
+eb2-predict-late  bench predicts the copy edge one edge late               POINTS, offset -3
+eb2-predict-early bench predicts the copy edge one edge early              POINTS, offset -3
+eb2-reset-accept  the accept event flop of PATCHES has no reset            reset 1 edge after 176
+eb2-reset-culled  the reset of CULLED loads a cull pending at that edge    reset 2 edges after 180
+================= ======================================================== =========================
+
+The ``+test=culls`` run of each copy (output folder ``eb2-out-NAME``) stops with:
 
 .. code-block:: text
 
-   BENCH FAIL timed snapshot at offset +2 (patch 21, factor cull): PATCHES - CULLED read 17 (PATCHES 22, CULLED 5), expected 16 live patches
+   eb2-rel12:         BENCH FAIL timed snapshot at offset +2 (patch 51, factor cull): PATCHES - CULLED read 22 (PATCHES 52, CULLED 30), expected 21 live patches at the copy edge 2104
+   eb2-early-cull:    BENCH FAIL timed snapshot at offset +1 (patch 45, factor cull): PATCHES - CULLED read 19 (PATCHES 45, CULLED 26), expected 20 live patches at the copy edge 1860
+   eb2-late-accept:   BENCH FAIL timed snapshot at offset +2 (patch 51, factor cull): PATCHES - CULLED read 20 (PATCHES 51, CULLED 31), expected 21 live patches at the copy edge 2104
+   eb2-culled-only:   BENCH FAIL timed snapshot at offset -2 (patch 21, factor cull): PATCHES - CULLED read 11 (PATCHES 16, CULLED 5), expected 16 live patches at the copy edge 1086
+   eb2-both-late:     BENCH FAIL timed snapshot at offset +2 (patch 51, factor cull): PATCHES 51 and CULLED 30 read at the copy edge 2104, expected 52 and 31 with every accept and cull counted two edges after the accept
+   eb2-copy-late:     BENCH FAIL timed snapshot at offset -3 (patch 15, factor cull): POINTS read 456, expected 454 from the beats taken before edge 832 (beats at edges 831 and 832), so the copy is not at edge 832
+   eb2-predict-late:  BENCH FAIL timed snapshot at offset -3 (patch 15, factor cull): POINTS read 450, expected 454 from the beats taken before edge 833 (beats at edges 832 and 833), so the copy is not at edge 833
+   eb2-predict-early: BENCH FAIL timed snapshot at offset -3 (patch 15, factor cull): POINTS read 456, expected 454 from the beats taken before edge 831 (beats at edges 830 and 831), so the copy is not at edge 831
+   eb2-reset-accept:  BENCH FAIL core reset 1 edge(s) after the accept of culled patch 176: counters read PATCHES 1 CULLED 0 POINTS 0 TRIS 0, expected 0 0 0 0
+   eb2-reset-culled:  BENCH FAIL core reset 2 edge(s) after the accept of culled patch 180: counters read PATCHES 0 CULLED 1 POINTS 0 TRIS 0, expected 0 0 0 0
 
-The other eleven runs pass. With both patches applied, all twelve runs pass (``bench`` 16 of 16),
-and their simulation takes 3.1 s together against 3.2 s without the bench patch. The culls run grows
-from 13,136 to 15,299 cycles. Because of the drains it judges the walker bound on 35 patches
-instead of 31. The snapshots read:
+In ``eb2-late-accept`` and ``eb2-culled-only`` the end-of-run snapshots of other runs fail as well.
+The other runs of the remaining copies pass. The first step was seen to fail while the gaps were
+set. With a gap of 10 edges for patch 169 the run stopped with ``patch 169 accepted at edge 14921,
+planned at 14924``. The beat check failed with the first patch placed by its last beat instead of its
+first, because patch 62 leaves one idle cycle between its second and third beats (``no point
+transfer at edge 2591 or 2592 to place the copy``).
 
-====== ========================= ==================== ==================== ===============
-Offset Patch                     Release 1.2          ECO 1                Live patches
-====== ========================= ==================== ==================== ===============
--3     15, factor cull           PATCHES 15, CULLED 0 PATCHES 15, CULLED 0 15
--2     16, factor cull           16, 1                16, 1                15
--1     17, factor cull           17, 2                17, 2                15
-0      18, factor cull           18, 3                18, 3                15
-+1     19, factor cull           19, 4                19, 4                15
-+2     21, factor cull           22, 5 (fails)        22, 6                16
-+3     22, factor cull           23, 7                23, 7                16
-+1     130, domain code 3        130, 96              130, 96              34
-+2     131, domain code 3        132, 97 (fails)      132, 98              34
-====== ========================= ==================== ==================== ===============
+With both patches applied (``eb2-out-patched``), all twelve runs pass (``bench`` 16 of 16 in 32 s
+with ``-j 4``, build included). Their simulation takes 3.1 s together. The culls run takes 16,933
+cycles, against 13,136 without the bench patch, and judges the walker bound on 46 patches instead of
+31. The snapshots read:
 
-The run on release 1.2 stops at the first failure, so its rows after it come from a scratch copy
-that logs the mismatch and goes on. The gate-level, coverage and mutant checks were not run with the
-bench patch.
+====== =================================== ======= ====== ===== ======
+Offset Target                              PATCHES CULLED Live  POINTS
+====== =================================== ======= ====== ===== ======
+-3     15, factor cull                     15      0      15    454
+-2     21, factor cull                     21      5      16    472
+-1     27, factor cull                     27      10     17    480
+0      33, factor cull                     33      15     18    485
++1     45, factor cull                     45      25     20    511
++2     51, factor cull                     52      31     21    524
++3     57, factor cull                     58      36     22    540
++1     64, after the culled patch 63       64      41     23    555
++2     70, after the culled patch 69       71      47     24    565
++1     130, domain code 3, after 129   130     96     34    730
++1     169, after the live patch 168       169     106    63    7343
++2     173, after the live patch 172       174     108    66    7384
++2     175, domain code 3                  176     109    67    7400
+====== =================================== ======= ====== ===== ======
+
+The gate-level, coverage and mutant checks were not run with the bench patch.
