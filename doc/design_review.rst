@@ -20,7 +20,13 @@ centre in the record of the ring before it. Rows R56 to R62 come from the review
 counts the bounds of a tri or quad in cycle 5 and lets a small patch be followed every six cycles,
 done the same way: R56 was found on the draft of that change by its writer, the others by a fresh
 reviewer. Rows R63 to R66 come from a review, done the same way with only the specification and
-the interface description, of the bench changes that followed the new slot rule.
+the interface description, of the bench changes that followed the new slot rule. Rows R67 to R75
+come from a review of ECO 1 (the consistent counter snapshot of release 1.3), done the same way with
+only the specification and the interface description beside the RTL and bench patches. It found no
+case in which the patched design holds a culled patch in one counter alone: a scratch bench that
+checked both counters after every ``core_clk`` edge and at every copy, over 24 runs with culls of
+every kind, core and APB resets, ``test_mode``, ENABLE writes and counters near 2^32, passed on the
+patched RTL and failed on release 1.2's.
 
 The last column names the test or run that covers each row, and its state. Bench runs are named by
 their ``+test=`` value (see *Tessellator slice verification*).
@@ -568,3 +574,79 @@ their ``+test=`` value (see *Tessellator slice verification*).
        to keep.
      - Open, listed as a weakness of the bench. Main bench ``+test=tri_stall`` prints the cycle
        (17 on the RTL).
+   * - R67
+     - The timed snapshots of ECO 1's bench checked PATCHES alone before the live-patch count and
+       blamed the copy edge for what was a counting fault: PATCHES one edge late, or a culled patch
+       counted in CULLED but not in PATCHES, failed with "so the copy is not at edge N".
+     - low
+     - Each timed snapshot checks the accepts, then the copy edge by POINTS, then PATCHES minus
+       CULLED, then each counter against the two-edge rule, so a counting fault names the counters.
+     - ECO 1's bench, ``+test=culls``, passes on the patched RTL. Fails on scratch copies with
+       PATCHES one edge late and with culled patches left out of PATCHES (``PATCHES - CULLED read 20
+       (PATCHES 51, CULLED 31), expected 21 live patches``), and with both counters one edge late.
+   * - R68
+     - The copy edge was bounded from one side only, so a copy one edge later than predicted would
+       have passed at offset +2 and missed release 1.2's fault without notice.
+     - low
+     - Each group of timed snapshots starts with a live patch whose beats leave the point port at the
+       copy edge and the edge before, and the copied POINTS must match exactly.
+     - ECO 1's bench, ``+test=culls``. Fails on an RTL copy one edge late and on the bench's predicted
+       copy edge moved one edge either way (``POINTS read 456, expected 454 ... so the copy is not at
+       edge 832``).
+   * - R69
+     - No snapshot fell between two culled patches accepted as fast as ``patch_ready`` allows, or
+       just after a live patch followed by a culled one.
+     - low
+     - Five timed snapshots more: three after two culled patches accepted three edges apart (one with
+       domain code 3), two after a live patch followed by a culled one, at offsets +1 and +2.
+     - ECO 1's bench, ``+test=culls``, 13 timed snapshots, passes on the patched RTL.
+   * - R70
+     - No bench run put a core reset one or two edges after the accept of a culled patch.
+     - low
+     - Two core resets in ``+test=culls`` act one edge after the accept of a culled patch and two
+       edges after another, and the snapshot after each must read all four counters as 0.
+     - ECO 1's bench, ``+test=culls``. Fails on a scratch copy whose accept flop ignores the reset and
+       on one whose CULLED loads a pending cull at the reset.
+   * - R71
+     - PATCHES minus CULLED gives the live patches only as a 32-bit difference, since both counters
+       wrap.
+     - low
+     - The interface says modulo 2^32.
+     - *Tessellator slice interface*, Snapshot against counting. The review's scratch runs with the
+       counters preset near 2^32 passed.
+   * - R72
+     - The interface left the snapshot's boundary ambiguous by one edge and did not say where the
+       load edge falls after the SNAP write.
+     - low
+     - The interface names the load edge (the third ``core_clk`` edge after the request reaches the
+       core) and which events a snapshot holds from it.
+     - *Tessellator slice interface*, Snapshot against counting. ECO 1's bench places every timed
+       snapshot by that rule and checks it by POINTS (R68).
+   * - R73
+     - A patch offered at the edge at which a core reset takes effect transfers at the port, since
+       ``patch_ready`` is still high before that edge, and is then dropped and counted in neither
+       counter. The counters stay consistent, but the requirements ask that no port accept a
+       transfer while the logic behind it is in reset. This is release 1.2's behaviour, not ECO 1's.
+     - low
+     - The interface says so (Resets). Taking ``patch_ready`` low one edge earlier, from the first
+       synchronizer stage, would remove the case, and is left for a later change.
+     - Open, listed in the README's status. The review's scratch bench saw 15 such drops in 100,000
+       cycles with random core resets.
+   * - R74
+     - ECO 1 moves the counter's enable from a local register to ``patch_culled`` in the patch input,
+       and takes a flop out of the count, so the scan chain, the equivalence and the timing of that
+       path need checking on the changed database.
+     - low
+     - The flop stays in its chain and keeps its place, so the chains are unchanged. The ECO stage
+       times every path through the two rewired nets and stops if one misses.
+     - ``make eco1`` (+80.2 ps setup at SS and +9.7 ps hold at FF through the two nets, run
+       ``eco1-c``); sign-off of ``tessellator_eco1`` (``equiv``, ``frozen``, ``electrical``, run
+       ``eco1-d``); the scan shift through every chain of the ECO's netlist in ``make signoff``.
+   * - R75
+     - The interface and the specification both told release 1.2's counting and both stated the
+       rule.
+     - low
+     - The rule and the history are in the interface only, and the specification says which flops
+       count.
+     - *Tessellator slice interface*, Snapshot against counting; *Tessellator slice specification*,
+       the paragraph after the crossings.
