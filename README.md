@@ -138,13 +138,15 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state reset check, `signoff run --only lock,design,coverage,mutants`, the flow through detailed placement with the floorplan, fanout and SLVT checks, then `signoff run --early` and `signoff run --only bench,placement,goals` on the placed database (the goals include the die area), with each check's start and end in `build/ci/times.txt` |
+| `make ci` | the test command: model self-check, four-state reset check, `signoff run --only lock,design,coverage,mutants`, `signoff run signoff/tessellator_eco1.toml --only lock,design,bench` on ECO 1's patched copy, the flow through detailed placement with the floorplan, fanout and SLVT checks, then `signoff run --early` and `signoff run --only bench,placement,goals` on the placed database (the goals include the die area), with each check's start and end in `build/ci/times.txt` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stage by stage, databases in `build/tessellator/` |
 | `make handoff` | the hand-off views in `build/tessellator/handoff/` with a manifest: GDS, abstract LEF, netlists with and without physical cells, SPEF and Liberty at SS and FF, SDC per mode, the latency and fanout reports |
-| `make check-handoff` | reads every view back: LEF and Liberty against the GDS pins, the timing models against flat timing, the SDC in a fresh timing session |
+| `make check-handoff` | reads every view back, of release 1.2 and of ECO 1: LEF and Liberty against the GDS pins, the timing models against flat timing, the SDC in a fresh timing session |
 | `make views` | copies the LEF, Liberty and SDC into `views/`, which sign-off compares with a fresh build |
 | `make eco` | the timing ECO on the routed database: threshold swaps that keep every wire, and new cells routed in place only with `ECO_ROUTE=1` |
-| `make signoff` | the flow to GDS with the ECO and the hand-off views, then `signoff run signoff/tessellator.toml` with every group beside the project's own checks (`scripts/signoff.sh`); `RECORD=1` renews `runs/signoff.csv` |
+| `make eco1` | ECO 1 on release 1.2's final database: patches a copy of the RTL and bench with `eco/eco1/*.patch` into `build/tessellator_eco1/src`, synthesizes it for equivalence, rewires the database and routes the two changed nets, then runs the final, stream and hand-off stages in `build/tessellator_eco1/` |
+| `make eco1-views`, `make eco1-picture` | copies ECO 1's LEF, Liberty and SDC into `views/eco1/`; draws the two rewired nets before and after into `runs/release-1.3/eco1-nets.png` |
+| `make signoff` | the flow to GDS with the timing ECO and the hand-off views, ECO 1 on that database, then `signoff run signoff/tessellator.toml` and `signoff run signoff/tessellator_eco1.toml`, each with every group beside the project's own checks on its own database (`scripts/signoff.sh`); `RECORD=1` renews `runs/signoff.csv` |
 | `make check-scan`, `make check-xcheck-netlist` | the scan shift through every chain and the four-state reset run, on the final netlist |
 | `python3 model/gen_cases.py` | regenerates the bench's expected streams from the model |
 
