@@ -20,7 +20,11 @@ marks uncommitted RTL with the fixes of the rows above it), cts-9 to release-1.2
 ``make signoff`` on a clean clone of c87cd60, and place-10 to release-1.2b are the ``make signoff`` on a clean
 clone of 45d6712, whose holding registers load by enable. release-1.2c and release-1.2d are the
 ``make signoff`` runs on clean clones of 7eafd4c and b6c800f, whose stages repeated place-10 to eco-10
-byte for byte, and the release runs on their databases.
+byte for byte, and the release runs on their databases. Runs from eco1-a on belong to release 1.3 (``release-1.3.rst``):
+eco1-a to eco1-c are the route attempts of ECO 1 on release 1.2's final database, eco1-d and eco1-e
+the sign-off runs of the ECO's configuration on eco1-c's database (the second with ``--record``), and
+release-1.3 the ``make signoff`` on a clean clone of 79ea3c8 that signs off both configurations, with
+the release runs on its databases. "working" marks the ECO scripts before their commit.
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -194,6 +198,24 @@ release-1.2d b6c800f  sign-off     +16.2     0         +6.7      0 at       see 
 release-1.2d 8357c78  release      +16.2     0         +6.7      0 at       see    11,098
                       sign-off,                                  global     record
                       PASS                                       route
+eco1-a       working  ECO 1 route  not run   not run   not run   not run    1,294  stopped
+                      in place                                              at 80%
+eco1-b       working  ECO 1 route  not run   not run   not run   not run    0      crashed
+                      alone, same                                                  writing
+                      session                                                      access
+                                                                                   points
+eco1-c       694a7d9  ECO 1 route  +16.3     0         +6.7      not run    0      11,098
+                      alone, from
+                      DEF
+eco1-d       d1ef212  ECO 1        +16.2     0         +6.7      not run    see    11,098
+                      sign-off,                                             record
+                      FAIL
+                      (record)
+eco1-e       d1ef212  ECO 1        +16.2     0         +6.7      not run    see    11,098
+                      sign-off                                              record
+                      with
+                      --record,
+                      PASS
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records
@@ -220,6 +242,11 @@ Records
   clone and their release runs, the clock slew trials, coverage and mutants measured beside
   sign-off, the bench at the new slot rule and the rate goals over the stream. ``release-1.2/``
   holds the runs' last lines and the layout picture of run ``release-1.2b``.
-- ``signoff.csv``: written by ``signoff run --record`` (``RECORD=1 make signoff``) in run
-  ``release-1.2c`` (``release-1.2b``, ``release-1.2`` and ``release-1.1`` before it); the sign-off
-  check ``record`` compares later runs with it.
+- ``release-1.3.rst``: ECO 1 on release 1.2's database, the change and its targets, the three route
+  attempts, the timing of the rewired paths, the before-and-after table, and the ``make signoff`` on a
+  clean clone with the release runs. ``release-1.3/`` holds the runs' last lines and the picture of
+  the two rewired nets.
+- ``signoff.csv``: the rows of ``tessellator`` written by ``signoff run --record`` (``RECORD=1 make
+  signoff``) in run ``release-1.2c`` (``release-1.2b``, ``release-1.2`` and ``release-1.1`` before it),
+  and those of ``tessellator_eco1`` by ``signoff run signoff/tessellator_eco1.toml --record`` in run
+  ``eco1-e``; the sign-off check ``record`` compares later runs with it.
