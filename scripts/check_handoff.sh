@@ -7,7 +7,8 @@ handoff=${1:?usage: check_handoff.sh HANDOFF_FOLDER}
 threads=${NUM_CORES:-2}
 python=${PYTHON_EXE:-python3}
 lyt=$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt
-signoff_report=${SIGNOFF_REPORT:-build/signoff/tessellator/report.json}
+# The sign-off run of the configuration whose build folder holds the views
+signoff_report=${SIGNOFF_REPORT:-build/signoff/$(basename "$(dirname "$(realpath -m "$handoff")")")/report.json}
 work=$handoff/check
 mkdir -p "$work"
 passed=0
