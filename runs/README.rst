@@ -22,7 +22,8 @@ clone of 45d6712, whose holding registers load by enable. release-1.2c and relea
 ``make signoff`` runs on clean clones of 7eafd4c and b6c800f, whose stages repeated place-10 to eco-10
 byte for byte, and the release runs on their databases. Runs from eco1-a on belong to release 1.3 (``release-1.3.rst``):
 eco1-a to eco1-c are the route attempts of ECO 1 on release 1.2's final database, eco1-d and eco1-e
-the sign-off runs of the ECO's configuration on eco1-c's database (the second with ``--record``), and
+the sign-off runs of the ECO's configuration on eco1-c's database (the second with ``--record``),
+eco1-f its bench, gate-level simulation, coverage and mutants with the bench patch after review, and
 release-1.3 the ``make signoff`` on a clean clone of 79ea3c8 that signs off both configurations, with
 the release runs on its databases. "working" marks the ECO scripts before their commit.
 
@@ -215,6 +216,10 @@ eco1-e       d1ef212  ECO 1        +16.2     0         +6.7      not run    see 
                       sign-off                                              record
                       with
                       --record,
+                      PASS
+eco1-f       bb629c1  ECO 1        not run   not run   not run   not run    not    not run
+                      function                                              run
+                      checks,
                       PASS
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 

@@ -113,3 +113,28 @@ Wire                   376,987 um    376,982 um
 
 ``files.synth`` of ECO 1 is the patched RTL synthesized again, which the equivalence check compares
 with the changed netlist; the database keeps release 1.2's cells.
+
+Bench patch and review
+----------------------
+
+The bench patch ``eco/eco1/tb.patch`` changes ``+test=culls`` only: 13 timed snapshots around culled
+patches, at copy offsets -3 to +3 from the accept, after two culled patches accepted three edges
+apart and after a live patch followed by a culled one, and two core resets one and two edges after a
+culled accept. *Tessellator slice verification*, ECO 1 bench, gives the checks and the failing
+messages of every scratch copy. On release 1.2's RTL the run stops with::
+
+    BENCH FAIL timed snapshot at offset +2 (patch 51, factor cull): PATCHES - CULLED read 22 (PATCHES 52, CULLED 30), expected 21 live patches at the copy edge 2104
+
+A fresh review with only the specification and the interface description beside the two patches
+worked the cases of a core reset between the accept and its count, an APB reset, a copy at the edge
+of the accept, and domain against factor culls, in a scratch bench that checked both counters after
+every edge over 24 runs. It found no case in which the patched design holds a culled patch in one
+counter alone, and nine low findings, rows R67 to R75 of the design review record. The four on the
+bench were answered in the bench patch above, three in the interface text, one by the ECO's own
+checks, and R73 (a patch that transfers at the edge at which a core reset acts is dropped, as in
+release 1.2) is open.
+
+With both patches, ``signoff run signoff/tessellator_eco1.toml --only bench,gatesim,coverage,mutants``
+on the database of run ``eco1-c`` (run ``eco1-f``) passed 4 of 4: bench 16 of 16, gatesim 24 of 24, coverage 100.0%
+of lines and 99.8% of branches, mutants 26 of 30 (86.7%) and 20 of 20 in control logic by the main
+bench alone, survivors 0, 14, 17 and 21 as in release 1.2.
