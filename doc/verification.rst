@@ -904,3 +904,13 @@ Offset Target                              PATCHES CULLED Live  POINTS
 ====== =================================== ======= ====== ===== ======
 
 The gate-level, coverage and mutant checks were not run with the bench patch.
+
+Sign-off of ECO 1
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tessellator_eco1.toml`` runs the bench from the patched copy in
+``build/tessellator_eco1/src``, which ``make eco1`` writes. In run ``release-1.3`` (``make signoff`` on
+a clean clone of ``79ea3c8``) it passed the bench 16 of 16, gate-level simulation 24 of 24 on the
+patched RTL synthesized again and on ECO 1's final netlist, coverage of 100.0% of lines (1,537 of
+1,537) and 99.8% of branches (658 of 659), and mutants 26 of 30 (86.7%) and 20 of 20 in control
+logic by the main bench alone, with survivors 0, 14, 17 and 21 as in release 1.2.

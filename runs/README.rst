@@ -221,6 +221,11 @@ eco1-f       bb629c1  ECO 1        not run   not run   not run   not run    not 
                       function                                              run
                       checks,
                       PASS
+release-1.3  79ea3c8  sign-off     +16.2     0         +6.7      0 at       see    11,098
+                      of both                                    global     record
+                      configu-                                   route
+                      rations,
+                      PASS
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records

@@ -138,3 +138,38 @@ With both patches, ``signoff run signoff/tessellator_eco1.toml --only bench,gate
 on the database of run ``eco1-c`` (run ``eco1-f``) passed 4 of 4: bench 16 of 16, gatesim 24 of 24, coverage 100.0%
 of lines and 99.8% of branches, mutants 26 of 30 (86.7%) and 20 of 20 in control logic by the main
 bench alone, survivors 0, 14, 17 and 21 as in release 1.2.
+
+The one make signoff on a clean clone
+-------------------------------------
+
+``make signoff NUM_CORES=14`` ran on a clean clone of commit ``79ea3c8`` with an empty build folder and
+an empty HOME, run ``release-1.3``. It took 1 h 24 min 45 s of wall time with a peak resident set of
+27,785,084 kB (the detailed route), on 15 cores; a CI rehearsal ran beside it for its first 8 min.
+The database of release 1.2 came out byte for byte that of run ``release-1.2d`` (md5
+``0249dee00610889970d2cdbb7985cbd1`` of ``6_final.odb``), and ECO 1's ``5_eco.odb`` byte for byte
+that of run ``eco1-c`` (md5 ``a4d6725e773575ed23a93b872a67c9b5``). Its last lines
+(``release-1.3/make-signoff.txt``)::
+
+    SIGNOFF PASS tessellator: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff: signoff run of tessellator exited 0
+    signoff: macro-power passed
+    SIGNOFF PASS tessellator_eco1: 31 passed; not applicable: antenna, levels, faults
+    signoff: signoff run of tessellator_eco1 exited 0
+    signoff: macro-power passed
+    20 passed, 0 failed
+
+Each configuration passed ``lock``, ``rebuilt`` (5 of 5 views against its own committed views) and
+``record`` (33 figures within 2% of ``runs/signoff.csv``), and ``tessellator_eco1`` passed ``frozen`` (7
+of 7, no change) and its 15 goals (``cells_added``, ``cells_removed`` and ``cells_moved`` 0,
+``nets_rerouted`` 2, and the base configuration's 11). The project's own checks passed 10 of 10 on
+each database: floorplan and fanout on the placed database that both share, SLVT (4.36%), the
+four-state run on each configuration's RTL and netlist, the scan shift through all 8 chains of each
+netlist, the latency reports at SS and FF, and the macro budgets.
+
+Release 1.3's figures against release 1.2's in the same run differ in hold at TT (+15.8 ps against
++16.0) and SS (+27.9 against +27.9, 10 fs lower), in the wire (376,982 um against 376,987) and the
+power (32.0026 mW against 32.0027). Setup (+16.2 ps at SS), hold at FF (+6.7 ps), port skew (29.9
+ps), clock slew (48.5 ps at TT) and IR drop (0.94%) are equal to the figure's last digit.
+
+Not run in it: ``antenna`` (the kit has no antenna rules), ``levels`` (no hardened block), and
+``faults`` (no project fault is listed); ``frozen`` does not apply to release 1.2's configuration.

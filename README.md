@@ -8,68 +8,89 @@ every patch shows its first point 27 cycles after its accept. Points and triangl
 valid/ready streams to domain-shader launch. Seven SRAM macros hold the factors, the rings and the
 point indices.
 
-The block is **signed off** at release 1.2 (commit 8357c78, tag `release-1.2`, run
-`release-1.2d`): one `make signoff` on a clean clone gave SIGNOFF PASS with 30 checks passed, and
-`signoff run --release` on its database gave SIGNOFF PASS with 30 checks passed and none open.
-Release 1.2 raises the triangle rate of small patches at factor 2 from 0.802 to 0.929 for quads and
-from 0.611 to 0.857 for tris, and ends every group of small patches in the rate test no later than an
-ideal block. Release 1.1 (commit 36734c1, tag `release-1.1`) was signed off before it. See [Release](#release) and
-[Status](#status).
+The block is **signed off** at release 1.3 (tag `release-1.3`, run `release-1.3`).
+Release 1.3 is ECO 1 on release 1.2's routed database: the accept and the cull of a culled patch now
+reach PATCHES and CULLED at the same `core_clk` edge, so a counter snapshot holds a culled patch in
+both counters or in neither. The change is metal-only. Four input pins move from one flop's output
+net to another's, no cell is added, moved or removed, and the two nets are routed again. One `make
+signoff` on a clean clone gave SIGNOFF PASS at both configurations, `tessellator` (release 1.2, 30
+checks passed) and `tessellator_eco1` (release 1.3, 31 passed). Release 1.2 (commit 8357c78, tag `release-1.2`) and release 1.1 (commit
+36734c1, tag `release-1.1`) were signed off before it. See [Release](#release) and [Status](#status).
 
 ![layout by unit](runs/release-1.2/layout.png)
 
-The picture shows the final placement of run `release-1.2b`, whose database runs `release-1.2c` and
-`release-1.2d` built again byte for byte, with each register coloured by its unit.
-Flat synthesis leaves the logic gates without a unit name, so they are light grey, as are the repair,
-clock and hold buffers. The seven SRAMs are dark grey.
+The picture shows the final placement of run `release-1.2b`, whose database runs `release-1.2c`,
+`release-1.2d` and `release-1.3` built again byte for byte, with each register coloured by its unit.
+ECO 1 keeps every cell in its place. Flat synthesis leaves the logic gates without a unit name, so
+they are light grey, as are the repair, clock and hold buffers. The seven SRAMs are dark grey.
 
-| Unit | Colour | Unit | Colour |
-|---|---|---|---|
-| patch input | dark blue | walker | orange |
-| factor processing | cyan | point output | light orange |
-| reciprocal | pale cyan | ring buffer | red |
-| factor buffer | green | stitcher | purple |
-| ring setup | light green | index cache | lilac |
-| triangle output | brown | APB registers | pink |
-| core registers | light pink | SRAM macros | dark grey |
+![ECO 1 nets](runs/release-1.3/eco1-nets.png)
+
+The second picture shows ECO 1's two nets near the counters, hatched as release 1.2 routed them and
+solid as ECO 1 routed them (`runs/release-1.3.rst`, ECO route).
 
 ## Targets
 
-Figures come from one `make signoff NUM_CORES=14` on a clean clone of commit b6c800f with an empty
-build folder and an empty HOME, run `release-1.2d` in `runs/`, which gave SIGNOFF PASS; the run record is
-`runs/release-1.2.rst`. The database of that run is byte for byte that of runs `release-1.2b` and
-`release-1.2c`, whose RTL, flow and constraints are the same. Release 1.1's figures are in that
-record's before-and-after table and in `runs/release-1.1.rst`.
+Figures come from one `make signoff NUM_CORES=14` on a clean clone of commit 79ea3c8 with an empty
+build folder and an empty HOME, run `release-1.3` in `runs/`, which gave SIGNOFF PASS at both
+configurations; the run record is `runs/release-1.3.rst`. Release 1.3's figures are those of
+`tessellator_eco1`. Where release 1.2's differ (run `release-1.3`, configuration `tessellator`, whose
+database is byte for byte that of run `release-1.2d`), the row gives both.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 | release-1.2d, b6c800f |
-| First point after accept | <= 30 cycles, same for every patch | 28, no spread | release-1.2d, b6c800f |
-| Point rate | 4 points a cycle | 4.000 while walking rings | release-1.2d, b6c800f |
-| Triangle rate | one a cycle | one a cycle on the quad-64 patch; small patches in thousandths, each group from its own first accept (the ideal block in brackets, figures only): quads at 2 929 (929), tris at 2 857 (874), quads at 3 958 (967), tris at 3 925 (923), one-word inner rings 882 (910) | release-1.2d, b6c800f |
-| Ends of the small-patch groups, edges from the stream's first accept | no later than the ideal block: 551, 935, 2,091, 2,939, 3,338 | 551, 935, 2,087, 2,919, 3,319 | release-1.2d, b6c800f |
-| Patches held in the factor buffer | figure | at most 3 over all bench runs (`bench_max_factor_buffer_patches_max`); 1 in the workload run (`bench_factor_buffer_patches_max`, the figure in `runs/signoff.csv`) | release-1.2d, b6c800f |
-| `core_clk` setup, routed and extracted | 943 ps at SS and FF, func and shift | +16.2 ps at SS (func); met in every mode and corner | release-1.2d, b6c800f |
-| Hold, routed and extracted | met at SS and FF | +6.7 ps at FF, +16.0 ps at TT, +27.9 ps at SS, func and shift | release-1.2d, b6c800f |
-| Port registers at the mean clock arrival | within 47 ps (5% of the period) | 29.9 ps | release-1.2d, b6c800f |
-| Clock slew | <= 60 ps | 48.5 ps at TT, no pin over | release-1.2d, b6c800f |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | release-1.2d, b6c800f |
-| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route (M2 45.5%, M3 40.3%) | grt-10, 45d6712 (repeated in release-1.2c and release-1.2d) |
-| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn); LVS passes (pins traced, the kit has no device deck) | release-1.2d, b6c800f |
-| Equivalence, RTL match, crossings | pass | all pass | release-1.2d, b6c800f |
-| Gate-level simulation | pass | 24 of 24: every bench run on the synthesized and the final netlist | release-1.2d, b6c800f |
-| Mutants | 26 of 30, 14 of 20 in control logic, by the main bench | 26 of 30 (86.7%) and 20 of 20 by the main bench alone | release-1.2d, b6c800f |
-| Coverage | 90% of lines and branches | 100.0% of lines, 99.8% of branches | release-1.2d, b6c800f |
-| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.94% (6.6 mV) | release-1.2d, b6c800f |
-| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`), 0.61 mW (`fakeram_256x128`) | release-1.2d, b6c800f |
-| Scan chains | 8 chains, every flop but the reset synchronizers | 12,700 scan flops in chains of 1,788 to 1,791 (core) and 180 (APB), 8 of 8 shift correctly | release-1.2d, b6c800f |
-| Placed cells | about 47,000 | 75,147 (63,792 logic cells), of which 4,419 hold buffers | release-1.2d, b6c800f |
-| Outline | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2), 54.3% of the core at the floorplan | release-1.2d, b6c800f |
-| SLVT share | <= 28% | 4.36% | release-1.2d, b6c800f |
-| Flop fanout after placement | <= 24 | 24 | release-1.2d, b6c800f |
-| Power on the sustained workload | figure | 32.0 mW | release-1.2d, b6c800f |
+| Counter snapshot (ECO 1) | a culled patch in both PATCHES and CULLED or in neither | 13 timed snapshots at copy offsets -3 to +3 from culled accepts and 2 timed core resets pass; the same bench fails on release 1.2's RTL at offset +2 | release-1.3, 79ea3c8 |
+| Frozen against release 1.2's routed database | ports, pins, pin order, outline, placement, clock tree and base layers unchanged | 0 changes in each | release-1.3, 79ea3c8 |
+| ECO cells | none added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized | release-1.3, 79ea3c8 |
+| ECO nets routed again | at most the 2 whose pins change | 2 | release-1.3, 79ea3c8 |
+| Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 | release-1.3, 79ea3c8 |
+| First point after accept | <= 30 cycles, same for every patch | 28, no spread | release-1.3, 79ea3c8 |
+| Point rate | 4 points a cycle | 4.000 while walking rings | release-1.3, 79ea3c8 |
+| Triangle rate | one a cycle | one a cycle on the quad-64 patch; small patches in thousandths, each group from its own first accept (the ideal block in brackets, figures only): quads at 2 929 (929), tris at 2 857 (874), quads at 3 958 (967), tris at 3 925 (923), one-word inner rings 882 (910) | release-1.3, 79ea3c8 |
+| Ends of the small-patch groups, edges from the stream's first accept | no later than the ideal block: 551, 935, 2,091, 2,939, 3,338 | 551, 935, 2,087, 2,919, 3,319 | release-1.3, 79ea3c8 |
+| Patches held in the factor buffer | figure | at most 3 over all bench runs (`bench_max_factor_buffer_patches_max`); 1 in the workload run (`bench_factor_buffer_patches_max`, the figure in `runs/signoff.csv`) | release-1.3, 79ea3c8 |
+| `core_clk` setup, routed and extracted | 943 ps at SS and FF, func and shift | +16.2 ps at SS (func); met in every mode and corner | release-1.3, 79ea3c8 |
+| Hold, routed and extracted | met at SS and FF | +6.7 ps at FF, +15.8 ps at TT, +27.9 ps at SS, func and shift (release 1.2: +6.7, +16.0 and +27.9) | release-1.3, 79ea3c8 |
+| Port registers at the mean clock arrival | within 47 ps (5% of the period) | 29.9 ps | release-1.3, 79ea3c8 |
+| Clock slew | <= 60 ps | 48.5 ps at TT, no pin over | release-1.3, 79ea3c8 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | release-1.3, 79ea3c8 |
+| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route (M2 45.5%, M3 40.3%) | grt-10, 45d6712 (repeated in release-1.2c, release-1.2d and release-1.3) |
+| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn); LVS passes (pins traced, the kit has no device deck) | release-1.3, 79ea3c8 |
+| Equivalence, RTL match, crossings | pass | all pass | release-1.3, 79ea3c8 |
+| Gate-level simulation | pass | 24 of 24: every bench run on the synthesized and the final netlist | release-1.3, 79ea3c8 |
+| Mutants | 26 of 30, 14 of 20 in control logic, by the main bench | 26 of 30 (86.7%) and 20 of 20 by the main bench alone | release-1.3, 79ea3c8 |
+| Coverage | 90% of lines and branches | 100.0% of lines, 99.8% of branches | release-1.3, 79ea3c8 |
+| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.94% (6.6 mV) | release-1.3, 79ea3c8 |
+| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`), 0.61 mW (`fakeram_256x128`) | release-1.3, 79ea3c8 |
+| Scan chains | 8 chains, every flop but the reset synchronizers | 12,700 scan flops in chains of 1,788 to 1,791 (core) and 180 (APB), 8 of 8 shift correctly | release-1.3, 79ea3c8 |
+| Placed cells | about 47,000 | 75,147, of which 4,419 hold buffers, release 1.2's cells in their places; 63,792 logic cells in release 1.2's synthesized netlist and 64,114 in ECO 1's patched RTL synthesized again | release-1.3, 79ea3c8 |
+| Outline | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2), 54.3% of the core at the floorplan | release-1.3, 79ea3c8 |
+| SLVT share | <= 28% | 4.36% | release-1.3, 79ea3c8 |
+| Flop fanout after placement | <= 24 | 24 | release-1.3, 79ea3c8 |
+| Power on the sustained workload | figure | 32.0 mW | release-1.3, 79ea3c8 |
 
 ## Release
+
+**Release 1.3** is tag `release-1.3`: the sources of commit 79ea3c8 with the records of its runs, that
+is ECO 1 (`eco/eco1/`) on release 1.2's routed database, the views of `views/eco1/` and the rows of
+`tessellator_eco1` in `runs/signoff.csv`. Release 1.2's RTL, bench, model and flow are unchanged in
+it, so its `make signoff` first builds release 1.2's database byte for byte and signs it off as
+`tessellator`, then applies ECO 1 to a copy in `build/tessellator_eco1/` and signs that off as
+`tessellator_eco1`. One `make signoff NUM_CORES=14` on a clean clone of 79ea3c8 with an empty build
+folder and an empty HOME gave **SIGNOFF PASS** at both (run `release-1.3`, 1 h 25 min), with `lock`,
+`rebuilt`, `record`, `frozen` and the goals among the checks passed. Release 1.3's hand-off views are
+ECO 1's, in `build/tessellator_eco1/handoff/`.
+
+To build release 1.3 from its tag:
+
+    git clone <this repository> tessellator-1.3
+    cd tessellator-1.3
+    git checkout release-1.3
+    make signoff NUM_CORES=14
+
+with an empty `build/` (or `build/` a link to an empty folder of your own). It took 1 h 25 min on 15
+cores with a peak of 27.8 GB. The ECO alone, on a release 1.2 database in `build/tessellator/`, is
+`make eco1`.
 
 **Release 1.2** is commit 8357c78, tag `release-1.2`: the sources, views and `runs/signoff.csv` of
 commit b6c800f with the records of its runs. One `make signoff NUM_CORES=14` on a clean clone of
@@ -151,12 +172,12 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 | `python3 model/gen_cases.py` | regenerates the bench's expected streams from the model |
 
 The whole build and sign-off is `make signoff NUM_CORES=14 RECORD=1` (leave out `RECORD=1` to keep
-`runs/signoff.csv`). On a clean clone with an empty build folder and an empty HOME it took 1 h 11 min
-with a peak of 28.2 GB, in the detailed route, on 15 cores (run `release-1.2d`); run `release-1.2b`
-took 2 h 9 min with other work beside it. Each stage runs at a fixed thread count, 8 and 14 for the
-detailed route, whatever `NUM_CORES` gives, since placement and routing depend on it; `NUM_CORES`
-sets only the jobs of the sign-off run. Runs `release-1.2b`, `release-1.2c` and `release-1.2d` wrote
-byte for byte the same synthesized netlist, placement, clock tree and final database.
+`runs/signoff.csv`). On a clean clone with an empty build folder and an empty HOME it took 1 h 25 min
+with a peak of 27.8 GB, in the detailed route, on 15 cores (run `release-1.3`). Each stage runs at a fixed thread count, 8 and 14 for
+the detailed route, whatever `NUM_CORES` gives, since placement and routing depend on it;
+`NUM_CORES` sets only the jobs of the sign-off runs. Runs `release-1.2b`, `release-1.2c`,
+`release-1.2d` and `release-1.3` wrote byte for byte the same synthesized netlist, placement, clock
+tree and final database of release 1.2, and two runs of ECO 1 on it wrote the same ECO database.
 
 `build/` may be a link to a folder of your own; every stage rebuilds from the committed files. A stage
 reruns when the content of its inputs or its settings changes, not their dates, so a new checkout over
@@ -174,17 +195,26 @@ an existing build folder rebuilds only what changed.
 
 ## Status
 
-Release 1.2 is the signed-off release (see [Release](#release)). The one open item in
+Release 1.3 is the signed-off release (see [Release](#release)). The one open item in
 `signoff/pending` is the ECO route of new cells; the rest below are limits of the design or of its
 tests that no check fails on.
 
-- The ECO stage routes new cells only with `ECO_ROUTE=1`, because no route of new cells has yet
-  finished clean on this block (three attempts, `runs/release-1.1.rst`). Release 1.2 needed no ECO:
-  the routed database had +16.3 ps of setup and +6.7 ps of hold, and the ECO stage changed nothing.
+- The timing ECO stage routes new cells only with `ECO_ROUTE=1`, because no route of new cells has
+  yet finished clean on this block (three attempts, `runs/release-1.1.rst`). Releases 1.1 and 1.2
+  needed no timing ECO. ECO 1 routed its two rewired nets with no marker, alone against the other
+  wires held as obstructions, but it adds no cell, so it shows nothing of new cells; a plain
+  detailed route on the final database rerouted the whole block (`runs/release-1.3.rst`, ECO route).
+- A patch that transfers at the edge at which a core reset takes effect, while `patch_ready` is
+  still high, is dropped and counted in neither PATCHES nor CULLED (design review row R73). The
+  interface says so. Taking `patch_ready` low one edge earlier, from the first synchronizer stage,
+  would remove the case; it is not part of ECO 1, and release 1.2 behaves the same.
+- ECO 1 leaves `culled_event` in place as a scan link that no longer feeds the counter, so its flop
+  still toggles with the cull flag.
 - The factor buffer keeps the patch ID, domain and mode of each of its 128 slots in a 128 x 20 array
   of flops beside its three SRAMs. With the buffer it came to about 8,400 cells at trial synthesis
-  (`runs/trial-netlist.rst`); moving it into a macro is not part of release 1.2.
-- The rate of small patches, by both measures, on bench run `+test=quad64` (run `release-1.2d`):
+  (`runs/trial-netlist.rst`); moving it into a macro is not part of releases 1.2 and 1.3.
+- The rate of small patches, by both measures, on bench run `+test=quad64` (runs `release-1.2d` and
+  `release-1.3`):
   every group ends no later than the ideal block (551, 935, 2,087, 2,919 and 3,319 edges from the
   stream's first accept, against 551, 935, 2,091, 2,939 and 3,338), which the goals judge. Counted
   from each group's own first accept, the rates are 929, 857, 958, 925 and 882 thousandths against
@@ -200,7 +230,10 @@ tests that no check fails on.
   missed the state that they judge, but a pass does not prove that they reached it; the main bench
   does not check the exact accept edge of those tris, which only the ring bench does; and
   `+test=tri_stall` prints the cycle of an isoline's last issue against its rule of 18 without
-  comparing it, while judging the patch behind at `L`.
+  comparing it, while judging the patch behind at `L`. ECO 1's timed snapshots in `+test=culls` take
+  fixed patches of the culls cases and a gap measured from `patch_ready` (seven edges after a live
+  patch), so new cases or a new acceptance rule make them stop with a planning message rather than
+  pass.
 - Release 1.1's views do not come back from its tag on every run: its clock-tree stage sorted the port
   registers by the address of their handles, so the balancing could pick other taps from run to run
   (run `repro-1.1`: `rebuilt` failed, every other check passed). Commit c87cd60 sorts them by name.
