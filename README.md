@@ -71,8 +71,9 @@ database is byte for byte that of run `release-1.2d`), the row gives both.
 
 ## Release
 
-**Release 1.3** is tag `release-1.3`: the sources of commit 79ea3c8 with the records of its runs, that
-is ECO 1 (`eco/eco1/`) on release 1.2's routed database, the views of `views/eco1/` and the rows of
+**Release 1.3** is tag `release-1.3`: the sources of commit 79ea3c8 with the records of its runs and
+a hand-off read-back that compares each configuration's views with its own sign-off report, that is
+ECO 1 (`eco/eco1/`) on release 1.2's routed database, the views of `views/eco1/` and the rows of
 `tessellator_eco1` in `runs/signoff.csv`. Release 1.2's RTL, bench, model and flow are unchanged in
 it, so its `make signoff` first builds release 1.2's database byte for byte and signs it off as
 `tessellator`, then applies ECO 1 to a copy in `build/tessellator_eco1/` and signs that off as
