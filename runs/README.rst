@@ -226,6 +226,10 @@ release-1.3  79ea3c8  sign-off     +16.2     0         +6.7      0 at       see 
                       configu-                                   route
                       rations,
                       PASS
+release-1.3  07557d0  release      +16.2     0         +6.7      0 at       see    11,098
+                      sign-off                                   global     record
+                      of both,                                   route
+                      PASS
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records

@@ -66,8 +66,9 @@ so the ECO gets the same filler check, supply connection, netlists, GDS and view
 The picture shows the cells near the change in light grey, the two flops in green and the four gates
 whose pins moved in olive. Hatched wires are release 1.2's (``culled_event``'s net in purple,
 ``patch_culled``'s in orange) and solid wires are ECO 1's (``culled_event``'s net in blue, now a short
-scan link, and ``patch_culled``'s in red). The long vertical run of ``patch_culled``'s net to the
-exclusive-NOR near the top is the same before and after.
+scan link, and ``patch_culled``'s in red). The vertical run of ``patch_culled``'s net to the
+exclusive-NOR near the top (x 149.5 um, y 26 to 56 um) follows nearly the same course before and
+after, but was routed again: 4 of its 41 wire shapes are release 1.2's.
 
 Timing of the rewired paths
 ---------------------------
@@ -171,5 +172,26 @@ Release 1.3's figures against release 1.2's in the same run differ in hold at TT
 power (32.0026 mW against 32.0027). Setup (+16.2 ps at SS), hold at FF (+6.7 ps), port skew (29.9
 ps), clock slew (48.5 ps at TT) and IR drop (0.94%) are equal to the figure's last digit.
 
+The kit's deck ran on 58 of the die's 288 windows, as in every run. Two of them (x 125 to 146 um, y 4
+to 30 um) cover the four moved pins and the rerouted wires near the two flops, and none covers the
+vertical run of ``patch_culled``'s net at x 149.5 um. The ``routing`` check holds the LEF's rules over
+the whole die, and found no violation.
+
 Not run in it: ``antenna`` (the kit has no antenna rules), ``levels`` (no hardened block), and
 ``faults`` (no project fault is listed); ``frozen`` does not apply to release 1.2's configuration.
+
+Release runs
+------------
+
+In a clone of ``07557d0`` (tag ``release-1.3``) with the build folder of run ``release-1.3``,
+``signoff run signoff/NAME.toml --release -j 14`` gave (``release-1.3/release.txt`` and
+``release-1.3/release-eco1.txt``)::
+
+    SIGNOFF PASS tessellator: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS tessellator_eco1: 31 passed; not applicable: antenna, levels, faults
+
+in 9 min 07 s and 9 min 57 s, with peaks of 9,761,164 kB and 11,796,864 kB. Nothing was open: the one
+row of ``signoff/pending`` (``eco-route``) is the project's own and names no check of either
+configuration. ``make check-handoff`` in the same clone then read back both releases' views, 9 of 9
+checks each, each against its own configuration's sign-off report, in 3 min 52 s
+(``release-1.3/check-handoff.txt``).

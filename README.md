@@ -8,13 +8,14 @@ every patch shows its first point 27 cycles after its accept. Points and triangl
 valid/ready streams to domain-shader launch. Seven SRAM macros hold the factors, the rings and the
 point indices.
 
-The block is **signed off** at release 1.3 (tag `release-1.3`, run `release-1.3`).
+The block is **signed off** at release 1.3 (commit 07557d0, tag `release-1.3`, run `release-1.3`).
 Release 1.3 is ECO 1 on release 1.2's routed database: the accept and the cull of a culled patch now
 reach PATCHES and CULLED at the same `core_clk` edge, so a counter snapshot holds a culled patch in
 both counters or in neither. The change is metal-only. Four input pins move from one flop's output
 net to another's, no cell is added, moved or removed, and the two nets are routed again. One `make
 signoff` on a clean clone gave SIGNOFF PASS at both configurations, `tessellator` (release 1.2, 30
-checks passed) and `tessellator_eco1` (release 1.3, 31 passed). Release 1.2 (commit 8357c78, tag `release-1.2`) and release 1.1 (commit
+checks passed) and `tessellator_eco1` (release 1.3, 31 passed), and `signoff run --release` gave
+SIGNOFF PASS at both with none open. Release 1.2 (commit 8357c78, tag `release-1.2`) and release 1.1 (commit
 36734c1, tag `release-1.1`) were signed off before it. See [Release](#release) and [Status](#status).
 
 ![layout by unit](runs/release-1.2/layout.png)
@@ -71,7 +72,7 @@ database is byte for byte that of run `release-1.2d`), the row gives both.
 
 ## Release
 
-**Release 1.3** is tag `release-1.3`: the sources of commit 79ea3c8 with the records of its runs and
+**Release 1.3** is commit 07557d0, tag `release-1.3`: the sources of commit 79ea3c8 with the records of its runs and
 a hand-off read-back that compares each configuration's views with its own sign-off report, that is
 ECO 1 (`eco/eco1/`) on release 1.2's routed database, the views of `views/eco1/` and the rows of
 `tessellator_eco1` in `runs/signoff.csv`. Release 1.2's RTL, bench, model and flow are unchanged in
@@ -79,14 +80,17 @@ it, so its `make signoff` first builds release 1.2's database byte for byte and 
 `tessellator`, then applies ECO 1 to a copy in `build/tessellator_eco1/` and signs that off as
 `tessellator_eco1`. One `make signoff NUM_CORES=14` on a clean clone of 79ea3c8 with an empty build
 folder and an empty HOME gave **SIGNOFF PASS** at both (run `release-1.3`, 1 h 25 min), with `lock`,
-`rebuilt`, `record`, `frozen` and the goals among the checks passed. Release 1.3's hand-off views are
-ECO 1's, in `build/tessellator_eco1/handoff/`.
+`rebuilt`, `record`, `frozen` and the goals among the checks passed. `signoff run --release` at both
+configurations, in a clone of 07557d0 on that run's databases, gave **SIGNOFF PASS** with none open,
+30 and 31 checks passed (`runs/release-1.3/release.txt`, `runs/release-1.3/release-eco1.txt`).
+Release 1.3's hand-off views are ECO 1's, in `build/tessellator_eco1/handoff/`, and `make
+check-handoff` read back both releases' views, 9 of 9 checks each.
 
 To build release 1.3 from its tag:
 
     git clone <this repository> tessellator-1.3
     cd tessellator-1.3
-    git checkout release-1.3
+    git checkout release-1.3        # or: git checkout 07557d0
     make signoff NUM_CORES=14
 
 with an empty `build/` (or `build/` a link to an empty folder of your own). It took 1 h 25 min on 15
@@ -136,8 +140,9 @@ every target; its views differ from the committed ones. Commit c87cd60 sorts by 
 (`runs/release-1.2.rst`). Its hand-off SDC also lists the macros' derates in an order that can change
 from run to run, which commit b6c800f mended for release 1.2.
 
-`make handoff` builds the views from the final database, and `make check-handoff` reads them back
-(9 of 9 checks passed on the database of run `release-1.2d`, in 1 min 56 s).
+`make handoff` builds the views from the final database, and `make check-handoff` reads them back,
+release 1.2's and ECO 1's (9 of 9 checks passed for each on the databases of run `release-1.3`, in 3
+min 52 s for both).
 
 | View | File | Checked by |
 |---|---|---|
