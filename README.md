@@ -40,7 +40,7 @@ database is byte for byte that of run `release-1.2d`), the row gives both.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Counter snapshot (ECO 1) | a culled patch in both PATCHES and CULLED or in neither | 13 timed snapshots at copy offsets -3 to +3 from culled accepts and 2 timed core resets pass; the same bench fails on release 1.2's RTL at offset +2 | release-1.3, 79ea3c8 |
+| Counter snapshot (ECO 1) | a culled patch in both PATCHES and CULLED or in neither | 13 timed snapshots at copy offsets -3 to +3 from culled accepts and 2 timed core resets pass; the bench patch on release 1.2's RTL fails at offset +2 (scratch copy `eb2-rel12`, *Tessellator slice verification*, ECO 1 bench) | release-1.3, 79ea3c8 |
 | Frozen against release 1.2's routed database | ports, pins, pin order, outline, placement, clock tree and base layers unchanged | 0 changes in each | release-1.3, 79ea3c8 |
 | ECO cells | none added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized | release-1.3, 79ea3c8 |
 | ECO nets routed again | at most the 2 whose pins change | 2 | release-1.3, 79ea3c8 |
