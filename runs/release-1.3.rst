@@ -195,3 +195,11 @@ row of ``signoff/pending`` (``eco-route``) is the project's own and names no che
 configuration. ``make check-handoff`` in the same clone then read back both releases' views, 9 of 9
 checks each, each against its own configuration's sign-off report, in 3 min 52 s
 (``release-1.3/check-handoff.txt``).
+
+CI rehearsal
+------------
+
+``.ci/run`` with an empty HOME on a clean clone of ``79ea3c8`` passed 9 of 9 checks in 460 s
+(``release-1.3/ci.txt``), ECO 1's ``signoff run signoff/tessellator_eco1.toml --only lock,design,bench``
+among them (33 s; ``lock`` is not applicable outside the project's own folder). A second rehearsal on
+a clean clone of ``aa2964f`` passed 9 of 9 in 445 s.
