@@ -23,13 +23,17 @@ def patched_paths(patch):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: scripts/eco_copy.py ECO_FOLDER OUT_FOLDER")
-    eco = Path(sys.argv[1])
-    out = Path(sys.argv[2])
-    patches = sorted(eco.glob("*.patch"))
-    if not patches:
-        sys.exit(f"eco_copy: no patch in {eco}")
+    if len(sys.argv) < 3:
+        sys.exit("usage: scripts/eco_copy.py ECO_FOLDER... OUT_FOLDER")
+    out = Path(sys.argv[-1])
+
+    # The ECOs apply in the order given, each folder's patches in name order
+    patches = []
+    for eco in map(Path, sys.argv[1:-1]):
+        found = sorted(eco.glob("*.patch"))
+        if not found:
+            sys.exit(f"eco_copy: no patch in {eco}")
+        patches += found
 
     # Refuse patches outside the copied folders
     for patch in patches:
