@@ -8,11 +8,14 @@ Ports
 -----
 
 All data ports are valid/ready. A transfer takes place at a rising edge of ``core_clk`` where valid and
-ready are both high. Every output is driven from a register. Once ``point_valid`` or ``tri_valid`` is
-high, it and the data of its port hold until the transfer. Data outputs are not reset, so they hold
+ready are both high. Every output is driven from a register, except ``patch_ready`` and
+``apb_pready``, each of which is its ready register gated by its domain's synchronized reset (see
+Resets). Once ``point_valid`` or ``tri_valid`` is high, it and the data of its port hold until the
+transfer. Data outputs are not reset, so they hold
 their last value while valid is low and are unknown after power-up. The reset column gives the value
 from the third edge of the port's clock after its domain's reset is asserted (the first edge in
-``test_mode``).
+``test_mode``). ``patch_ready`` and ``apb_pready`` are low one edge earlier, from the second edge
+(in ``test_mode``, as soon as the reset is low).
 
 ================== ===== ====== ========= ========= ==================================================
 Port               Width Dir    Clock     Reset     Use
@@ -220,7 +223,9 @@ First cycle after a core reset
 First cycle after an APB reset
     ``apb_pready`` is low while the APB reset is asserted. An access whose setup phase is the first
     cycle after it ends completes with no wait state and sees reset values. An access whose setup
-    phase fell in the reset gets one wait state. The core keeps running on its copy of the control word
+    phase fell in the reset gets one wait state, and so does an access held across the reset in its
+    access phase. Either completes at the second edge at which the APB side runs again, and a write
+    to CTRL then takes effect. The core keeps running on its copy of the control word
     until the toggle that follows the APB reset brings it the reset value. An APB reset alone
     therefore sets the core's ENABLE back to 1 and CW back to 0, and a patch accepted after that
     toggle uses them.
@@ -244,16 +249,31 @@ Index cache roles
 Resets
 ------
 
-A core reset drops every patch in flight and holds ``patch_ready``, ``point_valid`` and ``tri_valid``
-low from the third ``core_clk`` edge after ``core_rst_n`` falls (two synchronizer flops, then the
-synchronous reset), and release takes effect at the third edge after it rises. A patch that transfers
-at that third edge, while ``patch_ready`` is still high, is dropped too and is counted in neither
-PATCHES nor CULLED. The reset clears the four counters in the core, and STATUS.CORE_WAIT reads 1
-until the core has taken the control word again.
-The data outputs of both streams keep their last value. An APB reset holds ``apb_pready``,
-``apb_pslverr`` and ``apb_prdata`` low from the third ``apb_clk`` edge in the same way and returns
-CTRL and the counter copies to their reset values. Each reset is synchronized to its own clock on
-assertion and release, so every port changes only on its own clock edge.
+A core reset takes effect at the third ``core_clk`` edge after ``core_rst_n`` falls (two synchronizer
+flops, then the synchronous reset), and release takes effect at the third edge after it rises. The
+reset drops every patch in flight and holds ``point_valid`` and ``tri_valid`` low from that third
+edge. ``patch_ready`` is its ready register gated by the synchronized reset, so it falls at the second
+edge, in the cycle before the reset takes effect, and stays low at every edge in reset. No patch
+transfers into a core that is being reset. A patch held valid across the reset transfers once
+``patch_ready`` rises after the core has taken the control word again, and is counted once. The reset
+clears the four counters in the core, and STATUS.CORE_WAIT reads 1 until the core has taken the
+control word again. The data outputs of both streams keep their last value.
+
+An APB reset takes effect at the third ``apb_clk`` edge in the same way. ``apb_pready`` falls at the
+second edge, so no access completes at the edge at which the reset takes effect. ``apb_pslverr`` and
+``apb_prdata`` are low from the third edge, and CTRL and the counter copies return to their reset
+values. An access held across the reset completes after it, as *First cycle after an APB reset*
+describes. Each reset is synchronized to its own clock on assertion and release, so every port
+changes only on its own clock edge.
+
+Release 1.3 took ``patch_ready`` and ``apb_pready`` low only at the third edge. A patch offered in the
+cycle before it transferred and was dropped, counted in neither PATCHES nor CULLED, and an access
+whose access phase ended at that edge completed with its write lost.
 
 In ``test_mode`` both synchronizers are bypassed, and each reset acts at the first edge of its clock
-while it is low.
+while it is low. ``patch_ready`` and ``apb_pready`` are then gated by the reset pins themselves, so
+each is low while its reset pin is low, without waiting for a clock edge, and again no transfer
+takes place at an edge at which a reset acts. These two gates are the block's only paths from an input
+to an output (``core_rst_n`` to ``patch_ready`` and ``apb_rst_n`` to ``apb_pready``), and they exist
+only in ``test_mode``. Changing ``test_mode`` can change either ready at once, since it selects the
+reset that gates it.

@@ -298,8 +298,9 @@ Acceptance
 ~~~~~~~~~~
 
 The block takes a new patch while earlier patches are still in the pipe, as long as the new one can
-show its first point at the fixed latency. ``patch_ready`` is driven from a register and is high in a
-cycle exactly when, in the cycle before, every one of these held:
+show its first point at the fixed latency. ``patch_ready`` is driven from a register, gated by the
+core reset (see *Clocks, resets and modes*), and is high in a cycle exactly when the core is not in
+reset in that cycle and, in the cycle before, every one of these held:
 
 1. the core is out of reset, has taken the control word since its reset ended, and its copy of
    ``CTRL.ENABLE`` is 1;
@@ -818,6 +819,12 @@ domain leaves the other running:
   ``tri_valid`` low. The core then accepts no patch until it has taken a control toggle.
 * An APB reset returns the registers to their reset values and holds ``apb_pready`` low. The APB side
   toggles the control word when its reset ends, so the core takes the reset value.
+
+``patch_ready`` and ``apb_pready`` leave their ready registers through an AND gate with the domain's
+reset after the bypass multiplexer. The synchronized reset is low in the cycle before the edge at
+which it takes effect, so neither port takes a transfer at that edge or at any edge in reset, and
+``accept`` and the APB write strobe read the gated ready. In ``test_mode`` the gates read the reset
+pins, which gives the block's only input-to-output paths.
 
 The crossings are:
 
