@@ -123,18 +123,21 @@ route: $(BUILD)/5_2_route.odb
 include flow/final.mk
 include flow/handoff.mk
 include eco/eco1/eco.mk
+include eco/eco2/eco.mk
 
 # Scan shift through every chain
 SCAN_DB ?= $(BUILD)/6_final.odb
 check-scan: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB)
 
-# Whole sign-off: the flow to GDS, ECO 1 on its database, every sign-off group and the project's own checks
-# on both. The timing ECO runs in a make call of its own, so that the final stage sees its result.
+# Whole sign-off: the flow to GDS, ECO 1 on its database and ECO 2 on ECO 1's, every sign-off group and the
+# project's own checks on all three. The timing ECO runs in a make call of its own, so that the final stage
+# sees its result.
 signoff:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory -j 4 signoff-inputs
 	$(MAKE) --no-print-directory -j 4 eco1
+	$(MAKE) --no-print-directory -j 4 eco2
 	scripts/signoff.sh
 
 signoff-inputs: $(BUILD)/6_final.gds $(BUILD)/3_place.odb $(HANDOFF)/manifest.txt

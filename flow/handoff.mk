@@ -76,7 +76,7 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(BUILD)/6_fi
 	python3 scripts/handoff_manifest.py write $(HANDOFF) $(BUILD)/6_final.odb $(DATABASE_COMMIT) $(HANDOFF_VIEWS)
 
 # Read every view back, of release 1.2 and of ECO 1
-check-handoff: check-handoff-views eco1-check-handoff
+check-handoff: check-handoff-views eco1-check-handoff eco2-check-handoff
 
 check-handoff-views: $(HANDOFF)/manifest.txt $(BUILD)/reports/handoff_model_slow.rpt $(BUILD)/reports/handoff_model_fast.rpt
 	scripts/check_handoff.sh $(HANDOFF) 2>&1 | tee $(BUILD)/logs/check_handoff.log

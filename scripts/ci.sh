@@ -54,6 +54,8 @@ start function signoff run signoff/tessellator.toml --only lock,design,coverage,
 start model python3 model/selfcheck.py
 start eco1 bash -c "python3 scripts/eco_copy.py eco/eco1 build/tessellator_eco1/src && \
   signoff run signoff/tessellator_eco1.toml --only lock,design,bench -j $jobs --out build/ci-eco1"
+start eco2 bash -c "python3 scripts/eco_copy.py eco/eco1 eco/eco2 build/tessellator_eco2/src && \
+  signoff run signoff/tessellator_eco2.toml --only lock,design,bench -j $jobs --out build/ci-eco2"
 start xcheck scripts/xcheck.sh
 start flow make ci-flow NUM_CORES="$threads"
 
@@ -67,8 +69,8 @@ start early signoff run signoff/tessellator.toml --early "$build/3_place.odb" -j
 start goals signoff run signoff/tessellator.toml --only bench,placement,goals -D odb="$build/3_place.odb" \
   -j "$jobs" --out build/ci-goals
 
-finish model eco1 xcheck fanout slvt early function goals
-for name in function eco1 goals; do
+finish model eco1 eco2 xcheck fanout slvt early function goals
+for name in function eco1 eco2 goals; do
   cat "$out/$name.log"
 done
 echo "ci: $(( $(date +%s) - started )) s in all"

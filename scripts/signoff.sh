@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 threads=${NUM_CORES:-4}
 release_build=${BUILD:-build/tessellator}
 eco_build=${ECO1_BUILD:-build/tessellator_eco1}
+eco2_build=${ECO2_BUILD:-build/tessellator_eco2}
 passed=0
 failed=0
 
@@ -25,7 +26,7 @@ check() {
 }
 
 # Sign off one configuration
-# The signoff run goes in the background beside the project's own checks. The two configurations run one
+# The signoff run goes in the background beside the project's own checks. The configurations run one
 # after the other, since two signoff runs side by side would need about twice the memory.
 configuration() {
   local name=$1 build=$2 design=$3 placed=$4
@@ -67,10 +68,11 @@ configuration() {
   check macro-power python3 scripts/check_macro_power.py "$signoff_out/power/instances.tsv"
 }
 
-# Release 1.2, then ECO 1 on its database
-# ECO 1 keeps the release's placement, so its placement checks read the release's placed database.
+# Release 1.2, then ECO 1 on its database and ECO 2 on ECO 1's
+# The ECOs keep the release's placement, so their placement checks read the release's placed database.
 configuration tessellator "$release_build" design.json "$release_build/3_place.odb"
 configuration tessellator_eco1 "$eco_build" "$eco_build/src/design.json" "$release_build/3_place.odb"
+configuration tessellator_eco2 "$eco2_build" "$eco2_build/src/design.json" "$release_build/3_place.odb"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
