@@ -8,7 +8,7 @@ ECO2_START ?= $(ECO1_BUILD)/6_final.odb
 ECO2_DESIGN = $(ECO2_BUILD)/src/design.json
 export ECO2_BUILD ECO2_START
 
-.PHONY: eco2 eco2-stages eco2-before eco2-picture eco2-views eco2-check-handoff
+.PHONY: eco2 eco2-stages eco2-before eco2-spares eco2-picture eco2-views eco2-check-handoff
 
 # Copy and patch the sources, then run the ECO's stages with its own build folder
 # ECO 1's database comes first, from a make call of its own.
@@ -58,6 +58,10 @@ eco2-picture: $(ECO2_BUILD)/6_final.odb
 		CSV=$(ECO2_BUILD)/reports/eco2_nets.csv openroad -python -no_init eco/eco2/dump_nets.py
 	@mkdir -p $(ECO2_PICTURES)
 	CSV=$(ECO2_BUILD)/reports/eco2_nets.csv IMAGES=$(ECO2_PICTURES) $(PYTHON_EXE) eco/eco2/picture.py
+
+# Spare gates left near the two ports
+eco2-spares: $(ECO2_BUILD)/6_final.odb
+	DB=$< openroad -python -no_init eco/eco2/spares.py
 
 # Committed views of release 1.4, and their read-back
 eco2-views: eco2
