@@ -50,10 +50,20 @@ def read_nets(path):
     return names
 
 
+def inside(shape, box):
+    return shape[1] < box[2] and shape[3] > box[0] and shape[2] < box[3] and shape[4] > box[1]
+
+
+def within(shape, box):
+    return shape[1] >= box[0] and shape[2] >= box[1] and shape[3] <= box[2] and shape[4] <= box[3]
+
+
 # Write the router's copy
 # Every other net is marked special without guides, and its wires near the changed nets are held as
-# obstructions, so the router routes the changed nets alone and rips up nothing else. The copy goes
-# through DEF, since the router crashed on a routed database's stored access points.
+# obstructions, so the router routes the changed nets alone and rips up nothing else. Each changed net
+# gets a window of its own, because a timing ECO changes nets all over the block and one window around
+# them all would hold nearly every wire. The copy goes through DEF, since the router crashed on a routed
+# database's stored access points.
 def prepare(rewired, nets_file, scratch):
     db, block = open_db(rewired)
     touched = read_nets(nets_file)
@@ -65,25 +75,34 @@ def prepare(rewired, nets_file, scratch):
             fail(f"{name} still has its wires; the ECO must remove them")
 
     dbu = block.getDbUnitsPerMicron()
-    boxes = [iterm.getBBox() for name in touched for iterm in block.findNet(name).getITerms()]
-    boxes += [bterm.getBBox() for name in touched for bterm in block.findNet(name).getBTerms()]
-    window = (min(box.xMin() for box in boxes) - MARGIN_UM * dbu, min(box.yMin() for box in boxes) - MARGIN_UM * dbu,
-              max(box.xMax() for box in boxes) + MARGIN_UM * dbu, max(box.yMax() for box in boxes) + MARGIN_UM * dbu)
-    print(f"eco_route: {len(touched)} nets, obstruction window ({window[0] / dbu:.2f}, {window[1] / dbu:.2f}) to "
-          f"({window[2] / dbu:.2f}, {window[3] / dbu:.2f}) um")
-
-    def inside(shape):
-        return shape[1] < window[2] and shape[3] > window[0] and shape[2] < window[3] and shape[4] > window[1]
+    margin = MARGIN_UM * dbu
+    windows = []
+    for name in touched:
+        net = block.findNet(name)
+        boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+        if not boxes:
+            fail(f"{name} has no pin")
+        windows.append((min(box.xMin() for box in boxes) - margin, min(box.yMin() for box in boxes) - margin,
+                        max(box.xMax() for box in boxes) + margin, max(box.yMax() for box in boxes) + margin))
+    area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in windows) / dbu / dbu
+    print(f"eco_route: {len(touched)} nets, {len(windows)} obstruction windows of {area:.0f} um2 in all")
 
     tech = db.getTech()
+    touched_names = set(touched)
     obstructions = 0
     held = 0
     for net in block.getNets():
-        if net.isSpecial() or net.getName() in touched:
+        if net.isSpecial() or net.getName() in touched_names:
             continue
         wire = net.getWire()
         if wire is not None:
-            near = [shape for shape in wire_shapes(wire) if inside(shape)]
+            shapes = wire_shapes(wire)
+            near = []
+            if shapes:
+                extent = ("", min(shape[1] for shape in shapes), min(shape[2] for shape in shapes),
+                          max(shape[3] for shape in shapes), max(shape[4] for shape in shapes))
+                nearby = [box for box in windows if inside(extent, box)]
+                near = [shape for shape in shapes if any(inside(shape, box) for box in nearby)]
             for layer, x1, y1, x2, y2 in near:
                 odb.dbObstruction_create(block, tech.findLayer(layer), x1, y1, x2, y2)
             obstructions += len(near)
@@ -96,27 +115,29 @@ def prepare(rewired, nets_file, scratch):
     print(f"eco_route: {held} nets near the change held as {obstructions} obstructions")
     os.makedirs(scratch, exist_ok=True)
     with open(f"{scratch}/window.txt", "w") as stream:
-        stream.write(" ".join(str(value) for value in window) + "\n")
+        for box in windows:
+            stream.write(" ".join(str(value) for value in box) + "\n")
     odb.write_def(block, f"{scratch}/scratch.def")
     print(f"eco_route: {scratch}/scratch.def written for the router")
 
 
 # Copy the routed wires into the rewired database
-# Each wire must stay inside the window, where every other wire was held, and copy shape for shape.
+# Each shape must lie inside a window, where every other wire was held, and each wire must copy shape
+# for shape.
 def splice(rewired, nets_file, scratch, result):
     db, block = open_db(rewired)
     routed_block = open_db(f"{scratch}/routed.odb")[1]
-    window = [int(value) for value in open(f"{scratch}/window.txt").read().split()]
+    windows = [[int(value) for value in line.split()] for line in open(f"{scratch}/window.txt") if line.strip()]
     shapes_total = 0
     for name in read_nets(nets_file):
-        route = routed_block.findNet(name).getWire()
+        routed_net = routed_block.findNet(name)
+        route = routed_net.getWire() if routed_net is not None else None
         if route is None:
             fail(f"{name} was not routed")
         shapes = wire_shapes(route)
-        outside = [shape for shape in shapes
-                   if shape[1] < window[0] or shape[2] < window[1] or shape[3] > window[2] or shape[4] > window[3]]
+        outside = [shape for shape in shapes if not any(within(shape, box) for box in windows)]
         if outside:
-            fail(f"{name} left the obstruction window: {outside[:3]}")
+            fail(f"{name} left the obstruction windows: {outside[:3]}")
         if block.findNet(name).getWire() is not None:
             fail(f"{name} still has its old wire")
         wire = odb.dbWire_create(block.findNet(name))
