@@ -146,7 +146,7 @@ check-xcheck-netlist: $(XCHECK_DB)
 
 # Timing ECO on the routed database
 # 5_3_eco.txt says whether the ECO changed anything, and the final stage reads it when make starts.
-$(STAMPS)/eco: $(SETUP) $(SDC) flow/eco.tcl
+$(STAMPS)/eco: $(SETUP) $(SDC) flow/eco.tcl flow/eco_timing.tcl scripts/eco_route.py scripts/eco_route.tcl
 $(STAMPS)/eco: settings = threads $(STAGE_THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 $(BUILD)/5_3_eco.txt: $(BUILD)/5_2_route.odb $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log

@@ -59,6 +59,11 @@ if {!$setup_count && !$hold_count} {
   exit
 }
 
+# Take out the fillers
+# A final database holds filler cells, which leave no site for a new cell. The final stage fills the rows
+# again.
+remove_fillers
+
 # Note every net's pins and every cell's place and master
 proc net_pins {net} {
   set pins {}
@@ -150,9 +155,8 @@ if {$hold_count && !$setup_count} {
 }
 
 # Write the swaps alone unless new cells are asked for
-# New cells are routed only with ECO_ROUTE=1. Their route on the third pass left 13 markers, 12 of them
-# on a port net that the router drew along the die's edge, so by default the misses that are left are
-# printed for the record.
+# New cells are placed and routed only with ECO_ROUTE=1. Without it the misses that are left are printed
+# for the record.
 set route_new [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
 if {!$route_new || (!$setup_count && !$hold_count)} {
   if {$setup_count || $hold_count} {
@@ -242,7 +246,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed, [dict size $touched] nets to route again"
-foreach name [lrange [lsort [dict keys $touched]] 0 49] { puts "ECO: routed again $name" }
+foreach name [lsort [dict keys $touched]] { puts "ECO: routed again $name" }
 if {![dict size $touched]} {
   puts "ECO: repair changed nothing, the final stage takes 5_2_route.odb"
   write_result "unchanged: the final stage takes 5_2_route.odb"
@@ -255,64 +259,44 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 global_connect
-stamp "rerouted globally"
 
-# Take the non-default rule off the clock nets
-# The router judges the tree's kept wires by their double spacing at the clock pins, where they pass
-# beside the rails, and reported 566 spacing markers on untouched clock nets. The wires stay as routed.
-set clock_rules 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr clock_rules
+# Write the rewired database and the nets to route
+# A touched net left with one pin or none needs no wire, and the router would not route it.
+set rewired $build/objects/5_3_eco_rewired.odb
+set nets_file $build/objects/5_3_eco_nets.txt
+write_db $rewired
+set routed_nets {}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { lappend routed_nets $name }
+}
+set file [open $nets_file w]
+puts $file [join $routed_nets \n]
+close $file
+puts "ECO: [llength $routed_nets] nets to route in $nets_file"
+stamp "rewired"
+
+# Route the touched nets alone
+# The router works on a DEF copy in which the touched nets are the only signal nets and every other wire
+# within 15 um of them is an obstruction, so no other net is ripped up. A detailed_route on the whole
+# database rerouted the block and left markers on nets that the ECO had not touched.
+proc run_step {args} {
+  flush stdout
+  if {[catch {exec {*}$args >@ stdout 2>@ stderr} message]} {
+    utl::error FLW 62 "ECO step failed ($message): [join $args]"
   }
 }
-puts "ECO: non-default rule taken off $clock_rules nets"
+set scratch $build/objects/5_3_eco_route
+file delete -force $scratch $build/objects/5_3_eco.spef
+set ::env(ECO_SCRATCH) $scratch
+set threads [thread_count]
+run_step openroad -python -no_init -threads $threads scripts/eco_route.py prepare $rewired $nets_file $scratch
+run_step openroad -no_init -threads $threads -exit scripts/eco_route.tcl
+run_step openroad -python -no_init -threads $threads scripts/eco_route.py splice $rewired $nets_file $scratch \
+  $build/5_3_eco.odb
+stamp "routed"
 
-# Route the touched nets in detail
-# Every net keeps its guides, so that the router can rip up and route again any net near the new cells.
-# A pin without an access point (DRT-1231) can stop the router on a net that the ECO did not touch. That
-# net loses its wires as well, keeps its guides, and the router runs again, up to three times.
-set rerouted {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1 -droute_end_iter 20} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt == 3 || ![llength $pins]} { utl::error FLW 60 "ECO detailed route: $message" }
-  foreach {line pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} { utl::error FLW 62 "ECO detailed route: no instance for $pin" }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    puts "ECO: [$net getName] loses its wires and keeps its guides, since the router found no access to $pin"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    lappend rerouted [$net getName]
-  }
-}
-puts "ECO: detailed route took $attempt attempts, [llength [lsort -unique $rerouted]] untouched nets routed again"
-stamp "routed in detail"
-
-# Stop on any marker the router left
-set markers 0
-if {[file exists $build/reports/5_3_eco_drc.rpt]} {
-  set report [open $build/reports/5_3_eco_drc.rpt]
-  set markers [regexp -all {violation type} [read $report]]
-  close $report
-}
-if {$markers} { utl::error FLW 61 "ECO detailed route left $markers markers, see $build/reports/5_3_eco_drc.rpt" }
-write_db $build/5_3_eco.odb
+# Time the paths through the touched nets on the extracted result
+run_step openroad -no_init -threads $threads -exit flow/eco_timing.tcl
 write_result "changed: the final stage takes 5_3_eco.odb"
-
-# Time with extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/objects/5_3_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/objects/5_3_eco.spef
-}
-report_stage "timing ECO"
 stamp "eco end"
