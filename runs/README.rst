@@ -25,7 +25,9 @@ eco1-a to eco1-c are the route attempts of ECO 1 on release 1.2's final database
 the sign-off runs of the ECO's configuration on eco1-c's database (the second with ``--record``),
 eco1-f its bench, gate-level simulation, coverage and mutants with the bench patch after review, and
 release-1.3 the ``make signoff`` on a clean clone of 79ea3c8 that signs off both configurations, with
-the release runs on its databases. "working" marks the ECO scripts before their commit.
+the release runs on its databases. "working" marks the ECO scripts before their commit. eco-11a
+and eco-11b are the timing ECO stage with its new route of new cells, on a copy of release 1.2's
+final database (``eco-route.rst``).
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -230,6 +232,13 @@ release-1.3  07557d0  release      +16.2     0         +6.7      0 at       see 
                       sign-off                                   global     record
                       of both,                                   route
                       PASS
+eco-11a      a5631aa  timing ECO,  +16.3     0         +12.1     not run    no     11,098
+                      swaps only                                            route
+eco-11b      a5631aa  timing ECO,  +12.6     0         +15.0     not run    0      11,098
+                      new cells
+                      routed
+                      alone,
+                      final
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records
@@ -260,6 +269,9 @@ Records
   attempts, the timing of the rewired paths, the before-and-after table, and the ``make signoff`` on a
   clean clone with the release runs. ``release-1.3/`` holds the runs' last lines and the picture of
   the two rewired nets.
+- ``eco-route.rst``: the timing ECO stage's route of new cells alone against the held wires, its
+  test on release 1.2's final database with hold targets of 12 and 15 ps, and the comparison with
+  the earlier route of the whole block.
 - ``signoff.csv``: the rows of ``tessellator`` written by ``signoff run --record`` (``RECORD=1 make
   signoff``) in run ``release-1.2c`` (``release-1.2b``, ``release-1.2`` and ``release-1.1`` before it),
   and those of ``tessellator_eco1`` by ``signoff run signoff/tessellator_eco1.toml --record`` in run
