@@ -146,6 +146,9 @@ check-xcheck-netlist: $(XCHECK_DB)
 
 # Timing ECO on the routed database
 # 5_3_eco.txt says whether the ECO changed anything, and the final stage reads it when make starts.
+# ECO_ROUTE=0 keeps every wire and allows threshold swaps only.
+ECO_ROUTE ?= 1
+export ECO_ROUTE
 $(STAMPS)/eco: $(SETUP) $(SDC) flow/eco.tcl flow/eco_timing.tcl scripts/eco_route.py scripts/eco_route.tcl
 $(STAMPS)/eco: settings = threads $(STAGE_THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 $(BUILD)/5_3_eco.txt: $(BUILD)/5_2_route.odb $(STAMPS)/eco

@@ -154,13 +154,11 @@ if {$hold_count && !$setup_count} {
   stamp "thresholds swapped"
 }
 
-# Write the swaps alone unless new cells are asked for
-# New cells are placed and routed only with ECO_ROUTE=1. Without it the misses that are left are printed
-# for the record.
-set route_new [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
+# Write the swaps alone when they suffice or when ECO_ROUTE=0 bars new cells
+set route_new [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"}]
 if {!$route_new || (!$setup_count && !$hold_count)} {
   if {$setup_count || $hold_count} {
-    puts "ECO: $setup_count setup and $hold_count hold endpoints still miss; new cells need ECO_ROUTE=1"
+    puts "ECO: $setup_count setup and $hold_count hold endpoints still miss; ECO_ROUTE=0 bars new cells"
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -slack_max [expr {$hold_margin - 1e-6}] \
       -format end
   }

@@ -170,7 +170,7 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 | `make handoff` | the hand-off views in `build/tessellator/handoff/` with a manifest: GDS, abstract LEF, netlists with and without physical cells, SPEF and Liberty at SS and FF, SDC per mode, the latency and fanout reports |
 | `make check-handoff` | reads every view back, of release 1.2 and of ECO 1: LEF and Liberty against the GDS pins, the timing models against flat timing, the SDC in a fresh timing session |
 | `make views` | copies the LEF, Liberty and SDC into `views/`, which sign-off compares with a fresh build |
-| `make eco` | the timing ECO on the routed database: threshold swaps that keep every wire, and new cells routed in place only with `ECO_ROUTE=1` |
+| `make eco` | the timing ECO on the routed database: threshold swaps that keep every wire, then new cells for the endpoints still short, whose nets are routed alone against the other wires held as obstructions (`ECO_ROUTE=0` allows the swaps only) |
 | `make eco1` | ECO 1 on release 1.2's final database: patches a copy of the RTL and bench with `eco/eco1/*.patch` into `build/tessellator_eco1/src`, synthesizes it for equivalence, rewires the database and routes the two changed nets, then runs the final, stream and hand-off stages in `build/tessellator_eco1/` |
 | `make eco1-views`, `make eco1-picture` | copies ECO 1's LEF, Liberty and SDC into `views/eco1/`; draws the two rewired nets before and after into `runs/release-1.3/eco1-nets.png` |
 | `make signoff` | the flow to GDS with the timing ECO and the hand-off views, ECO 1 on that database, then `signoff run signoff/tessellator.toml` and `signoff run signoff/tessellator_eco1.toml`, each with every group beside the project's own checks on its own database (`scripts/signoff.sh`); `RECORD=1` renews `runs/signoff.csv` |
@@ -201,15 +201,13 @@ an existing build folder rebuilds only what changed.
 
 ## Status
 
-Release 1.3 is the signed-off release (see [Release](#release)). The one open item in
-`signoff/pending` is the ECO route of new cells; the rest below are limits of the design or of its
-tests that no check fails on.
+Release 1.3 is the signed-off release (see [Release](#release)). `signoff/pending` is empty. The
+items below are limits of the design or of its tests that no check fails on.
 
-- The timing ECO stage routes new cells only with `ECO_ROUTE=1`, because no route of new cells has
-  yet finished clean on this block (three attempts, `runs/release-1.1.rst`). Releases 1.1 and 1.2
-  needed no timing ECO. ECO 1 routed its two rewired nets with no marker, alone against the other
-  wires held as obstructions, but it adds no cell, so it shows nothing of new cells; a plain
-  detailed route on the final database rerouted the whole block (`runs/release-1.3.rst`, ECO route).
+- The timing ECO's route of new cells has been run on one change only: two hold buffers and four
+  nets on release 1.2's final database with a 15 ps hold target, which routed with no marker and
+  passed the routing check (run `eco-11b`, `runs/eco-route.rst`). Releases 1.1 to 1.3 needed no new
+  cell, and a change of tens of cells spread over the block has not been routed this way.
 - A patch that transfers at the edge at which a core reset takes effect, while `patch_ready` is
   still high, is dropped and counted in neither PATCHES nor CULLED (design review row R73). The
   interface says so. Taking `patch_ready` low one edge earlier, from the first synchronizer stage,
