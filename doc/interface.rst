@@ -223,9 +223,9 @@ First cycle after a core reset
 First cycle after an APB reset
     ``apb_pready`` is low while the APB reset is asserted. An access whose setup phase is the first
     cycle after it ends completes with no wait state and sees reset values. An access whose setup
-    phase fell in the reset gets one wait state, and so does an access held across the reset in its
-    access phase. Either completes at the second edge at which the APB side runs again, and a write
-    to CTRL then takes effect. The core keeps running on its copy of the control word
+    phase fell in the reset, or that was held across the reset in its access phase, waits while the
+    APB side is in reset and one cycle more. It completes at the second edge at which the APB side
+    runs again, and a write to CTRL then takes effect. The core keeps running on its copy of the control word
     until the toggle that follows the APB reset brings it the reset value. An APB reset alone
     therefore sets the core's ENABLE back to 1 and CW back to 0, and a patch accepted after that
     toggle uses them.
@@ -254,26 +254,37 @@ flops, then the synchronous reset), and release takes effect at the third edge a
 reset drops every patch in flight and holds ``point_valid`` and ``tri_valid`` low from that third
 edge. ``patch_ready`` is its ready register gated by the synchronized reset, so it falls at the second
 edge, in the cycle before the reset takes effect, and stays low at every edge in reset. No patch
-transfers into a core that is being reset. A patch held valid across the reset transfers once
-``patch_ready`` rises after the core has taken the control word again, and is counted once. The reset
-clears the four counters in the core, and STATUS.CORE_WAIT reads 1 until the core has taken the
-control word again. The data outputs of both streams keep their last value.
+transfers into a core that is being reset. A patch that transfers at the first or second edge after
+``core_rst_n`` falls is still taken, and the reset then drops it with the patches in flight, so it
+appears in no snapshot. Keep ``patch_valid`` low from the fall of ``core_rst_n`` if no patch may be
+lost. A patch that has not transferred by the second edge and is held valid across the reset
+transfers once ``patch_ready`` rises after the core has taken the control word again, and is counted
+once. The reset clears the four counters in the core, and STATUS.CORE_WAIT reads 1 until the core has
+taken the control word again. The data outputs of both streams keep their last value.
 
 An APB reset takes effect at the third ``apb_clk`` edge in the same way. ``apb_pready`` falls at the
 second edge, so no access completes at the edge at which the reset takes effect. ``apb_pslverr`` and
 ``apb_prdata`` are low from the third edge, and CTRL and the counter copies return to their reset
-values. An access held across the reset completes after it, as *First cycle after an APB reset*
+values. A write that completes at the first or second edge after ``apb_rst_n`` falls is undone by the
+reset. An access held across the reset completes after it, as *First cycle after an APB reset*
 describes. Each reset is synchronized to its own clock on assertion and release, so every port
 changes only on its own clock edge.
 
-Release 1.3 took ``patch_ready`` and ``apb_pready`` low only at the third edge. A patch offered in the
-cycle before it transferred and was dropped, counted in neither PATCHES nor CULLED, and an access
-whose access phase ended at that edge completed with its write lost.
+Hold each reset low across at least two rising edges of its own clock. A shorter pulse may or may not
+reset the domain, since only a pulse that spans a rising edge reaches the synchronizer. After power-up,
+``patch_ready`` is unknown until the second ``core_clk`` edge after ``core_rst_n`` falls.
+
+Release 1.3 also took a patch at the third edge, where the reset takes effect, since it took
+``patch_ready`` low only at that edge. Such a patch was dropped and counted in neither PATCHES nor
+CULLED, and an access whose access phase ended at that edge completed with its write lost. Release
+1.4 takes no transfer at that edge.
 
 In ``test_mode`` both synchronizers are bypassed, and each reset acts at the first edge of its clock
 while it is low. ``patch_ready`` and ``apb_pready`` are then gated by the reset pins themselves, so
 each is low while its reset pin is low, without waiting for a clock edge, and again no transfer
-takes place at an edge at which a reset acts. These two gates are the block's only paths from an input
-to an output (``core_rst_n`` to ``patch_ready`` and ``apb_rst_n`` to ``apb_pready``), and they exist
-only in ``test_mode``. Changing ``test_mode`` can change either ready at once, since it selects the
-reset that gates it.
+takes place at an edge at which a reset acts. A reset pulse between two edges takes the ready port
+low for its length and resets nothing. Through these gates each ready port depends combinationally
+on its reset pin and on ``test_mode``, which selects the reset that gates it. These four are the
+block's only paths from an input to an output. The two from the reset pins exist only in
+``test_mode``, and the two from ``test_mode`` are not timed, since ``test_mode`` is held in every
+mode.

@@ -811,7 +811,7 @@ apb_clk    10 ns      APB registers, asynchronous to ``core_clk``
 ========== ========== ====================================================================
 
 Each reset is synchronized to its own clock by ``tess_reset_sync``, on assertion as well as on release,
-so a domain's ports change only on its own clock edges. The flops of the design use the synchronized
+so outside ``test_mode`` a domain's ports change only on its own clock edges. The flops of the design use the synchronized
 reset synchronously. In ``test_mode`` the synchronizers pass the raw reset through. A reset of one
 domain leaves the other running:
 
@@ -824,7 +824,8 @@ domain leaves the other running:
 reset after the bypass multiplexer. The synchronized reset is low in the cycle before the edge at
 which it takes effect, so neither port takes a transfer at that edge or at any edge in reset, and
 ``accept`` and the APB write strobe read the gated ready. In ``test_mode`` the gates read the reset
-pins, which gives the block's only input-to-output paths.
+pins. Each ready port therefore depends combinationally on its reset pin and on ``test_mode``, the
+block's only four paths from an input to an output.
 
 The crossings are:
 
