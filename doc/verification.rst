@@ -914,3 +914,194 @@ a clean clone of ``79ea3c8``) it passed the bench 16 of 16, gate-level simulatio
 patched RTL synthesized again and on ECO 1's final netlist, coverage of 100.0% of lines (1,537 of
 1,537) and 99.8% of branches (658 of 659), and mutants 26 of 30 (86.7%) and 20 of 20 in control
 logic by the main bench alone, with survivors 0, 14, 17 and 21 as in release 1.2.
+
+ECO 2 bench
+-----------
+
+ECO 2 gates ``patch_ready`` and ``apb_pready`` with the synchronized reset of their domain, so that
+no transfer takes place at an edge at which a reset acts (*Tessellator slice interface*, Resets).
+In release 1.3 both readies were plain registers that could still be high in the cycle before that
+edge, so a patch offered there was taken and dropped uncounted, and an APB write that completed
+there was lost. The checks of the change are kept as ``eco/eco2/tb.patch``, which applies after
+``eco/eco1/tb.patch``. You apply the patches of both ECOs to a copy and run the bench there:
+
+.. code-block:: sh
+
+   python3 scripts/eco_copy.py eco/eco1 eco/eco2 build/tessellator_eco2/src
+   signoff run signoff/tessellator_eco2.toml --only lock,design,bench --out OUT -j 4
+
+The bench patch changes the runs ``+test=core_reset``, ``+test=apb_reset`` and ``+test=ports``, adds
+a monitor to every run and changes no case file. The bench still reads the ports alone, so it runs
+unchanged on a netlist.
+
+Reset edges from the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench finds the edges at which a reset acts from the reset pin alone. In ``func`` these are the
+edges two edges after an edge that sampled the pin low, and in ``test_mode`` the edges at which the
+pin is low. Between two edges the bench judges the coming one:
+
+* In every run, a patch transfer or a completed APB access at such an edge fails the run.
+* In the timed resets below, the ready of the domain must also be low in the cycle before every such
+  edge, whether a transfer is offered or not.
+
+Two checks of the existing bench are changed to follow the interface. An output may change off its
+clock's rising edge only if it is ``patch_ready`` or ``apb_pready`` alone, in ``test_mode``, at the
+moment that its reset pin or ``test_mode`` changes. Every other output change off the rising edge
+still fails the run. The check that ``apb_pready`` is low while ``apb_rst_n`` is low now starts at
+the second edge that samples the pin low, because an access whose setup edge is the first one still
+completes at the second.
+
+Timed resets
+~~~~~~~~~~~~
+
+Each timed reset plans the edge of a transfer, which is the offer edge of a patch or the setup edge
+of an APB access, and drops the pin at a random phase so that the first edge that samples it low is
+0 to 3 edges earlier. The reset then acts two edges after the planned edge, one edge after it, at
+it, or one edge before it. The patch offer or the access is held while the pin is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Run
+     - Reset and transfer
+     - Expected
+   * - ``+test=core_reset``
+     - core reset of 1 to 4 edges against patches 112 to 115, each offered to an idle core after the
+       short core resets
+     - If the reset acts after the offer edge, the patch is taken at the offer edge and dropped, and
+       a snapshot reads PATCHES 0. Otherwise it is taken exactly once after the release, its streams
+       equal the model's and PATCHES reads 1.
+   * - ``+test=apb_reset``
+     - APB reset of 2 to 4 edges against a CTRL write of 0x3, then against a CTRL read, with CTRL at
+       0x2 before each and the core idle
+     - If the reset acts two edges after the setup edge, the access completes with no wait state,
+       the read returns 0x2 and CTRL reads 0x1 after the reset. Otherwise the access completes at
+       the second edge at which the APB side runs again, the read returns 0x1 and CTRL reads 0x3
+       after the write.
+   * - ``+test=ports``
+     - in ``test_mode``, ``core_rst_n`` falls with ``patch_ready`` high, and then ``apb_rst_n`` in
+       the access phase of an ID read
+     - Each ready is low 1 ps after its pin falls. The read completes at the second edge that finds
+       the pin high.
+
+Each reset alone in mid-traffic, with a patch offered and an APB access set up in the first cycle
+after the pin rises, is still covered by the existing resets of ``+test=core_reset`` and
+``+test=apb_reset``. The timed resets add the first cycle after the synchronized reset ends, where a
+held patch is taken as soon as ``patch_ready`` rises and a held access completes.
+
+Random resets
+~~~~~~~~~~~~~
+
+``+test=ports`` first plays patches until 129 that are not culled have taken every factor-buffer
+slot once (patches 5 to 150). It plays the rest under resets of both domains at random phases.
+Core resets of 1 to 6 edges come 0 to 30 edges after ``patch_ready`` is back, until the patches run
+out, with the patch offer held across each of them. APB resets of 1 to 4 edges come 2 to 12
+``apb_clk`` edges apart, while reads of ID and CTRL and writes of 0x1 to CTRL run back to back. The
+run makes 20 core resets and 24 APB resets. The monitor counts the edges at which a reset acts with
+a patch offered (80) or an access in its access phase (70), and the transfers at those edges. The run
+fails at the end of the phase if any transfer was made, or if no offer or no access met such an
+edge. The resets drop 54 patches in flight, so their streams are not compared.
+
+Runs on release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+The copy for release 1.3 is written by ``python3 scripts/eco_copy.py eco/eco1
+build/tessellator_eco1/src``, and only ``eco/eco2/tb.patch`` is applied on top. The bench is run
+with ``signoff run signoff/tessellator_eco1.toml --only bench``. A failing check ends its run, so
+in further copies a scratch script switches the earlier checks off. The output folders are under
+``/var/cache``:
+
+================================ ===============================================================
+Output folder                    Checks switched off
+================================ ===============================================================
+``e2b-out-rel13``                none
+``e2b-out-rel13-transfers``      ready before a reset edge, ready at once in ``test_mode``
+``e2b-out-rel13-random``         as above, and the APB reset in ``test_mode``
+``e2b-out-rel13-outcomes``       every ready check, and the failure at a transfer at a reset edge
+``e2b-out-rel13-counts``         as above, the edges of the held transfers, the APB reset in
+                                 ``test_mode``
+``e2b-out-rel13-readdata``       as above, and the held writes
+================================ ===============================================================
+
+The other runs pass in every copy. Seed 2 of each reset run stops on the same check as seed 1. Each
+new check stops its run with:
+
+.. code-block:: text
+
+   e2b-out-rel13 core_reset:             BENCH FAIL patch_ready high in the cycle before core_clk edge 13874, at which the core reset acts (core_rst_n sampled low at edge 13872)
+   e2b-out-rel13 apb_reset:              BENCH FAIL apb_pready high while the APB reset is asserted
+   e2b-out-rel13 ports:                  BENCH FAIL test_mode reset: patch_ready high after core_rst_n fell, expected low with the pin
+   e2b-out-rel13-transfers core_reset:   BENCH FAIL patch 114 transferred at core_clk edge 13874, at which the core reset acts (core_rst_n sampled low at edge 13872)
+   e2b-out-rel13-transfers apb_reset:    BENCH FAIL APB write of 000 completed at apb_clk edge 298, at which the APB reset acts (apb_rst_n sampled low at edge 296)
+   e2b-out-rel13-transfers ports:        BENCH FAIL test_mode reset: apb_pready high after apb_rst_n fell, expected low with the pin
+   e2b-out-rel13-random ports:           BENCH FAIL random resets: 3 patch transfer(s) and 4 APB access(es) completed at edges at which their reset acts, none allowed
+   e2b-out-rel13-outcomes core_reset:    BENCH FAIL core reset acting at the offer edge of patch 114: patch taken at edge 13874, expected once after the reset, which acts at edges 13874 to 13876
+   e2b-out-rel13-outcomes apb_reset:     BENCH FAIL APB reset acting 1 edge(s) after the setup edge of a CTRL write: completed at apb_clk edge 298 with pslverr 0, expected at edge 302
+   e2b-out-rel13-outcomes ports:         BENCH FAIL test_mode reset: ID read held across the APB reset gave 7e550401, pslverr 0, at apb_clk edge 75, expected 7e550401 at edge 78, the second with the pin high
+   e2b-out-rel13-counts core_reset:      BENCH FAIL core reset acting at the offer edge of patch 114: PATCHES read 0 after the release, expected 1
+   e2b-out-rel13-counts apb_reset:       BENCH FAIL APB reset acting 1 edge(s) after the setup edge of a CTRL write: CTRL after the reset: read 00000001 from 000, expected 00000003 under mask 00000003
+   e2b-out-rel13-readdata apb_reset:     BENCH FAIL APB reset acting 1 edge(s) after the setup edge of a CTRL read: read 00000002, expected 00000001
+
+In ``apb_reset`` the existing check of ``apb_pready`` while the pin is low fails first. It fails in
+the cycle after the setup edge of the write whose reset acts one edge later, because release 1.3
+loads ``apb_pready`` at that edge, which is the second that samples the pin low. The ``test_mode``
+change of the output-edge check can't fail on release 1.3, whose readies change only at clock
+edges. The stream comparison of a held patch can't fail on its own either, because release 1.3
+loses the patch instead of changing it.
+
+Faults in the ECO 2 RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fault was injected into a scratch copy with both ECOs' patches, and the bench was run with
+``signoff run signoff/tessellator_eco2.toml --only bench`` into the output folder
+``e2b-out-fault-NAME``:
+
+========= ============================================================ ==============================
+Name      Fault                                                        Check that fails first
+========= ============================================================ ==============================
+meta      the readies gated by the first synchronizer flop, one edge   held offer and held access,
+          early                                                        reset acting after the transfer
+pin       the readies gated by the reset pins in ``func`` as well      output-edge check
+sync      the readies gated by the second synchronizer flop, not by    ready at once in ``test_mode``
+          the ``test_mode`` bypass
+portonly  the ports gated, but ``accept`` and the APB write strobe     none
+          read the ungated readies
+========= ============================================================ ==============================
+
+.. code-block:: text
+
+   e2b-out-fault-meta core_reset:  BENCH FAIL core reset acting 1 edge(s) after the offer of patch 113: patch taken at edge 13624, expected at the offer edge 13556, before the reset
+   e2b-out-fault-meta apb_reset:   BENCH FAIL APB reset acting 2 edge(s) after the setup edge of a CTRL write: completed at apb_clk edge 288 with pslverr 0, expected at edge 282
+   e2b-out-fault-meta culls:       BENCH FAIL core reset 1 edge(s) after the accept of culled patch 176: patch_ready low in the cycle before the planned accept
+   e2b-out-fault-pin core_reset:   BENCH FAIL  patch_ready changed at 7921582 ps, off the core_clk rising edge
+   e2b-out-fault-pin ports:        BENCH FAIL APB outputs 000000002 changed to 000000000 at 2308028 ps, off the apb_clk rising edge
+   e2b-out-fault-sync ports:       BENCH FAIL test_mode reset: patch_ready high after core_rst_n fell, expected low with the pin
+
+The last fault passes every run. The gated and the ungated ready differ only in the cycle before an
+edge at which the reset acts, and at that edge the synchronous reset takes priority in every flop
+with a reset that an accept or a write loads. The flops without a reset that an accept loads (the
+patch word and its ID, domain and mode) are loaded again when the held patch is taken after the
+release. The gates on ``accept`` and on the write strobe therefore change nothing that the ports
+show.
+
+Pass with both patches
+~~~~~~~~~~~~~~~~~~~~~~
+
+With both ECOs' patches (output folder ``e2b-out-patched``) lock, design and bench pass, the bench
+16 of 16 in 33 s with ``-j 4``, build included. The twelve runs simulate in 3.3 s together, and
+none takes more than 0.8 s against its limit of 10 s. Without the bench patch, on release 1.3
+(``e2b-out-rel13-base``), they take 3.1 s. The changed runs take:
+
+====================== ================ ================
+Run                    Before (cycles)  After (cycles)
+====================== ================ ================
+core_reset, seed 1     15,310           16,625
+core_reset, seed 2     15,098           16,434
+apb_reset, seed 1      4,091            5,459
+apb_reset, seed 2      4,144            5,522
+ports                  3,433            5,840
+====================== ================ ================
+
+The gate-level, coverage and mutant checks were not run with the bench patch.
