@@ -1090,7 +1090,7 @@ Pass with both patches
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With both ECOs' patches (output folder ``e2b-out-patched``) lock, design and bench pass, the bench
-16 of 16 in 33 s with ``-j 4``, build included. The twelve runs simulate in 3.3 s together, and
+16 of 16 in 35 s with ``-j 4``, build included. The twelve runs simulate in 3.2 s together, and
 none takes more than 0.8 s against its limit of 10 s. Without the bench patch, on release 1.3
 (``e2b-out-rel13-base``), they take 3.1 s. The changed runs take:
 

@@ -32,8 +32,8 @@
    bit monitors_on = 1'b0;
    bit expect_patch_ready_low = 1'b0;
  
-+  // Reset pins as sampled at the last two edges of their clocks, and the edges at which the
-+  // synchronized resets acted with a transfer offered
++  // Reset pins as sampled at the last two edges of their clocks, and the edges at which a reset
++  // acted with a transfer offered, and with one made
 +  bit core_pin_last = 1'b0;
 +  bit core_pin_before = 1'b0;
 +  bit apb_pin_last = 1'b0;
@@ -277,7 +277,7 @@
          apb_fall_pending = 1'b0;
          apb_reset_checked = 1'b1;
        end
-@@ -1896,9 +2051,121 @@
+@@ -1896,9 +2051,124 @@
      say("STATUS.IDLE follows the held triangle through its synchronizer");
  
      test_mode_reset();
@@ -321,6 +321,7 @@
 +    fork
 +      begin
 +        fork
++          // Core resets, the offer held
 +          while (next_patch < patch_count) begin
 +            while (!patch_ready) begin
 +              @(posedge core_clk);
@@ -333,6 +334,7 @@
 +            core_rst_n = 1'b1;
 +            core_resets++;
 +          end
++          // APB resets
 +          while (apb_resets < RANDOM_APB_RESETS) begin
 +            repeat (random_range(2, 12)) @(posedge apb_clk);
 +            random_apb_phase();
@@ -347,6 +349,7 @@
 +        join
 +        resets_done = 1'b1;
 +      end
++      // APB traffic
 +      while (!resets_done) begin
 +        background_access(accesses);
 +        accesses++;
@@ -399,7 +402,7 @@
    // A core reset in test_mode acts at the first core_clk edge, its synchronizer bypassed. Raise
    // test_mode together with the reset, so that nothing runs with the macros off, and keep
    // scan_en low, so that stitched flops capture as in the RTL.
-@@ -1912,13 +2179,18 @@
+@@ -1912,13 +2182,18 @@
      end
      test_mode = 1'b1;
      core_rst_n = 1'b0;
@@ -419,7 +422,7 @@
      repeat (6) @(posedge core_clk);
      random_core_phase();
      test_mode = 1'b0;
-@@ -1927,6 +2199,63 @@
+@@ -1927,6 +2202,63 @@
      core_rst_n = 1'b1;
    endtask
  
@@ -483,7 +486,7 @@
    task automatic run_point_stall();
      point_stalls = 1'b1;
      readies_always_high = 1'b0;
-@@ -2354,12 +2683,113 @@
+@@ -2354,12 +2686,113 @@
      play(phase_end(3));
      wait_drained();
      blind_resets();
@@ -597,7 +600,7 @@
    // Core resets in back-to-back streams of small patches while several are in flight
    task automatic stream_resets();
      int first;
-@@ -2542,6 +2972,11 @@
+@@ -2542,6 +2975,11 @@
      wait_accepted(next_patch + 1);
      say("acceptance resumed with the reset value of CTRL");
  
@@ -609,7 +612,7 @@
      // CW taken back to its reset value
      play(phase_end(2));
      wait_drained();
-@@ -2551,6 +2986,93 @@
+@@ -2551,6 +2989,93 @@
      play(patch_count);
    endtask
  
