@@ -26,7 +26,14 @@ only the specification and the interface description beside the RTL and bench pa
 case in which the patched design holds a culled patch in one counter alone: a scratch bench that
 checked both counters after every ``core_clk`` edge and at every copy, over 24 runs with culls of
 every kind, core and APB resets, ``test_mode``, ENABLE writes and counters near 2^32, passed on the
-patched RTL and failed on release 1.2's.
+patched RTL and failed on release 1.2's. Rows R76 to R86 come from a review of ECO 2 (the ready ports
+gated by the synchronized reset, release 1.4), done the same way with only the requirements, the
+specification and the interface description beside the RTL and bench patches. It found no case in
+which a ready port takes a transfer at an edge at which its reset acts, in directed sweeps of reset
+phase and length on the RTL, on the synthesized netlist and on the netlist of the rewired database,
+and in about 157,000 ``core_clk`` edges of random resets, traffic and ``test_mode`` entries in which
+the RTL and the rewired netlist ran in lockstep with no mismatch. The same lockstep against release
+1.3's netlist gave 12 mismatches, all at the ready ports around resets.
 
 The last column names the test or run that covers each row, and its state. Bench runs are named by
 their ``+test=`` value (see *Tessellator slice verification*).
@@ -628,10 +635,13 @@ their ``+test=`` value (see *Tessellator slice verification*).
        counter. The counters stay consistent, but the requirements ask that no port accept a
        transfer while the logic behind it is in reset. This is release 1.2's behaviour, not ECO 1's.
      - low
-     - The interface says so (Resets). Taking ``patch_ready`` low one edge earlier, from the first
-       synchronizer stage, would remove the case, and is left for a later change.
-     - Open, listed in the README's status. The review's scratch bench saw 15 such drops in 100,000
-       cycles with random core resets.
+     - Closed by ECO 2 (release 1.4). ``patch_ready`` and ``apb_pready`` are gated by the
+       synchronized reset after the bypass multiplexer, so each is low in the cycle before the edge
+       at which its reset acts. The first synchronizer stage is not used, since its output can be
+       metastable.
+     - ECO 2's bench, ``+test=core_reset``, ``+test=apb_reset`` and ``+test=ports``. On release 1.3
+       ``+test=core_reset`` stops with ``patch_ready high in the cycle before core_clk edge 13874, at
+       which the core reset acts`` (*Tessellator slice verification*, ECO 2 bench).
    * - R74
      - ECO 1 moves the counter's enable from a local register to ``patch_culled`` in the patch input,
        and takes a flop out of the count, so the scan chain, the equivalence and the timing of that
@@ -650,3 +660,103 @@ their ``+test=`` value (see *Tessellator slice verification*).
        count.
      - *Tessellator slice interface*, Snapshot against counting; *Tessellator slice specification*,
        the paragraph after the crossings.
+   * - R76
+     - A patch that transfers at the first or second ``core_clk`` edge after ``core_rst_n`` falls is
+       still taken, then dropped by the reset and counted in no snapshot, and an APB write that
+       completes at the first or second ``apb_clk`` edge after ``apb_rst_n`` falls is undone. The
+       interface suggested that every patch offered after the pin falls is held over.
+     - low
+     - The interface and the integration notes state the window, and tell the source to keep
+       ``patch_valid`` low from the fall of ``core_rst_n`` if no patch may be lost. Closing it would
+       need the pin itself in ``func``, which the crossings rule forbids.
+     - *Tessellator slice interface*, Resets; ECO 2's bench, ``+test=core_reset`` and
+       ``+test=apb_reset``, whose resets acting one and two edges after the transfer expect the
+       drop (PATCHES 0, CTRL back to 0x1).
+   * - R77
+     - The documents called the two reset-to-ready paths the block's only input-to-output paths, but
+       ``test_mode`` reaches both ready ports through the bypass multiplexers as well, and those two
+       paths are not timed. The specification said that ports change only on clock edges, with no
+       exception for ``test_mode``.
+     - low
+     - The specification, the interface and the integration notes name four paths, say that the two
+       from ``test_mode`` are not timed since it is held in every mode, and make the exception for
+       ``test_mode``.
+     - *Tessellator slice interface*, Resets; *Tessellator slice specification*, Clocks, resets and
+       modes; ECO 2's bench, ``+test=ports``, the ready ports against a change of ``test_mode``
+       (R85).
+   * - R78
+     - Release 1.3's bench fails ``+test=ports`` on the ECO 2 RTL, since its check of outputs that
+       change off a clock edge sees ``patch_ready`` fall with ``core_rst_n`` in ``test_mode``.
+     - medium
+     - The bench patch lets a ready change off the edge only alone, in ``test_mode``, at the moment
+       its reset pin or ``test_mode`` changes, and checks instead that it is low 1 ps after its pin
+       falls.
+     - ECO 2's bench, ``+test=ports``. A scratch copy gated by the pins in ``func`` as well fails
+       the output-edge check, and one gated without the bypass fails the ``test_mode`` check.
+   * - R79
+     - Release 1.3's RTL passes every run of release 1.3's bench, so the bench could not tell
+       whether either gate is there.
+     - medium
+     - The bench patch derives the edges at which a reset acts from the pins, fails any transfer at
+       such an edge, and times core and APB resets against a held patch offer and held CTRL
+       accesses, plus random resets of both domains.
+     - ECO 2's bench, ``+test=core_reset``, ``+test=apb_reset``, ``+test=ports``. Fails on release
+       1.3 in all three runs, and on scratch copies gated by the first synchronizer flop (*Tessellator
+       slice verification*, ECO 2 bench).
+   * - R80
+     - Raising ``test_mode`` while a patch is in flight leaves the core stuck until a core reset
+       (``patch_ready`` goes X in the netlists), and lowering it within two edges of a reset pin's
+       rise puts the domain back into reset for a cycle or two. Nothing said when ``test_mode`` may
+       change. This is not caused by ECO 2.
+     - low
+     - The integration notes say to change ``test_mode`` only while both resets are asserted and to
+       keep each reset asserted for three edges of its clock after ``test_mode`` falls. The bench
+       raises ``test_mode`` together with the reset.
+     - Integration notes, Scan and modes. No test makes the block leave the stuck state, which only a
+       core reset ends.
+   * - R81
+     - No least reset width was given. In ``func`` a pulse that spans no rising edge is ignored and
+       one that spans an edge, however short, resets the domain. In ``test_mode`` a pulse between
+       edges takes the ready low for its length and resets nothing.
+     - low
+     - The interface asks for each reset to be held across two rising edges of its clock and says
+       what a shorter pulse does.
+     - *Tessellator slice interface*, Resets; ECO 2's bench, ``+test=ports``, pulses under one period
+       that span no edge (R85).
+   * - R82
+     - The path from the core reset synchronizer to ``patch_ready`` is now that port's worst path.
+     - none
+     - The record gives the path and its margin. The gate reads a branch of the core reset tree, so a
+       later change to that tree moves the port's timing too.
+     - ``make eco2``, ``eco/eco2/timing.tcl``: +69.2 ps setup at SS (run ``eco2-a``); sign-off of
+       ``tessellator_eco2``, +69.9 ps (runs/release-1.4.rst, Timing of the gated ports).
+   * - R83
+     - Can either ready port show X or a false 1 before any reset?
+     - none
+     - After power-up ``patch_ready`` is unknown until the second ``core_clk`` edge after
+       ``core_rst_n`` falls, one edge earlier than in release 1.3. The interface says so.
+     - The four-state reset run on the ECO 2 RTL and on its final netlist (``make signoff``, own
+       checks).
+   * - R84
+     - The interface said that an access held across the APB reset gets one wait state, but it waits
+       through the whole reset and one cycle more.
+     - low
+     - The interface says that it waits while the APB side is in reset and one cycle more, and
+       completes at the second edge at which the APB side runs again.
+     - *Tessellator slice interface*, First cycle after an APB reset; ECO 2's bench,
+       ``+test=apb_reset``, which requires the completion at that edge.
+   * - R85
+     - The bench patch did not cover a reset pulse that spans no rising edge (R81) or a change of
+       ``test_mode`` alone that moves a ready port (R77).
+     - low
+     - The bench patch adds both to ``+test=ports``.
+     - ECO 2's bench, ``+test=ports`` (*Tessellator slice verification*, ECO 2 bench).
+   * - R86
+     - With the ports gated but ``accept`` and the APB write strobe reading the ungated readies, no
+       port shows a difference, so the internal gates are not held by any test.
+     - low
+     - The synchronous reset takes priority at the only edges at which the two readies differ, and
+       the flops without a reset that an accept loads are loaded again when the held patch is taken.
+       The gates stay, so that ``accept`` means a transfer at the port.
+     - Listed as a weakness: the equivalence check holds the database to the RTL with the gates, and
+       no bench run fails without them.
