@@ -1,25 +1,30 @@
 --- a/tb/tess_tb.sv
 +++ b/tb/tess_tb.sv
-@@ -54,6 +54,9 @@
+@@ -54,6 +54,11 @@
    localparam int LEAD_LIMIT = 16;
    localparam int ACCEPT_COUNT_EDGES = 2;
    localparam longint REQUEST_MARGIN_PS = 100;
 +  localparam int HELD_LEADS = 4;
 +  localparam int FACTOR_SLOTS = 128;
 +  localparam int RANDOM_APB_RESETS = 24;
++  localparam int SHORT_PULSES = 6;
++  localparam int PULSE_STATUS_READS = 4;
  
    localparam logic [11:0] ADDR_CTRL = 12'h000;
    localparam logic [11:0] ADDR_STATUS = 12'h004;
-@@ -64,6 +67,8 @@
+@@ -64,6 +69,11 @@
    localparam logic [11:0] ADDR_TRIS = 12'h01C;
    localparam logic [11:0] ADDR_ID = 12'h020;
    localparam logic [31:0] ID_VALUE = 32'h7E55_0401;
++  // CTRL before each held access. ENABLE is cleared so that this value differs from both the reset
++  // value and HELD_WRITE_VALUE, and a read of CTRL tells the three apart. The core is idle there, so
++  // stopping acceptance holds back no patch.
 +  localparam logic [31:0] HELD_CTRL_VALUE = 32'h2;
 +  localparam logic [31:0] HELD_WRITE_VALUE = 32'h3;
  
    localparam int STATUS_IDLE = 0;
    localparam int STATUS_CORE_WAIT = 1;
-@@ -165,7 +170,7 @@
+@@ -165,7 +175,7 @@
    longint last_core_rise_ps = -1;
    longint last_apb_rise_ps = -1;
    longint core_fall_ps = 0;
@@ -28,7 +33,7 @@
    bit core_fall_pending = 1'b0;
    int core_reset_edges = 0;
    bit apb_fall_pending = 1'b0;
-@@ -174,6 +179,19 @@
+@@ -174,6 +184,23 @@
    bit monitors_on = 1'b0;
    bit expect_patch_ready_low = 1'b0;
  
@@ -45,10 +50,14 @@
 +  int core_acting_transfers = 0;
 +  int apb_acting_transfers = 0;
 +
++  // Newest patch in flight at a short core reset pulse, and the pulse
++  int pulse_last_patch = -1;
++  longint pulse_start_ps = 0;
++
    // Patch driver
    int next_patch = 0;
    int offer_limit = 0;
-@@ -503,6 +521,21 @@
+@@ -503,6 +530,21 @@
      clear_of_edges();
    endtask
  
@@ -70,7 +79,7 @@
    // Clocks
    initial begin
      wait (started);
-@@ -538,11 +571,15 @@
+@@ -538,11 +580,15 @@
      end else if (!core_rst_n) begin
        core_reset_edges = 1;
      end
@@ -86,7 +95,7 @@
    end
  
    always @(negedge core_rst_n) begin
-@@ -551,10 +588,33 @@
+@@ -551,10 +597,33 @@
    end
  
    always @(negedge apb_rst_n) begin
@@ -121,7 +130,7 @@
    // Outputs change only right after their own clock's rising edge
    wire [223:0] core_outputs = {scan_out[6:0], patch_ready, point_valid, point_data, point_mask,
                                 point_last, point_patch_id, tri_valid, tri_data, tri_last};
-@@ -578,25 +638,53 @@
+@@ -578,25 +647,71 @@
    logic [223:0] core_outputs_before = '0;
    logic [34:0] apb_outputs_before = '0;
  
@@ -182,10 +191,28 @@
 +        apb_outputs_before = apb_outputs;
        end
 -      apb_outputs_before = apb_outputs;
++    end
++  end
++
++  // Time of the last change of each ready
++  longint patch_ready_change_ps = -1;
++  longint apb_pready_change_ps = -1;
++
++  initial begin
++    forever begin
++      @(patch_ready);
++      patch_ready_change_ps = now_ps();
++    end
++  end
++
++  initial begin
++    forever begin
++      @(apb_pready);
++      apb_pready_change_ps = now_ps();
      end
    end
  
-@@ -1205,6 +1293,32 @@
+@@ -1205,6 +1320,55 @@
      end
    endfunction
  
@@ -215,18 +242,42 @@
 +    end
 +  endfunction
 +
++  // A patch in flight at a short core reset pulse must leave whole, so every beat and triangle
++  // taken before it has left belongs to the oldest patch outstanding
++  function automatic void check_pulse_survivors();
++    int index;
++    if (pulse_last_patch < 0) begin
++      return;
++    end
++    if (point_valid && point_ready && point_queue.size() != 0 && point_queue[0] <= pulse_last_patch &&
++        point_patch_id !== patch_id(point_queue[0])) begin
++      index = point_queue[0];
++      fail({$sformatf("patch %0d, in flight at the core_rst_n pulse at %0d ps, was dropped: ", index,
++                      pulse_start_ps),
++            $sformatf("a beat of patch ID %h came before its beat %0d", point_patch_id, point_beat)});
++    end
++    if (tri_valid && tri_ready && tri_queue.size() != 0 && tri_queue[0] <= pulse_last_patch &&
++        tri_data[63:48] !== patch_id(tri_queue[0])) begin
++      fail({$sformatf("patch %0d, in flight at the core_rst_n pulse at %0d ps, was dropped: ",
++                      tri_queue[0], pulse_start_ps),
++            $sformatf("a triangle of patch ID %h came before its triangle %0d", tri_data[63:48],
++                      tri_index)});
++    end
++  endfunction
++
    // Sample everything between the edges, so inputs and outputs are both stable
    always @(negedge core_clk) begin
      if (started && !failed) begin
-@@ -1244,6 +1358,7 @@
+@@ -1244,6 +1408,8 @@
        drive_patch();
  
        if (monitors_on) begin
 +        check_core_reset_edge();
++        check_pulse_survivors();
          if (patch_valid && patch_ready) begin
            accept_patch(cycle + 1);
          end
-@@ -1278,9 +1393,49 @@
+@@ -1278,9 +1444,49 @@
      end
    end
  
@@ -277,9 +328,11 @@
          apb_fall_pending = 1'b0;
          apb_reset_checked = 1'b1;
        end
-@@ -1896,9 +2051,124 @@
+@@ -1895,10 +2101,381 @@
+     wait_status(STATUS_IDLE, 1'b1, "idle once the held triangle left");
      say("STATUS.IDLE follows the held triangle through its synchronizer");
  
++    test_mode_gates();
      test_mode_reset();
 +    index = slot_wrap_end(phase_end(2));
 +    play(index);
@@ -317,6 +370,7 @@
 +    tally_transfers = 1'b1;
 +    offer_in_reset = 1'b1;
 +    play(patch_count);
++    short_pulses();
 +    say($sformatf("random resets of both domains from patch %0d on", next_patch));
 +    fork
 +      begin
@@ -380,6 +434,108 @@
 +    say("random resets: no transfer at an edge at which a reset acts");
 +  endtask
 +
++  // Reset pulses shorter than a period that span no rising edge of their clock reach neither
++  // synchronizer, so the domain must run on as if there had been none. Core pulses come with a
++  // patch in flight, and each is followed by STATUS reads. APB pulses come around CTRL reads with
++  // ENABLE cleared, so that a reset would show in CTRL and would let patches in again.
++  task automatic short_pulses();
++    logic [31:0] status;
++    logic [31:0] data;
++    logic [31:0] held;
++    longint width;
++    longint edge_number;
++    int first_patch = -1;
++    int in_flight_pulses = 0;
++
++    // Core pulses, each after one more live patch is taken
++    offer_limit = next_patch;
++    for (int pulse = 0; pulse < SHORT_PULSES; pulse++) begin
++      do begin
++        offer_limit = next_patch + 1;
++        wait_accepted(offer_limit);
++      end while (tri_queue.size() == 0 && next_patch < patch_count);
++      repeat (random_range(0, 20)) @(posedge core_clk);
++      @(posedge core_clk);
++      delay_ps(longint'(random_range(12, int'(core_period_ps) - 60)));
++      clear_of_edges();
++      width = longint'(random_range(10, int'(last_core_rise_ps + core_period_ps - now_ps()) - 12));
++      edge_number = cycle;
++      pulse_start_ps = now_ps();
++      if (tri_queue.size() != 0) begin
++        first_patch = first_patch < 0 ? tri_queue[0] : first_patch;
++        pulse_last_patch = tri_queue[$];
++        in_flight_pulses++;
++      end
++      core_rst_n = 1'b0;
++      delay_ps(width);
++      core_rst_n = 1'b1;
++      if (cycle != edge_number) begin
++        fail("bench: the core_rst_n pulse spanned a core_clk edge");
++      end
++      say($sformatf("core_rst_n low for %0d ps between core_clk edges %0d and %0d, %0d patch(es) in flight",
++                    width, edge_number, edge_number + 1, tri_queue.size()));
++      for (int read = 0; read < PULSE_STATUS_READS; read++) begin
++        read_status(status);
++        if (status[STATUS_CORE_WAIT] !== 1'b0) begin
++          fail({$sformatf("core_rst_n low for %0d ps between core_clk edges %0d and %0d: ", width,
++                          edge_number, edge_number + 1),
++                $sformatf("STATUS.CORE_WAIT read 1 at apb_clk edge %0d, expected 0 with no reset",
++                          apb_cycle)});
++        end
++      end
++    end
++    if (in_flight_pulses == 0) begin
++      fail("bench: no core_rst_n pulse met a patch in flight");
++    end
++
++    // APB pulses, around a CTRL read and before another
++    held = {30'h0, ctrl_shadow[1], 1'b0};
++    write_reg(ADDR_CTRL, held);
++    ctrl_shadow = held;
++    repeat (6) @(posedge apb_clk);
++    expect_patch_ready_low = 1'b1;
++    for (int pulse = 0; pulse < SHORT_PULSES; pulse++) begin
++      fork
++        read_reg(ADDR_CTRL, data);
++        begin
++          repeat (random_range(0, 2)) @(posedge apb_clk);
++          @(posedge apb_clk);
++          delay_ps(longint'(random_range(50, int'(APB_PERIOD_PS) - 200)));
++          clear_of_edges();
++          width = longint'(random_range(20, int'(last_apb_rise_ps + APB_PERIOD_PS - now_ps()) - 50));
++          edge_number = apb_cycle;
++          apb_rst_n = 1'b0;
++          delay_ps(width);
++          apb_rst_n = 1'b1;
++          if (apb_cycle != edge_number) begin
++            fail("bench: the apb_rst_n pulse spanned an apb_clk edge");
++          end
++        end
++      join
++      if (data[1:0] !== held[1:0]) begin
++        fail($sformatf("CTRL read %h around an apb_rst_n pulse of %0d ps between apb_clk edges %0d and %0d, expected %h",
++                       data, width, edge_number, edge_number + 1, held));
++      end
++      read_expect(ADDR_CTRL, held, 32'h3,
++                  $sformatf("apb_rst_n low for %0d ps between apb_clk edges %0d and %0d: CTRL", width,
++                            edge_number, edge_number + 1));
++      say($sformatf("apb_rst_n low for %0d ps between apb_clk edges %0d and %0d, CTRL kept %h", width,
++                    edge_number, edge_number + 1, held));
++    end
++    expect_patch_ready_low = 1'b0;
++    ctrl_shadow = {30'h0, held[1], 1'b1};
++    write_reg(ADDR_CTRL, ctrl_shadow);
++    offer_limit = patch_count;
++
++    // Every patch in flight at a core pulse leaves whole
++    while (tri_queue.size() != 0 && tri_queue[0] <= pulse_last_patch) begin
++      @(posedge core_clk);
++    end
++    say($sformatf("short pulses: %0d core_rst_n pulses, %0d with patches in flight, and %0d apb_rst_n pulses ignored; patches %0d to %0d left whole",
++                  SHORT_PULSES, in_flight_pulses, SHORT_PULSES, first_patch, pulse_last_patch));
++    pulse_last_patch = -1;
++  endtask
++
 +  // Reads of ID and CTRL and writes of CTRL's reset value, which any reset leaves as they are
 +  task automatic background_access(input int number);
 +    logic [31:0] data;
@@ -399,10 +555,162 @@
 +    end
 +  endtask
 +
++  // test_mode selects the reset that gates each ready, so with both pins high a change of test_mode
++  // must leave both readies as they are. With a pin low and its synchronized reset still high,
++  // raising test_mode must take that ready low in the same time step. The core is idle throughout.
++  task automatic test_mode_gates();
++    logic [31:0] data;
++    bit slverr;
++    int waits;
++    int lead;
++    longint setup_edge;
++    longint release_edge;
++    longint done_edge;
++    longint raise_ps;
++    longint width;
++
++    while (!patch_ready) begin
++      @(posedge core_clk);
++    end
++
++    // Pulse test_mode with both pins high in the access phase of an ID read. The pulse lies between
++    // two edges of both clocks, so that no flop sees test_mode high.
++    wait_apb_edge(apb_cycle + 1);
++    setup_edge = apb_cycle + 2;
++    fork
++      begin
++        wait_apb_edge(setup_edge - 1);
++        apb_access(1'b0, ADDR_ID, '0, data, slverr, waits);
++      end
++      begin
++        wait_apb_edge(setup_edge);
++        delay_ps(APB_PERIOD_PS / 2 + longint'(random_range(50, 1500)));
++        @(posedge core_clk);
++        delay_ps(longint'(random_range(12, int'(core_high_ps))));
++        clear_of_edges();
++        width = longint'(random_range(20, int'(last_core_rise_ps + core_period_ps - now_ps()) - 12));
++        if (!patch_ready || !apb_pready) begin
++          fail($sformatf("bench: patch_ready %b apb_pready %b before the test_mode pulse, both high expected",
++                         patch_ready, apb_pready));
++        end
++        raise_ps = now_ps();
++        test_mode = 1'b1;
++        delay_ps(width);
++        test_mode = 1'b0;
++        delay_ps(1);
++        if (patch_ready_change_ps >= raise_ps || apb_pready_change_ps >= raise_ps || !patch_ready ||
++            !apb_pready) begin
++          fail({$sformatf("test_mode high from %0d to %0d ps with both reset pins high: ", raise_ps,
++                          raise_ps + width),
++                $sformatf("patch_ready last changed at %0d ps, apb_pready at %0d ps, ",
++                          patch_ready_change_ps, apb_pready_change_ps),
++                "expected both to stay high"});
++        end
++      end
++    join
++    if (slverr || data !== ID_VALUE || waits != 0) begin
++      fail($sformatf("ID read across the test_mode pulse gave %h, pslverr %b, after %0d wait(s)", data,
++                     slverr, waits));
++    end
++    say($sformatf("test_mode pulse of %0d ps with both pins high moved neither ready", width));
++
++    // Drop apb_rst_n in the access phase of an ID read, then core_rst_n, and raise test_mode before
++    // either synchronized reset falls. Both resets are then asserted when test_mode rises.
++    lead = random_range(0, 1);
++    wait_apb_edge(apb_cycle + 1);
++    setup_edge = apb_cycle + 2;
++    release_edge = setup_edge + 3;
++    fork
++      begin
++        wait_apb_edge(setup_edge - 1);
++        apb_access(1'b0, ADDR_ID, '0, data, slverr, waits, 1'b0, 1'b1);
++        done_edge = apb_cycle + 1;
++        apb_idle();
++      end
++      begin
++        wait_apb_edge(setup_edge);
++        delay_ps(longint'(random_range(50, 1000)));
++        clear_of_edges();
++        apb_rst_n = 1'b0;
++        @(posedge core_clk);
++        delay_ps(longint'(random_range(12, int'(core_high_ps))));
++        clear_of_edges();
++        core_rst_n = 1'b0;
++        if (lead == 0) begin
++          delay_ps(longint'(random_range(1, int'(core_high_ps) - 24)));
++        end else begin
++          @(posedge core_clk);
++          delay_ps(longint'(random_range(12, int'(core_period_ps) - 40)));
++        end
++        clear_of_edges();
++
++        // The master samples apb_pready at the falling edge of apb_clk
++        if (now_ps() > last_apb_rise_ps + APB_PERIOD_PS / 2 - 50) begin
++          fail("bench: test_mode raised after the master sampled apb_pready");
++        end
++        if (!patch_ready || !apb_pready) begin
++          fail({$sformatf("patch_ready %b apb_pready %b with both pins low in func ", patch_ready,
++                          apb_pready),
++                "before either synchronized reset, both high expected"});
++        end
++        raise_ps = now_ps();
++        test_mode = 1'b1;
++        delay_ps(1);
++        if (patch_ready || patch_ready_change_ps != raise_ps) begin
++          fail({$sformatf("test_mode raised at %0d ps, %0d core_clk edge(s) after core_rst_n fell: ",
++                          raise_ps, lead),
++                $sformatf("patch_ready %b, last changed at %0d ps, expected low from %0d ps",
++                          patch_ready, patch_ready_change_ps, raise_ps)});
++        end
++        if (apb_pready || apb_pready_change_ps != raise_ps) begin
++          fail({$sformatf("test_mode raised at %0d ps, in the access phase in which apb_rst_n fell: ",
++                          raise_ps),
++                $sformatf("apb_pready %b, last changed at %0d ps, expected low from %0d ps",
++                          apb_pready, apb_pready_change_ps, raise_ps)});
++        end
++        say($sformatf("test_mode raised %0d core_clk edge(s) after core_rst_n fell, both readies low at once",
++                      lead));
++
++        // Release the APB side in test_mode, so that the held read completes
++        wait_apb_edge(release_edge - 1);
++        delay_ps(longint'(random_range(50, int'(APB_PERIOD_PS) - 50)));
++        clear_of_edges();
++        apb_rst_n = 1'b1;
++        apb_release_cycle = apb_cycle;
++      end
++    join
++    if (slverr || data !== ID_VALUE || done_edge != release_edge + 1) begin
++      fail({$sformatf("test_mode gate: ID read held across the APB reset gave %h, pslverr %b, at ",
++                      data, slverr),
++            $sformatf("apb_clk edge %0d, expected %h at edge %0d, the second with the pin high",
++                      done_edge, ID_VALUE, release_edge + 1)});
++    end
++
++    // Lower test_mode with both resets asserted, and hold them three edges more
++    random_apb_phase();
++    apb_rst_n = 1'b0;
++    repeat (3) @(posedge apb_clk);
++    random_core_phase();
++    test_mode = 1'b0;
++    repeat (3) @(posedge core_clk);
++    repeat (3) @(posedge apb_clk);
++    random_apb_phase();
++    apb_rst_n = 1'b1;
++    apb_release_cycle = apb_cycle;
++    random_core_phase();
++    core_rst_n = 1'b1;
++    ctrl_shadow = 32'h1;
++    copy_patches = 0;
++    copy_culled = 0;
++    copy_points = 0;
++    copy_tris = 0;
++    say("test_mode lowered with both resets asserted, both released");
++  endtask
++
    // A core reset in test_mode acts at the first core_clk edge, its synchronizer bypassed. Raise
    // test_mode together with the reset, so that nothing runs with the macros off, and keep
    // scan_en low, so that stitched flops capture as in the RTL.
-@@ -1912,13 +2182,18 @@
+@@ -1912,13 +2489,18 @@
      end
      test_mode = 1'b1;
      core_rst_n = 1'b0;
@@ -422,7 +730,7 @@
      repeat (6) @(posedge core_clk);
      random_core_phase();
      test_mode = 1'b0;
-@@ -1927,6 +2202,63 @@
+@@ -1927,6 +2509,63 @@
      core_rst_n = 1'b1;
    endtask
  
@@ -486,7 +794,7 @@
    task automatic run_point_stall();
      point_stalls = 1'b1;
      readies_always_high = 1'b0;
-@@ -2354,12 +2686,113 @@
+@@ -2354,12 +2993,113 @@
      play(phase_end(3));
      wait_drained();
      blind_resets();
@@ -600,7 +908,7 @@
    // Core resets in back-to-back streams of small patches while several are in flight
    task automatic stream_resets();
      int first;
-@@ -2542,6 +2975,11 @@
+@@ -2542,6 +3282,11 @@
      wait_accepted(next_patch + 1);
      say("acceptance resumed with the reset value of CTRL");
  
@@ -612,7 +920,7 @@
      // CW taken back to its reset value
      play(phase_end(2));
      wait_drained();
-@@ -2551,6 +2989,93 @@
+@@ -2551,6 +3296,93 @@
      play(patch_count);
    endtask
  
