@@ -1,6 +1,6 @@
 --- a/tb/tess_tb.sv
 +++ b/tb/tess_tb.sv
-@@ -54,6 +54,11 @@
+@@ -54,6 +54,12 @@
    localparam int LEAD_LIMIT = 16;
    localparam int ACCEPT_COUNT_EDGES = 2;
    localparam longint REQUEST_MARGIN_PS = 100;
@@ -9,22 +9,23 @@
 +  localparam int RANDOM_APB_RESETS = 24;
 +  localparam int SHORT_PULSES = 6;
 +  localparam int PULSE_STATUS_READS = 4;
++  localparam int PULSE_STALL_CYCLES = 200;
  
    localparam logic [11:0] ADDR_CTRL = 12'h000;
    localparam logic [11:0] ADDR_STATUS = 12'h004;
-@@ -64,6 +69,11 @@
+@@ -64,6 +70,11 @@
    localparam logic [11:0] ADDR_TRIS = 12'h01C;
    localparam logic [11:0] ADDR_ID = 12'h020;
    localparam logic [31:0] ID_VALUE = 32'h7E55_0401;
-+  // CTRL before each held access. ENABLE is cleared so that this value differs from both the reset
-+  // value and HELD_WRITE_VALUE, and a read of CTRL tells the three apart. The core is idle there, so
-+  // stopping acceptance holds back no patch.
++  // CTRL before each held access. ENABLE is cleared so that this value differs from both the
++  // reset value and HELD_WRITE_VALUE, and a read of CTRL tells the three apart. The core is idle
++  // there, so stopping acceptance holds back no patch.
 +  localparam logic [31:0] HELD_CTRL_VALUE = 32'h2;
 +  localparam logic [31:0] HELD_WRITE_VALUE = 32'h3;
  
    localparam int STATUS_IDLE = 0;
    localparam int STATUS_CORE_WAIT = 1;
-@@ -165,7 +175,7 @@
+@@ -165,7 +176,7 @@
    longint last_core_rise_ps = -1;
    longint last_apb_rise_ps = -1;
    longint core_fall_ps = 0;
@@ -33,7 +34,7 @@
    bit core_fall_pending = 1'b0;
    int core_reset_edges = 0;
    bit apb_fall_pending = 1'b0;
-@@ -174,6 +184,23 @@
+@@ -174,6 +185,19 @@
    bit monitors_on = 1'b0;
    bit expect_patch_ready_low = 1'b0;
  
@@ -50,14 +51,10 @@
 +  int core_acting_transfers = 0;
 +  int apb_acting_transfers = 0;
 +
-+  // Newest patch in flight at a short core reset pulse, and the pulse
-+  int pulse_last_patch = -1;
-+  longint pulse_start_ps = 0;
-+
    // Patch driver
    int next_patch = 0;
    int offer_limit = 0;
-@@ -503,6 +530,21 @@
+@@ -503,6 +527,21 @@
      clear_of_edges();
    endtask
  
@@ -79,7 +76,7 @@
    // Clocks
    initial begin
      wait (started);
-@@ -538,11 +580,15 @@
+@@ -538,11 +577,15 @@
      end else if (!core_rst_n) begin
        core_reset_edges = 1;
      end
@@ -95,7 +92,7 @@
    end
  
    always @(negedge core_rst_n) begin
-@@ -551,10 +597,33 @@
+@@ -551,10 +594,33 @@
    end
  
    always @(negedge apb_rst_n) begin
@@ -130,7 +127,7 @@
    // Outputs change only right after their own clock's rising edge
    wire [223:0] core_outputs = {scan_out[6:0], patch_ready, point_valid, point_data, point_mask,
                                 point_last, point_patch_id, tri_valid, tri_data, tri_last};
-@@ -578,25 +647,71 @@
+@@ -578,25 +644,71 @@
    logic [223:0] core_outputs_before = '0;
    logic [34:0] apb_outputs_before = '0;
  
@@ -181,7 +178,8 @@
 +          apb_gate_ps = now_ps();
 +        end
 +        apb_gate_inputs = {apb_rst_n, test_mode};
-+      end
+       end
+-      apb_outputs_before = apb_outputs;
 +      if (apb_outputs !== apb_outputs_before) begin
 +        if (started && now_ps() > 0 && !at_apb_rise(now_ps()) &&
 +            !((apb_outputs ^ apb_outputs_before) == 35'b10 && now_ps() == apb_gate_ps)) begin
@@ -189,8 +187,7 @@
 +                         apb_outputs_before, apb_outputs, now_ps()));
 +        end
 +        apb_outputs_before = apb_outputs;
-       end
--      apb_outputs_before = apb_outputs;
++      end
 +    end
 +  end
 +
@@ -212,7 +209,7 @@
      end
    end
  
-@@ -1205,6 +1320,55 @@
+@@ -1205,6 +1317,32 @@
      end
    endfunction
  
@@ -242,42 +239,18 @@
 +    end
 +  endfunction
 +
-+  // A patch in flight at a short core reset pulse must leave whole, so every beat and triangle
-+  // taken before it has left belongs to the oldest patch outstanding
-+  function automatic void check_pulse_survivors();
-+    int index;
-+    if (pulse_last_patch < 0) begin
-+      return;
-+    end
-+    if (point_valid && point_ready && point_queue.size() != 0 && point_queue[0] <= pulse_last_patch &&
-+        point_patch_id !== patch_id(point_queue[0])) begin
-+      index = point_queue[0];
-+      fail({$sformatf("patch %0d, in flight at the core_rst_n pulse at %0d ps, was dropped: ", index,
-+                      pulse_start_ps),
-+            $sformatf("a beat of patch ID %h came before its beat %0d", point_patch_id, point_beat)});
-+    end
-+    if (tri_valid && tri_ready && tri_queue.size() != 0 && tri_queue[0] <= pulse_last_patch &&
-+        tri_data[63:48] !== patch_id(tri_queue[0])) begin
-+      fail({$sformatf("patch %0d, in flight at the core_rst_n pulse at %0d ps, was dropped: ",
-+                      tri_queue[0], pulse_start_ps),
-+            $sformatf("a triangle of patch ID %h came before its triangle %0d", tri_data[63:48],
-+                      tri_index)});
-+    end
-+  endfunction
-+
    // Sample everything between the edges, so inputs and outputs are both stable
    always @(negedge core_clk) begin
      if (started && !failed) begin
-@@ -1244,6 +1408,8 @@
+@@ -1244,6 +1382,7 @@
        drive_patch();
  
        if (monitors_on) begin
 +        check_core_reset_edge();
-+        check_pulse_survivors();
          if (patch_valid && patch_ready) begin
            accept_patch(cycle + 1);
          end
-@@ -1278,9 +1444,49 @@
+@@ -1278,9 +1417,49 @@
      end
    end
  
@@ -328,7 +301,7 @@
          apb_fall_pending = 1'b0;
          apb_reset_checked = 1'b1;
        end
-@@ -1895,10 +2101,381 @@
+@@ -1895,10 +2074,398 @@
      wait_status(STATUS_IDLE, 1'b1, "idle once the held triangle left");
      say("STATUS.IDLE follows the held triangle through its synchronizer");
  
@@ -444,6 +417,8 @@
 +    logic [31:0] held;
 +    longint width;
 +    longint edge_number;
++    longint pulse_start_ps;
++    int pulse_last_patch = -1;
 +    int first_patch = -1;
 +    int in_flight_pulses = 0;
 +
@@ -472,8 +447,9 @@
 +      if (cycle != edge_number) begin
 +        fail("bench: the core_rst_n pulse spanned a core_clk edge");
 +      end
-+      say($sformatf("core_rst_n low for %0d ps between core_clk edges %0d and %0d, %0d patch(es) in flight",
-+                    width, edge_number, edge_number + 1, tri_queue.size()));
++      say({$sformatf("core_rst_n low for %0d ps between core_clk edges %0d and %0d, ", width,
++                     edge_number, edge_number + 1),
++           $sformatf("%0d patch(es) in flight", tri_queue.size())});
 +      for (int read = 0; read < PULSE_STATUS_READS; read++) begin
 +        read_status(status);
 +        if (status[STATUS_CORE_WAIT] !== 1'b0) begin
@@ -481,6 +457,16 @@
 +                          edge_number, edge_number + 1),
 +                $sformatf("STATUS.CORE_WAIT read 1 at apb_clk edge %0d, expected 0 with no reset",
 +                          apb_cycle)});
++        end
++      end
++
++      // Wait for the patches in flight at the pulse to leave
++      while (tri_queue.size() != 0 && tri_queue[0] <= pulse_last_patch) begin
++        @(posedge core_clk);
++        if (cycle - last_progress > PULSE_STALL_CYCLES) begin
++          fail({$sformatf("patch %0d, in flight at the core_rst_n pulse at %0d ps, was dropped: ",
++                          tri_queue[0], pulse_start_ps),
++                $sformatf("no beat or triangle for %0d core_clk cycles", PULSE_STALL_CYCLES)});
 +        end
 +      end
 +    end
@@ -502,7 +488,8 @@
 +          @(posedge apb_clk);
 +          delay_ps(longint'(random_range(50, int'(APB_PERIOD_PS) - 200)));
 +          clear_of_edges();
-+          width = longint'(random_range(20, int'(last_apb_rise_ps + APB_PERIOD_PS - now_ps()) - 50));
++          width = longint'(random_range(20, int'(last_apb_rise_ps + APB_PERIOD_PS - now_ps())
++                                        - 50));
 +          edge_number = apb_cycle;
 +          apb_rst_n = 1'b0;
 +          delay_ps(width);
@@ -513,27 +500,24 @@
 +        end
 +      join
 +      if (data[1:0] !== held[1:0]) begin
-+        fail($sformatf("CTRL read %h around an apb_rst_n pulse of %0d ps between apb_clk edges %0d and %0d, expected %h",
-+                       data, width, edge_number, edge_number + 1, held));
++        fail({$sformatf("CTRL read %h around an apb_rst_n pulse of %0d ps ", data, width),
++              $sformatf("between apb_clk edges %0d and %0d, expected %h", edge_number,
++                        edge_number + 1, held)});
 +      end
 +      read_expect(ADDR_CTRL, held, 32'h3,
-+                  $sformatf("apb_rst_n low for %0d ps between apb_clk edges %0d and %0d: CTRL", width,
-+                            edge_number, edge_number + 1));
-+      say($sformatf("apb_rst_n low for %0d ps between apb_clk edges %0d and %0d, CTRL kept %h", width,
-+                    edge_number, edge_number + 1, held));
++                  $sformatf("apb_rst_n low for %0d ps between apb_clk edges %0d and %0d: CTRL",
++                            width, edge_number, edge_number + 1));
++      say($sformatf("apb_rst_n low for %0d ps between apb_clk edges %0d and %0d, CTRL kept %h",
++                    width, edge_number, edge_number + 1, held));
 +    end
 +    expect_patch_ready_low = 1'b0;
 +    ctrl_shadow = {30'h0, held[1], 1'b1};
 +    write_reg(ADDR_CTRL, ctrl_shadow);
 +    offer_limit = patch_count;
-+
-+    // Every patch in flight at a core pulse leaves whole
-+    while (tri_queue.size() != 0 && tri_queue[0] <= pulse_last_patch) begin
-+      @(posedge core_clk);
-+    end
-+    say($sformatf("short pulses: %0d core_rst_n pulses, %0d with patches in flight, and %0d apb_rst_n pulses ignored; patches %0d to %0d left whole",
-+                  SHORT_PULSES, in_flight_pulses, SHORT_PULSES, first_patch, pulse_last_patch));
-+    pulse_last_patch = -1;
++    say({$sformatf("short pulses: %0d core_rst_n pulses, %0d with patches in flight, ",
++                   SHORT_PULSES, in_flight_pulses),
++         $sformatf("and %0d apb_rst_n pulses ignored; patches %0d to %0d left whole", SHORT_PULSES,
++                   first_patch, pulse_last_patch)});
 +  endtask
 +
 +  // Reads of ID and CTRL and writes of CTRL's reset value, which any reset leaves as they are
@@ -562,7 +546,6 @@
 +    logic [31:0] data;
 +    bit slverr;
 +    int waits;
-+    int lead;
 +    longint setup_edge;
 +    longint release_edge;
 +    longint done_edge;
@@ -588,10 +571,12 @@
 +        @(posedge core_clk);
 +        delay_ps(longint'(random_range(12, int'(core_high_ps))));
 +        clear_of_edges();
-+        width = longint'(random_range(20, int'(last_core_rise_ps + core_period_ps - now_ps()) - 12));
++        width = longint'(random_range(20, int'(last_core_rise_ps + core_period_ps - now_ps())
++                                      - 12));
 +        if (!patch_ready || !apb_pready) begin
-+          fail($sformatf("bench: patch_ready %b apb_pready %b before the test_mode pulse, both high expected",
-+                         patch_ready, apb_pready));
++          fail({$sformatf("bench: patch_ready %b apb_pready %b before the test_mode pulse, ",
++                          patch_ready, apb_pready),
++                "both high expected"});
 +        end
 +        raise_ps = now_ps();
 +        test_mode = 1'b1;
@@ -609,108 +594,113 @@
 +      end
 +    join
 +    if (slverr || data !== ID_VALUE || waits != 0) begin
-+      fail($sformatf("ID read across the test_mode pulse gave %h, pslverr %b, after %0d wait(s)", data,
-+                     slverr, waits));
++      fail($sformatf("ID read across the test_mode pulse gave %h, pslverr %b, after %0d wait(s)",
++                     data, slverr, waits));
 +    end
 +    say($sformatf("test_mode pulse of %0d ps with both pins high moved neither ready", width));
 +
-+    // Drop apb_rst_n in the access phase of an ID read, then core_rst_n, and raise test_mode before
-+    // either synchronized reset falls. Both resets are then asserted when test_mode rises.
-+    lead = random_range(0, 1);
-+    wait_apb_edge(apb_cycle + 1);
-+    setup_edge = apb_cycle + 2;
-+    release_edge = setup_edge + 3;
-+    fork
-+      begin
-+        wait_apb_edge(setup_edge - 1);
-+        apb_access(1'b0, ADDR_ID, '0, data, slverr, waits, 1'b0, 1'b1);
-+        done_edge = apb_cycle + 1;
-+        apb_idle();
-+      end
-+      begin
-+        wait_apb_edge(setup_edge);
-+        delay_ps(longint'(random_range(50, 1000)));
-+        clear_of_edges();
-+        apb_rst_n = 1'b0;
++    for (int lead = 0; lead < 2; lead++) begin
++      // Drop apb_rst_n in the access phase of an ID read, then core_rst_n, and raise test_mode before
++      // either synchronized reset falls, lead core_clk edges after the core pin. Both resets are then
++      // asserted when test_mode rises.
++      while (!patch_ready) begin
 +        @(posedge core_clk);
-+        delay_ps(longint'(random_range(12, int'(core_high_ps))));
-+        clear_of_edges();
-+        core_rst_n = 1'b0;
-+        if (lead == 0) begin
-+          delay_ps(longint'(random_range(1, int'(core_high_ps) - 24)));
-+        end else begin
-+          @(posedge core_clk);
-+          delay_ps(longint'(random_range(12, int'(core_period_ps) - 40)));
-+        end
-+        clear_of_edges();
-+
-+        // The master samples apb_pready at the falling edge of apb_clk
-+        if (now_ps() > last_apb_rise_ps + APB_PERIOD_PS / 2 - 50) begin
-+          fail("bench: test_mode raised after the master sampled apb_pready");
-+        end
-+        if (!patch_ready || !apb_pready) begin
-+          fail({$sformatf("patch_ready %b apb_pready %b with both pins low in func ", patch_ready,
-+                          apb_pready),
-+                "before either synchronized reset, both high expected"});
-+        end
-+        raise_ps = now_ps();
-+        test_mode = 1'b1;
-+        delay_ps(1);
-+        if (patch_ready || patch_ready_change_ps != raise_ps) begin
-+          fail({$sformatf("test_mode raised at %0d ps, %0d core_clk edge(s) after core_rst_n fell: ",
-+                          raise_ps, lead),
-+                $sformatf("patch_ready %b, last changed at %0d ps, expected low from %0d ps",
-+                          patch_ready, patch_ready_change_ps, raise_ps)});
-+        end
-+        if (apb_pready || apb_pready_change_ps != raise_ps) begin
-+          fail({$sformatf("test_mode raised at %0d ps, in the access phase in which apb_rst_n fell: ",
-+                          raise_ps),
-+                $sformatf("apb_pready %b, last changed at %0d ps, expected low from %0d ps",
-+                          apb_pready, apb_pready_change_ps, raise_ps)});
-+        end
-+        say($sformatf("test_mode raised %0d core_clk edge(s) after core_rst_n fell, both readies low at once",
-+                      lead));
-+
-+        // Release the APB side in test_mode, so that the held read completes
-+        wait_apb_edge(release_edge - 1);
-+        delay_ps(longint'(random_range(50, int'(APB_PERIOD_PS) - 50)));
-+        clear_of_edges();
-+        apb_rst_n = 1'b1;
-+        apb_release_cycle = apb_cycle;
 +      end
-+    join
-+    if (slverr || data !== ID_VALUE || done_edge != release_edge + 1) begin
-+      fail({$sformatf("test_mode gate: ID read held across the APB reset gave %h, pslverr %b, at ",
-+                      data, slverr),
-+            $sformatf("apb_clk edge %0d, expected %h at edge %0d, the second with the pin high",
-+                      done_edge, ID_VALUE, release_edge + 1)});
-+    end
++      wait_apb_edge(apb_cycle + 1);
++      setup_edge = apb_cycle + 2;
++      release_edge = setup_edge + 3;
++      fork
++        begin
++          wait_apb_edge(setup_edge - 1);
++          apb_access(1'b0, ADDR_ID, '0, data, slverr, waits, 1'b0, 1'b1);
++          done_edge = apb_cycle + 1;
++          apb_idle();
++        end
++        begin
++          wait_apb_edge(setup_edge);
++          delay_ps(longint'(random_range(50, 1000)));
++          clear_of_edges();
++          apb_rst_n = 1'b0;
++          @(posedge core_clk);
++          delay_ps(longint'(random_range(12, int'(core_high_ps))));
++          clear_of_edges();
++          core_rst_n = 1'b0;
++          if (lead == 0) begin
++            delay_ps(longint'(random_range(1, int'(core_high_ps) - 24)));
++          end else begin
++            @(posedge core_clk);
++            delay_ps(longint'(random_range(12, int'(core_period_ps) - 40)));
++          end
++          clear_of_edges();
 +
-+    // Lower test_mode with both resets asserted, and hold them three edges more
-+    random_apb_phase();
-+    apb_rst_n = 1'b0;
-+    repeat (3) @(posedge apb_clk);
-+    random_core_phase();
-+    test_mode = 1'b0;
-+    repeat (3) @(posedge core_clk);
-+    repeat (3) @(posedge apb_clk);
-+    random_apb_phase();
-+    apb_rst_n = 1'b1;
-+    apb_release_cycle = apb_cycle;
-+    random_core_phase();
-+    core_rst_n = 1'b1;
-+    ctrl_shadow = 32'h1;
-+    copy_patches = 0;
-+    copy_culled = 0;
-+    copy_points = 0;
-+    copy_tris = 0;
-+    say("test_mode lowered with both resets asserted, both released");
++          // The master samples apb_pready at the falling edge of apb_clk
++          if (now_ps() > last_apb_rise_ps + APB_PERIOD_PS / 2 - 50) begin
++            fail("bench: test_mode raised after the master sampled apb_pready");
++          end
++          if (!patch_ready || !apb_pready) begin
++            fail({$sformatf("patch_ready %b apb_pready %b with both pins low in func ", patch_ready,
++                            apb_pready),
++                  "before either synchronized reset, both high expected"});
++          end
++          raise_ps = now_ps();
++          test_mode = 1'b1;
++          delay_ps(1);
++          if (patch_ready || patch_ready_change_ps != raise_ps) begin
++            fail({$sformatf("test_mode raised at %0d ps, %0d core_clk edge(s) after core_rst_n fell: ",
++                            raise_ps, lead),
++                  $sformatf("patch_ready %b, last changed at %0d ps, expected low from %0d ps",
++                            patch_ready, patch_ready_change_ps, raise_ps)});
++          end
++          if (apb_pready || apb_pready_change_ps != raise_ps) begin
++            fail({$sformatf("test_mode raised at %0d ps, in the access phase in which apb_rst_n fell: ",
++                            raise_ps),
++                  $sformatf("apb_pready %b, last changed at %0d ps, expected low from %0d ps",
++                            apb_pready, apb_pready_change_ps, raise_ps)});
++          end
++          say($sformatf("test_mode raised %0d core_clk edge(s) after core_rst_n fell, %s", lead,
++                        "both readies low at once"));
++
++          // Release the APB side in test_mode, so that the held read completes
++          wait_apb_edge(release_edge - 1);
++          delay_ps(longint'(random_range(50, int'(APB_PERIOD_PS) - 50)));
++          clear_of_edges();
++          apb_rst_n = 1'b1;
++          apb_release_cycle = apb_cycle;
++        end
++      join
++      if (slverr || data !== ID_VALUE || done_edge != release_edge + 1) begin
++        fail({$sformatf("test_mode gate: ID read held across the APB reset gave %h, pslverr %b, at ",
++                        data, slverr),
++              $sformatf("apb_clk edge %0d, expected %h at edge %0d, the second with the pin high",
++                        done_edge, ID_VALUE, release_edge + 1)});
++      end
++
++      // Lower test_mode with both resets asserted, and hold them three edges more
++      random_apb_phase();
++      apb_rst_n = 1'b0;
++      repeat (3) @(posedge apb_clk);
++      random_core_phase();
++      test_mode = 1'b0;
++      repeat (3) @(posedge core_clk);
++      repeat (3) @(posedge apb_clk);
++      random_apb_phase();
++      apb_rst_n = 1'b1;
++      apb_release_cycle = apb_cycle;
++      random_core_phase();
++      core_rst_n = 1'b1;
++      ctrl_shadow = 32'h1;
++      copy_patches = 0;
++      copy_culled = 0;
++      copy_points = 0;
++      copy_tris = 0;
++      say("test_mode lowered with both resets asserted, both released");
++    end
 +  endtask
 +
    // A core reset in test_mode acts at the first core_clk edge, its synchronizer bypassed. Raise
    // test_mode together with the reset, so that nothing runs with the macros off, and keep
    // scan_en low, so that stitched flops capture as in the RTL.
-@@ -1912,13 +2489,18 @@
+@@ -1912,13 +2479,18 @@
      end
      test_mode = 1'b1;
      core_rst_n = 1'b0;
@@ -730,7 +720,7 @@
      repeat (6) @(posedge core_clk);
      random_core_phase();
      test_mode = 1'b0;
-@@ -1927,6 +2509,63 @@
+@@ -1927,6 +2499,64 @@
      core_rst_n = 1'b1;
    endtask
  
@@ -756,8 +746,9 @@
 +        apb_idle();
 +      end
 +      begin
++        // Drop the pin before the falling edge of apb_clk, at which the master samples apb_pready
 +        wait_apb_edge(setup_edge);
-+        delay_ps(longint'(random_range(50, int'(APB_PERIOD_PS) - 50)));
++        delay_ps(longint'(random_range(50, int'(APB_PERIOD_PS) / 2 - 100)));
 +        clear_of_edges();
 +        if (!apb_pready) begin
 +          fail("bench: apb_pready low in the access phase before the APB reset in test_mode");
@@ -794,7 +785,7 @@
    task automatic run_point_stall();
      point_stalls = 1'b1;
      readies_always_high = 1'b0;
-@@ -2354,12 +2993,113 @@
+@@ -2354,12 +2984,113 @@
      play(phase_end(3));
      wait_drained();
      blind_resets();
@@ -908,7 +899,7 @@
    // Core resets in back-to-back streams of small patches while several are in flight
    task automatic stream_resets();
      int first;
-@@ -2542,6 +3282,11 @@
+@@ -2542,6 +3273,11 @@
      wait_accepted(next_patch + 1);
      say("acceptance resumed with the reset value of CTRL");
  
@@ -920,7 +911,7 @@
      // CW taken back to its reset value
      play(phase_end(2));
      wait_drained();
-@@ -2551,6 +3296,93 @@
+@@ -2551,6 +3287,93 @@
      play(patch_count);
    endtask
  
