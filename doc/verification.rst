@@ -975,14 +975,16 @@ it, or one edge before it. The patch offer or the access is held while the pin i
        equal the model's and PATCHES reads 1.
    * - ``+test=apb_reset``
      - APB reset of 2 to 4 edges against a CTRL write of 0x3, then against a CTRL read, with CTRL at
-       0x2 before each and the core idle
+       0x2 before each and the core idle. ENABLE is cleared in 0x2 so that a read tells it from both
+       the reset value and the written value
      - If the reset acts two edges after the setup edge, the access completes with no wait state,
        the read returns 0x2 and CTRL reads 0x1 after the reset. Otherwise the access completes at
        the second edge at which the APB side runs again, the read returns 0x1 and CTRL reads 0x3
        after the write.
    * - ``+test=ports``
      - in ``test_mode``, ``core_rst_n`` falls with ``patch_ready`` high, and then ``apb_rst_n`` in
-       the access phase of an ID read
+       the access phase of an ID read, before the falling edge of ``apb_clk`` at which the
+       testbench's master samples ``apb_pready``
      - Each ready is low 1 ps after its pin falls. The read completes at the second edge that finds
        the pin high.
 
@@ -991,18 +993,73 @@ after the pin rises, is still covered by the existing resets of ``+test=core_res
 ``+test=apb_reset``. The timed resets add the first cycle after the synchronized reset ends, where a
 held patch is taken as soon as ``patch_ready`` rises and a held access completes.
 
+Ready gates in ``test_mode``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ready port depends combinationally on its reset pin and on ``test_mode`` (*Tessellator slice
+interface*, Resets). Before the ``test_mode`` reset above, ``+test=ports`` checks both paths from
+``test_mode`` with the core idle and no patch offered. Each case falls in the cycle after the setup
+edge of an ID read, while ``apb_pready`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Pins
+     - Stimulus
+     - Expected
+   * - both high
+     - ``test_mode`` is high for 20 ps up to the next ``core_clk`` edge less 12 ps, between two
+       ``core_clk`` edges and after the falling edge of ``apb_clk``
+     - Neither ready changes at the rise or the fall of ``test_mode``. The read returns ID with no
+       wait state.
+   * - both low, synchronized resets still high
+     - ``apb_rst_n`` falls 50 to 1,000 ps after the setup edge, then ``core_rst_n`` at a random
+       phase, and ``test_mode`` rises before the master samples ``apb_pready``. This is done twice,
+       with ``test_mode`` rising before the first ``core_clk`` edge after the core pin fell, and
+       then between the first and the second edge
+     - Both readies fall in the time step in which ``test_mode`` rises. The read is held and
+       completes at the second ``apb_clk`` edge with the pin high.
+
+The bench records the time of every change of each ready and compares it with the time at which
+``test_mode`` changed, so a ready that falls a time step late, or falls and rises again within the
+pulse, fails the run.
+
+*Tessellator slice integration* (Scan and modes) allows ``test_mode`` to change only while both
+resets are asserted. The second case keeps to this on both sides, because ``apb_rst_n`` falls before
+``core_rst_n`` and both pins are low when ``test_mode`` rises. After the held read the bench asserts
+``apb_rst_n`` again before it lowers ``test_mode``, and keeps both pins low for three more edges of
+each clock. The first case needs both pins high. It places the pulse between two edges of both
+clocks instead, so that no flop samples ``test_mode`` high, and with the core idle nothing can
+wedge.
+
 Random resets
 ~~~~~~~~~~~~~
 
 ``+test=ports`` first plays patches until 129 that are not culled have taken every factor-buffer
-slot once (patches 5 to 150). It plays the rest under resets of both domains at random phases.
-Core resets of 1 to 6 edges come 0 to 30 edges after ``patch_ready`` is back, until the patches run
-out, with the patch offer held across each of them. APB resets of 1 to 4 edges come 2 to 12
-``apb_clk`` edges apart, while reads of ID and CTRL and writes of 0x1 to CTRL run back to back. The
-run makes 20 core resets and 24 APB resets. The monitor counts the edges at which a reset acts with
-a patch offered (80) or an access in its access phase (70), and the transfers at those edges. The run
-fails at the end of the phase if any transfer was made, or if no offer or no access met such an
-edge. The resets drop 54 patches in flight, so their streams are not compared.
+slot once (patches 5 to 150). It plays the rest under reset pulses and then under resets of both
+domains at random phases.
+
+Six pulses on ``core_rst_n`` and six on ``apb_rst_n`` come first. Each lies between two rising
+edges of its clock at a random phase, lasting from 10 ps (20 ps for ``apb_rst_n``) up to the next
+rising edge less 12 ps (50 ps), so it reaches no synchronizer flop and must be ignored (*Tessellator
+slice interface*, Resets). Each core pulse comes 0 to 20 edges after one more live patch is taken,
+with that patch in flight. Four STATUS reads follow, and STATUS.CORE_WAIT must read 0 in each. The
+patches in flight at the pulse must then leave whole, with their streams compared as usual, and 200
+cycles with no beat or triangle before they have left fail the run. The APB pulses come
+with CTRL.ENABLE cleared, so that CTRL holds a value other than its reset value. Each pulse falls at
+a random phase around a CTRL read, which must return the held value, and a second read of CTRL must
+return it too. ``patch_ready`` must stay low meanwhile, since a reset of the APB side would send the
+core its reset control word with ENABLE set. The pulses fall inside the window in which the monitor
+counts transfers at reset edges, and since the pins are high at every edge, no edge counts as one.
+
+Core resets of 1 to 6 edges then come 0 to 30 edges after ``patch_ready`` is back, until the
+patches run out, with the patch offer held across each of them. APB resets of 1 to 4 edges come 2
+to 12 ``apb_clk`` edges apart, while reads of ID and CTRL and writes of 0x1 to CTRL run back to
+back. The run makes 15 core resets and 24 APB resets. The monitor counts the edges at which a reset
+acts with a patch offered (53) or an access in its access phase (64), and the transfers at those
+edges. The run fails at the end of the phase if any transfer was made, or if no offer or no access
+met such an edge. The resets drop 45 patches in flight, so their streams are not compared.
 
 Runs on release 1.3
 ~~~~~~~~~~~~~~~~~~~
@@ -1051,6 +1108,18 @@ change of the output-edge check can't fail on release 1.3, whose readies change 
 edges. The stream comparison of a held patch can't fail on its own either, because release 1.3
 loses the patch instead of changing it.
 
+These runs were made before the checks of the ready gates in ``test_mode`` and of the short pulses
+were added. With them, the copy without switches (output folder ``e2c-out-rel13``) stops in
+``core_reset`` and ``apb_reset`` as before, and ``ports`` now stops at the check of ``test_mode``
+raised with the pins low, which comes before the ``test_mode`` reset:
+
+.. code-block:: text
+
+   e2c-out-rel13 ports: BENCH FAIL test_mode raised at 775173 ps, 0 core_clk edge(s) after core_rst_n fell: patch_ready 1, last changed at 367184 ps, expected low from 775173 ps
+
+The ``test_mode`` pulse with both pins high passes on release 1.3, whose readies have no path from
+``test_mode``.
+
 Faults in the ECO 2 RTL
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1086,13 +1155,75 @@ patch word and its ID, domain and mode) are loaded again when the held patch is 
 release. The gates on ``accept`` and on the write strobe therefore change nothing that the ports
 show.
 
+The checks of the ready gates in ``test_mode`` and of the short pulses were shown in the same way,
+with the faults below (output folder ``e2c-out-fault-NAME``). Where an earlier check stops
+``ports`` first, further copies switch it off, and their names add the checks switched off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Name
+     - Fault, or checks switched off
+   * - coresync
+     - ``patch_ready`` gated by the second synchronizer flop in ``test_mode`` too
+   * - apbsync
+     - ``apb_pready`` gated by the second synchronizer flop in ``test_mode`` too
+   * - tmlow
+     - ``patch_ready`` held low throughout ``test_mode``, instead of following ``core_rst_n``
+   * - async
+     - both synchronizers cleared asynchronously by their pin, so that a pulse resets the domain
+   * - metaclear
+     - the first flop of both synchronizers cleared asynchronously by its pin, so that a pulse
+       between two edges reaches the second flop at the next edge and resets the domain at the edge
+       after, with no port changing off an edge
+   * - metaclear-gatepre
+     - the check that both readies are still high with the pins low in ``func``, before
+       ``test_mode`` rises
+   * - metaclear-gatepre-gatecore
+     - as above, and the check that ``patch_ready`` falls as ``test_mode`` rises
+   * - metaclear-gatepre-gatecore-corewait
+     - as above, and STATUS.CORE_WAIT after a core pulse
+   * - apbmeta
+     - ``metaclear`` in the APB synchronizer alone
+   * - apbmeta-enable
+     - ``patch_ready`` low while CTRL.ENABLE is 0
+   * - apbmeta-enable-waits
+     - as above, and the wait states of a register read
+   * - apbmeta-enable-waits-ctrlafter
+     - as above, and the CTRL read after an APB pulse
+
+.. code-block:: text
+
+   coresync:                                BENCH FAIL test_mode raised at 775173 ps, 0 core_clk edge(s) after core_rst_n fell: patch_ready 1, last changed at 367184 ps, expected low from 775173 ps
+   apbsync:                                 BENCH FAIL test_mode raised at 775173 ps, in the access phase in which apb_rst_n fell: apb_pready 1, last changed at 773217 ps, expected low from 775173 ps
+   tmlow:                                   BENCH FAIL test_mode high from 740904 to 741128 ps with both reset pins high: patch_ready last changed at 741128 ps, apb_pready at 733217 ps, expected both to stay high
+   async:                                   BENCH FAIL APB outputs 1f9541006 changed to 1f9541004 at 773804 ps, off the apb_clk rising edge
+   metaclear:                               BENCH FAIL patch_ready 0 apb_pready 1 with both pins low in func before either synchronized reset, both high expected
+   metaclear-gatepre:                       BENCH FAIL test_mode raised at 956048 ps, 1 core_clk edge(s) after core_rst_n fell: patch_ready 0, last changed at 955616 ps, expected low from 956048 ps
+   metaclear-gatepre-gatecore:              BENCH FAIL core_rst_n low for 247 ps between core_clk edges 2861 and 2862: STATUS.CORE_WAIT read 1 at apb_clk edge 276, expected 0 with no reset
+   metaclear-gatepre-gatecore-corewait:     BENCH FAIL patch 148, in flight at the core_rst_n pulse at 2698574 ps, was dropped: no beat or triangle for 200 core_clk cycles
+   apbmeta:                                 BENCH FAIL patch_ready high while CTRL.ENABLE is 0
+   apbmeta-enable:                          BENCH FAIL read of 000 took 1 wait cycles, at most 0 expected
+   apbmeta-enable-waits:                    BENCH FAIL apb_rst_n low for 6303 ps between apb_clk edges 356 and 357: CTRL: read 00000001 from 000, expected 00000000 under mask 00000003
+   apbmeta-enable-waits-ctrlafter:          BENCH FAIL CTRL read 00000001 around an apb_rst_n pulse of 3517 ps between apb_clk edges 359 and 360, expected 00000000
+
+All lines are from ``ports``. ``async`` and ``metaclear`` also fail the timed resets of
+``core_reset``, ``apb_reset`` and ``culls`` as ``meta`` does, and ``apbmeta`` those of
+``apb_reset``. ``async`` is caught by the output-edge check before any pulse, because ``apb_pready``
+falls with the pin in ``func``. ``metaclear`` takes the readies low one edge early, which the check
+before ``test_mode`` rises sees in the second case, where ``test_mode`` rises one edge after the
+pin fell.
+
 Pass with both patches
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With both ECOs' patches (output folder ``e2b-out-patched``) lock, design and bench pass, the bench
-16 of 16 in 35 s with ``-j 4``, build included. The twelve runs simulate in 3.2 s together, and
-none takes more than 0.8 s against its limit of 10 s. Without the bench patch, on release 1.3
-(``e2b-out-rel13-base``), they take 3.1 s. The changed runs take:
+With both ECOs' patches (output folder ``e2c-out-patched``) lock, design and bench pass, the bench
+16 of 16 in 33 s with ``-j 4``, build included. The twelve runs simulate in 3.4 s together, and
+none takes more than 0.81 s against its limit of 10 s. Without the bench patch, on release 1.3
+(``e2b-out-rel13-base``), they take 3.1 s. The checks of the ready gates and the short pulses
+lengthen ``ports`` from 5,840 cycles (``e2b-out-patched``) to 7,473 and leave the other runs as
+they were. The changed runs take:
 
 ====================== ================ ================
 Run                    Before (cycles)  After (cycles)
@@ -1101,7 +1232,7 @@ core_reset, seed 1     15,310           16,625
 core_reset, seed 2     15,098           16,434
 apb_reset, seed 1      4,091            5,459
 apb_reset, seed 2      4,144            5,522
-ports                  3,433            5,840
+ports                  3,433            7,473
 ====================== ================ ================
 
 The gate-level, coverage and mutant checks were not run with the bench patch.
