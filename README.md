@@ -165,15 +165,17 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state reset check, `signoff run --only lock,design,coverage,mutants`, `signoff run signoff/tessellator_eco1.toml --only lock,design,bench` on ECO 1's patched copy, the flow through detailed placement with the floorplan, fanout and SLVT checks, then `signoff run --early` and `signoff run --only bench,placement,goals` on the placed database (the goals include the die area), with each check's start and end in `build/ci/times.txt` |
+| `make ci` | the test command: model self-check, four-state reset check, `signoff run --only lock,design,coverage,mutants`, `signoff run signoff/tessellator_eco1.toml --only lock,design,bench` on ECO 1's patched copy and the same for ECO 2 (`signoff/tessellator_eco2.toml`) on its doubly patched copy, the flow through detailed placement with the floorplan, fanout and SLVT checks, then `signoff run --early` and `signoff run --only bench,placement,goals` on the placed database (the goals include the die area), with each check's start and end in `build/ci/times.txt` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stage by stage, databases in `build/tessellator/` |
 | `make handoff` | the hand-off views in `build/tessellator/handoff/` with a manifest: GDS, abstract LEF, netlists with and without physical cells, SPEF and Liberty at SS and FF, SDC per mode, the latency and fanout reports |
-| `make check-handoff` | reads every view back, of release 1.2 and of ECO 1: LEF and Liberty against the GDS pins, the timing models against flat timing, the SDC in a fresh timing session |
+| `make check-handoff` | reads every view back, of release 1.2, of ECO 1 and of ECO 2: LEF and Liberty against the GDS pins, the timing models against flat timing, the SDC in a fresh timing session |
 | `make views` | copies the LEF, Liberty and SDC into `views/`, which sign-off compares with a fresh build |
 | `make eco` | the timing ECO on the routed database: threshold swaps that keep every wire, then new cells for the endpoints still short, whose nets are routed alone against the other wires held as obstructions (`ECO_ROUTE=0` allows the swaps only) |
 | `make eco1` | ECO 1 on release 1.2's final database: patches a copy of the RTL and bench with `eco/eco1/*.patch` into `build/tessellator_eco1/src`, synthesizes it for equivalence, rewires the database and routes the two changed nets, then runs the final, stream and hand-off stages in `build/tessellator_eco1/` |
 | `make eco1-views`, `make eco1-picture` | copies ECO 1's LEF, Liberty and SDC into `views/eco1/`; draws the two rewired nets before and after into `runs/release-1.3/eco1-nets.png` |
-| `make signoff` | the flow to GDS with the timing ECO and the hand-off views, ECO 1 on that database, then `signoff run signoff/tessellator.toml` and `signoff run signoff/tessellator_eco1.toml`, each with every group beside the project's own checks on its own database (`scripts/signoff.sh`); `RECORD=1` renews `runs/signoff.csv` |
+| `make eco2` | ECO 2 on release 1.3's final database (after `make eco1`): patches a copy with `eco/eco1/*.patch` and then `eco/eco2/*.patch` into `build/tessellator_eco2/src`, synthesizes it for equivalence, gates `patch_ready` and `apb_pready` with the placed spare AO21 nearest each port, routes the eight changed nets alone against the held wires and times every path through them in func and shift, then runs the final, stream and hand-off stages in `build/tessellator_eco2/` |
+| `make eco2-views`, `make eco2-picture`, `make eco2-spares`, `make eco2-before` | copies ECO 2's LEF, Liberty and SDC into `views/eco2/`; draws the changed nets and the spares into `runs/release-1.4/`; lists the spare gates left near each port; times the two ports on release 1.3's database |
+| `make signoff` | the flow to GDS with the timing ECO and the hand-off views, ECO 1 on that database and ECO 2 on ECO 1's, then `signoff run` of `signoff/tessellator.toml`, `signoff/tessellator_eco1.toml` and `signoff/tessellator_eco2.toml`, each with every group beside the project's own checks on its own database (`scripts/signoff.sh`); `RECORD=1` renews `runs/signoff.csv` |
 | `make check-scan`, `make check-xcheck-netlist` | the scan shift through every chain and the four-state reset run, on the final netlist |
 | `python3 model/gen_cases.py` | regenerates the bench's expected streams from the model |
 
@@ -208,10 +210,19 @@ items below are limits of the design or of its tests that no check fails on.
   nets on release 1.2's final database with a 15 ps hold target, which routed with no marker and
   passed the routing check (run `eco-11b`, `runs/eco-route.rst`). Releases 1.1 to 1.3 needed no new
   cell, and a change of tens of cells spread over the block has not been routed this way.
-- A patch that transfers at the edge at which a core reset takes effect, while `patch_ready` is
-  still high, is dropped and counted in neither PATCHES nor CULLED (design review row R73). The
-  interface says so. Taking `patch_ready` low one edge earlier, from the first synchronizer stage,
-  would remove the case; it is not part of ECO 1, and release 1.2 behaves the same.
+- A patch that transfers at the first or second `core_clk` edge after `core_rst_n` falls is taken
+  and then dropped by the reset, counted in no snapshot, and an APB write that completes at the first
+  or second `apb_clk` edge after `apb_rst_n` falls is undone (design review row R76). No transfer
+  takes place at the edge at which a reset acts (R73, closed by ECO 2). The interface tells the
+  source to keep `patch_valid` low from the fall of `core_rst_n` if no patch may be lost. Releases
+  1.2 and 1.3 also took a transfer at the edge at which the reset acts.
+- In `test_mode` the ready ports follow their reset pins and `test_mode` combinationally, the block's
+  only input-to-output paths; the two from `test_mode` are not timed, since it is held in every mode
+  (R77). Raising `test_mode` with a patch in flight leaves the core stuck until a core reset, so the
+  integration notes allow `test_mode` to change only while both resets are asserted (R80).
+- ECO 2 also gates `accept` and the APB write strobe with the reset, but no bench run fails without
+  those two gates, since the synchronous reset takes priority at the only edges where they matter
+  (R86); the equivalence check holds the database to the RTL with them.
 - ECO 1 leaves `culled_event` in place as a scan link that no longer feeds the counter, so its flop
   still toggles with the cull flag.
 - The factor buffer keeps the patch ID, domain and mode of each of its 128 slots in a 128 x 20 array
