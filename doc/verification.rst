@@ -948,8 +948,11 @@ pin is low. Between two edges the bench judges the coming one:
 Two checks of the existing bench are changed to follow the interface. An output may change off its
 clock's rising edge only if it is ``patch_ready`` or ``apb_pready`` alone, in ``test_mode``, at the
 moment that its reset pin or ``test_mode`` changes. Every other output change off the rising edge
-still fails the run. The check that ``apb_pready`` is low while ``apb_rst_n`` is low now starts at
-the second edge that samples the pin low, because an access whose setup edge is the first one still
+still fails the run. The output-edge check now also wakes when the reset pin or ``test_mode``
+changes, so it finds a change by comparing the outputs with the copy that it last recorded. It takes
+the first copy 1 ps after time zero, because the flops of a netlist start at random values that
+raise no event. The check that ``apb_pready`` is low while ``apb_rst_n`` is low now starts at the
+second edge that samples the pin low, because an access whose setup edge is the first one still
 completes at the second.
 
 Timed resets

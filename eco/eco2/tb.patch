@@ -127,7 +127,7 @@
    // Outputs change only right after their own clock's rising edge
    wire [223:0] core_outputs = {scan_out[6:0], patch_ready, point_valid, point_data, point_mask,
                                 point_last, point_patch_id, tri_valid, tri_data, tri_last};
-@@ -578,25 +644,71 @@
+@@ -578,25 +644,78 @@
    logic [223:0] core_outputs_before = '0;
    logic [34:0] apb_outputs_before = '0;
  
@@ -140,7 +140,12 @@
 +  longint core_gate_ps = -1;
 +  longint apb_gate_ps = -1;
 +
++  // Take the first snapshot of each monitor 1 ps after time zero. The flops of a netlist start at
++  // random values that raise no event, so a snapshot left at '0 would report a change that never
++  // happened.
    initial begin
++    delay_ps(1);
++    core_outputs_before = core_outputs;
      forever begin
 -      @(core_outputs);
 -      if (started && now_ps() > 0 && !at_core_rise(now_ps())) begin
@@ -167,6 +172,8 @@
    end
  
    initial begin
++    delay_ps(1);
++    apb_outputs_before = apb_outputs;
      forever begin
 -      @(apb_outputs);
 -      if (started && now_ps() > 0 && !at_apb_rise(now_ps())) begin
@@ -178,8 +185,7 @@
 +          apb_gate_ps = now_ps();
 +        end
 +        apb_gate_inputs = {apb_rst_n, test_mode};
-       end
--      apb_outputs_before = apb_outputs;
++      end
 +      if (apb_outputs !== apb_outputs_before) begin
 +        if (started && now_ps() > 0 && !at_apb_rise(now_ps()) &&
 +            !((apb_outputs ^ apb_outputs_before) == 35'b10 && now_ps() == apb_gate_ps)) begin
@@ -187,7 +193,8 @@
 +                         apb_outputs_before, apb_outputs, now_ps()));
 +        end
 +        apb_outputs_before = apb_outputs;
-+      end
+       end
+-      apb_outputs_before = apb_outputs;
 +    end
 +  end
 +
@@ -209,7 +216,7 @@
      end
    end
  
-@@ -1205,6 +1317,32 @@
+@@ -1205,6 +1324,32 @@
      end
    endfunction
  
@@ -242,7 +249,7 @@
    // Sample everything between the edges, so inputs and outputs are both stable
    always @(negedge core_clk) begin
      if (started && !failed) begin
-@@ -1244,6 +1382,7 @@
+@@ -1244,6 +1389,7 @@
        drive_patch();
  
        if (monitors_on) begin
@@ -250,7 +257,7 @@
          if (patch_valid && patch_ready) begin
            accept_patch(cycle + 1);
          end
-@@ -1278,9 +1417,49 @@
+@@ -1278,9 +1424,49 @@
      end
    end
  
@@ -301,7 +308,7 @@
          apb_fall_pending = 1'b0;
          apb_reset_checked = 1'b1;
        end
-@@ -1895,10 +2074,398 @@
+@@ -1895,10 +2081,398 @@
      wait_status(STATUS_IDLE, 1'b1, "idle once the held triangle left");
      say("STATUS.IDLE follows the held triangle through its synchronizer");
  
@@ -700,7 +707,7 @@
    // A core reset in test_mode acts at the first core_clk edge, its synchronizer bypassed. Raise
    // test_mode together with the reset, so that nothing runs with the macros off, and keep
    // scan_en low, so that stitched flops capture as in the RTL.
-@@ -1912,13 +2479,18 @@
+@@ -1912,13 +2486,18 @@
      end
      test_mode = 1'b1;
      core_rst_n = 1'b0;
@@ -720,7 +727,7 @@
      repeat (6) @(posedge core_clk);
      random_core_phase();
      test_mode = 1'b0;
-@@ -1927,6 +2499,64 @@
+@@ -1927,6 +2506,64 @@
      core_rst_n = 1'b1;
    endtask
  
@@ -785,7 +792,7 @@
    task automatic run_point_stall();
      point_stalls = 1'b1;
      readies_always_high = 1'b0;
-@@ -2354,12 +2984,113 @@
+@@ -2354,12 +2991,113 @@
      play(phase_end(3));
      wait_drained();
      blind_resets();
@@ -899,7 +906,7 @@
    // Core resets in back-to-back streams of small patches while several are in flight
    task automatic stream_resets();
      int first;
-@@ -2542,6 +3273,11 @@
+@@ -2542,6 +3280,11 @@
      wait_accepted(next_patch + 1);
      say("acceptance resumed with the reset value of CTRL");
  
@@ -911,7 +918,7 @@
      // CW taken back to its reset value
      play(phase_end(2));
      wait_drained();
-@@ -2551,6 +3287,93 @@
+@@ -2551,6 +3294,93 @@
      play(patch_count);
    endtask
  
