@@ -1238,4 +1238,16 @@ apb_reset, seed 2      4,144            5,522
 ports                  3,433            7,473
 ====================== ================ ================
 
-The gate-level, coverage and mutant checks were not run with the bench patch.
+Sign-off of ECO 2
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tessellator_eco2.toml`` runs the bench from the doubly patched copy in
+``build/tessellator_eco2/src``, which ``make eco2`` writes. In run ``eco2-b`` its ``power`` and ``ir``
+checks stopped on the workload run on the final netlist with ``BENCH FAIL  scan_out changed at 24313
+ps, off the core_clk rising edge``: the output-edge monitors compared with a copy of the outputs that
+started at zero, while the netlist's flops start at random values that raise no event, and the first
+wake-up by a reset pin reported a change that never happened. The monitors now take their first copy
+1 ps after time zero (see above). In run ``eco2-c`` the bench passed 16 of 16, gate-level simulation
+24 of 24 on the doubly patched RTL synthesized again and on ECO 2's final netlist, coverage 100.0% of
+lines (1,537 of 1,537) and 99.8% of branches (658 of 659), and mutants 26 of 30 (86.7%) and 20 of 20
+in control logic by the main bench alone, with survivors 0, 14, 17 and 21 as in releases 1.2 and 1.3.

@@ -27,7 +27,10 @@ eco1-f its bench, gate-level simulation, coverage and mutants with the bench pat
 release-1.3 the ``make signoff`` on a clean clone of 79ea3c8 that signs off both configurations, with
 the release runs on its databases. "working" marks the ECO scripts before their commit. eco-11a
 and eco-11b are the timing ECO stage with its new route of new cells, on a copy of release 1.2's
-final database (``eco-route.rst``).
+final database (``eco-route.rst``). Runs from eco2-a on belong to release 1.4 (``release-1.4.rst``):
+eco2-a and eco2-b are ``make eco2`` on release 1.3's final database with one obstruction window and
+with a window a net, each with a sign-off run of ``tessellator_eco2``, and eco2-c the sign-off run
+with ``--record`` after the bench patch's last fix.
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -239,6 +242,22 @@ eco-11b      a5631aa  timing ECO,  +12.6     0         +15.0     not run    0   
                       routed
                       alone,
                       final
+eco2-a       6cbbb19  ECO 2 route  +16.2     0         +6.7      not run    0      11,098
+                      alone, one
+                      window,
+                      sign-off
+                      FAIL
+                      (bench)
+eco2-b       199e379  ECO 2 route  +16.2     0         +6.7      not run    0      11,098
+                      alone, a
+                      window a
+                      net, sign-
+                      off FAIL
+                      (power, ir)
+eco2-c       609f6bc  ECO 2        +16.2     0         +6.7      not run    see    11,098
+                      sign-off                                              record
+                      with
+                      --record
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records
@@ -269,10 +288,15 @@ Records
   attempts, the timing of the rewired paths, the before-and-after table, and the ``make signoff`` on a
   clean clone with the release runs. ``release-1.3/`` holds the runs' last lines and the picture of
   the two rewired nets.
+- ``release-1.4.rst``: ECO 2 on release 1.3's database, the gates from spare cells, the route of the
+  eight nets, the timing of the gated ports, the before-and-after table, the bench patch and the
+  review, and the ``make signoff`` on a clean clone with the release runs. ``release-1.4/`` holds the
+  runs' last lines, the spare report and the pictures of the changed nets.
 - ``eco-route.rst``: the timing ECO stage's route of new cells alone against the held wires, its
   test on release 1.2's final database with hold targets of 12 and 15 ps, and the comparison with
   the earlier route of the whole block.
 - ``signoff.csv``: the rows of ``tessellator`` written by ``signoff run --record`` (``RECORD=1 make
   signoff``) in run ``release-1.2c`` (``release-1.2b``, ``release-1.2`` and ``release-1.1`` before it),
-  and those of ``tessellator_eco1`` by ``signoff run signoff/tessellator_eco1.toml --record`` in run
-  ``eco1-e``; the sign-off check ``record`` compares later runs with it.
+  those of ``tessellator_eco1`` by ``signoff run signoff/tessellator_eco1.toml --record`` in run
+  ``eco1-e``, and those of ``tessellator_eco2`` by ``signoff run signoff/tessellator_eco2.toml
+  --record`` in run ``eco2-c``; the sign-off check ``record`` compares later runs with it.

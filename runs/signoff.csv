@@ -61,3 +61,34 @@ tessellator_eco1,setup_slack_ns,0.016219
 tessellator_eco1,synth_cells,68824
 tessellator_eco1,timed_endpoints,52959
 tessellator_eco1,wire_length_um,376982
+tessellator_eco2,bench_factor_buffer_patches_max,1
+tessellator_eco2,bench_first_point_latency,28
+tessellator_eco2,bench_isoline_one_segment_cycles_d31,46
+tessellator_eco2,bench_isoline_one_segment_cycles_d64,99
+tessellator_eco2,bench_isoline_one_segment_cycles_d8,8
+tessellator_eco2,bench_one_word_inner_end_cycles,3319
+tessellator_eco2,bench_one_word_inner_rate_x1000,882
+tessellator_eco2,bench_point_rate,4
+tessellator_eco2,bench_quad64_cycles,8295
+tessellator_eco2,bench_small_quad3_end_cycles,2087
+tessellator_eco2,bench_small_quad3_rate_x1000,958
+tessellator_eco2,bench_small_quad_end_cycles,551
+tessellator_eco2,bench_small_quad_rate_x1000,929
+tessellator_eco2,bench_small_tri3_end_cycles,2919
+tessellator_eco2,bench_small_tri3_rate_x1000,925
+tessellator_eco2,bench_small_tri_end_cycles,935
+tessellator_eco2,bench_small_tri_rate_x1000,857
+tessellator_eco2,cell_area_um2,11097.9
+tessellator_eco2,core_area_um2,25594.5
+tessellator_eco2,die_area_um2,27084
+tessellator_eco2,excepted_endpoints,2898
+tessellator_eco2,exceptions,9
+tessellator_eco2,first_point_latency_spread,0
+tessellator_eco2,hold_slack_ns,0.0067
+tessellator_eco2,max_delays_ns,10.943
+tessellator_eco2,period_ns,0.943
+tessellator_eco2,power_mw,32.0027
+tessellator_eco2,setup_slack_ns,0.016234
+tessellator_eco2,synth_cells,68449
+tessellator_eco2,timed_endpoints,52959
+tessellator_eco2,wire_length_um,377072
