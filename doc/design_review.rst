@@ -729,7 +729,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - The record gives the path and its margin. The gate reads a branch of the core reset tree, so a
        later change to that tree moves the port's timing too.
      - ``make eco2``, ``eco/eco2/timing.tcl``: +69.2 ps setup at SS (run ``eco2-a``); sign-off of
-       ``tessellator_eco2``, +69.9 ps (runs/release-1.4.rst, Timing of the gated ports).
+       ``tessellator_eco2``, +69.9 ps (run ``eco2-a``).
    * - R83
      - Can either ready port show X or a false 1 before any reset?
      - none
