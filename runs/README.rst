@@ -29,8 +29,9 @@ the release runs on its databases. "working" marks the ECO scripts before their 
 and eco-11b are the timing ECO stage with its new route of new cells, on a copy of release 1.2's
 final database (``eco-route.rst``). Runs from eco2-a on belong to release 1.4 (``release-1.4.rst``):
 eco2-a and eco2-b are ``make eco2`` on release 1.3's final database with one obstruction window and
-with a window a net, each with a sign-off run of ``tessellator_eco2``, and eco2-c the sign-off run
-with ``--record`` after the bench patch's last fix.
+with a window a net, each with a sign-off run of ``tessellator_eco2``, eco2-c the sign-off run
+with ``--record`` after the bench patch's last fix, and release-1.4 the ``make signoff`` on a clean
+clone of 383e6e6 that signs off all three configurations, with the release runs on its databases.
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -258,6 +259,11 @@ eco2-c       609f6bc  ECO 2        +16.2     0         +6.7      not run    see 
                       sign-off                                              record
                       with
                       --record
+release-1.4  383e6e6  sign-off     +16.2     0         +6.7      0 at       see    11,098
+                      of three                                   global     record
+                      configu-                                   route
+                      rations,
+                      PASS
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records

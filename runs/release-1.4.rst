@@ -221,3 +221,30 @@ branches, mutants 26 of 30 (86.7%) and 20 of 20 in control logic by the main ben
 in every run; which of them cover the eight nets was not worked out. The ``routing`` check holds the
 LEF's rules over the whole die, and found no violation.
 
+
+The one make signoff on a clean clone
+-------------------------------------
+
+``make signoff NUM_CORES=14`` ran on a clean clone of commit ``383e6e6`` with an empty build folder
+and an empty HOME, run ``release-1.4``. It took 3 h 48 min 31 s of wall time with a peak resident set
+of 27,462,252 kB, on 15 cores (run ``release-1.3``, with two configurations, took 1 h 24 min 45 s;
+where the extra time went was not worked out, since every stage's output came out byte for byte as
+before). The database of release 1.2 came out byte for byte that of run ``release-1.2d`` (md5
+``0249dee00610889970d2cdbb7985cbd1`` of ``6_final.odb``), ECO 1's ``5_eco.odb`` byte for byte that of
+run ``eco1-c`` (md5 ``a4d6725e773575ed23a93b872a67c9b5``), and ECO 2's ``5_eco2.odb`` byte for byte
+that of run ``eco2-b`` (md5 ``4b450a7871bb0aa55be2bd02b140fd47``). Its verdict lines
+(``release-1.4/make-signoff.txt``)::
+
+    SIGNOFF PASS tessellator: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS tessellator_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS tessellator_eco2: 31 passed; not applicable: antenna, levels, faults
+    30 passed, 0 failed
+
+Each configuration passed ``lock``, ``rebuilt`` (5 of 5 views against its own committed views) and
+``record`` (33 of 33 for ``tessellator_eco2`` against the rows that run ``eco2-c`` wrote), and
+``tessellator_eco2`` passed ``frozen`` (7 of 7, no change) and its 15 goals. The project's own checks
+passed 10 of 10 on each database: floorplan and fanout on the placed database, SLVT, the four-state
+run on each configuration's RTL and netlist, the scan shift through all 8 chains of each netlist,
+the hand-off reports at SS and FF, and the macro budgets. ``tessellator_eco2``'s figures in this run:
+setup +16.2 ps at SS, hold +6.7 ps at FF, +15.8 ps at TT and +27.9 ps at SS, port-register skew
+29.9 ps, clock slew 48.5 ps, IR drop 0.94% (6.6 mV), wire 377,072 um.

@@ -8,69 +8,108 @@ every patch shows its first point 27 cycles after its accept. Points and triangl
 valid/ready streams to domain-shader launch. Seven SRAM macros hold the factors, the rings and the
 point indices.
 
-The block is **signed off** at release 1.3 (commit 07557d0, tag `release-1.3`, run `release-1.3`).
-Release 1.3 is ECO 1 on release 1.2's routed database: the accept and the cull of a culled patch now
-reach PATCHES and CULLED at the same `core_clk` edge, so a counter snapshot holds a culled patch in
-both counters or in neither. The change is metal-only. Four input pins move from one flop's output
-net to another's, no cell is added, moved or removed, and the two nets are routed again. One `make
-signoff` on a clean clone gave SIGNOFF PASS at both configurations, `tessellator` (release 1.2, 30
-checks passed) and `tessellator_eco1` (release 1.3, 31 passed), and `signoff run --release` gave
-SIGNOFF PASS at both with none open. Release 1.2 (commit 8357c78, tag `release-1.2`) and release 1.1 (commit
-36734c1, tag `release-1.1`) were signed off before it. See [Release](#release) and [Status](#status).
+The block is **signed off** at release 1.4 (tag `release-1.4`, run `release-1.4`).
+Release 1.4 is ECO 2 on release 1.3's routed database: `patch_ready` and `apb_pready` are now gated
+with their domain's synchronized reset, so neither port takes a transfer at the edge at which its
+reset acts or at any edge in reset. The change is metal-only. Two placed spare AO21 cells, 21 um and
+28 um from the two ports, make the gates, no cell is added, moved or removed, and the eight changed
+nets are routed again. One `make signoff` on a clean clone gave SIGNOFF PASS at all three
+configurations, `tessellator` (release 1.2), `tessellator_eco1` (release 1.3) and `tessellator_eco2`
+(release 1.4), and `signoff run --release` runs on the tagged commit. Release 1.3 (commit 07557d0, tag
+`release-1.3`), release 1.2 (commit 8357c78, tag `release-1.2`) and release 1.1 (commit 36734c1, tag
+`release-1.1`) were signed off before it. See [Release](#release) and [Status](#status).
 
 ![layout by unit](runs/release-1.2/layout.png)
 
 The picture shows the final placement of run `release-1.2b`, whose database runs `release-1.2c`,
-`release-1.2d` and `release-1.3` built again byte for byte, with each register coloured by its unit.
-ECO 1 keeps every cell in its place. Flat synthesis leaves the logic gates without a unit name, so
-they are light grey, as are the repair, clock and hold buffers. The seven SRAMs are dark grey.
+`release-1.2d`, `release-1.3` and `release-1.4` built again byte for byte, with each register
+coloured by its unit. ECO 1 and ECO 2 keep every cell in its place. Flat synthesis leaves the logic
+gates without a unit name, so they are light grey, as are the repair, clock and hold buffers. The
+seven SRAMs are dark grey.
+
+![ECO 2 at patch_ready](runs/release-1.4/eco2-patch_ready.png)
+
+![ECO 2 at apb_pready](runs/release-1.4/eco2-apb_pready.png)
+
+The next two pictures show ECO 2 at each port: the spare cells in light green and the spare in use
+in dark green, release 1.3's wires hatched and ECO 2's solid, one colour a net
+(`runs/release-1.4.rst`, ECO route).
 
 ![ECO 1 nets](runs/release-1.3/eco1-nets.png)
 
-The second picture shows ECO 1's two nets near the counters, hatched as release 1.2 routed them and
+The last picture shows ECO 1's two nets near the counters, hatched as release 1.2 routed them and
 solid as ECO 1 routed them (`runs/release-1.3.rst`, ECO route).
 
 ## Targets
 
-Figures come from one `make signoff NUM_CORES=14` on a clean clone of commit 79ea3c8 with an empty
-build folder and an empty HOME, run `release-1.3` in `runs/`, which gave SIGNOFF PASS at both
-configurations; the run record is `runs/release-1.3.rst`. Release 1.3's figures are those of
-`tessellator_eco1`. Where release 1.2's differ (run `release-1.3`, configuration `tessellator`, whose
-database is byte for byte that of run `release-1.2d`), the row gives both.
+Figures come from one `make signoff NUM_CORES=14` on a clean clone of commit 383e6e6 with an empty
+build folder and an empty HOME, run `release-1.4` in `runs/`, which gave SIGNOFF PASS at all three
+configurations; the run record is `runs/release-1.4.rst`. Release 1.4's figures are those of
+`tessellator_eco2`. Where release 1.3's (configuration `tessellator_eco1`) or release 1.2's
+(configuration `tessellator`, whose database is byte for byte that of run `release-1.2d`) differ, the
+row gives them.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| Counter snapshot (ECO 1) | a culled patch in both PATCHES and CULLED or in neither | 13 timed snapshots at copy offsets -3 to +3 from culled accepts and 2 timed core resets pass; the bench patch on release 1.2's RTL fails at offset +2 (scratch copy `eb2-rel12`, *Tessellator slice verification*, ECO 1 bench) | release-1.3, 79ea3c8 |
-| Frozen against release 1.2's routed database | ports, pins, pin order, outline, placement, clock tree and base layers unchanged | 0 changes in each | release-1.3, 79ea3c8 |
-| ECO cells | none added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized | release-1.3, 79ea3c8 |
-| ECO nets routed again | at most the 2 whose pins change | 2 | release-1.3, 79ea3c8 |
-| Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 | release-1.3, 79ea3c8 |
-| First point after accept | <= 30 cycles, same for every patch | 28, no spread | release-1.3, 79ea3c8 |
-| Point rate | 4 points a cycle | 4.000 while walking rings | release-1.3, 79ea3c8 |
-| Triangle rate | one a cycle | one a cycle on the quad-64 patch; small patches in thousandths, each group from its own first accept (the ideal block in brackets, figures only): quads at 2 929 (929), tris at 2 857 (874), quads at 3 958 (967), tris at 3 925 (923), one-word inner rings 882 (910) | release-1.3, 79ea3c8 |
-| Ends of the small-patch groups, edges from the stream's first accept | no later than the ideal block: 551, 935, 2,091, 2,939, 3,338 | 551, 935, 2,087, 2,919, 3,319 | release-1.3, 79ea3c8 |
-| Patches held in the factor buffer | figure | at most 3 over all bench runs (`bench_max_factor_buffer_patches_max`); 1 in the workload run (`bench_factor_buffer_patches_max`, the figure in `runs/signoff.csv`) | release-1.3, 79ea3c8 |
-| `core_clk` setup, routed and extracted | 943 ps at SS and FF, func and shift | +16.2 ps at SS (func); met in every mode and corner | release-1.3, 79ea3c8 |
-| Hold, routed and extracted | met at SS and FF | +6.7 ps at FF, +15.8 ps at TT, +27.9 ps at SS, func and shift (release 1.2: +6.7, +16.0 and +27.9) | release-1.3, 79ea3c8 |
-| Port registers at the mean clock arrival | within 47 ps (5% of the period) | 29.9 ps | release-1.3, 79ea3c8 |
-| Clock slew | <= 60 ps | 48.5 ps at TT, no pin over | release-1.3, 79ea3c8 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | release-1.3, 79ea3c8 |
-| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route (M2 45.5%, M3 40.3%) | grt-10, 45d6712 (repeated in release-1.2c, release-1.2d and release-1.3) |
-| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn); LVS passes (pins traced, the kit has no device deck) | release-1.3, 79ea3c8 |
-| Equivalence, RTL match, crossings | pass | all pass | release-1.3, 79ea3c8 |
-| Gate-level simulation | pass | 24 of 24: every bench run on the synthesized and the final netlist | release-1.3, 79ea3c8 |
-| Mutants | 26 of 30, 14 of 20 in control logic, by the main bench | 26 of 30 (86.7%) and 20 of 20 by the main bench alone | release-1.3, 79ea3c8 |
-| Coverage | 90% of lines and branches | 100.0% of lines, 99.8% of branches | release-1.3, 79ea3c8 |
-| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.94% (6.6 mV) | release-1.3, 79ea3c8 |
-| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`), 0.61 mW (`fakeram_256x128`) | release-1.3, 79ea3c8 |
-| Scan chains | 8 chains, every flop but the reset synchronizers | 12,700 scan flops in chains of 1,788 to 1,791 (core) and 180 (APB), 8 of 8 shift correctly | release-1.3, 79ea3c8 |
-| Placed cells | about 47,000 | 75,147, of which 4,419 hold buffers, release 1.2's cells in their places; 63,792 logic cells in release 1.2's synthesized netlist and 64,114 in ECO 1's patched RTL synthesized again | release-1.3, 79ea3c8 |
-| Outline | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2), 54.3% of the core at the floorplan | release-1.3, 79ea3c8 |
-| SLVT share | <= 28% | 4.36% | release-1.3, 79ea3c8 |
-| Flop fanout after placement | <= 24 | 24 | release-1.3, 79ea3c8 |
-| Power on the sustained workload | figure | 32.0 mW | release-1.3, 79ea3c8 |
+| No transfer at the edge at which a reset acts (ECO 2) | `patch_ready` low in the cycle before the `core_clk` edge at which the core reset acts and at every edge in reset; `apb_pready` likewise for the APB reset; a held patch transfers once after release and is counted once | the ECO 2 bench (`+test=core_reset`, `+test=apb_reset`, `+test=ports` and the reset-edge monitors in every run) passes on the RTL and both netlists; on release 1.3's RTL it fails at `core_clk` edge 13874 and with `apb_pready` high in reset (*Tessellator slice verification*, ECO 2 bench) | release-1.4, 383e6e6 |
+| Frozen against release 1.3's routed database (ECO 2) | ports, pins, pin order, outline, placement, clock tree and base layers unchanged | 0 changes in each | release-1.4, 383e6e6 |
+| ECO 2 cells | none added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized; two placed spare AO21 cells used, 190 spare gates left | release-1.4, 383e6e6 |
+| ECO 2 nets routed again | at most 8: the gated net, the ready net, the reset branch and the spare group's tie net at each port | 8, no router marker | release-1.4, 383e6e6 |
+| `patch_ready` output path | 470 ps outside the block, met at SS with OCV and uncertainty | +69.9 ps at SS (release 1.3: +298.0 ps); hold +87.4 ps at FF (+54.6) | release-1.4, 383e6e6 |
+| `apb_pready` output path | the APB port budget at SS | +5,182.6 ps at SS (release 1.3: +5,297.9 ps); hold +91.6 ps at FF (+61.2) | release-1.4, 383e6e6 |
+| Counter snapshot (ECO 1) | a culled patch in both PATCHES and CULLED or in neither | 13 timed snapshots at copy offsets -3 to +3 from culled accepts and 2 timed core resets pass; the bench patch on release 1.2's RTL fails at offset +2 (scratch copy `eb2-rel12`, *Tessellator slice verification*, ECO 1 bench) | release-1.4, 383e6e6 |
+| Frozen against release 1.2's routed database (ECO 1) | ports, pins, pin order, outline, placement, clock tree and base layers unchanged | 0 changes in each | release-1.4, 383e6e6 |
+| ECO 1 cells | none added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized | release-1.4, 383e6e6 |
+| ECO 1 nets routed again | at most the 2 whose pins change | 2 | release-1.4, 383e6e6 |
+| Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 | release-1.4, 383e6e6 |
+| First point after accept | <= 30 cycles, same for every patch | 28, no spread | release-1.4, 383e6e6 |
+| Point rate | 4 points a cycle | 4.000 while walking rings | release-1.4, 383e6e6 |
+| Triangle rate | one a cycle | one a cycle on the quad-64 patch; small patches in thousandths, each group from its own first accept (the ideal block in brackets, figures only): quads at 2 929 (929), tris at 2 857 (874), quads at 3 958 (967), tris at 3 925 (923), one-word inner rings 882 (910) | release-1.4, 383e6e6 |
+| Ends of the small-patch groups, edges from the stream's first accept | no later than the ideal block: 551, 935, 2,091, 2,939, 3,338 | 551, 935, 2,087, 2,919, 3,319 | release-1.4, 383e6e6 |
+| Patches held in the factor buffer | figure | at most 3 over all bench runs (`bench_max_factor_buffer_patches_max`); 1 in the workload run (`bench_factor_buffer_patches_max`, the figure in `runs/signoff.csv`) | release-1.4, 383e6e6 |
+| `core_clk` setup, routed and extracted | 943 ps at SS and FF, func and shift | +16.2 ps at SS (func); met in every mode and corner | release-1.4, 383e6e6 |
+| Hold, routed and extracted | met at SS and FF | +6.7 ps at FF, +15.8 ps at TT, +27.9 ps at SS, func and shift (release 1.2: +6.7, +16.0 and +27.9) | release-1.4, 383e6e6 |
+| Port registers at the mean clock arrival | within 47 ps (5% of the period) | 29.9 ps | release-1.4, 383e6e6 |
+| Clock slew | <= 60 ps | 48.5 ps at TT, no pin over | release-1.4, 383e6e6 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | release-1.4, 383e6e6 |
+| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route (M2 45.5%, M3 40.3%) | grt-10, 45d6712 (repeated in release-1.2c, release-1.2d, release-1.3 and release-1.4) |
+| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn); LVS passes (pins traced, the kit has no device deck) | release-1.4, 383e6e6 |
+| Equivalence, RTL match, crossings | pass | all pass | release-1.4, 383e6e6 |
+| Gate-level simulation | pass | 24 of 24: every bench run on the synthesized and the final netlist | release-1.4, 383e6e6 |
+| Mutants | 26 of 30, 14 of 20 in control logic, by the main bench | 26 of 30 (86.7%) and 20 of 20 by the main bench alone | release-1.4, 383e6e6 |
+| Coverage | 90% of lines and branches | 100.0% of lines, 99.8% of branches | release-1.4, 383e6e6 |
+| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.94% (6.6 mV) | release-1.4, 383e6e6 |
+| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`), 0.61 mW (`fakeram_256x128`) | release-1.4, 383e6e6 |
+| Scan chains | 8 chains, every flop but the reset synchronizers | 12,700 scan flops in chains of 1,788 to 1,791 (core) and 180 (APB), 8 of 8 shift correctly | release-1.4, 383e6e6 |
+| Placed cells | about 47,000 | 75,147, of which 4,419 hold buffers, release 1.2's cells in their places; 63,792 logic cells in release 1.2's synthesized netlist and 64,114 in ECO 1's patched RTL synthesized again; 68,449 cells in ECO 2's doubly patched RTL synthesized again (`synth_cells`; ECO 1's 68,824) | release-1.4, 383e6e6 |
+| Outline | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2), 54.3% of the core at the floorplan | release-1.4, 383e6e6 |
+| SLVT share | <= 28% | 4.36% | release-1.4, 383e6e6 |
+| Flop fanout after placement | <= 24 | 24 | release-1.4, 383e6e6 |
+| Power on the sustained workload | figure | 32.0 mW | release-1.4, 383e6e6 |
 
 ## Release
+
+**Release 1.4** is tag `release-1.4`: the sources of commit 383e6e6 with the records of
+its runs, that is ECO 2 (`eco/eco2/`) on release 1.3's routed database, the views of `views/eco2/`
+and the rows of `tessellator_eco2` in `runs/signoff.csv`. Release 1.2's RTL, bench, model and flow and
+`eco/eco1/` are unchanged in it, so its `make signoff` builds release 1.2's database byte for byte and
+signs it off as `tessellator`, applies ECO 1 and signs that off as `tessellator_eco1`, then applies
+ECO 2 to a copy in `build/tessellator_eco2/` and signs that off as `tessellator_eco2`. One `make
+signoff NUM_CORES=14` on a clean clone of 383e6e6 with an empty build folder and an empty HOME gave
+**SIGNOFF PASS** at all three, 30, 31 and 31 checks passed with `lock`, `rebuilt`, `record`, `frozen`
+and the goals among them, and the project's own checks 30 of 30 (run `release-1.4`, 3 h 49 min, peak
+27.5 GB; `runs/release-1.4/make-signoff.txt`). Release 1.4's hand-off views are ECO 2's,
+in `build/tessellator_eco2/handoff/`.
+
+To build release 1.4 from its tag:
+
+    git clone <this repository> tessellator-1.4
+    cd tessellator-1.4
+    git checkout release-1.4
+    make signoff NUM_CORES=14
+
+with an empty `build/` (or `build/` a link to an empty folder of your own). The ECO alone, on release
+1.3's database in `build/tessellator_eco1/`, is `make eco2`.
 
 **Release 1.3** is commit 07557d0, tag `release-1.3`: the sources of commit 79ea3c8 with the records of its runs and
 a hand-off read-back that compares each configuration's views with its own sign-off report, that is
@@ -180,12 +219,14 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 | `python3 model/gen_cases.py` | regenerates the bench's expected streams from the model |
 
 The whole build and sign-off is `make signoff NUM_CORES=14 RECORD=1` (leave out `RECORD=1` to keep
-`runs/signoff.csv`). On a clean clone with an empty build folder and an empty HOME it took 1 h 25 min
-with a peak of 27.8 GB, in the detailed route, on 15 cores (run `release-1.3`). Each stage runs at a fixed thread count, 8 and 14 for
+`runs/signoff.csv`). On a clean clone with an empty build folder and an empty HOME it took 3 h 49 min
+with a peak of 27.5 GB on 15 cores (run `release-1.4`, three configurations; run `release-1.3`, two
+configurations, took 1 h 25 min with a peak of 27.8 GB). Each stage runs at a fixed thread count, 8 and 14 for
 the detailed route, whatever `NUM_CORES` gives, since placement and routing depend on it;
 `NUM_CORES` sets only the jobs of the sign-off runs. Runs `release-1.2b`, `release-1.2c`,
-`release-1.2d` and `release-1.3` wrote byte for byte the same synthesized netlist, placement, clock
-tree and final database of release 1.2, and two runs of ECO 1 on it wrote the same ECO database.
+`release-1.2d`, `release-1.3` and `release-1.4` wrote byte for byte the same synthesized netlist, placement, clock
+tree and final database of release 1.2, runs of ECO 1 on it wrote the same ECO 1 database, and runs
+`eco2-b` and `release-1.4` the same ECO 2 database.
 
 `build/` may be a link to a folder of your own; every stage rebuilds from the committed files. A stage
 reruns when the content of its inputs or its settings changes, not their dates, so a new checkout over
@@ -203,7 +244,7 @@ an existing build folder rebuilds only what changed.
 
 ## Status
 
-Release 1.3 is the signed-off release (see [Release](#release)). `signoff/pending` is empty. The
+Release 1.4 is the signed-off release (see [Release](#release)). `signoff/pending` is empty. The
 items below are limits of the design or of its tests that no check fails on.
 
 - The timing ECO's route of new cells has been run on one change only: two hold buffers and four
