@@ -248,3 +248,18 @@ run on each configuration's RTL and netlist, the scan shift through all 8 chains
 the hand-off reports at SS and FF, and the macro budgets. ``tessellator_eco2``'s figures in this run:
 setup +16.2 ps at SS, hold +6.7 ps at FF, +15.8 ps at TT and +27.9 ps at SS, port-register skew
 29.9 ps, clock slew 48.5 ps, IR drop 0.94% (6.6 mV), wire 377,072 um.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release -j 5`` ran for the three configurations side by side in a
+clone of ``95a4afa`` (tag ``release-1.4``) on the databases of run ``release-1.4``, each with its own
+``--out``. Each gave SIGNOFF PASS with none open (``release-1.4/release.txt``,
+``release-eco1.txt``, ``release-eco2.txt``)::
+
+    SIGNOFF PASS tessellator: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS tessellator_eco1: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS tessellator_eco2: 31 passed; not applicable: antenna, levels, faults
+
+in 41 min 27 s, 41 min 58 s and 42 min 25 s. ``make check-handoff`` in the same clone was started
+after them; its result was not in when this record was written.

@@ -8,14 +8,14 @@ every patch shows its first point 27 cycles after its accept. Points and triangl
 valid/ready streams to domain-shader launch. Seven SRAM macros hold the factors, the rings and the
 point indices.
 
-The block is **signed off** at release 1.4 (tag `release-1.4`, run `release-1.4`).
+The block is **signed off** at release 1.4 (commit 95a4afa, tag `release-1.4`, run `release-1.4`).
 Release 1.4 is ECO 2 on release 1.3's routed database: `patch_ready` and `apb_pready` are now gated
 with their domain's synchronized reset, so neither port takes a transfer at the edge at which its
 reset acts or at any edge in reset. The change is metal-only. Two placed spare AO21 cells, 21 um and
 28 um from the two ports, make the gates, no cell is added, moved or removed, and the eight changed
 nets are routed again. One `make signoff` on a clean clone gave SIGNOFF PASS at all three
 configurations, `tessellator` (release 1.2), `tessellator_eco1` (release 1.3) and `tessellator_eco2`
-(release 1.4), and `signoff run --release` runs on the tagged commit. Release 1.3 (commit 07557d0, tag
+(release 1.4), and `signoff run --release` gave SIGNOFF PASS at all three with none open. Release 1.3 (commit 07557d0, tag
 `release-1.3`), release 1.2 (commit 8357c78, tag `release-1.2`) and release 1.1 (commit 36734c1, tag
 `release-1.1`) were signed off before it. See [Release](#release) and [Status](#status).
 
@@ -89,7 +89,7 @@ row gives them.
 
 ## Release
 
-**Release 1.4** is tag `release-1.4`: the sources of commit 383e6e6 with the records of
+**Release 1.4** is commit 95a4afa, tag `release-1.4`: the sources of commit 383e6e6 with the records of
 its runs, that is ECO 2 (`eco/eco2/`) on release 1.3's routed database, the views of `views/eco2/`
 and the rows of `tessellator_eco2` in `runs/signoff.csv`. Release 1.2's RTL, bench, model and flow and
 `eco/eco1/` are unchanged in it, so its `make signoff` builds release 1.2's database byte for byte and
@@ -98,14 +98,16 @@ ECO 2 to a copy in `build/tessellator_eco2/` and signs that off as `tessellator_
 signoff NUM_CORES=14` on a clean clone of 383e6e6 with an empty build folder and an empty HOME gave
 **SIGNOFF PASS** at all three, 30, 31 and 31 checks passed with `lock`, `rebuilt`, `record`, `frozen`
 and the goals among them, and the project's own checks 30 of 30 (run `release-1.4`, 3 h 49 min, peak
-27.5 GB; `runs/release-1.4/make-signoff.txt`). Release 1.4's hand-off views are ECO 2's,
+27.5 GB; `runs/release-1.4/make-signoff.txt`). `signoff run --release` at all three configurations, in a
+clone of 95a4afa on that run's databases, gave **SIGNOFF PASS** with none open, 30, 31 and 31 checks
+passed (`runs/release-1.4/release.txt`, `release-eco1.txt`, `release-eco2.txt`). Release 1.4's hand-off views are ECO 2's,
 in `build/tessellator_eco2/handoff/`.
 
 To build release 1.4 from its tag:
 
     git clone <this repository> tessellator-1.4
     cd tessellator-1.4
-    git checkout release-1.4
+    git checkout release-1.4        # or: git checkout 95a4afa
     make signoff NUM_CORES=14
 
 with an empty `build/` (or `build/` a link to an empty folder of your own). The ECO alone, on release
