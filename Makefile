@@ -28,7 +28,7 @@ SETUP = flow/setup.tcl
 SDC = constraints/tessellator.sdc
 
 .PHONY: synth floorplan place cts grt route eco ci-flow check-floorplan clean ci check-scan check-xcheck-netlist signoff \
-	signoff-inputs \
+	signoff-inputs spares \
 	FORCE
 
 # Content stamps
@@ -122,22 +122,17 @@ route: $(BUILD)/5_2_route.odb
 # Fill, GDS and hand-off views
 include flow/final.mk
 include flow/handoff.mk
-include eco/eco1/eco.mk
-include eco/eco2/eco.mk
 
 # Scan shift through every chain
 SCAN_DB ?= $(BUILD)/6_final.odb
 check-scan: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB)
 
-# Whole sign-off: the flow to GDS, ECO 1 on its database and ECO 2 on ECO 1's, every sign-off group and the
-# project's own checks on all three. The timing ECO runs in a make call of its own, so that the final stage
-# sees its result.
+# Whole sign-off: the flow to GDS, every sign-off group and the project's own checks. The timing ECO runs
+# in a make call of its own, so that the final stage sees its result.
 signoff:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory -j 4 signoff-inputs
-	$(MAKE) --no-print-directory -j 4 eco1
-	$(MAKE) --no-print-directory -j 4 eco2
 	scripts/signoff.sh
 
 signoff-inputs: $(BUILD)/6_final.gds $(BUILD)/3_place.odb $(HANDOFF)/manifest.txt
@@ -159,3 +154,8 @@ $(BUILD)/5_3_eco.txt: $(BUILD)/5_2_route.odb $(STAMPS)/eco
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.txt ;
 
 eco: $(BUILD)/5_3_eco.txt
+
+# Spare gates near the ports, for the next metal-only change
+SPARES_DB ?= $(BUILD)/6_final.odb
+spares: $(SPARES_DB)
+	DB=$(SPARES_DB) openroad -python -no_init scripts/report_spares.py | tee $(BUILD)/reports/spares.txt

@@ -641,7 +641,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
        metastable.
      - ECO 2's bench, ``+test=core_reset``, ``+test=apb_reset`` and ``+test=ports``. On release 1.3
        ``+test=core_reset`` stops with ``patch_ready high in the cycle before core_clk edge 13874, at
-       which the core reset acts`` (*Tessellator slice verification*, ECO 2 bench).
+       which the core reset acts`` (*Tessellator slice verification*, Reset-edge checks at the ports).
    * - R74
      - ECO 1 moves the counter's enable from a local register to ``patch_culled`` in the patch input,
        and takes a flop out of the count, so the scan chain, the equivalence and the timing of that
@@ -702,7 +702,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
        accesses, plus random resets of both domains.
      - ECO 2's bench, ``+test=core_reset``, ``+test=apb_reset``, ``+test=ports``. Fails on release
        1.3 in all three runs, and on scratch copies gated by the first synchronizer flop (*Tessellator
-       slice verification*, ECO 2 bench).
+       slice verification*, Reset-edge checks at the ports).
    * - R80
      - Raising ``test_mode`` while a patch is in flight leaves the core stuck until a core reset
        (``patch_ready`` goes X in the netlists), and lowering it within two edges of a reset pin's
@@ -750,7 +750,7 @@ their ``+test=`` value (see *Tessellator slice verification*).
        ``test_mode`` alone that moves a ready port (R77).
      - low
      - The bench patch adds both to ``+test=ports``.
-     - ECO 2's bench, ``+test=ports`` (*Tessellator slice verification*, ECO 2 bench).
+     - ECO 2's bench, ``+test=ports`` (*Tessellator slice verification*, Reset-edge checks at the ports).
    * - R86
      - With the ports gated but ``accept`` and the APB write strobe reading the ungated readies, no
        port shows a difference, so the internal gates are not held by any test.

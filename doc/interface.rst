@@ -207,8 +207,8 @@ Snapshot against counting
     The accept and the cull of a culled patch are counted at the same edge, so every snapshot holds a
     culled patch in both counters or in neither. PATCHES minus CULLED, taken modulo 2^32 since both
     counters wrap, is then the number of patches accepted and not culled that the snapshot holds.
-    Release 1.2 counted the cull one edge after the accept, so one of its snapshots could hold a
-    culled patch in PATCHES but not yet in CULLED.
+    Releases before 1.3 count the cull one edge later (see *Tessellator slice specification*,
+    Revision history).
 
 Two control writes
     Successive APB accesses are at least two ``apb_clk`` cycles apart, far longer than the few
@@ -274,10 +274,8 @@ Hold each reset low across at least two rising edges of its own clock. A shorter
 reset the domain, since only a pulse that spans a rising edge reaches the synchronizer. After power-up,
 ``patch_ready`` is unknown until the second ``core_clk`` edge after ``core_rst_n`` falls.
 
-Release 1.3 also took a patch at the third edge, where the reset takes effect, since it took
-``patch_ready`` low only at that edge. Such a patch was dropped and counted in neither PATCHES nor
-CULLED, and an access whose access phase ended at that edge completed with its write lost. Release
-1.4 takes no transfer at that edge.
+Releases before 1.4 can still take a transfer at the edge at which a reset takes effect (see
+*Tessellator slice specification*, Revision history).
 
 In ``test_mode`` both synchronizers are bypassed, and each reset acts at the first edge of its clock
 while it is low. ``patch_ready`` and ``apb_pready`` are then gated by the reset pins themselves, so

@@ -820,10 +820,11 @@ domain leaves the other running:
 * An APB reset returns the registers to their reset values and holds ``apb_pready`` low. The APB side
   toggles the control word when its reset ends, so the core takes the reset value.
 
-``patch_ready`` and ``apb_pready`` leave their ready registers through an AND gate with the domain's
-reset after the bypass multiplexer. The synchronized reset is low in the cycle before the edge at
-which it takes effect, so neither port takes a transfer at that edge or at any edge in reset, and
-``accept`` and the APB write strobe read the gated ready. In ``test_mode`` the gates read the reset
+``patch_ready`` and ``apb_pready`` leave their ready registers (``ready_register`` in
+``tess_patch_in`` and in ``tess_apb_regs``) through an AND gate with the domain's reset after the
+bypass multiplexer. The synchronized reset is low in the cycle before the edge at which it takes
+effect, so neither port takes a transfer at that edge or at any edge in reset, and ``accept`` and
+the APB write strobe read the gated ready. In ``test_mode`` the gates read the reset
 pins. Each ready port therefore depends combinationally on its reset pin and on ``test_mode``, the
 block's only four paths from an input to an output.
 
@@ -943,3 +944,34 @@ Figure                   Definition
                          cycles from its first beat to its last beat (ring 32, the centre,
                          fills one lane and is left out)
 ======================== =====================================================================
+
+Revision history
+----------------
+
+Release 1.2 (tag ``release-1.2``) is the routed database on which the next two releases were built as
+metal-only changes. Its core register block registered the cull a second time (``culled_event``)
+before counting it, and its two ready ports were plain registers.
+
+Release 1.3 (tag ``release-1.3``) is ECO 1 on release 1.2. In release 1.2 a culled patch reached
+CULLED one edge after PATCHES, so a snapshot whose load edge fell between the two held the patch in
+PATCHES alone, and PATCHES minus CULLED counted one live patch too many. ECO 1 counts CULLED from
+``patch_culled``, which is already one edge behind ``patch_accepted``. Both counters then take a
+culled patch at the same edge. The ``culled_event`` flop stayed in its place and in its scan chain,
+with no load but the next scan input.
+
+Release 1.4 (tag ``release-1.4``) is ECO 2 on release 1.3. In release 1.3 both ready ports could
+still be high in the cycle before the edge at which their domain's reset takes effect. A patch
+offered there transferred at that edge and was dropped, counted in neither PATCHES nor CULLED, and
+an APB write that completed there was lost. This broke the rule that no port accepts a transfer while
+the logic behind it is in reset. ECO 2 gates each ready port with the domain's synchronized reset
+after the bypass multiplexer (see *Clocks, resets and modes*), and ``accept`` and the APB write
+strobe read the gated port. Two placed spare cells make the gates. Inside ``tess_patch_in`` and
+``tess_apb_regs`` the ECO named the gated outputs ``port_ready`` and ``port_pready``, so that the
+ready registers kept their names.
+
+Release 2.0 holds both changes in its RTL as this specification describes them. The ready registers
+are named ``ready_register``, the ports keep their names inside the modules as well, and the
+ECO-only names ``port_ready`` and ``port_pready`` and the ``culled_event`` flop are gone. The checks
+that came with each ECO are part of the testbench. ``make signoff`` builds release 2.0 from its RTL
+as the configuration ``tessellator``. The patches, sign-off configurations and views of the two ECOs
+remain at tag ``release-1.4``.

@@ -13,8 +13,10 @@ Bench
 ``tb/tess_tb.sv`` was written from the specification and the interface description, without the RTL.
 It drives ``core_clk`` from ``+period_ns`` (0.943 ns) and ``apb_clk`` at 10 ns with an odd phase
 between them, compares the point and triangle streams patch by patch in acceptance order, and checks
-on every run that each output changes only right after its own clock's rising edge, that a beat or
-triangle offered but not taken stays at the port unchanged, that ``patch_ready`` stays low for two
+on every run that each output changes only right after its own clock's rising edge (the ready ports
+in ``test_mode`` excepted, see *Reset-edge checks at the ports*), that no patch or APB access
+transfers at an edge at which its reset takes effect, that a beat or triangle offered but not taken
+stays at the port unchanged, that ``patch_ready`` stays low for two
 cycles after each accept and for five after a patch that is not culled, that no beat or triangle
 carries the ID of a culled patch, and the counters at the end. Every index of a triangle must also
 name a point of its patch whose beat was taken on the point port at an earlier edge than the
@@ -60,7 +62,8 @@ Run                          Covers
                              huge values clamped; eight culled patches between live ones, each
                              followed by an accept within four edges and a first beat at L; a
                              back-to-back stream of 18 small patches with five culled ones, two of
-                             them in a row
+                             them in a row; thirteen timed snapshots and two timed core resets
+                             around culled patches (see *Counter snapshot checks*)
 ``+test=quad64``             a quad patch with every factor at 64, then smaller patches of each
                              domain; its triangles must leave one a cycle (up to four idle cycles
                              only before the last pair) and the last within 8,296 cycles; prints
@@ -121,16 +124,20 @@ Run                          Covers
                              write and the read must complete; last, three back-to-back streams of
                              12 small patches, each cut by a core reset of 2 to 6 cycles once 4, 6
                              and 8 of them are accepted, and an exact stream of 12 with culled
-                             patches after
+                             patches after; timed core resets against a held patch offer (see
+                             *Reset-edge checks at the ports*)
 ``+test=apb_reset``          APB resets in mid-traffic after even and odd CTRL writes; an access in
-(seeds 1 and 2)              the first cycle after release; ENABLE and CW restored by the reset
+(seeds 1 and 2)              the first cycle after release; ENABLE and CW restored by the reset;
+                             timed APB resets against a held CTRL write and a held CTRL read
 ``+test=registers``          reset values, read-write and read-only fields, unmapped addresses,
                              ENABLE, CW on triangles and segments, snapshots against other accesses
 ``+test=ports``              205 patches, so the 128 factor-buffer slots wrap; ``point_valid``
                              rising 27 cycles after an accept while ``point_ready`` is held low;
                              STATUS.IDLE at 0 while a triangle waits at the port, and still 0 two
-                             ``apb_clk`` edges after its release; a core reset in ``test_mode``
-                             acting at the first edge
+                             ``apb_clk`` edges after its release; both ready gates against
+                             ``test_mode``; core and APB resets in ``test_mode`` acting at the
+                             first edge; reset pulses that span no clock edge, then random resets
+                             of both domains
 ============================ ======================================================================
 
 Every patch whose ``point_ready`` stays high from its accept to its first beat must show the same
@@ -314,6 +321,482 @@ On a scratch copy of the RTL whose ring setup inverts ``ring_carry`` as it queue
 (mutant 2), the run failed at the first tri: ``patch 230 (id c4f6) beat 7 of 10: expected data
 35481571551f1571354835481571551f``, with two coordinates one unit low. The other eleven runs passed
 on that copy. The phase adds about 37,000 cycles, and the run takes about 1 s.
+
+Counter snapshot checks
+-----------------------
+
+A culled patch reaches PATCHES and CULLED at the same ``core_clk`` edge, so every snapshot holds it
+in both counters or in neither (*Tessellator slice interface*, Snapshot against counting). Run
+``+test=culls`` checks this at the ports. After the resets at its start, it takes thirteen timed
+snapshots around culled patches, then applies two timed core resets, and then plays the rest of its
+cases. The checks read ports only, so they run unchanged on a netlist, and they change no case file.
+
+These checks came with ECO 1, as a patch to the bench of release 1.2. The runs and scratch copies
+named below were made on release 1.2's and release 1.3's RTL with that patch applied. The patch and
+the sign-off configuration of release 1.3 are at tag ``release-1.4``.
+
+Timed snapshots
+~~~~~~~~~~~~~~~
+
+An offset is the copy edge less the accept edge of the culled patch, and the copy edge is the last
+``core_clk`` edge whose counting the snapshot holds. The SNAP write completes at an ``apb_clk`` edge,
+and the request is raised at the next one. It then passes two ``core_clk`` flops, so the snapshot
+holds the counters as they stand after the second ``core_clk`` edge past that request edge. The
+bench picks a request edge at least 100 ps away from every ``core_clk`` edge and computes the copy
+edge from the two clocks. The SNAP write starts one ``apb_clk`` period after the bench has made its
+plan, because the first patch of a group must be accepted 29 edges before the copy edge.
+
+Each snapshot uses a group of patches from the culls cases. The first patch is live and is
+accepted 29 edges before the copy edge, so that its first beat leaves the point port at the copy edge
+less one and its second beat at the copy edge. The culled target is accepted at the copy edge less
+the offset. Where a patch lies between the two, the one just ahead of the target is accepted at a
+planned edge, and the target is offered from then on, so it is taken as soon as ``patch_ready``
+allows. The patches ahead of a group are drained first.
+
+============ ======= ================================================ =================
+Patches      Offset  Target                                           Gap to the target
+============ ======= ================================================ =================
+14, 15       -3      15, factor cull
+20, 21       -2      21, factor cull
+26, 27       -1      27, factor cull
+32, 33       0       33, factor cull
+44, 45       +1      45, factor cull
+50, 51       +2      51, factor cull
+56, 57       +3      57, factor cull
+62 to 64     +1      64, factor cull after the culled patch 63        3 edges
+68 to 70     +2      70, factor cull after the culled patch 69        3 edges
+128 to 130   +1      130, domain code 3 after the culled patch 129    3 edges
+167 to 169   +1      169, factor cull after the live patch 168        7 edges
+171 to 173   +2      173, factor cull after the live patch 172        7 edges
+174, 175     +2      175, domain code 3
+============ ======= ================================================ =================
+
+The gaps are the shortest that ``patch_ready`` gives there, because the target is offered from the
+accept of the patch ahead. Two culled patches are accepted three edges apart. After the live patches
+168 and 172, ``patch_ready`` rises one edge later than the five cycles that follow every live accept,
+so the gap is seven edges.
+
+Each snapshot is judged in this order, so that a counting fault is reported against the counters:
+
+#. Every planned accept lands at its edge, and the target lands at the gap above.
+#. POINTS must equal the points taken before the copy edge. POINTS counts a transfer one edge after
+   it, and a beat leaves the port at the copy edge less one and at the copy edge, so a copy one edge
+   early or one edge late gives another value. The run also fails if either beat is missing.
+   POINTS does not depend on the cull, so this step confirms the alignment independently of the
+   counting under test.
+#. PATCHES minus CULLED must equal the live patches accepted at least two edges before the copy
+   edge.
+#. PATCHES and CULLED must each equal the accepts and the culls made at least two edges before the
+   copy edge.
+
+Timed core resets
+~~~~~~~~~~~~~~~~~
+
+The synchronized core reset acts at the second edge after the first edge that samples the pin low.
+The bench drops ``core_rst_n`` for one edge, sampled at the accept edge less one for the culled
+patch 176 and at the accept edge for the culled patch 180. The reset then acts one and two edges
+after the accept and lasts one edge, so the counters count again at the next edge. Because the pin is
+already low before patch 176 is accepted, the bench keeps that offer at the port while the pin is
+low, which it otherwise never does. Once ``patch_ready`` is back and STATUS.CORE_WAIT reads 0, a
+snapshot must read 0 in all four counters, since nothing has been accepted after the reset.
+
+Runs on releases 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scratch copies and their output folders are under ``/var/cache``. Copy ``eb2-patched`` is
+release 1.3, that is release 1.2's sources with ECO 1's RTL and bench patches, and ``eb2-rel12`` has
+only the bench patch on the RTL of release 1.2, which counted the cull one edge after the accept.
+Every other copy is ``eb2-patched`` with one fault injected:
+
+================= ======================================================== =========================
+Copy              Fault                                                    Step that fails
+================= ======================================================== =========================
+eb2-rel12         release 1.2, CULLED one edge after PATCHES               live count, offset +2
+eb2-early-cull    ``patch_culled`` combinational, CULLED one edge early    live count, offset +1
+eb2-late-accept   one more flop before PATCHES, PATCHES one edge late      live count, offset +2
+eb2-culled-only   PATCHES skips culled patches                             live count, offset -2
+eb2-both-late     one more flop before both counters                       each counter, offset +2
+eb2-copy-late     one more flop behind the request synchronizer            POINTS, offset -3
+eb2-predict-late  bench predicts the copy edge one edge late               POINTS, offset -3
+eb2-predict-early bench predicts the copy edge one edge early              POINTS, offset -3
+eb2-reset-accept  the accept event flop of PATCHES has no reset            reset 1 edge after 176
+eb2-reset-culled  the reset of CULLED loads a cull pending at that edge    reset 2 edges after 180
+================= ======================================================== =========================
+
+The ``+test=culls`` run of each copy (output folder ``eb2-out-NAME``) stops with:
+
+.. code-block:: text
+
+   eb2-rel12:         BENCH FAIL timed snapshot at offset +2 (patch 51, factor cull): PATCHES - CULLED read 22 (PATCHES 52, CULLED 30), expected 21 live patches at the copy edge 2104
+   eb2-early-cull:    BENCH FAIL timed snapshot at offset +1 (patch 45, factor cull): PATCHES - CULLED read 19 (PATCHES 45, CULLED 26), expected 20 live patches at the copy edge 1860
+   eb2-late-accept:   BENCH FAIL timed snapshot at offset +2 (patch 51, factor cull): PATCHES - CULLED read 20 (PATCHES 51, CULLED 31), expected 21 live patches at the copy edge 2104
+   eb2-culled-only:   BENCH FAIL timed snapshot at offset -2 (patch 21, factor cull): PATCHES - CULLED read 11 (PATCHES 16, CULLED 5), expected 16 live patches at the copy edge 1086
+   eb2-both-late:     BENCH FAIL timed snapshot at offset +2 (patch 51, factor cull): PATCHES 51 and CULLED 30 read at the copy edge 2104, expected 52 and 31 with every accept and cull counted two edges after the accept
+   eb2-copy-late:     BENCH FAIL timed snapshot at offset -3 (patch 15, factor cull): POINTS read 456, expected 454 from the beats taken before edge 832 (beats at edges 831 and 832), so the copy is not at edge 832
+   eb2-predict-late:  BENCH FAIL timed snapshot at offset -3 (patch 15, factor cull): POINTS read 450, expected 454 from the beats taken before edge 833 (beats at edges 832 and 833), so the copy is not at edge 833
+   eb2-predict-early: BENCH FAIL timed snapshot at offset -3 (patch 15, factor cull): POINTS read 456, expected 454 from the beats taken before edge 831 (beats at edges 830 and 831), so the copy is not at edge 831
+   eb2-reset-accept:  BENCH FAIL core reset 1 edge(s) after the accept of culled patch 176: counters read PATCHES 1 CULLED 0 POINTS 0 TRIS 0, expected 0 0 0 0
+   eb2-reset-culled:  BENCH FAIL core reset 2 edge(s) after the accept of culled patch 180: counters read PATCHES 0 CULLED 1 POINTS 0 TRIS 0, expected 0 0 0 0
+
+In ``eb2-late-accept`` and ``eb2-culled-only`` the end-of-run snapshots of other runs fail as well.
+The other runs of the remaining copies pass. The first step was seen to fail while the gaps were
+set. With a gap of 10 edges for patch 169 the run stopped with ``patch 169 accepted at edge 14921,
+planned at 14924``. The beat check failed with the first patch placed by its last beat instead of its
+first, because patch 62 leaves one idle cycle between its second and third beats (``no point
+transfer at edge 2591 or 2592 to place the copy``).
+
+On release 1.3 with the bench patch (``eb2-out-patched``), all twelve runs pass (``bench`` 16 of 16
+in 32 s with ``-j 4``, build included). Their simulation takes 3.1 s together. The culls run takes
+16,933 cycles, against 13,136 without these checks, and judges the walker bound on 46 patches instead
+of 31. The snapshots read:
+
+====== =================================== ======= ====== ===== ======
+Offset Target                              PATCHES CULLED Live  POINTS
+====== =================================== ======= ====== ===== ======
+-3     15, factor cull                     15      0      15    454
+-2     21, factor cull                     21      5      16    472
+-1     27, factor cull                     27      10     17    480
+0      33, factor cull                     33      15     18    485
++1     45, factor cull                     45      25     20    511
++2     51, factor cull                     52      31     21    524
++3     57, factor cull                     58      36     22    540
++1     64, after the culled patch 63       64      41     23    555
++2     70, after the culled patch 69       71      47     24    565
++1     130, domain code 3, after 129       130     96     34    730
++1     169, after the live patch 168       169     106    63    7343
++2     173, after the live patch 172       174     108    66    7384
++2     175, domain code 3                  176     109    67    7400
+====== =================================== ======= ====== ===== ======
+
+The gate-level, coverage and mutant checks were not run on these copies.
+
+Reset-edge checks at the ports
+------------------------------
+
+No port takes a transfer at an edge at which its domain's reset takes effect, because ``patch_ready``
+and ``apb_pready`` are gated by the synchronized reset (*Tessellator slice interface*, Resets). The
+runs ``+test=core_reset``, ``+test=apb_reset`` and ``+test=ports`` check this with timed and random
+resets, and a monitor in every run counts the transfers at such edges. These checks change no case
+file and read the ports alone, so they run unchanged on a netlist.
+
+These checks came with ECO 2, as a bench patch applied after ECO 1's. The runs, output folders and
+scratch copies named below were made on release 1.3's and release 1.4's RTL. Release 2.0's RTL keeps
+the logic of release 1.4 with other names inside two modules (see *Tessellator slice specification*,
+Revision history). The patches and the sign-off configurations of releases 1.3 and 1.4 are at tag
+``release-1.4``.
+
+Reset edges from the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench finds the edges at which a reset acts from the reset pin alone. In ``func`` these are the
+edges two edges after an edge that sampled the pin low, and in ``test_mode`` the edges at which the
+pin is low. Between two edges the bench judges the coming one:
+
+* In every run, a patch transfer or a completed APB access at such an edge fails the run.
+* In the timed resets below, the ready of the domain must also be low in the cycle before every such
+  edge, whether a transfer is offered or not.
+
+Two checks that every run makes follow the interface here. An output may change off its clock's
+rising edge only if it is ``patch_ready`` or ``apb_pready`` alone, in ``test_mode``, at the moment
+that its reset pin or ``test_mode`` changes. Every other output change off the rising edge fails the
+run. The output-edge check also wakes when the reset pin or ``test_mode`` changes, so it finds a
+change by comparing the outputs with the copy that it last recorded. It takes the first copy 1 ps
+after time zero, because the flops of a netlist start at random values that raise no event. A first
+version compared with a copy that started at zero. In run ``eco2-b`` the ``power`` and ``ir`` checks
+of release 1.4 then stopped on the workload run on the final netlist, at the first wake-up by a
+reset pin, with a change that never happened:
+
+.. code-block:: text
+
+   BENCH FAIL  scan_out changed at 24313 ps, off the core_clk rising edge
+
+The check that ``apb_pready`` is low while ``apb_rst_n`` is low starts at the second edge that
+samples the pin low, because an access whose setup edge is the first one still completes at the
+second.
+
+Timed resets
+~~~~~~~~~~~~
+
+Each timed reset plans the edge of a transfer, which is the offer edge of a patch or the setup edge
+of an APB access, and drops the pin at a random phase so that the first edge that samples it low is
+0 to 3 edges earlier. The reset then acts two edges after the planned edge, one edge after it, at
+it, or one edge before it. The patch offer or the access is held while the pin is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Run
+     - Reset and transfer
+     - Expected
+   * - ``+test=core_reset``
+     - core reset of 1 to 4 edges against patches 112 to 115, each offered to an idle core after the
+       short core resets
+     - If the reset acts after the offer edge, the patch is taken at the offer edge and dropped, and
+       a snapshot reads PATCHES 0. Otherwise it is taken exactly once after the release, its streams
+       equal the model's and PATCHES reads 1.
+   * - ``+test=apb_reset``
+     - APB reset of 2 to 4 edges against a CTRL write of 0x3, then against a CTRL read, with CTRL at
+       0x2 before each and the core idle. ENABLE is cleared in 0x2 so that a read tells it from both
+       the reset value and the written value
+     - If the reset acts two edges after the setup edge, the access completes with no wait state,
+       the read returns 0x2 and CTRL reads 0x1 after the reset. Otherwise the access completes at
+       the second edge at which the APB side runs again, the read returns 0x1 and CTRL reads 0x3
+       after the write.
+   * - ``+test=ports``
+     - in ``test_mode``, ``core_rst_n`` falls with ``patch_ready`` high, and then ``apb_rst_n`` in
+       the access phase of an ID read, before the falling edge of ``apb_clk`` at which the
+       testbench's master samples ``apb_pready``
+     - Each ready is low 1 ps after its pin falls. The read completes at the second edge that finds
+       the pin high.
+
+Each reset alone in mid-traffic, with a patch offered and an APB access set up in the first cycle
+after the pin rises, is covered by the other resets of ``+test=core_reset`` and
+``+test=apb_reset``. The timed resets add the first cycle after the synchronized reset ends, where a
+held patch is taken as soon as ``patch_ready`` rises and a held access completes.
+
+Ready gates in ``test_mode``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ready port depends combinationally on its reset pin and on ``test_mode`` (*Tessellator slice
+interface*, Resets). Before the ``test_mode`` reset above, ``+test=ports`` checks both paths from
+``test_mode`` with the core idle and no patch offered. Each case falls in the cycle after the setup
+edge of an ID read, while ``apb_pready`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - Pins
+     - Stimulus
+     - Expected
+   * - both high
+     - ``test_mode`` is high for 20 ps up to the next ``core_clk`` edge less 12 ps, between two
+       ``core_clk`` edges and after the falling edge of ``apb_clk``
+     - Neither ready changes at the rise or the fall of ``test_mode``. The read returns ID with no
+       wait state.
+   * - both low, synchronized resets still high
+     - ``apb_rst_n`` falls 50 to 1,000 ps after the setup edge, then ``core_rst_n`` at a random
+       phase, and ``test_mode`` rises before the master samples ``apb_pready``. This is done twice,
+       with ``test_mode`` rising before the first ``core_clk`` edge after the core pin fell, and
+       then between the first and the second edge
+     - Both readies fall in the time step in which ``test_mode`` rises. The read is held and
+       completes at the second ``apb_clk`` edge with the pin high.
+
+The bench records the time of every change of each ready and compares it with the time at which
+``test_mode`` changed, so a ready that falls a time step late, or falls and rises again within the
+pulse, fails the run.
+
+*Tessellator slice integration* (Scan and modes) allows ``test_mode`` to change only while both
+resets are asserted. The second case keeps to this on both sides, because ``apb_rst_n`` falls before
+``core_rst_n`` and both pins are low when ``test_mode`` rises. After the held read the bench asserts
+``apb_rst_n`` again before it lowers ``test_mode``, and keeps both pins low for three more edges of
+each clock. The first case needs both pins high. It places the pulse between two edges of both
+clocks instead, so that no flop samples ``test_mode`` high, and with the core idle nothing can
+wedge.
+
+Random resets
+~~~~~~~~~~~~~
+
+``+test=ports`` first plays patches until 129 that are not culled have taken every factor-buffer
+slot once (patches 5 to 150). It plays the rest under reset pulses and then under resets of both
+domains at random phases.
+
+Six pulses on ``core_rst_n`` and six on ``apb_rst_n`` come first. Each lies between two rising
+edges of its clock at a random phase, lasting from 10 ps (20 ps for ``apb_rst_n``) up to the next
+rising edge less 12 ps (50 ps), so it reaches no synchronizer flop and must be ignored (*Tessellator
+slice interface*, Resets). Each core pulse comes 0 to 20 edges after one more live patch is taken,
+with that patch in flight. Four STATUS reads follow, and STATUS.CORE_WAIT must read 0 in each. The
+patches in flight at the pulse must then leave whole, with their streams compared as usual, and 200
+cycles with no beat or triangle before they have left fail the run. The APB pulses come
+with CTRL.ENABLE cleared, so that CTRL holds a value other than its reset value. Each pulse falls at
+a random phase around a CTRL read, which must return the held value, and a second read of CTRL must
+return it too. ``patch_ready`` must stay low meanwhile, since a reset of the APB side would send the
+core its reset control word with ENABLE set. The pulses fall inside the window in which the monitor
+counts transfers at reset edges, and since the pins are high at every edge, no edge counts as one.
+
+Core resets of 1 to 6 edges then come 0 to 30 edges after ``patch_ready`` is back, until the
+patches run out, with the patch offer held across each of them. APB resets of 1 to 4 edges come 2
+to 12 ``apb_clk`` edges apart, while reads of ID and CTRL and writes of 0x1 to CTRL run back to
+back. The run makes 15 core resets and 24 APB resets. The monitor counts the edges at which a reset
+acts with a patch offered (53) or an access in its access phase (64), and the transfers at those
+edges. The run fails at the end of the phase if any transfer was made, or if no offer or no access
+met such an edge. The resets drop 45 patches in flight, so their streams are not compared.
+
+Runs on release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+The copy for release 1.3 held release 1.2's sources with ECO 1's RTL and bench patches and ECO 2's
+bench patch, and its bench was run by the sign-off configuration of release 1.3 (``--only bench``).
+A failing check ends its run, so in further copies a scratch script switches the earlier checks
+off. The output folders are under ``/var/cache``:
+
+================================ ===============================================================
+Output folder                    Checks switched off
+================================ ===============================================================
+``e2b-out-rel13``                none
+``e2b-out-rel13-transfers``      ready before a reset edge, ready at once in ``test_mode``
+``e2b-out-rel13-random``         as above, and the APB reset in ``test_mode``
+``e2b-out-rel13-outcomes``       every ready check, and the failure at a transfer at a reset edge
+``e2b-out-rel13-counts``         as above, the edges of the held transfers, the APB reset in
+                                 ``test_mode``
+``e2b-out-rel13-readdata``       as above, and the held writes
+================================ ===============================================================
+
+The other runs pass in every copy. Seed 2 of each reset run stops on the same check as seed 1. Each
+new check stops its run with:
+
+.. code-block:: text
+
+   e2b-out-rel13 core_reset:             BENCH FAIL patch_ready high in the cycle before core_clk edge 13874, at which the core reset acts (core_rst_n sampled low at edge 13872)
+   e2b-out-rel13 apb_reset:              BENCH FAIL apb_pready high while the APB reset is asserted
+   e2b-out-rel13 ports:                  BENCH FAIL test_mode reset: patch_ready high after core_rst_n fell, expected low with the pin
+   e2b-out-rel13-transfers core_reset:   BENCH FAIL patch 114 transferred at core_clk edge 13874, at which the core reset acts (core_rst_n sampled low at edge 13872)
+   e2b-out-rel13-transfers apb_reset:    BENCH FAIL APB write of 000 completed at apb_clk edge 298, at which the APB reset acts (apb_rst_n sampled low at edge 296)
+   e2b-out-rel13-transfers ports:        BENCH FAIL test_mode reset: apb_pready high after apb_rst_n fell, expected low with the pin
+   e2b-out-rel13-random ports:           BENCH FAIL random resets: 3 patch transfer(s) and 4 APB access(es) completed at edges at which their reset acts, none allowed
+   e2b-out-rel13-outcomes core_reset:    BENCH FAIL core reset acting at the offer edge of patch 114: patch taken at edge 13874, expected once after the reset, which acts at edges 13874 to 13876
+   e2b-out-rel13-outcomes apb_reset:     BENCH FAIL APB reset acting 1 edge(s) after the setup edge of a CTRL write: completed at apb_clk edge 298 with pslverr 0, expected at edge 302
+   e2b-out-rel13-outcomes ports:         BENCH FAIL test_mode reset: ID read held across the APB reset gave 7e550401, pslverr 0, at apb_clk edge 75, expected 7e550401 at edge 78, the second with the pin high
+   e2b-out-rel13-counts core_reset:      BENCH FAIL core reset acting at the offer edge of patch 114: PATCHES read 0 after the release, expected 1
+   e2b-out-rel13-counts apb_reset:       BENCH FAIL APB reset acting 1 edge(s) after the setup edge of a CTRL write: CTRL after the reset: read 00000001 from 000, expected 00000003 under mask 00000003
+   e2b-out-rel13-readdata apb_reset:     BENCH FAIL APB reset acting 1 edge(s) after the setup edge of a CTRL read: read 00000002, expected 00000001
+
+In ``apb_reset`` the check that ``apb_pready`` is low while the pin is low fails first. It fails in
+the cycle after the setup edge of the write whose reset acts one edge later, because release 1.3
+loads ``apb_pready`` at that edge, which is the second that samples the pin low. The ``test_mode``
+change of the output-edge check can't fail on release 1.3, whose readies change only at clock
+edges. The stream comparison of a held patch can't fail on its own either, because release 1.3
+loses the patch instead of changing it.
+
+These runs were made before the checks of the ready gates in ``test_mode`` and of the short pulses
+were added. With them, the copy without switches (output folder ``e2c-out-rel13``) stops in
+``core_reset`` and ``apb_reset`` as before, and ``ports`` now stops at the check of ``test_mode``
+raised with the pins low, which comes before the ``test_mode`` reset:
+
+.. code-block:: text
+
+   e2c-out-rel13 ports: BENCH FAIL test_mode raised at 775173 ps, 0 core_clk edge(s) after core_rst_n fell: patch_ready 1, last changed at 367184 ps, expected low from 775173 ps
+
+The ``test_mode`` pulse with both pins high passes on release 1.3, whose readies have no path from
+``test_mode``.
+
+Faults in the ready gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fault was injected into a scratch copy of release 1.4, that is release 1.2's sources with both
+ECOs' patches, and the bench was run by the sign-off configuration of release 1.4 (``--only bench``)
+into the output folder ``e2b-out-fault-NAME``:
+
+========= ============================================================ ==============================
+Name      Fault                                                        Check that fails first
+========= ============================================================ ==============================
+meta      the readies gated by the first synchronizer flop, one edge   held offer and held access,
+          early                                                        reset acting after the transfer
+pin       the readies gated by the reset pins in ``func`` as well      output-edge check
+sync      the readies gated by the second synchronizer flop, not by    ready at once in ``test_mode``
+          the ``test_mode`` bypass
+portonly  the ports gated, but ``accept`` and the APB write strobe     none
+          read the ungated readies
+========= ============================================================ ==============================
+
+.. code-block:: text
+
+   e2b-out-fault-meta core_reset:  BENCH FAIL core reset acting 1 edge(s) after the offer of patch 113: patch taken at edge 13624, expected at the offer edge 13556, before the reset
+   e2b-out-fault-meta apb_reset:   BENCH FAIL APB reset acting 2 edge(s) after the setup edge of a CTRL write: completed at apb_clk edge 288 with pslverr 0, expected at edge 282
+   e2b-out-fault-meta culls:       BENCH FAIL core reset 1 edge(s) after the accept of culled patch 176: patch_ready low in the cycle before the planned accept
+   e2b-out-fault-pin core_reset:   BENCH FAIL  patch_ready changed at 7921582 ps, off the core_clk rising edge
+   e2b-out-fault-pin ports:        BENCH FAIL APB outputs 000000002 changed to 000000000 at 2308028 ps, off the apb_clk rising edge
+   e2b-out-fault-sync ports:       BENCH FAIL test_mode reset: patch_ready high after core_rst_n fell, expected low with the pin
+
+The last fault passes every run. The gated and the ungated ready differ only in the cycle before an
+edge at which the reset acts, and at that edge the synchronous reset takes priority in every flop
+with a reset that an accept or a write loads. The flops without a reset that an accept loads (the
+patch word and its ID, domain and mode) are loaded again when the held patch is taken after the
+release. The gates on ``accept`` and on the write strobe therefore change nothing that the ports
+show.
+
+The checks of the ready gates in ``test_mode`` and of the short pulses were shown in the same way,
+with the faults below (output folder ``e2c-out-fault-NAME``). Where an earlier check stops
+``ports`` first, further copies switch it off, and their names add the checks switched off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Name
+     - Fault, or checks switched off
+   * - coresync
+     - ``patch_ready`` gated by the second synchronizer flop in ``test_mode`` too
+   * - apbsync
+     - ``apb_pready`` gated by the second synchronizer flop in ``test_mode`` too
+   * - tmlow
+     - ``patch_ready`` held low throughout ``test_mode``, instead of following ``core_rst_n``
+   * - async
+     - both synchronizers cleared asynchronously by their pin, so that a pulse resets the domain
+   * - metaclear
+     - the first flop of both synchronizers cleared asynchronously by its pin, so that a pulse
+       between two edges reaches the second flop at the next edge and resets the domain at the edge
+       after, with no port changing off an edge
+   * - metaclear-gatepre
+     - the check that both readies are still high with the pins low in ``func``, before
+       ``test_mode`` rises
+   * - metaclear-gatepre-gatecore
+     - as above, and the check that ``patch_ready`` falls as ``test_mode`` rises
+   * - metaclear-gatepre-gatecore-corewait
+     - as above, and STATUS.CORE_WAIT after a core pulse
+   * - apbmeta
+     - ``metaclear`` in the APB synchronizer alone
+   * - apbmeta-enable
+     - ``patch_ready`` low while CTRL.ENABLE is 0
+   * - apbmeta-enable-waits
+     - as above, and the wait states of a register read
+   * - apbmeta-enable-waits-ctrlafter
+     - as above, and the CTRL read after an APB pulse
+
+.. code-block:: text
+
+   coresync:                                BENCH FAIL test_mode raised at 775173 ps, 0 core_clk edge(s) after core_rst_n fell: patch_ready 1, last changed at 367184 ps, expected low from 775173 ps
+   apbsync:                                 BENCH FAIL test_mode raised at 775173 ps, in the access phase in which apb_rst_n fell: apb_pready 1, last changed at 773217 ps, expected low from 775173 ps
+   tmlow:                                   BENCH FAIL test_mode high from 740904 to 741128 ps with both reset pins high: patch_ready last changed at 741128 ps, apb_pready at 733217 ps, expected both to stay high
+   async:                                   BENCH FAIL APB outputs 1f9541006 changed to 1f9541004 at 773804 ps, off the apb_clk rising edge
+   metaclear:                               BENCH FAIL patch_ready 0 apb_pready 1 with both pins low in func before either synchronized reset, both high expected
+   metaclear-gatepre:                       BENCH FAIL test_mode raised at 956048 ps, 1 core_clk edge(s) after core_rst_n fell: patch_ready 0, last changed at 955616 ps, expected low from 956048 ps
+   metaclear-gatepre-gatecore:              BENCH FAIL core_rst_n low for 247 ps between core_clk edges 2861 and 2862: STATUS.CORE_WAIT read 1 at apb_clk edge 276, expected 0 with no reset
+   metaclear-gatepre-gatecore-corewait:     BENCH FAIL patch 148, in flight at the core_rst_n pulse at 2698574 ps, was dropped: no beat or triangle for 200 core_clk cycles
+   apbmeta:                                 BENCH FAIL patch_ready high while CTRL.ENABLE is 0
+   apbmeta-enable:                          BENCH FAIL read of 000 took 1 wait cycles, at most 0 expected
+   apbmeta-enable-waits:                    BENCH FAIL apb_rst_n low for 6303 ps between apb_clk edges 356 and 357: CTRL: read 00000001 from 000, expected 00000000 under mask 00000003
+   apbmeta-enable-waits-ctrlafter:          BENCH FAIL CTRL read 00000001 around an apb_rst_n pulse of 3517 ps between apb_clk edges 359 and 360, expected 00000000
+
+All lines are from ``ports``. ``async`` and ``metaclear`` also fail the timed resets of
+``core_reset``, ``apb_reset`` and ``culls`` as ``meta`` does, and ``apbmeta`` those of
+``apb_reset``. ``async`` is caught by the output-edge check before any pulse, because ``apb_pready``
+falls with the pin in ``func``. ``metaclear`` takes the readies low one edge early, which the check
+before ``test_mode`` rises sees in the second case, where ``test_mode`` rises one edge after the
+pin fell.
+
+Pass on release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+On release 1.4 with both bench patches (output folder ``e2c-out-patched``) lock, design and bench
+pass, the bench 16 of 16 in 33 s with ``-j 4``, build included. The twelve runs simulate in 3.4 s
+together, and none takes more than 0.81 s against its limit of 10 s. On release 1.3 with its own
+bench (``e2b-out-rel13-base``) they take 3.1 s. The checks of the ready gates and the short pulses
+lengthen ``ports`` from 5,840 cycles (``e2b-out-patched``) to 7,473 and leave the other runs as
+they were. The changed runs take:
+
+====================== ================ ================
+Run                    Release 1.3,     Release 1.4,
+                       its own bench    these checks
+                       (cycles)         (cycles)
+====================== ================ ================
+core_reset, seed 1     15,310           16,625
+core_reset, seed 2     15,098           16,434
+apb_reset, seed 1      4,091            5,459
+apb_reset, seed 2      4,144            5,522
+ports                  3,433            7,473
+====================== ================ ================
 
 Ring bench
 ----------
@@ -599,6 +1082,16 @@ mutants caught              26 of 30  26 of 30     25 of 30     26 of 30     26 
 control mutants caught      14 of 20  20 of 20     20 of 20     20 of 20     20 of 20
 =========================== ========= ============ ============ ============ ============
 
+Releases 1.3 and 1.4 were signed off as the configurations ``tessellator_eco1`` and
+``tessellator_eco2`` (at tag ``release-1.4``), whose bench ran from a copy of release 1.2's sources
+with the ECOs' patches applied. In run ``release-1.3`` (``make signoff`` on a clean clone of
+``79ea3c8``) and in run ``eco2-c`` each passed the bench 16 of 16 and gate-level simulation 24 of 24
+on its patched RTL synthesized again and on its final netlist. Both runs reached 100.0% of lines
+(1,537 of 1,537) and 99.8% of branches (658 of 659), and the main bench alone caught 26 of 30
+mutants (86.7%) and 20 of 20 in control logic, with survivors 0, 14, 17 and 21 as in release 1.2.
+Run ``release-1.4`` gave SIGNOFF PASS at both configurations again. Release 2.0, whose bench holds
+the checks of both ECOs, has not been signed off yet, and its figures are not in.
+
 Four-state check
 ----------------
 
@@ -748,506 +1241,3 @@ Mutants 2 (ring setup's ``ring_carry``), 8 (``setup_free``) and 106 (``setup_wat
 ``+test=point_stall``. The survivors are 0, 14, 17 and 21 of the tables above. The one branch not
 reached is the arm of ``rtl/tess_ring_buffer.sv`` line 95 that takes the written count when it is
 below the sent count.
-
-ECO 1 bench
------------
-
-In release 1.2 an accept reaches PATCHES two ``core_clk`` edges after it and the cull of that patch
-reaches CULLED three edges after it, so one snapshot can hold a culled patch in PATCHES and not yet
-in CULLED. ECO 1 counts the cull at the same edge as the accept. The bench of release 1.2 is locked,
-so the check of the change is kept as a patch, ``eco/eco1/tb.patch``, beside the RTL patch
-``eco/eco1/rtl.patch``. You apply both to a copy of the project and leave ``rtl/`` and ``tb/`` as
-they are:
-
-.. code-block:: sh
-
-   rsync -a --exclude .git --exclude build ./ COPY/
-   cd COPY
-   patch -p1 < eco/eco1/rtl.patch
-   patch -p1 < eco/eco1/tb.patch
-   signoff run signoff/tessellator.toml --only bench --out OUT -j 4
-
-The bench patch changes ``+test=culls`` only, and no case file. After the resets at its start, the
-run takes thirteen timed snapshots around culled patches, then applies two timed core resets, and
-then plays the rest of its cases. It reads ports only, so the check runs unchanged on a netlist.
-
-Timed snapshots
-~~~~~~~~~~~~~~~
-
-An offset is the copy edge less the accept edge of the culled patch, and the copy edge is the last
-``core_clk`` edge whose counting the snapshot holds. The SNAP write completes at an ``apb_clk`` edge,
-and the request is raised at the next one. It then passes two ``core_clk`` flops, so the snapshot
-holds the counters as they stand after the second ``core_clk`` edge past that request edge. The
-bench picks a request edge at least 100 ps away from every ``core_clk`` edge and computes the copy
-edge from the two clocks. The SNAP write starts one ``apb_clk`` period after the bench has made its
-plan, because the first patch of a group must be accepted 29 edges before the copy edge.
-
-Each snapshot uses a group of patches from the culls cases. The first patch is live and is
-accepted 29 edges before the copy edge, so that its first beat leaves the point port at the copy edge
-less one and its second beat at the copy edge. The culled target is accepted at the copy edge less
-the offset. Where a patch lies between the two, the one just ahead of the target is accepted at a
-planned edge, and the target is offered from then on, so it is taken as soon as ``patch_ready``
-allows. The patches ahead of a group are drained first.
-
-============ ======= ================================================ =================
-Patches      Offset  Target                                           Gap to the target
-============ ======= ================================================ =================
-14, 15       -3      15, factor cull
-20, 21       -2      21, factor cull
-26, 27       -1      27, factor cull
-32, 33       0       33, factor cull
-44, 45       +1      45, factor cull
-50, 51       +2      51, factor cull
-56, 57       +3      57, factor cull
-62 to 64     +1      64, factor cull after the culled patch 63        3 edges
-68 to 70     +2      70, factor cull after the culled patch 69        3 edges
-128 to 130   +1      130, domain code 3 after the culled patch 129    3 edges
-167 to 169   +1      169, factor cull after the live patch 168        7 edges
-171 to 173   +2      173, factor cull after the live patch 172        7 edges
-174, 175     +2      175, domain code 3
-============ ======= ================================================ =================
-
-The gaps are the shortest that ``patch_ready`` gives there, because the target is offered from the
-accept of the patch ahead. Two culled patches are accepted three edges apart. After the live patches
-168 and 172, ``patch_ready`` rises one edge later than the five cycles that follow every live accept,
-so the gap is seven edges.
-
-Each snapshot is judged in this order, so that a counting fault is reported against the counters:
-
-#. Every planned accept lands at its edge, and the target lands at the gap above.
-#. POINTS must equal the points taken before the copy edge. POINTS counts a transfer one edge after
-   it, and a beat leaves the port at the copy edge less one and at the copy edge, so a copy one edge
-   early or one edge late gives another value. The run also fails if either beat is missing. ECO 1
-   does not change how POINTS counts, so this step confirms the alignment independently of the
-   counting under test.
-#. PATCHES minus CULLED must equal the live patches accepted at least two edges before the copy
-   edge.
-#. PATCHES and CULLED must each equal the accepts and the culls made at least two edges before the
-   copy edge.
-
-Timed core resets
-~~~~~~~~~~~~~~~~~
-
-The synchronized core reset acts at the second edge after the first edge that samples the pin low.
-The bench drops ``core_rst_n`` for one edge, sampled at the accept edge less one for the culled
-patch 176 and at the accept edge for the culled patch 180. The reset then acts one and two edges
-after the accept and lasts one edge, so the counters count again at the next edge. Because the pin is
-already low before patch 176 is accepted, the bench keeps that offer at the port while the pin is
-low, which it otherwise never does. Once ``patch_ready`` is back and STATUS.CORE_WAIT reads 0, a
-snapshot must read 0 in all four counters, since nothing has been accepted after the reset.
-
-Runs
-~~~~
-
-The scratch copies and their output folders are under ``/var/cache``. Copy ``eb2-patched`` has both
-patches applied, and ``eb2-rel12`` has only the bench patch on the RTL of release 1.2. Every other
-copy is ``eb2-patched`` with one fault injected:
-
-================= ======================================================== =========================
-Copy              Fault                                                    Step that fails
-================= ======================================================== =========================
-eb2-rel12         release 1.2, CULLED one edge after PATCHES               live count, offset +2
-eb2-early-cull    ``patch_culled`` combinational, CULLED one edge early    live count, offset +1
-eb2-late-accept   one more flop before PATCHES, PATCHES one edge late      live count, offset +2
-eb2-culled-only   PATCHES skips culled patches                             live count, offset -2
-eb2-both-late     one more flop before both counters                       each counter, offset +2
-eb2-copy-late     one more flop behind the request synchronizer            POINTS, offset -3
-eb2-predict-late  bench predicts the copy edge one edge late               POINTS, offset -3
-eb2-predict-early bench predicts the copy edge one edge early              POINTS, offset -3
-eb2-reset-accept  the accept event flop of PATCHES has no reset            reset 1 edge after 176
-eb2-reset-culled  the reset of CULLED loads a cull pending at that edge    reset 2 edges after 180
-================= ======================================================== =========================
-
-The ``+test=culls`` run of each copy (output folder ``eb2-out-NAME``) stops with:
-
-.. code-block:: text
-
-   eb2-rel12:         BENCH FAIL timed snapshot at offset +2 (patch 51, factor cull): PATCHES - CULLED read 22 (PATCHES 52, CULLED 30), expected 21 live patches at the copy edge 2104
-   eb2-early-cull:    BENCH FAIL timed snapshot at offset +1 (patch 45, factor cull): PATCHES - CULLED read 19 (PATCHES 45, CULLED 26), expected 20 live patches at the copy edge 1860
-   eb2-late-accept:   BENCH FAIL timed snapshot at offset +2 (patch 51, factor cull): PATCHES - CULLED read 20 (PATCHES 51, CULLED 31), expected 21 live patches at the copy edge 2104
-   eb2-culled-only:   BENCH FAIL timed snapshot at offset -2 (patch 21, factor cull): PATCHES - CULLED read 11 (PATCHES 16, CULLED 5), expected 16 live patches at the copy edge 1086
-   eb2-both-late:     BENCH FAIL timed snapshot at offset +2 (patch 51, factor cull): PATCHES 51 and CULLED 30 read at the copy edge 2104, expected 52 and 31 with every accept and cull counted two edges after the accept
-   eb2-copy-late:     BENCH FAIL timed snapshot at offset -3 (patch 15, factor cull): POINTS read 456, expected 454 from the beats taken before edge 832 (beats at edges 831 and 832), so the copy is not at edge 832
-   eb2-predict-late:  BENCH FAIL timed snapshot at offset -3 (patch 15, factor cull): POINTS read 450, expected 454 from the beats taken before edge 833 (beats at edges 832 and 833), so the copy is not at edge 833
-   eb2-predict-early: BENCH FAIL timed snapshot at offset -3 (patch 15, factor cull): POINTS read 456, expected 454 from the beats taken before edge 831 (beats at edges 830 and 831), so the copy is not at edge 831
-   eb2-reset-accept:  BENCH FAIL core reset 1 edge(s) after the accept of culled patch 176: counters read PATCHES 1 CULLED 0 POINTS 0 TRIS 0, expected 0 0 0 0
-   eb2-reset-culled:  BENCH FAIL core reset 2 edge(s) after the accept of culled patch 180: counters read PATCHES 0 CULLED 1 POINTS 0 TRIS 0, expected 0 0 0 0
-
-In ``eb2-late-accept`` and ``eb2-culled-only`` the end-of-run snapshots of other runs fail as well.
-The other runs of the remaining copies pass. The first step was seen to fail while the gaps were
-set. With a gap of 10 edges for patch 169 the run stopped with ``patch 169 accepted at edge 14921,
-planned at 14924``. The beat check failed with the first patch placed by its last beat instead of its
-first, because patch 62 leaves one idle cycle between its second and third beats (``no point
-transfer at edge 2591 or 2592 to place the copy``).
-
-With both patches applied (``eb2-out-patched``), all twelve runs pass (``bench`` 16 of 16 in 32 s
-with ``-j 4``, build included). Their simulation takes 3.1 s together. The culls run takes 16,933
-cycles, against 13,136 without the bench patch, and judges the walker bound on 46 patches instead of
-31. The snapshots read:
-
-====== =================================== ======= ====== ===== ======
-Offset Target                              PATCHES CULLED Live  POINTS
-====== =================================== ======= ====== ===== ======
--3     15, factor cull                     15      0      15    454
--2     21, factor cull                     21      5      16    472
--1     27, factor cull                     27      10     17    480
-0      33, factor cull                     33      15     18    485
-+1     45, factor cull                     45      25     20    511
-+2     51, factor cull                     52      31     21    524
-+3     57, factor cull                     58      36     22    540
-+1     64, after the culled patch 63       64      41     23    555
-+2     70, after the culled patch 69       71      47     24    565
-+1     130, domain code 3, after 129   130     96     34    730
-+1     169, after the live patch 168       169     106    63    7343
-+2     173, after the live patch 172       174     108    66    7384
-+2     175, domain code 3                  176     109    67    7400
-====== =================================== ======= ====== ===== ======
-
-The gate-level, coverage and mutant checks were not run with the bench patch.
-
-Sign-off of ECO 1
-~~~~~~~~~~~~~~~~~
-
-``signoff run signoff/tessellator_eco1.toml`` runs the bench from the patched copy in
-``build/tessellator_eco1/src``, which ``make eco1`` writes. In run ``release-1.3`` (``make signoff`` on
-a clean clone of ``79ea3c8``) it passed the bench 16 of 16, gate-level simulation 24 of 24 on the
-patched RTL synthesized again and on ECO 1's final netlist, coverage of 100.0% of lines (1,537 of
-1,537) and 99.8% of branches (658 of 659), and mutants 26 of 30 (86.7%) and 20 of 20 in control
-logic by the main bench alone, with survivors 0, 14, 17 and 21 as in release 1.2.
-
-ECO 2 bench
------------
-
-ECO 2 gates ``patch_ready`` and ``apb_pready`` with the synchronized reset of their domain, so that
-no transfer takes place at an edge at which a reset acts (*Tessellator slice interface*, Resets).
-In release 1.3 both readies were plain registers that could still be high in the cycle before that
-edge, so a patch offered there was taken and dropped uncounted, and an APB write that completed
-there was lost. The checks of the change are kept as ``eco/eco2/tb.patch``, which applies after
-``eco/eco1/tb.patch``. You apply the patches of both ECOs to a copy and run the bench there:
-
-.. code-block:: sh
-
-   python3 scripts/eco_copy.py eco/eco1 eco/eco2 build/tessellator_eco2/src
-   signoff run signoff/tessellator_eco2.toml --only lock,design,bench --out OUT -j 4
-
-The bench patch changes the runs ``+test=core_reset``, ``+test=apb_reset`` and ``+test=ports``, adds
-a monitor to every run and changes no case file. The bench still reads the ports alone, so it runs
-unchanged on a netlist.
-
-Reset edges from the pins
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The bench finds the edges at which a reset acts from the reset pin alone. In ``func`` these are the
-edges two edges after an edge that sampled the pin low, and in ``test_mode`` the edges at which the
-pin is low. Between two edges the bench judges the coming one:
-
-* In every run, a patch transfer or a completed APB access at such an edge fails the run.
-* In the timed resets below, the ready of the domain must also be low in the cycle before every such
-  edge, whether a transfer is offered or not.
-
-Two checks of the existing bench are changed to follow the interface. An output may change off its
-clock's rising edge only if it is ``patch_ready`` or ``apb_pready`` alone, in ``test_mode``, at the
-moment that its reset pin or ``test_mode`` changes. Every other output change off the rising edge
-still fails the run. The output-edge check now also wakes when the reset pin or ``test_mode``
-changes, so it finds a change by comparing the outputs with the copy that it last recorded. It takes
-the first copy 1 ps after time zero, because the flops of a netlist start at random values that
-raise no event. The check that ``apb_pready`` is low while ``apb_rst_n`` is low now starts at the
-second edge that samples the pin low, because an access whose setup edge is the first one still
-completes at the second.
-
-Timed resets
-~~~~~~~~~~~~
-
-Each timed reset plans the edge of a transfer, which is the offer edge of a patch or the setup edge
-of an APB access, and drops the pin at a random phase so that the first edge that samples it low is
-0 to 3 edges earlier. The reset then acts two edges after the planned edge, one edge after it, at
-it, or one edge before it. The patch offer or the access is held while the pin is low.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 40 44
-
-   * - Run
-     - Reset and transfer
-     - Expected
-   * - ``+test=core_reset``
-     - core reset of 1 to 4 edges against patches 112 to 115, each offered to an idle core after the
-       short core resets
-     - If the reset acts after the offer edge, the patch is taken at the offer edge and dropped, and
-       a snapshot reads PATCHES 0. Otherwise it is taken exactly once after the release, its streams
-       equal the model's and PATCHES reads 1.
-   * - ``+test=apb_reset``
-     - APB reset of 2 to 4 edges against a CTRL write of 0x3, then against a CTRL read, with CTRL at
-       0x2 before each and the core idle. ENABLE is cleared in 0x2 so that a read tells it from both
-       the reset value and the written value
-     - If the reset acts two edges after the setup edge, the access completes with no wait state,
-       the read returns 0x2 and CTRL reads 0x1 after the reset. Otherwise the access completes at
-       the second edge at which the APB side runs again, the read returns 0x1 and CTRL reads 0x3
-       after the write.
-   * - ``+test=ports``
-     - in ``test_mode``, ``core_rst_n`` falls with ``patch_ready`` high, and then ``apb_rst_n`` in
-       the access phase of an ID read, before the falling edge of ``apb_clk`` at which the
-       testbench's master samples ``apb_pready``
-     - Each ready is low 1 ps after its pin falls. The read completes at the second edge that finds
-       the pin high.
-
-Each reset alone in mid-traffic, with a patch offered and an APB access set up in the first cycle
-after the pin rises, is still covered by the existing resets of ``+test=core_reset`` and
-``+test=apb_reset``. The timed resets add the first cycle after the synchronized reset ends, where a
-held patch is taken as soon as ``patch_ready`` rises and a held access completes.
-
-Ready gates in ``test_mode``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each ready port depends combinationally on its reset pin and on ``test_mode`` (*Tessellator slice
-interface*, Resets). Before the ``test_mode`` reset above, ``+test=ports`` checks both paths from
-``test_mode`` with the core idle and no patch offered. Each case falls in the cycle after the setup
-edge of an ID read, while ``apb_pready`` is high.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 44 36
-
-   * - Pins
-     - Stimulus
-     - Expected
-   * - both high
-     - ``test_mode`` is high for 20 ps up to the next ``core_clk`` edge less 12 ps, between two
-       ``core_clk`` edges and after the falling edge of ``apb_clk``
-     - Neither ready changes at the rise or the fall of ``test_mode``. The read returns ID with no
-       wait state.
-   * - both low, synchronized resets still high
-     - ``apb_rst_n`` falls 50 to 1,000 ps after the setup edge, then ``core_rst_n`` at a random
-       phase, and ``test_mode`` rises before the master samples ``apb_pready``. This is done twice,
-       with ``test_mode`` rising before the first ``core_clk`` edge after the core pin fell, and
-       then between the first and the second edge
-     - Both readies fall in the time step in which ``test_mode`` rises. The read is held and
-       completes at the second ``apb_clk`` edge with the pin high.
-
-The bench records the time of every change of each ready and compares it with the time at which
-``test_mode`` changed, so a ready that falls a time step late, or falls and rises again within the
-pulse, fails the run.
-
-*Tessellator slice integration* (Scan and modes) allows ``test_mode`` to change only while both
-resets are asserted. The second case keeps to this on both sides, because ``apb_rst_n`` falls before
-``core_rst_n`` and both pins are low when ``test_mode`` rises. After the held read the bench asserts
-``apb_rst_n`` again before it lowers ``test_mode``, and keeps both pins low for three more edges of
-each clock. The first case needs both pins high. It places the pulse between two edges of both
-clocks instead, so that no flop samples ``test_mode`` high, and with the core idle nothing can
-wedge.
-
-Random resets
-~~~~~~~~~~~~~
-
-``+test=ports`` first plays patches until 129 that are not culled have taken every factor-buffer
-slot once (patches 5 to 150). It plays the rest under reset pulses and then under resets of both
-domains at random phases.
-
-Six pulses on ``core_rst_n`` and six on ``apb_rst_n`` come first. Each lies between two rising
-edges of its clock at a random phase, lasting from 10 ps (20 ps for ``apb_rst_n``) up to the next
-rising edge less 12 ps (50 ps), so it reaches no synchronizer flop and must be ignored (*Tessellator
-slice interface*, Resets). Each core pulse comes 0 to 20 edges after one more live patch is taken,
-with that patch in flight. Four STATUS reads follow, and STATUS.CORE_WAIT must read 0 in each. The
-patches in flight at the pulse must then leave whole, with their streams compared as usual, and 200
-cycles with no beat or triangle before they have left fail the run. The APB pulses come
-with CTRL.ENABLE cleared, so that CTRL holds a value other than its reset value. Each pulse falls at
-a random phase around a CTRL read, which must return the held value, and a second read of CTRL must
-return it too. ``patch_ready`` must stay low meanwhile, since a reset of the APB side would send the
-core its reset control word with ENABLE set. The pulses fall inside the window in which the monitor
-counts transfers at reset edges, and since the pins are high at every edge, no edge counts as one.
-
-Core resets of 1 to 6 edges then come 0 to 30 edges after ``patch_ready`` is back, until the
-patches run out, with the patch offer held across each of them. APB resets of 1 to 4 edges come 2
-to 12 ``apb_clk`` edges apart, while reads of ID and CTRL and writes of 0x1 to CTRL run back to
-back. The run makes 15 core resets and 24 APB resets. The monitor counts the edges at which a reset
-acts with a patch offered (53) or an access in its access phase (64), and the transfers at those
-edges. The run fails at the end of the phase if any transfer was made, or if no offer or no access
-met such an edge. The resets drop 45 patches in flight, so their streams are not compared.
-
-Runs on release 1.3
-~~~~~~~~~~~~~~~~~~~
-
-The copy for release 1.3 is written by ``python3 scripts/eco_copy.py eco/eco1
-build/tessellator_eco1/src``, and only ``eco/eco2/tb.patch`` is applied on top. The bench is run
-with ``signoff run signoff/tessellator_eco1.toml --only bench``. A failing check ends its run, so
-in further copies a scratch script switches the earlier checks off. The output folders are under
-``/var/cache``:
-
-================================ ===============================================================
-Output folder                    Checks switched off
-================================ ===============================================================
-``e2b-out-rel13``                none
-``e2b-out-rel13-transfers``      ready before a reset edge, ready at once in ``test_mode``
-``e2b-out-rel13-random``         as above, and the APB reset in ``test_mode``
-``e2b-out-rel13-outcomes``       every ready check, and the failure at a transfer at a reset edge
-``e2b-out-rel13-counts``         as above, the edges of the held transfers, the APB reset in
-                                 ``test_mode``
-``e2b-out-rel13-readdata``       as above, and the held writes
-================================ ===============================================================
-
-The other runs pass in every copy. Seed 2 of each reset run stops on the same check as seed 1. Each
-new check stops its run with:
-
-.. code-block:: text
-
-   e2b-out-rel13 core_reset:             BENCH FAIL patch_ready high in the cycle before core_clk edge 13874, at which the core reset acts (core_rst_n sampled low at edge 13872)
-   e2b-out-rel13 apb_reset:              BENCH FAIL apb_pready high while the APB reset is asserted
-   e2b-out-rel13 ports:                  BENCH FAIL test_mode reset: patch_ready high after core_rst_n fell, expected low with the pin
-   e2b-out-rel13-transfers core_reset:   BENCH FAIL patch 114 transferred at core_clk edge 13874, at which the core reset acts (core_rst_n sampled low at edge 13872)
-   e2b-out-rel13-transfers apb_reset:    BENCH FAIL APB write of 000 completed at apb_clk edge 298, at which the APB reset acts (apb_rst_n sampled low at edge 296)
-   e2b-out-rel13-transfers ports:        BENCH FAIL test_mode reset: apb_pready high after apb_rst_n fell, expected low with the pin
-   e2b-out-rel13-random ports:           BENCH FAIL random resets: 3 patch transfer(s) and 4 APB access(es) completed at edges at which their reset acts, none allowed
-   e2b-out-rel13-outcomes core_reset:    BENCH FAIL core reset acting at the offer edge of patch 114: patch taken at edge 13874, expected once after the reset, which acts at edges 13874 to 13876
-   e2b-out-rel13-outcomes apb_reset:     BENCH FAIL APB reset acting 1 edge(s) after the setup edge of a CTRL write: completed at apb_clk edge 298 with pslverr 0, expected at edge 302
-   e2b-out-rel13-outcomes ports:         BENCH FAIL test_mode reset: ID read held across the APB reset gave 7e550401, pslverr 0, at apb_clk edge 75, expected 7e550401 at edge 78, the second with the pin high
-   e2b-out-rel13-counts core_reset:      BENCH FAIL core reset acting at the offer edge of patch 114: PATCHES read 0 after the release, expected 1
-   e2b-out-rel13-counts apb_reset:       BENCH FAIL APB reset acting 1 edge(s) after the setup edge of a CTRL write: CTRL after the reset: read 00000001 from 000, expected 00000003 under mask 00000003
-   e2b-out-rel13-readdata apb_reset:     BENCH FAIL APB reset acting 1 edge(s) after the setup edge of a CTRL read: read 00000002, expected 00000001
-
-In ``apb_reset`` the existing check of ``apb_pready`` while the pin is low fails first. It fails in
-the cycle after the setup edge of the write whose reset acts one edge later, because release 1.3
-loads ``apb_pready`` at that edge, which is the second that samples the pin low. The ``test_mode``
-change of the output-edge check can't fail on release 1.3, whose readies change only at clock
-edges. The stream comparison of a held patch can't fail on its own either, because release 1.3
-loses the patch instead of changing it.
-
-These runs were made before the checks of the ready gates in ``test_mode`` and of the short pulses
-were added. With them, the copy without switches (output folder ``e2c-out-rel13``) stops in
-``core_reset`` and ``apb_reset`` as before, and ``ports`` now stops at the check of ``test_mode``
-raised with the pins low, which comes before the ``test_mode`` reset:
-
-.. code-block:: text
-
-   e2c-out-rel13 ports: BENCH FAIL test_mode raised at 775173 ps, 0 core_clk edge(s) after core_rst_n fell: patch_ready 1, last changed at 367184 ps, expected low from 775173 ps
-
-The ``test_mode`` pulse with both pins high passes on release 1.3, whose readies have no path from
-``test_mode``.
-
-Faults in the ECO 2 RTL
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Each fault was injected into a scratch copy with both ECOs' patches, and the bench was run with
-``signoff run signoff/tessellator_eco2.toml --only bench`` into the output folder
-``e2b-out-fault-NAME``:
-
-========= ============================================================ ==============================
-Name      Fault                                                        Check that fails first
-========= ============================================================ ==============================
-meta      the readies gated by the first synchronizer flop, one edge   held offer and held access,
-          early                                                        reset acting after the transfer
-pin       the readies gated by the reset pins in ``func`` as well      output-edge check
-sync      the readies gated by the second synchronizer flop, not by    ready at once in ``test_mode``
-          the ``test_mode`` bypass
-portonly  the ports gated, but ``accept`` and the APB write strobe     none
-          read the ungated readies
-========= ============================================================ ==============================
-
-.. code-block:: text
-
-   e2b-out-fault-meta core_reset:  BENCH FAIL core reset acting 1 edge(s) after the offer of patch 113: patch taken at edge 13624, expected at the offer edge 13556, before the reset
-   e2b-out-fault-meta apb_reset:   BENCH FAIL APB reset acting 2 edge(s) after the setup edge of a CTRL write: completed at apb_clk edge 288 with pslverr 0, expected at edge 282
-   e2b-out-fault-meta culls:       BENCH FAIL core reset 1 edge(s) after the accept of culled patch 176: patch_ready low in the cycle before the planned accept
-   e2b-out-fault-pin core_reset:   BENCH FAIL  patch_ready changed at 7921582 ps, off the core_clk rising edge
-   e2b-out-fault-pin ports:        BENCH FAIL APB outputs 000000002 changed to 000000000 at 2308028 ps, off the apb_clk rising edge
-   e2b-out-fault-sync ports:       BENCH FAIL test_mode reset: patch_ready high after core_rst_n fell, expected low with the pin
-
-The last fault passes every run. The gated and the ungated ready differ only in the cycle before an
-edge at which the reset acts, and at that edge the synchronous reset takes priority in every flop
-with a reset that an accept or a write loads. The flops without a reset that an accept loads (the
-patch word and its ID, domain and mode) are loaded again when the held patch is taken after the
-release. The gates on ``accept`` and on the write strobe therefore change nothing that the ports
-show.
-
-The checks of the ready gates in ``test_mode`` and of the short pulses were shown in the same way,
-with the faults below (output folder ``e2c-out-fault-NAME``). Where an earlier check stops
-``ports`` first, further copies switch it off, and their names add the checks switched off.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Name
-     - Fault, or checks switched off
-   * - coresync
-     - ``patch_ready`` gated by the second synchronizer flop in ``test_mode`` too
-   * - apbsync
-     - ``apb_pready`` gated by the second synchronizer flop in ``test_mode`` too
-   * - tmlow
-     - ``patch_ready`` held low throughout ``test_mode``, instead of following ``core_rst_n``
-   * - async
-     - both synchronizers cleared asynchronously by their pin, so that a pulse resets the domain
-   * - metaclear
-     - the first flop of both synchronizers cleared asynchronously by its pin, so that a pulse
-       between two edges reaches the second flop at the next edge and resets the domain at the edge
-       after, with no port changing off an edge
-   * - metaclear-gatepre
-     - the check that both readies are still high with the pins low in ``func``, before
-       ``test_mode`` rises
-   * - metaclear-gatepre-gatecore
-     - as above, and the check that ``patch_ready`` falls as ``test_mode`` rises
-   * - metaclear-gatepre-gatecore-corewait
-     - as above, and STATUS.CORE_WAIT after a core pulse
-   * - apbmeta
-     - ``metaclear`` in the APB synchronizer alone
-   * - apbmeta-enable
-     - ``patch_ready`` low while CTRL.ENABLE is 0
-   * - apbmeta-enable-waits
-     - as above, and the wait states of a register read
-   * - apbmeta-enable-waits-ctrlafter
-     - as above, and the CTRL read after an APB pulse
-
-.. code-block:: text
-
-   coresync:                                BENCH FAIL test_mode raised at 775173 ps, 0 core_clk edge(s) after core_rst_n fell: patch_ready 1, last changed at 367184 ps, expected low from 775173 ps
-   apbsync:                                 BENCH FAIL test_mode raised at 775173 ps, in the access phase in which apb_rst_n fell: apb_pready 1, last changed at 773217 ps, expected low from 775173 ps
-   tmlow:                                   BENCH FAIL test_mode high from 740904 to 741128 ps with both reset pins high: patch_ready last changed at 741128 ps, apb_pready at 733217 ps, expected both to stay high
-   async:                                   BENCH FAIL APB outputs 1f9541006 changed to 1f9541004 at 773804 ps, off the apb_clk rising edge
-   metaclear:                               BENCH FAIL patch_ready 0 apb_pready 1 with both pins low in func before either synchronized reset, both high expected
-   metaclear-gatepre:                       BENCH FAIL test_mode raised at 956048 ps, 1 core_clk edge(s) after core_rst_n fell: patch_ready 0, last changed at 955616 ps, expected low from 956048 ps
-   metaclear-gatepre-gatecore:              BENCH FAIL core_rst_n low for 247 ps between core_clk edges 2861 and 2862: STATUS.CORE_WAIT read 1 at apb_clk edge 276, expected 0 with no reset
-   metaclear-gatepre-gatecore-corewait:     BENCH FAIL patch 148, in flight at the core_rst_n pulse at 2698574 ps, was dropped: no beat or triangle for 200 core_clk cycles
-   apbmeta:                                 BENCH FAIL patch_ready high while CTRL.ENABLE is 0
-   apbmeta-enable:                          BENCH FAIL read of 000 took 1 wait cycles, at most 0 expected
-   apbmeta-enable-waits:                    BENCH FAIL apb_rst_n low for 6303 ps between apb_clk edges 356 and 357: CTRL: read 00000001 from 000, expected 00000000 under mask 00000003
-   apbmeta-enable-waits-ctrlafter:          BENCH FAIL CTRL read 00000001 around an apb_rst_n pulse of 3517 ps between apb_clk edges 359 and 360, expected 00000000
-
-All lines are from ``ports``. ``async`` and ``metaclear`` also fail the timed resets of
-``core_reset``, ``apb_reset`` and ``culls`` as ``meta`` does, and ``apbmeta`` those of
-``apb_reset``. ``async`` is caught by the output-edge check before any pulse, because ``apb_pready``
-falls with the pin in ``func``. ``metaclear`` takes the readies low one edge early, which the check
-before ``test_mode`` rises sees in the second case, where ``test_mode`` rises one edge after the
-pin fell.
-
-Pass with both patches
-~~~~~~~~~~~~~~~~~~~~~~
-
-With both ECOs' patches (output folder ``e2c-out-patched``) lock, design and bench pass, the bench
-16 of 16 in 33 s with ``-j 4``, build included. The twelve runs simulate in 3.4 s together, and
-none takes more than 0.81 s against its limit of 10 s. Without the bench patch, on release 1.3
-(``e2b-out-rel13-base``), they take 3.1 s. The checks of the ready gates and the short pulses
-lengthen ``ports`` from 5,840 cycles (``e2b-out-patched``) to 7,473 and leave the other runs as
-they were. The changed runs take:
-
-====================== ================ ================
-Run                    Before (cycles)  After (cycles)
-====================== ================ ================
-core_reset, seed 1     15,310           16,625
-core_reset, seed 2     15,098           16,434
-apb_reset, seed 1      4,091            5,459
-apb_reset, seed 2      4,144            5,522
-ports                  3,433            7,473
-====================== ================ ================
-
-Sign-off of ECO 2
-~~~~~~~~~~~~~~~~~
-
-``signoff run signoff/tessellator_eco2.toml`` runs the bench from the doubly patched copy in
-``build/tessellator_eco2/src``, which ``make eco2`` writes. In run ``eco2-b`` its ``power`` and ``ir``
-checks stopped on the workload run on the final netlist with ``BENCH FAIL  scan_out changed at 24313
-ps, off the core_clk rising edge``: the output-edge monitors compared with a copy of the outputs that
-started at zero, while the netlist's flops start at random values that raise no event, and the first
-wake-up by a reset pin reported a change that never happened. The monitors now take their first copy
-1 ps after time zero (see above). In run ``eco2-c`` the bench passed 16 of 16, gate-level simulation
-24 of 24 on the doubly patched RTL synthesized again and on ECO 2's final netlist, coverage 100.0% of
-lines (1,537 of 1,537) and 99.8% of branches (658 of 659), and mutants 26 of 30 (86.7%) and 20 of 20
-in control logic by the main bench alone, with survivors 0, 14, 17 and 21 as in releases 1.2 and 1.3.

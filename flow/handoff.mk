@@ -56,7 +56,7 @@ $(HANDOFF)/latency.rpt: $(BUILD)/reports/handoff_latency_slow.rpt $(BUILD)/repor
 	python3 scripts/handoff_reports.py latency $@ doc/specification.rst runs/signoff.csv $(filter %.rpt,$^)
 
 # Flop fanout after placement and after routing
-# An ECO keeps its start's placement and reads that start's placed database.
+# An ECO keeps its start's placement and names that start's placed database in PLACED_DB.
 PLACED_DB ?= $(BUILD)/3_place.odb
 $(STAMPS)/fanout: scripts/report_fanout.tcl
 $(BUILD)/reports/flop_fanout_placement.rpt: $(PLACED_DB) $(STAMPS)/fanout
@@ -75,8 +75,8 @@ $(STAMPS)/manifest: scripts/handoff_manifest.py
 $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(BUILD)/6_final.odb $(STAMPS)/manifest
 	python3 scripts/handoff_manifest.py write $(HANDOFF) $(BUILD)/6_final.odb $(DATABASE_COMMIT) $(HANDOFF_VIEWS)
 
-# Read every view back, of release 1.2 and of ECO 1
-check-handoff: check-handoff-views eco1-check-handoff eco2-check-handoff
+# Read every view back
+check-handoff: check-handoff-views
 
 check-handoff-views: $(HANDOFF)/manifest.txt $(BUILD)/reports/handoff_model_slow.rpt $(BUILD)/reports/handoff_model_fast.rpt
 	scripts/check_handoff.sh $(HANDOFF) 2>&1 | tee $(BUILD)/logs/check_handoff.log

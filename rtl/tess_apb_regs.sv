@@ -36,6 +36,7 @@ module tess_apb_regs #(
 
   localparam logic [31:0] ID_VALUE = {16'h7E55, 8'(LANES), 8'h01};
 
+  logic        ready_register;
   logic        core_wait_sync;
   logic        core_idle_sync;
   logic        snap_ack_sync;
@@ -117,21 +118,26 @@ module tess_apb_regs #(
   // Answer from registers. The setup phase loads pready, so an access completes without a
   // wait state unless it reads a counter during a snapshot.
   assign read_wait = counter & ~apb_pwrite & snap_busy;
-  assign respond   = apb_psel & ~apb_pready & ~read_wait;
+  assign respond   = apb_psel & ~ready_register & ~read_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      apb_pready  <= 1'b0;
+      ready_register <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata  <= '0;
     end else begin
-      apb_pready  <= respond;
+      ready_register <= respond;
       apb_pslverr <= respond & ~mapped;
       if (respond) begin
         apb_prdata <= apb_pwrite ? '0 : read_data;
       end
     end
   end
+
+  // Gate the ready with the synchronized reset. It is then low in the cycle before the edge at which
+  // the reset takes effect and at every edge in reset, so no access completes at that edge. In
+  // test_mode the reset bypasses the synchronizer, and apb_rst_n gates the port directly.
+  assign apb_pready = ready_register & rst_n;
 
   // apply writes as the access completes
   assign write_done = apb_psel & apb_penable & apb_pready & apb_pwrite;

@@ -70,21 +70,21 @@ module tess_core_regs (
   end
 
   // Register the events before counting. The point count comes from point_ready at the east
-  // port, and its input budget leaves no room for a 32-bit add behind it.
+  // port, and its input budget leaves no room for a 32-bit add behind it. The cull is counted
+  // from patch_culled as it stands, since that register is already one edge behind
+  // patch_accepted. A culled patch then reaches PATCHES and CULLED at the same edge, and every
+  // snapshot holds it in both counters or in neither.
   logic       accepted_event;
-  logic       culled_event;
   logic [2:0] point_event;
   logic       tri_event;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accepted_event <= 1'b0;
-      culled_event   <= 1'b0;
       point_event    <= '0;
       tri_event      <= 1'b0;
     end else begin
       accepted_event <= patch_accepted;
-      culled_event   <= patch_culled;
       point_event    <= point_count;
       tri_event      <= tri_sent;
     end
@@ -101,7 +101,7 @@ module tess_core_regs (
       if (accepted_event) begin
         patches <= patches + 32'd1;
       end
-      if (culled_event) begin
+      if (patch_culled) begin
         culled <= culled + 32'd1;
       end
       points <= points + {29'd0, point_event};

@@ -39,6 +39,7 @@ module tess_patch_in (
   localparam logic [31:0] FLOAT_ONE = 32'h3F80_0000;
 
   logic             accept;
+  logic             ready_register;
   logic [5:0]       used;
   logic [5:0][31:0] forced;
   logic             word_clk;
@@ -49,6 +50,10 @@ module tess_patch_in (
   logic             sequencing;
   logic [2:0]       slot_count;
 
+  // Gate the ready with the synchronized reset. It is then low in the cycle before the edge at which
+  // the reset takes effect and at every edge in reset, so no patch transfers into logic that is being
+  // reset. In test_mode the reset bypasses the synchronizer, and core_rst_n gates the port directly.
+  assign patch_ready = ready_register & rst_n;
   assign accept = patch_valid & patch_ready;
 
   // Force unused slots to 1.0 before the input register, which leaves the cull test and the
@@ -412,9 +417,9 @@ module tess_patch_in (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      patch_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
-      patch_ready <= ctrl_valid & ctrl_enable & ~accept & sequence_free & owed_free & slots_free & setup_free;
+      ready_register <= ctrl_valid & ctrl_enable & ~accept & sequence_free & owed_free & slots_free & setup_free;
     end
   end
 

@@ -121,7 +121,7 @@ Bench patch and review
 The bench patch ``eco/eco1/tb.patch`` changes ``+test=culls`` only: 13 timed snapshots around culled
 patches, at copy offsets -3 to +3 from the accept, after two culled patches accepted three edges
 apart and after a live patch followed by a culled one, and two core resets one and two edges after a
-culled accept. *Tessellator slice verification*, ECO 1 bench, gives the checks and the failing
+culled accept. *Tessellator slice verification*, Counter snapshot checks, gives the checks and the failing
 messages of every scratch copy. On release 1.2's RTL the run stops with::
 
     BENCH FAIL timed snapshot at offset +2 (patch 51, factor cull): PATCHES - CULLED read 22 (PATCHES 52, CULLED 30), expected 21 live patches at the copy edge 2104

@@ -186,8 +186,8 @@ The bench patch ``eco/eco2/tb.patch`` finds the edges at which a reset acts from
 alone, fails any patch transfer or completed APB access at such an edge in every run, and times core
 and APB resets against a held patch offer and held CTRL accesses in ``+test=core_reset`` and
 ``+test=apb_reset``. ``+test=ports`` adds random resets of both domains, the ready gates in
-``test_mode`` and reset pulses that span no clock edge. *Tessellator slice verification*, ECO 2
-bench, gives every check, its failing line on release 1.3's RTL and on each scratch fault, and the
+``test_mode`` and reset pulses that span no clock edge. *Tessellator slice verification*, Reset-edge
+checks at the ports, gives every check, its failing line on release 1.3's RTL and on each scratch fault, and the
 pass. On release 1.3's RTL the runs stop with::
 
     BENCH FAIL patch_ready high in the cycle before core_clk edge 13874, at which the core reset acts (core_rst_n sampled low at edge 13872)
@@ -209,8 +209,8 @@ and the bench, rows R76 to R86 of the design review record with the bench patch'
 closed by ECO 2's bench.
 
 In run ``eco2-b`` the ``power`` and ``ir`` checks failed on the workload run on the final netlist,
-a false failure of the bench patch's output-edge monitor (*Tessellator slice verification*, Sign-off
-of ECO 2), which was mended before run ``eco2-c``. With the mended patch, run ``eco2-c`` gave::
+a false failure of the bench patch's output-edge monitor (*Tessellator slice verification*, Reset
+edges from the pins), which was mended before run ``eco2-c``. With the mended patch, run ``eco2-c`` gave::
 
     SIGNOFF PASS tessellator_eco2: 30 passed; not applicable: antenna, levels, faults, record
 

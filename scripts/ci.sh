@@ -49,28 +49,23 @@ finish() {
 
 # start the function checks, the model and the flow side by side
 # signoff exits 0 on PASS, PARTIAL, or OPEN with every miss listed in signoff/pending.
-start function signoff run signoff/tessellator.toml --only lock,design,coverage,mutants \
+start function signoff run signoff/tessellator.toml --only lock,design,bench,coverage,mutants \
   -j "$jobs" --out build/ci-function
 start model python3 model/selfcheck.py
-start eco1 bash -c "python3 scripts/eco_copy.py eco/eco1 build/tessellator_eco1/src && \
-  signoff run signoff/tessellator_eco1.toml --only lock,design,bench -j $jobs --out build/ci-eco1"
-start eco2 bash -c "python3 scripts/eco_copy.py eco/eco1 eco/eco2 build/tessellator_eco2/src && \
-  signoff run signoff/tessellator_eco2.toml --only lock,design,bench -j $jobs --out build/ci-eco2"
 start xcheck scripts/xcheck.sh
 start flow make ci-flow NUM_CORES="$threads"
 
 # check the placed database once the flow is through
-# The goals include the frozen outline, which the placement check measures on a layout database, so the
-# bench and its goals run here, on the placed database.
+# The goals wait for make signoff, since power_mw needs a routed database.
 finish flow
 start fanout env DB="$build/3_place.odb" openroad -no_init -threads 1 -exit scripts/check_fanout.tcl
 start slvt env DB="$build/3_place.odb" openroad -no_init -threads 1 -exit scripts/check_slvt.tcl
 start early signoff run signoff/tessellator.toml --early "$build/3_place.odb" -j "$jobs" --out build/ci-early
-start goals signoff run signoff/tessellator.toml --only bench,placement,goals -D odb="$build/3_place.odb" \
-  -j "$jobs" --out build/ci-goals
+start placed signoff run signoff/tessellator.toml --only placement -D odb="$build/3_place.odb" \
+  -j "$jobs" --out build/ci-placed
 
-finish model eco1 eco2 xcheck fanout slvt early function goals
-for name in function eco1 eco2 goals; do
+finish model xcheck fanout slvt early function placed
+for name in function placed; do
   cat "$out/$name.log"
 done
 echo "ci: $(( $(date +%s) - started )) s in all"

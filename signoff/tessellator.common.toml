@@ -1,4 +1,4 @@
-# Tessellator sign-off settings shared by release 1.2 and its ECOs
+# Tessellator sign-off settings shared by the block and its ECO configurations
 
 # Rate goals: the end of each rate group on bench run +test=quad64, counted from the first accept of
 # the stream, may come no later than the ideal block's (the rate model; Tessellator slice

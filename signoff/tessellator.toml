@@ -2,6 +2,11 @@ include = ["signoff/tessellator.limits.toml", "signoff/tessellator.common.toml"]
 design = "design.json"
 patience = 4
 
+# Power on the sustained workload, 5% below release 1.4's 32.0 mW
+[[goal]]
+figure = "power_mw"
+max = 30.4
+
 # Layout database
 # CI gives the placed database with -D odb=..., so that the outline goal is judged before routing.
 [vars]

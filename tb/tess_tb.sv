@@ -52,6 +52,14 @@ module tess_tb;
   localparam int LATE_LAST_BEAT = 28;
   localparam int LEAD_START = 21;
   localparam int LEAD_LIMIT = 16;
+  localparam int ACCEPT_COUNT_EDGES = 2;
+  localparam longint REQUEST_MARGIN_PS = 100;
+  localparam int HELD_LEADS = 4;
+  localparam int FACTOR_SLOTS = 128;
+  localparam int RANDOM_APB_RESETS = 24;
+  localparam int SHORT_PULSES = 6;
+  localparam int PULSE_STATUS_READS = 4;
+  localparam int PULSE_STALL_CYCLES = 200;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -62,6 +70,11 @@ module tess_tb;
   localparam logic [11:0] ADDR_TRIS = 12'h01C;
   localparam logic [11:0] ADDR_ID = 12'h020;
   localparam logic [31:0] ID_VALUE = 32'h7E55_0401;
+  // CTRL before each held access. ENABLE is cleared so that this value differs from both the
+  // reset value and HELD_WRITE_VALUE, and a read of CTRL tells the three apart. The core is idle
+  // there, so stopping acceptance holds back no patch.
+  localparam logic [31:0] HELD_CTRL_VALUE = 32'h2;
+  localparam logic [31:0] HELD_WRITE_VALUE = 32'h3;
 
   localparam int STATUS_IDLE = 0;
   localparam int STATUS_CORE_WAIT = 1;
@@ -163,7 +176,7 @@ module tess_tb;
   longint last_core_rise_ps = -1;
   longint last_apb_rise_ps = -1;
   longint core_fall_ps = 0;
-  longint apb_fall_ps = 0;
+  longint apb_fall_edge = 0;
   bit core_fall_pending = 1'b0;
   int core_reset_edges = 0;
   bit apb_fall_pending = 1'b0;
@@ -172,11 +185,25 @@ module tess_tb;
   bit monitors_on = 1'b0;
   bit expect_patch_ready_low = 1'b0;
 
+  // Reset pins as sampled at the last two edges of their clocks, and the edges at which a reset
+  // acted with a transfer offered, and with one made
+  bit core_pin_last = 1'b0;
+  bit core_pin_before = 1'b0;
+  bit apb_pin_last = 1'b0;
+  bit apb_pin_before = 1'b0;
+  bit ready_rule = 1'b0;
+  bit tally_transfers = 1'b0;
+  int core_acting_offers = 0;
+  int apb_acting_accesses = 0;
+  int core_acting_transfers = 0;
+  int apb_acting_transfers = 0;
+
   // Patch driver
   int next_patch = 0;
   int offer_limit = 0;
   bit hold_offers = 1'b0;
   bit offering = 1'b0;
+  bit offer_in_reset = 1'b0;
   bit patch_taken = 1'b0;
   int gap_left = 0;
   longint last_accept_edge = -100;
@@ -327,6 +354,19 @@ module tess_tb;
   logic [31:0] ctrl_values [4] = '{32'h2, 32'h0, 32'h3, 32'h1};
   logic [11:0] unmapped_addresses [7] = '{12'h00C, 12'h024, 12'h028, 12'h040, 12'h100, 12'h800,
                                           12'hFFC};
+
+  // Timed snapshots: first patch of each group (live, its first two beats leave at the copy edge
+  // less one and at the copy edge), the culled target, copy edge less the target's accept, and
+  // the shortest gap from the patch ahead to the target that patch_ready allows (0 where the
+  // target follows the first patch)
+  int timed_first [13] = '{14, 20, 26, 32, 44, 50, 56, 62, 68, 128, 167, 171, 174};
+  int timed_target [13] = '{15, 21, 27, 33, 45, 51, 57, 64, 70, 130, 169, 173, 175};
+  int timed_offset [13] = '{-3, -2, -1, 0, 1, 2, 3, 1, 2, 1, 1, 2, 2};
+  int timed_gap [13] = '{0, 0, 0, 0, 0, 0, 0, 3, 3, 3, 7, 7, 0};
+
+  // Core resets that act one and two edges after the accept of a culled patch
+  int reset_target [2] = '{176, 180};
+  int reset_edges [2] = '{1, 2};
 
   // Table fields
   function automatic logic [255:0] patch_word(int index);
@@ -487,6 +527,21 @@ module tess_tb;
     clear_of_edges();
   endtask
 
+  // Wait until the given edge has passed, and step past it so that its count has been taken
+  task automatic wait_core_edge(input longint edge_number);
+    while (cycle < edge_number) begin
+      @(posedge core_clk);
+      delay_ps(1);
+    end
+  endtask
+
+  task automatic wait_apb_edge(input longint edge_number);
+    while (apb_cycle < edge_number) begin
+      @(posedge apb_clk);
+      delay_ps(1);
+    end
+  endtask
+
   // Clocks
   initial begin
     wait (started);
@@ -522,11 +577,15 @@ module tess_tb;
     end else if (!core_rst_n) begin
       core_reset_edges = 1;
     end
+    core_pin_before = core_pin_last;
+    core_pin_last = core_rst_n;
   end
 
   always @(posedge apb_clk) begin
     apb_cycle = apb_cycle + 1;
     last_apb_rise_ps = now_ps();
+    apb_pin_before = apb_pin_last;
+    apb_pin_last = apb_rst_n;
   end
 
   always @(negedge core_rst_n) begin
@@ -535,9 +594,32 @@ module tess_tb;
   end
 
   always @(negedge apb_rst_n) begin
-    apb_fall_ps = now_ps();
+    apb_fall_edge = apb_cycle;
     apb_fall_pending = 1'b1;
   end
+
+  // A synchronized reset acts at an edge when its pin was sampled low two edges before, and in
+  // test_mode when the pin is low at that edge. Called between the edges, for the coming edge.
+  function automatic bit core_reset_acts();
+    return test_mode ? !core_rst_n : !core_pin_before;
+  endfunction
+
+  function automatic bit apb_reset_acts();
+    return test_mode ? !apb_rst_n : !apb_pin_before;
+  endfunction
+
+  function automatic string access_kind(bit write);
+    string kind;
+    kind = write ? "write" : "read";
+    return kind;
+  endfunction
+
+  function automatic string pin_sample(string pin, longint edge_number);
+    if (test_mode) begin
+      return $sformatf("%s low in test_mode", pin);
+    end
+    return $sformatf("%s sampled low at edge %0d", pin, edge_number - 2);
+  endfunction
 
   // Outputs change only right after their own clock's rising edge
   wire [223:0] core_outputs = {scan_out[6:0], patch_ready, point_valid, point_data, point_mask,
@@ -562,25 +644,78 @@ module tess_tb;
   logic [223:0] core_outputs_before = '0;
   logic [34:0] apb_outputs_before = '0;
 
+  // In test_mode each ready is gated by its reset pin, so patch_ready alone may change at the
+  // moment that core_rst_n or test_mode changes, and apb_pready alone at a change of apb_rst_n
+  // or test_mode. The pins are watched here too, so that the time of their change is known
+  // whichever of the two events comes first.
+  logic [1:0] core_gate_inputs = 2'b00;
+  logic [1:0] apb_gate_inputs = 2'b00;
+  longint core_gate_ps = -1;
+  longint apb_gate_ps = -1;
+
+  // Take the first snapshot of each monitor 1 ps after time zero. The flops of a netlist start at
+  // random values that raise no event, so a snapshot left at '0 would report a change that never
+  // happened.
+  initial begin
+    delay_ps(1);
+    core_outputs_before = core_outputs;
+    forever begin
+      @(core_outputs or core_rst_n or test_mode);
+      if ({core_rst_n, test_mode} !== core_gate_inputs) begin
+        if (test_mode || core_gate_inputs[0]) begin
+          core_gate_ps = now_ps();
+        end
+        core_gate_inputs = {core_rst_n, test_mode};
+      end
+      if (core_outputs !== core_outputs_before) begin
+        if (started && now_ps() > 0 && !at_core_rise(now_ps()) &&
+            !(changed_ports(core_outputs_before, core_outputs) == " patch_ready" &&
+              now_ps() == core_gate_ps)) begin
+          fail($sformatf("%s changed at %0d ps, off the core_clk rising edge",
+                         changed_ports(core_outputs_before, core_outputs), now_ps()));
+        end
+        core_outputs_before = core_outputs;
+      end
+    end
+  end
+
+  initial begin
+    delay_ps(1);
+    apb_outputs_before = apb_outputs;
+    forever begin
+      @(apb_outputs or apb_rst_n or test_mode);
+      if ({apb_rst_n, test_mode} !== apb_gate_inputs) begin
+        if (test_mode || apb_gate_inputs[0]) begin
+          apb_gate_ps = now_ps();
+        end
+        apb_gate_inputs = {apb_rst_n, test_mode};
+      end
+      if (apb_outputs !== apb_outputs_before) begin
+        if (started && now_ps() > 0 && !at_apb_rise(now_ps()) &&
+            !((apb_outputs ^ apb_outputs_before) == 35'b10 && now_ps() == apb_gate_ps)) begin
+          fail($sformatf("APB outputs %h changed to %h at %0d ps, off the apb_clk rising edge",
+                         apb_outputs_before, apb_outputs, now_ps()));
+        end
+        apb_outputs_before = apb_outputs;
+      end
+    end
+  end
+
+  // Time of the last change of each ready
+  longint patch_ready_change_ps = -1;
+  longint apb_pready_change_ps = -1;
+
   initial begin
     forever begin
-      @(core_outputs);
-      if (started && now_ps() > 0 && !at_core_rise(now_ps())) begin
-        fail($sformatf("%s changed at %0d ps, off the core_clk rising edge",
-                       changed_ports(core_outputs_before, core_outputs), now_ps()));
-      end
-      core_outputs_before = core_outputs;
+      @(patch_ready);
+      patch_ready_change_ps = now_ps();
     end
   end
 
   initial begin
     forever begin
-      @(apb_outputs);
-      if (started && now_ps() > 0 && !at_apb_rise(now_ps())) begin
-        fail($sformatf("APB outputs %h changed to %h at %0d ps, off the apb_clk rising edge",
-                       apb_outputs_before, apb_outputs, now_ps()));
-      end
-      apb_outputs_before = apb_outputs;
+      @(apb_pready);
+      apb_pready_change_ps = now_ps();
     end
   end
 
@@ -1057,7 +1192,7 @@ module tess_tb;
       next_patch++;
       gap_left = next_patch < patch_count ? patch_gap(next_patch) : 0;
     end
-    if (!core_rst_n) begin
+    if (!core_rst_n && !offer_in_reset) begin
       offering = 1'b0;
     end else if (!offering && next_patch < offer_limit && !hold_offers) begin
       if (gap_left > 0) begin
@@ -1189,6 +1324,32 @@ module tess_tb;
     end
   endfunction
 
+  // No patch transfers at an edge at which the core reset acts. In the timed resets patch_ready
+  // must also be low before every such edge, offered or not. The random resets only count the
+  // transfers and fail at their end.
+  function automatic void check_core_reset_edge();
+    string message;
+    if (!core_reset_acts()) begin
+      return;
+    end
+    if (ready_rule && patch_ready) begin
+      fail({$sformatf("patch_ready high in the cycle before core_clk edge %0d, ", cycle + 1),
+            $sformatf("at which the core reset acts (%s)", pin_sample("core_rst_n", cycle + 1))});
+    end
+    if (patch_valid) begin
+      core_acting_offers++;
+    end
+    if (patch_valid && patch_ready) begin
+      core_acting_transfers++;
+      message = {$sformatf("patch %0d transferred at core_clk edge %0d, ", next_patch, cycle + 1),
+                 $sformatf("at which the core reset acts (%s)", pin_sample("core_rst_n", cycle + 1))};
+      if (!tally_transfers) begin
+        fail(message);
+      end
+      say(message);
+    end
+  endfunction
+
   // Sample everything between the edges, so inputs and outputs are both stable
   always @(negedge core_clk) begin
     if (started && !failed) begin
@@ -1228,6 +1389,7 @@ module tess_tb;
       drive_patch();
 
       if (monitors_on) begin
+        check_core_reset_edge();
         if (patch_valid && patch_ready) begin
           accept_patch(cycle + 1);
         end
@@ -1262,9 +1424,49 @@ module tess_tb;
     end
   end
 
+  // No access completes at an edge at which the APB reset acts, and in the timed resets
+  // apb_pready must be low before every such edge
+  function automatic void check_apb_reset_edge();
+    string message;
+    if (!apb_reset_acts()) begin
+      return;
+    end
+    if (ready_rule && apb_pready) begin
+      fail({$sformatf("apb_pready high in the cycle before apb_clk edge %0d, ", apb_cycle + 1),
+            $sformatf("at which the APB reset acts (%s)", pin_sample("apb_rst_n", apb_cycle + 1))});
+    end
+    if (apb_psel && apb_penable) begin
+      apb_acting_accesses++;
+    end
+    if (apb_psel && apb_penable && apb_pready) begin
+      apb_acting_transfers++;
+      message = {$sformatf("APB %s of %h completed at apb_clk edge %0d, ", access_kind(apb_pwrite),
+                           apb_paddr, apb_cycle + 1),
+                 $sformatf("at which the APB reset acts (%s)", pin_sample("apb_rst_n", apb_cycle + 1))};
+      if (!tally_transfers) begin
+        fail(message);
+      end
+      say(message);
+    end
+  endfunction
+
+  // The master drives on the falling edge, so the port is sampled a quarter period after it
+  initial begin
+    wait (started);
+    forever begin
+      @(negedge apb_clk);
+      delay_ps(APB_PERIOD_PS / 4);
+      if (!failed && apb_cycle >= 2) begin
+        check_apb_reset_edge();
+      end
+    end
+  end
+
+  // apb_pready is gated by the synchronized reset, so it is low from the second edge that
+  // samples the pin low
   always @(negedge apb_clk) begin
     if (started && !failed) begin
-      if (apb_fall_pending && last_apb_rise_ps > apb_fall_ps) begin
+      if (apb_fall_pending && apb_cycle - apb_fall_edge >= 2) begin
         apb_fall_pending = 1'b0;
         apb_reset_checked = 1'b1;
       end
@@ -1580,6 +1782,253 @@ module tess_tb;
     play(patch_count);
   endtask
 
+  // Snapshot whose copy edge falls offset edges after the accept of the culled patch target. The
+  // request is raised at the apb_clk edge after the one that completes the SNAP write and passes
+  // two core_clk flops, so the copy holds the counters as they stand after the second core_clk
+  // edge past that apb_clk edge. That edge is the copy edge here. An accept or a cull reaches
+  // its counter when it comes at least ACCEPT_COUNT_EDGES edges before it, a point transfer at
+  // least one edge before.
+  //
+  // The live patch first is accepted so that its first beat leaves at the copy edge less one and
+  // its second at the copy edge. POINTS then places the copy to the edge from both sides, and the
+  // change under test does not touch how POINTS counts. The patch ahead of the target is accepted
+  // at a planned edge, and the target is offered from then on, so it is taken as soon as
+  // patch_ready allows and must land at the planned gap. The SNAP write waits one apb_clk period,
+  // so that the first patch, taken 29 edges before the copy, can still be offered after the plan.
+  task automatic snapshot_at_offset(input int first, input int target, input int offset,
+                                    input int gap);
+    longint request_ps;
+    longint request_phase;
+    longint copy_edge;
+    longint planned [int];
+    longint beat_points [longint];
+    logic [31:0] patches_expected;
+    logic [31:0] culled_expected;
+    logic [31:0] points_expected;
+    logic [31:0] live_read;
+    logic [31:0] live_expected;
+    bit watching;
+    string kind;
+    string sign;
+    string where;
+
+    // Check that the cases still hold the group
+    if (patch_culled(first) || beat_count(first) < 2 || !patch_culled(target) ||
+        patch_prompt(target) || target <= first) begin
+      fail($sformatf("bench: patches %0d to %0d do not form a timed snapshot group", first, target));
+    end
+    kind = patch_word(target)[209:208] == 2'd3 ? "domain code 3" : "factor cull";
+    if (target - first > 1 && patch_culled(target - 1)) begin
+      kind = $sformatf("%s, %0d edges after the culled patch %0d", kind, gap, target - 1);
+    end else if (target - first > 1) begin
+      kind = $sformatf("%s, %0d edges after the live patch %0d", kind, gap, target - 1);
+    end
+    sign = offset > 0 ? "+" : "";
+    where = $sformatf("timed snapshot at offset %s%0d (patch %0d, %s)", sign, offset, target, kind);
+
+    // Drain the patches ahead of the group
+    play(first);
+    wait_drained();
+    while (!patch_ready) begin
+      @(posedge core_clk);
+    end
+
+    // Find a request edge clear of core_clk edges
+    do begin
+      @(posedge apb_clk);
+      delay_ps(APB_PERIOD_PS / 10);
+      request_ps = last_apb_rise_ps + 4 * APB_PERIOD_PS;
+      request_phase = (request_ps - last_core_rise_ps) % core_period_ps;
+    end while (request_phase < REQUEST_MARGIN_PS ||
+               request_phase > core_period_ps - REQUEST_MARGIN_PS);
+    copy_edge = cycle + (request_ps - last_core_rise_ps) / core_period_ps + 2;
+
+    // Plan the target, the patch ahead of it and the live patch first
+    planned[target] = copy_edge - longint'(offset);
+    if (target - first > 1) begin
+      planned[target - 1] = planned[target] - longint'(gap);
+    end
+    planned[first] = copy_edge - longint'(L_FIRST_POINT) - 2;
+    if (planned[first] <= cycle + 1) begin
+      fail($sformatf("bench: %s: no room for patch %0d at edge %0d", where, first,
+                     planned[first]));
+    end
+
+    // Write SNAP, offer the group and note every point transfer
+    patches_expected = patches_since_reset;
+    culled_expected = culled_since_reset;
+    points_expected = points_since_reset[31:0];
+    watching = 1'b1;
+    fork
+      begin
+        delay_ps(APB_PERIOD_PS);
+        write_reg(ADDR_SNAP, 32'h0, 1'b1);
+        read_copies(APB_WAIT_LIMIT);
+      end
+      begin
+        foreach (planned[index]) begin
+          if (index == target && target - first > 1) begin
+            break;
+          end
+          offer_limit = index;
+          while (cycle < planned[index] - 1) begin
+            @(posedge core_clk);
+            delay_ps(core_high_ps / 2);
+          end
+          if (!patch_ready || next_patch != index) begin
+            fail({$sformatf("%s: patch_ready %b and patch %0d next in the cycle before the ", where,
+                            patch_ready, next_patch),
+                  $sformatf("planned accept of patch %0d", index)});
+          end
+          offer_limit = index == target - 1 ? target + 1 : index + 1;
+        end
+      end
+      begin
+        while (watching) begin
+          @(negedge core_clk);
+          if (point_valid && point_ready) begin
+            beat_points[cycle + 1] = longint'(popcount4(point_mask));
+          end
+          watching = cycle <= copy_edge + 1;
+        end
+      end
+    join
+
+    // Check the plan
+    for (int index = first; index <= target; index++) begin
+      if (next_patch <= index ||
+          (planned.exists(index) && accept_edge[index] != planned[index])) begin
+        fail($sformatf("%s: patch %0d accepted at edge %0d, planned at %0d", where, index,
+                       accept_edge[index], planned[index]));
+      end
+      if (accept_edge[index] + longint'(ACCEPT_COUNT_EDGES) <= copy_edge) begin
+        patches_expected++;
+        culled_expected += patch_culled(index) ? 32'd1 : 32'd0;
+      end
+    end
+
+    // Place the copy edge by POINTS
+    if (!beat_points.exists(copy_edge - 1) || !beat_points.exists(copy_edge) ||
+        beat_points[copy_edge - 1] == 0 || beat_points[copy_edge] == 0) begin
+      fail($sformatf("bench: %s: no point transfer at edge %0d or %0d to place the copy", where,
+                     copy_edge - 1, copy_edge));
+    end
+    foreach (beat_points[edge_number]) begin
+      if (edge_number < copy_edge) begin
+        points_expected += 32'(beat_points[edge_number]);
+      end
+    end
+    if (copy_points !== points_expected) begin
+      fail({$sformatf("%s: POINTS read %0d, expected %0d from the beats taken before edge %0d ",
+                      where, copy_points, points_expected, copy_edge),
+            $sformatf("(beats at edges %0d and %0d), so the copy is not at edge %0d", copy_edge - 1,
+                      copy_edge, copy_edge)});
+    end
+
+    // Check the live count, then each counter against its two-edge delay
+    live_read = copy_patches - copy_culled;
+    live_expected = patches_expected - culled_expected;
+    if (live_read !== live_expected) begin
+      fail({$sformatf("%s: PATCHES - CULLED read %0d (PATCHES %0d, CULLED %0d), ", where,
+                      live_read, copy_patches, copy_culled),
+            $sformatf("expected %0d live patches at the copy edge %0d", live_expected, copy_edge)});
+    end
+    if (copy_patches !== patches_expected || copy_culled !== culled_expected) begin
+      fail({$sformatf("%s: PATCHES %0d and CULLED %0d read at the copy edge %0d, expected ", where,
+                      copy_patches, copy_culled, copy_edge),
+            $sformatf("%0d and %0d with every accept and cull counted two edges after the accept",
+                      patches_expected, culled_expected)});
+    end
+    say({$sformatf("%s: copy edge %0d, accept edge %0d, PATCHES %0d, CULLED %0d, %0d live, ", where,
+                   copy_edge, accept_edge[target], copy_patches, copy_culled, live_read),
+         $sformatf("POINTS %0d with beats at edges %0d and %0d", copy_points, copy_edge - 1,
+                   copy_edge)});
+  endtask
+
+  // Core reset that acts the given number of edges after the accept of the culled patch index.
+  // The offer is kept at the port while the pin is low, because the accept edge comes after the
+  // edge that first samples the pin low when the reset acts one edge after it.
+  task automatic reset_after_cull(input int index, input int edges);
+    longint accept_target;
+    longint pin_cycle;
+    longint release_apb;
+    string where;
+
+    if (!patch_culled(index) || patch_prompt(index)) begin
+      fail($sformatf("bench: patch %0d is not a culled patch for a timed core reset", index));
+    end
+    where = $sformatf("core reset %0d edge(s) after the accept of culled patch %0d", edges, index);
+
+    // Drain the patches ahead of it
+    play(index);
+    wait_drained();
+    while (!patch_ready) begin
+      @(posedge core_clk);
+    end
+
+    // Offer the patch for edge accept_target and drop the pin for one edge
+    accept_target = cycle + 4;
+    pin_cycle = accept_target + longint'(edges) - 3;
+    offer_in_reset = 1'b1;
+    exit_check_armed = 1'b1;
+    for (longint step = cycle + 1; step <= pin_cycle + 1 || step < accept_target; step++) begin
+      while (cycle < step) begin
+        @(posedge core_clk);
+        delay_ps(core_high_ps / 2);
+      end
+      if (step == accept_target - 1) begin
+        if (!patch_ready) begin
+          fail($sformatf("%s: patch_ready low in the cycle before the planned accept", where));
+        end
+        offer_limit = index + 1;
+      end
+      if (step == pin_cycle || step == pin_cycle + 1) begin
+        @(negedge core_clk);
+        delay_ps((core_period_ps - core_high_ps) / 2);
+        clear_of_edges();
+        core_rst_n = step != pin_cycle;
+      end
+    end
+    while (cycle < accept_target + 2) begin
+      @(posedge core_clk);
+    end
+    offer_in_reset = 1'b0;
+    if (next_patch <= index || accept_edge[index] != accept_target) begin
+      fail($sformatf("%s: patch accepted at edge %0d, planned at %0d", where, accept_edge[index],
+                     accept_target));
+    end
+    say($sformatf("%s: accept at edge %0d, pin sampled low at edge %0d", where, accept_target,
+                  pin_cycle + 1));
+
+    // Wait for the core to take its control word, then expect the counts since the reset
+    release_apb = apb_cycle;
+    while (exit_check_armed) begin
+      @(posedge core_clk);
+      if (apb_cycle - release_apb > longint'(BLIND_RESET_APB_BOUND)) begin
+        fail($sformatf("%s: patch_ready still low %0d apb_clk edges later", where,
+                       apb_cycle - release_apb));
+      end
+    end
+    wait_status(STATUS_CORE_WAIT, 1'b0, "core ready after the timed reset");
+    snapshot_exact(where);
+  endtask
+
+  task automatic run_culls();
+    say({"timed snapshots: copy edge taken as the second core_clk edge after the apb_clk edge ",
+         "that follows the SNAP write (request raised there, two synchronizer flops), placed by ",
+         "the beats of a live patch and the group offered at planned edges"});
+    for (int group = 0; group < $size(timed_target); group++) begin
+      snapshot_at_offset(timed_first[group], timed_target[group], timed_offset[group],
+                         timed_gap[group]);
+    end
+    say($sformatf("timed snapshots: %0d groups, every copy at its edge with the counts predicted",
+                  $size(timed_target)));
+    for (int pulse = 0; pulse < $size(reset_target); pulse++) begin
+      reset_after_cull(reset_target[pulse], reset_edges[pulse]);
+    end
+    play(patch_count);
+  endtask
+
   task automatic run_ports();
     logic [31:0] status;
     int index;
@@ -1632,8 +2081,396 @@ module tess_tb;
     wait_status(STATUS_IDLE, 1'b1, "idle once the held triangle left");
     say("STATUS.IDLE follows the held triangle through its synchronizer");
 
+    test_mode_gates();
     test_mode_reset();
+    index = slot_wrap_end(phase_end(2));
+    play(index);
+    wait_accepted(index);
+    say($sformatf("factor-buffer slots wrapped by patch %0d", index - 1));
+    random_resets();
     play(patch_count);
+  endtask
+
+  // End of the patches from first on that take every factor-buffer slot once and one more
+  function automatic int slot_wrap_end(int first);
+    int live = 0;
+    int index = first;
+    while (index < patch_count && live <= FACTOR_SLOTS) begin
+      live += patch_culled(index) ? 0 : 1;
+      index++;
+    end
+    return index;
+  endfunction
+
+  // Resets of both domains at random times in traffic, with the patch offer held across every core
+  // reset and APB accesses running throughout. Core resets come 0 to 30 edges after patch_ready is
+  // back, until the patches run out. The monitors count the edges at which a reset acts with a
+  // transfer offered, and the transfers made at any of them, which must be none.
+  task automatic random_resets();
+    int core_resets = 0;
+    int apb_resets = 0;
+    int accesses = 0;
+    int core_offers_before;
+    int apb_accesses_before;
+    bit resets_done = 1'b0;
+
+    core_offers_before = core_acting_offers;
+    apb_accesses_before = apb_acting_accesses;
+    tally_transfers = 1'b1;
+    offer_in_reset = 1'b1;
+    play(patch_count);
+    short_pulses();
+    say($sformatf("random resets of both domains from patch %0d on", next_patch));
+    fork
+      begin
+        fork
+          // Core resets, the offer held
+          while (next_patch < patch_count) begin
+            while (!patch_ready) begin
+              @(posedge core_clk);
+            end
+            repeat (random_range(0, 30)) @(posedge core_clk);
+            random_core_phase();
+            core_rst_n = 1'b0;
+            repeat (random_range(1, 6)) @(posedge core_clk);
+            random_core_phase();
+            core_rst_n = 1'b1;
+            core_resets++;
+          end
+          // APB resets
+          while (apb_resets < RANDOM_APB_RESETS) begin
+            repeat (random_range(2, 12)) @(posedge apb_clk);
+            random_apb_phase();
+            apb_rst_n = 1'b0;
+            repeat (random_range(1, 4)) @(posedge apb_clk);
+            random_apb_phase();
+            apb_rst_n = 1'b1;
+            apb_release_cycle = apb_cycle;
+            ctrl_shadow = 32'h1;
+            apb_resets++;
+          end
+        join
+        resets_done = 1'b1;
+      end
+      // APB traffic
+      while (!resets_done) begin
+        background_access(accesses);
+        accesses++;
+      end
+    join
+    offer_in_reset = 1'b0;
+    tally_transfers = 1'b0;
+    copy_patches = 0;
+    copy_culled = 0;
+    copy_points = 0;
+    copy_tris = 0;
+
+    // Check that the resets met transfers on both ports, and that none took place
+    say({$sformatf("random resets: %0d core and %0d APB resets, %0d APB accesses; ", core_resets,
+                   apb_resets, accesses),
+         $sformatf("reset acting with a patch offered at %0d core_clk edges and with an access ",
+                   core_acting_offers - core_offers_before),
+         $sformatf("in its access phase at %0d apb_clk edges",
+                   apb_acting_accesses - apb_accesses_before)});
+    if (core_acting_transfers != 0 || apb_acting_transfers != 0) begin
+      fail({$sformatf("random resets: %0d patch transfer(s) and %0d APB access(es) completed at ",
+                      core_acting_transfers, apb_acting_transfers),
+            "edges at which their reset acts, none allowed"});
+    end
+    if (core_acting_offers == core_offers_before || apb_acting_accesses == apb_accesses_before) begin
+      fail("bench: random resets met no offered patch or no access where a reset acts");
+    end
+    say("random resets: no transfer at an edge at which a reset acts");
+  endtask
+
+  // Reset pulses shorter than a period that span no rising edge of their clock reach neither
+  // synchronizer, so the domain must run on as if there had been none. Core pulses come with a
+  // patch in flight, and each is followed by STATUS reads. APB pulses come around CTRL reads with
+  // ENABLE cleared, so that a reset would show in CTRL and would let patches in again.
+  task automatic short_pulses();
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] held;
+    longint width;
+    longint edge_number;
+    longint pulse_start_ps;
+    int pulse_last_patch = -1;
+    int first_patch = -1;
+    int in_flight_pulses = 0;
+
+    // Core pulses, each after one more live patch is taken
+    offer_limit = next_patch;
+    for (int pulse = 0; pulse < SHORT_PULSES; pulse++) begin
+      do begin
+        offer_limit = next_patch + 1;
+        wait_accepted(offer_limit);
+      end while (tri_queue.size() == 0 && next_patch < patch_count);
+      repeat (random_range(0, 20)) @(posedge core_clk);
+      @(posedge core_clk);
+      delay_ps(longint'(random_range(12, int'(core_period_ps) - 60)));
+      clear_of_edges();
+      width = longint'(random_range(10, int'(last_core_rise_ps + core_period_ps - now_ps()) - 12));
+      edge_number = cycle;
+      pulse_start_ps = now_ps();
+      if (tri_queue.size() != 0) begin
+        first_patch = first_patch < 0 ? tri_queue[0] : first_patch;
+        pulse_last_patch = tri_queue[$];
+        in_flight_pulses++;
+      end
+      core_rst_n = 1'b0;
+      delay_ps(width);
+      core_rst_n = 1'b1;
+      if (cycle != edge_number) begin
+        fail("bench: the core_rst_n pulse spanned a core_clk edge");
+      end
+      say({$sformatf("core_rst_n low for %0d ps between core_clk edges %0d and %0d, ", width,
+                     edge_number, edge_number + 1),
+           $sformatf("%0d patch(es) in flight", tri_queue.size())});
+      for (int read = 0; read < PULSE_STATUS_READS; read++) begin
+        read_status(status);
+        if (status[STATUS_CORE_WAIT] !== 1'b0) begin
+          fail({$sformatf("core_rst_n low for %0d ps between core_clk edges %0d and %0d: ", width,
+                          edge_number, edge_number + 1),
+                $sformatf("STATUS.CORE_WAIT read 1 at apb_clk edge %0d, expected 0 with no reset",
+                          apb_cycle)});
+        end
+      end
+
+      // Wait for the patches in flight at the pulse to leave
+      while (tri_queue.size() != 0 && tri_queue[0] <= pulse_last_patch) begin
+        @(posedge core_clk);
+        if (cycle - last_progress > PULSE_STALL_CYCLES) begin
+          fail({$sformatf("patch %0d, in flight at the core_rst_n pulse at %0d ps, was dropped: ",
+                          tri_queue[0], pulse_start_ps),
+                $sformatf("no beat or triangle for %0d core_clk cycles", PULSE_STALL_CYCLES)});
+        end
+      end
+    end
+    if (in_flight_pulses == 0) begin
+      fail("bench: no core_rst_n pulse met a patch in flight");
+    end
+
+    // APB pulses, around a CTRL read and before another
+    held = {30'h0, ctrl_shadow[1], 1'b0};
+    write_reg(ADDR_CTRL, held);
+    ctrl_shadow = held;
+    repeat (6) @(posedge apb_clk);
+    expect_patch_ready_low = 1'b1;
+    for (int pulse = 0; pulse < SHORT_PULSES; pulse++) begin
+      fork
+        read_reg(ADDR_CTRL, data);
+        begin
+          repeat (random_range(0, 2)) @(posedge apb_clk);
+          @(posedge apb_clk);
+          delay_ps(longint'(random_range(50, int'(APB_PERIOD_PS) - 200)));
+          clear_of_edges();
+          width = longint'(random_range(20, int'(last_apb_rise_ps + APB_PERIOD_PS - now_ps())
+                                        - 50));
+          edge_number = apb_cycle;
+          apb_rst_n = 1'b0;
+          delay_ps(width);
+          apb_rst_n = 1'b1;
+          if (apb_cycle != edge_number) begin
+            fail("bench: the apb_rst_n pulse spanned an apb_clk edge");
+          end
+        end
+      join
+      if (data[1:0] !== held[1:0]) begin
+        fail({$sformatf("CTRL read %h around an apb_rst_n pulse of %0d ps ", data, width),
+              $sformatf("between apb_clk edges %0d and %0d, expected %h", edge_number,
+                        edge_number + 1, held)});
+      end
+      read_expect(ADDR_CTRL, held, 32'h3,
+                  $sformatf("apb_rst_n low for %0d ps between apb_clk edges %0d and %0d: CTRL",
+                            width, edge_number, edge_number + 1));
+      say($sformatf("apb_rst_n low for %0d ps between apb_clk edges %0d and %0d, CTRL kept %h",
+                    width, edge_number, edge_number + 1, held));
+    end
+    expect_patch_ready_low = 1'b0;
+    ctrl_shadow = {30'h0, held[1], 1'b1};
+    write_reg(ADDR_CTRL, ctrl_shadow);
+    offer_limit = patch_count;
+    say({$sformatf("short pulses: %0d core_rst_n pulses, %0d with patches in flight, ",
+                   SHORT_PULSES, in_flight_pulses),
+         $sformatf("and %0d apb_rst_n pulses ignored; patches %0d to %0d left whole", SHORT_PULSES,
+                   first_patch, pulse_last_patch)});
+  endtask
+
+  // Reads of ID and CTRL and writes of CTRL's reset value, which any reset leaves as they are
+  task automatic background_access(input int number);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [11:0] address;
+    bit write;
+    bit slverr;
+    int waits;
+
+    write = number % 3 == 1;
+    address = number % 3 == 0 ? ADDR_ID : ADDR_CTRL;
+    expected = number % 3 == 0 ? ID_VALUE : 32'h1;
+    apb_access(write, address, 32'h1, data, slverr, waits);
+    if (slverr || (!write && data !== expected)) begin
+      fail($sformatf("random resets: %s of %h gave %h, pslverr %b after %0d wait(s), expected %h",
+                     access_kind(write), address, data, slverr, waits, expected));
+    end
+  endtask
+
+  // test_mode selects the reset that gates each ready, so with both pins high a change of test_mode
+  // must leave both readies as they are. With a pin low and its synchronized reset still high,
+  // raising test_mode must take that ready low in the same time step. The core is idle throughout.
+  task automatic test_mode_gates();
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    longint setup_edge;
+    longint release_edge;
+    longint done_edge;
+    longint raise_ps;
+    longint width;
+
+    while (!patch_ready) begin
+      @(posedge core_clk);
+    end
+
+    // Pulse test_mode with both pins high in the access phase of an ID read. The pulse lies between
+    // two edges of both clocks, so that no flop sees test_mode high.
+    wait_apb_edge(apb_cycle + 1);
+    setup_edge = apb_cycle + 2;
+    fork
+      begin
+        wait_apb_edge(setup_edge - 1);
+        apb_access(1'b0, ADDR_ID, '0, data, slverr, waits);
+      end
+      begin
+        wait_apb_edge(setup_edge);
+        delay_ps(APB_PERIOD_PS / 2 + longint'(random_range(50, 1500)));
+        @(posedge core_clk);
+        delay_ps(longint'(random_range(12, int'(core_high_ps))));
+        clear_of_edges();
+        width = longint'(random_range(20, int'(last_core_rise_ps + core_period_ps - now_ps())
+                                      - 12));
+        if (!patch_ready || !apb_pready) begin
+          fail({$sformatf("bench: patch_ready %b apb_pready %b before the test_mode pulse, ",
+                          patch_ready, apb_pready),
+                "both high expected"});
+        end
+        raise_ps = now_ps();
+        test_mode = 1'b1;
+        delay_ps(width);
+        test_mode = 1'b0;
+        delay_ps(1);
+        if (patch_ready_change_ps >= raise_ps || apb_pready_change_ps >= raise_ps || !patch_ready ||
+            !apb_pready) begin
+          fail({$sformatf("test_mode high from %0d to %0d ps with both reset pins high: ", raise_ps,
+                          raise_ps + width),
+                $sformatf("patch_ready last changed at %0d ps, apb_pready at %0d ps, ",
+                          patch_ready_change_ps, apb_pready_change_ps),
+                "expected both to stay high"});
+        end
+      end
+    join
+    if (slverr || data !== ID_VALUE || waits != 0) begin
+      fail($sformatf("ID read across the test_mode pulse gave %h, pslverr %b, after %0d wait(s)",
+                     data, slverr, waits));
+    end
+    say($sformatf("test_mode pulse of %0d ps with both pins high moved neither ready", width));
+
+    for (int lead = 0; lead < 2; lead++) begin
+      // Drop apb_rst_n in the access phase of an ID read, then core_rst_n, and raise test_mode before
+      // either synchronized reset falls, lead core_clk edges after the core pin. Both resets are then
+      // asserted when test_mode rises.
+      while (!patch_ready) begin
+        @(posedge core_clk);
+      end
+      wait_apb_edge(apb_cycle + 1);
+      setup_edge = apb_cycle + 2;
+      release_edge = setup_edge + 3;
+      fork
+        begin
+          wait_apb_edge(setup_edge - 1);
+          apb_access(1'b0, ADDR_ID, '0, data, slverr, waits, 1'b0, 1'b1);
+          done_edge = apb_cycle + 1;
+          apb_idle();
+        end
+        begin
+          wait_apb_edge(setup_edge);
+          delay_ps(longint'(random_range(50, 1000)));
+          clear_of_edges();
+          apb_rst_n = 1'b0;
+          @(posedge core_clk);
+          delay_ps(longint'(random_range(12, int'(core_high_ps))));
+          clear_of_edges();
+          core_rst_n = 1'b0;
+          if (lead == 0) begin
+            delay_ps(longint'(random_range(1, int'(core_high_ps) - 24)));
+          end else begin
+            @(posedge core_clk);
+            delay_ps(longint'(random_range(12, int'(core_period_ps) - 40)));
+          end
+          clear_of_edges();
+
+          // The master samples apb_pready at the falling edge of apb_clk
+          if (now_ps() > last_apb_rise_ps + APB_PERIOD_PS / 2 - 50) begin
+            fail("bench: test_mode raised after the master sampled apb_pready");
+          end
+          if (!patch_ready || !apb_pready) begin
+            fail({$sformatf("patch_ready %b apb_pready %b with both pins low in func ", patch_ready,
+                            apb_pready),
+                  "before either synchronized reset, both high expected"});
+          end
+          raise_ps = now_ps();
+          test_mode = 1'b1;
+          delay_ps(1);
+          if (patch_ready || patch_ready_change_ps != raise_ps) begin
+            fail({$sformatf("test_mode raised at %0d ps, %0d core_clk edge(s) after core_rst_n fell: ",
+                            raise_ps, lead),
+                  $sformatf("patch_ready %b, last changed at %0d ps, expected low from %0d ps",
+                            patch_ready, patch_ready_change_ps, raise_ps)});
+          end
+          if (apb_pready || apb_pready_change_ps != raise_ps) begin
+            fail({$sformatf("test_mode raised at %0d ps, in the access phase in which apb_rst_n fell: ",
+                            raise_ps),
+                  $sformatf("apb_pready %b, last changed at %0d ps, expected low from %0d ps",
+                            apb_pready, apb_pready_change_ps, raise_ps)});
+          end
+          say($sformatf("test_mode raised %0d core_clk edge(s) after core_rst_n fell, %s", lead,
+                        "both readies low at once"));
+
+          // Release the APB side in test_mode, so that the held read completes
+          wait_apb_edge(release_edge - 1);
+          delay_ps(longint'(random_range(50, int'(APB_PERIOD_PS) - 50)));
+          clear_of_edges();
+          apb_rst_n = 1'b1;
+          apb_release_cycle = apb_cycle;
+        end
+      join
+      if (slverr || data !== ID_VALUE || done_edge != release_edge + 1) begin
+        fail({$sformatf("test_mode gate: ID read held across the APB reset gave %h, pslverr %b, at ",
+                        data, slverr),
+              $sformatf("apb_clk edge %0d, expected %h at edge %0d, the second with the pin high",
+                        done_edge, ID_VALUE, release_edge + 1)});
+      end
+
+      // Lower test_mode with both resets asserted, and hold them three edges more
+      random_apb_phase();
+      apb_rst_n = 1'b0;
+      repeat (3) @(posedge apb_clk);
+      random_core_phase();
+      test_mode = 1'b0;
+      repeat (3) @(posedge core_clk);
+      repeat (3) @(posedge apb_clk);
+      random_apb_phase();
+      apb_rst_n = 1'b1;
+      apb_release_cycle = apb_cycle;
+      random_core_phase();
+      core_rst_n = 1'b1;
+      ctrl_shadow = 32'h1;
+      copy_patches = 0;
+      copy_culled = 0;
+      copy_points = 0;
+      copy_tris = 0;
+      say("test_mode lowered with both resets asserted, both released");
+    end
   endtask
 
   // A core reset in test_mode acts at the first core_clk edge, its synchronizer bypassed. Raise
@@ -1649,19 +2486,82 @@ module tess_tb;
     end
     test_mode = 1'b1;
     core_rst_n = 1'b0;
+    delay_ps(1);
+    if (patch_ready) begin
+      fail("test_mode reset: patch_ready high after core_rst_n fell, expected low with the pin");
+    end
     @(posedge core_clk);
     @(negedge core_clk);
     if (patch_ready || point_valid || tri_valid) begin
       fail($sformatf("test_mode reset: patch_ready %b point_valid %b tri_valid %b after one edge",
                      patch_ready, point_valid, tri_valid));
     end
-    say("core reset in test_mode acted at the first core_clk edge");
+    say("core reset in test_mode acted at the first core_clk edge, patch_ready low with the pin");
+    test_mode_apb_reset();
     repeat (6) @(posedge core_clk);
     random_core_phase();
     test_mode = 1'b0;
     repeat (4) @(posedge core_clk);
     random_core_phase();
     core_rst_n = 1'b1;
+  endtask
+
+  // APB reset in test_mode while the core is held in reset. The pin falls in the access phase of
+  // a read, so apb_pready must fall with it, and the read must complete at the second edge that
+  // finds the pin high.
+  task automatic test_mode_apb_reset();
+    logic [31:0] data;
+    bit slverr;
+    int waits;
+    longint setup_edge;
+    longint release_edge;
+    longint done_edge;
+
+    wait_apb_edge(apb_cycle + 1);
+    setup_edge = apb_cycle + 2;
+    release_edge = setup_edge + 3;
+    fork
+      begin
+        wait_apb_edge(setup_edge - 1);
+        apb_access(1'b0, ADDR_ID, '0, data, slverr, waits, 1'b0, 1'b1);
+        done_edge = apb_cycle + 1;
+        apb_idle();
+      end
+      begin
+        // Drop the pin before the falling edge of apb_clk, at which the master samples apb_pready
+        wait_apb_edge(setup_edge);
+        delay_ps(longint'(random_range(50, int'(APB_PERIOD_PS) / 2 - 100)));
+        clear_of_edges();
+        if (!apb_pready) begin
+          fail("bench: apb_pready low in the access phase before the APB reset in test_mode");
+        end
+        apb_rst_n = 1'b0;
+        delay_ps(1);
+        if (apb_pready) begin
+          fail("test_mode reset: apb_pready high after apb_rst_n fell, expected low with the pin");
+        end
+        wait_apb_edge(release_edge - 1);
+        delay_ps(longint'(random_range(50, int'(APB_PERIOD_PS) - 50)));
+        clear_of_edges();
+        apb_rst_n = 1'b1;
+        apb_release_cycle = apb_cycle;
+      end
+    join
+    ctrl_shadow = 32'h1;
+    copy_patches = 0;
+    copy_culled = 0;
+    copy_points = 0;
+    copy_tris = 0;
+
+    // Check the read cut by the reset
+    if (slverr || data !== ID_VALUE || done_edge != release_edge + 1) begin
+      fail({$sformatf("test_mode reset: ID read held across the APB reset gave %h, pslverr %b, at ",
+                      data, slverr),
+            $sformatf("apb_clk edge %0d, expected %h at edge %0d, the second with the pin high",
+                      done_edge, ID_VALUE, release_edge + 1)});
+    end
+    say($sformatf("APB reset in test_mode: apb_pready low with the pin, read completed at edge %0d",
+                  done_edge));
   endtask
 
   task automatic run_point_stall();
@@ -2091,10 +2991,111 @@ module tess_tb;
     play(phase_end(3));
     wait_drained();
     blind_resets();
+    held_offer_resets();
     play(phase_end(4));
     wait_drained();
     stream_resets();
     play(patch_count);
+  endtask
+
+  // Core resets against a patch offer held at the port. The pin is first sampled low 0 to 3 edges
+  // before the offer edge, so the reset acts two edges and one edge after the offer, at it and one
+  // edge before it.
+  task automatic held_offer_resets();
+    if (next_patch + HELD_LEADS > phase_end(4)) begin
+      fail("bench: the core_reset cases have no patches left for the held offers");
+    end
+    for (int lead = 0; lead < HELD_LEADS; lead++) begin
+      held_offer_reset(next_patch, lead);
+    end
+  endtask
+
+  // A patch taken before the reset acts is dropped with it. A patch that meets the reset must stay
+  // at the port, transfer once after the release and be counted once.
+  task automatic held_offer_reset(input int index, input int lead);
+    longint offer_edge;
+    longint first_low;
+    longint acting_last;
+    longint release_apb;
+    int hold;
+    int expected_patches;
+    string where;
+
+    // Drain the patches ahead of it
+    play(index);
+    wait_drained();
+    while (!patch_ready) begin
+      @(posedge core_clk);
+    end
+    wait_core_edge(cycle + 1);
+
+    // Plan the offer and the pin
+    offer_edge = cycle + 5;
+    first_low = offer_edge - longint'(lead);
+    hold = random_range(1, 4);
+    acting_last = first_low + longint'(hold) + 1;
+    where = $sformatf("core reset acting %0d edge(s) after the offer of patch %0d", 2 - lead, index);
+    if (lead == 2) begin
+      where = $sformatf("core reset acting at the offer edge of patch %0d", index);
+    end else if (lead > 2) begin
+      where = $sformatf("core reset acting %0d edge(s) before the offer of patch %0d", lead - 2,
+                        index);
+    end
+
+    // Offer the patch for the offer edge, and hold the pin low for hold edges
+    ready_rule = 1'b1;
+    offer_in_reset = 1'b1;
+    exit_check_armed = 1'b1;
+    for (longint step = cycle + 1; step < first_low + longint'(hold); step++) begin
+      wait_core_edge(step);
+      if (step == offer_edge - 1) begin
+        gap_left = 0;
+        offer_limit = index + 1;
+      end
+      if (step == first_low - 1 || step == first_low + longint'(hold) - 1) begin
+        delay_ps(longint'(random_range(12, int'(core_period_ps) - 40)));
+        clear_of_edges();
+        core_rst_n = step != first_low - 1;
+      end
+    end
+
+    // Wait for the patch and for patch_ready after the release
+    release_apb = apb_cycle;
+    while (next_patch <= index || exit_check_armed) begin
+      @(posedge core_clk);
+      if (apb_cycle - release_apb > longint'(BLIND_RESET_APB_BOUND)) begin
+        fail($sformatf("%s: patch %0d not taken %0d apb_clk edges after the release", where, index,
+                       apb_cycle - release_apb));
+      end
+    end
+    ready_rule = 1'b0;
+    offer_in_reset = 1'b0;
+
+    // Check the edge of the transfer
+    if (lead < 2 && accept_edge[index] != offer_edge) begin
+      fail($sformatf("%s: patch taken at edge %0d, expected at the offer edge %0d, before the reset",
+                     where, accept_edge[index], offer_edge));
+    end
+    if (lead >= 2 && accept_edge[index] <= acting_last) begin
+      fail({$sformatf("%s: patch taken at edge %0d, expected once after the reset, ", where,
+                      accept_edge[index]),
+            $sformatf("which acts at edges %0d to %0d", first_low + 2, acting_last)});
+    end
+
+    // Count it once, or not at all if the reset dropped it
+    expected_patches = lead < 2 ? 0 : 1;
+    wait_drained();
+    wait_status(STATUS_IDLE, 1'b1, "idle after a held offer");
+    write_reg(ADDR_SNAP, 32'h0, 1'b1);
+    read_copies(APB_WAIT_LIMIT);
+    if (copy_patches !== 32'(expected_patches)) begin
+      fail($sformatf("%s: PATCHES read %0d after the release, expected %0d", where, copy_patches,
+                     expected_patches));
+    end
+    expect_copies(patches_since_reset, culled_since_reset, points_since_reset[31:0],
+                  tris_since_reset[31:0], where);
+    say($sformatf("%s: pin low at edges %0d to %0d, patch taken at edge %0d, PATCHES %0d", where,
+                  first_low, first_low + longint'(hold) - 1, accept_edge[index], copy_patches));
   endtask
 
   // Core resets in back-to-back streams of small patches while several are in flight
@@ -2279,6 +3280,11 @@ module tess_tb;
     wait_accepted(next_patch + 1);
     say("acceptance resumed with the reset value of CTRL");
 
+    // Accesses held across the reset, while the core is idle
+    wait_drained();
+    wait_status(STATUS_IDLE, 1'b1, "idle before the held accesses");
+    held_access_resets();
+
     // CW taken back to its reset value
     play(phase_end(2));
     wait_drained();
@@ -2286,6 +3292,93 @@ module tess_tb;
     apb_reset_pulse(random_range(1, 5));
     repeat (10) @(posedge apb_clk);
     play(patch_count);
+  endtask
+
+  // APB resets against a write and a read of CTRL. The pin is first sampled low 0 to 3 edges before
+  // the setup edge, so the reset acts two edges and one edge after it, at it and one edge before it.
+  task automatic held_access_resets();
+    for (int write = 1; write >= 0; write--) begin
+      for (int lead = 0; lead < HELD_LEADS; lead++) begin
+        held_access_reset(write == 1, lead);
+      end
+    end
+  endtask
+
+  // An access that completes before the reset acts is then undone by it, as CTRL returns to 0x1.
+  // Any other access is held across the reset and completes at the second edge at which the APB
+  // side runs again. A read then sees the reset value, and a write takes effect.
+  task automatic held_access_reset(input bit write, input int lead);
+    logic [31:0] data;
+    logic [31:0] expected_data;
+    logic [31:0] ctrl_after;
+    bit slverr;
+    int waits;
+    int hold;
+    longint setup_edge;
+    longint first_low;
+    longint expected_done;
+    longint done_edge;
+    string kind;
+    string where;
+
+    // Plan the access and the pin
+    write_reg(ADDR_CTRL, HELD_CTRL_VALUE);
+    wait_apb_edge(apb_cycle + 1);
+    setup_edge = apb_cycle + 5;
+    first_low = setup_edge - longint'(lead);
+    hold = random_range(2, 4);
+    expected_done = lead == 0 ? setup_edge + 1 : first_low + longint'(hold) + 3;
+    expected_data = write ? 32'h0 : (lead == 0 ? HELD_CTRL_VALUE : 32'h1);
+    ctrl_after = write && lead > 0 ? HELD_WRITE_VALUE : 32'h1;
+    kind = access_kind(write);
+    where = $sformatf("APB reset acting %0d edge(s) after the setup edge of a CTRL %s", 2 - lead,
+                      kind);
+    if (lead == 2) begin
+      where = $sformatf("APB reset acting at the setup edge of a CTRL %s", kind);
+    end else if (lead > 2) begin
+      where = $sformatf("APB reset acting %0d edge(s) before the setup edge of a CTRL %s", lead - 2,
+                        kind);
+    end
+
+    // Run the access, and hold the pin low for hold edges
+    ready_rule = 1'b1;
+    fork
+      begin
+        wait_apb_edge(setup_edge - 1);
+        apb_access(write, ADDR_CTRL, HELD_WRITE_VALUE, data, slverr, waits, 1'b0, 1'b1);
+        done_edge = apb_cycle + 1;
+        apb_idle();
+      end
+      begin
+        wait_apb_edge(first_low - 1);
+        delay_ps(longint'(random_range(50, int'(APB_PERIOD_PS) - 50)));
+        clear_of_edges();
+        apb_rst_n = 1'b0;
+        wait_apb_edge(first_low + longint'(hold) - 1);
+        delay_ps(longint'(random_range(50, int'(APB_PERIOD_PS) - 50)));
+        clear_of_edges();
+        apb_rst_n = 1'b1;
+        apb_release_cycle = apb_cycle;
+      end
+    join
+    ready_rule = 1'b0;
+    ctrl_shadow = ctrl_after;
+    copy_patches = 0;
+    copy_culled = 0;
+    copy_points = 0;
+    copy_tris = 0;
+
+    // Check the access, then CTRL
+    if (slverr || done_edge != expected_done) begin
+      fail($sformatf("%s: completed at apb_clk edge %0d with pslverr %b, expected at edge %0d", where,
+                     done_edge, slverr, expected_done));
+    end
+    if (!write && data !== expected_data) begin
+      fail($sformatf("%s: read %h, expected %h", where, data, expected_data));
+    end
+    read_expect(ADDR_CTRL, ctrl_after, 32'h3, {where, ": CTRL after the reset"});
+    say($sformatf("%s: pin low at edges %0d to %0d, completed at edge %0d after %0d wait(s), CTRL %h",
+                  where, first_low, first_low + longint'(hold) - 1, done_edge, waits, ctrl_after));
   endtask
 
   task automatic run_registers();
@@ -2638,7 +3731,8 @@ module tess_tb;
     say("resets released");
 
     case (test_name)
-      "domains", "culls", "quad64", "workload": run_plain();
+      "domains", "quad64", "workload": run_plain();
+      "culls": run_culls();
       "ports": run_ports();
       "point_stall": run_point_stall();
       "tri_stall": run_tri_stall();

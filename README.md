@@ -8,16 +8,19 @@ every patch shows its first point 27 cycles after its accept. Points and triangl
 valid/ready streams to domain-shader launch. Seven SRAM macros hold the factors, the rings and the
 point indices.
 
-The block is **signed off** at release 1.4 (commit 95a4afa, tag `release-1.4`, run `release-1.4`).
-Release 1.4 is ECO 2 on release 1.3's routed database: `patch_ready` and `apb_pready` are now gated
-with their domain's synchronized reset, so neither port takes a transfer at the edge at which its
-reset acts or at any edge in reset. The change is metal-only. Two placed spare AO21 cells, 21 um and
-28 um from the two ports, make the gates, no cell is added, moved or removed, and the eight changed
-nets are routed again. One `make signoff` on a clean clone gave SIGNOFF PASS at all three
-configurations, `tessellator` (release 1.2), `tessellator_eco1` (release 1.3) and `tessellator_eco2`
-(release 1.4), and `signoff run --release` gave SIGNOFF PASS at all three with none open. Release 1.3 (commit 07557d0, tag
-`release-1.3`), release 1.2 (commit 8357c78, tag `release-1.2`) and release 1.1 (commit 36734c1, tag
-`release-1.1`) were signed off before it. See [Release](#release) and [Status](#status).
+Main holds **release 2.0**, the next revision, which is **not yet signed off**. Its RTL holds the two
+changes that releases 1.3 and 1.4 made as ECOs: the counter snapshot counts a culled patch in PATCHES
+and CULLED at the same edge, and `patch_ready` and `apb_pready` are gated with their domain's
+synchronized reset, so neither port takes a transfer at the edge at which its reset acts or at any
+edge in reset. The testbench holds the checks of both. `make signoff` builds release 2.0 alone as
+`tessellator`, from synthesis to GDS. See [Status](#status).
+
+The last signed-off release is release 1.4 (commit 95a4afa, tag `release-1.4`, run `release-1.4`),
+which is ECO 2 on release 1.3's routed database, itself ECO 1 on release 1.2's. One `make signoff` on
+a clean clone gave SIGNOFF PASS at all three configurations, `tessellator` (release 1.2),
+`tessellator_eco1` (release 1.3) and `tessellator_eco2` (release 1.4), and `signoff run --release`
+gave SIGNOFF PASS at all three with none open. Releases 1.1 to 1.4 build from their tags (see
+[Release](#release)).
 
 ![layout by unit](runs/release-1.2/layout.png)
 
@@ -42,7 +45,7 @@ solid as ECO 1 routed them (`runs/release-1.3.rst`, ECO route).
 
 ## Targets
 
-Figures come from one `make signoff NUM_CORES=14` on a clean clone of commit 383e6e6 with an empty
+The table is release 1.4's until release 2.0's run renews it. Figures come from one `make signoff NUM_CORES=14` on a clean clone of commit 383e6e6 with an empty
 build folder and an empty HOME, run `release-1.4` in `runs/`, which gave SIGNOFF PASS at all three
 configurations; the run record is `runs/release-1.4.rst`. Release 1.4's figures are those of
 `tessellator_eco2`. Where release 1.3's (configuration `tessellator_eco1`) or release 1.2's
@@ -51,13 +54,13 @@ row gives them.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| No transfer at the edge at which a reset acts (ECO 2) | `patch_ready` low in the cycle before the `core_clk` edge at which the core reset acts and at every edge in reset; `apb_pready` likewise for the APB reset; a held patch transfers once after release and is counted once | the ECO 2 bench (`+test=core_reset`, `+test=apb_reset`, `+test=ports` and the reset-edge monitors in every run) passes on the RTL and both netlists; on release 1.3's RTL it fails at `core_clk` edge 13874 and with `apb_pready` high in reset (*Tessellator slice verification*, ECO 2 bench) | release-1.4, 383e6e6 |
+| No transfer at the edge at which a reset acts (ECO 2) | `patch_ready` low in the cycle before the `core_clk` edge at which the core reset acts and at every edge in reset; `apb_pready` likewise for the APB reset; a held patch transfers once after release and is counted once | the reset-edge checks (`+test=core_reset`, `+test=apb_reset`, `+test=ports` and the reset-edge monitors in every run) passes on the RTL and both netlists; on release 1.3's RTL it fails at `core_clk` edge 13874 and with `apb_pready` high in reset (*Tessellator slice verification*, Reset-edge checks at the ports) | release-1.4, 383e6e6 |
 | Frozen against release 1.3's routed database (ECO 2) | ports, pins, pin order, outline, placement, clock tree and base layers unchanged | 0 changes in each | release-1.4, 383e6e6 |
 | ECO 2 cells | none added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized; two placed spare AO21 cells used, 190 spare gates left | release-1.4, 383e6e6 |
 | ECO 2 nets routed again | at most 8: the gated net, the ready net, the reset branch and the spare group's tie net at each port | 8, no router marker | release-1.4, 383e6e6 |
 | `patch_ready` output path | 470 ps outside the block, met at SS with OCV and uncertainty | +69.9 ps at SS (release 1.3: +298.0 ps); hold +87.4 ps at FF (+54.6) | release-1.4, 383e6e6 |
 | `apb_pready` output path | the APB port budget at SS | +5,182.6 ps at SS (release 1.3: +5,297.9 ps); hold +91.6 ps at FF (+61.2) | release-1.4, 383e6e6 |
-| Counter snapshot (ECO 1) | a culled patch in both PATCHES and CULLED or in neither | 13 timed snapshots at copy offsets -3 to +3 from culled accepts and 2 timed core resets pass; the bench patch on release 1.2's RTL fails at offset +2 (scratch copy `eb2-rel12`, *Tessellator slice verification*, ECO 1 bench) | release-1.4, 383e6e6 |
+| Counter snapshot (ECO 1) | a culled patch in both PATCHES and CULLED or in neither | 13 timed snapshots at copy offsets -3 to +3 from culled accepts and 2 timed core resets pass; the same checks on release 1.2's RTL fail at offset +2 (scratch copy `eb2-rel12`, *Tessellator slice verification*, Counter snapshot checks) | release-1.4, 383e6e6 |
 | Frozen against release 1.2's routed database (ECO 1) | ports, pins, pin order, outline, placement, clock tree and base layers unchanged | 0 changes in each | release-1.4, 383e6e6 |
 | ECO 1 cells | none added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized | release-1.4, 383e6e6 |
 | ECO 1 nets routed again | at most the 2 whose pins change | 2 | release-1.4, 383e6e6 |
@@ -110,8 +113,8 @@ To build release 1.4 from its tag:
     git checkout release-1.4        # or: git checkout 95a4afa
     make signoff NUM_CORES=14
 
-with an empty `build/` (or `build/` a link to an empty folder of your own). The ECO alone, on release
-1.3's database in `build/tessellator_eco1/`, is `make eco2`.
+with an empty `build/` (or `build/` a link to an empty folder of your own). In that tag the ECO alone, on
+release 1.3's database in `build/tessellator_eco1/`, is `make eco2`.
 
 **Release 1.3** is commit 07557d0, tag `release-1.3`: the sources of commit 79ea3c8 with the records of its runs and
 a hand-off read-back that compares each configuration's views with its own sign-off report, that is
@@ -135,8 +138,8 @@ To build release 1.3 from its tag:
     make signoff NUM_CORES=14
 
 with an empty `build/` (or `build/` a link to an empty folder of your own). It took 1 h 25 min on 15
-cores with a peak of 27.8 GB. The ECO alone, on a release 1.2 database in `build/tessellator/`, is
-`make eco1`.
+cores with a peak of 27.8 GB. In that tag the ECO alone, on a release 1.2 database in `build/tessellator/`,
+is `make eco1`.
 
 **Release 1.2** is commit 8357c78, tag `release-1.2`: the sources, views and `runs/signoff.csv` of
 commit b6c800f with the records of its runs. One `make signoff NUM_CORES=14` on a clean clone of
@@ -181,9 +184,13 @@ every target; its views differ from the committed ones. Commit c87cd60 sorts by 
 (`runs/release-1.2.rst`). Its hand-off SDC also lists the macros' derates in an order that can change
 from run to run, which commit b6c800f mended for release 1.2.
 
-`make handoff` builds the views from the final database, and `make check-handoff` reads them back,
-release 1.2's and ECO 1's (9 of 9 checks passed for each on the databases of run `release-1.3`, in 3
-min 52 s for both).
+`make handoff` builds the views from the final database, and `make check-handoff` reads them back.
+In release 1.3's tag it read back release 1.2's and ECO 1's views, 9 of 9 checks each, on the
+databases of run `release-1.3`. The scripts and views of ECO 1 and ECO 2 (`eco/eco1/`, `eco/eco2/`,
+`signoff/tessellator_eco1.toml`, `signoff/tessellator_eco2.toml`, `views/eco1/`, `views/eco2/`) are in
+tag `release-1.4`. Main keeps what serves the next ECO: `scripts/eco_copy.py` (a patched copy of the
+sources), `scripts/eco_route.py` and `scripts/eco_route.tcl` (the changed nets routed alone against the
+held wires) and `scripts/report_spares.py` (the spare gates near each port, `make spares`).
 
 | View | File | Checked by |
 |---|---|---|
@@ -206,29 +213,25 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state reset check, `signoff run --only lock,design,coverage,mutants`, `signoff run signoff/tessellator_eco1.toml --only lock,design,bench` on ECO 1's patched copy and the same for ECO 2 (`signoff/tessellator_eco2.toml`) on its doubly patched copy, the flow through detailed placement with the floorplan, fanout and SLVT checks, then `signoff run --early` and `signoff run --only bench,placement,goals` on the placed database (the goals include the die area), with each check's start and end in `build/ci/times.txt` |
+| `make ci` | the test command: model self-check, four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the floorplan, fanout and SLVT checks, then `signoff run --early` and `signoff run --only placement` on the placed database, with each check's start and end in `build/ci/times.txt`. The goals, `power_mw` among them, need a routed database and are judged by `make signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stage by stage, databases in `build/tessellator/` |
 | `make handoff` | the hand-off views in `build/tessellator/handoff/` with a manifest: GDS, abstract LEF, netlists with and without physical cells, SPEF and Liberty at SS and FF, SDC per mode, the latency and fanout reports |
-| `make check-handoff` | reads every view back, of release 1.2, of ECO 1 and of ECO 2: LEF and Liberty against the GDS pins, the timing models against flat timing, the SDC in a fresh timing session |
+| `make check-handoff` | reads every view back: LEF and Liberty against the GDS pins, the timing models against flat timing, the SDC in a fresh timing session |
 | `make views` | copies the LEF, Liberty and SDC into `views/`, which sign-off compares with a fresh build |
 | `make eco` | the timing ECO on the routed database: threshold swaps that keep every wire, then new cells for the endpoints still short, whose nets are routed alone against the other wires held as obstructions (`ECO_ROUTE=0` allows the swaps only) |
-| `make eco1` | ECO 1 on release 1.2's final database: patches a copy of the RTL and bench with `eco/eco1/*.patch` into `build/tessellator_eco1/src`, synthesizes it for equivalence, rewires the database and routes the two changed nets, then runs the final, stream and hand-off stages in `build/tessellator_eco1/` |
-| `make eco1-views`, `make eco1-picture` | copies ECO 1's LEF, Liberty and SDC into `views/eco1/`; draws the two rewired nets before and after into `runs/release-1.3/eco1-nets.png` |
-| `make eco2` | ECO 2 on release 1.3's final database (after `make eco1`): patches a copy with `eco/eco1/*.patch` and then `eco/eco2/*.patch` into `build/tessellator_eco2/src`, synthesizes it for equivalence, gates `patch_ready` and `apb_pready` with the placed spare AO21 nearest each port, routes the eight changed nets alone against the held wires and times every path through them in func and shift, then runs the final, stream and hand-off stages in `build/tessellator_eco2/` |
-| `make eco2-views`, `make eco2-picture`, `make eco2-spares`, `make eco2-before` | copies ECO 2's LEF, Liberty and SDC into `views/eco2/`; draws the changed nets and the spares into `runs/release-1.4/`; lists the spare gates left near each port; times the two ports on release 1.3's database |
-| `make signoff` | the flow to GDS with the timing ECO and the hand-off views, ECO 1 on that database and ECO 2 on ECO 1's, then `signoff run` of `signoff/tessellator.toml`, `signoff/tessellator_eco1.toml` and `signoff/tessellator_eco2.toml`, each with every group beside the project's own checks on its own database (`scripts/signoff.sh`); `RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | the flow to GDS with the timing ECO and the hand-off views, then `signoff run signoff/tessellator.toml` with every group beside the project's own checks (`scripts/signoff.sh`), the hold-buffer count among them; `RECORD=1` renews `runs/signoff.csv` |
+| `make spares` | lists the spare gates near each port of the final database |
 | `make check-scan`, `make check-xcheck-netlist` | the scan shift through every chain and the four-state reset run, on the final netlist |
 | `python3 model/gen_cases.py` | regenerates the bench's expected streams from the model |
 
 The whole build and sign-off is `make signoff NUM_CORES=14 RECORD=1` (leave out `RECORD=1` to keep
-`runs/signoff.csv`). On a clean clone with an empty build folder and an empty HOME it took 3 h 49 min
-with a peak of 27.5 GB on 15 cores (run `release-1.4`, three configurations; run `release-1.3`, two
-configurations, took 1 h 25 min with a peak of 27.8 GB). Each stage runs at a fixed thread count, 8 and 14 for
+`runs/signoff.csv`). In release 1.2's tag, with one configuration, it took 1 h 11 min with a peak of
+28.2 GB on 15 cores on a clean clone (run `release-1.2d`). Each stage runs at a fixed thread count, 8 and 14 for
 the detailed route, whatever `NUM_CORES` gives, since placement and routing depend on it;
 `NUM_CORES` sets only the jobs of the sign-off runs. Runs `release-1.2b`, `release-1.2c`,
 `release-1.2d`, `release-1.3` and `release-1.4` wrote byte for byte the same synthesized netlist, placement, clock
 tree and final database of release 1.2, runs of ECO 1 on it wrote the same ECO 1 database, and runs
-`eco2-b` and `release-1.4` the same ECO 2 database.
+`eco2-b` and `release-1.4` the same ECO 2 database, each from its tag.
 
 `build/` may be a link to a folder of your own; every stage rebuilds from the committed files. A stage
 reruns when the content of its inputs or its settings changes, not their dates, so a new checkout over
@@ -246,8 +249,10 @@ an existing build folder rebuilds only what changed.
 
 ## Status
 
-Release 1.4 is the signed-off release (see [Release](#release)). `signoff/pending` is empty. The
-items below are limits of the design or of its tests that no check fails on.
+Release 1.4 is the signed-off release (see [Release](#release)). Release 2.0 on main has passed
+`signoff run --only lock,design,bench,coverage,mutants` (bench 16 of 16, 100.0% of lines and 99.8%
+of branches, mutants 86.7%); its flow and full sign-off have not run yet. `signoff/pending` is empty.
+The items below are limits of the design or of its tests that no check fails on.
 
 - The timing ECO's route of new cells has been run on one change only: two hold buffers and four
   nets on release 1.2's final database with a 15 ps hold target, which routed with no marker and
@@ -263,11 +268,9 @@ items below are limits of the design or of its tests that no check fails on.
   only input-to-output paths; the two from `test_mode` are not timed, since it is held in every mode
   (R77). Raising `test_mode` with a patch in flight leaves the core stuck until a core reset, so the
   integration notes allow `test_mode` to change only while both resets are asserted (R80).
-- ECO 2 also gates `accept` and the APB write strobe with the reset, but no bench run fails without
+- The RTL also gates `accept` and the APB write strobe with the reset, but no bench run fails without
   those two gates, since the synchronous reset takes priority at the only edges where they matter
   (R86); the equivalence check holds the database to the RTL with them.
-- ECO 1 leaves `culled_event` in place as a scan link that no longer feeds the counter, so its flop
-  still toggles with the cull flag.
 - The factor buffer keeps the patch ID, domain and mode of each of its 128 slots in a 128 x 20 array
   of flops beside its three SRAMs. With the buffer it came to about 8,400 cells at trial synthesis
   (`runs/trial-netlist.rst`); moving it into a macro is not part of releases 1.2 and 1.3.
