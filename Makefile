@@ -80,7 +80,7 @@ $(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb $(STAMPS)/detail
 	PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_2_detail.log
 
 # Clock tree
-$(STAMPS)/cts: $(SETUP) $(SDC) flow/cts.tcl flow/scan.tcl
+$(STAMPS)/cts: $(SETUP) $(SDC) flow/cts.tcl flow/scan.tcl flow/hold.tcl
 $(STAMPS)/cts: settings = threads $(STAGE_THREADS)
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
@@ -102,7 +102,7 @@ ci:
 	scripts/ci.sh
 
 # Global route
-$(STAMPS)/grt: $(SETUP) $(SDC) flow/route.tcl
+$(STAMPS)/grt: $(SETUP) $(SDC) flow/route.tcl flow/hold.tcl
 $(STAMPS)/grt: settings = threads $(STAGE_THREADS)
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt
 	@mkdir -p $(BUILD)/reports

@@ -2,6 +2,8 @@
 
 set corners {slow fast}
 source flow/setup.tcl
+source flow/hold.tcl
+set tree_hold_margin 0
 open_design $build/3_place.odb
 set block [ord::get_db_block]
 set_layers
@@ -25,15 +27,63 @@ foreach inst [$block getInsts] {
   [$gate findITerm CLK] disconnect
 }
 
+# Split each holding register's clock gate by side of its SRAM
+# The holding register's flops sit on both sides of the macro, and one gated tree across it gave their
+# clock pins 77.6 ps of slew at TT. A copy of the gate, on the same clock and enable, takes the flops
+# east of the macro's centre, so that each tree stays on one side.
+set park_gates 0
+set split_gates 0
+foreach gate [$block getInsts] {
+  set name [$gate getName]
+  if {![string match ICG* [[$gate getMaster] getName]] || ![regexp {^(.*)park_gate\.gate$} $name -> prefix]} continue
+  incr park_gates
+  set macro [$block findInst ${prefix}ram.macro]
+  if {$macro eq "NULL"} { utl::error FLW 41 "no SRAM beside clock gate $name" }
+  set box [$macro getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set gated [[$gate findITerm GCLK] getNet]
+  set east {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    set box [[$iterm getInst] getBBox]
+    if {[$box xMin] + [$box xMax] > 2 * $middle} { lappend east $iterm }
+  }
+  set count [llength [$gated getITerms]]
+  if {![llength $east] || [llength $east] >= $count - 1} continue
+  set copy [odb::dbInst_create $block [$gate getMaster] ${prefix}park_gate_east]
+  foreach pin {CLK ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set copy_net [odb::dbNet_create $block ${prefix}park_clk_east]
+  [$copy findITerm GCLK] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $east {
+    $iterm disconnect
+    $iterm connect $copy_net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $east]}] [expr {$sum_y / [llength $east]}]
+  $copy setPlacementStatus PLACED
+  incr split_gates
+  puts "$name: [llength $east] of [expr {$count - 1}] flops east of x [expr {double($middle) / [$block getDbUnitsPerMicron]}] um moved to [$copy getName]"
+}
+if {$park_gates != 2} { utl::error FLW 42 "$park_gates holding-register clock gates found, 2 expected" }
+if {$split_gates} { detailed_placement }
+
 stamp "clock tree start"
 
 # Build the register tree
 # Clock gates are sinks of the macro tree, and the register tree is balanced against it.
-# The clock wires are estimated on M5 and routed double-spaced.
+# The clock wires are estimated on M5 and routed double-spaced. The builder's dummy loads are left out:
+# in release 1.4 its 1,029 load cells drew 0.40 mW on the workload, and without them the tree came
+# within 3 ps of the same skew.
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr full
+  -sink_clustering_enable -repair_clock_nets -apply_ndr full -dont_use_dummy_load
 
 # Find the net at the root of a clock net's tree, above its buffers
 proc clock_root {net} {
@@ -247,13 +297,15 @@ detailed_placement
 
 # Repair setup, slew and hold at both corners
 # Setup repair can take the buffers off a clock-gate enable and leave its slew over the limit, so slew is
-# repaired after it.
+# repaired after it. Hold is repaired here only to the constraints' own uncertainty, because the global-route
+# stage repairs it again to 15 ps on better parasitics, and every cell added here on the placement
+# estimate stays, needed or not.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 stamp "setup repaired"
 repair_design
 hold_margins
-repair_timing -hold -hold_margin 10
+repair_hold $tree_hold_margin
 stamp "hold repaired"
 drop_hold_margins
 detailed_placement

@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 source flow/setup.tcl
+source flow/hold.tcl
 open_design $build/4_cts.odb
 set_layers
 stamp "global route start"
@@ -68,14 +69,22 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 stamp "design repaired"
 
 # Repair setup, then hold at both corners
-# Hold slack fell by up to 12 ps from this estimate to the routed extraction on flop paths, so these
-# are repaired to 15 ps. The SRAM and scan-input paths get more (hold_margins).
+# Repaired to 15 ps here, release 1.2 came out of routing with 7.2 ps of hold slack at worst, so routing
+# took about 8 ps from the worst path. Repair to 10 ps leaves 2 ps on top of that, and the timing ECO
+# after routing mends anything below 1 ps, by threshold swaps first. Each ps of margin here costs hold
+# cells: 15 ps took 1,685 and 10 ps 858 on the same clock tree. The SRAM and scan-input paths get more
+# (hold_margins).
 time_global_route
 repair_timing -setup -repair_tns 100
 stamp "setup repaired"
 time_global_route
 hold_margins
-repair_timing -hold -hold_margin 15
+# Keep each input port's net to its own buffer. With the delay cells free, repair chose the scan_in
+# port net itself, whose one load is that buffer, held from repair, and stopped with RSZ-3009.
+set port_nets [lsort -unique [lmap bterm [$block getBTerms] { [$bterm getNet] getName }]]
+set_dont_touch [get_nets $port_nets]
+repair_hold 10
+unset_dont_touch [get_nets $port_nets]
 stamp "hold repaired"
 drop_hold_margins
 global_route -start_incremental

@@ -3,6 +3,7 @@
 module tess_core_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic [1:0]   ctrl_word,
   input  logic         ctrl_toggle,
   input  logic         snap_req,
@@ -90,13 +91,20 @@ module tess_core_regs (
     end
   end
 
-  // count events
-  always_ff @(posedge clk) begin
+  // Clock the patch and cull counters only when they clear or count
+  logic count_clk;
+
+  tess_clock_gate count_gate (
+    .clk         (clk),
+    .enable      (!rst_n || accepted_event || patch_culled),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       patches <= '0;
       culled  <= '0;
-      points  <= '0;
-      tris    <= '0;
     end else begin
       if (accepted_event) begin
         patches <= patches + 32'd1;
@@ -104,6 +112,15 @@ module tess_core_regs (
       if (patch_culled) begin
         culled <= culled + 32'd1;
       end
+    end
+  end
+
+  // count points and triangles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      points <= '0;
+      tris   <= '0;
+    end else begin
       points <= points + {29'd0, point_event};
       if (tri_event) begin
         tris <= tris + 32'd1;
@@ -119,10 +136,17 @@ module tess_core_regs (
   end
 
   // copy the counters on a new request
-  always_ff @(posedge clk) begin
-    if (req_sync && !snap_ack) begin
-      snap_word <= {tris, points, culled, patches};
-    end
+  logic snap_clk;
+
+  tess_clock_gate snap_gate (
+    .clk         (clk),
+    .enable      (req_sync && !snap_ack),
+    .test_enable (test_enable),
+    .gated_clk   (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    snap_word <= {tris, points, culled, patches};
   end
 
 endmodule

@@ -76,15 +76,29 @@ module tess_ring_buffer
       logic [5:0] sent;
       logic [5:0] written_next;
       logic [5:0] sent_next;
+      logic write_here;
+      logic send_here;
 
       assign restart = ring_valid && ring_slot == 3'(s);
-      assign written_next = (restart ? 6'd0 : written) + 6'(macro_write[m] && macro_write_slot[m] == 3'(s));
-      assign sent_next = (restart ? 6'd0 : sent) + 6'(sent_valid && !sent_point && sent_slot == 3'(s)
-          && sent_macro == 1'(m));
+      assign write_here = macro_write[m] && macro_write_slot[m] == 3'(s);
+      assign send_here = sent_valid && !sent_point && sent_slot == 3'(s) && sent_macro == 1'(m);
+      assign written_next = (restart ? 6'd0 : written) + 6'(write_here);
+      assign sent_next = (restart ? 6'd0 : sent) + 6'(send_here);
+
+      // Clock the counts only when they clear, restart or count. Without an event both counts hold,
+      // and available already holds the lower of them.
+      logic count_clk;
+
+      tess_clock_gate count_gate (
+        .clk         (clk),
+        .enable      (!rst_n || restart || write_here || send_here),
+        .test_enable (test_enable),
+        .gated_clk   (count_clk)
+      );
 
       // A word is available once it is in the macro and its beat has left the point port. The write
       // holding register can keep a word past the port, so either count can lead.
-      always_ff @(posedge clk) begin
+      always_ff @(posedge count_clk) begin
         if (!rst_n) begin
           written <= '0;
           sent <= '0;
@@ -174,15 +188,21 @@ module tess_ring_buffer
     assign write_data = waiting ? parked_data : wr_data;
     assign macro_write_slot[m] = waiting ? parked_slot : wr_slot;
 
-    // The holding register loads by enable on the free clock, not behind a clock gate of its own:
-    // its flops lie on both sides of the macro, and a gated branch of its own gave their clock
-    // pins too slow a slew.
-    always_ff @(posedge clk) begin
-      if (park) begin
-        parked_address <= wr_address[8:1];
-        parked_slot <= wr_slot;
-        parked_data <= wr_data;
-      end
+    // The holding register's flops lie on both sides of the macro, so the clock-tree stage splits
+    // this gate in two by side before the tree is built, to keep the slew at their clock pins down.
+    logic park_clk;
+
+    tess_clock_gate park_gate (
+      .clk         (clk),
+      .enable      (park),
+      .test_enable (test_enable),
+      .gated_clk   (park_clk)
+    );
+
+    always_ff @(posedge park_clk) begin
+      parked_address <= wr_address[8:1];
+      parked_slot <= wr_slot;
+      parked_data <= wr_data;
     end
 
     always_ff @(posedge clk) begin

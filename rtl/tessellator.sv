@@ -109,6 +109,7 @@ module tessellator
   tess_core_regs u_core_regs (
     .clk            (core_clk),
     .rst_n          (core_rst),
+    .test_enable    (test_enable),
     .ctrl_word      (ctrl_word),
     .ctrl_toggle    (ctrl_toggle),
     .snap_req       (snap_req),
