@@ -33,7 +33,16 @@ which a ready port takes a transfer at an edge at which its reset acts, in direc
 phase and length on the RTL, on the synthesized netlist and on the netlist of the rewired database,
 and in about 157,000 ``core_clk`` edges of random resets, traffic and ``test_mode`` entries in which
 the RTL and the rewired netlist ran in lockstep with no mismatch. The same lockstep against release
-1.3's netlist gave 12 mismatches, all at the ready ports around resets.
+1.3's netlist gave 12 mismatches, all at the ready ports around resets. Rows R87 to R89 come from a
+review of release 2.0, done the same way with only the requirements, the specification and the
+interface description beside the diff of ``rtl/`` and the flow against release 1.4: the two ECOs
+folded into the RTL, the four new clock gates, the copied holding-register gate, and the hold repair
+with delay cells at lower margins. It found no fault in the fold or in the clock gates. It worked the
+ready ports at every reset edge and in ``test_mode``, checked that each gate's enable is high in every
+cycle in which its group changes and while the reset clears it, ran the bench, the four-state reset
+run and the scan shift through all 8 chains on the global-route netlist of a trial, and timed the new
+gate enables (at least 130 ps of setup slack at SS on placement estimates, 77 ps of hold). It had no
+routed database.
 
 The last column names the test or run that covers each row, and its state. Bench runs are named by
 their ``+test=`` value (see *Tessellator slice verification*).
@@ -760,3 +769,34 @@ their ``+test=`` value (see *Tessellator slice verification*).
        The gates stay, so that ``accept`` means a transfer at the port.
      - Listed as a weakness: the equivalence check holds the database to the RTL with the gates, and
        no bench run fails without them.
+   * - R87
+     - The delay-cell pass of the hold repair can break setup into an SRAM's data inputs although it
+       keeps 100 ps of setup slack for each cell it adds. On a trial at 15 ps of margin (run ``gate``)
+       setup went from +0.63 ps to -21.1 ps at ``u_ring_buffer.macro[0].ram.macro/wd_in[112]``,
+       because an HB4xp67 on an OA21x2 of fanout 8 took 230.6 ps at SS with a 253 ps output slew that
+       slowed the gate behind it. The setup repair after hold brought it back to +0.6 ps.
+     - medium
+     - None in release 2.0. The setup repair that follows the hold repair mends it, and sign-off's
+       setup check judges the routed result. A later revision should time setup after the delay-cell
+       pass and put a buffer back where a delay cell broke it.
+     - The global-route stage of run ``release-2.0``: no setup miss after the hold repair, +1.74 ps
+       after the setup repair; sign-off ``slack`` in run ``release-2.0``. Listed as open.
+   * - R88
+     - The clock-tree stage's hold repair puts delay cells straight on input port nets, so the
+       global-route stage, which keeps each input port on a buffer of its own, adds a second buffer
+       in front of each: 203 ports (197 ``patch_data``, 6 ``scan_in``) against one in release 1.4.
+       No budget is missed, and the patch inputs keep 202 ps of setup slack at SS.
+     - low
+     - None in release 2.0. The port nets should be held from repair inside ``repair_hold`` at both
+       stages, as the global-route stage already does.
+     - The global-route log of run ``release-2.0``: 204 ``added for`` lines, ``test_mode``'s and the
+       203 of this case. Listed as open.
+   * - R89
+     - The specification said that the flops of each holding register sit on both sides of their
+       macro, but macro 1 is mirrored and all 139 of its flops lie east of it, so only macro 0's gate
+       is copied.
+     - low
+     - The specification says which macro's register straddles it.
+     - *Tessellator slice specification*, Clocks, resets and modes; the clock-tree log of run
+       ``release-2.0`` names the one gate copied.
+

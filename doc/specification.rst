@@ -863,6 +863,28 @@ Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1, b
 Clock gates take ``scan_en | test_mode`` as their test enable, and every macro's chip enable is held
 low in ``test_mode``.
 
+Every register group that holds its value for most cycles is clocked through a gate of its own, so its
+flops and its branch of the tree draw no clock power while it holds. A gate's enable must be high in
+every cycle in which the group would change, and it must be high while the domain's reset is asserted
+for a group that the reset clears. The groups that release 2.0 added are these:
+
+=================================================== ========================================================
+Group                                               Enable
+=================================================== ========================================================
+snapshot word (``tess_core_regs``)                  ``req_sync & ~snap_ack``, the copy edge
+PATCHES and CULLED counters (``tess_core_regs``)    reset, or an accept or a cull to count
+written, sent and available counts of each ring     reset, a restart of that slot, or a word written to or a
+slot and macro (``tess_ring_buffer``)               beat sent from that slot and macro
+write holding register of each macro                a word parked in it
+(``tess_ring_buffer``)
+=================================================== ========================================================
+
+Macro 0's holding register straddles the macro, between the walker's write data in the east and the
+macro's pins on its west edge, while macro 1 is mirrored with its pins east and all of its holding
+flops lie east of it. The clock-tree stage therefore copies each holding register's gate whose flops
+lie on both sides of its macro (only macro 0's), and the copy, on the same clock and enable, drives
+the flops east of the macro's centre, so that no gated tree crosses a macro.
+
 Sizes and margins
 -----------------
 
@@ -974,4 +996,7 @@ are named ``ready_register``, the ports keep their names inside the modules as w
 ECO-only names ``port_ready`` and ``port_pready`` and the ``culled_event`` flop are gone. The checks
 that came with each ECO are part of the testbench. ``make signoff`` builds release 2.0 from its RTL
 as the configuration ``tessellator``. The patches, sign-off configurations and views of the two ECOs
-remain at tag ``release-1.4``.
+remain at tag ``release-1.4``. Release 2.0 also clocks four register groups through new clock gates
+(see *Clocks, resets and modes*), among them the write holding registers, which release 1.2 had
+loaded by enable on the free clock because one gated tree across the macro gave their clock pins too
+slow a slew.
