@@ -28,7 +28,7 @@ SETUP = flow/setup.tcl
 SDC = constraints/tessellator.sdc
 
 .PHONY: synth floorplan place cts grt route eco ci-flow check-floorplan clean ci check-scan check-xcheck-netlist signoff \
-	signoff-inputs spares \
+	signoff-inputs spares picture \
 	FORCE
 
 # Content stamps
@@ -159,3 +159,9 @@ eco: $(BUILD)/5_3_eco.txt
 SPARES_DB ?= $(BUILD)/6_final.odb
 spares: $(SPARES_DB)
 	DB=$(SPARES_DB) openroad -python -no_init scripts/report_spares.py | tee $(BUILD)/reports/spares.txt
+
+# Layout picture by unit, for the README and the run record
+PICTURE ?= runs/release-2.0/layout.png
+picture: $(BUILD)/6_final.odb
+	DB=$< CSV=$(BUILD)/reports/instances.csv openroad -no_init -exit scripts/dump_instances.tcl
+	CSV=$(BUILD)/reports/instances.csv IMAGE=$(PICTURE) $(PYTHON_EXE) scripts/layout_picture.py

@@ -16,20 +16,20 @@ tessellator,bench_small_tri3_end_cycles,2919
 tessellator,bench_small_tri3_rate_x1000,925
 tessellator,bench_small_tri_end_cycles,935
 tessellator,bench_small_tri_rate_x1000,857
-tessellator,cell_area_um2,11097.9
+tessellator,cell_area_um2,10815.7
 tessellator,core_area_um2,25594.5
 tessellator,die_area_um2,27084
-tessellator,excepted_endpoints,2506
+tessellator,excepted_endpoints,2930
 tessellator,exceptions,9
 tessellator,first_point_latency_spread,0
-tessellator,hold_slack_ns,0.006702
+tessellator,hold_slack_ns,0.003464
 tessellator,max_delays_ns,10.943
 tessellator,period_ns,0.943
-tessellator,power_mw,32.0027
-tessellator,setup_slack_ns,0.016219
-tessellator,synth_cells,68447
-tessellator,timed_endpoints,52959
-tessellator,wire_length_um,376987
+tessellator,power_mw,29.6251
+tessellator,setup_slack_ns,0.024367
+tessellator,synth_cells,68514
+tessellator,timed_endpoints,52997
+tessellator,wire_length_um,374531
 tessellator_eco1,bench_factor_buffer_patches_max,1
 tessellator_eco1,bench_first_point_latency,28
 tessellator_eco1,bench_isoline_one_segment_cycles_d31,46

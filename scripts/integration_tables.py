@@ -7,6 +7,7 @@ import os
 import re
 import sys
 import tomllib
+from pathlib import Path
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scan_shift  # noqa: E402
@@ -125,9 +126,15 @@ def supply_rows(pins):
 
 
 def feed_rows(configuration):
-    with open(configuration, "rb") as stream:
-        power = tomllib.load(stream).get("power", {})
-    sources = power.get("sources", {})
+    # The sources may stand in a file that the configuration includes.
+    sources = {}
+    files = [Path(configuration)]
+    while files:
+        path = files.pop(0)
+        with open(path, "rb") as stream:
+            settings = tomllib.load(stream)
+        sources.update(settings.get("power", {}).get("sources", {}))
+        files += [Path(name) for name in settings.get("include", [])]
     rows = []
     for net in ("VDD", "VSS"):
         points = sources.get(net)
