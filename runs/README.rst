@@ -32,6 +32,11 @@ eco2-a and eco2-b are ``make eco2`` on release 1.3's final database with one obs
 with a window a net, each with a sign-off run of ``tessellator_eco2``, eco2-c the sign-off run
 with ``--record`` after the bench patch's last fix, and release-1.4 the ``make signoff`` on a clean
 clone of 383e6e6 that signs off all three configurations, with the release runs on its databases.
+Runs from base on belong to release 2.0 (``release-2.0.rst``): base is release 1.4's flow on the
+folded RTL, hb to fin are the trials of the hold repair, the clock gates and the clock loads, each
+on a copy of the scripts ("working" marks uncommitted ones), and release-2.0 the ``make signoff`` on a
+clean clone of b111ca1 with the release run on its database. The cell area of these rows is the
+design area less the macros.
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -264,6 +269,25 @@ release-1.4  383e6e6  sign-off     +16.2     0         +6.7      0 at       see 
                       configu-                                   route
                       rations,
                       PASS
+base         66d151b  clock tree   +1.49     0         +7.90     not run    not    11,086
+                      global route +0.45     0         +12.67    0          run    11,199
+hb           working  clock tree   +1.50     0         not read  not run    not    10,971
+                      (stopped)                                             run
+gate         working  clock tree   +1.73     0         +0.04     not run    not    10,976
+                      global route +0.60     0         +13.67    0          run    11,164
+gm8          working  global route +0.69     0         +7.36     0          not    11,056
+                                                                            run
+gm10         working  global route +0.69     0         +9.78     0          not    11,080
+                                                                            run
+cv1          working  clock tree   +3.98     0         +0.04     not run    not    10,830
+                                                                            run
+fin          b111ca1  clock tree   +3.98     0         +0.04     not run    not    10,830
+                      global route +1.74     0         +10.01    0          run    10,844
+release-2.0  b111ca1  sign-off,    +24.4     0         +3.5      0 at       see    10,816
+                      FAIL                                       global     record
+                      (rebuilt),                                 route
+                      release
+                      run PASS
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records
@@ -294,6 +318,11 @@ Records
   attempts, the timing of the rewired paths, the before-and-after table, and the ``make signoff`` on a
   clean clone with the release runs. ``release-1.3/`` holds the runs' last lines and the picture of
   the two rewired nets.
+- ``release-2.0.rst``: the fold of both ECOs into the RTL, release 1.4's hold buffers by class and
+  its power by group, the trials of the hold repair and the clock gates, the review, the ``make
+  signoff`` on a clean clone and the release run, with a before-and-after table. ``release-2.0/``
+  holds the tool's own lines, the class and group tables, the CI rehearsal, the hand-off read-back
+  and the layout picture.
 - ``release-1.4.rst``: ECO 2 on release 1.3's database, the gates from spare cells, the route of the
   eight nets, the timing of the gated ports, the before-and-after table, the bench patch and the
   review, and the ``make signoff`` on a clean clone with the release runs. ``release-1.4/`` holds the

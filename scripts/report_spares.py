@@ -25,6 +25,8 @@ if not groups:
 # Take one pin of each port bus, or the ports that PORTS names
 families = collections.OrderedDict()
 for bterm in sorted(block.getBTerms(), key=lambda term: term.getName()):
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
     family = bterm.getName().split("[")[0]
     families.setdefault(family, bterm)
 names = os.environ.get("PORTS", "").split()

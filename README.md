@@ -8,89 +8,85 @@ every patch shows its first point 27 cycles after its accept. Points and triangl
 valid/ready streams to domain-shader launch. Seven SRAM macros hold the factors, the rings and the
 point indices.
 
-Main holds **release 2.0**, the next revision, which is **not yet signed off**. Its RTL holds the two
-changes that releases 1.3 and 1.4 made as ECOs: the counter snapshot counts a culled patch in PATCHES
-and CULLED at the same edge, and `patch_ready` and `apb_pready` are gated with their domain's
+The block is **signed off** at release 2.0 (tag `release-2.0`, run `release-2.0`). Release 2.0 is
+the block's next revision after release 1.4, built in full from synthesis at the same outline. Its
+RTL holds the two changes that releases 1.3 and 1.4 made as ECOs: a culled patch reaches PATCHES and
+CULLED at the same edge, and `patch_ready` and `apb_pready` are gated with their domain's
 synchronized reset, so neither port takes a transfer at the edge at which its reset acts or at any
-edge in reset. The testbench holds the checks of both. `make signoff` builds release 2.0 alone as
-`tessellator`, from synthesis to GDS. See [Status](#status).
+edge in reset. It adds clock gates to four register groups that held their value on the free clock,
+and repairs hold with the kit's delay cells at lower margins, so it carries 1,715 hold cells where
+release 1.4 carried 4,419 and draws 29.6 mW on the workload where release 1.4 drew 32.0. One `make
+signoff` on a clean clone of commit b111ca1 passed every check but `rebuilt`, which compared the
+run's views with the previous release's. With the run's views committed (commit 68cb3c9),
+`signoff run --release` on that run's databases gave SIGNOFF PASS, 30 checks passed and none open. Releases 1.1 to 1.4 were signed
+off before it and build from their tags (see [Release](#release) and [Status](#status)).
 
-The last signed-off release is release 1.4 (commit 95a4afa, tag `release-1.4`, run `release-1.4`),
-which is ECO 2 on release 1.3's routed database, itself ECO 1 on release 1.2's. One `make signoff` on
-a clean clone gave SIGNOFF PASS at all three configurations, `tessellator` (release 1.2),
-`tessellator_eco1` (release 1.3) and `tessellator_eco2` (release 1.4), and `signoff run --release`
-gave SIGNOFF PASS at all three with none open. Releases 1.1 to 1.4 build from their tags (see
-[Release](#release)).
+![layout by unit](runs/release-2.0/layout.png)
 
-![layout by unit](runs/release-1.2/layout.png)
-
-The picture shows the final placement of run `release-1.2b`, whose database runs `release-1.2c`,
-`release-1.2d`, `release-1.3` and `release-1.4` built again byte for byte, with each register
-coloured by its unit. ECO 1 and ECO 2 keep every cell in its place. Flat synthesis leaves the logic
-gates without a unit name, so they are light grey, as are the repair, clock and hold buffers. The
-seven SRAMs are dark grey.
-
-![ECO 2 at patch_ready](runs/release-1.4/eco2-patch_ready.png)
-
-![ECO 2 at apb_pready](runs/release-1.4/eco2-apb_pready.png)
-
-The next two pictures show ECO 2 at each port: the spare cells in light green and the spare in use
-in dark green, release 1.3's wires hatched and ECO 2's solid, one colour a net
-(`runs/release-1.4.rst`, ECO route).
-
-![ECO 1 nets](runs/release-1.3/eco1-nets.png)
-
-The last picture shows ECO 1's two nets near the counters, hatched as release 1.2 routed them and
-solid as ECO 1 routed them (`runs/release-1.3.rst`, ECO route).
+The picture shows the final placement of run `release-2.0`, with each register coloured by its unit.
+Flat synthesis leaves the logic gates without a unit name, so they are light grey, as are the repair,
+clock and hold cells. The seven SRAMs are dark grey.
 
 ## Targets
 
-The table is release 1.4's until release 2.0's run renews it. Figures come from one `make signoff NUM_CORES=14` on a clean clone of commit 383e6e6 with an empty
-build folder and an empty HOME, run `release-1.4` in `runs/`, which gave SIGNOFF PASS at all three
-configurations; the run record is `runs/release-1.4.rst`. Release 1.4's figures are those of
-`tessellator_eco2`. Where release 1.3's (configuration `tessellator_eco1`) or release 1.2's
-(configuration `tessellator`, whose database is byte for byte that of run `release-1.2d`) differ, the
-row gives them.
+Figures come from one `make signoff NUM_CORES=14 RECORD=1` on a clean clone of commit b111ca1 with an
+empty build folder and an empty HOME, run `release-2.0` in `runs/`; the record is
+`runs/release-2.0.rst`, which also compares every figure with release 1.4's.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| No transfer at the edge at which a reset acts (ECO 2) | `patch_ready` low in the cycle before the `core_clk` edge at which the core reset acts and at every edge in reset; `apb_pready` likewise for the APB reset; a held patch transfers once after release and is counted once | the reset-edge checks (`+test=core_reset`, `+test=apb_reset`, `+test=ports` and the reset-edge monitors in every run) passes on the RTL and both netlists; on release 1.3's RTL it fails at `core_clk` edge 13874 and with `apb_pready` high in reset (*Tessellator slice verification*, Reset-edge checks at the ports) | release-1.4, 383e6e6 |
-| Frozen against release 1.3's routed database (ECO 2) | ports, pins, pin order, outline, placement, clock tree and base layers unchanged | 0 changes in each | release-1.4, 383e6e6 |
-| ECO 2 cells | none added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized; two placed spare AO21 cells used, 190 spare gates left | release-1.4, 383e6e6 |
-| ECO 2 nets routed again | at most 8: the gated net, the ready net, the reset branch and the spare group's tie net at each port | 8, no router marker | release-1.4, 383e6e6 |
-| `patch_ready` output path | 470 ps outside the block, met at SS with OCV and uncertainty | +69.9 ps at SS (release 1.3: +298.0 ps); hold +87.4 ps at FF (+54.6) | release-1.4, 383e6e6 |
-| `apb_pready` output path | the APB port budget at SS | +5,182.6 ps at SS (release 1.3: +5,297.9 ps); hold +91.6 ps at FF (+61.2) | release-1.4, 383e6e6 |
-| Counter snapshot (ECO 1) | a culled patch in both PATCHES and CULLED or in neither | 13 timed snapshots at copy offsets -3 to +3 from culled accepts and 2 timed core resets pass; the same checks on release 1.2's RTL fail at offset +2 (scratch copy `eb2-rel12`, *Tessellator slice verification*, Counter snapshot checks) | release-1.4, 383e6e6 |
-| Frozen against release 1.2's routed database (ECO 1) | ports, pins, pin order, outline, placement, clock tree and base layers unchanged | 0 changes in each | release-1.4, 383e6e6 |
-| ECO 1 cells | none added, removed or moved | 0 added, 0 removed, 0 moved, 0 resized | release-1.4, 383e6e6 |
-| ECO 1 nets routed again | at most the 2 whose pins change | 2 | release-1.4, 383e6e6 |
-| Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 | release-1.4, 383e6e6 |
-| First point after accept | <= 30 cycles, same for every patch | 28, no spread | release-1.4, 383e6e6 |
-| Point rate | 4 points a cycle | 4.000 while walking rings | release-1.4, 383e6e6 |
-| Triangle rate | one a cycle | one a cycle on the quad-64 patch; small patches in thousandths, each group from its own first accept (the ideal block in brackets, figures only): quads at 2 929 (929), tris at 2 857 (874), quads at 3 958 (967), tris at 3 925 (923), one-word inner rings 882 (910) | release-1.4, 383e6e6 |
-| Ends of the small-patch groups, edges from the stream's first accept | no later than the ideal block: 551, 935, 2,091, 2,939, 3,338 | 551, 935, 2,087, 2,919, 3,319 | release-1.4, 383e6e6 |
-| Patches held in the factor buffer | figure | at most 3 over all bench runs (`bench_max_factor_buffer_patches_max`); 1 in the workload run (`bench_factor_buffer_patches_max`, the figure in `runs/signoff.csv`) | release-1.4, 383e6e6 |
-| `core_clk` setup, routed and extracted | 943 ps at SS and FF, func and shift | +16.2 ps at SS (func); met in every mode and corner | release-1.4, 383e6e6 |
-| Hold, routed and extracted | met at SS and FF | +6.7 ps at FF, +15.8 ps at TT, +27.9 ps at SS, func and shift (release 1.2: +6.7, +16.0 and +27.9) | release-1.4, 383e6e6 |
-| Port registers at the mean clock arrival | within 47 ps (5% of the period) | 29.9 ps | release-1.4, 383e6e6 |
-| Clock slew | <= 60 ps | 48.5 ps at TT, no pin over | release-1.4, 383e6e6 |
-| Slew, capacitance, fanout | Liberty and SDC limits | met | release-1.4, 383e6e6 |
-| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route (M2 45.5%, M3 40.3%) | grt-10, 45d6712 (repeated in release-1.2c, release-1.2d, release-1.3 and release-1.4) |
-| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn); LVS passes (pins traced, the kit has no device deck) | release-1.4, 383e6e6 |
-| Equivalence, RTL match, crossings | pass | all pass | release-1.4, 383e6e6 |
-| Gate-level simulation | pass | 24 of 24: every bench run on the synthesized and the final netlist | release-1.4, 383e6e6 |
-| Mutants | 26 of 30, 14 of 20 in control logic, by the main bench | 26 of 30 (86.7%) and 20 of 20 by the main bench alone | release-1.4, 383e6e6 |
-| Coverage | 90% of lines and branches | 100.0% of lines, 99.8% of branches | release-1.4, 383e6e6 |
-| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.94% (6.6 mV) | release-1.4, 383e6e6 |
-| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`), 0.61 mW (`fakeram_256x128`) | release-1.4, 383e6e6 |
-| Scan chains | 8 chains, every flop but the reset synchronizers | 12,700 scan flops in chains of 1,788 to 1,791 (core) and 180 (APB), 8 of 8 shift correctly | release-1.4, 383e6e6 |
-| Placed cells | about 47,000 | 75,147, of which 4,419 hold buffers, release 1.2's cells in their places; 63,792 logic cells in release 1.2's synthesized netlist and 64,114 in ECO 1's patched RTL synthesized again; 68,449 cells in ECO 2's doubly patched RTL synthesized again (`synth_cells`; ECO 1's 68,824) | release-1.4, 383e6e6 |
-| Outline | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2), 54.3% of the core at the floorplan | release-1.4, 383e6e6 |
-| SLVT share | <= 28% | 4.36% | release-1.4, 383e6e6 |
-| Flop fanout after placement | <= 24 | 24 | release-1.4, 383e6e6 |
-| Power on the sustained workload | figure | 32.0 mW | release-1.4, 383e6e6 |
+| No transfer at the edge at which a reset acts | `patch_ready` low in the cycle before the `core_clk` edge at which the core reset acts and at every edge in reset; `apb_pready` likewise for the APB reset; a held patch transfers once after release and is counted once | the reset-edge checks (`+test=core_reset`, `+test=apb_reset`, `+test=ports` and the reset-edge monitors in every run) pass on the RTL and both netlists; on release 1.3's RTL they fail at `core_clk` edge 13874 and with `apb_pready` high in reset (*Tessellator slice verification*, Reset-edge checks at the ports) | release-2.0, b111ca1 |
+| Counter snapshot | a culled patch in both PATCHES and CULLED or in neither | 13 timed snapshots at copy offsets -3 to +3 from culled accepts and 2 timed core resets pass; the same checks on release 1.2's RTL fail at offset +2 (*Tessellator slice verification*, Counter snapshot checks) | release-2.0, b111ca1 |
+| Hold cells | at most 2,200 (half of release 1.4's 4,419) | 1,715 (1,713 HB4xp67, 2 BUFx2): 552 on scan links, 397 at SRAM inputs, 214 on input ports, 142 at port registers, 400 on functional paths, 10 on scan input ports | release-2.0, b111ca1 |
+| Power on the sustained workload | at most 30.4 mW (5% below release 1.4's 32.0) | 29.625 mW: clock network 3.612 (5.015), sequential 2.379 (3.315), combinational 1.816 (1.854), macros with their budgets 21.817 | release-2.0, b111ca1 |
+| Placed cells and cell area | no more than release 1.4's 75,147 and 11,098 um2 | 71,577 cells, 10,816 um2 | release-2.0, b111ca1 |
+| Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 | release-2.0, b111ca1 |
+| First point after accept | <= 30 cycles, same for every patch | 28, no spread | release-2.0, b111ca1 |
+| Point rate | 4 points a cycle | 4.000 while walking rings | release-2.0, b111ca1 |
+| Triangle rate | one a cycle | one a cycle on the quad-64 patch; small patches in thousandths, each group from its own first accept (the ideal block in brackets, figures only): quads at 2 929 (929), tris at 2 857 (874), quads at 3 958 (967), tris at 3 925 (923), one-word inner rings 882 (910) | release-2.0, b111ca1 |
+| Ends of the small-patch groups, edges from the stream's first accept | no later than the ideal block: 551, 935, 2,091, 2,939, 3,338 | 551, 935, 2,087, 2,919, 3,319 | release-2.0, b111ca1 |
+| Patches held in the factor buffer | figure | at most 3 over all bench runs; 1 in the workload run | release-2.0, b111ca1 |
+| `core_clk` setup, routed and extracted | 943 ps at SS and FF, func and shift | +24.4 ps at SS (func; release 1.4 +16.2); met in every mode and corner | release-2.0, b111ca1 |
+| Hold, routed and extracted | met at SS and FF with 8 ps uncertainty | +3.5 ps at FF, +9.0 ps at TT, +16.7 ps at SS, func and shift (release 1.4: +6.7, +15.8, +27.9) | release-2.0, b111ca1 |
+| `patch_ready` output path | 470 ps outside the block, met at SS | +123.3 ps at SS (release 1.4 +69.9), from `u_core_reset.rst_n_sync` | release-2.0, b111ca1 |
+| Port registers at the mean clock arrival | within 47 ps (5% of the period) | 28.2 ps (release 1.4 29.9) | release-2.0, b111ca1 |
+| Clock slew | <= 60 ps | 46.7 ps at TT, no pin over (release 1.4 48.5) | release-2.0, b111ca1 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met | release-2.0, b111ca1 |
+| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route (M2 44.4%, M3 39.7%) | release-2.0, b111ca1 |
+| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn), and at four further seeds (11 to 14), each PASS on its own 58 windows; LVS passes (pins traced, the kit has no device deck) | release-2.0, b111ca1 |
+| Equivalence, RTL match, crossings | pass | all pass | release-2.0, b111ca1 |
+| Gate-level simulation | pass | 24 of 24: every bench run on the synthesized and the final netlist | release-2.0, b111ca1 |
+| Mutants | 85%, 14 of 20 in control logic, by the main bench | 26 of 30 (86.7%), 20 of 20 in control logic | release-2.0, b111ca1 |
+| Coverage | 90% of lines and branches | 100.0% of lines, 99.7% of branches (655 of 657) | release-2.0, b111ca1 |
+| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.90% on VSS (6.3 mV), 0.70% on VDD | release-2.0, b111ca1 |
+| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`), 0.61 mW (`fakeram_256x128`) | release-2.0, b111ca1 |
+| Scan chains | 8 chains, every flop but the reset synchronizers | 12,699 scan flops, 8 of 8 shift correctly | release-2.0, b111ca1 |
+| Placed cells | about 47,000 | 71,577, of which 1,715 hold cells; 68,514 cells at synthesis | release-2.0, b111ca1 |
+| Outline | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2) | release-2.0, b111ca1 |
+| SLVT share | <= 28% | 5.00% | release-2.0, b111ca1 |
+| Flop fanout after placement | <= 24 | 23 | release-2.0, b111ca1 |
 
 ## Release
+
+**Release 2.0** is tag `release-2.0`: the sources of commit b111ca1 with the records of run
+`release-2.0`, its views in `views/` and its `runs/signoff.csv`. Its `make signoff` builds the
+database from the RTL and signs it off as `tessellator`, beside the project's own checks. One `make
+signoff NUM_CORES=14 RECORD=1` on a clean clone of b111ca1 with an empty build folder and an empty HOME
+passed 28 checks and the project's own checks 10 of 10, and failed only `rebuilt`, since main still
+held release 1.2's views (run `release-2.0`, 1 h 18 min, peak 27.5 GB;
+`runs/release-2.0/make-signoff.txt`). Commit 68cb3c9 holds that run's views, and `signoff run
+--release` in a clone of it on the run's databases gave **SIGNOFF PASS**, 30 checks passed and none open, in 16 min 14 s (`runs/release-2.0/release.txt`).
+`make check-handoff` on the same databases read back every view, 9 of 9 checks
+(`runs/release-2.0/check-handoff.txt`).
+
+To build release 2.0 from its tag:
+
+    git clone <this repository> tessellator-2.0
+    cd tessellator-2.0
+    git checkout release-2.0
+    make signoff NUM_CORES=14
+
+with an empty `build/` (or `build/` a link to an empty folder of your own).
 
 **Release 1.4** is commit 95a4afa, tag `release-1.4`: the sources of commit 383e6e6 with the records of
 its runs, that is ECO 2 (`eco/eco2/`) on release 1.3's routed database, the views of `views/eco2/`
@@ -201,7 +197,7 @@ held wires) and `scripts/report_spares.py` (the spare gates near each port, `mak
 | Liberty at SS and FF, func | `tessellator_slow.lib`, `tessellator_fast.lib`, also in `views/` | `check-handoff` against the GDS pins and flat timing; sign-off `rebuilt` |
 | SDC for func and shift | `tessellator_func.sdc`, `tessellator_shift.sdc`, also in `views/` | `check-handoff` in a fresh timing session; sign-off `rebuilt` |
 | Latency report | `latency.rpt` | its generator against the bench figure (28 edges) |
-| Fanout report | `fanout.rpt` | sign-off `electrical`; 24 after placement and after routing |
+| Fanout report | `fanout.rpt` | sign-off `electrical`; the flop fanout after placement and after routing |
 
 ## Tools
 
@@ -221,17 +217,22 @@ Verilator 5, Icarus Verilog, KLayout and Python 3. Only the ASAP7 kit is used.
 | `make eco` | the timing ECO on the routed database: threshold swaps that keep every wire, then new cells for the endpoints still short, whose nets are routed alone against the other wires held as obstructions (`ECO_ROUTE=0` allows the swaps only) |
 | `make signoff` | the flow to GDS with the timing ECO and the hand-off views, then `signoff run signoff/tessellator.toml` with every group beside the project's own checks (`scripts/signoff.sh`), the hold-buffer count among them; `RECORD=1` renews `runs/signoff.csv` |
 | `make spares` | lists the spare gates near each port of the final database |
+| `make picture` | draws the final placement by unit into `runs/release-2.0/layout.png` |
+| `openroad -no_init -exit scripts/report_hold_buffers.tcl`, `python3 scripts/report_power_groups.py` | hold cells by path class with their slack without the cells (env `DB`, `REPORT`); power by group from sign-off's `power/instances.tsv` |
 | `make check-scan`, `make check-xcheck-netlist` | the scan shift through every chain and the four-state reset run, on the final netlist |
 | `python3 model/gen_cases.py` | regenerates the bench's expected streams from the model |
 
 The whole build and sign-off is `make signoff NUM_CORES=14 RECORD=1` (leave out `RECORD=1` to keep
-`runs/signoff.csv`). In release 1.2's tag, with one configuration, it took 1 h 11 min with a peak of
-28.2 GB on 15 cores on a clean clone (run `release-1.2d`). Each stage runs at a fixed thread count, 8 and 14 for
+`runs/signoff.csv`). On a clean clone with an empty build folder and an empty HOME it took 1 h 18 min
+with a peak of 27.5 GB on 15 cores, half of it in the detailed route (run `release-2.0`). Each stage runs at a fixed thread count, 8 and 14 for
 the detailed route, whatever `NUM_CORES` gives, since placement and routing depend on it;
 `NUM_CORES` sets only the jobs of the sign-off runs. Runs `release-1.2b`, `release-1.2c`,
 `release-1.2d`, `release-1.3` and `release-1.4` wrote byte for byte the same synthesized netlist, placement, clock
 tree and final database of release 1.2, runs of ECO 1 on it wrote the same ECO 1 database, and runs
-`eco2-b` and `release-1.4` the same ECO 2 database, each from its tag.
+`eco2-b` and `release-1.4` the same ECO 2 database, each from its tag. Release 1.4's database was built
+again from its tag this way for the record of release 2.0 (`6_final.odb` byte for byte that of run
+`release-1.4`), and the trials of release 2.0 wrote the same synthesized netlist and placement as run
+`release-2.0`.
 
 `build/` may be a link to a folder of your own; every stage rebuilds from the committed files. A stage
 reruns when the content of its inputs or its settings changes, not their dates, so a new checkout over
@@ -249,19 +250,29 @@ an existing build folder rebuilds only what changed.
 
 ## Status
 
-Release 1.4 is the signed-off release (see [Release](#release)). Release 2.0 on main has passed
-`signoff run --only lock,design,bench,coverage,mutants` (bench 16 of 16, 100.0% of lines and 99.8%
-of branches, mutants 86.7%); its flow and full sign-off have not run yet. `signoff/pending` is empty.
-The items below are limits of the design or of its tests that no check fails on.
+Release 2.0 is the signed-off release (see [Release](#release)). `signoff/pending` is empty. The
+items below are limits of the design or of its tests that no check fails on.
 
+- The first `make signoff` of a new revision fails `rebuilt` by construction, since its views can
+  only come from that run. Release 2.0's views were committed after run `release-2.0`, and the
+  release run judged them.
+- The hold repair's delay-cell pass can take setup below zero into an SRAM's data inputs through the
+  slew of a delay cell on a gate of high fanout, and the setup repair after it mends this (design
+  review R87; seen in two trials, not in run `release-2.0`). The clock-tree stage also puts delay
+  cells on 203 input port nets, and the global-route stage then adds a second buffer in front of each
+  (R88). No budget is missed; both are left for a later revision.
+- Hold at FF is +3.5 ps, against +6.7 ps in release 1.4, because the margins at the clock tree (0 ps)
+  and at global route (10 ps) are lower; the timing ECO mended the one endpoint that routing left
+  below 1 ps by a threshold swap. PATCHES' branch for a cull without an accept cannot be reached
+  behind its clock gate, so branch coverage is 655 of 657.
 - The timing ECO's route of new cells has been run on one change only: two hold buffers and four
   nets on release 1.2's final database with a 15 ps hold target, which routed with no marker and
-  passed the routing check (run `eco-11b`, `runs/eco-route.rst`). Releases 1.1 to 1.3 needed no new
+  passed the routing check (run `eco-11b`, `runs/eco-route.rst`). Releases 1.1 to 2.0 needed no new
   cell, and a change of tens of cells spread over the block has not been routed this way.
 - A patch that transfers at the first or second `core_clk` edge after `core_rst_n` falls is taken
   and then dropped by the reset, counted in no snapshot, and an APB write that completes at the first
   or second `apb_clk` edge after `apb_rst_n` falls is undone (design review row R76). No transfer
-  takes place at the edge at which a reset acts (R73, closed by ECO 2). The interface tells the
+  takes place at the edge at which a reset acts (R73, closed by ECO 2 and held in release 2.0's RTL). The interface tells the
   source to keep `patch_valid` low from the fall of `core_rst_n` if no patch may be lost. Releases
   1.2 and 1.3 also took a transfer at the edge at which the reset acts.
 - In `test_mode` the ready ports follow their reset pins and `test_mode` combinationally, the block's
@@ -273,9 +284,10 @@ The items below are limits of the design or of its tests that no check fails on.
   (R86); the equivalence check holds the database to the RTL with them.
 - The factor buffer keeps the patch ID, domain and mode of each of its 128 slots in a 128 x 20 array
   of flops beside its three SRAMs. With the buffer it came to about 8,400 cells at trial synthesis
-  (`runs/trial-netlist.rst`); moving it into a macro is not part of releases 1.2 and 1.3.
-- The rate of small patches, by both measures, on bench run `+test=quad64` (runs `release-1.2d` and
-  `release-1.3`):
+  (`runs/trial-netlist.rst`); moving it into a macro needs another macro and is not part of release
+  2.0.
+- The rate of small patches, by both measures, on bench run `+test=quad64` (runs `release-1.2d` to
+  `release-2.0`):
   every group ends no later than the ideal block (551, 935, 2,087, 2,919 and 3,319 edges from the
   stream's first accept, against 551, 935, 2,091, 2,939 and 3,338), which the goals judge. Counted
   from each group's own first accept, the rates are 929, 857, 958, 925 and 882 thousandths against
@@ -291,14 +303,14 @@ The items below are limits of the design or of its tests that no check fails on.
   missed the state that they judge, but a pass does not prove that they reached it; the main bench
   does not check the exact accept edge of those tris, which only the ring bench does; and
   `+test=tri_stall` prints the cycle of an isoline's last issue against its rule of 18 without
-  comparing it, while judging the patch behind at `L`. ECO 1's timed snapshots in `+test=culls` take
+  comparing it, while judging the patch behind at `L`. The timed snapshots in `+test=culls` take
   fixed patches of the culls cases and a gap measured from `patch_ready` (seven edges after a live
   patch), so new cases or a new acceptance rule make them stop with a planning message rather than
   pass.
 - Release 1.1's views do not come back from its tag on every run: its clock-tree stage sorted the port
   registers by the address of their handles, so the balancing could pick other taps from run to run
   (run `repro-1.1`: `rebuilt` failed, every other check passed). Commit c87cd60 sorts them by name.
-- The placed cell count is 75,147 (63,792 logic cells, 4,419 hold buffers) against the plan's 47,000
-  (68,447 cells at synthesis, 12,704 flops).
+- The placed cell count is 71,577 (63,889 logic cells, 1,715 hold cells) against the plan's 47,000
+  (68,514 cells at synthesis, 12,703 flops).
 - The point rate of 4.0 counts the cycles in which each ring is walked. Over the whole quad-64 patch
   the walker waits for ring slots, since the stitcher takes two cycles per point, which gives 0.55.
