@@ -1089,8 +1089,32 @@ with the ECOs' patches applied. In run ``release-1.3`` (``make signoff`` on a cl
 on its patched RTL synthesized again and on its final netlist. Both runs reached 100.0% of lines
 (1,537 of 1,537) and 99.8% of branches (658 of 659), and the main bench alone caught 26 of 30
 mutants (86.7%) and 20 of 20 in control logic, with survivors 0, 14, 17 and 21 as in release 1.2.
-Run ``release-1.4`` gave SIGNOFF PASS at both configurations again. Release 2.0, whose bench holds
-the checks of both ECOs, has not been signed off yet, and its figures are not in.
+Run ``release-1.4`` gave SIGNOFF PASS at both configurations again.
+
+Release 2.0 holds the changes of both ECOs in its own RTL and its bench holds their checks, so it is
+signed off with the project's own configuration. Run ``release-2.0`` (``make signoff`` on a clean
+clone of ``b111ca1``, built in full from synthesis) passed the bench 16 of 16 and gate-level
+simulation 24 of 24 on the synthesized and the final netlist. It failed one check, ``rebuilt``,
+which compared its views with the committed views of release 1.2. With the run's views committed,
+``signoff run --release`` on the run's databases gave SIGNOFF PASS. Every bench figure of the run
+equals that of run ``release-1.2d`` in the table above. Coverage and mutants, all of them by the
+main bench alone, were:
+
+=========================== =========================
+Figure                      Run ``release-2.0``
+=========================== =========================
+lines covered               100.0% (1,538 of 1,538)
+branches covered            99.7% (655 of 657)
+mutants caught              26 of 30 (86.7%)
+control mutants caught      20 of 20
+=========================== =========================
+
+The survivors are mutants 0, 14, 17 and 21, the same four as in release 1.2 (see Mutants). Two
+branches were not reached. One is the arm of ``rtl/tess_ring_buffer.sv`` line 109 that takes the
+written count as the available count when it is the lower, which release 1.4 did not reach either.
+The other is new in release 2.0. It is the arm of ``rtl/tess_core_regs.sv`` line 109 in which the
+PATCHES counter is clocked without an accept. The counters' clock gate opens only in reset, on an
+accept or on a cull, and a cull always comes with its accept, so this arm can't be reached.
 
 Four-state check
 ----------------
@@ -1149,7 +1173,8 @@ the synthesized and the final netlist of that run, and the pending row of ``gate
 The bench of commit ``737f945``, whose slot-wait phase walks single-point centres, passed 24 of 24
 on the same two netlists (``signoff run signoff/tessellator.toml --only bench,gatesim,goals,placement
 -j 6`` in a clone of ``7eafd4c`` on that run's database, 3 min 13 s for ``gatesim``). Run ``release-1.2d``, the
-``make signoff`` of release 1.2, passed 24 of 24.
+``make signoff`` of release 1.2, passed 24 of 24, and so did run ``release-2.0``, the ``make
+signoff`` of release 2.0 (see Figures).
 
 Mutants
 -------
@@ -1238,6 +1263,7 @@ branches covered                  99.8%                     99.8% (658 of 659)
 ================================= ========================= ============================
 
 Mutants 2 (ring setup's ``ring_carry``), 8 (``setup_free``) and 106 (``setup_watch``) are caught by
-``+test=point_stall``. The survivors are 0, 14, 17 and 21 of the tables above. The one branch not
-reached is the arm of ``rtl/tess_ring_buffer.sv`` line 95 that takes the written count when it is
-below the sent count.
+``+test=point_stall``. The survivors are 0, 14, 17 and 21 of the tables above. On that commit the
+one branch not reached was the arm of ``rtl/tess_ring_buffer.sv`` line 95 that takes the written
+count when it is below the sent count. Release 2.0's two unreached branches are given under
+Figures.
