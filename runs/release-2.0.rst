@@ -169,7 +169,8 @@ The make signoff run
 ``make signoff NUM_CORES=14 RECORD=1`` ran on a clean clone of commit ``b111ca1`` with an empty build
 folder and an empty HOME, run ``release-2.0``. It took 1 h 18 min 06 s of wall time with a peak
 resident set of 27,516,732 kB (the detailed route), on 15 cores. A CI rehearsal ran beside its clock
-tree for 8 minutes, and trials ``fin`` and the review's timing ran beside its first half hour.
+tree for 8 minutes (on commit b111ca1, 8 of 8 passed in 495 s, but in a clone outside the
+project's folder, where the lock had nothing to compare), and trials ``fin`` and the review's timing ran beside its first half hour.
 
 ================================ =========== =======
 Stage                            Time        Share
@@ -309,6 +310,13 @@ Seed   Verdict Markers in the rules that stock blocks break too   Time
 
 The window extents of each draw are not printed, so which windows the five draws share was not
 worked out.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``469a13e`` (the sources of b111ca1 with the records and
+documents of this release) with an empty HOME and an empty build folder passed 8 of 8 in 480 s, the
+lock among them (``release-2.0/ci.txt``).
 
 Not run or not checked
 ----------------------
