@@ -8,7 +8,7 @@ every patch shows its first point 27 cycles after its accept. Points and triangl
 valid/ready streams to domain-shader launch. Seven SRAM macros hold the factors, the rings and the
 point indices.
 
-The block is **signed off** at release 2.0 (tag `release-2.0`, run `release-2.0`). Release 2.0 is
+The block is **signed off** at release 2.0 (commit 6f31e6d, tag `release-2.0`, run `release-2.0`). Release 2.0 is
 the block's next revision after release 1.4, built in full from synthesis at the same outline. Its
 RTL holds the two changes that releases 1.3 and 1.4 made as ECOs: a culled patch reaches PATCHES and
 CULLED at the same edge, and `patch_ready` and `apb_pready` are gated with their domain's
@@ -68,7 +68,7 @@ empty build folder and an empty HOME, run `release-2.0` in `runs/`; the record i
 
 ## Release
 
-**Release 2.0** is tag `release-2.0`: the sources of commit b111ca1 with the records of run
+**Release 2.0** is commit 6f31e6d, tag `release-2.0`: the sources of commit b111ca1 with the records of run
 `release-2.0`, its views in `views/` and its `runs/signoff.csv`. Its `make signoff` builds the
 database from the RTL and signs it off as `tessellator`, beside the project's own checks. One `make
 signoff NUM_CORES=14 RECORD=1` on a clean clone of b111ca1 with an empty build folder and an empty HOME
@@ -83,7 +83,7 @@ To build release 2.0 from its tag:
 
     git clone <this repository> tessellator-2.0
     cd tessellator-2.0
-    git checkout release-2.0
+    git checkout release-2.0        # or: git checkout 6f31e6d
     make signoff NUM_CORES=14
 
 with an empty `build/` (or `build/` a link to an empty folder of your own).
