@@ -9,7 +9,10 @@ FLOW_HOME ?= /opt/orfs/flow
 DESIGN_JSON ?= design.json
 BUILD ?= build/tessellator
 SIGNOFF_MODE ?= func
-export FLOW_HOME DESIGN_JSON BUILD NUM_CORES SIGNOFF_MODE
+# One database serves both speed grades, so the flow closes core_clk at the faster grade's 833 ps
+# (1.2 GHz); the constraints read the period from CORE_PERIOD_PS.
+CORE_PERIOD_PS ?= 833
+export FLOW_HOME DESIGN_JSON BUILD NUM_CORES SIGNOFF_MODE CORE_PERIOD_PS
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -51,7 +54,7 @@ cts: $(BUILD)/4_cts.odb
 
 # Synthesis
 $(STAMPS)/synth: $(DESIGN_JSON) $(RTL) flow/config.mk $(SDC)
-$(STAMPS)/synth: settings = $(DONT_USE) threads $(STAGE_THREADS)
+$(STAMPS)/synth: settings = $(DONT_USE) threads $(STAGE_THREADS) period $(CORE_PERIOD_PS)
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	rm -f $(BUILD)/1_* $(BUILD)/clock_period.txt
 	$(ORFS) NUM_CORES=$(STAGE_THREADS) $(BUILD)/1_2_yosys.v
@@ -59,29 +62,29 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth
 
 # Floorplan and power grid
 $(STAMPS)/floorplan: $(SETUP) flow/floorplan.tcl
-$(STAMPS)/floorplan: settings = threads $(STAGE_THREADS)
+$(STAMPS)/floorplan: settings = threads $(STAGE_THREADS) period $(CORE_PERIOD_PS)
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v $(STAMPS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_1_floorplan.log
 
 $(STAMPS)/pdn: $(SETUP) flow/pdn.tcl
-$(STAMPS)/pdn: settings = threads $(STAGE_THREADS)
+$(STAMPS)/pdn: settings = threads $(STAGE_THREADS) period $(CORE_PERIOD_PS)
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_1_floorplan.odb $(STAMPS)/pdn
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/2_2_pdn.log
 
 # Placement
 $(STAMPS)/global: $(SETUP) $(SDC) flow/place.tcl flow/scan.tcl
-$(STAMPS)/global: settings = threads $(STAGE_THREADS)
+$(STAMPS)/global: settings = threads $(STAGE_THREADS) period $(CORE_PERIOD_PS)
 $(BUILD)/3_1_global.odb: $(BUILD)/2_floorplan.odb $(STAMPS)/global
 	PLACE_STEP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_1_global.log
 
 $(STAMPS)/detail: $(SETUP) $(SDC) flow/place.tcl
-$(STAMPS)/detail: settings = threads $(STAGE_THREADS)
+$(STAMPS)/detail: settings = threads $(STAGE_THREADS) period $(CORE_PERIOD_PS)
 $(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb $(STAMPS)/detail
 	PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_2_detail.log
 
 # Clock tree
 $(STAMPS)/cts: $(SETUP) $(SDC) flow/cts.tcl flow/scan.tcl flow/hold.tcl
-$(STAMPS)/cts: settings = threads $(STAGE_THREADS)
+$(STAMPS)/cts: settings = threads $(STAGE_THREADS) period $(CORE_PERIOD_PS)
 $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
 
@@ -103,7 +106,7 @@ ci:
 
 # Global route
 $(STAMPS)/grt: $(SETUP) $(SDC) flow/route.tcl flow/hold.tcl
-$(STAMPS)/grt: settings = threads $(STAGE_THREADS)
+$(STAMPS)/grt: settings = threads $(STAGE_THREADS) period $(CORE_PERIOD_PS)
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt
 	@mkdir -p $(BUILD)/reports
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log
@@ -112,7 +115,7 @@ grt: $(BUILD)/5_1_grt.odb
 
 # Detailed route
 $(STAMPS)/route: $(SETUP) $(SDC) flow/detail_route.tcl
-$(STAMPS)/route: settings = threads $(ROUTE_THREADS)
+$(STAMPS)/route: settings = threads $(ROUTE_THREADS) period $(CORE_PERIOD_PS)
 $(BUILD)/5_2_route.odb: private THREADS = $(ROUTE_THREADS)
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
@@ -148,7 +151,7 @@ check-xcheck-netlist: $(XCHECK_DB)
 ECO_ROUTE ?= 1
 export ECO_ROUTE
 $(STAMPS)/eco: $(SETUP) $(SDC) flow/eco.tcl flow/eco_timing.tcl scripts/eco_route.py scripts/eco_route.tcl
-$(STAMPS)/eco: settings = threads $(STAGE_THREADS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
+$(STAMPS)/eco: settings = threads $(STAGE_THREADS) period $(CORE_PERIOD_PS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE)
 $(BUILD)/5_3_eco.txt: $(BUILD)/5_2_route.odb $(STAMPS)/eco
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.txt ;

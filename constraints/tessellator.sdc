@@ -8,7 +8,14 @@ if {$mode ni {func shift}} { error "tessellator.sdc: unknown mode '$mode'" }
 set_units -time ps -capacitance fF
 
 # core_clk
-set core_period [expr {$mode eq "shift" ? 10000 : 943}]
+# The speed grade sets the func period in ps: 943 (1.06 GHz, configuration tessellator) or 833 (1.2 GHz,
+# configuration tessellator_1g2). Each sign-off configuration passes it through its [[mode]] vars and the
+# flow through the environment; there is no default, so a session that names no grade stops here.
+set core_func_period ""
+if {[info exists ::env(CORE_PERIOD_PS)]} { set core_func_period $::env(CORE_PERIOD_PS) }
+if {[info exists ::CORE_PERIOD_PS]} { set core_func_period $::CORE_PERIOD_PS }
+if {$core_func_period ni {943 833}} { error "tessellator.sdc: CORE_PERIOD_PS is '$core_func_period', not 943 or 833" }
+set core_period [expr {$mode eq "shift" ? 10000 : $core_func_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

@@ -21,8 +21,9 @@ export ADDITIONAL_LIBS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib
 # Map at the slow corner. The first Vt gives the flops and clock buffers.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
-# The constraints set the period by mode, which the flow's own reader can't follow, so ABC gets it here.
-export ABC_CLOCK_PERIOD_IN_PS = 943
+# The constraints set the period by mode and grade, which the flow's own reader can't follow, so ABC gets
+# the faster grade's period here (the Makefile exports CORE_PERIOD_PS).
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 # ABC maps once, with its delay script, after the generic pass without ABC.
 export ABC_AREA = 0
 export SYNTH_ARGS = -noabc

@@ -1,4 +1,4 @@
-# Tessellator sign-off settings shared by the block and its ECO configurations
+# Tessellator sign-off settings shared by the two speed grades' configurations
 
 # Rate goals: the end of each rate group on bench run +test=quad64, counted from the first accept of
 # the stream, may come no later than the ideal block's (the rate model; Tessellator slice
@@ -30,13 +30,7 @@ files = ["tests/tess_ring_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=wrap", "+test=full", "+test=reset", "+test=bound", "+test=centre", "+test=freed_record", "+test=idle_gap", "+test=pair01", "+test=centre_lead", "+test=tri_window", "+test=port_margin", "+test=culled_lead", "+test=reset_points", "+test=small_lead", "+test=late_ring"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/tessellator.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tessellator.sdc"]
+# The [[mode]] tables are in each grade's configuration, since each passes its own core_clk period to the SDC.
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -7,6 +7,17 @@ patience = 4
 figure = "power_mw"
 max = 30.4
 
+# Modes at 1.06 GHz: the SDC takes core_clk's func period from CORE_PERIOD_PS
+[[mode]]
+name = "func"
+sdc = ["constraints/tessellator.sdc"]
+vars = { CORE_PERIOD_PS = "943" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tessellator.sdc"]
+vars = { CORE_PERIOD_PS = "943" }
+
 # Layout database
 # CI gives the placed database with -D odb=..., so that the outline goal is judged before routing.
 [vars]

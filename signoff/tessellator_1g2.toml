@@ -1,0 +1,29 @@
+include = ["signoff/tessellator_1g2.limits.toml", "signoff/tessellator.common.toml"]
+design = "design_1g2.json"
+patience = 4
+
+# Power on the sustained workload at 1.2 GHz: release 2.0 scaled to the clock comes to about 31 mW
+[[goal]]
+figure = "power_mw"
+max = 32.0
+
+# Modes at 1.2 GHz: the SDC takes core_clk's func period from CORE_PERIOD_PS
+[[mode]]
+name = "func"
+sdc = ["constraints/tessellator.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tessellator.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
+
+# Layout database: the same one as the configuration tessellator signs off at 1.06 GHz
+# CI gives the placed database with -D odb=..., so that the outline goal is judged before routing.
+[vars]
+odb = "build/tessellator/6_final.odb"
+
+[files]
+synth = "build/tessellator/1_synth.v"
+odb = "$odb"
+gds = "build/tessellator/6_final.gds"
