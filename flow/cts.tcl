@@ -71,6 +71,104 @@ foreach gate [$block getInsts] {
   puts "$name: [llength $east] of [expr {$count - 1}] flops east of x [expr {double($middle) / [$block getDbUnitsPerMicron]}] um moved to [$copy getName]"
 }
 if {$park_gates != 2} { utl::error FLW 42 "$park_gates holding-register clock gates found, 2 expected" }
+
+# Give the clock gates the fast threshold
+# The RTL instantiates ICGx1 in RVT, whose enable setup at SS is 55 to 65 ps at the enables' slews,
+# against 34 to 43 ps in SLVT.
+set fast_gates 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  $gate swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+  incr fast_gates
+}
+puts "Clock gates: $fast_gates moved to SLVT"
+
+# Split the large clock gates into copies near their flops
+# The tree under a gate clocks the gate's own pin ahead of its flops by that tree's depth, and the enable
+# must settle before it. At 833 ps the point port's two gates (154 flops each, enable from point_ready)
+# missed by 39 ps at global route with their pin 150 ps ahead of the flops. A gate with more than
+# 64 flops gets one copy for every 48, each taking the flops of one cluster of their locations, so that
+# its tree is one level shallower.
+set gate_limit 64
+set gate_cluster 48
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] ne $gate} { lappend sinks $iterm }
+  }
+  set count [llength $sinks]
+  if {$count <= $gate_limit} continue
+  set clusters [expr {($count + $gate_cluster - 1) / $gate_cluster}]
+
+  # Seed the clusters in order along the longer side, then refine them by nearest centre
+  set points {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -integer -index $axis [lsort -dictionary -index 2 $points]]
+  set labels {}
+  for {set i 0} {$i < $count} {incr i} { lappend labels [expr {$i * $clusters / $count}] }
+  for {set round 0} {$round < 10} {incr round} {
+    set centres {}
+    for {set c 0} {$c < $clusters} {incr c} {
+      set sum_x 0
+      set sum_y 0
+      set members 0
+      foreach point $points label $labels {
+        if {$label != $c} continue
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+        incr members
+      }
+      lappend centres [expr {$members ? [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]] : [list 0 0]}]
+    }
+    set labels [lmap point $points {
+      set best 0
+      set best_distance inf
+      for {set c 0} {$c < $clusters} {incr c} {
+        lassign [lindex $centres $c] cx cy
+        set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+        if {$distance < $best_distance} {
+          set best $c
+          set best_distance $distance
+        }
+      }
+      set best
+    }]
+  }
+
+  # Move each cluster but the first to a copy of the gate at its centre
+  set name [$gate getName]
+  for {set c 1} {$c < $clusters} {incr c} {
+    set members [lsearch -all -exact $labels $c]
+    if {![llength $members]} continue
+    set copy [odb::dbInst_create $block [$gate getMaster] ${name}_copy$c]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block ${name}_copy${c}_clk]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach member $members {
+      set iterm [lindex $points $member 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    lassign [lindex $centres $c] cx cy
+    $copy setLocation $cx $cy
+    $copy setPlacementStatus PLACED
+  }
+  lassign [lindex $centres 0] cx cy
+  $gate setLocation $cx $cy
+  incr split_gates
+  puts "$name: $count flops split over $clusters gates"
+}
 if {$split_gates} { detailed_placement }
 
 stamp "clock tree start"

@@ -79,12 +79,8 @@ repair_timing -setup -repair_tns 100
 stamp "setup repaired"
 time_global_route
 hold_margins
-# Keep each input port's net to its own buffer. With the delay cells free, repair chose the scan_in
-# port net itself, whose one load is that buffer, held from repair, and stopped with RSZ-3009.
-set port_nets [lsort -unique [lmap bterm [$block getBTerms] { [$bterm getNet] getName }]]
-set_dont_touch [get_nets $port_nets]
+# repair_hold keeps each input port's net to its own buffer (flow/hold.tcl).
 repair_hold 10
-unset_dont_touch [get_nets $port_nets]
 stamp "hold repaired"
 drop_hold_margins
 global_route -start_incremental
