@@ -20,7 +20,7 @@ from the third edge of the port's clock after its domain's reset is asserted (th
 ================== ===== ====== ========= ========= ==================================================
 Port               Width Dir    Clock     Reset     Use
 ================== ===== ====== ========= ========= ==================================================
-core_clk           1     in                         datapath clock, 943 ps
+core_clk           1     in                         datapath clock, 943 ps or 833 ps by grade
 core_rst_n         1     in     any                 core reset, active low, synchronized inside
 patch_valid        1     in     core_clk            a patch word is offered
 patch_ready        1     out    core_clk  0         the block takes it at this edge

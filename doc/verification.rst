@@ -11,7 +11,7 @@ Bench
 -----
 
 ``tb/tess_tb.sv`` was written from the specification and the interface description, without the RTL.
-It drives ``core_clk`` from ``+period_ns`` (0.943 ns) and ``apb_clk`` at 10 ns with an odd phase
+It drives ``core_clk`` from ``+period_ns`` (0.943 ns, or 0.833 ns in the 1.2 GHz grade's configuration) and ``apb_clk`` at 10 ns with an odd phase
 between them, compares the point and triangle streams patch by patch in acceptance order, and checks
 on every run that each output changes only right after its own clock's rising edge (the ready ports
 in ``test_mode`` excepted, see *Reset-edge checks at the ports*), that no patch or APB access
@@ -554,6 +554,18 @@ Each reset alone in mid-traffic, with a patch offered and an APB access set up i
 after the pin rises, is covered by the other resets of ``+test=core_reset`` and
 ``+test=apb_reset``. The timed resets add the first cycle after the synchronized reset ends, where a
 held patch is taken as soon as ``patch_ready`` rises and a held access completes.
+
+The held offers of ``+test=core_reset`` have a fault of the bench. The offer is set up inside the
+loop that holds the pin low, at the edge before the offer edge, and that loop ends with the reset.
+When the drawn reset length is shorter than the planned lead of the reset over the offer (length 1
+at a lead of 2, length 1 or 2 at a lead of 3), the patch is never offered, and the run fails on its
+bound of 12 ``apb_clk`` edges with ``patch_ready`` high. The draws follow the number of ``core_clk``
+cycles in the run, so they change with the period. At 943 ps seeds 1 and 2 draw lengths that avoid
+it, and at 833 ps both hit it, so the 1.2 GHz grade's configuration fails those two runs. The block
+itself raised ``patch_ready`` 5 or 6 ``apb_clk`` edges after each reset acted. You can sweep the
+seeds with ``scripts/sweep_core_reset.sh PERIOD FIRST LAST``, which builds the bench as it stands
+and prints each seed's verdict. The bench is locked, so its two failing runs are listed in
+``tb/pending``. Running the loop up to the offer edge would mend it.
 
 Ready gates in ``test_mode``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -73,6 +73,13 @@ proc describe {path_end} {
   foreach point $points {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
+    if {$previous eq "" && [is_macro_pin $pin]} {
+      # A macro's path starts at its output pin, so its clock-to-output is taken from its clock pin
+      set inst_name [get_full_name [$pin instance]]
+      set clock_arrival [get_property [get_pins $inst_name/clk] arrival_max_rise]
+      set macro_delay [format "%s %.1f ps" [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] \
+        [expr {$arrival - $clock_arrival}]]
+    }
     if {$previous ne ""} {
       set step [expr {$arrival - $previous}]
       if {[$pin is_top_level_port] || $previous_inst eq "" || [$pin instance] ne $previous_inst} {
