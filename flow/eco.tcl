@@ -44,6 +44,25 @@ set hold_count [endpoints_below min $hold_margin]
 puts [format "ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" [worst_slack_of max] [worst_slack_of min]]
 puts "ECO: $setup_count setup endpoints below 0 ps, $hold_count hold endpoints below $hold_margin ps"
 
+# Find the nets over the slew limit
+# Global route's estimate can leave a long net a few ps under the limit that its routed wire then
+# breaks (a BUFx2 on the scan enable of 24 clock gates read 326 ps against 320 in the first trial).
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [utl::teeStringEnd]
+  set nets {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net eq ""} { utl::error FLW 63 "slew report names $pin, which has no net" }
+    dict set nets [get_full_name $net] 1
+  }
+  return [dict keys $nets]
+}
+set slew_nets [slew_violators]
+set slew_count [llength $slew_nets]
+puts "ECO: $slew_count nets over the slew limit"
+
 # Tell the final stage which database to take
 proc write_result {text} {
   set file [open $::build/5_3_eco.txt w]
@@ -52,8 +71,8 @@ proc write_result {text} {
 }
 
 # Stop here when there is nothing to mend
-if {!$setup_count && !$hold_count} {
-  puts "ECO: no setup violation and no hold slack below $hold_margin ps after routing, nothing changed, the final stage takes 5_2_route.odb"
+if {!$setup_count && !$hold_count && !$slew_count} {
+  puts "ECO: no setup violation, no hold slack below $hold_margin ps and no slew violation after routing, nothing changed, the final stage takes 5_2_route.odb"
   write_result "unchanged: the final stage takes 5_2_route.odb"
   stamp "eco end"
   exit
@@ -156,9 +175,9 @@ if {$hold_count && !$setup_count} {
 
 # Write the swaps alone when they suffice or when ECO_ROUTE=0 bars new cells
 set route_new [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"}]
-if {!$route_new || (!$setup_count && !$hold_count)} {
-  if {$setup_count || $hold_count} {
-    puts "ECO: $setup_count setup and $hold_count hold endpoints still miss; ECO_ROUTE=0 bars new cells"
+if {!$route_new || (!$setup_count && !$hold_count && !$slew_count)} {
+  if {$setup_count || $hold_count || $slew_count} {
+    puts "ECO: $setup_count setup and $hold_count hold endpoints and $slew_count slew nets still miss; ECO_ROUTE=0 bars new cells"
     report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -slack_max [expr {$hold_margin - 1e-6}] \
       -format end
   }
@@ -190,6 +209,36 @@ if {$hold_count} {
   stamp "hold repaired"
 }
 unset_dont_touch [get_nets $port_nets]
+
+# Give each net over the slew limit a stronger driver
+# The driver takes the next drive of its own cell and threshold until its net meets the limit.
+foreach name [slew_violators] {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} { utl::error FLW 64 "net $name has [llength $driver] drivers" }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {![regexp {^([A-Z0-9]+)x([0-9p]+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive fast vt]} {
+    utl::error FLW 65 "no stronger twin for $master on net $name"
+  }
+  set stronger {}
+  foreach lib_cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
+    set candidate [get_name $lib_cell]
+    if {![regexp "^${base}x(\[0-9\]+)(f?)_ASAP7_75t_$vt\$" $candidate -> size]} continue
+    if {$size > [string map {p .} $drive]} { lappend stronger [list $size $candidate] }
+  }
+  set fixed 0
+  foreach item [lsort -real -index 0 $stronger] {
+    set candidate [lindex $item 1]
+    replace_cell [get_full_name $cell] [lindex [get_lib_cells */$candidate] 0]
+    if {$name ni [slew_violators]} {
+      puts "ECO: net $name over the slew limit, driver [get_full_name $cell] $master to $candidate"
+      set fixed 1
+      break
+    }
+  }
+  if {!$fixed} { utl::error FLW 66 "no drive of $master brings net $name under the slew limit" }
+}
 
 # Legalize the new and resized cells only
 # Every other placed cell is locked, so that legalization moves no cell whose wires are routed.
