@@ -88,7 +88,7 @@ puts "Clock gates: $fast_gates moved to SLVT"
 # must settle before it. At 833 ps the point port's two gates (154 flops each, enable from point_ready)
 # missed by 39 ps at global route with their pin 150 ps ahead of the flops. A gate with more than
 # 64 flops gets one copy for every 48, each taking the flops of one cluster of their locations, so that
-# its tree is one level shallower.
+# its tree is one level shallower. A cluster over 48 flops takes one more copy.
 set gate_limit 64
 set gate_cluster 48
 foreach gate [$block getInsts] {
@@ -101,47 +101,53 @@ foreach gate [$block getInsts] {
   }
   set count [llength $sinks]
   if {$count <= $gate_limit} continue
-  set clusters [expr {($count + $gate_cluster - 1) / $gate_cluster}]
 
   # Seed the clusters in order along the longer side, then refine them by nearest centre
+  # Ties are broken by instance name: the odb handles are addresses, whose order changes from run to run.
   set points {}
   foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend points [list $x $y $iterm]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend points [list $x $y [$inst getName] $iterm]
   }
   set xs [lmap point $points { lindex $point 0 }]
   set ys [lmap point $points { lindex $point 1 }]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set points [lsort -integer -index $axis [lsort -dictionary -index 2 $points]]
-  set labels {}
-  for {set i 0} {$i < $count} {incr i} { lappend labels [expr {$i * $clusters / $count}] }
-  for {set round 0} {$round < 10} {incr round} {
-    set centres {}
-    for {set c 0} {$c < $clusters} {incr c} {
-      set sum_x 0
-      set sum_y 0
-      set members 0
-      foreach point $points label $labels {
-        if {$label != $c} continue
-        incr sum_x [lindex $point 0]
-        incr sum_y [lindex $point 1]
-        incr members
-      }
-      lappend centres [expr {$members ? [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]] : [list 0 0]}]
-    }
-    set labels [lmap point $points {
-      set best 0
-      set best_distance inf
+  for {set clusters [expr {($count + $gate_cluster - 1) / $gate_cluster}]} {1} {incr clusters} {
+    set labels {}
+    for {set i 0} {$i < $count} {incr i} { lappend labels [expr {$i * $clusters / $count}] }
+    for {set round 0} {$round < 10} {incr round} {
+      set centres {}
       for {set c 0} {$c < $clusters} {incr c} {
-        lassign [lindex $centres $c] cx cy
-        set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
-        if {$distance < $best_distance} {
-          set best $c
-          set best_distance $distance
+        set sum_x 0
+        set sum_y 0
+        set members 0
+        foreach point $points label $labels {
+          if {$label != $c} continue
+          incr sum_x [lindex $point 0]
+          incr sum_y [lindex $point 1]
+          incr members
         }
+        lappend centres [expr {$members ? [list [expr {$sum_x / $members}] [expr {$sum_y / $members}]] : [list 0 0]}]
       }
-      set best
-    }]
+      set labels [lmap point $points {
+        set best 0
+        set best_distance inf
+        for {set c 0} {$c < $clusters} {incr c} {
+          lassign [lindex $centres $c] cx cy
+          set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+          if {$distance < $best_distance} {
+            set best $c
+            set best_distance $distance
+          }
+        }
+        set best
+      }]
+    }
+    set largest 0
+    for {set c 0} {$c < $clusters} {incr c} { set largest [expr {max($largest, [llength [lsearch -all -exact $labels $c]])}] }
+    if {$largest <= $gate_cluster} break
   }
 
   # Move each cluster but the first to a copy of the gate at its centre
@@ -156,7 +162,7 @@ foreach gate [$block getInsts] {
     set copy_net [odb::dbNet_create $block ${name}_copy${c}_clk]
     [$copy findITerm GCLK] connect $copy_net
     foreach member $members {
-      set iterm [lindex $points $member 2]
+      set iterm [lindex $points $member 3]
       $iterm disconnect
       $iterm connect $copy_net
     }
@@ -164,8 +170,10 @@ foreach gate [$block getInsts] {
     $copy setLocation $cx $cy
     $copy setPlacementStatus PLACED
   }
-  lassign [lindex $centres 0] cx cy
-  $gate setLocation $cx $cy
+  if {[llength [lsearch -all -exact $labels 0]]} {
+    lassign [lindex $centres 0] cx cy
+    $gate setLocation $cx $cy
+  }
   incr split_gates
   puts "$name: $count flops split over $clusters gates"
 }
