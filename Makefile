@@ -100,7 +100,7 @@ ci-flow: $(BUILD)/3_place.odb check-floorplan
 clean:
 	rm -rf $(BUILD)
 
-# Test command: model check, sign-off function checks, flow through placement and the early run
+# Test command: model check, sign-off function checks, flow through placement and both grades' early runs
 ci:
 	scripts/ci.sh
 
@@ -131,12 +131,13 @@ SCAN_DB ?= $(BUILD)/6_final.odb
 check-scan: $(SCAN_DB)
 	scripts/scan_shift.sh $(SCAN_DB)
 
-# Whole sign-off: the flow to GDS, every sign-off group and the project's own checks. The timing ECO runs
-# in a make call of its own, so that the final stage sees its result.
+# Whole sign-off: the flow to GDS once, then every sign-off group of both speed grades' configurations
+# and the project's own checks. The timing ECO runs in a make call of its own, so that the final stage
+# sees its result.
 signoff:
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory -j 4 signoff-inputs
-	scripts/signoff.sh
+	SIGNOFF_OUT=$(SIGNOFF_OUT) scripts/signoff.sh
 
 signoff-inputs: $(BUILD)/6_final.gds $(BUILD)/3_place.odb $(HANDOFF)/manifest.txt
 

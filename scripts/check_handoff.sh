@@ -7,8 +7,15 @@ handoff=${1:?usage: check_handoff.sh HANDOFF_FOLDER}
 threads=${NUM_CORES:-2}
 python=${PYTHON_EXE:-python3}
 lyt=$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt
-# The sign-off run of the configuration whose build folder holds the views
-signoff_report=${SIGNOFF_REPORT:-build/signoff/$(basename "$(dirname "$(realpath -m "$handoff")")")/report.json}
+
+# Each speed grade is read back at its configuration's period and compared with its own sign-off run
+grades=(tessellator tessellator_1g2)
+signoff_out=${SIGNOFF_OUT:-build/signoff}
+declare -A periods
+for grade in "${grades[@]}"; do
+  periods[$grade]=$(python3 scripts/grade_period.py "$grade") || exit 1
+done
+
 work=$handoff/check
 mkdir -p "$work"
 passed=0
@@ -35,8 +42,8 @@ check manifest python3 scripts/handoff_manifest.py check "$handoff"
 # Abstract and Liberty pins against the GDS
 dump=$work/views.txt
 rm -f "$dump"
-echo "check_handoff: reading the abstract and both Liberty files in OpenROAD"
-if ! HANDOFF=$handoff OUT=$dump openroad -no_init -threads "$threads" -exit scripts/dump_handoff_views.tcl \
+echo "check_handoff: reading the abstract and every Liberty file in OpenROAD"
+if ! HANDOFF=$handoff GRADES="${grades[*]}" OUT=$dump openroad -no_init -threads "$threads" -exit scripts/dump_handoff_views.tcl \
     > "$work/dump.log" 2>&1 || [ ! -s "$dump" ] || grep -q '^FAIL\|^\[ERROR' "$work/dump.log"; then
   echo "check_handoff: reading the views FAILED, last lines of $work/dump.log:"
   tail -12 "$work/dump.log"
@@ -46,24 +53,30 @@ check lef "$python" scripts/check_handoff_pins.py lef "$dump" "$handoff/tessella
 check liberty "$python" scripts/check_handoff_pins.py liberty "$dump" "$handoff/tessellator.gds" "$lyt"
 
 # Liberty clock-to-output against the flat timing of the same corner
-for corner in slow fast; do
-  check "model-$corner" env HANDOFF="$handoff" CORNER=$corner \
-    openroad -no_init -threads "$threads" -exit scripts/check_handoff_model.tcl
-done
-
-# Constraints on the netlist and parasitics, one session a mode and corner
-for mode in func shift; do
+for grade in "${grades[@]}"; do
   for corner in slow fast; do
-    check "timing-$mode-$corner" env HANDOFF="$handoff" CORNER=$corner SIGNOFF_MODE=$mode \
-      openroad -no_init -threads "$threads" -exit scripts/check_handoff_timing.tcl
+    check "model-$grade-$corner" env HANDOFF="$handoff" GRADE="$grade" CORNER=$corner CORE_PERIOD_PS="${periods[$grade]}" \
+      openroad -no_init -threads "$threads" -exit scripts/check_handoff_model.tcl
   done
 done
 
-# Print the slack beside sign-off's
-echo "check_handoff: worst slack in ps, read back and from sign-off ($signoff_report)"
-"$python" - "$work" "$signoff_report" <<'EOF'
+# Constraints on the netlist and parasitics, one session a grade, mode and corner
+for grade in "${grades[@]}"; do
+  for mode in func shift; do
+    for corner in slow fast; do
+      check "timing-$grade-$mode-$corner" env HANDOFF="$handoff" GRADE="$grade" CORNER=$corner SIGNOFF_MODE=$mode \
+        CORE_PERIOD_PS="${periods[$grade]}" openroad -no_init -threads "$threads" -exit scripts/check_handoff_timing.tcl
+    done
+  done
+done
+
+# Print the slack beside each grade's sign-off run
+for grade in "${grades[@]}"; do
+  report=$signoff_out/$grade/report.json
+  echo "check_handoff: $grade, core_clk at ${periods[$grade]} ps: worst slack in ps, read back and from sign-off ($report)"
+  "$python" - "$work" "$grade" "$report" <<'EOF'
 import glob, json, os, re, sys
-work, report = sys.argv[1:]
+work, grade, report = sys.argv[1:]
 names = {"slow": "SS", "fast": "FF"}
 signoff = {}
 if os.path.exists(report):
@@ -76,12 +89,13 @@ if os.path.exists(report):
 else:
     print(f"  no sign-off report at {report}, so nothing to compare with")
 print(f"  {'Mode':<6} {'Corner':<6} {'Setup':>8} {'Sign-off':>9} {'Hold':>8} {'Sign-off':>9}")
-for log in sorted(glob.glob(os.path.join(work, "timing-*.log"))):
-    for mode, corner, setup, hold in re.findall(r"^SLACK (\S+) (\S+) setup (\S+) hold (\S+)", open(log).read(), re.M):
+for log in sorted(glob.glob(os.path.join(work, f"timing-{grade}-*.log"))):
+    for mode, corner, setup, hold in re.findall(rf"^SLACK {grade} (\S+) (\S+) setup (\S+) hold (\S+)", open(log).read(), re.M):
         other = [signoff.get((mode, names[corner], kind)) for kind in ("setup", "hold")]
         text = ["-" if value is None else f"{value:.1f}" for value in other]
         print(f"  {mode:<6} {names[corner]:<6} {float(setup):>8.1f} {text[0]:>9} {float(hold):>8.1f} {text[1]:>9}")
 EOF
+done
 
 echo "check_handoff: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -6,16 +6,18 @@
 # to about 3% early or late on this block. A model of the other corner is some 40% off. The early
 # figure is printed but not judged: write_timing_model keeps one delay table per arc, from the late
 # arrival, so hold at the top must be checked flat.
-foreach name {HANDOFF CORNER} {
+foreach name {HANDOFF GRADE CORNER CORE_PERIOD_PS} {
   if {![info exists ::env($name)]} {
     puts "FAIL: set $name"
     exit 1
   }
 }
 set handoff $::env(HANDOFF)
+set grade $::env(GRADE)
 set corner $::env(CORNER)
-set liberty $handoff/tessellator_$corner.lib
-set flat [file dirname $handoff]/reports/handoff_model_$corner.rpt
+set library ${grade}_$corner
+set liberty $handoff/$library.lib
+set flat [file dirname $handoff]/reports/handoff_model_$library.rpt
 if {[info exists ::env(FLAT_REPORT)]} { set flat $::env(FLAT_REPORT) }
 foreach file [list $liberty $flat] {
   if {![file exists $file]} {
@@ -23,7 +25,7 @@ foreach file [list $liberty $flat] {
     exit 1
   }
 }
-puts "check_handoff_model: $liberty against $flat"
+puts "check_handoff_model: $liberty against $flat, core_clk at $::env(CORE_PERIOD_PS) ps"
 
 # Read the flat clock-to-output
 set stream [open $flat]
@@ -49,9 +51,9 @@ if {![dict size $expected]} {
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 read_lef $handoff/tessellator.lef
 read_liberty $liberty
-set cell [get_lib_cells -quiet tessellator_$corner/tessellator]
+set cell [get_lib_cells -quiet $library/tessellator]
 if {$cell eq ""} {
-  puts "FAIL: $liberty has no cell tessellator in a library tessellator_$corner"
+  puts "FAIL: $liberty has no cell tessellator in a library $library"
   exit 1
 }
 set declarations {}
@@ -74,7 +76,7 @@ while {[$ports has_next]} {
   lappend declarations "  $direction $range$name"
   lappend connections "    .$name\($name\)"
 }
-set wrapper [file dirname $handoff]/objects/handoff_model_$corner.v
+set wrapper [file dirname $handoff]/objects/handoff_model_$library.v
 file mkdir [file dirname $wrapper]
 set stream [open $wrapper w]
 puts $stream "module handoff_model (\n[join $declarations ",\n"]\n);\n  tessellator block (\n[join $connections ",\n"]\n  );\nendmodule"
@@ -93,7 +95,7 @@ if {[info exists missing]} {
 
 # Clock the block as the constraints do
 # The model's clock-to-output includes the tree, which OpenSTA counts only for a propagated clock.
-create_clock -name core_clk -period 943 [get_ports core_clk]
+create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_propagated_clock [all_clocks]
 set_load 4 [all_outputs]
@@ -143,4 +145,4 @@ puts [format "check_handoff_model: not judged, the model's early clock-to-output
 # Judge
 foreach problem [lrange $problems 0 29] { puts "FAIL: $problem" }
 if {[llength $problems]} { exit 1 }
-puts "PASS: the $corner model gives the flat late clock-to-output of $compared outputs within its bounds"
+puts "PASS: the $library model gives the flat late clock-to-output of $compared outputs within its bounds"

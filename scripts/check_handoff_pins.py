@@ -62,7 +62,7 @@ def read_gds(path, lyt):
 
 
 def read_dump(path):
-    size, obstructions, lef, liberty = None, [], {}, {"slow": {}, "fast": {}}
+    size, obstructions, lef, liberty = None, [], {}, {}
     with open(path) as stream:
         for line in stream:
             fields = line.split()
@@ -75,7 +75,7 @@ def read_dump(path):
             elif fields[0] == "obs":
                 obstructions.append((fields[1], tuple(float(value) for value in fields[2:6])))
             elif fields[0] == "lib":
-                liberty[fields[1]][fields[2].strip("{}")] = fields[3]
+                liberty.setdefault(fields[1], {})[fields[2].strip("{}")] = fields[3]
             elif fields[0] != "class":
                 fail(f"unparsed line in {path}: {line.strip()}")
     if size is None or not lef:
@@ -186,27 +186,27 @@ def check_lef(size, obstructions, lef, outline, pins, labels):
 
 
 def check_liberty(lef, liberty, labels):
-    problems = []
+    problems = [] if liberty else ["the dump holds no Liberty"]
     signals = {name: shapes[0][0].lower() for name, shapes in lef.items() if shapes[0][1] == "SIGNAL"}
     supplies = {name for name, shapes in lef.items() if shapes[0][1] in ("POWER", "GROUND")}
-    for corner, pins in liberty.items():
+    for library, pins in liberty.items():
         if not pins:
-            problems.append(f"the {corner} Liberty has no pins")
+            problems.append(f"{library} has no pins")
         # write_timing_model lists the supplies as plain input pins
         for name in sorted(supplies - set(pins)):
-            problems.append(f"supply {name} is in the abstract but not in the {corner} Liberty")
+            problems.append(f"supply {name} is in the abstract but not in {library}")
         for name in sorted(set(labels) - set(pins)):
-            problems.append(f"{name} is labelled in the GDS but not in the {corner} Liberty")
+            problems.append(f"{name} is labelled in the GDS but not in {library}")
         for name in sorted(set(pins) - set(labels)):
-            problems.append(f"{name} is in the {corner} Liberty but has no label in the GDS")
+            problems.append(f"{name} is in {library} but has no label in the GDS")
         pins = {name: direction for name, direction in pins.items() if name not in supplies}
         for name in sorted(set(signals) - set(pins)):
-            problems.append(f"{name} is in the abstract but not in the {corner} Liberty")
+            problems.append(f"{name} is in the abstract but not in {library}")
         for name in sorted(set(pins) - set(signals)):
-            problems.append(f"{name} is in the {corner} Liberty but not in the abstract")
+            problems.append(f"{name} is in {library} but not in the abstract")
         for name in sorted(set(pins) & set(signals)):
             if pins[name] != signals[name]:
-                problems.append(f"{name} is {pins[name]} in the {corner} Liberty and {signals[name]} in the abstract")
+                problems.append(f"{name} is {pins[name]} in {library} and {signals[name]} in the abstract")
     return problems
 
 
@@ -223,8 +223,8 @@ def main():
         summary = f"{count} signal pins and the supply straps of the abstract match the GDS in name, layer, shape and edge"
     else:
         problems = check_liberty(lef, liberty, labels)
-        summary = (f"the {len(liberty['slow'])} pins of the SS and the {len(liberty['fast'])} of the FF Liberty"
-                   " match the GDS labels by name and the abstract by direction")
+        counts = ", ".join(f"{library} {len(pins)}" for library, pins in sorted(liberty.items()))
+        summary = f"the pins of each Liberty file ({counts}) match the GDS labels by name and the abstract by direction"
     for problem in problems[:40]:
         print(f"FAIL: {problem}")
     if len(problems) > 40:

@@ -1,18 +1,19 @@
 # Hand-off constraints read back
 
 # Read the netlist and one corner's parasitics in a fresh session
-foreach name {HANDOFF CORNER SIGNOFF_MODE} {
+foreach name {HANDOFF GRADE CORNER SIGNOFF_MODE CORE_PERIOD_PS} {
   if {![info exists ::env($name)]} {
     puts "FAIL: set $name"
     exit 1
   }
 }
 set handoff $::env(HANDOFF)
+set grade $::env(GRADE)
 set corner $::env(CORNER)
 set mode $::env(SIGNOFF_MODE)
 set netlist $handoff/tessellator.v
 set spef $handoff/tessellator_$corner.spef
-set sdc $handoff/tessellator_$mode.sdc
+set sdc $handoff/${grade}_$mode.sdc
 foreach file [list $netlist $spef $sdc] {
   if {![file exists $file]} {
     puts "FAIL: $file not found"
@@ -21,7 +22,7 @@ foreach file [list $netlist $spef $sdc] {
 }
 set corners [list $corner]
 source flow/setup.tcl
-puts "check_handoff_timing: $mode mode, $corner corner"
+puts "check_handoff_timing: $grade, $mode mode, $corner corner"
 open_design $netlist
 read_spef $spef
 
@@ -33,6 +34,25 @@ set log [utl::teeStringEnd]
 if {$failed} { lappend problems "read_sdc stopped: $message" }
 set warnings [regexp -all -line {^\[?(WARNING|ERROR|Warning|Error)} $log]
 if {$warnings} { lappend problems "read_sdc gave $warnings warnings or errors" }
+
+# Check that the file is the grade's
+# The shift files of the two grades time alike, so the grade is also read from the file's own header.
+set stream [open $sdc]
+set header [read $stream 1000]
+close $stream
+if {![regexp -line {^# Speed grade of configuration (\S+),} $header -> named]} {
+  lappend problems "$sdc names no speed grade in its header"
+} elseif {$named ne $grade} {
+  lappend problems "$sdc is the constraint file of $named, not of $grade"
+}
+set expected [expr {$mode eq "shift" ? 10000 : $::env(CORE_PERIOD_PS)}]
+set clock [get_clocks -quiet core_clk]
+if {$clock eq ""} {
+  lappend problems "no clock core_clk"
+} elseif {abs([get_property $clock period] - $expected) > 0.01} {
+  lappend problems [format "core_clk has a period of %.1f ps, the grade %s needs %s ps in %s" \
+    [get_property $clock period] $grade $expected $mode]
+}
 
 # Check what the constraints reach
 set clocks {}
@@ -104,9 +124,9 @@ foreach {kind slack} [list setup $setup hold $hold] {
 }
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1
-puts [format "SLACK %s %s setup %.1f hold %.1f" $mode $corner $setup $hold]
+puts [format "SLACK %s %s %s setup %.1f hold %.1f" $grade $mode $corner $setup $hold]
 
 # Judge
 foreach problem $problems { puts "FAIL: $problem" }
 if {[llength $problems]} { exit 1 }
-puts "PASS: $mode at the $corner corner reads cleanly and meets setup and hold"
+puts "PASS: $grade in $mode at the $corner corner reads cleanly and meets setup and hold"

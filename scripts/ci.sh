@@ -47,25 +47,32 @@ finish() {
   done
 }
 
-# start the function checks, the model and the flow side by side
-# signoff exits 0 on PASS, PARTIAL, or OPEN with every miss listed in signoff/pending.
+# start the function checks, the grades' design descriptions, the model and the flow side by side
+# signoff exits 0 on PASS, PARTIAL, or OPEN with every miss listed in tb/pending.
+# The flow places at the 1.2 GHz grade's 833 ps, which the Makefile gives it.
 start function signoff run signoff/tessellator.toml --only lock,design,bench,coverage,mutants \
   -j "$jobs" --out build/ci-function
+start grade-design python3 scripts/grade_design.py --check
 start model python3 model/selfcheck.py
 start xcheck scripts/xcheck.sh
 start flow make ci-flow NUM_CORES="$threads"
 
-# check the placed database once the flow is through
-# The goals wait for make signoff, since power_mw needs a routed database.
+# check the placed database once the flow is through, in both grades' configurations
+# The goals wait for make signoff, since power_mw needs a routed database. By the end of the flow the
+# function checks are done, so the two early runs take $jobs jobs each and the rest one core each.
 finish flow
 start fanout env DB="$build/3_place.odb" openroad -no_init -threads 1 -exit scripts/check_fanout.tcl
 start slvt env DB="$build/3_place.odb" openroad -no_init -threads 1 -exit scripts/check_slvt.tcl
-start early signoff run signoff/tessellator.toml --early "$build/3_place.odb" -j "$jobs" --out build/ci-early
-start placed signoff run signoff/tessellator.toml --only placement -D odb="$build/3_place.odb" \
-  -j "$jobs" --out build/ci-placed
+for grade in tessellator tessellator_1g2; do
+  start "early-$grade" signoff run "signoff/$grade.toml" --early "$build/3_place.odb" -j "$jobs" \
+    --out "build/ci-early/$grade"
+  start "placed-$grade" signoff run "signoff/$grade.toml" --only placement -D odb="$build/3_place.odb" \
+    -j 1 --out "build/ci-placed/$grade"
+done
 
-finish model xcheck fanout slvt early function placed
-for name in function placed; do
+finish grade-design model xcheck fanout slvt function early-tessellator early-tessellator_1g2 \
+  placed-tessellator placed-tessellator_1g2
+for name in function placed-tessellator placed-tessellator_1g2; do
   cat "$out/$name.log"
 done
 echo "ci: $(( $(date +%s) - started )) s in all"

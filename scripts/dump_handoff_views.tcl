@@ -1,10 +1,18 @@
 # Hand-off abstract and Liberty pins
 
-# usage: openroad -no_init -exit scripts/dump_handoff_views.tcl with env HANDOFF and OUT
+# usage: openroad -no_init -exit scripts/dump_handoff_views.tcl with env HANDOFF, GRADES and OUT
 set handoff $::env(HANDOFF)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lef $handoff/tessellator.lef
-foreach file [list $lef $handoff/tessellator_slow.lib $handoff/tessellator_fast.lib] {
+set libraries {}
+foreach grade $::env(GRADES) {
+  lappend libraries ${grade}_slow ${grade}_fast
+}
+if {![llength $libraries]} {
+  puts "FAIL: GRADES names no speed grade"
+  exit 1
+}
+foreach file [list $lef {*}[lmap library $libraries { string cat $handoff/$library.lib }]] {
   if {![file exists $file]} {
     puts "FAIL: $file not found"
     exit 1
@@ -39,19 +47,19 @@ foreach box [$master getObstructions] {
 puts "dump_handoff_views: [llength [$master getMTerms]] pins in $lef"
 
 # Read each timing view
-foreach corner {slow fast} {
-  read_liberty $handoff/tessellator_$corner.lib
-  set cell [get_lib_cells -quiet tessellator_$corner/tessellator]
+foreach library $libraries {
+  read_liberty $handoff/$library.lib
+  set cell [get_lib_cells -quiet $library/tessellator]
   if {$cell eq ""} {
-    puts "FAIL: tessellator_$corner.lib has no cell tessellator"
+    puts "FAIL: $library.lib has no cell tessellator in a library $library"
     exit 1
   }
   set count 0
-  foreach port [get_lib_pins tessellator_$corner/tessellator/*] {
+  foreach port [get_lib_pins $library/tessellator/*] {
     if {[$port is_bus]} continue
-    puts $out [list lib $corner [get_name $port] [get_property $port direction]]
+    puts $out [list lib $library [get_name $port] [get_property $port direction]]
     incr count
   }
-  puts "dump_handoff_views: $count pins in tessellator_$corner.lib"
+  puts "dump_handoff_views: $count pins in $library.lib"
 }
 close $out

@@ -7,6 +7,8 @@ import subprocess
 import sys
 import time
 
+# Speed grades by configuration, with core_clk's func period
+GRADES = {"tessellator": "943 ps (1.06 GHz)", "tessellator_1g2": "833 ps (1.2 GHz)"}
 DESCRIPTIONS = {
     "tessellator.gds": "layout with fill, streamed from the final DEF",
     "tessellator.lef": "abstract: pins by side and layer, obstructions over M1 to M7",
@@ -14,13 +16,14 @@ DESCRIPTIONS = {
     "tessellator_pg.v": "netlist with physical cells and supply connections",
     "tessellator_slow.spef": "parasitics, slow corner",
     "tessellator_fast.spef": "parasitics, fast corner",
-    "tessellator_slow.lib": "timing model, SS, func",
-    "tessellator_fast.lib": "timing model, FF, func",
-    "tessellator_func.sdc": "constraints, func mode",
-    "tessellator_shift.sdc": "constraints, shift mode",
     "latency.rpt": "first-point latency and port-register clock latency at SS and FF",
     "fanout.rpt": "flop fanout after placement and after routing",
 }
+for grade, period in GRADES.items():
+    DESCRIPTIONS[f"{grade}_slow.lib"] = f"timing model, SS, func, core_clk at {period}"
+    DESCRIPTIONS[f"{grade}_fast.lib"] = f"timing model, FF, func, core_clk at {period}"
+    DESCRIPTIONS[f"{grade}_func.sdc"] = f"constraints, func mode, core_clk at {period}"
+    DESCRIPTIONS[f"{grade}_shift.sdc"] = f"constraints, shift mode, grade of core_clk at {period}"
 
 
 def sha256(path):
@@ -40,6 +43,10 @@ def write(folder, database, commit, views):
     missing = [view for view in views if not os.path.isfile(os.path.join(folder, view))]
     if missing:
         sys.exit(f"FAIL: missing views: {' '.join(missing)}")
+    unknown = sorted(set(views) - set(DESCRIPTIONS))
+    if unknown or len(set(views)) != len(DESCRIPTIONS):
+        sys.exit(f"FAIL: the views given are not the hand-off set (unknown: {' '.join(unknown) or 'none'},"
+                 f" missing: {' '.join(sorted(set(DESCRIPTIONS) - set(views))) or 'none'})")
     checkout = git("rev-parse", "--short", "HEAD")
     if git("status", "--porcelain", "--untracked-files=no"):
         checkout += " with uncommitted changes"
@@ -54,12 +61,12 @@ def write(folder, database, commit, views):
         f"Database commit   {commit}",
         f"Views written at  {checkout}",
         "",
-        f"{'File':<24} {'Bytes':>11}  {'sha256':<64}  Content",
+        f"{'File':<26} {'Bytes':>11}  {'sha256':<64}  Content",
     ]
     for view in views:
         path = os.path.join(folder, view)
         print(f"handoff_manifest: hashing {view}")
-        lines.append(f"{view:<24} {os.path.getsize(path):>11}  {sha256(path)}  {DESCRIPTIONS.get(view, '')}")
+        lines.append(f"{view:<26} {os.path.getsize(path):>11}  {sha256(path)}  {DESCRIPTIONS[view]}")
     with open(os.path.join(folder, "manifest.txt"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print(f"handoff_manifest: wrote {os.path.join(folder, 'manifest.txt')} with {len(views)} files")
@@ -77,8 +84,13 @@ def check(folder):
         digest = sha256(path) if os.path.isfile(path) else "missing"
         if digest != row[2]:
             problems.append(f"{row[0]} has sha256 {digest}, the manifest {row[2]}")
-    if len(rows) != len(DESCRIPTIONS):
-        problems.append(f"the manifest lists {len(rows)} files, not {len(DESCRIPTIONS)}")
+    listed = [row[0] for row in rows]
+    for view in sorted(set(DESCRIPTIONS) - set(listed)):
+        problems.append(f"{view} is not in the manifest")
+    for view in sorted(set(listed) - set(DESCRIPTIONS)):
+        problems.append(f"{view} is in the manifest but is no hand-off view")
+    if len(listed) != len(set(listed)):
+        problems.append("the manifest lists a file twice")
     for problem in problems:
         print(f"FAIL: {problem}")
     if problems:

@@ -6,6 +6,9 @@ import re
 import sys
 import textwrap
 
+# Speed grades by sign-off configuration
+GRADES = ("tessellator", "tessellator_1g2")
+
 
 def fail(message):
     sys.exit(f"FAIL: {message}")
@@ -115,13 +118,21 @@ def latency(output, specification, record, slow, fast):
     if last_stage != cycles.group(1):
         fail(f"the stage table ends at cycle {last_stage}, but L is {cycles.group(1)}")
 
-    figures = {}
+    # Both speed grades run the same bench, so their recorded figures must agree
+    recorded = {}
     with open(record) as stream:
         for row in csv.DictReader(stream):
-            figures[row["figure"]] = row["value"]
+            if row["name"] in GRADES:
+                recorded.setdefault(row["figure"], {})[row["name"]] = row["value"]
+    figures = {}
     for figure in ("bench_first_point_latency", "first_point_latency_spread"):
-        if figure not in figures:
-            fail(f"{record} has no figure {figure}")
+        if figure not in recorded:
+            fail(f"{record} has no figure {figure} for {' or '.join(GRADES)}")
+        values = recorded[figure]
+        if len(set(values.values())) != 1:
+            fail(f"the grades' records differ in {figure}: {values}")
+        figures[figure] = next(iter(values.values()))
+    configurations = " and ".join(sorted(recorded["bench_first_point_latency"]))
     bench = int(figures["bench_first_point_latency"])
     if bench != int(cycles.group(1)) + 1:
         fail(f"the bench counts {bench} edges, not L + 1 = {int(cycles.group(1)) + 1}")
@@ -141,7 +152,7 @@ def latency(output, specification, record, slow, fast):
         f"  register raises point_valid with its first beat. The bench counts L + 1 = {bench} edges from",
         "  the accepting edge to the edge that takes the beat.",
         f"  Bench figure: first_point_latency {bench}, spread {figures['first_point_latency_spread']}"
-        f" ({record}, the sign-off record).",
+        f" ({record}, the sign-off record of {configurations}).",
         "",
         "Conditions (specification, Acceptance)",
     ]

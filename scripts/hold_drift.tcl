@@ -1,5 +1,6 @@
 # Hold slack of every endpoint at one stage, for the drift from the global-route estimate to extraction
-# DRIFT_DB names the database, DRIFT_PARASITICS is global_route or a SPEF file, DRIFT_OUT the table.
+# DRIFT_DB names the database, DRIFT_PARASITICS is global_route or a SPEF file, DRIFT_OUT the table, and
+# CORE_PERIOD_PS the grade whose sign-off table the drift is compared with (943 or 833).
 # Each line: corner, endpoint, startpoint, slack in ps, for endpoints with hold slack under 60 ps.
 set corners {slow fast}
 source flow/setup.tcl
@@ -8,6 +9,7 @@ set_layers
 set ::clock_tree_built 1
 read_constraints
 free_mode_pins
+puts "hold_drift: core_clk at [format %.0f [get_property [get_clocks core_clk] period]] ps"
 if {$::env(DRIFT_PARASITICS) eq "global_route"} {
   # A read guide file gives the estimator nothing (GRT-0008), so the stage's global route is run again
   # with its own layer settings.

@@ -213,7 +213,7 @@ def chain_rows(netlist):
     return rows
 
 
-def signoff_rows(report):
+def signoff_rows(grade, report):
     data = json.load(open(report))
     checks = data["checks"]
     rows = []
@@ -221,11 +221,12 @@ def signoff_rows(report):
     figures = checks["power"]["figures"]
     if total is None:
         fail(f"{report} has no total power")
-    rows.append(["Power", f"{figures['power_mw']['value']:.1f} mW",
+    name = f"``{grade}``"
+    rows.append([name, "Power", f"{figures['power_mw']['value']:.1f} mW",
                  re.sub(r"^[\d.]+ mW ", "", total)])
     for key, label in (("macro_power_mw", "SRAMs"), ("clock_power_mw", "clock network"),
                        ("leakage_power_mw", "leakage")):
-        rows.append([f"Power, {label}", f"{figures[key]['value']:.1f} mW", "part of the total"])
+        rows.append([name, f"Power, {label}", f"{figures[key]['value']:.1f} mW", "part of the total"])
     limit = None
     for item in checks["ir"]["items"]:
         match = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (.*)", item["text"])
@@ -234,7 +235,7 @@ def signoff_rows(report):
         drop, limit, millivolts, where = match.groups()
         net = item["name"].split("/")[1]
         left = float(limit) - float(drop)
-        rows.append([f"Drop on {net}", f"{float(drop):.2f}% ({float(millivolts):.1f} mV)",
+        rows.append([name, f"Drop on {net}", f"{float(drop):.2f}% ({float(millivolts):.1f} mV)",
                      f"{left:.2f}% ({left * float(millivolts) / float(drop):.1f} mV) of the {limit}% left"
                      f" above the M8 crossings, worst at {where.split(' (')[0]}"])
     return rows, data.get("verdict", "?")
@@ -248,7 +249,8 @@ def main():
     parser.add_argument("--slow", required=True)
     parser.add_argument("--fast", required=True)
     parser.add_argument("--configuration", required=True)
-    parser.add_argument("--signoff", required=True)
+    parser.add_argument("--signoff", required=True, action="append", metavar="CONFIGURATION=REPORT",
+                        help="sign-off report of each speed grade's configuration")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -257,7 +259,14 @@ def main():
     _, fast_latency, fast_outputs = latency_tables(arguments.fast)
     print("integration_tables: tracing the scan chains")
     chains = chain_rows(arguments.netlist)
-    results, verdict = signoff_rows(arguments.signoff)
+    results, verdicts = [], []
+    for entry in arguments.signoff:
+        grade, _, report = entry.partition("=")
+        if not report:
+            fail(f"--signoff takes CONFIGURATION=REPORT, not {entry}")
+        rows, verdict = signoff_rows(grade, report)
+        results += rows
+        verdicts.append(f"``{grade}`` {verdict}")
 
     run = arguments.run
     tables = {
@@ -272,7 +281,7 @@ def main():
         "outputs": table(["Outputs", "Count", "SS, early to late (ps)", "FF, early to late (ps)"],
                          output_rows(slow_outputs, fast_outputs)),
         "chains": table(["Chain", "Clock", "Flops", "Polarity at scan_out"], chains),
-        "results": table(["Figure", "Value", "Conditions"], results),
+        "results": table(["Configuration", "Figure", "Value", "Conditions"], results),
     }
     sources = {
         "pins": f"Run ``{run}``, from its abstract ({width:.2f} x {height:.2f} um).",
@@ -283,7 +292,7 @@ def main():
                    " and the fast twin).",
         "outputs": f"Run ``{run}``, from the same clock latency reports.",
         "chains": f"Run ``{run}``, traced through its final netlist.",
-        "results": f"Run ``{run}``, from its sign-off report (verdict {verdict}).",
+        "results": f"Run ``{run}``, from the sign-off report of each configuration (verdicts {', '.join(verdicts)}).",
     }
     os.makedirs(arguments.out, exist_ok=True)
     for name, lines in tables.items():

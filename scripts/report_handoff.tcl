@@ -1,6 +1,7 @@
 # Hand-off latency and fanout reports
 
-# usage: openroad -no_init -exit scripts/report_handoff.tcl with env CORNER (slow or fast), optional DB and SPEF
+# usage: openroad -no_init -exit scripts/report_handoff.tcl with env CORNER (slow or fast) and CORE_PERIOD_PS (the
+# grade's func period), optional DB, SPEF and REPORTS (the folder for both reports, by default the build's)
 set corner slow
 if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
 if {$corner ni {slow fast}} {
@@ -52,7 +53,8 @@ read_constraints
 annotate_wires
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
-puts "report_handoff: constraints read in mode $mode, parasitics $parasitics"
+set period [format %.0f [get_property [get_clocks core_clk] period]]
+puts "report_handoff: constraints read in mode $mode with core_clk at $period ps, parasitics $parasitics"
 
 set problems {}
 
@@ -182,14 +184,16 @@ if {![llength $inputs]} { lappend problems "no input port" }
 if {![llength $outputs]} { lappend problems "no output port" }
 
 # Write the latency report
-file mkdir $build/reports
-set file_name $build/reports/handoff_latency_$corner.rpt
+set reports $build/reports
+if {[info exists ::env(REPORTS)]} { set reports $::env(REPORTS) }
+file mkdir $reports
+set file_name $reports/handoff_latency_$corner.rpt
 set report [open $file_name w]
 set stamp [clock format [file mtime $database] -format "%Y-%m-%d %H:%M UTC" -gmt 1]
 puts $report "Hand-off clock latency, $corner corner"
 puts $report ""
 puts $report "Database     $database ($stamp)"
-puts $report "Mode         $mode"
+puts $report "Mode         $mode, core_clk at $period ps"
 puts $report "Parasitics   $parasitics"
 puts $report "Latency is the propagated clock arrival from the clock port, midway between the early and late"
 puts $report "arrival under the 5% derates. Times in ps."
@@ -231,7 +235,7 @@ close $report
 puts "report_handoff: wrote $file_name"
 
 # Write the fanout report
-set file_name $build/reports/handoff_fanout.rpt
+set file_name $reports/handoff_fanout.rpt
 set report [open $file_name w]
 puts $report "Hand-off port fanout"
 puts $report ""

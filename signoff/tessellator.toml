@@ -28,16 +28,24 @@ synth = "build/tessellator/1_synth.v"
 odb = "$odb"
 gds = "build/tessellator/6_final.gds"
 
-# Hand-off views
+# Hand-off views of the 1.06 GHz grade and the abstract that both grades share
 # 'make views' copies them from 'make handoff' into views/, where each names its generator.
 [[rebuilt]]
-committed = "views/*.lef"
-built = "build/tessellator/handoff/*.lef"
+committed = "views/tessellator.lef"
+built = "build/tessellator/handoff/tessellator.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/tessellator/handoff/*.lib"
+committed = "views/tessellator_slow.lib"
+built = "build/tessellator/handoff/tessellator_slow.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built = "build/tessellator/handoff/*.sdc"
+committed = "views/tessellator_fast.lib"
+built = "build/tessellator/handoff/tessellator_fast.lib"
+
+[[rebuilt]]
+committed = "views/tessellator_func.sdc"
+built = "build/tessellator/handoff/tessellator_func.sdc"
+
+[[rebuilt]]
+committed = "views/tessellator_shift.sdc"
+built = "build/tessellator/handoff/tessellator_shift.sdc"

@@ -27,3 +27,25 @@ odb = "build/tessellator/6_final.odb"
 synth = "build/tessellator/1_synth.v"
 odb = "$odb"
 gds = "build/tessellator/6_final.gds"
+
+# Hand-off views of the 1.2 GHz grade and the abstract that both grades share
+# 'make views' copies them from 'make handoff' into views/, where each names its generator.
+[[rebuilt]]
+committed = "views/tessellator.lef"
+built = "build/tessellator/handoff/tessellator.lef"
+
+[[rebuilt]]
+committed = "views/tessellator_1g2_slow.lib"
+built = "build/tessellator/handoff/tessellator_1g2_slow.lib"
+
+[[rebuilt]]
+committed = "views/tessellator_1g2_fast.lib"
+built = "build/tessellator/handoff/tessellator_1g2_fast.lib"
+
+[[rebuilt]]
+committed = "views/tessellator_1g2_func.sdc"
+built = "build/tessellator/handoff/tessellator_1g2_func.sdc"
+
+[[rebuilt]]
+committed = "views/tessellator_1g2_shift.sdc"
+built = "build/tessellator/handoff/tessellator_1g2_shift.sdc"
