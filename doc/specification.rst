@@ -915,6 +915,14 @@ flops lie east of it. The clock-tree stage therefore copies each holding registe
 lie on both sides of its macro (only macro 0's), and the copy, on the same clock and enable, drives
 the flops east of the macro's centre, so that no gated tree crosses a macro.
 
+A gate's enable must settle before the gate's own clock pin, which the tree clocks ahead of the gate's
+flops by the depth of the tree under it. At 833 ps the point port's transit and port gates, each with
+154 flops and an enable from ``point_ready``, missed by 39 ps at global route with their clock pins
+150 ps ahead of their flops. The clock-tree stage therefore gives every ``ICGx1`` gate the SLVT
+threshold, whose enable setup at SS is about 20 ps shorter, and splits every gate of more than 64
+flops into copies of at most 48 flops, each placed at the centre of a cluster of its flops, on the same
+clock, enable and test enable. The copies are named after their gate (``gate_copy1`` and so on).
+
 Sizes and margins
 -----------------
 
