@@ -36,7 +36,12 @@ Runs from base on belong to release 2.0 (``release-2.0.rst``): base is release 1
 folded RTL, hb to fin are the trials of the hold repair, the clock gates and the clock loads, each
 on a copy of the scripts ("working" marks uncommitted ones), and release-2.0 the ``make signoff`` on a
 clean clone of b111ca1 with the release run on its database. The cell area of these rows is the
-design area less the macros.
+design area less the macros. Runs from p833 on belong to release 3.0 (``release-3.0.rst``), with the
+flow at 833 ps, where WNS, TNS and hold are timed: p833 is release 2.0's flow at that period, gsplit
+adds the SLVT clock gates and the gate split, eco2 is the timing ECO with its slew repair on a copy of
+gsplit's routed database, det is the clock-tree and global-route stages with the split made
+reproducible and capped (its clock-tree database is byte for byte that of release-3.0), and
+release-3.0 the ``make signoff`` on a clean clone of cc5bea8 with the release runs on its databases.
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -288,6 +293,17 @@ release-2.0  b111ca1  sign-off,    +24.4     0         +3.5      0 at       see 
                       (rebuilt),                                 route
                       release
                       run PASS
+p833         working  clock tree   -49.3     -62.1     -0.50     not run    not    10,879
+                      global route -38.9     -95.7     +10.00    0          run    10,968
+gsplit       da0b3fa  clock tree   -8.4      -21.4     +0.01     not run    not    10,903
+                      global route +0.03     0         +10.01    0          run    11,014
+                      sign-off     +0.45     0         +6.1      0          not
+                      timing                                                run
+eco2         55baccb  timing ECO,  +0.49     0         +6.1      not run    not    see
+                      sign-off                                              run    gsplit
+                      timing
+det          587f60e  clock tree   +0.23     0         +0.20     not run    not    10,943
+                      global route +0.04     0         +9.81     0          run    11,025
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records
