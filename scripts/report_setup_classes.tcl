@@ -1,7 +1,7 @@
-# Setup misses by path class
+# Setup endpoints by path class
 
-# Each failing func endpoint goes to the first class that matches. The report stops on an endpoint that
-# no class takes or a slack it can't read, so none is left out.
+# Each func endpoint below BELOW_PS (0 ps unless set) goes to the first class that matches. The report
+# stops on an endpoint that no class takes or a slack it can't read, so none is left out.
 foreach name {DB CORE_PERIOD_PS OUT} {
   if {![info exists ::env($name)]} { puts "FAIL: env $name is not set"; exit 1 }
 }
@@ -23,6 +23,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 read_constraints
 set period $::env(CORE_PERIOD_PS)
+set below 0
+if {[info exists ::env(BELOW_PS)]} { set below $::env(BELOW_PS) }
 
 file mkdir $::env(OUT)
 set report [open $::env(OUT)/setup_classes.txt w]
@@ -106,9 +108,9 @@ proc describe {path_end} {
   return $text
 }
 
-say "Setup misses by class in func at $corner, core_clk at $period ps; [sta::time_sta_ui [sta::worst_slack_cmd max]] ps worst"
+say "Setup endpoints below $below ps by class in func at $corner, core_clk at $period ps; [sta::time_sta_ui [sta::worst_slack_cmd max]] ps worst"
 say "Database $::env(DB), parasitics $parasitics"
-set path_ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+set path_ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $below]
 set counts {}
 set tns {}
 set worst {}
@@ -121,7 +123,8 @@ foreach path_end $path_ends {
   set class [classify $start $end]
   if {$class ni $classes} { puts "FAIL: no class for [get_full_name $end]"; exit 1 }
   dict incr counts $class
-  dict set tns $class [expr {[dict exists $tns $class] ? [dict get $tns $class] + $slack : $slack}]
+  set miss [expr {min($slack, 0.0)}]
+  dict set tns $class [expr {[dict exists $tns $class] ? [dict get $tns $class] + $miss : $miss}]
   if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
     dict set worst $class [list $slack $path_end]
   }
@@ -130,7 +133,7 @@ foreach path_end $path_ends {
   puts $table [format "%s\t%s\t%s\t%.2f" $class [get_full_name $start] [get_full_name $end] $slack]
 }
 close $table
-say "[llength $path_ends] failing endpoints"
+say "[llength $path_ends] endpoints below $below ps"
 say ""
 say [format "%-18s %9s %11s %10s  %s" class endpoints "TNS (ps)" "worst" "worst path"]
 foreach class $classes {
