@@ -54,7 +54,7 @@ proc slew_violators {} {
   set nets {}
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
     set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-    if {$net eq ""} { utl::error FLW 63 "slew report names $pin, which has no net" }
+    if {$net eq ""} { utl::error FLW 80 "slew report names $pin, which has no net" }
     dict set nets [get_full_name $net] 1
   }
   return [dict keys $nets]
@@ -215,11 +215,11 @@ unset_dont_touch [get_nets $port_nets]
 foreach name [slew_violators] {
   set net [get_nets $name]
   set driver [get_pins -of_objects $net -filter "direction==output"]
-  if {[llength $driver] != 1} { utl::error FLW 64 "net $name has [llength $driver] drivers" }
+  if {[llength $driver] != 1} { utl::error FLW 81 "net $name has [llength $driver] drivers" }
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]
   if {![regexp {^([A-Z0-9]+)x([0-9p]+)(f?)_ASAP7_75t_(\w+)$} $master -> base drive fast vt]} {
-    utl::error FLW 65 "no stronger twin for $master on net $name"
+    utl::error FLW 82 "no stronger twin for $master on net $name"
   }
   set stronger {}
   foreach lib_cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
@@ -237,7 +237,7 @@ foreach name [slew_violators] {
       break
     }
   }
-  if {!$fixed} { utl::error FLW 66 "no drive of $master brings net $name under the slew limit" }
+  if {!$fixed} { utl::error FLW 83 "no drive of $master brings net $name under the slew limit" }
 }
 
 # Legalize the new and resized cells only

@@ -22,7 +22,8 @@ stamp "annotated"
 set file [open $build/objects/5_3_eco_nets.txt]
 set names [split [string trim [read $file]] \n]
 close $file
-set through [get_nets $names]
+# The database escapes the brackets of a net name, and the timer's names have none.
+set through [get_nets [lmap name $names { string map {\\ {}} $name }]]
 if {[llength $through] != [llength $names]} {
   utl::error FLW 63 "ECO timing: [llength $names] touched nets listed, [llength $through] found"
 }
