@@ -44,6 +44,18 @@ run and the scan shift through all 8 chains on the global-route netlist of a tri
 gate enables (at least 130 ps of setup slack at SS on placement estimates, 77 ps of hold). It had no
 routed database.
 
+Rows S1 to S4 come from the review of the plan for the 1.2 GHz grade (one database signed off at
+833 ps and at 943 ps), done the same way with the requirements, the specification, the sign-off
+configuration and the plan, before the limits were locked. Row S5 was found when the locked bench
+first ran at 833 ps. Rows R90 to R93 come from a review of release 3.0's changes, done the same way
+with only the requirements, the plan, the specification, the interface description and the new
+limits beside the diff of ``rtl/``, the constraints and the flow against release 2.0: the period
+taken from ``CORE_PERIOD_PS``, the SLVT clock gates, the gate split and the hold repair's fixes of
+R87 and R88. It timed the trial database ``gsplit`` at both periods and found every clock-gate enable,
+port budget, crossing bound and scan link sound there (the tightest enables, all from ports, at
++21.1 ps and more at 833 ps; port-register skew 19.0 ps against 41.65 ps). It did not run power,
+IR drop, DRC, the bench or the scan shift.
+
 The last column names the test or run that covers each row, and its state. Bench runs are named by
 their ``+test=`` value (see *Tessellator slice verification*).
 
@@ -776,21 +788,21 @@ their ``+test=`` value (see *Tessellator slice verification*).
        because an HB4xp67 on an OA21x2 of fanout 8 took 230.6 ps at SS with a 253 ps output slew that
        slowed the gate behind it. The setup repair after hold brought it back to +0.6 ps.
      - medium
-     - None in release 2.0. The setup repair that follows the hold repair mends it, and sign-off's
-       setup check judges the routed result. A later revision should time setup after the delay-cell
-       pass and put a buffer back where a delay cell broke it.
-     - The global-route stage of run ``release-2.0``: no setup miss after the hold repair, +1.74 ps
-       after the setup repair; sign-off ``slack`` in run ``release-2.0``. Listed as open.
+     - None in release 2.0. In release 3.0 the hold repair times setup after the delay-cell pass and
+       turns each new delay cell whose output misses setup into a BUFx2 of its threshold, before the
+       buffer pass.
+     - The clock-tree and global-route logs of run ``release-3.0`` (``Delay cells: 652 added, 0
+       turned into buffers`` and ``735 added, 0 turned``); sign-off ``slack`` in run
+       ``release-3.0``. Closed; no trial has yet needed a cell turned.
    * - R88
      - The clock-tree stage's hold repair puts delay cells straight on input port nets, so the
        global-route stage, which keeps each input port on a buffer of its own, adds a second buffer
        in front of each: 203 ports (197 ``patch_data``, 6 ``scan_in``) against one in release 1.4.
        No budget is missed, and the patch inputs keep 202 ps of setup slack at SS.
      - low
-     - None in release 2.0. The port nets should be held from repair inside ``repair_hold`` at both
-       stages, as the global-route stage already does.
-     - The global-route log of run ``release-2.0``: 204 ``added for`` lines, ``test_mode``'s and the
-       203 of this case. Listed as open.
+     - None in release 2.0. In release 3.0 ``repair_hold`` holds every port net from repair at both
+       stages.
+     - The global-route log of run ``release-3.0``: one ``added for`` line, ``test_mode``'s. Closed.
    * - R89
      - The specification said that the flops of each holding register sit on both sides of their
        macro, but macro 1 is mirrored and all 139 of its flops lie east of it, so only macro 0's gate
