@@ -811,4 +811,90 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - The specification says which macro's register straddles it.
      - *Tessellator slice specification*, Clocks, resets and modes; the clock-tree log of run
        ``release-2.0`` names the one gate copied.
+   * - S1
+     - Port budgets written as shares of the period relax the requirements' picoseconds. At 833 ps,
+       40.3% and 49.9% give 335.7 ps and 415.7 ps outside the block against 380 ps and 470 ps.
+     - high
+     - The 1.2 GHz grade's limits keep ``input_ns`` and ``output_ns`` at 0.380 ns and 0.470 ns, and
+       only the ``core_clk`` period changes. The constraints take the period alone from
+       ``CORE_PERIOD_PS``.
+     - Sign-off ``timing`` (``sdc`` and port slack) of ``tessellator_1g2`` in run ``release-3.0``:
+       setup +0.04 ps at SS
+       (an SRAM read), ``patch_ready`` +47.7 ps, the patch inputs +27.8 ps and ``point_ready``
+       +15.7 ps, the tightest of the ready inputs; ``sdc`` 21 of 21. Closed.
+   * - S2
+     - One design description for both grades breaks ``power`` in one of them: the bench takes the
+       period from ``design.json`` (0.943 ns), and at 833 ps the workload's clock is 13% off the SDC's.
+     - high
+     - ``tessellator_1g2`` names ``design_1g2.json`` (``core_clk`` at 0.833 ns), which
+       ``scripts/grade_design.py`` writes from ``design.json`` and CI checks with ``--check``. Each
+       configuration sets its own period in its ``[[mode]]`` tables.
+     - Sign-off ``power`` in both configurations in run ``release-3.0``: 30.206 mW at 943 ps
+       (goal 30.4) and 31.631 mW at 833 ps (goal 32.0). Closed.
+   * - S3
+     - Absolute scan-port budgets and the ``[[mode]]`` tables sat in the shared settings, so a period
+       set there would reach both grades.
+     - medium
+     - The scan ports keep 470 ps (4.5 ns for chain 7) in both grades; the ``[[mode]]`` tables moved
+       from the shared settings into each configuration.
+     - Sign-off ``sdc`` in both configurations in run ``release-3.0``: 21 of 21 in each. Closed.
+   * - S4
+     - The release steps could not give SIGNOFF PASS: without ``RECORD=1`` the ``record`` check
+       compares the 943 ps slack with release 2.0's and finds no rows for the new grade, and
+       ``rebuilt`` compares with release 2.0's views.
+     - medium
+     - ``make signoff NUM_CORES=14 RECORD=1``, then commit both grades' views and both
+       configurations' rows, then ``--release`` at both in a clone of that commit on the run's
+       databases.
+     - The release runs' verdict lines: ``tessellator`` SIGNOFF PASS, 30 passed,
+       none open; ``tessellator_1g2`` SIGNOFF FAIL, 26 passed, with ``rebuilt`` and ``record`` passed and
+       bench, coverage, mutants and gate-level simulation failed from row S5. Open for the 1.2 GHz
+       grade until S5 is closed.
+   * - S5
+     - The plan says the locked bench serves the new grade unchanged, but the bench's held offers in
+       ``+test=core_reset`` are never offered when the drawn reset length is shorter than the planned
+       lead (the offer is set inside the loop that the reset ends). The draws follow the number of
+       ``core_clk`` cycles, so seeds 1 and 2 pass at 943 ps and fail at 833 ps. Over seeds 1 to 100
+       the bench fails 64 at 943 ps and 66 at 833 ps. The block raises ``patch_ready`` 5 or 6
+       ``apb_clk`` edges after each reset acts.
+     - medium
+     - None in the block. Running the loop up to the offer edge mends the bench, which is locked,
+       so the two runs are listed in ``tb/pending`` under ``tessellator_1g2``.
+     - ``scripts/sweep_core_reset.sh`` (``runs/release-3.0/core-reset-seeds.txt``); sign-off
+       ``bench`` of ``tessellator_1g2``. Open.
+   * - R90
+     - After the gate split, the scan enable of 24 clock gates hung on one BUFx2, and its routed net
+       read 326.3 ps of slew at SS against 320 ps (trial ``gsplit``, ``electrical`` failed at both
+       grades). The timing ECO repaired setup and hold only.
+     - high
+     - The timing ECO gives each net over the slew limit the next drive of its driver and routes it
+       again. In trial ``eco2`` the BUFx2 became a BUFx3 and both configurations' ``electrical``
+       passed.
+     - Sign-off ``electrical`` at both grades in run ``release-3.0``: 13 of 13 in each; the ECO gave
+       one net a NOR2x2 for its NOR2x1. Closed.
+   * - R91
+     - The gate split broke ties by odb handle strings, which are addresses, so three runs of the
+       clock-tree stage on one placement gave three flop-to-copy assignments.
+     - medium
+     - Ties are broken by instance name.
+     - Trial ``det``, run beside ``release-3.0`` from the same placement, wrote a clock-tree database
+       byte for byte that of run ``release-3.0``. Closed.
+   * - R92
+     - The split had no cap, so 52 gates kept more than 48 flops (up to 93), among them a copy of the
+       point port's transit gate with 65.
+     - low
+     - A gate takes one more copy while any cluster holds more than 48 flops.
+     - The clock-tree log of run ``release-3.0``: 54 gates split into 233, the split adding copies
+       until no cluster holds more than 48 flops. Closed.
+   * - R93
+     - The flow wrote one hand-off SDC at the Makefile's 833 ps, so the 1.06 GHz grade's view would
+       carry an 833 ps clock or fail ``rebuilt``; ``make signoff`` and CI ran only ``tessellator``;
+       nothing ran ``grade_design.py --check``; the interface description gave only 943 ps.
+     - medium
+     - Liberty and SDC views per grade, named by configuration, each configuration's ``rebuilt``
+       comparing its own; ``make signoff`` and CI run both configurations; CI runs the check; the
+       interface description gives both periods.
+     - Run ``release-3.0`` and the hand-off read-back on it: ``scripts/check_handoff.sh``, which
+       ``make check-handoff`` runs, read back both grades' views against their own sign-off runs, 15 of 15; ``rebuilt`` 5 of 5 in each release run; the CI
+       rehearsal ran both configurations and the check. Closed.
 

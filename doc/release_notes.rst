@@ -1,8 +1,8 @@
 Tessellator slice release notes
 ===============================
 
-Every release of ``tessellator`` so far is one flat block at 943 ps (1.06 GHz) in the outline frozen
-at RTL freeze. Releases 1.1, 1.2 and 2.0 were built in full from synthesis, while releases 1.3 and 1.4
+Every release of ``tessellator`` is one flat block in the outline frozen at RTL freeze, at 943 ps
+(1.06 GHz) and, from release 3.0 on, also at 833 ps (1.2 GHz). Releases 1.1, 1.2 and 2.0 were built in full from synthesis, while releases 1.3 and 1.4
 were metal-only ECOs on the routed database of the release before them. A release is a commit with a
 tag. You build it from that tag with ``make signoff`` in an empty build folder, and it counts as
 signed off only when ``signoff run --release`` on the databases of that build gives SIGNOFF PASS with
@@ -11,8 +11,26 @@ nothing open. The run table under ``runs/`` lists every run named here.
 Release 3.0
 -----------
 
-Release 3.0 adds the 1.2 GHz speed grade, signed off on one layout database together with the
-1.06 GHz grade.
+Tag ``release-3.0``: the sources of commit ``68a3f8d`` with the records of run
+``release-3.0``, both grades' views in ``views/`` and both configurations' rows in
+``runs/signoff.csv``.
+
+Release 3.0 adds the 1.2 GHz speed grade. The RTL is release 2.0's, and one layout database closes
+``core_clk`` at 833 ps and serves both grades: configuration ``tessellator`` signs it off at 943 ps and
+``tessellator_1g2`` at 833 ps, each with its own design description and its own period passed to the
+constraints. The flow gives every clock gate the SLVT threshold and splits every gate of more than 64
+flops into copies of at most 48, since the point port's gate enables missed by 39 ps at 833 ps. The
+hold repair keeps every input port on its own buffer and turns back any delay cell that breaks
+setup (design review R87 and R88), and the timing ECO also repairs slew. The hand-off has one GDS,
+LEF, netlist and SPEF set and Liberty and SDC for each grade.
+
+At 943 ps, ``signoff run --release`` on run ``release-3.0``'s databases gave SIGNOFF PASS, 30 passed, none open. At 833 ps
+setup is met by 0.04 ps and power is 31.631 mW against 32.0 mW, and every check passes but four: the
+locked bench's ``+test=core_reset`` fails at seeds 1 and 2 from a fault of the bench (its held offer
+is never made when the drawn reset is shorter than its lead), and coverage, the mutant run and
+gate-level simulation fail from the same two runs. The release run at 833 ps gave SIGNOFF FAIL, 26
+passed, failed bench, coverage, mutants and gatesim, so the 1.2 GHz grade is not signed off until the
+locked bench is mended (design review S5).
 
 Release 2.0
 -----------

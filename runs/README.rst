@@ -304,6 +304,11 @@ eco2         55baccb  timing ECO,  +0.49     0         +6.1      not run    not 
                       timing
 det          587f60e  clock tree   +0.23     0         +0.20     not run    not    10,943
                       global route +0.04     0         +9.81     0          run    11,025
+release-3.0  cc5bea8, sign-off at  +0.04 at  0         +4.6      0 at       see    10,915
+             resumed  833 ps FAIL  833 ps,                       global     record
+             on       (bench                                     route
+             68a3f8d  fault),
+                      943 ps PASS
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records
@@ -334,6 +339,11 @@ Records
   attempts, the timing of the rewired paths, the before-and-after table, and the ``make signoff`` on a
   clean clone with the release runs. ``release-1.3/`` holds the runs' last lines and the picture of
   the two rewired nets.
+- ``release-3.0.rst``: release 2.0's database at 833 ps by path class, the trials of the clock-gate
+  fixes, the locked bench's held-offer fault, the ``make signoff`` on a clean clone resumed once, the
+  release runs at both grades and a before-and-after table against release 2.0. ``release-3.0/``
+  holds the tool's own lines, the class and power tables, the seed sweep, the CI rehearsal, the
+  hand-off read-back, the DRC seeds and the layout picture.
 - ``release-2.0.rst``: the fold of both ECOs into the RTL, release 1.4's hold buffers by class and
   its power by group, the trials of the hold repair and the clock gates, the review, the ``make
   signoff`` on a clean clone and the release run, with a before-and-after table. ``release-2.0/``
@@ -346,7 +356,8 @@ Records
 - ``eco-route.rst``: the timing ECO stage's route of new cells alone against the held wires, its
   test on release 1.2's final database with hold targets of 12 and 15 ps, and the comparison with
   the earlier route of the whole block.
-- ``signoff.csv``: the rows of ``tessellator`` written by ``signoff run --record`` (``RECORD=1 make
+- ``signoff.csv``: the rows of ``tessellator`` and ``tessellator_1g2`` written by ``RECORD=1 make
+  signoff`` in run ``release-3.0``; before it, the rows of ``tessellator`` written by ``signoff run --record`` (``RECORD=1 make
   signoff``) in run ``release-1.2c`` (``release-1.2b``, ``release-1.2`` and ``release-1.1`` before it),
   those of ``tessellator_eco1`` by ``signoff run signoff/tessellator_eco1.toml --record`` in run
   ``eco1-e``, and those of ``tessellator_eco2`` by ``signoff run signoff/tessellator_eco2.toml

@@ -6,65 +6,68 @@ cycle, walks the domain points of each ring on four lanes, and zips each pair of
 triangles, one a cycle. A new patch is accepted while earlier ones are still walked, and every patch
 shows its first point 27 cycles after its accept. Points and triangle indices leave on two valid/ready
 streams to domain-shader launch. Seven SRAM macros hold the factors, the rings and the point indices.
-The block comes in two speed grades from one layout database, with `core_clk` at 943 ps (1.06 GHz)
-or at 833 ps (1.2 GHz).
+The block comes in two speed grades from one layout database, with `core_clk` at 943 ps (1.06 GHz,
+configuration `tessellator`) or at 833 ps (1.2 GHz, configuration `tessellator_1g2`).
 
-Release 2.0 is **signed off** at 943 ps (commit 6f31e6d, tag `release-2.0`, run `release-2.0`).
-Release 3.0 adds the 1.2 GHz grade and is not yet signed off.
+Release 3.0 (tag `release-3.0`) is that database, built by run `release-3.0`. At 1.06 GHz it is
+**signed off**: `signoff run --release` gave SIGNOFF PASS, 30 passed, none open. At 1.2 GHz it meets
+setup (+0.04 ps), hold, every port budget and its power goal, but it is **not signed off**: the
+release run gave SIGNOFF FAIL, 26 passed, because the locked bench fails two `+test=core_reset` runs
+at 833 ps from a fault of its own (see [Open items](#open-items)), and coverage, the mutant run and
+gate-level simulation fail from the same two runs.
 
-![layout by unit](runs/release-2.0/layout.png)
+![layout by unit](runs/release-3.0/layout.png)
 
-Final placement of run `release-2.0`, each register coloured by its unit. Logic gates, repair, clock
+Final placement of run `release-3.0`, each register coloured by its unit. Logic gates, repair, clock
 and hold cells are light grey and the seven SRAMs dark grey.
 
 ## Targets
 
-Release 2.0's figures come from one `make signoff NUM_CORES=14 RECORD=1` on a clean clone of commit
-b111ca1 with an empty build folder and an empty HOME, run `release-2.0`. Its record,
-[runs/release-2.0.rst](runs/release-2.0.rst), compares every figure with release 1.4's. No run has
-been made at 833 ps yet. The locked limits are
+The figures come from run `release-3.0`: `make signoff NUM_CORES=14 RECORD=1` on a clean clone of
+commit cc5bea8 with an empty build folder and an empty HOME, resumed on commit 68a3f8d from the
+timing ECO after a fault in that stage (see [runs/release-3.0.rst](runs/release-3.0.rst), which also
+compares every figure with release 2.0's). The locked limits are
 [signoff/tessellator.limits.toml](signoff/tessellator.limits.toml) (943 ps) and
 [signoff/tessellator_1g2.limits.toml](signoff/tessellator_1g2.limits.toml) (833 ps), and each
 configuration adds its own power goal.
 
 Timing and power are judged in each grade:
 
-| Target | Goal at 1.06 GHz (943 ps) | Release 2.0 at 943 ps (run `release-2.0`, b111ca1) | Goal at 1.2 GHz (833 ps) | Measured at 833 ps |
+| Target | Goal at 1.06 GHz (943 ps) | Release 3.0 at 943 ps | Goal at 1.2 GHz (833 ps) | Release 3.0 at 833 ps |
 |---|---|---|---|---|
-| `core_clk` setup, routed and extracted | 943 ps at SS and FF, func and shift, 28 ps uncertainty, 5% OCV | +24.4 ps at SS (func; release 1.4 +16.2); met in every mode and corner | 833 ps at SS and FF, func and shift, 28 ps uncertainty, 5% OCV | not yet run |
-| Hold, routed and extracted | met at SS and FF with 8 ps uncertainty | +3.5 ps at FF, +9.0 ps at TT, +16.7 ps at SS, func and shift (release 1.4: +6.7, +15.8, +27.9) | met at FF with 8 ps uncertainty | not yet run |
-| Port budgets and the `patch_ready` output path | patch inputs 380 ps, outputs and the point and triangle ready inputs 470 ps, APB 4.5 ns; `patch_ready` met at SS | `patch_ready` +123.3 ps at SS (release 1.4 +69.9), from `u_core_reset.rst_n_sync` | the same budgets in picoseconds | not yet run |
-| Port registers at the mean clock arrival | within 47.15 ps (5% of 943 ps) | 28.2 ps (release 1.4 29.9) | within 41.65 ps (5% of 833 ps) | not yet run |
-| Power on the sustained workload | at most 30.4 mW (5% below release 1.4's 32.0) | 29.625 mW: clock network 3.612 (release 1.4 5.015), sequential 2.379 (3.315), combinational 1.816 (1.854), macros with their budgets 21.817 | at most 32.0 mW | not yet run |
-| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`), 0.61 mW (`fakeram_256x128`) | the same budgets | not yet run |
+| `core_clk` setup, routed and extracted | met at SS and FF, func and shift, 28 ps uncertainty, 5% OCV | +110.0 ps at SS, +258.3 ps at FF (func) | the same at 833 ps | +0.04 ps at SS (an SRAM read into the ring setup), +148.3 ps at FF (func); met in every mode and corner |
+| Hold, routed and extracted | met at SS and FF with 8 ps uncertainty | +4.6 ps at FF, +13.6 ps at TT, +21.7 ps at SS, func and shift | the same | as at 943 ps |
+| Port budgets | patch inputs 380 ps, outputs and the point and triangle ready inputs 470 ps, APB 4.5 ns | met; every port path 110 ps above its 833 ps figure | the same budgets in picoseconds | met: `patch_ready` +47.7 ps, patch inputs +27.8 ps, `point_ready` +15.7 ps, outputs +85.0 ps at SS |
+| Port registers at the mean clock arrival | within 47.15 ps (5% of 943 ps) | 15.0 ps | within 41.65 ps (5% of 833 ps) | 15.0 ps |
+| Power on the sustained workload | at most 30.4 mW | 30.206 mW: clock network 4.158, sequential 2.377, combinational 1.853, macros with their budgets 21.818 | at most 32.0 mW | 31.631 mW: clock network 4.695, sequential 2.673, combinational 2.079, macros with their budgets 22.183 |
+| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.91% | <= 3% per rail | 0.95% |
+| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`) | the same budgets | at most 1.21 mW (`fakeram7_256x32`) |
+| Function on the locked bench | every run passes | 16 of 16 runs; gate-level 24 of 24 | every run passes | 14 of 16: `+test=core_reset` seeds 1 and 2 fail from a fault of the locked bench (see Open items); gate-level 20 of 24 for the same two runs |
 
-Function and layout have the same goals in both grades, and one database gives one value for each:
+Function and layout have the same goals in both grades, and one database gives one value for each
+(the bench figures are those of the 943 ps run, where every run passes):
 
-| Target | Goal | Release 2.0 (run `release-2.0`, b111ca1) |
+| Target | Goal | Release 3.0 (run `release-3.0`) |
 |---|---|---|
 | No transfer at the edge at which a reset acts | `patch_ready` low in the cycle before the `core_clk` edge at which the core reset acts and at every edge in reset; `apb_pready` likewise for the APB reset; a held patch transfers once after release and is counted once | the reset-edge checks (`+test=core_reset`, `+test=apb_reset`, `+test=ports` and the reset-edge monitors in every run) pass on the RTL and both netlists (*Tessellator slice verification*, Reset-edge checks at the ports) |
 | Counter snapshot | a culled patch in both PATCHES and CULLED or in neither | 13 timed snapshots at copy offsets -3 to +3 from culled accepts and 2 timed core resets pass (*Tessellator slice verification*, Counter snapshot checks) |
 | Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 |
 | First point after accept | <= 30 cycles, same for every patch | 28, no spread |
-| Point rate | 4 points a cycle | 4.000 while walking rings; 0.55 over the whole quad-64 patch, where the walker waits for ring slots because the stitcher takes two cycles per point |
-| Triangle rate | one a cycle | one a cycle on the quad-64 patch; small patches in thousandths, each group from its own first accept (the ideal block in brackets, figures only): quads at 2 929 (929), tris at 2 857 (874), quads at 3 958 (967), tris at 3 925 (923), one-word inner rings 882 (910) |
+| Point rate | 4 points a cycle | 4.000 while walking rings |
 | Ends of the small-patch groups, edges from the stream's first accept | no later than the ideal block: 551, 935, 2,091, 2,939, 3,338 | 551, 935, 2,087, 2,919, 3,319 |
-| Patches held in the factor buffer | figure | at most 3 over all bench runs; 1 in the workload run |
-| Equivalence, RTL match, crossings | pass | all pass |
-| Gate-level simulation | pass | 24 of 24: every bench run on the synthesized and the final netlist |
-| Mutants | 85%, 14 of 20 in control logic, by the main bench | 26 of 30 (86.7%), 20 of 20 in control logic |
-| Coverage | 90% of lines and branches | 100.0% of lines, 99.7% of branches (655 of 657) |
-| Scan chains | 8 chains, every flop but the reset synchronizers | 12,699 scan flops, 8 of 8 shift correctly |
-| Placed cells and cell area | about 47,000 planned; no more than release 1.4's 75,147 and 11,098 um2 | 71,577 cells (63,889 logic cells, 1,715 hold cells), 10,816 um2; 68,514 cells and 12,703 flops at synthesis |
-| Hold cells | at most 2,200 (half of release 1.4's 4,419) | 1,715 (1,713 HB4xp67, 2 BUFx2): 552 on scan links, 397 at SRAM inputs, 214 on input ports, 142 at port registers, 400 on functional paths, 10 on scan input ports |
+| Equivalence, RTL match, crossings | pass | all pass in both configurations |
+| Mutants | 85%, 14 of 20 in control logic, by the main bench | 26 of 30 (86.7%), 20 of 20 in control logic (943 ps) |
+| Coverage | 90% of lines and branches | 100.0% of lines, 99.7% of branches (655 of 657) (943 ps) |
+| Scan chains | 8 chains, every flop but the reset synchronizers | 8 of 8 shift correctly |
+| Placed cells and cell area | within the locked ceiling of 94,000 cells; compared with release 2.0's 71,577 and 10,816 um2 | 71,927 cells, 10,915 um2; 68,514 cells and 12,703 flops at synthesis |
+| Hold cells | at most 2,200 | 1,418 (1,387 HB4xp67, 31 BUFx2) |
 | Outline, unchanged since RTL freeze | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2) |
-| SLVT share | <= 28% | 5.00% |
-| Flop fanout after placement | <= 24 | 23 |
-| Clock slew | <= 60 ps | 46.7 ps at TT, no pin over (release 1.4 48.5) |
+| SLVT share | <= 28% | 6.12% (LVT 26.6%, RVT 67.3%) |
+| Flop fanout after placement | <= 24 | 24 |
+| Clock slew | <= 60 ps | 41.3 ps at TT |
 | Slew, capacitance, fanout | Liberty and SDC limits | met |
-| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route (M2 44.4%, M3 39.7%) |
-| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn), and at four further seeds (11 to 14), each PASS on its own 58 windows; LVS passes (pins traced, the kit has no device deck) |
-| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.90% on VSS (6.3 mV), 0.70% on VDD |
+| Routing congestion | no overflow on M1 to M7 | 0 overflow at global route |
+| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn), and at further seeds 11 and 12, each PASS on its own 58 windows; LVS passes (pins traced, the kit has no device deck) |
 
 ## Releases
 
@@ -73,18 +76,19 @@ Each release builds from its tag. What each one changed, and how it was signed o
 
 | Release | Tag | Commit | Signed off as | Run |
 |---|---|---|---|---|
+| 3.0 | `release-3.0` | see the tag | `tessellator` at 943 ps; `tessellator_1g2` at 833 ps not signed off (bench fault, S5) | `release-3.0` |
 | 2.0 | `release-2.0` | 6f31e6d | `tessellator` at 943 ps | `release-2.0` |
 | 1.4 | `release-1.4` | 95a4afa | `tessellator`, `tessellator_eco1`, `tessellator_eco2` | `release-1.4` |
 | 1.3 | `release-1.3` | 07557d0 | `tessellator`, `tessellator_eco1` | `release-1.3` |
 | 1.2 | `release-1.2` | 8357c78 | `tessellator` | `release-1.2d` |
 | 1.1 | `release-1.1` | 36734c1 | `tessellator` | `release-1.1` |
 
-To build release 2.0, start from an empty `build/` (or make `build/` a link to an empty folder of
+To build release 3.0, start from an empty `build/` (or make `build/` a link to an empty folder of
 your own) and run:
 
-    git clone <this repository> tessellator-2.0
-    cd tessellator-2.0
-    git checkout release-2.0
+    git clone <this repository> tessellator-3.0
+    cd tessellator-3.0
+    git checkout release-3.0
     make signoff NUM_CORES=14
 
 The other releases build the same way from their own tags. The hand-off views of releases 1.3 and 1.4
@@ -114,14 +118,14 @@ a sign-off.
 | `make views` | copies the LEF and each grade's Liberty and SDC into `views/`, which sign-off compares with a fresh build |
 | `make integration-tables RUN=NAME` | writes the integration notes' tables from the named run |
 | `make spares`, `make picture` | the spare gates near each port; the layout picture by unit |
-| `openroad -no_init -exit scripts/report_hold_buffers.tcl`, `python3 scripts/report_power_groups.py` | hold cells by path class (env `DB`, `REPORT`); power by group from sign-off's `power/instances.tsv` |
+| `openroad -no_init -exit scripts/report_hold_buffers.tcl`, `openroad -no_init -exit scripts/report_setup_classes.tcl`, `python3 scripts/report_power_groups.py` | hold cells by path class and setup endpoints by path class (env `DB`, `CORE_PERIOD_PS` and the others each script names); power by group from sign-off's `power/instances.tsv` |
 | `make check-scan`, `make check-xcheck-netlist` | the scan shift through every chain and the four-state reset run, on the final netlist |
 | `python3 model/gen_cases.py` | regenerates the bench's expected streams from the model |
 
 The flow closes the one database at 833 ps (`CORE_PERIOD_PS` in the Makefile), and each sign-off
-configuration passes its own period to the constraints. Release 2.0's whole build and sign-off, with
-one configuration, took 1 h 18 min with a peak of 27.5 GB on 15 cores, half of it in the detailed
-route (run `release-2.0`). Each stage runs at a fixed thread count, since placement and routing depend
+configuration passes its own period to the constraints. Release 3.0's build and the sign-off of both
+configurations took 1 h 45 min of stages with a peak of 27.7 GB on 15 cores, 44% of it in the
+detailed route (run `release-3.0`). Each stage runs at a fixed thread count, since placement and routing depend
 on it, and `NUM_CORES` sets only the jobs of the sign-off runs. `build/` may be a link to a folder of your own. A stage reruns when the
 content of its inputs or its settings changes, not their dates.
 
@@ -141,19 +145,23 @@ content of its inputs or its settings changes, not their dates.
 
 ## Open items
 
-`signoff/pending` is empty. These are open, or are limits of the design or of its tests that no check
-fails on:
+`tb/pending` lists what fails and is open. These are open, or are limits of the design or of its
+tests that no check fails on:
 
-- Release 3.0 has no database yet, and no figure of the 1.2 GHz grade has been measured.
-- The first `make signoff` of a new revision fails `rebuilt` by construction, since its views can only
-  come from that run, and `record` has no rows of `tessellator_1g2` in `runs/signoff.csv` until a run
-  with `RECORD=1` writes them.
-- In release 2.0 the hold repair's delay-cell pass can take setup below zero into an SRAM's data inputs
-  through the slew of a delay cell on a gate of high fanout, which the setup repair after it mends
-  (design review R87; seen in two trials, not in run `release-2.0`). The clock-tree stage also put
-  delay cells on 203 input port nets, and the global-route stage then added a second buffer in front
-  of each (R88). The flow now turns such a delay cell into a buffer and keeps every input port net to
-  its own buffer, which no full run has exercised yet.
+- The locked bench's held offers in `+test=core_reset` are never offered when the drawn reset length
+  is shorter than the planned lead of the reset over the offer. The draws follow the clock period, so
+  seeds 1 and 2 pass at 943 ps and fail at 833 ps, and the 1.2 GHz grade's `bench` fails those two
+  runs; `coverage`, `mutants` and `gatesim` of `tessellator_1g2` fail from the same two runs. Over
+  seeds 1 to 100 the bench fails 64 at 943 ps and 66 at 833 ps (`scripts/sweep_core_reset.sh`). The
+  block raises `patch_ready` 5 or 6 `apb_clk` edges after each reset acts. The bench is locked, so
+  the six rows stay in `tb/pending` and the 1.2 GHz grade is not signed off until its owner runs the
+  loop up to the offer edge (design review S5).
+- The 1.2 GHz grade meets setup by 0.04 ps at SS, on an SRAM read into the ring setup, with 27
+  endpoints under 10 ps. A later change to the flow can take it below zero, and the timing ECO then
+  has to mend it.
+- Run `release-3.0` is one build resumed once: its first make stopped in the timing ECO's own timing
+  step, and the second, on the fixed commit, reran from the ECO with the earlier stages' stamps
+  unchanged. No uninterrupted `make signoff` of the release commit has been run.
 - The timing ECO's route of new cells has been run on one change only: two hold buffers and four nets
   on release 1.2's final database with a 15 ps hold target, which routed with no marker and passed the
   routing check (run `eco-11b`). Releases 1.1 to 2.0 needed no new cell, and a change of tens of cells
