@@ -273,8 +273,7 @@ own sign-off run, 15 of 15 (``release-3.0/check-handoff.txt``). It ran directly 
 ``make views``; the cause was not worked out.
 
 DRC ran at further seeds on the final database, each drawing 58 other windows of the die's 288
-(``release-3.0/drc-seeds.txt``): seeds 11 and 12 each PASS. Seeds 13 and 14 were still running when
-this record was written.
+(``release-3.0/drc-seeds.txt``): seeds 11, 12, 13 and 14 each PASS.
 
 What was not run
 ----------------

@@ -67,7 +67,7 @@ Function and layout have the same goals in both grades, and one database gives o
 | Clock slew | <= 60 ps | 41.3 ps at TT |
 | Slew, capacitance, fanout | Liberty and SDC limits | met |
 | Routing congestion | no overflow on M1 to M7 | 0 overflow at global route |
-| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn), and at further seeds 11 and 12, each PASS on its own 58 windows; LVS passes (pins traced, the kit has no device deck) |
+| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn), and at further seeds 11 to 14, each PASS on its own 58 windows; LVS passes (pins traced, the kit has no device deck) |
 
 ## Releases
 
