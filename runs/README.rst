@@ -339,6 +339,12 @@ Records
   attempts, the timing of the rewired paths, the before-and-after table, and the ``make signoff`` on a
   clean clone with the release runs. ``release-1.3/`` holds the runs' last lines and the picture of
   the two rewired nets.
+- ``held-offer-bench.rst``: the proposed change to the locked bench's held offers
+  (``tb/held_offer.patch``), its seed sweeps of every test at both periods beside the locked
+  bench's, the held offers by lead and length, two scratch faults of the block, and sign-off's
+  function checks of both configurations with the patched bench. It records the index-cache fault
+  that ``+test=tri_stall`` shows at other seeds. ``held-offer-bench/`` holds the sweeps, the tables
+  and the runs' last lines. No flow ran, so it has no row above.
 - ``release-3.0.rst``: release 2.0's database at 833 ps by path class, the trials of the clock-gate
   fixes, the locked bench's held-offer fault, the ``make signoff`` on a clean clone resumed once, the
   release runs at both grades and a before-and-after table against release 2.0. ``release-3.0/``

@@ -99,8 +99,10 @@ held offers set up the patch inside the loop that holds the reset pin low, at th
 offer edge, and that loop ends with the reset. When the drawn reset length is shorter than the lead
 of the reset over the offer, the patch is never offered, and the run stops on its bound of 12
 ``apb_clk`` edges with ``patch_ready`` high. The draws follow the number of ``core_clk`` cycles, so
-they change with the period. ``scripts/sweep_core_reset.sh`` builds the bench as locked and ran seeds
-1 to 100 at each period (``release-3.0/core-reset-seeds.txt``)::
+they change with the period. ``scripts/sweep_core_reset.sh`` of release 3.0 built the bench as
+locked and ran seeds 1 to 100 at each period (``release-3.0/core-reset-seeds.txt``). It has since
+been replaced by ``scripts/sweep_bench.sh locked core_reset``, which gave the same verdict at every
+seed (``held-offer-bench.rst``)::
 
     sweep: period 0.943, seeds 1 to 100: 36 passed, 64 failed
     sweep: period 0.833, seeds 1 to 100: 34 passed, 66 failed
