@@ -47,7 +47,8 @@ routed database.
 Rows S1 to S4 come from the review of the plan for the 1.2 GHz grade (one database signed off at
 833 ps and at 943 ps), done the same way with the requirements, the specification, the sign-off
 configuration and the plan, before the limits were locked. Row S5 was found when the locked bench
-first ran at 833 ps. Rows R90 to R93 come from a review of release 3.0's changes, done the same way
+first ran at 833 ps. Rows R94 and R95 were found by the seed sweeps of the held-offer bench change
+(``runs/held-offer-bench.rst``). Rows R90 to R93 come from a review of release 3.0's changes, done the same way
 with only the requirements, the plan, the specification, the interface description and the new
 limits beside the diff of ``rtl/``, the constraints and the flow against release 2.0: the period
 taken from ``CORE_PERIOD_PS``, the SLVT clock gates, the gate split and the hold repair's fixes of
@@ -858,10 +859,15 @@ their ``+test=`` value (see *Tessellator slice verification*).
        the bench fails 64 at 943 ps and 66 at 833 ps. The block raises ``patch_ready`` 5 or 6
        ``apb_clk`` edges after each reset acts.
      - medium
-     - None in the block. Running the loop up to the offer edge mends the bench, which is locked,
-       so the two runs are listed in ``tb/pending`` under ``tessellator_1g2``.
-     - ``scripts/sweep_core_reset.sh`` (``runs/release-3.0/core-reset-seeds.txt``); sign-off
-       ``bench`` of ``tessellator_1g2``. Open.
+     - None in the block. ``tb/held_offer.patch`` runs the loop to the later of the offer edge and
+       the release, and fails with a ``bench:`` message when a planned edge is not set up. The
+       bench is locked, so the runs stay in ``tb/pending`` under ``tessellator_1g2`` until the lock
+       holds the patched bench.
+     - ``scripts/sweep_bench.sh`` (``runs/held-offer-bench.rst``): the patched bench passes
+       ``core_reset`` at seeds 1 to 100 and takes all 16 pairs of lead and length at both periods,
+       and fails two scratch faults of the block at every seed; sign-off ``bench``, ``coverage``,
+       ``mutants`` and ``gatesim`` of both configurations pass with it in a scratch clone. Open
+       until the lock is renewed and the release run of both grades.
    * - R90
      - After the gate split, the scan enable of 24 clock gates hung on one BUFx2, and its routed net
        read 326.3 ps of slew at SS against 320 ps (trial ``gsplit``, ``electrical`` failed at both
@@ -897,4 +903,28 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Run ``release-3.0`` and the hand-off read-back on it: ``scripts/check_handoff.sh``, which
        ``make check-handoff`` runs, read back both grades' views against their own sign-off runs, 15 of 15; ``rebuilt`` 5 of 5 in each release run; the CI
        rehearsal ran both configurations and the check. Closed.
-
+   * - R94
+     - ``+test=tri_stall`` at seeds other than 1 gives a wrong index in the centre pair of a patch
+       that ends in a single-point centre and is followed at once by another patch with an inner
+       ring (patch 14, triangle 32: indices 26 41 32 against 26 27 32). The stitcher picks the index
+       cache macro by the ring slot's parity and the centre takes no slot, so the next patch's
+       ring 1 lands in the macro that the centre pair still reads, and a ``tri_ready`` hold lets it
+       overwrite an unread entry. It fails 11 of 30 seeds at 943 ps and 9 of 30 at 833 ps.
+     - high
+     - Take the macro from bit 0 of the inner-ring count (``pend.cache_ring``) for the read, the
+       collision check and the write, as the specification's Index cache section states. A scratch
+       copy passed ``tri_stall`` at seeds 1 to 100 at both periods. Not yet in ``rtl/``.
+     - ``scripts/sweep_bench.sh locked tri_stall`` (``runs/held-offer-bench/tri-stall.txt``); sign-off
+       runs seed 1, which passes. Open: it needs an RTL change and a new layout, and a bench case
+       that meets it at every seed.
+   * - R95
+     - At 833 ps the main bench alone catches 19 of 20 control mutants of the sign-off draw against
+       20 of 20 at 943 ps. Mutant 107 (``setup_watch`` held at 0 in ``tess_patch_in``) passes
+       ``+test=point_stall`` at seed 1 at 833 ps and is caught only by the ring bench's
+       ``centre_lead``. The lead check of a small patch catches it at 18 of 30 seeds at 943 ps and
+       23 of 30 at 833 ps.
+     - low
+     - A run of ``point_stall`` that meets a small patch's lead limit at every period, in a later
+       bench change. The bar (70%) is met.
+     - Sign-off ``mutants`` of ``tessellator_1g2`` with the patched bench
+       (``runs/held-offer-bench/mutant-107.txt``). Open.

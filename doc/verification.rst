@@ -555,17 +555,54 @@ after the pin rises, is covered by the other resets of ``+test=core_reset`` and
 ``+test=apb_reset``. The timed resets add the first cycle after the synchronized reset ends, where a
 held patch is taken as soon as ``patch_ready`` rises and a held access completes.
 
-The held offers of ``+test=core_reset`` have a fault of the bench. The offer is set up inside the
-loop that holds the pin low, at the edge before the offer edge, and that loop ends with the reset.
-When the drawn reset length is shorter than the planned lead of the reset over the offer (length 1
-at a lead of 2, length 1 or 2 at a lead of 3), the patch is never offered, and the run fails on its
-bound of 12 ``apb_clk`` edges with ``patch_ready`` high. The draws follow the number of ``core_clk``
-cycles in the run, so they change with the period. At 943 ps seeds 1 and 2 draw lengths that avoid
-it, and at 833 ps both hit it, so the 1.2 GHz grade's configuration fails those two runs. The block
-itself raised ``patch_ready`` 5 or 6 ``apb_clk`` edges after each reset acted. You can sweep the
-seeds with ``scripts/sweep_core_reset.sh PERIOD FIRST LAST``, which builds the bench as it stands
-and prints each seed's verdict. The bench is locked, so its two failing runs are listed in
-``tb/pending``. Running the loop up to the offer edge would mend it.
+The held offers of ``+test=core_reset`` have a fault of the locked bench. The offer is set up
+inside the loop that holds the pin low, at the edge before the offer edge, and that loop ends with
+the reset. When the drawn reset length is shorter than the lead (length 1 at a lead of 2, length 1
+or 2 at a lead of 3), the patch is never offered, and the run fails on its bound of 12 ``apb_clk``
+edges with ``patch_ready`` high. The draws follow the number of ``core_clk`` cycles in the run, so
+they change with the period. At 943 ps seeds 1 and 2 draw lengths that avoid it, and at 833 ps both
+hit it, so the 1.2 GHz grade's configuration fails those two runs and lists them in ``tb/pending``.
+
+Held offers with the proposed bench change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/held_offer.patch`` is a proposed change to the locked bench and is not yet in it. You apply it
+with ``patch -p1 < tb/held_offer.patch`` from the project's root, which gives a bench of md5
+37ed68d6be47698bc0ff68438a375139. The loop that holds the pin low runs to the later of the offer
+edge and the release, so the patch is offered at the planned edge for every pair of lead (0 to 3)
+and reset length (1 to 4). The 12-edge bound still counts from the release. The bench fails with a
+message that starts with ``bench:`` when the offer or a pin edge of its plan is not set up, so that a
+planning fault of the bench cannot read as a fault of the block. Every pair whose length is at
+least its lead runs as in the locked bench, edge for edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Lead
+     - Reset acts
+     - Expected
+   * - 0, 1
+     - two edges and one edge after the offer edge, for 1 to 4 edges
+     - The patch is taken at the offer edge and dropped. PATCHES reads 0.
+   * - 2, 3
+     - at the offer edge and one edge before it, for 1 to 4 edges
+     - ``patch_ready`` is low in the cycle before each acting edge. The patch is taken once after the
+       reset, 57 to 68 edges after the offer edge in the sweep. PATCHES reads 1.
+
+You can run any test of either bench over a range of seeds with ``scripts/sweep_bench.sh locked|patched
+TEST PERIOD_NS FIRST LAST``, which builds the bench in its own folder under ``build/`` and prints a
+verdict a seed. ``scripts/held_offer_table.py`` tabulates the held offers of a sweep's
+``core_reset`` logs by lead and length and fails unless all sixteen pairs were taken and every run
+passed. On release 3.0's RTL the patched bench passed ``core_reset`` at seeds 1 to 100 at 943 ps and
+at 833 ps, and took each pair 44 to 61 times. It failed every seed of two scratch faults of the
+block, ``patch_ready`` not gated by the synchronized reset (at lead 2) and a dropped patch counted in
+PATCHES (at lead 0). Both runs are recorded in ``runs/held-offer-bench.rst``.
+
+The same sweeps ran every other test at seeds 1 to 30. ``+test=tri_stall`` fails at 11 of 30 seeds
+at 943 ps and 9 at 833 ps with both benches, from a fault of the block in the index cache
+(design review R94). Seed 1, which sign-off runs, passes. At 833 ps seed 1 of ``+test=point_stall``
+also misses control mutant 107 (design review R95).
 
 Ready gates in ``test_mode``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -14,7 +14,10 @@ Release 3.0 (tag `release-3.0`) is that database, built by run `release-3.0`. At
 setup (+0.04 ps), hold, every port budget and its power goal, but it is **not signed off**: the
 release run gave SIGNOFF FAIL, 26 passed, because the locked bench fails two `+test=core_reset` runs
 at 833 ps from a fault of its own (see [Open items](#open-items)), and coverage, the mutant run and
-gate-level simulation fail from the same two runs.
+gate-level simulation fail from the same two runs. The bench change that mends it is proposed in
+`tb/held_offer.patch` and waits for the lock. The seed sweeps that judged it also found a fault of
+the block in the index cache at seeds other than the one that sign-off runs (design review R94),
+which a later release has to fix in both grades.
 
 ![layout by unit](runs/release-3.0/layout.png)
 
@@ -42,7 +45,7 @@ Timing and power are judged in each grade:
 | Power on the sustained workload | at most 30.4 mW | 30.206 mW: clock network 4.158, sequential 2.377, combinational 1.853, macros with their budgets 21.818 | at most 32.0 mW | 31.631 mW: clock network 4.695, sequential 2.673, combinational 2.079, macros with their budgets 22.183 |
 | Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.91% | <= 3% per rail | 0.95% |
 | Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`) | the same budgets | at most 1.21 mW (`fakeram7_256x32`) |
-| Function on the locked bench | every run passes | 16 of 16 runs; gate-level 24 of 24 | every run passes | 14 of 16: `+test=core_reset` seeds 1 and 2 fail from a fault of the locked bench (see Open items); gate-level 20 of 24 for the same two runs |
+| Function on the locked bench | every run passes | 16 of 16 runs; gate-level 24 of 24 | every run passes | 14 of 16: `+test=core_reset` seeds 1 and 2 fail from a fault of the locked bench (see Open items); gate-level 20 of 24 for the same two runs. With `tb/held_offer.patch`, in a scratch clone: 16 of 16, gate-level 24 of 24 on this run's netlists (runs/held-offer-bench.rst) |
 
 Function and layout have the same goals in both grades, and one database gives one value for each
 (the bench figures are those of the 943 ps run, where every run passes):
@@ -108,7 +111,7 @@ a sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state reset check, `design_1g2.json` against its generator, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the floorplan, fanout and SLVT checks, then `signoff run --early` and `--only placement` on the placed database in both grades' configurations |
+| `make ci` | the test command: model self-check, four-state reset check, `design_1g2.json` against its generator, the bench with `tb/held_offer.patch` at `+test=core_reset` seeds 1 to 4 at both periods, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the floorplan, fanout and SLVT checks, then `signoff run --early` and `--only placement` on the placed database in both grades' configurations |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stage by stage, databases in `build/tessellator/` |
 | `make eco` | the timing ECO on the routed database: threshold swaps, then new cells routed alone against the held wires (`ECO_ROUTE=0` allows the swaps only) |
 | `make signoff` | the flow to GDS once, with the timing ECO and the hand-off views, then `signoff run` of `tessellator` and of `tessellator_1g2` on that database, beside the project's own checks; `RECORD=1` renews `runs/signoff.csv` |
@@ -121,6 +124,7 @@ a sign-off.
 | `openroad -no_init -exit scripts/report_hold_buffers.tcl`, `openroad -no_init -exit scripts/report_setup_classes.tcl`, `python3 scripts/report_power_groups.py` | hold cells by path class and setup endpoints by path class (env `DB`, `CORE_PERIOD_PS` and the others each script names); power by group from sign-off's `power/instances.tsv` |
 | `make check-scan`, `make check-xcheck-netlist` | the scan shift through every chain and the four-state reset run, on the final netlist |
 | `python3 model/gen_cases.py` | regenerates the bench's expected streams from the model |
+| `scripts/sweep_bench.sh locked\|patched TEST PERIOD_NS FIRST LAST` | runs one bench test over a range of seeds at one period, with the locked bench or with `tb/held_offer.patch` applied (`JOBS=N` side by side); `python3 scripts/held_offer_table.py BUILD/logs` tabulates a `core_reset` sweep's held offers |
 
 The flow closes the one database at 833 ps (`CORE_PERIOD_PS` in the Makefile), and each sign-off
 configuration passes its own period to the constraints. Release 3.0's build and the sign-off of both
@@ -149,13 +153,27 @@ content of its inputs or its settings changes, not their dates.
 tests that no check fails on:
 
 - The locked bench's held offers in `+test=core_reset` are never offered when the drawn reset length
-  is shorter than the planned lead of the reset over the offer. The draws follow the clock period, so
-  seeds 1 and 2 pass at 943 ps and fail at 833 ps, and the 1.2 GHz grade's `bench` fails those two
-  runs; `coverage`, `mutants` and `gatesim` of `tessellator_1g2` fail from the same two runs. Over
-  seeds 1 to 100 the bench fails 64 at 943 ps and 66 at 833 ps (`scripts/sweep_core_reset.sh`). The
-  block raises `patch_ready` 5 or 6 `apb_clk` edges after each reset acts. The bench is locked, so
-  the six rows stay in `tb/pending` and the 1.2 GHz grade is not signed off until its owner runs the
-  loop up to the offer edge (design review S5).
+  is shorter than the lead of the reset over the offer. The draws follow the clock period, so seeds 1
+  and 2 pass at 943 ps and fail at 833 ps, and the 1.2 GHz grade's `bench`, `coverage`, `mutants` and
+  `gatesim` fail from those two runs (six rows of `tb/pending`). The proposed change,
+  `tb/held_offer.patch`, runs the loop to the later of the offer edge and the release and gives a
+  bench of md5 37ed68d6be47698bc0ff68438a375139. Over seeds 1 to 100 the locked bench fails 64 at
+  943 ps and 66 at 833 ps and the patched bench none, taking all 16 pairs of lead and length. The
+  patched bench fails two scratch faults of the block at every seed, and in a scratch clone it gives
+  16 of 16 bench items, 100.0% of lines, 99.7% of branches, 26 of 30 mutants, 20 of 20 in control
+  logic and 24 of 24 gate-level items at both periods (runs/held-offer-bench.rst). The 1.2 GHz grade
+  is not signed off until the lock holds the patched bench and the release run of both grades
+  passes (design review S5).
+- At seeds other than 1, `+test=tri_stall` gives a wrong index in the centre pair of a patch that
+  ends in a single-point centre and is followed at once by another patch with an inner ring: 11 of
+  30 seeds fail at 943 ps and 9 at 833 ps, on the locked and the patched bench alike. The stitcher
+  picks the index-cache macro by ring slot, and a single-point centre takes no slot. Sign-off runs
+  seed 1, which passes, so release 3.0's verdicts do not show it. The fix (the macro from the count
+  of inner rings) passed seeds 1 to 100 on a scratch copy and needs an RTL change and a new layout
+  (design review R94).
+- At 833 ps the main bench alone catches 19 of 20 control mutants, against 20 of 20 at 943 ps. Seed
+  1 of `+test=point_stall` misses mutant 107 at that period and the ring bench catches it (design
+  review R95).
 - The 1.2 GHz grade meets setup by 0.04 ps at SS, on an SRAM read into the ring setup, with 27
   endpoints under 10 ps. A later change to the flow can take it below zero, and the timing ECO then
   has to mend it.
