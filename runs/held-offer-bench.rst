@@ -143,6 +143,13 @@ passes and only the ring bench's ``centre_lead`` catches it. A scratch copy with
 the single seed that sign-off runs misses it by chance of the draw. The bar is 70%, and this
 is design review R95.
 
+CI
+--
+
+CI runs the patched bench's ``core_reset`` at seeds 1 to 4 at both periods beside its other checks.
+A rehearsal of ``.ci/run`` on a clean clone of ``c1cd3a1`` with an empty HOME passed 12 of 12 checks
+in 585 s, the new one in 298 s (``ci.txt``).
+
 Not run
 -------
 
