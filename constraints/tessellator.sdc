@@ -134,13 +134,13 @@ set_input_delay {*}$apb_edge 0 [get_ports apb_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # The same asynchronous reset has no hold relation to core_clk.
 set_false_path -hold -from [get_ports core_rst_n]
-# apb_rst_n is asynchronous and enters through tess_reset_sync, so it is bounded to one apb_clk period.
+# apb_rst_n is asynchronous and enters through tess_reset_sync and through the core's tess_sync of it, so it is bounded to one apb_clk period.
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_rst_n]
 # The same asynchronous reset has no hold relation to apb_clk.
 set_false_path -hold -from [get_ports apb_rst_n]
 
 # Clock domain crossings
-# Every crossing from apb_clk is a held word or a toggle behind tess_sync, so it is bounded to one core_clk period.
+# Every crossing from apb_clk is a held word, or a toggle or the APB side's reset behind tess_sync, so it is bounded to one core_clk period.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Every crossing to apb_clk is a held word or a toggle behind tess_sync, so it gets the same bound.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -721,6 +721,26 @@ def run_late_ring():
     return run
 
 
+def run_centre_cache():
+    run = RingRun("centre_cache", 36)
+    run.next_id = 0x00F0
+
+    # A quad at 3, then a tri whose ring 2 is a single-point centre, then a quad taken while the tri's
+    # centre pair still reads ring 1 back from the index cache. Ring 1 of the tri and ring 1 of the
+    # quad take slots 3 and 5, so a cache macro picked by slot parity gives both the same macro.
+    run.add([3.0] * 6, tm.QUAD, tm.INTEGER)
+    word = run.add(tri(4.0, (4.0, 1.0, 1.0)), tm.TRI, tm.INTEGER)
+    if [takes for _, takes in rings(word)] != [True, True, False]:
+        raise SystemExit(f"{run.name}: the tri must have two slot rings and a single-point centre")
+    run.expect_gap(8)
+    run.add(quad(2.0, 3.0, (1.0, 1.0, 1.0, 1.0)), tm.QUAD, tm.INTEGER)
+    run.expect_gap(16)
+    if [first_accept(entry["word"]) for entry in run.entries[:2]] != [8, 16]:
+        raise SystemExit(f"{run.name}: the rule must take the tri 8 edges and the quad 16 edges "
+                         "after the patch ahead")
+    return run
+
+
 def write_run(run):
     patch_lines = []
     point_lines = []
@@ -765,13 +785,22 @@ def write_run(run):
           f"{len(tri_lines)} triangles, {words_written(run)} ring-buffer words")
 
 
+RUNS = (run_wrap, run_full, run_reset, run_bound, run_centre, run_freed_record, run_idle_gap,
+        run_pair01, run_centre_lead, run_tri_window, run_port_margin, run_culled_lead,
+        run_reset_points, run_small_lead, run_late_ring, run_centre_cache)
+
+
 def main():
+    # Write every run, or only those named on the command line
+    known = [builder.__name__[len("run_"):] for builder in RUNS]
+    names = sys.argv[1:]
+    unknown = [name for name in names if name not in known]
+    if unknown:
+        raise SystemExit(f"unknown run {' '.join(unknown)}, known: {' '.join(known)}")
     os.makedirs(OUT, exist_ok=True)
-    for run in (run_wrap(), run_full(), run_reset(), run_bound(), run_centre(), run_freed_record(),
-                run_idle_gap(), run_pair01(), run_centre_lead(), run_tri_window(),
-                run_port_margin(), run_culled_lead(), run_reset_points(), run_small_lead(),
-                run_late_ring()):
-        write_run(run)
+    for builder, name in zip(RUNS, known):
+        if not names or name in names:
+            write_run(builder())
     return 0
 
 

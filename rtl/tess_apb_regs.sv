@@ -174,8 +174,8 @@ module tess_apb_regs #(
     end
   end
 
-  // Toggle on a CTRL write, at the end of reset and while the core waits. The reset of the
-  // toggle can make an edge, which only resends the held word unchanged.
+  // Toggle on a CTRL write, at the end of reset and while the core waits. The word is reset with the
+  // toggle, so an edge that the reset of the toggle makes sends CTRL's reset value.
   assign toggle_event = ctrl_write | ~started | repeat_due;
   assign ctrl_next    = ctrl_write ? apb_pwdata[1:0] : ctrl;
 
@@ -188,7 +188,9 @@ module tess_apb_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && toggle_event) begin
+    if (!rst_n) begin
+      ctrl_word <= 2'b01;
+    end else if (toggle_event) begin
       ctrl_word <= ctrl_next;
     end
   end

@@ -3,6 +3,8 @@
 module tess_core_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         apb_pin_rst_n,
+  input  logic         apb_side_rst_n,
   input  logic         test_enable,
   input  logic [1:0]   ctrl_word,
   input  logic         ctrl_toggle,
@@ -23,6 +25,8 @@ module tess_core_regs (
 
   logic        toggle_sync;
   logic        toggle_delayed;
+  logic        pin_running;
+  logic        apb_running;
   logic        take;
   logic        req_sync;
   logic [31:0] patches;
@@ -39,19 +43,41 @@ module tess_core_regs (
     .data_out ({toggle_sync, req_sync})
   );
 
-  // detect a toggle edge
+  // Synchronize the APB reset, as the pin and as the APB side's own reset. The pin is low from
+  // power-up, so its view is known from the edge at which the core reset first acts, while the APB
+  // side's view is unknown until that side's reset has acted. A pulse of the pin that spans no
+  // apb_clk edge resets nothing and shows only in the pin's view.
+  tess_sync #(
+    .WIDTH (2)
+  ) apb_reset_sync (
+    .clk      (clk),
+    .data_in  ({apb_pin_rst_n, apb_side_rst_n}),
+    .data_out ({pin_running, apb_running})
+  );
+
+  // Detect a toggle edge. While the pin reads low the edge detector holds, so an edge that arrives
+  // then is taken once the pin reads high, never lost.
   always_ff @(posedge clk) begin
-    toggle_delayed <= toggle_sync;
+    if (pin_running) begin
+      toggle_delayed <= toggle_sync;
+    end
   end
 
-  assign take = toggle_sync ^ toggle_delayed;
+  assign take = pin_running & (toggle_sync ^ toggle_delayed);
 
-  // take the control word
+  // Take the control word. While the APB side is in reset the core holds CTRL's reset value, so it
+  // never takes a word that the APB side sent before its reset. After a core reset the APB side's
+  // view is read only once the pin reads high, which is after that side's reset has acted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_valid  <= 1'b0;
       core_wait   <= 1'b1;
       ctrl_enable <= 1'b0;
+      ctrl_cw     <= 1'b0;
+    end else if (!apb_running && (ctrl_valid || pin_running)) begin
+      ctrl_valid  <= 1'b1;
+      core_wait   <= 1'b0;
+      ctrl_enable <= 1'b1;
       ctrl_cw     <= 1'b0;
     end else if (take) begin
       ctrl_valid  <= 1'b1;

@@ -698,9 +698,9 @@ module tess_stitcher
       assign ring_distance = cache_written_ring - pend.cache_ring;
       assign cache_ready = ring_distance == 0 ? cache_written_count >= pend.ordinal : !ring_distance[2];
       assign cache_issue = pend_valid && pend.cache && cache_ready && space
-          && !(cache_stage_valid && cache_stage_macro == pend.slot[0]);
+          && !(cache_stage_valid && cache_stage_macro == pend.cache_ring[0]);
       assign cache_address = pend.cache_address;
-      assign cache_macro = pend.slot[0];
+      assign cache_macro = pend.cache_ring[0];
 
       // isoline segments need their points written, not read
       assign gate_issue = pend_valid && pend.gate_only && word_ready && space;
@@ -765,7 +765,7 @@ module tess_stitcher
       issued.cache <= pend.cache;
       issued.isoline <= pend.domain == DOMAIN_ISOLINE;
       issued.macro <= pend.macro;
-      issued.ring_macro <= pend.slot[0];
+      issued.ring_macro <= pend.cache_ring[0];
       issued.count <= pend.count;
       issued.lanes <= issue_lanes;
       issued.use_v <= issue_use_v;

@@ -109,6 +109,8 @@ module tessellator
   tess_core_regs u_core_regs (
     .clk            (core_clk),
     .rst_n          (core_rst),
+    .apb_pin_rst_n  (apb_rst_n),
+    .apb_side_rst_n (apb_rst),
     .test_enable    (test_enable),
     .ctrl_word      (ctrl_word),
     .ctrl_toggle    (ctrl_toggle),

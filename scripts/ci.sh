@@ -55,9 +55,7 @@ start function signoff run signoff/tessellator.toml --only lock,design,bench,cov
 start grade-design python3 scripts/grade_design.py --check
 start model python3 model/selfcheck.py
 start xcheck scripts/xcheck.sh
-# run the proposed held-offer bench change at a few seeds, since the lock does not hold it yet
-start held-offer bash -c "JOBS=2 scripts/sweep_bench.sh patched core_reset 0.943 1 4 &&
-  JOBS=2 scripts/sweep_bench.sh patched core_reset 0.833 1 4"
+start powerup scripts/powerup_check.sh
 start flow make ci-flow NUM_CORES="$threads"
 
 # check the placed database once the flow is through, in both grades' configurations
@@ -73,7 +71,7 @@ for grade in tessellator tessellator_1g2; do
     -j 1 --out "build/ci-placed/$grade"
 done
 
-finish grade-design model xcheck held-offer fanout slvt function early-tessellator early-tessellator_1g2 \
+finish grade-design model xcheck powerup fanout slvt function early-tessellator early-tessellator_1g2 \
   placed-tessellator placed-tessellator_1g2
 for name in function placed-tessellator placed-tessellator_1g2; do
   cat "$out/$name.log"

@@ -59,6 +59,7 @@ for grade in tessellator tessellator_1g2; do
     check fanout env DB="$placed" openroad -no_init -exit scripts/check_fanout.tcl
     check slvt env DB="$final" openroad -no_init -exit scripts/check_slvt.tcl
     check xcheck scripts/xcheck.sh
+    check powerup scripts/powerup_check.sh
     check xcheck-netlist scripts/xcheck.sh --netlist "$final"
     check scan scripts/scan_shift.sh "$final"
     check hold-buffers env DB="$final" openroad -no_init -exit scripts/check_hold_buffers.tcl

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Seed sweep of the block's bench, as locked or with tb/held_offer.patch applied
+# Seed sweep of the block's bench
 #
-# usage: scripts/sweep_bench.sh locked|patched TEST PERIOD_NS FIRST LAST
+# usage: scripts/sweep_bench.sh TEST PERIOD_NS FIRST LAST
 #   JOBS=N    runs N seeds side by side (default 1)
-#   BUILD=DIR the bench's folder (default build/sweep-bench-locked or build/sweep-bench-patched)
+#   BUILD=DIR the bench's folder (default build/sweep-bench)
 #
 # Builds tess_tb with Verilator from the RTL that design.json lists, once for each content of its
 # inputs, and runs +test=TEST +seed=S +period_ns=PERIOD_NS for S = FIRST to LAST. It prints one line
@@ -14,35 +14,24 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-if [ $# -ne 5 ]; then
-  echo "usage: scripts/sweep_bench.sh locked|patched TEST PERIOD_NS FIRST LAST" >&2
+if [ $# -ne 4 ]; then
+  echo "usage: scripts/sweep_bench.sh TEST PERIOD_NS FIRST LAST" >&2
   exit 2
 fi
-bench=$1
-test_name=$2
-period=$3
-first=$4
-last=$5
+test_name=$1
+period=$2
+first=$3
+last=$4
 jobs=${JOBS:-1}
-case "$bench" in
-  locked|patched) ;;
-  *) echo "sweep: the bench is 'locked' or 'patched', not '$bench'" >&2; exit 2 ;;
-esac
-obj=${BUILD:-build/sweep-bench-$bench}
+obj=${BUILD:-build/sweep-bench}
 mkdir -p "$obj"
 obj=$(cd "$obj" && pwd)
 
-# The bench's source: the locked file, or a copy of it with the patch applied
+# Copy the bench
 src="$obj/src"
 rm -rf "$src"
 mkdir -p "$src/tb"
 cp tb/tess_tb.sv "$src/tb/tess_tb.sv"
-if [ "$bench" = patched ]; then
-  if ! patch -p1 -s -d "$src" --no-backup-if-mismatch < tb/held_offer.patch; then
-    echo "sweep: tb/held_offer.patch does not apply to tb/tess_tb.sv" >&2
-    exit 2
-  fi
-fi
 
 # The models: the clock gate cell's behaviour (a latch open while the clock is low) and the macros'
 models="$src/models.sv"
@@ -63,7 +52,7 @@ files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['
 # shellcheck disable=SC2086
 stamp=$(cat "$src/tb/tess_tb.sv" "$models" tb/models/*.v $files "$0" | md5sum | cut -d' ' -f1)
 if [ ! -x "$obj/bench" ] || [ "$(cat "$obj/inputs.md5" 2>/dev/null)" != "$stamp" ]; then
-  echo "sweep: building the $bench bench in $obj"
+  echo "sweep: building the bench in $obj"
   rm -f "$obj/bench" "$obj/inputs.md5"
   # shellcheck disable=SC2086
   if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -76,7 +65,7 @@ if [ ! -x "$obj/bench" ] || [ "$(cat "$obj/inputs.md5" 2>/dev/null)" != "$stamp"
   fi
   echo "$stamp" > "$obj/inputs.md5"
 fi
-echo "sweep: $bench bench, md5 $(md5sum < "$src/tb/tess_tb.sv" | cut -d' ' -f1)"
+echo "sweep: bench md5 $(md5sum < "$src/tb/tess_tb.sv" | cut -d' ' -f1)"
 
 # Run the seeds, JOBS at a time, each into its own log
 logs="$obj/logs"
@@ -101,17 +90,17 @@ for seed in $(seq "$first" "$last"); do
   fail_line=$(grep -m1 '^BENCH FAIL' "$log" || true)
   last_verdict=$(grep '^BENCH PASS\|^BENCH FAIL' "$log" | tail -1 || true)
   if [ -n "$fail_line" ]; then
-    echo "$bench $test_name period $period seed $seed: FAIL ${fail_line#BENCH FAIL }"
+    echo "$test_name period $period seed $seed: FAIL ${fail_line#BENCH FAIL }"
     failed=$((failed + 1))
   elif [ "$last_verdict" = "BENCH PASS" ] && ! grep -q '^%Error\|Assertion failed' "$log" &&
        grep -q '^exit 0$' "$log"; then
-    echo "$bench $test_name period $period seed $seed: PASS"
+    echo "$test_name period $period seed $seed: PASS"
     passed=$((passed + 1))
   else
-    echo "$bench $test_name period $period seed $seed: NO VERDICT ($(tail -1 "$log")), see $log"
+    echo "$test_name period $period seed $seed: NO VERDICT ($(tail -1 "$log")), see $log"
     echo "sweep: stopped at seed $seed, which gave no verdict" >&2
     exit 2
   fi
 done
-echo "sweep: $bench $test_name at $period ns, seeds $first to $last: $passed passed, $failed failed"
+echo "sweep: $test_name at $period ns, seeds $first to $last: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

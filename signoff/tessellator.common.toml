@@ -28,7 +28,14 @@ max = 3338
 top = "tess_ring_tb"
 files = ["tests/tess_ring_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=wrap", "+test=full", "+test=reset", "+test=bound", "+test=centre", "+test=freed_record", "+test=idle_gap", "+test=pair01", "+test=centre_lead", "+test=tri_window", "+test=port_margin", "+test=culled_lead", "+test=reset_points", "+test=small_lead", "+test=late_ring"]
+plusargs = ["+test=wrap", "+test=full", "+test=reset", "+test=bound", "+test=centre", "+test=freed_record", "+test=idle_gap", "+test=pair01", "+test=centre_lead", "+test=tri_window", "+test=port_margin", "+test=culled_lead", "+test=reset_points", "+test=small_lead", "+test=late_ring", "+test=centre_cache"]
+
+# Control word after resets of both domains together, at both toggle parities
+[[extra_bench]]
+top = "tess_ctrl_tb"
+files = ["tests/tess_ctrl_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=both_resets_cw1 +seed=1", "+test=both_resets_cw1 +seed=2", "+test=both_resets_cw1 +seed=3", "+test=both_resets_cw0 +seed=1"]
 
 # The [[mode]] tables are in each grade's configuration, since each passes its own core_clk period to the SDC.
 
@@ -85,10 +92,16 @@ to = ["u_core_regs.request_sync.*"]
 reason = "The control toggle and the snapshot request are apb_clk levels that change at most once an apb_clk cycle, and each passes the two flops of request_sync into core_clk."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset.rst_n_sync"]
+to = ["u_core_regs.apb_reset_sync.*"]
+reason = "The APB side's synchronized reset is an apb_clk level, and it passes two flops of apb_reset_sync into core_clk. The core holds CTRL's reset value while it reads low."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.ctrl_word"]
 to = ["u_core_regs.ctrl_enable", "u_core_regs.ctrl_cw"]
-reason = "The control word is loaded in apb_clk on the edge that flips the toggle and is then held. The core loads it only on the toggle edge out of request_sync, at least two core_clk cycles after the word changed."
+reason = "The control word is loaded in apb_clk on the edge that flips the toggle, or reset with the toggle, and is then held. The core loads it only on a toggle edge out of request_sync, at least two core_clk cycles after the word changed, and only while the APB reset pin out of apb_reset_sync reads high. It takes no edge while the APB side's reset out of apb_reset_sync reads low, and a reset that forges an edge sends the reset value."
 
 # Crossings into apb_clk
 [[crossing]]
@@ -114,9 +127,9 @@ reason = "The core reset is asynchronous and reaches the core only through u_cor
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
-to = ["u_apb_reset.rst_n_meta"]
+to = ["u_apb_reset.rst_n_meta", "u_core_regs.apb_reset_sync.*"]
 modes = ["func"]
-reason = "The APB reset is asynchronous and reaches the register port only through u_apb_reset, which synchronizes its assertion and its release to apb_clk."
+reason = "The APB reset is asynchronous. It reaches the register port only through u_apb_reset, which synchronizes its assertion and its release to apb_clk, and the core only through apb_reset_sync, whose view of the pin is known from power-up."
 
 # Resets in test_mode
 [[crossing]]

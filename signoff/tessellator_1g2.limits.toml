@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 47,000 placed cells
-cells = 94000
+# About 47,000 placed cells, as planned
+cells = 47000
 
 [limits]
 ir_drop_pct = 3

@@ -3017,8 +3017,13 @@ module tess_tb;
     longint first_low;
     longint acting_last;
     longint release_apb;
+    longint loop_end;
     int hold;
     int expected_patches;
+    bit offer_set;
+    bit low_set;
+    bit high_set;
+    string missed;
     string where;
 
     // Drain the patches ahead of it
@@ -3042,25 +3047,56 @@ module tess_tb;
                         index);
     end
 
-    // Offer the patch for the offer edge, and hold the pin low for hold edges
+    // Offer the patch for the offer edge, and hold the pin low for hold edges. The loop runs to the
+    // later of the offer edge and the pin's release, since a reset shorter than the lead is released
+    // before the offer is set up.
     ready_rule = 1'b1;
     offer_in_reset = 1'b1;
     exit_check_armed = 1'b1;
-    for (longint step = cycle + 1; step < first_low + longint'(hold); step++) begin
+    loop_end = first_low + longint'(hold);
+    if (offer_edge > loop_end) begin
+      loop_end = offer_edge;
+    end
+    offer_set = 1'b0;
+    low_set = 1'b0;
+    high_set = 1'b0;
+    release_apb = apb_cycle;
+    for (longint step = cycle + 1; step < loop_end; step++) begin
       wait_core_edge(step);
       if (step == offer_edge - 1) begin
         gap_left = 0;
         offer_limit = index + 1;
+        offer_set = 1'b1;
       end
       if (step == first_low - 1 || step == first_low + longint'(hold) - 1) begin
         delay_ps(longint'(random_range(12, int'(core_period_ps) - 40)));
         clear_of_edges();
         core_rst_n = step != first_low - 1;
+        if (step == first_low - 1) begin
+          low_set = 1'b1;
+        end else begin
+          high_set = 1'b1;
+          release_apb = apb_cycle;
+        end
       end
+    end
+    missed = "";
+    if (!low_set) begin
+      missed = {missed, $sformatf(" the pin low for edge %0d", first_low)};
+    end
+    if (!high_set) begin
+      missed = {missed, $sformatf(" the release for edge %0d", first_low + longint'(hold))};
+    end
+    if (!offer_set) begin
+      missed = {missed, $sformatf(" the offer for edge %0d", offer_edge)};
+    end
+    if (missed != "") begin
+      fail({$sformatf("bench: held offer of patch %0d at lead %0d with reset length %0d: ", index,
+                      lead, hold),
+            $sformatf("the loop ended at edge %0d without setting up%s", cycle, missed)});
     end
 
     // Wait for the patch and for patch_ready after the release
-    release_apb = apb_cycle;
     while (next_patch <= index || exit_check_armed) begin
       @(posedge core_clk);
       if (apb_cycle - release_apb > longint'(BLIND_RESET_APB_BOUND)) begin
