@@ -93,6 +93,7 @@ module tess_ctrl_tb;
   bit ready_low = 1'b0;
   longint ready_rise_ps = -1;
   longint apb_release_ps = -1;
+  bit apb_checked = 1'b0;
 
   // Scoreboard: stream 0 is the check patch before the resets, streams 1 to 6 the patches after them
   logic [15:0] stream_id [PATCHES + 1];
@@ -252,6 +253,18 @@ module tess_ctrl_tb;
   end
 
   // APB master, inputs change on the falling edge
+  // Release the APB reset after its hold, beside the core's release and the offers
+  initial begin
+    wait (fall_ps >= 0);
+    repeat (apb_cycles) @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    apb_release_ps = $time;
+    say($sformatf("apb_rst_n released %0d ps after the fall", apb_release_ps - fall_ps));
+    check_ctrl(CTRL_RESET, "after the APB reset");
+    apb_checked = 1'b1;
+  end
+
   task automatic apb_transfer(input bit write, input logic [11:0] address,
                               input logic [31:0] wdata, output logic [31:0] rdata);
     int waits = 0;
@@ -396,24 +409,12 @@ module tess_ctrl_tb;
     fall_ps = $time;
     say("both resets low");
 
-    fork
-      begin
-        repeat (core_edges) @(posedge core_clk);
-        #(core_period_ps / 4);
-        core_rst_n = 1'b1;
-        say($sformatf("core_rst_n released after %0d core_clk edges, six patches offered",
-                      core_edges));
-        offer(1, PATCHES);
-      end
-      begin
-        repeat (apb_cycles) @(posedge apb_clk);
-        @(negedge apb_clk);
-        apb_rst_n = 1'b1;
-        apb_release_ps = $time;
-        say($sformatf("apb_rst_n released %0d ps after the fall", apb_release_ps - fall_ps));
-        check_ctrl(CTRL_RESET, "after the APB reset");
-      end
-    join
+    repeat (core_edges) @(posedge core_clk);
+    #(core_period_ps / 4);
+    core_rst_n = 1'b1;
+    say($sformatf("core_rst_n released after %0d core_clk edges, six patches offered", core_edges));
+    offer(1, PATCHES);
+    wait (apb_checked);
     wait_streams(PATCHES + 1);
 
     // Nothing more may leave, and CTRL keeps its reset value
