@@ -48,7 +48,8 @@ Rows S1 to S4 come from the review of the plan for the 1.2 GHz grade (one databa
 833 ps and at 943 ps), done the same way with the requirements, the specification, the sign-off
 configuration and the plan, before the limits were locked. Row S5 was found when the locked bench
 first ran at 833 ps. Rows R94 and R95 were found by the seed sweeps of the held-offer bench change
-(``runs/held-offer-bench.rst``). Rows R90 to R93 come from a review of release 3.0's changes, done the same way
+(``runs/held-offer-bench.rst``). Row R96 comes from a report of release 3.0's control word after
+resets of both domains and at power-up. Rows R90 to R93 come from a review of release 3.0's changes, done the same way
 with only the requirements, the plan, the specification, the interface description and the new
 limits beside the diff of ``rtl/``, the constraints and the flow against release 2.0: the period
 taken from ``CORE_PERIOD_PS``, the SLVT clock gates, the gate split and the hold repair's fixes of
@@ -859,15 +860,12 @@ their ``+test=`` value (see *Tessellator slice verification*).
        the bench fails 64 at 943 ps and 66 at 833 ps. The block raises ``patch_ready`` 5 or 6
        ``apb_clk`` edges after each reset acts.
      - medium
-     - None in the block. ``tb/held_offer.patch`` runs the loop to the later of the offer edge and
-       the release, and fails with a ``bench:`` message when a planned edge is not set up. The
-       bench is locked, so the runs stay in ``tb/pending`` under ``tessellator_1g2`` until the lock
-       holds the patched bench.
-     - ``scripts/sweep_bench.sh`` (``runs/held-offer-bench.rst``): the patched bench passes
-       ``core_reset`` at seeds 1 to 100 and takes all 16 pairs of lead and length at both periods,
-       and fails two scratch faults of the block at every seed; sign-off ``bench``, ``coverage``,
-       ``mutants`` and ``gatesim`` of both configurations pass with it in a scratch clone. Open
-       until the lock is renewed and the release run of both grades.
+     - None in the block. The locked bench runs the held offer's loop to the later of the offer
+       edge and the release, and fails with a ``bench:`` message when a planned edge is not set up.
+     - ``runs/held-offer-bench.rst``: the changed bench passes ``core_reset`` at seeds 1 to 100 and
+       takes all 16 pairs of lead and length at both periods, and fails two scratch faults of the
+       block at every seed. Sign-off ``bench``, ``coverage``, ``mutants`` and ``gatesim`` of both
+       configurations in run ``release-3.1`` (*Tessellator slice release notes*, Release 3.1).
    * - R90
      - After the gate split, the scan enable of 24 clock gates hung on one BUFx2, and its routed net
        read 326.3 ps of slew at SS against 320 ps (trial ``gsplit``, ``electrical`` failed at both
@@ -911,12 +909,13 @@ their ``+test=`` value (see *Tessellator slice verification*).
        ring 1 lands in the macro that the centre pair still reads, and a ``tri_ready`` hold lets it
        overwrite an unread entry. It fails 11 of 30 seeds at 943 ps and 9 of 30 at 833 ps.
      - high
-     - Take the macro from bit 0 of the inner-ring count (``pend.cache_ring``) for the read, the
-       collision check and the write, as the specification's Index cache section states. A scratch
-       copy passed ``tri_stall`` at seeds 1 to 100 at both periods. Not yet in ``rtl/``.
-     - ``scripts/sweep_bench.sh locked tri_stall`` (``runs/held-offer-bench/tri-stall.txt``); sign-off
-       runs seed 1, which passes. Open: it needs an RTL change and a new layout, and a bench case
-       that meets it at every seed.
+     - The macro is bit 0 of the inner-ring count (``pend.cache_ring``) for the read, the clash
+       test against the staged write and the write, as *Tessellator slice specification*, Index
+       cache, states. No other use of the slot's parity stands for the cache's alternation.
+     - Ring bench ``+test=centre_cache`` (a quad, a tri 0x00F1 ending in a single-point centre, a
+       quad), which fails on release 3.0 with (11, 4, 12) for (11, 6, 12) at both periods and passes
+       on release 3.1; ``scripts/sweep_bench.sh tri_stall`` at seeds 1 to 30 at both periods
+       (``runs/release-3.1/tri-stall.txt``); run ``release-3.1``.
    * - R95
      - At 833 ps the main bench alone catches 19 of 20 control mutants of the sign-off draw against
        20 of 20 at 943 ps. Mutant 107 (``setup_watch`` held at 0 in ``tess_patch_in``) passes
@@ -926,5 +925,20 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - low
      - A run of ``point_stall`` that meets a small patch's lead limit at every period, in a later
        bench change. The bar (70%) is met.
-     - Sign-off ``mutants`` of ``tessellator_1g2`` with the patched bench
+     - Sign-off ``mutants`` of ``tessellator_1g2`` with the held-offer bench
        (``runs/held-offer-bench/mutant-107.txt``). Open.
+   * - R96
+     - The held control word had no reset and the core took any toggle edge once out of its own
+       reset. After both resets together with the toggle at 1, the reset of the toggle forged an
+       edge that gave the core the stale word, and it wound patches with CW 1 while CTRL held 0x1.
+       At power-up an APB side that ran from an unknown state before its reset acted could send a
+       stale or unknown word, and a four-state simulation kept ``patch_ready`` unknown.
+     - high
+     - The held word is reset with the APB side. The core synchronizes the APB reset pin and the APB
+       side's synchronized reset, holds CTRL's reset value while that side is in reset, reads the
+       side's view after a core reset only once the pin reads high, and defers a toggle edge that
+       arrives while the pin reads low (*Tessellator slice specification*, Clocks, resets and modes).
+     - Extra bench ``tests/tess_ctrl_tb.sv`` (``both_resets_cw1`` fails on release 3.0 at seeds 1 to
+       30 at both periods, ``both_resets_cw0`` passes there) and ``scripts/powerup_check.sh`` (six
+       start states at both periods, 8 of 12 runs fail on release 3.0); both pass on release 3.1;
+       run ``release-3.1``.

@@ -100,7 +100,9 @@ Transfers at the ports
 ``patch_ready`` rises only under the acceptance rule of the specification, so after an accept it is
 low for at least five cycles if the patch is a tri or quad that is not culled, six if it is an
 isoline that is not culled, and two if it is culled. It can rise while earlier patches are still
-being walked and stitched. A patch that is offered while ``patch_ready`` is low waits.
+being walked and stitched. A patch that is offered while ``patch_ready`` is low waits. A source may
+withdraw a patch that has not transferred. Beyond these bounds, the cycle in which ``patch_ready``
+rises after held cycles or while ring slots bind is free, and the rate goals bound it.
 With ``point_ready`` high from the cycle of the accept on, the first point beat of every patch that is not culled
 is at the port exactly 27 cycles after the accept. A culled patch gives neither beats nor triangles.
 
@@ -121,7 +123,9 @@ progress (below). Only the listed byte addresses are mapped, so an address that 
 four is unmapped. Reads of unmapped addresses return zero and writes to them are dropped, both with
 ``apb_pslverr`` high. SNAP reads as zero. Writes to read-only registers are dropped without an error.
 Bits that the table does not list read as zero, and CTRL ignores write data bits 31:2. A CTRL write
-reads back at once, while the core takes the new word a few cycles later (see below).
+reads back at once, while the core takes the new word a few cycles later (see below). ``apb_prdata``
+is loaded one ``apb_clk`` edge before each access completes, with zero for a write, and holds its
+value between accesses.
 
 .. list-table::
    :header-rows: 1
@@ -177,13 +181,16 @@ reads back at once, while the core takes the new word a few cycles later (see be
 The counters count in the core, wrap at 2^32 and are cleared by a core reset. The four counter
 registers read the copy that the APB side took at the last completed snapshot, and read zero after an
 APB reset until the first snapshot completes. IDLE and CORE_WAIT pass two ``apb_clk`` flops, so they
-show the core as it was two to three ``apb_clk`` edges earlier.
+show the core as it was two to three ``apb_clk`` edges before the edge that loads ``apb_prdata``, IDLE
+one ``core_clk`` edge earlier still.
 
 Where requests meet
 -------------------
 
 Control write during traffic
-    The core takes the new word a few cycles after the write, through the toggle synchronizer.
+    The core takes the new word at the third ``core_clk`` edge after the ``apb_clk`` edge at which
+    the write completes (two synchronizer flops, then the load), one edge later in hardware, and
+    ``patch_ready`` reads the new ENABLE from the edge after.
     ENABLE is applied at acceptance, so patches in flight finish. CW is applied when the stitcher
     starts a patch, so a patch takes either the old or the new value whole. To know which patches
     take a new CW, write it while STATUS.IDLE reads 1.
@@ -217,7 +224,9 @@ Two control writes
 
 First cycle after a core reset
     ``patch_ready`` stays low until the core has taken a control toggle, which takes a few ``apb_clk``
-    cycles. A patch offered in the first cycle after the reset ends is taken once ``patch_ready``
+    cycles. If ``apb_rst_n`` is low when the core reset ends, the core instead waits until the
+    second or third ``core_clk`` edge after ``apb_rst_n`` rises, and then takes CTRL's reset value
+    (ENABLE 1, CW 0) while the APB side is still in reset. A patch offered in the first cycle after the reset ends is taken once ``patch_ready``
     rises, with the usual latency. An APB access in that cycle completes as usual.
 
 First cycle after an APB reset
@@ -225,10 +234,15 @@ First cycle after an APB reset
     cycle after it ends completes with no wait state and sees reset values. An access whose setup
     phase fell in the reset, or that was held across the reset in its access phase, waits while the
     APB side is in reset and one cycle more. It completes at the second edge at which the APB side
-    runs again, and a write to CTRL then takes effect. The core keeps running on its copy of the control word
-    until the toggle that follows the APB reset brings it the reset value. An APB reset alone
-    therefore sets the core's ENABLE back to 1 and CW back to 0, and a patch accepted after that
-    toggle uses them.
+    runs again, and a write to CTRL then takes effect. The core sees the APB side's synchronized reset
+    through two ``core_clk`` flops. A core that has its control word takes CTRL's reset value
+    (ENABLE 1, CW 0) at the third ``core_clk`` edge after the second ``apb_clk`` edge after
+    ``apb_rst_n`` falls, before the reset takes effect on the APB side, and holds it while that side
+    is in reset. A core that still waits for its word after a core reset takes the reset value at the
+    second or third ``core_clk`` edge after ``apb_rst_n`` rises. A patch accepted from then on uses
+    it. The toggle that the APB side sends when its reset ends carries the same value.
+    A pulse of ``apb_rst_n`` that spans no ``apb_clk`` edge resets neither side, and a toggle that
+    reaches the core during it is taken once the core sees the pin high again.
 
 Ring buffer, read against write
     The stitcher's read of a macro wins. The walker's write waits one cycle in a holding register for

@@ -256,11 +256,12 @@ otherwise, so a tie advances the inner list. When one list is done the other adv
 Each entry is the index of the point at that position. Every triangle is then counter-clockwise in
 (u, v), and ``CTRL.CW`` swaps its second and third index. Note that the rule compares progress on the
 sides, not angles, so a tri patch whose edge factor is far below its inside factor can give a folded
-(clockwise) triangle at a corner of the outer ring. ``model/selfcheck.py`` prints one such patch (a
-fractional-odd tri with edges 7, 45.8 and 21 against an inside factor of 25). Slivers of either sign
-also appear in fractional tri patches whose factors lie just above an integer, because ring 1 then
-lies within one output step of the edge (a fractional-even tri with factors 43.00003, 61.00002,
-22.99998 and 36.00003 gives seven). Integer and pow2 patches showed no fold.
+(clockwise) triangle at a corner of the outer ring. ``model/selfcheck.py`` prints one such patch, a
+fractional-odd tri with edges 7, 45.7845551620871 and 21 and inside factor 25.005911138799625 (as
+FP32), which gives one folded triangle of 1,087. Fractional tri patches whose factors lie near an
+integer can give triangles of zero area, because ring 1 then lies within one output step of the
+edge. A fractional-even tri with factors 43.00003, 61.00002, 22.99998 and 36.00003 gives 238 of
+2,182, and no folded one. Integer and pow2 patches showed no fold.
 
 Centre of the patch
 ~~~~~~~~~~~~~~~~~~~
@@ -647,7 +648,10 @@ The two ``fakeram7_256x32`` macros hold one ring each, addressed by position. An
 that it reads back from the position and the side lengths ``M(s)`` in its copy of the ring record.
 While a ring is the inner ring of a pair the stitcher writes each of its positions into one macro as
 it first takes it. When that ring becomes the outer ring, the stitcher reads its entries back from
-the same macro, in position order, and the other macro takes the new inner ring. Around a pair
+the same macro, in position order, and the other macro takes the new inner ring. The macro is bit 0
+of the stitcher's count of the inner rings it has taken, across patches, and not of the ring slot.
+A single-point centre takes no slot and writes no entry, so it leaves the count as it is, and the
+first inner ring of the next patch takes the other macro from the ring that is still being read. Around a pair
 change the next outer list is read from the macro that is still taking the last inner entries, so a
 write wins and the read waits a cycle. Each macro sees at most one access a cycle. Ring 0 is never
 an inner ring, so its outer list is taken from the ring buffer, with the index equal to the
@@ -846,9 +850,12 @@ reset synchronously. In ``test_mode`` the synchronizers pass the raw reset throu
 domain leaves the other running:
 
 * A core reset drops every patch in flight and holds ``patch_ready``, ``point_valid`` and
-  ``tri_valid`` low. The core then accepts no patch until it has taken a control toggle.
-* An APB reset returns the registers to their reset values and holds ``apb_pready`` low. The APB side
-  toggles the control word when its reset ends, so the core takes the reset value.
+  ``tri_valid`` low. The core then accepts no patch until it has taken a control toggle, or, if
+  ``apb_rst_n`` is low, until the pin has risen and the core has taken CTRL's reset value.
+* An APB reset returns the registers to their reset values and holds ``apb_pready`` low. The core
+  takes CTRL's reset value when it sees the APB side's synchronized reset, and holds it while that
+  side is in reset. The APB side toggles the control word when its reset ends, and the toggle
+  carries the same value.
 
 ``patch_ready`` and ``apb_pready`` leave their ready registers (``ready_register`` in
 ``tess_patch_in`` and in ``tess_apb_regs``) through an AND gate with the domain's reset after the
@@ -865,6 +872,9 @@ Crossing                    Scheme
 =========================== ===================================================================
 Control word to core        word held in ``apb_clk``, taken by the core on each edge of a toggle
                             that passes a two-flop synchronizer; applied at patch boundaries
+APB reset to core           the pin and the APB side's synchronized reset, each through a two-flop
+                            synchronizer; the core holds CTRL's reset value while the APB side is
+                            in reset
 Core waiting for control    core flag set by reset and cleared by a taken toggle; while it reads 1
                             through a two-flop synchronizer, the APB side toggles every 4 cycles
 Counter snapshot            four-phase request and acknowledge, each through two flops; the core
@@ -874,9 +884,15 @@ Core idle                   two-flop synchronizer
 Resets                      ``tess_reset_sync`` per domain
 =========================== ===================================================================
 
-The held crossing words and the toggle synchronizer in the core have no reset, so a core reset never
-forges an edge. The toggle's source flop and the CTRL register are reset with the APB side, and the
-edge that this can forge only makes the core take a stable word again. A CTRL write and a repeat in
+The held crossing words of the core and the toggle synchronizer in the core have no reset, so a core
+reset never forges an edge. The toggle's source flop, the held control word and the CTRL register
+are reset with the APB side, so an edge that this reset forges carries CTRL's reset value, and the
+core takes no word while it sees the APB side in reset. The pin is low from power-up, so the core's
+view of it is known from the edge at which the core reset first acts. After a core reset the core
+reads the APB side's view only once the pin reads high, when that side's reset has acted, so an APB
+side that runs from an unknown state before its reset acts sends the core nothing. While the pin
+reads low the core's edge detector holds, and a toggle that arrives then is taken after it, so a
+pulse of ``apb_rst_n`` that resets nothing loses no CTRL write. A CTRL write and a repeat in
 the same cycle give one toggle edge, not two. A new snapshot request waits until the synchronized
 acknowledge of the previous one reads 0, so an abandoned snapshot can't complete the next one. The snapshot acknowledge has no reset, so the core answers a request even while it is
 held in reset and never tears a capture in progress. The APB side repeats the toggle while the core waits because a core reset that ends
@@ -1053,3 +1069,13 @@ slow a slew.
 Release 3.0 adds the 1.2 GHz grade (see *Clocks, resets and modes*). Its behaviour at the ports is
 release 2.0's, cycle for cycle. The *Tessellator slice release notes* say how each release was built
 and signed off.
+
+Release 3.1 mends two faults of release 3.0 that gave wrong triangles on legal input. In release 3.0
+the stitcher took the index-cache macro of a ring from bit 0 of its ring slot. A single-point centre
+takes no slot, so after such a centre the first inner ring of the next patch could take the macro
+that the centre pair was still reading, and the pair's last triangle named an index of the next
+patch. In release 3.0 the held control word had no reset and the core took any toggle edge once out
+of its own reset, so after resets of both domains, or at power-up with the core released first, the
+core could wind patches with a word that CTRL no longer held, and in a four-state simulation its
+control outputs stayed unknown. Release 3.1 behaves as *Index cache* and *Clocks, resets and modes*
+describe.

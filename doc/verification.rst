@@ -555,25 +555,15 @@ after the pin rises, is covered by the other resets of ``+test=core_reset`` and
 ``+test=apb_reset``. The timed resets add the first cycle after the synchronized reset ends, where a
 held patch is taken as soon as ``patch_ready`` rises and a held access completes.
 
-The held offers of ``+test=core_reset`` have a fault of the locked bench. The offer is set up
-inside the loop that holds the pin low, at the edge before the offer edge, and that loop ends with
-the reset. When the drawn reset length is shorter than the lead (length 1 at a lead of 2, length 1
-or 2 at a lead of 3), the patch is never offered, and the run fails on its bound of 12 ``apb_clk``
-edges with ``patch_ready`` high. The draws follow the number of ``core_clk`` cycles in the run, so
-they change with the period. At 943 ps seeds 1 and 2 draw lengths that avoid it, and at 833 ps both
-hit it, so the 1.2 GHz grade's configuration fails those two runs and lists them in ``tb/pending``.
+Held offers
+~~~~~~~~~~~
 
-Held offers with the proposed bench change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``tb/held_offer.patch`` is a proposed change to the locked bench and is not yet in it. You apply it
-with ``patch -p1 < tb/held_offer.patch`` from the project's root, which gives a bench of md5
-37ed68d6be47698bc0ff68438a375139. The loop that holds the pin low runs to the later of the offer
-edge and the release, so the patch is offered at the planned edge for every pair of lead (0 to 3)
-and reset length (1 to 4). The 12-edge bound still counts from the release. The bench fails with a
-message that starts with ``bench:`` when the offer or a pin edge of its plan is not set up, so that a
-planning fault of the bench cannot read as a fault of the block. Every pair whose length is at
-least its lead runs as in the locked bench, edge for edge.
+The held offers of ``+test=core_reset`` set up their patch inside the loop that holds the pin low,
+and that loop runs to the later of the offer edge and the release, so the patch is offered at the
+planned edge for every pair of lead (0 to 3) and reset length (1 to 4). The 12-edge bound counts
+from the release. The bench fails with a message that starts with ``bench:`` when the offer or a pin
+edge of its plan is not set up, so that a planning fault of the bench cannot read as a fault of the
+block.
 
 .. list-table::
    :header-rows: 1
@@ -590,19 +580,15 @@ least its lead runs as in the locked bench, edge for edge.
      - ``patch_ready`` is low in the cycle before each acting edge. The patch is taken once after the
        reset, 57 to 68 edges after the offer edge in the sweep. PATCHES reads 1.
 
-You can run any test of either bench over a range of seeds with ``scripts/sweep_bench.sh locked|patched
-TEST PERIOD_NS FIRST LAST``, which builds the bench in its own folder under ``build/`` and prints a
-verdict a seed. ``scripts/held_offer_table.py`` tabulates the held offers of a sweep's
-``core_reset`` logs by lead and length and fails unless all sixteen pairs were taken and every run
-passed. On release 3.0's RTL the patched bench passed ``core_reset`` at seeds 1 to 100 at 943 ps and
-at 833 ps, and took each pair 44 to 61 times. It failed every seed of two scratch faults of the
-block, ``patch_ready`` not gated by the synchronized reset (at lead 2) and a dropped patch counted in
-PATCHES (at lead 0). Both runs are recorded in ``runs/held-offer-bench.rst``.
-
-The same sweeps ran every other test at seeds 1 to 30. ``+test=tri_stall`` fails at 11 of 30 seeds
-at 943 ps and 9 at 833 ps with both benches, from a fault of the block in the index cache
-(design review R94). Seed 1, which sign-off runs, passes. At 833 ps seed 1 of ``+test=point_stall``
-also misses control mutant 107 (design review R95).
+You can run any test of the bench over a range of seeds with ``scripts/sweep_bench.sh TEST PERIOD_NS
+FIRST LAST``, which builds the bench in its own folder under ``build/`` and prints a verdict a seed.
+``scripts/held_offer_table.py`` tabulates the held offers of a sweep's ``core_reset`` logs by lead
+and length and fails unless all sixteen pairs were taken and every run passed. On release 3.0's RTL
+this bench passed ``core_reset`` at seeds 1 to 100 at 943 ps and at 833 ps, and took each pair 44 to
+61 times. It failed every seed of two scratch faults of the block, ``patch_ready`` not gated by the
+synchronized reset (at lead 2) and a dropped patch counted in PATCHES (at lead 0). Both runs are
+recorded in ``runs/held-offer-bench.rst``. At 833 ps seed 1 of ``+test=point_stall`` misses control
+mutant 107 (design review R95).
 
 Ready gates in ``test_mode``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1004,6 +990,13 @@ Run              Covers
                  values, so the tri's ring 0 is queued after them. For eight of the eleven tris the
                  low halves of two thirds of ``s`` and of ``h`` carry into ``t`` of ring 2, for three
                  they do not, and for every one a wrong carry there moves a point at the port.
+``centre_cache`` A quad with every factor at 3, a tri (ID 0x00F1) with edges 4, 1 and 1 and inside 4,
+                 whose rings 0 and 1 take slots and whose ring 2 is a single-point centre (index 12),
+                 and a quad with edges 1 and insides 2 and 3, each offered as soon as the one before
+                 is taken, with both readies high. The tri must be accepted 8 edges and the second
+                 quad 16 edges after the patch before it. The tri's last triangle closes its centre
+                 pair and must be (11, 6, 12), which needs ring 1 of the tri and ring 1 of the next
+                 quad in different index-cache macros.
 ================ =====================================================================================
 
 Every run also checks the lead of a small patch (*Tessellator slice specification*, Acceptance,
@@ -1089,6 +1082,29 @@ four accepts, and ``bound`` and ``centre`` fail the ``W`` check at a patch whose
 slot. ``reset`` fails there at its first reset, because the triangle port shows the next triangle,
 with ``tri_valid`` low, after the edge at which the reset acts, when a triangle was taken at that
 edge.
+
+``centre_cache`` fails on release 3.0's RTL at both periods, where the stitcher took the cache macro
+from the ring slot, with ``BENCH FAIL patch 1 (id 00f1) triangle 17 of 18: expected
+00f1000c0006000b last 1, got 00f1000c0004000b last 1``, and passes on the RTL of release 3.1.
+
+Control word after resets
+-------------------------
+
+``tests/tess_ctrl_tb.sv`` is a third bench of ``tessellator``, which sign-off runs beside the other
+two. It writes CTRL = 0x3 twice (``+test=both_resets_cw1``, so that the control toggle is 1) or once
+(``+test=both_resets_cw0``) and checks that a patch after the writes is wound with CW 1. With the
+block idle it drops ``core_rst_n`` and ``apb_rst_n`` in the same instant, a quarter cycle after a
+``core_clk`` edge, releases ``core_rst_n`` after 4 to 6 ``core_clk`` edges and ``apb_rst_n`` after 8
+to 10 ``apb_clk`` cycles, as ``+seed`` draws them, and offers six tris with every factor at 3.0 from
+the core's release on, with both readies high. Every point beat and every triangle must equal the
+model's CW 0 stream, and CTRL must read 0x1 after the APB reset and at the end.
+
+On release 3.0's RTL ``both_resets_cw1`` fails at seeds 1 to 30 at both periods, with four to six
+patches wound CW 1, for example ``BENCH FAIL patches 0 1 2 3 of 6 wound CW 1 after both resets, CTRL
+holds its reset value (CW 0)`` (seed 1, 943 ps), and ``both_resets_cw0`` passes there. Both pass at
+seeds 1 to 30 at both periods on the RTL of release 3.1, where no patch is taken until the core sees
+``apb_rst_n`` high. The expected triangles and beats are typed into the bench from the model, so a
+change of the model does not reach them.
 
 Figures
 -------
@@ -1182,6 +1198,24 @@ run-time copy of the flop models gives each output 10 ps of delay so that a flop
 cannot take its neighbour's new value on the same edge. It passes on the stitched placement and on the
 clock-tree database, and it failed with 611 errors on a copy of the placed netlist whose core reset
 synchronizer had its data input cut. ``make check-xcheck-netlist`` runs it on the final database.
+
+Power-up check
+--------------
+
+``scripts/powerup_check.sh`` runs ``tests/tess_powerup_tb.sv`` in Icarus on the RTL at both periods,
+from six start states of the flops that have no reset: all unknown, and five chosen states of the
+APB side and of the core's register block (a toggle pending with CW 1, an unknown held word, ENABLE
+0 sent, a repeat pending with CW 1, and a held word of CW 1). Both resets are low from power-up.
+``core_rst_n`` rises after three ``core_clk`` edges and ``apb_rst_n`` after eight ``apb_clk``
+cycles, and six tris with every factor at 3.0 are offered. ``patch_ready``, ``point_valid`` and
+``tri_valid`` must be known at every ``core_clk`` edge from the one at which the core reset acts,
+and ``apb_pready`` from the second ``apb_clk`` edge, where the APB side's synchronized reset gates
+it. Every patch must be wound CW 0. A folder given as its argument replaces ``rtl/``. On release
+3.0's RTL 8 of the 12 runs fail: three start states wind four to six patches CW 1 at each period,
+and from the unknown held word ``patch_ready`` is unknown from about 27 ns on. The all-unknown start
+and ENABLE 0 pass there, because RTL simulation takes an unknown condition as false, and ENABLE 0
+only delays the first accept. All 12 runs pass on the RTL of release 3.1. The check stops with a
+message under Icarus 12, which leaves the kit's clock-gate output undriven, so use Icarus 13.
 
 Scan shift
 ----------

@@ -111,7 +111,7 @@ a sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state reset check, `design_1g2.json` against its generator, the bench with `tb/held_offer.patch` at `+test=core_reset` seeds 1 to 4 at both periods, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the floorplan, fanout and SLVT checks, then `signoff run --early` and `--only placement` on the placed database in both grades' configurations |
+| `make ci` | the test command: model self-check, four-state reset check, four-state power-up check, `design_1g2.json` against its generator, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the floorplan, fanout and SLVT checks, then `signoff run --early` and `--only placement` on the placed database in both grades' configurations |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow stage by stage, databases in `build/tessellator/` |
 | `make eco` | the timing ECO on the routed database: threshold swaps, then new cells routed alone against the held wires (`ECO_ROUTE=0` allows the swaps only) |
 | `make signoff` | the flow to GDS once, with the timing ECO and the hand-off views, then `signoff run` of `tessellator` and of `tessellator_1g2` on that database, beside the project's own checks; `RECORD=1` renews `runs/signoff.csv` |
@@ -124,7 +124,8 @@ a sign-off.
 | `openroad -no_init -exit scripts/report_hold_buffers.tcl`, `openroad -no_init -exit scripts/report_setup_classes.tcl`, `python3 scripts/report_power_groups.py` | hold cells by path class and setup endpoints by path class (env `DB`, `CORE_PERIOD_PS` and the others each script names); power by group from sign-off's `power/instances.tsv` |
 | `make check-scan`, `make check-xcheck-netlist` | the scan shift through every chain and the four-state reset run, on the final netlist |
 | `python3 model/gen_cases.py` | regenerates the bench's expected streams from the model |
-| `scripts/sweep_bench.sh locked\|patched TEST PERIOD_NS FIRST LAST` | runs one bench test over a range of seeds at one period, with the locked bench or with `tb/held_offer.patch` applied (`JOBS=N` side by side); `python3 scripts/held_offer_table.py BUILD/logs` tabulates a `core_reset` sweep's held offers |
+| `scripts/sweep_bench.sh TEST PERIOD_NS FIRST LAST` | runs one bench test over a range of seeds at one period (`JOBS=N` side by side); `python3 scripts/held_offer_table.py BUILD/logs` tabulates a `core_reset` sweep's held offers |
+| `scripts/powerup_check.sh [RTL_FOLDER]` | the four-state power-up check from six start states at both periods, in Icarus |
 
 The flow closes the one database at 833 ps (`CORE_PERIOD_PS` in the Makefile), and each sign-off
 configuration passes its own period to the constraints. Release 3.0's build and the sign-off of both
