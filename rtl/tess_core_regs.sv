@@ -28,6 +28,7 @@ module tess_core_regs (
   logic        pin_running;
   logic        apb_running;
   logic        take;
+  logic        listening;
   logic        req_sync;
   logic [31:0] patches;
   logic [31:0] culled;
@@ -44,42 +45,52 @@ module tess_core_regs (
   );
 
   // Synchronize the APB reset, as the pin and as the APB side's own reset. The pin is low from
-  // power-up, so its view is known from the edge at which the core reset first acts, while the APB
-  // side's view is unknown until that side's reset has acted. A pulse of the pin that spans no
-  // apb_clk edge resets nothing and shows only in the pin's view.
+  // power-up, so its view is known while the core reset acts, while the APB side's view is unknown
+  // until that side's reset has acted. The pin takes two more stages, so that after a release the pin
+  // never reads high before the APB side's view has seen that side's reset.
   tess_sync #(
-    .WIDTH (2)
-  ) apb_reset_sync (
+    .WIDTH  (1),
+    .STAGES (4)
+  ) pin_sync (
     .clk      (clk),
-    .data_in  ({apb_pin_rst_n, apb_side_rst_n}),
-    .data_out ({pin_running, apb_running})
+    .data_in  (apb_pin_rst_n),
+    .data_out (pin_running)
   );
 
-  // Detect a toggle edge. While the pin reads low the edge detector holds, so an edge that arrives
-  // then is taken once the pin reads high, never lost.
+  tess_sync #(
+    .WIDTH (1)
+  ) side_sync (
+    .clk      (clk),
+    .data_in  (apb_side_rst_n),
+    .data_out (apb_running)
+  );
+
+  // detect a toggle edge
   always_ff @(posedge clk) begin
-    if (pin_running) begin
-      toggle_delayed <= toggle_sync;
-    end
+    toggle_delayed <= toggle_sync;
   end
 
-  assign take = pin_running & (toggle_sync ^ toggle_delayed);
+  assign take = toggle_sync ^ toggle_delayed;
+
+  // Listen to the APB side once the core has a word, or after a core reset once the pin reads high,
+  // when that side's reset has acted. While the core waits the APB side repeats its toggle, so one
+  // missed during a pulse of the pin is sent again.
+  assign listening = ctrl_valid | pin_running;
 
   // Take the control word. While the APB side is in reset the core holds CTRL's reset value, so it
-  // never takes a word that the APB side sent before its reset. After a core reset the APB side's
-  // view is read only once the pin reads high, which is after that side's reset has acted.
+  // never takes a word that the APB side sent before its reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_valid  <= 1'b0;
       core_wait   <= 1'b1;
       ctrl_enable <= 1'b0;
       ctrl_cw     <= 1'b0;
-    end else if (!apb_running && (ctrl_valid || pin_running)) begin
+    end else if (listening && !apb_running) begin
       ctrl_valid  <= 1'b1;
       core_wait   <= 1'b0;
       ctrl_enable <= 1'b1;
       ctrl_cw     <= 1'b0;
-    end else if (take) begin
+    end else if (listening && take) begin
       ctrl_valid  <= 1'b1;
       core_wait   <= 1'b0;
       ctrl_enable <= ctrl_word[0];

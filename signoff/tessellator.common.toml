@@ -94,14 +94,14 @@ reason = "The control toggle and the snapshot request are apb_clk levels that ch
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_reset.rst_n_sync"]
-to = ["u_core_regs.apb_reset_sync.*"]
-reason = "The APB side's synchronized reset is an apb_clk level, and it passes two flops of apb_reset_sync into core_clk. The core holds CTRL's reset value while it reads low."
+to = ["u_core_regs.side_sync.*"]
+reason = "The APB side's synchronized reset is an apb_clk level, and it passes the two flops of side_sync into core_clk. The core holds CTRL's reset value while it reads low."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.ctrl_word"]
 to = ["u_core_regs.ctrl_enable", "u_core_regs.ctrl_cw"]
-reason = "The control word is loaded in apb_clk on the edge that flips the toggle, or reset with the toggle, and is then held. The core loads it only on a toggle edge out of request_sync, at least two core_clk cycles after the word changed, and only while the APB reset pin out of apb_reset_sync reads high. It takes no edge while the APB side's reset out of apb_reset_sync reads low, and a reset that forges an edge sends the reset value."
+reason = "The control word is loaded in apb_clk on the edge that flips the toggle, or reset with the toggle, and is then held. The core loads it only on a toggle edge out of request_sync, two or three core_clk cycles after the word changed, and takes no edge while the APB side's reset out of side_sync reads low. A reset that forges an edge sends the reset value."
 
 # Crossings into apb_clk
 [[crossing]]
@@ -127,9 +127,9 @@ reason = "The core reset is asynchronous and reaches the core only through u_cor
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
-to = ["u_apb_reset.rst_n_meta", "u_core_regs.apb_reset_sync.*"]
+to = ["u_apb_reset.rst_n_meta", "u_core_regs.pin_sync.*"]
 modes = ["func"]
-reason = "The APB reset is asynchronous. It reaches the register port only through u_apb_reset, which synchronizes its assertion and its release to apb_clk, and the core only through apb_reset_sync, whose view of the pin is known from power-up."
+reason = "The APB reset is asynchronous. It reaches the register port only through u_apb_reset, which synchronizes its assertion and its release to apb_clk, and the core only through the four flops of pin_sync, whose view of the pin is known from power-up."
 
 # Resets in test_mode
 [[crossing]]
