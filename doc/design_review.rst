@@ -49,7 +49,12 @@ Rows S1 to S4 come from the review of the plan for the 1.2 GHz grade (one databa
 configuration and the plan, before the limits were locked. Row S5 was found when the locked bench
 first ran at 833 ps. Rows R94 and R95 were found by the seed sweeps of the held-offer bench change
 (``runs/held-offer-bench.rst``). Row R96 comes from a report of release 3.0's control word after
-resets of both domains and at power-up. Rows R90 to R93 come from a review of release 3.0's changes, done the same way
+resets of both domains and at power-up. Rows R97 and R98 come from a review of the first form of
+its mend, done with only the requirements and the plan beside the diff of ``rtl/``, in scratch
+benches of the review's own. It ran its glitch, power-up and random reset-order cases and a
+random index-cache set of 374 runs, which passed on release 3.1's stitcher and failed 19 on
+release 3.0's. It did not run a gate-level four-state simulation, test_mode or a stopped
+``apb_clk``. Rows R90 to R93 come from a review of release 3.0's changes, done the same way
 with only the requirements, the plan, the specification, the interface description and the new
 limits beside the diff of ``rtl/``, the constraints and the flow against release 2.0: the period
 taken from ``CORE_PERIOD_PS``, the SLVT clock gates, the gate split and the hold repair's fixes of
@@ -935,10 +940,37 @@ their ``+test=`` value (see *Tessellator slice verification*).
        stale or unknown word, and a four-state simulation kept ``patch_ready`` unknown.
      - high
      - The held word is reset with the APB side. The core synchronizes the APB reset pin and the APB
-       side's synchronized reset, holds CTRL's reset value while that side is in reset, reads the
-       side's view after a core reset only once the pin reads high, and defers a toggle edge that
-       arrives while the pin reads low (*Tessellator slice specification*, Clocks, resets and modes).
+       side's synchronized reset, holds CTRL's reset value while that side is in reset, and after a
+       core reset listens to that side only once the pin reads high (*Tessellator slice
+       specification*, Clocks, resets and modes).
      - Extra bench ``tests/tess_ctrl_tb.sv`` (``both_resets_cw1`` fails on release 3.0 at seeds 1 to
        30 at both periods, ``both_resets_cw0`` passes there) and ``scripts/powerup_check.sh`` (six
        start states at both periods, 8 of 12 runs fail on release 3.0); both pass on release 3.1;
        run ``release-3.1``.
+   * - R97
+     - In the first form of the R96 mend (commit ``92c6dd4``) the core's edge detector held while the
+       pin read low and took the edge afterwards. When the end-of-reset toggle and a CTRL write's
+       toggle both arrived during a pulse of ``apb_rst_n`` that spans no ``apb_clk`` edge, the two
+       flips cancelled and the write was lost (16 of 20 clock phases at both periods, the core at
+       0x1 while CTRL read 0x0). A deferred take could also sample the held word 5 ps after it
+       changed, a metastability hazard.
+     - high
+     - The edge detector follows the synchronizer at every edge, so every take comes two or three
+       ``core_clk`` edges after its toggle flips. A core that has its word always listens; a waiting
+       core listens once the pin reads high, and the APB side repeats a toggle that it missed.
+     - The review's glitch case on the RTL of commit ``ec3bc9d``: writes of 0x0 and 0x3, glitches
+       ending 50, 300 and 2,000 ps before the next edge, 20 clock phases, both periods, no failure,
+       closest take 1,895 ps at 943 ps and 1,719 ps at 833 ps (``runs/release-3.1/review.txt``).
+       Not a test of the project: the case is the review's scratch bench. Closed in ``rtl/``.
+   * - R98
+     - After a core reset the core reads the APB side's view once the pin reads high. With a pulse
+       of ``apb_rst_n`` that spans one ``apb_clk`` edge at power-up, or with two synchronizers that
+       resolve a cycle apart, the pin could read high before that view had seen the APB side's
+       reset, and the core took the unreset word (seeds 12 and 21 of 30 at both periods). With
+       ``apb_rst_n`` high at power-up and asserted later, the core took the unreset word.
+     - medium
+     - The pin passes four flops, the APB side's reset two. ``apb_rst_n`` must be low from power-up
+       and span at least two ``apb_clk`` edges (*Tessellator slice integration*, Resets).
+     - The review's Verilator power-up case on the RTL of commit ``ec3bc9d`` with the pin over one
+       and over two edges, seeds 1 to 30 at both periods: no failure (``runs/release-3.1/review.txt``).
+       A pin high at power-up stays outside the rule and was not run again.

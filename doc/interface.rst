@@ -225,7 +225,7 @@ Two control writes
 First cycle after a core reset
     ``patch_ready`` stays low until the core has taken a control toggle, which takes a few ``apb_clk``
     cycles. If ``apb_rst_n`` is low when the core reset ends, the core instead waits until the
-    second or third ``core_clk`` edge after ``apb_rst_n`` rises, and then takes CTRL's reset value
+    fifth or sixth ``core_clk`` edge after ``apb_rst_n`` rises, and then takes CTRL's reset value
     (ENABLE 1, CW 0) while the APB side is still in reset. A patch offered in the first cycle after the reset ends is taken once ``patch_ready``
     rises, with the usual latency. An APB access in that cycle completes as usual.
 
@@ -239,10 +239,12 @@ First cycle after an APB reset
     (ENABLE 1, CW 0) at the third ``core_clk`` edge after the second ``apb_clk`` edge after
     ``apb_rst_n`` falls, before the reset takes effect on the APB side, and holds it while that side
     is in reset. A core that still waits for its word after a core reset takes the reset value at the
-    second or third ``core_clk`` edge after ``apb_rst_n`` rises. A patch accepted from then on uses
+    fifth or sixth ``core_clk`` edge after ``apb_rst_n`` rises (four synchronizer flops, then the
+    load). A patch accepted from then on uses
     it. The toggle that the APB side sends when its reset ends carries the same value.
-    A pulse of ``apb_rst_n`` that spans no ``apb_clk`` edge resets neither side, and a toggle that
-    reaches the core during it is taken once the core sees the pin high again.
+    A pulse of ``apb_rst_n`` that spans no ``apb_clk`` edge resets neither side. A core that has
+    its word takes every toggle through it as usual, and a core that still waits takes the APB
+    side's next repeat after it.
 
 Ring buffer, read against write
     The stitcher's read of a macro wins. The walker's write waits one cycle in a holding register for
@@ -284,7 +286,7 @@ reset. An access held across the reset completes after it, as *First cycle after
 describes. Each reset is synchronized to its own clock on assertion and release, so every port
 changes only on its own clock edge.
 
-Hold each reset low across at least two rising edges of its own clock. A shorter pulse may or may not
+Hold both resets low from power-up, and each reset low across at least two rising edges of its own clock. A shorter pulse may or may not
 reset the domain, since only a pulse that spans a rising edge reaches the synchronizer. After power-up,
 ``patch_ready`` is unknown until the second ``core_clk`` edge after ``core_rst_n`` falls.
 

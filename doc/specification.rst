@@ -887,12 +887,15 @@ Resets                      ``tess_reset_sync`` per domain
 The held crossing words of the core and the toggle synchronizer in the core have no reset, so a core
 reset never forges an edge. The toggle's source flop, the held control word and the CTRL register
 are reset with the APB side, so an edge that this reset forges carries CTRL's reset value, and the
-core takes no word while it sees the APB side in reset. The pin is low from power-up, so the core's
-view of it is known from the edge at which the core reset first acts. After a core reset the core
-reads the APB side's view only once the pin reads high, when that side's reset has acted, so an APB
-side that runs from an unknown state before its reset acts sends the core nothing. While the pin
-reads low the core's edge detector holds, and a toggle that arrives then is taken after it, so a
-pulse of ``apb_rst_n`` that resets nothing loses no CTRL write. A CTRL write and a repeat in
+core takes no word while it sees the APB side in reset. ``apb_rst_n`` must be low from power-up, so
+that the core's view of the pin is known while the core reset acts. After a core reset the core
+listens to the APB side only once the pin reads high, when that side's reset has acted, so an APB
+side that runs from an unknown state before its reset acts sends the core nothing. The pin passes
+four flops and the APB side's reset two, so that the pin cannot read high before the core has seen
+that side's reset, even when the two synchronizers resolve a cycle apart. A core that has its word
+always listens, so it takes every toggle two or three ``core_clk`` edges after the toggle flips,
+while the held word is stable, and a pulse of ``apb_rst_n`` that resets nothing loses no CTRL
+write. A toggle that a waiting core misses during such a pulse is sent again by the repeat. A CTRL write and a repeat in
 the same cycle give one toggle edge, not two. A new snapshot request waits until the synchronized
 acknowledge of the previous one reads 0, so an abandoned snapshot can't complete the next one. The snapshot acknowledge has no reset, so the core answers a request even while it is
 held in reset and never tears a capture in progress. The APB side repeats the toggle while the core waits because a core reset that ends
