@@ -48,9 +48,9 @@ proc registers_behind {net} {
 }
 
 # Synchronizer stages
-# A first stage is a scan flop of a tess_sync whose output reaches another stage of the same synchronizer.
-# Its second stage follows it directly in the chain, so that the first stage feeds nothing but the second
-# and no chain ends on a first stage.
+# A stage is a scan flop of a tess_sync whose output reaches another stage of the same synchronizer. The
+# stage that it feeds follows it directly in the chain, so that every stage but the last feeds nothing
+# but the next and no chain ends inside a synchronizer.
 proc synchronizer_pairs {} {
   set follows {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -154,7 +154,11 @@ proc stitch_scan_chains {} {
     set out {}
     foreach inst $chain {
       lappend out $inst
-      if {[dict exists $follows $inst]} { lappend out [dict get $follows $inst] }
+      set stage $inst
+      while {[dict exists $follows $stage]} {
+        set stage [dict get $follows $stage]
+        lappend out $stage
+      }
     }
     lappend ordered $out
   }
@@ -344,7 +348,11 @@ proc restitch_scan_chains {} {
     foreach inst $registers {
       if {[dict exists $seconds $inst]} continue
       set unit [list $inst]
-      if {[dict exists $follows $inst]} { lappend unit [dict get $follows $inst] }
+      set stage $inst
+      while {[dict exists $follows $stage]} {
+        set stage [dict get $follows $stage]
+        lappend unit $stage
+      }
       set leaf [[[$inst findITerm CLK] getNet] getName]
       lassign [$inst getLocation] x y
       dict lappend leaves $leaf [list $x $y $unit]
