@@ -30,12 +30,13 @@ files = ["tests/tess_ring_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=wrap", "+test=full", "+test=reset", "+test=bound", "+test=centre", "+test=freed_record", "+test=idle_gap", "+test=pair01", "+test=centre_lead", "+test=tri_window", "+test=port_margin", "+test=culled_lead", "+test=reset_points", "+test=small_lead", "+test=late_ring", "+test=centre_cache"]
 
-# Control word after resets of both domains together, at both toggle parities
+# Control word after resets of both domains together, at both toggle parities, and a CTRL write
+# across a pulse of apb_rst_n that spans no apb_clk edge
 [[extra_bench]]
 top = "tess_ctrl_tb"
 files = ["tests/tess_ctrl_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=both_resets_cw1 +seed=1", "+test=both_resets_cw1 +seed=2", "+test=both_resets_cw1 +seed=3", "+test=both_resets_cw0 +seed=1"]
+plusargs = ["+test=both_resets_cw1 +seed=1", "+test=both_resets_cw1 +seed=2", "+test=both_resets_cw1 +seed=3", "+test=both_resets_cw0 +seed=1", "+test=pulse_write_0 +seed=1", "+test=pulse_write_0 +seed=12", "+test=pulse_write_3 +seed=1", "+test=pulse_write_3 +seed=12"]
 
 # The [[mode]] tables are in each grade's configuration, since each passes its own core_clk period to the SDC.
 

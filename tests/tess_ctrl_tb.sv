@@ -15,12 +15,18 @@ module tess_ctrl_tb;
   localparam int POLL_LIMIT = 64;
   localparam int STREAM_LIMIT = 4000;
   localparam int QUIET_CYCLES = 200;
+  localparam int REFUSE_CYCLES = 300;
+  localparam int PHASES = 20;
+  localparam int PULSE_EDGE = 3;
+  localparam longint PULSE_GAP_PS = 50;
+  localparam int TAKE_EDGES = 4;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam int STATUS_IDLE = 0;
   localparam int STATUS_CORE_WAIT = 1;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
+  localparam logic [31:0] CTRL_OFF = 32'h0000_0000;
   localparam logic [31:0] CTRL_CW = 32'h0000_0003;
   localparam logic [31:0] FP_THREE = 32'h4040_0000;
   localparam logic [15:0] CHECK_ID = 16'h0C10;
@@ -82,6 +88,7 @@ module tess_ctrl_tb;
   int seed = 1;
   real period_ns = 0.0;
   longint core_period_ps = 0;
+  longint core_first_ps = CORE_FIRST_PS;
   bit started = 1'b0;
   bit failed = 1'b0;
   bit monitors_on = 1'b0;
@@ -94,6 +101,12 @@ module tess_ctrl_tb;
   longint ready_rise_ps = -1;
   longint apb_release_ps = -1;
   bit apb_checked = 1'b0;
+  bit pulse_test = 1'b0;
+  logic [31:0] pulse_write = '0;
+  bit pulse_armed = 1'b0;
+  bit pulse_done = 1'b0;
+  longint core_edge_ps = -1;
+  int apb_waits = 0;
 
   // Scoreboard: stream 0 is the check patch before the resets, streams 1 to 6 the patches after them
   logic [15:0] stream_id [PATCHES + 1];
@@ -107,6 +120,7 @@ module tess_ctrl_tb;
   int wound_cw1 = 0;
   int wound_cw0 = 0;
   string cw1_list = "";
+  string cw0_list = "";
 
   // Messages
   function automatic void fail(string reason);
@@ -141,7 +155,7 @@ module tess_ctrl_tb;
   // Clocks
   initial begin
     wait (started);
-    #(CORE_FIRST_PS);
+    #(core_first_ps);
     forever begin
       core_clk = 1'b1;
       #(core_period_ps / 2);
@@ -199,14 +213,20 @@ module tess_ctrl_tb;
         fail("the check patch after CTRL = 0x3 was wound CW 0, so the core did not take the write");
       end
     end else begin
-      say($sformatf("patch %0d (id %h) accepted %0d ps after the fall: %0d triangles, CW %0d",
-                    tri_stream - 1, stream_id[tri_stream], accept_ps[tri_stream] - fall_ps,
-                    TRIANGLES, stream_cw[tri_stream]));
+      if (fall_ps >= 0) begin
+        say($sformatf("patch %0d (id %h) accepted %0d ps after the fall: %0d triangles, CW %0d",
+                      tri_stream - 1, stream_id[tri_stream], accept_ps[tri_stream] - fall_ps,
+                      TRIANGLES, stream_cw[tri_stream]));
+      end else begin
+        say($sformatf("patch %0d (id %h): %0d triangles, CW %0d", tri_stream - 1,
+                      stream_id[tri_stream], TRIANGLES, stream_cw[tri_stream]));
+      end
       if (stream_cw[tri_stream]) begin
         wound_cw1++;
         cw1_list = {cw1_list, $sformatf(" %0d", tri_stream - 1)};
       end else begin
         wound_cw0++;
+        cw0_list = {cw0_list, $sformatf(" %0d", tri_stream - 1)};
       end
     end
     tri_stream++;
@@ -265,6 +285,26 @@ module tess_ctrl_tb;
     apb_checked = 1'b1;
   end
 
+  // Note the last core_clk edge
+  always @(posedge core_clk) begin
+    core_edge_ps = $time;
+  end
+
+  // Pulse apb_rst_n inside the cycle after the end-of-reset toggle. The pulse spans no apb_clk
+  // edge, so only the core's view of the pin sees it, while the toggle and the write's toggle
+  // cross one apb_clk cycle apart.
+  initial begin
+    wait (pulse_armed);
+    repeat (PULSE_EDGE) @(posedge apb_clk);
+    say($sformatf("apb_clk edge %0d ps after a core_clk edge, pulse of apb_rst_n follows",
+                  $time - core_edge_ps));
+    #(PULSE_GAP_PS);
+    apb_rst_n = 1'b0;
+    #(APB_PERIOD_PS - 2 * PULSE_GAP_PS);
+    apb_rst_n = 1'b1;
+    pulse_done = 1'b1;
+  end
+
   task automatic apb_transfer(input bit write, input logic [11:0] address,
                               input logic [31:0] wdata, output logic [31:0] rdata);
     int waits = 0;
@@ -283,6 +323,7 @@ module tess_ctrl_tb;
       end
       @(negedge apb_clk);
     end
+    apb_waits = waits;
     rdata = apb_prdata;
     if (apb_pslverr !== 1'b0) begin
       fail($sformatf("APB access to %h ended with pslverr %b", address, apb_pslverr));
@@ -344,50 +385,9 @@ module tess_ctrl_tb;
     end
   endtask
 
-  initial begin
+  // Both resets at once after CTRL = 0x3, with six patches offered from the core's release
+  task automatic both_resets();
     logic [31:0] unused;
-
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "both_resets_cw1";
-    end
-    void'($value$plusargs("seed=%d", seed));
-    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
-      fail("no +period_ns=<core_clk period> given");
-    end
-    core_period_ps = longint'(period_ns * 1000.0);
-    if (test_name == "both_resets_cw1") begin
-      ctrl_writes = 2;
-    end else if (test_name == "both_resets_cw0") begin
-      ctrl_writes = 1;
-    end else begin
-      fail($sformatf("unknown test %s", test_name));
-    end
-
-    // Set the reset lengths and the phase against apb_clk from the seed
-    if (seed < 1) begin
-      fail($sformatf("seed %0d, 1 or more expected", seed));
-    end
-    core_edges = 4 + seed % 3;
-    apb_cycles = 8 + (seed / 3) % 3;
-    idle_cycles = (7 * seed) % 11;
-    stream_id[0] = CHECK_ID;
-    for (int stream = 1; stream <= PATCHES; stream++) begin
-      stream_id[stream] = FIRST_ID + 16'(stream - 1);
-    end
-    say($sformatf("core_clk %0d ps, %0d CTRL writes, core reset %0d edges, APB reset %0d cycles",
-                  core_period_ps, ctrl_writes, core_edges, apb_cycles));
-    started = 1'b1;
-
-    // Power up with both resets low and release the core first
-    repeat (6) @(posedge apb_clk);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    monitors_on = 1'b1;
-    repeat (20) @(posedge core_clk);
-    @(negedge apb_clk);
-    apb_rst_n = 1'b1;
-    say("resets released");
-    wait_status(STATUS_CORE_WAIT, 1'b0, "CORE_WAIT 0");
 
     // Write CTRL = 0x3 and check the winding of one patch
     for (int write = 0; write < ctrl_writes; write++) begin
@@ -428,6 +428,151 @@ module tess_ctrl_tb;
     if (wound_cw1 != 0) begin
       fail($sformatf("patches%s of %0d wound CW 1 after both resets, CTRL holds its reset value %s",
                      cw1_list, PATCHES, "(CW 0)"));
+    end
+  endtask
+
+  // APB reset alone, a CTRL write just after it, then a pulse of apb_rst_n between two edges
+  task automatic pulse_write_run();
+    logic [31:0] unused;
+    logic [31:0] ctrl_end;
+
+    wait_status(STATUS_IDLE, 1'b1, "IDLE 1");
+    say("block idle");
+
+    // Hold the APB reset across eight apb_clk edges
+    @(negedge apb_clk);
+    apb_rst_n = 1'b0;
+    repeat (8) @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    pulse_armed = 1'b1;
+    say("apb_rst_n released after 8 apb_clk edges");
+
+    // Place the setup phase in the cycle that ends with the end-of-reset toggle, so the write
+    // completes one apb_clk edge after it, inside the pulse
+    repeat (PULSE_EDGE - 1) @(posedge apb_clk);
+    apb_transfer(1'b1, ADDR_CTRL, pulse_write, unused);
+    if (apb_waits != 0) begin
+      fail($sformatf("the CTRL write after the APB reset waited %0d cycles, none expected",
+                     apb_waits));
+    end
+    wait (pulse_done);
+    say($sformatf("CTRL = %h written across the pulse", pulse_write));
+
+    // Let the core take the word before the first offer
+    repeat (TAKE_EDGES) @(posedge core_clk);
+    if (pulse_write[0]) begin
+      say("six patches offered");
+      offer(1, PATCHES);
+      wait_streams(PATCHES + 1);
+      ctrl_end = pulse_write;
+    end else begin
+      // Offer one patch, which ENABLE 0 holds off
+      @(negedge core_clk);
+      patch_data = tri_patch(stream_id[1]);
+      patch_valid = 1'b1;
+      for (int cycle = 0; cycle < REFUSE_CYCLES; cycle++) begin
+        if (patch_ready !== 1'b0) begin
+          fail($sformatf("patch_ready %b in cycle %0d of the offer, after CTRL = %h was %s",
+                         patch_ready, cycle, pulse_write, "written across the pulse"));
+        end
+        @(negedge core_clk);
+      end
+      say($sformatf("patch_ready low for %0d core_clk cycles of the offer", REFUSE_CYCLES));
+      check_ctrl(pulse_write, "after the pulse");
+
+      // Withdraw the patch, enable the core again and offer it once more. It must be wound CW 0.
+      @(negedge core_clk);
+      patch_valid = 1'b0;
+      apb_transfer(1'b1, ADDR_CTRL, CTRL_RESET, unused);
+      say("CTRL = 0x1 written");
+      offer(1, 1);
+      wait_streams(2);
+      ctrl_end = CTRL_RESET;
+    end
+
+    // Nothing more may leave
+    repeat (QUIET_CYCLES) @(posedge core_clk);
+    check_ctrl(ctrl_end, "at the end");
+    if (tri_stream != accepted || point_stream != accepted || tri_number != 0 ||
+        point_number != 0) begin
+      fail("a triangle or point beat left after the last patch");
+    end
+    say($sformatf("%0d patches wound CW 0, %0d wound CW 1", wound_cw0, wound_cw1));
+    if (pulse_write[1] && wound_cw0 != 0) begin
+      fail($sformatf("patches%s of %0d wound CW 0, after CTRL = %h was written across the pulse",
+                     cw0_list, PATCHES, pulse_write));
+    end
+    if (!pulse_write[1] && wound_cw1 != 0) begin
+      fail($sformatf("patches%s wound CW 1, after CTRL = %h was written across the pulse",
+                     cw1_list, pulse_write));
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "both_resets_cw1";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      fail("no +period_ns=<core_clk period> given");
+    end
+    core_period_ps = longint'(period_ns * 1000.0);
+    if (test_name == "both_resets_cw1") begin
+      ctrl_writes = 2;
+    end else if (test_name == "both_resets_cw0") begin
+      ctrl_writes = 1;
+    end else if (test_name == "pulse_write_0") begin
+      pulse_test = 1'b1;
+      pulse_write = CTRL_OFF;
+    end else if (test_name == "pulse_write_3") begin
+      pulse_test = 1'b1;
+      pulse_write = CTRL_CW;
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+
+    // Set the reset lengths and the phase against apb_clk from the seed
+    if (seed < 1) begin
+      fail($sformatf("seed %0d, 1 or more expected", seed));
+    end
+    core_edges = 4 + seed % 3;
+    apb_cycles = 8 + (seed / 3) % 3;
+    idle_cycles = (7 * seed) % 11;
+    stream_id[0] = CHECK_ID;
+    for (int stream = 1; stream <= PATCHES; stream++) begin
+      stream_id[stream] = FIRST_ID + 16'(stream - 1);
+    end
+    if (pulse_test) begin
+      // Step the core_clk phase by a twentieth of its period from seed to seed. Stream 0, the
+      // check patch, is not offered in these runs.
+      core_first_ps = CORE_FIRST_PS + core_period_ps * ((seed - 1) % PHASES) / PHASES;
+      accepted = 1;
+      tri_stream = 1;
+      point_stream = 1;
+      say($sformatf("core_clk %0d ps, first edge at %0d ps, CTRL = %h across the pulse",
+                    core_period_ps, core_first_ps, pulse_write));
+    end else begin
+      say($sformatf("core_clk %0d ps, %0d CTRL writes, core reset %0d edges, APB reset %0d cycles",
+                    core_period_ps, ctrl_writes, core_edges, apb_cycles));
+    end
+    started = 1'b1;
+
+    // Power up with both resets low and release the core first
+    repeat (6) @(posedge apb_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    monitors_on = 1'b1;
+    repeat (20) @(posedge core_clk);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    say("resets released");
+    wait_status(STATUS_CORE_WAIT, 1'b0, "CORE_WAIT 0");
+
+    if (pulse_test) begin
+      pulse_write_run();
+    end else begin
+      both_resets();
     end
     if (!failed) begin
       $display("BENCH PASS");
