@@ -21,6 +21,12 @@ module tess_ctrl_tb;
   localparam longint PULSE_GAP_PS = 50;
   localparam int TAKE_EDGES = 4;
 
+  // The waiting core loads CTRL's reset value at the fifth or sixth core_clk edge after apb_rst_n
+  // rises and the ready register follows at the next edge, so the falling-edge sample first reads
+  // patch_ready high after the sixth or seventh edge (the sixth in RTL).
+  localparam int READY_EDGES_MIN = 6;
+  localparam int READY_EDGES_MAX = 7;
+
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
   localparam int STATUS_IDLE = 0;
@@ -100,6 +106,7 @@ module tess_ctrl_tb;
   bit ready_low = 1'b0;
   longint ready_rise_ps = -1;
   longint apb_release_ps = -1;
+  int release_edges = 0;
   bit apb_checked = 1'b0;
   bit pulse_test = 1'b0;
   logic [31:0] pulse_write = '0;
@@ -253,6 +260,19 @@ module tess_ctrl_tb;
     end
   endfunction
 
+  function automatic void check_release_edges();
+    if (apb_release_ps < 0) begin
+      fail("patch_ready high again while apb_rst_n was still low");
+      return;
+    end
+    say($sformatf("patch_ready high after %0d core_clk edges from the rise of apb_rst_n",
+                  release_edges));
+    if (release_edges < READY_EDGES_MIN || release_edges > READY_EDGES_MAX) begin
+      fail($sformatf("patch_ready high after %0d core_clk edges from the rise of %s, %0d to %0d %s",
+                     release_edges, "apb_rst_n", READY_EDGES_MIN, READY_EDGES_MAX, "expected"));
+    end
+  endfunction
+
   // Sample transfers between the edges, since inputs change only on falling edges
   always @(negedge core_clk) begin
     if (monitors_on && !failed) begin
@@ -268,6 +288,7 @@ module tess_ctrl_tb;
       if (ready_low && ready_rise_ps < 0 && patch_ready === 1'b1) begin
         ready_rise_ps = $time;
         say($sformatf("patch_ready high again %0d ps after the fall", ready_rise_ps - fall_ps));
+        check_release_edges();
       end
     end
   end
@@ -283,6 +304,17 @@ module tess_ctrl_tb;
     say($sformatf("apb_rst_n released %0d ps after the fall", apb_release_ps - fall_ps));
     check_ctrl(CTRL_RESET, "after the APB reset");
     apb_checked = 1'b1;
+  end
+
+  // Count core_clk edges from the rise of apb_rst_n
+  always @(posedge core_clk) begin
+    if (apb_release_ps >= 0 && $time > apb_release_ps && ready_rise_ps < 0 && !failed) begin
+      release_edges++;
+      if (release_edges > READY_EDGES_MAX) begin
+        fail($sformatf("patch_ready still low at core_clk edge %0d from the rise of %s %0d",
+                       release_edges, "apb_rst_n, high expected after edge", READY_EDGES_MAX));
+      end
+    end
   end
 
   // Note the last core_clk edge
