@@ -9,19 +9,14 @@ streams to domain-shader launch. Seven SRAM macros hold the factors, the rings a
 The block comes in two speed grades from one layout database, with `core_clk` at 943 ps (1.06 GHz,
 configuration `tessellator`) or at 833 ps (1.2 GHz, configuration `tessellator_1g2`).
 
-Release 3.0 (tag `release-3.0`) is that database, built by run `release-3.0`. At 1.06 GHz it is
-**signed off**: `signoff run --release` gave SIGNOFF PASS, 30 passed, none open. At 1.2 GHz it meets
-setup (+0.04 ps), hold, every port budget and its power goal, but it is **not signed off**: the
-release run gave SIGNOFF FAIL, 26 passed, because the locked bench fails two `+test=core_reset` runs
-at 833 ps from a fault of its own (see [Open items](#open-items)), and coverage, the mutant run and
-gate-level simulation fail from the same two runs. The bench change that mends it is proposed in
-`tb/held_offer.patch` and waits for the lock. The seed sweeps that judged it also found a fault of
-the block in the index cache at seeds other than the one that sign-off runs (design review R94),
-which a later release has to fix in both grades.
+Release 3.1 (tag `release-3.1`) is that database, built by run `release-3.1`. It mends two faults of
+release 3.0's RTL that gave wrong triangles on legal input: the index-cache macro after a patch that
+ends in a single-point centre (design review R94) and the control word after resets of both domains or
+at power-up (R96, R97, R98). VERDICT_TEXT
 
-![layout by unit](runs/release-3.0/layout.png)
+![layout by unit](runs/release-3.1/layout.png)
 
-Final placement of run `release-3.0`, each register coloured by its unit. Logic gates, repair, clock
+Final placement of run `release-3.1`, each register coloured by its unit. Logic gates, repair, clock
 and hold cells are light grey and the seven SRAMs dark grey.
 
 ## Targets
@@ -153,25 +148,16 @@ content of its inputs or its settings changes, not their dates.
 `tb/pending` lists what fails and is open. These are open, or are limits of the design or of its
 tests that no check fails on:
 
-- The locked bench's held offers in `+test=core_reset` are never offered when the drawn reset length
-  is shorter than the lead of the reset over the offer. The draws follow the clock period, so seeds 1
-  and 2 pass at 943 ps and fail at 833 ps, and the 1.2 GHz grade's `bench`, `coverage`, `mutants` and
-  `gatesim` fail from those two runs (six rows of `tb/pending`). The proposed change,
-  `tb/held_offer.patch`, runs the loop to the later of the offer edge and the release and gives a
-  bench of md5 37ed68d6be47698bc0ff68438a375139. Over seeds 1 to 100 the locked bench fails 64 at
-  943 ps and 66 at 833 ps and the patched bench none, taking all 16 pairs of lead and length. The
-  patched bench fails two scratch faults of the block at every seed, and in a scratch clone it gives
-  16 of 16 bench items, 100.0% of lines, 99.7% of branches, 26 of 30 mutants, 20 of 20 in control
-  logic and 24 of 24 gate-level items at both periods (runs/held-offer-bench.rst). The 1.2 GHz grade
-  is not signed off until the lock holds the patched bench and the release run of both grades
-  passes (design review S5).
-- At seeds other than 1, `+test=tri_stall` gives a wrong index in the centre pair of a patch that
-  ends in a single-point centre and is followed at once by another patch with an inner ring: 11 of
-  30 seeds fail at 943 ps and 9 at 833 ps, on the locked and the patched bench alike. The stitcher
-  picks the index-cache macro by ring slot, and a single-point centre takes no slot. Sign-off runs
-  seed 1, which passes, so release 3.0's verdicts do not show it. The fix (the macro from the count
-  of inner rings) passed seeds 1 to 100 on a scratch copy and needs an RTL change and a new layout
-  (design review R94).
+- Size: the requirements ask for about 47,000 placed cells, and the block places SIZE_PLACED
+  (SIZE_PLACED_RATIO times that) from SIZE_SYNTH synthesized cells (SIZE_SYNTH_RATIO) in run `release-3.1`.
+  Trial synthesis put about 15,600 cells in ring setup, 13,200 in the stitcher, 8,400 in the
+  factor buffer with its slot array, 7,700 in the reciprocal and 9,700 in the four walker lanes
+  (runs/trial-netlist.rst), so meeting the figure needs a smaller architecture, which no release
+  has taken on. Sign-off's size check, at 1.5 times the figure (70,500 synthesized cells), passes.
+- Figures that rest on the SRAMs' typical-only views are estimates: every setup slack whose worst
+  path starts or ends at a macro (the 1.2 GHz grade's worst path is an SRAM read, timed from a TT view
+  with a 10% derate), power, macro power and IR drop. The 1.2 GHz grade's setup margin is far smaller
+  than the uncertainty of those views.
 - At 833 ps the main bench alone catches 19 of 20 control mutants, against 20 of 20 at 943 ps. Seed
   1 of `+test=point_stall` misses mutant 107 at that period and the ring bench catches it (design
   review R95).
