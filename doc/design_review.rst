@@ -49,8 +49,8 @@ Rows S1 to S4 come from the review of the plan for the 1.2 GHz grade (one databa
 configuration and the plan, before the limits were locked. Row S5 was found when the locked bench
 first ran at 833 ps. Rows R94 and R95 were found by the seed sweeps of the held-offer bench change
 (``runs/held-offer-bench.rst``). Row R96 comes from a report of release 3.0's control word after
-resets of both domains and at power-up. Rows R97 and R98 come from a review of the first form of
-its mend, done with only the requirements and the plan beside the diff of ``rtl/``, in scratch
+resets of both domains and at power-up. Row R99 comes from sign-off's mutant run on release 3.1. Rows R97 and R98 come from a review of
+the first form of its mend, done with only the requirements and the plan beside the diff of ``rtl/``, in scratch
 benches of the review's own. It ran its glitch, power-up and random reset-order cases and a
 random index-cache set of 374 runs, which passed on release 3.1's stitcher and failed 19 on
 release 3.0's. It did not run a gate-level four-state simulation, test_mode or a stopped
@@ -974,3 +974,15 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - The review's Verilator power-up case on the RTL of commit ``ec3bc9d`` with the pin over one
        and over two edges, seeds 1 to 30 at both periods: no failure (``runs/release-3.1/review.txt``).
        A pin high at power-up stays outside the rule and was not run again.
+   * - R99
+     - Sign-off's mutant run draws survivor 20, which cuts the core's synchronizer of ``apb_rst_n`` from
+       four flops to two (``tess_sync``, ``stage[i - 1]``). The locked main bench does not time the
+       core's reset value after ``apb_rst_n`` rises, so it catches 25 of 30 mutants alone, under the
+       bar of 26 that a release run holds it to.
+     - medium
+     - ``tests/tess_ctrl_tb.sv`` checks that ``patch_ready`` rises 6 to 7 ``core_clk`` edges after
+       ``apb_rst_n`` rises. A check of that edge in the main bench is for the bench's owner.
+     - ``tess_ctrl_tb`` fails copies of the RTL with two and three stages at every seed and passes
+       five (``runs/release-3.1.rst``, Mutants); ``scripts/sweep_bench.sh`` of the main bench passes
+       ``apb_reset``, ``ports``, ``registers`` and ``core_reset`` at seeds 1 to 12 on the two-stage copy
+       (``runs/release-3.1/mutant-20.txt``). Open: the release runs fail ``mutants``.
