@@ -1103,8 +1103,20 @@ On release 3.0's RTL ``both_resets_cw1`` fails at seeds 1 to 30 at both periods,
 patches wound CW 1, for example ``BENCH FAIL patches 0 1 2 3 of 6 wound CW 1 after both resets, CTRL
 holds its reset value (CW 0)`` (seed 1, 943 ps), and ``both_resets_cw0`` passes there. Both pass at
 seeds 1 to 30 at both periods on the RTL of release 3.1, where no patch is taken until the core sees
-``apb_rst_n`` high. The expected triangles and beats are typed into the bench from the model, so a
-change of the model does not reach them.
+``apb_rst_n`` high. In both runs ``patch_ready`` must then rise 6 or 7 ``core_clk`` edges after
+``apb_rst_n`` rises, counted to the falling edge at which the bench samples it (the reset value at
+the fifth or sixth edge, the ready register one edge later); the RTL gives 6 at both periods.
+
+``+test=pulse_write_0`` and ``+test=pulse_write_3`` hold ``apb_rst_n`` low for 8 ``apb_clk`` edges,
+set up a CTRL write of 0x0 or 0x3 in the first cycle after the reset, so that it completes one edge
+after the toggle that ends the reset, and then pulse ``apb_rst_n`` low from 50 ps after that edge to
+50 ps before the next, spanning no edge. The seed moves the clocks' phase in twentieths of the core
+period. With 0x0, ``patch_ready`` must stay low for 300 cycles with a patch offered and CTRL must
+read 0x0. With 0x3 every one of six tris must be wound CW 1 and CTRL must read 0x3. Both fail at 17
+of 20 seeds at 943 ps and 18 of 20 at 833 ps on the first form of the mend (commit ``92c6dd4``), for
+example ``BENCH FAIL patch_ready 1 in cycle 0 of the offer, after CTRL = 00000000 was written across
+the pulse``, and pass seeds 1 to 20 at both periods on release 3.1. The expected triangles and beats
+are typed into the bench from the model, so a change of the model does not reach them.
 
 Figures
 -------
@@ -1350,3 +1362,12 @@ Mutants 2 (ring setup's ``ring_carry``), 8 (``setup_free``) and 106 (``setup_wat
 one branch not reached was the arm of ``rtl/tess_ring_buffer.sv`` line 95 that takes the written
 count when it is below the sent count. Release 2.0's two unreached branches are given under
 Figures.
+
+On release 3.1's RTL and benches, ``signoff run signoff/tessellator.toml --only mutants -j 4`` (9 min
+48 s) caught 26 of 30 and 20 of 20 in control logic, and by the main bench alone 25 of 30 (83.3%,
+below the release bar of 85%) and 20 of 20. The new synchronizer of ``apb_rst_n`` in the core drew
+mutant 20, which cuts it from four flops to two. Only the edge at which ``patch_ready`` rises after
+``apb_rst_n`` rises shows that cut. ``tests/tess_ctrl_tb.sv`` checks that edge (6 to 7 ``core_clk``
+edges) and fails copies of the RTL with two and three stages at every seed, while the main bench,
+which is locked, passes ``apb_reset``, ``ports``, ``registers`` and ``core_reset`` at seeds 1 to 12 on
+the two-stage copy (design review R99). The survivors are 0, 14, 17 and 21 of the tables above.

@@ -42,6 +42,10 @@ adds the SLVT clock gates and the gate split, eco2 is the timing ECO with its sl
 gsplit's routed database, det is the clock-tree and global-route stages with the split made
 reproducible and capped (its clock-tree database is byte for byte that of release-3.0), and
 release-3.0 the ``make signoff`` on a clean clone of cc5bea8 with the release runs on its databases.
+Runs from release-3.1a on belong to release 3.1 (``release-3.1.rst``): release-3.1a is the ``make
+signoff`` on a clean clone of 92c6dd4, stopped in the detailed route when the RTL changed,
+release-3.1b the same on ec3bc9d, stopped in global placement by the scan check, and release-3.1 the
+``make signoff`` on a clean clone of 949a2e9.
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -309,6 +313,15 @@ release-3.0  cc5bea8, sign-off at  +0.04 at  0         +4.6      0 at       see 
              on       (bench                                     route
              68a3f8d  fault),
                       943 ps PASS
+release-3.1a 92c6dd4  global       +0.05     0         +10.01    0          not    10,995
+                      route;                                                run
+                      stopped in
+                      detailed
+                      route
+release-3.1b ec3bc9d  global       not       not       not       not run    not    not
+                      placement,   timed     timed     timed                run    placed
+                      FLW-0053
+RELEASE31_ROW
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records
@@ -345,6 +358,8 @@ Records
   function checks of both configurations with the patched bench. It records the index-cache fault
   that ``+test=tri_stall`` shows at other seeds. ``held-offer-bench/`` holds the sweeps, the tables
   and the runs' last lines. No flow ran, so it has no row above.
+- ``release-3.1.rst``: the index-cache and control-word faults of release 3.0 and their mends, the
+  review of the first control-word mend, the two stopped runs and run ``release-3.1``.
 - ``release-3.0.rst``: release 2.0's database at 833 ps by path class, the trials of the clock-gate
   fixes, the locked bench's held-offer fault, the ``make signoff`` on a clean clone resumed once, the
   release runs at both grades and a before-and-after table against release 2.0. ``release-3.0/``

@@ -21,51 +21,53 @@ and hold cells are light grey and the seven SRAMs dark grey.
 
 ## Targets
 
-The figures come from run `release-3.0`: `make signoff NUM_CORES=14 RECORD=1` on a clean clone of
-commit cc5bea8 with an empty build folder and an empty HOME, resumed on commit 68a3f8d from the
-timing ECO after a fault in that stage (see [runs/release-3.0.rst](runs/release-3.0.rst), which also
-compares every figure with release 2.0's). The locked limits are
-[signoff/tessellator.limits.toml](signoff/tessellator.limits.toml) (943 ps) and
+The figures come from run `release-3.1`: `make signoff NUM_CORES=14 RECORD=1` on a clean clone of
+commit 949a2e9 with an empty build folder and an empty HOME (see
+[runs/release-3.1.rst](runs/release-3.1.rst), which also compares every figure with release 3.0's).
+The locked limits are [signoff/tessellator.limits.toml](signoff/tessellator.limits.toml) (943 ps) and
 [signoff/tessellator_1g2.limits.toml](signoff/tessellator_1g2.limits.toml) (833 ps), and each
-configuration adds its own power goal.
+configuration adds its own power goal. Figures marked (estimate) rest on the SRAMs' typical-only
+views (see [Open items](#open-items)).
 
 Timing and power are judged in each grade:
 
-| Target | Goal at 1.06 GHz (943 ps) | Release 3.0 at 943 ps | Goal at 1.2 GHz (833 ps) | Release 3.0 at 833 ps |
+| Target | Goal at 1.06 GHz (943 ps) | Release 3.1 at 943 ps | Goal at 1.2 GHz (833 ps) | Release 3.1 at 833 ps |
 |---|---|---|---|---|
-| `core_clk` setup, routed and extracted | met at SS and FF, func and shift, 28 ps uncertainty, 5% OCV | +110.0 ps at SS, +258.3 ps at FF (func) | the same at 833 ps | +0.04 ps at SS (an SRAM read into the ring setup), +148.3 ps at FF (func); met in every mode and corner |
-| Hold, routed and extracted | met at SS and FF with 8 ps uncertainty | +4.6 ps at FF, +13.6 ps at TT, +21.7 ps at SS, func and shift | the same | as at 943 ps |
-| Port budgets | patch inputs 380 ps, outputs and the point and triangle ready inputs 470 ps, APB 4.5 ns | met; every port path 110 ps above its 833 ps figure | the same budgets in picoseconds | met: `patch_ready` +47.7 ps, patch inputs +27.8 ps, `point_ready` +15.7 ps, outputs +85.0 ps at SS |
-| Port registers at the mean clock arrival | within 47.15 ps (5% of 943 ps) | 15.0 ps | within 41.65 ps (5% of 833 ps) | 15.0 ps |
-| Power on the sustained workload | at most 30.4 mW | 30.206 mW: clock network 4.158, sequential 2.377, combinational 1.853, macros with their budgets 21.818 | at most 32.0 mW | 31.631 mW: clock network 4.695, sequential 2.673, combinational 2.079, macros with their budgets 22.183 |
-| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.91% | <= 3% per rail | 0.95% |
-| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`) | the same budgets | at most 1.21 mW (`fakeram7_256x32`) |
-| Function on the locked bench | every run passes | 16 of 16 runs; gate-level 24 of 24 | every run passes | 14 of 16: `+test=core_reset` seeds 1 and 2 fail from a fault of the locked bench (see Open items); gate-level 20 of 24 for the same two runs. With `tb/held_offer.patch`, in a scratch clone: 16 of 16, gate-level 24 of 24 on this run's netlists (runs/held-offer-bench.rst) |
+| `core_clk` setup, routed and extracted | met at SS and FF, func and shift, 28 ps uncertainty, 5% OCV | SETUP943 | the same at 833 ps | SETUP833 |
+| Hold, routed and extracted | met at SS and FF with 8 ps uncertainty | HOLD943 | the same | HOLD833 |
+| Port budgets | patch inputs 380 ps, outputs and the point and triangle ready inputs 470 ps, APB 4.5 ns | PORTS943 | the same budgets in picoseconds | PORTS833 |
+| Port registers at the mean clock arrival | within 47.15 ps (5% of 943 ps) | SKEW943 | within 41.65 ps (5% of 833 ps) | SKEW833 |
+| Power on the sustained workload | at most 30.4 mW | POWER943 (estimate) | at most 32.0 mW | POWER833 (estimate) |
+| Static IR drop, fed at the M8 crossings | <= 3% per rail | IR943 (estimate) | <= 3% per rail | IR833 (estimate) |
+| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | MACRO943 (estimate) | the same budgets | MACRO833 (estimate) |
+| Function on the locked bench | every run passes | BENCH943 | every run passes | BENCH833 |
 
-Function and layout have the same goals in both grades, and one database gives one value for each
-(the bench figures are those of the 943 ps run, where every run passes):
+Function and layout have the same goals in both grades, and one database gives one value for each:
 
-| Target | Goal | Release 3.0 (run `release-3.0`) |
+| Target | Goal | Release 3.1 (run `release-3.1`) |
 |---|---|---|
 | No transfer at the edge at which a reset acts | `patch_ready` low in the cycle before the `core_clk` edge at which the core reset acts and at every edge in reset; `apb_pready` likewise for the APB reset; a held patch transfers once after release and is counted once | the reset-edge checks (`+test=core_reset`, `+test=apb_reset`, `+test=ports` and the reset-edge monitors in every run) pass on the RTL and both netlists (*Tessellator slice verification*, Reset-edge checks at the ports) |
+| Control word after resets | the core runs only on CTRL's reset value or a value written after the last APB reset; no control output unknown once the core reset has acted | `tests/tess_ctrl_tb.sv` (both resets together at both toggle parities, a write across a short `apb_rst_n` pulse) and the power-up check from six start states pass at both periods (*Tessellator slice verification*, Control word after resets, Power-up check) |
 | Counter snapshot | a culled patch in both PATCHES and CULLED or in neither | 13 timed snapshots at copy offsets -3 to +3 from culled accepts and 2 timed core resets pass (*Tessellator slice verification*, Counter snapshot checks) |
 | Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 |
 | First point after accept | <= 30 cycles, same for every patch | 28, no spread |
 | Point rate | 4 points a cycle | 4.000 while walking rings |
 | Ends of the small-patch groups, edges from the stream's first accept | no later than the ideal block: 551, 935, 2,091, 2,939, 3,338 | 551, 935, 2,087, 2,919, 3,319 |
-| Equivalence, RTL match, crossings | pass | all pass in both configurations |
-| Mutants | 85%, 14 of 20 in control logic, by the main bench | 26 of 30 (86.7%), 20 of 20 in control logic (943 ps) |
-| Coverage | 90% of lines and branches | 100.0% of lines, 99.7% of branches (655 of 657) (943 ps) |
-| Scan chains | 8 chains, every flop but the reset synchronizers | 8 of 8 shift correctly |
-| Placed cells and cell area | within the locked ceiling of 94,000 cells; compared with release 2.0's 71,577 and 10,816 um2 | 71,927 cells, 10,915 um2; 68,514 cells and 12,703 flops at synthesis |
-| Hold cells | at most 2,200 | 1,418 (1,387 HB4xp67, 31 BUFx2) |
+| `patch_ready` after a core reset | within 12 `apb_clk` cycles while the APB side runs and ENABLE is 1 | met in every `+test=core_reset` run |
+| Equivalence, RTL match, crossings | pass | EQUIV |
+| Mutants | 85%, 14 of 20 in control logic, by the main bench | MUTANTS |
+| Coverage | 90% of lines and branches | COVERAGE |
+| Scan chains | 8 chains, every flop but the reset synchronizers | SCAN |
+| Placed cells | about 47,000 (the requirements' figure) | SIZE_ROW |
+| Cell area | compared with release 3.0's 10,915 um2 | AREA |
+| Hold cells | at most 2,200 | HOLDCELLS |
 | Outline, unchanged since RTL freeze | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2) |
-| SLVT share | <= 28% | 6.12% (LVT 26.6%, RVT 67.3%) |
-| Flop fanout after placement | <= 24 | 24 |
-| Clock slew | <= 60 ps | 41.3 ps at TT |
-| Slew, capacitance, fanout | Liberty and SDC limits | met |
+| SLVT share | <= 28% | SLVT |
+| Flop fanout after placement | <= 24 | FANOUT |
+| Clock slew | <= 60 ps | CLKSLEW |
+| Slew, capacitance, fanout | Liberty and SDC limits | ELECTRICAL |
 | Routing congestion | no overflow on M1 to M7 | 0 overflow at global route |
-| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn), and at further seeds 11 to 14, each PASS on its own 58 windows; LVS passes (pins traced, the kit has no device deck) |
+| Routing, DRC, LVS | clean | ROUTING |
 
 ## Releases
 
@@ -74,19 +76,20 @@ Each release builds from its tag. What each one changed, and how it was signed o
 
 | Release | Tag | Commit | Signed off as | Run |
 |---|---|---|---|---|
-| 3.0 | `release-3.0` | see the tag | `tessellator` at 943 ps; `tessellator_1g2` at 833 ps not signed off (bench fault, S5) | `release-3.0` |
+| 3.1 | `release-3.1` | see the tag | RELEASE_ROW | `release-3.1` |
+| 3.0 | `release-3.0` | 1be0477 | `tessellator` at 943 ps; `tessellator_1g2` at 833 ps not signed off (bench fault, S5) | `release-3.0` |
 | 2.0 | `release-2.0` | 6f31e6d | `tessellator` at 943 ps | `release-2.0` |
 | 1.4 | `release-1.4` | 95a4afa | `tessellator`, `tessellator_eco1`, `tessellator_eco2` | `release-1.4` |
 | 1.3 | `release-1.3` | 07557d0 | `tessellator`, `tessellator_eco1` | `release-1.3` |
 | 1.2 | `release-1.2` | 8357c78 | `tessellator` | `release-1.2d` |
 | 1.1 | `release-1.1` | 36734c1 | `tessellator` | `release-1.1` |
 
-To build release 3.0, start from an empty `build/` (or make `build/` a link to an empty folder of
+To build release 3.1, start from an empty `build/` (or make `build/` a link to an empty folder of
 your own) and run:
 
-    git clone <this repository> tessellator-3.0
-    cd tessellator-3.0
-    git checkout release-3.0
+    git clone <this repository> tessellator-3.1
+    cd tessellator-3.1
+    git checkout release-3.1
     make signoff NUM_CORES=14
 
 The other releases build the same way from their own tags. The hand-off views of releases 1.3 and 1.4
@@ -123,9 +126,8 @@ a sign-off.
 | `scripts/powerup_check.sh [RTL_FOLDER]` | the four-state power-up check from six start states at both periods, in Icarus |
 
 The flow closes the one database at 833 ps (`CORE_PERIOD_PS` in the Makefile), and each sign-off
-configuration passes its own period to the constraints. Release 3.0's build and the sign-off of both
-configurations took 1 h 45 min of stages with a peak of 27.7 GB on 15 cores, 44% of it in the
-detailed route (run `release-3.0`). Each stage runs at a fixed thread count, since placement and routing depend
+configuration passes its own period to the constraints. Release 3.1's build and the sign-off of both
+configurations took BUILD_TIME with a peak of BUILD_MEM on 15 cores (run `release-3.1`). Each stage runs at a fixed thread count, since placement and routing depend
 on it, and `NUM_CORES` sets only the jobs of the sign-off runs. `build/` may be a link to a folder of your own. A stage reruns when the
 content of its inputs or its settings changes, not their dates.
 
@@ -161,12 +163,12 @@ tests that no check fails on:
 - At 833 ps the main bench alone catches 19 of 20 control mutants, against 20 of 20 at 943 ps. Seed
   1 of `+test=point_stall` misses mutant 107 at that period and the ring bench catches it (design
   review R95).
-- The 1.2 GHz grade meets setup by 0.04 ps at SS, on an SRAM read into the ring setup, with 27
-  endpoints under 10 ps. A later change to the flow can take it below zero, and the timing ECO then
-  has to mend it.
-- Run `release-3.0` is one build resumed once: its first make stopped in the timing ECO's own timing
-  step, and the second, on the fixed commit, reran from the ECO with the earlier stages' stamps
-  unchanged. No uninterrupted `make signoff` of the release commit has been run.
+- A release run holds the mutant bar to the locked main bench alone, which catches 25 of 30 of the
+  draw against 26 (83.3%). Survivor 20 cuts the core's synchronizer of `apb_rst_n` from four flops to
+  two, which only the edge at which `patch_ready` rises after `apb_rst_n` shows. `tests/tess_ctrl_tb.sv`
+  checks that edge and catches it, so the runs of `make signoff` pass `mutants` (26 of 30), but a
+  `--release` run fails it until the main bench checks that edge (design review R99).
+- OPEN_SETUP
 - The timing ECO's route of new cells has been run on one change only: two hold buffers and four nets
   on release 1.2's final database with a 15 ps hold target, which routed with no marker and passed the
   routing check (run `eco-11b`). Releases 1.1 to 2.0 needed no new cell, and a change of tens of cells
