@@ -869,8 +869,8 @@ their ``+test=`` value (see *Tessellator slice verification*).
        edge and the release, and fails with a ``bench:`` message when a planned edge is not set up.
      - ``runs/held-offer-bench.rst``: the changed bench passes ``core_reset`` at seeds 1 to 100 and
        takes all 16 pairs of lead and length at both periods, and fails two scratch faults of the
-       block at every seed. Sign-off ``bench``, ``coverage``, ``mutants`` and ``gatesim`` of both
-       configurations in run ``release-3.1`` (*Tessellator slice release notes*, Release 3.1).
+       block at every seed. The lock holds the change, and sign-off ``bench`` passes 16 of 16 with it
+       at both periods on release 3.1's RTL. Gate-level runs wait for release 3.1's layout.
    * - R90
      - After the gate split, the scan enable of 24 clock gates hung on one BUFx2, and its routed net
        read 326.3 ps of slew at SS against 320 ps (trial ``gsplit``, ``electrical`` failed at both
@@ -920,7 +920,8 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Ring bench ``+test=centre_cache`` (a quad, a tri 0x00F1 ending in a single-point centre, a
        quad), which fails on release 3.0 with (11, 4, 12) for (11, 6, 12) at both periods and passes
        on release 3.1; ``scripts/sweep_bench.sh tri_stall`` at seeds 1 to 30 at both periods
-       (``runs/release-3.1/tri-stall.txt``); run ``release-3.1``.
+       (``runs/release-3.1/tri-stall.txt``). Closed in ``rtl/``; the layout of release 3.1 is not yet
+       built.
    * - R95
      - At 833 ps the main bench alone catches 19 of 20 control mutants of the sign-off draw against
        20 of 20 at 943 ps. Mutant 107 (``setup_watch`` held at 0 in ``tess_patch_in``) passes
@@ -945,8 +946,8 @@ their ``+test=`` value (see *Tessellator slice verification*).
        specification*, Clocks, resets and modes).
      - Extra bench ``tests/tess_ctrl_tb.sv`` (``both_resets_cw1`` fails on release 3.0 at seeds 1 to
        30 at both periods, ``both_resets_cw0`` passes there) and ``scripts/powerup_check.sh`` (six
-       start states at both periods, 8 of 12 runs fail on release 3.0); both pass on release 3.1;
-       run ``release-3.1``.
+       start states at both periods, 8 of 12 runs fail on release 3.0); both pass on release 3.1's
+       RTL. Closed in ``rtl/``; the layout of release 3.1 is not yet built.
    * - R97
      - In the first form of the R96 mend (commit ``92c6dd4``) the core's edge detector held while the
        pin read low and took the edge afterwards. When the end-of-reset toggle and a CTRL write's
@@ -983,6 +984,6 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - ``tests/tess_ctrl_tb.sv`` checks that ``patch_ready`` rises 6 to 7 ``core_clk`` edges after
        ``apb_rst_n`` rises. A check of that edge in the main bench is for the bench's owner.
      - ``tess_ctrl_tb`` fails copies of the RTL with two and three stages at every seed and passes
-       five (``runs/release-3.1.rst``, Mutants); ``scripts/sweep_bench.sh`` of the main bench passes
+       five (``runs/release-3.1/mutant-20.txt``); ``scripts/sweep_bench.sh`` of the main bench passes
        ``apb_reset``, ``ports``, ``registers`` and ``core_reset`` at seeds 1 to 12 on the two-stage copy
        (``runs/release-3.1/mutant-20.txt``). Open: the release runs fail ``mutants``.

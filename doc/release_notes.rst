@@ -2,7 +2,7 @@ Tessellator slice release notes
 ===============================
 
 Every release of ``tessellator`` is one flat block in the outline frozen at RTL freeze, at 943 ps
-(1.06 GHz) and, from release 3.0 on, also at 833 ps (1.2 GHz). Releases 1.1, 1.2, 2.0, 3.0 and 3.1 were built in full from synthesis, while releases 1.3 and 1.4
+(1.06 GHz) and, from release 3.0 on, also at 833 ps (1.2 GHz). Releases 1.1, 1.2, 2.0 and 3.0 were built in full from synthesis, while releases 1.3 and 1.4
 were metal-only ECOs on the routed database of the release before them. A release is a commit with a
 tag. You build it from that tag with ``make signoff`` in an empty build folder, and it counts as
 signed off only when ``signoff run --release`` on the databases of that build gives SIGNOFF PASS with
@@ -11,8 +11,8 @@ nothing open. The run table under ``runs/`` lists every run named here.
 Release 3.1
 -----------
 
-Tag ``release-3.1``: the sources of commit SOURCE_COMMIT with the records of run ``release-3.1``, both
-grades' views in ``views/`` and both configurations' rows in ``runs/signoff.csv``.
+Release 3.1 is not yet built: it has no tag, views or rows of ``runs/signoff.csv``. Its sources
+are on the main branch from commit ``949a2e9`` on.
 
 Release 3.1 mends two faults of release 3.0 that gave wrong triangles on legal input. The stitcher
 takes the index-cache macro from its count of inner rings rather than from the ring slot, so a patch
@@ -22,10 +22,10 @@ while it sees the APB side in reset and, after a core reset, listens to the APB 
 ``apb_rst_n`` reads high, through a synchronizer of four flops (R96 to R98). The locked bench now
 holds the held-offer change (design review S5), and the project's benches gained the ring bench's
 ``centre_cache``, the control-word bench ``tests/tess_ctrl_tb.sv`` and the four-state power-up check.
-One ``make signoff NUM_CORES=14 RECORD=1`` on a clean clone of ``BUILD_COMMIT`` built the layout from
-synthesis at 833 ps.
-
-RELEASE_VERDICTS
+Run ``release-3.1``, ``make signoff NUM_CORES=14 RECORD=1`` on a clean clone of ``949a2e9``, met
+setup at global route at 833 ps (+0.51 ps, hold +9.35 ps, no overflow) and was stopped in its
+detailed route. A release run of release 3.1 will fail ``mutants`` until the locked main bench times
+the core's reset value after ``apb_rst_n`` rises (design review R99).
 
 Release 3.0
 -----------

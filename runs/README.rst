@@ -45,7 +45,8 @@ release-3.0 the ``make signoff`` on a clean clone of cc5bea8 with the release ru
 Runs from release-3.1a on belong to release 3.1 (``release-3.1.rst``): release-3.1a is the ``make
 signoff`` on a clean clone of 92c6dd4, stopped in the detailed route when the RTL changed,
 release-3.1b the same on ec3bc9d, stopped in global placement by the scan check, and release-3.1 the
-``make signoff`` on a clean clone of 949a2e9.
+``make signoff`` on a clean clone of 949a2e9, stopped in the detailed route when the session's work
+landed.
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -321,7 +322,11 @@ release-3.1a 92c6dd4  global       +0.05     0         +10.01    0          not 
 release-3.1b ec3bc9d  global       not       not       not       not run    not    not
                       placement,   timed     timed     timed                run    placed
                       FLW-0053
-RELEASE31_ROW
+release-3.1  949a2e9  global       +0.51     0         +9.35     0          not    10,997
+                      route;                                                run
+                      stopped in
+                      detailed
+                      route
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records

@@ -73,3 +73,47 @@ Run ``release-3.1b``, the same on commit ``ec3bc9d``, stopped in global placemen
 The scan stitcher placed each synchronizer's second stage behind its first, one level deep, so the
 third and fourth stages of the new pin synchronizer were left out of every chain. Commit ``949a2e9``
 follows the stages to the last, in the first stitch and in the restitch along the tree.
+
+Run release-3.1
+---------------
+
+``make signoff NUM_CORES=14 RECORD=1`` on a clean clone of ``949a2e9`` with an empty build folder and
+an empty HOME. It passed the scan check in global placement and met setup after the clock tree
+(+0.02 ps at 833 ps) and at global route::
+
+    tns max 0.00
+    worst slack max 0.51
+    worst slack min 9.35
+
+Global route had no overflow on any layer (20.24% of the resources used), 71,740 cells and 10,997 um2
+of standard cells. The detailed route had 16,928 violations after its first pass, 2,012 after the
+second and 879 during the third, 80 minutes in, when the run was stopped for the session's work to
+land. Release 3.0's whole detailed route took 46 minutes. No final database, hand-off view or
+sign-off verdict of release 3.1 exists.
+
+Mutants
+-------
+
+``signoff run signoff/tessellator.toml --only mutants -j 4`` on the RTL of ``ec3bc9d`` with the
+benches of ``560dbb6`` caught 26 of 30 and 20 of 20 in control logic, and by the main bench alone 25
+of 30 (83.3%), under the release bar of 26. Survivor 20 cuts the core's pin synchronizer from four
+flops to two. ``tess_ctrl_tb`` now checks the edge at which ``patch_ready`` rises after ``apb_rst_n``
+rises and catches it; the locked main bench does not (``release-3.1/mutant-20.txt``, design review
+R99). Coverage on ``ec3bc9d`` with the benches before the pulse runs: 100.0% of lines and 99.7% of
+branches, by the main bench alone.
+
+Size
+----
+
+The limits now set ``cells`` to 47,000, the requirements' figure, where they had set 94,000, so
+sign-off's size bar is 70,500 synthesized cells. Release 3.1's RTL synthesized to 68,442 cells by
+sign-off's count on ``92c6dd4`` (1.46 times 47,000), and run ``release-3.1`` had 71,740 cells at
+global route (1.53 times). The README's size row, which had read "within the locked ceiling of
+94,000 cells", now sets the result against 47,000.
+
+What was not run
+----------------
+
+No layout of release 3.1 was finished, so its gate-level simulation, equivalence, crossings (the new
+synchronizer's entries), timing, power, IR drop, DRC, LVS and the release runs were not run. No CI
+rehearsal of ``.ci/run`` ran on these commits.
