@@ -87,8 +87,8 @@ an empty HOME. It passed the scan check in global placement and met setup after 
 
 Global route had no overflow on any layer (20.24% of the resources used), 71,740 cells and 10,997 um2
 of standard cells. The detailed route had 16,928 violations after its first pass, 2,012 after the
-second and 879 during the third, 80 minutes in, when the run was stopped for the session's work to
-land. Release 3.0's whole detailed route took 46 minutes. No final database, hand-off view or
+second and 879 during the third, 80 minutes in, when the run was stopped so that a CI rehearsal
+could run before the session's work landed. Release 3.0's whole detailed route took 46 minutes. No final database, hand-off view or
 sign-off verdict of release 3.1 exists.
 
 Mutants
@@ -116,4 +116,8 @@ What was not run
 
 No layout of release 3.1 was finished, so its gate-level simulation, equivalence, crossings (the new
 synchronizer's entries), timing, power, IR drop, DRC, LVS and the release runs were not run. No CI
-rehearsal of ``.ci/run`` ran on these commits.
+rehearsal ran only as below.
+
+CI rehearsal: ``.ci/run`` on a clean clone of ``4e7ae36`` with an empty HOME passed every check in
+1,351 s (22 min 31 s, over the 20-minute aim): function 822 s, flow through placement 1,153 s,
+power-up 14 s, both grades' early and placed runs.
