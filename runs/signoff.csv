@@ -16,20 +16,20 @@ tessellator,bench_small_tri3_end_cycles,2919
 tessellator,bench_small_tri3_rate_x1000,925
 tessellator,bench_small_tri_end_cycles,935
 tessellator,bench_small_tri_rate_x1000,857
-tessellator,cell_area_um2,10914.9
+tessellator,cell_area_um2,10886
 tessellator,core_area_um2,25594.5
 tessellator,die_area_um2,27084
-tessellator,excepted_endpoints,2950
+tessellator,excepted_endpoints,2964
 tessellator,exceptions,9
 tessellator,first_point_latency_spread,0
-tessellator,hold_slack_ns,0.004609
+tessellator,hold_slack_ns,0.00246
 tessellator,max_delays_ns,10.943
 tessellator,period_ns,0.943
-tessellator,power_mw,30.206
-tessellator,setup_slack_ns,0.110041
-tessellator,synth_cells,68514
-tessellator,timed_endpoints,53353
-tessellator,wire_length_um,373940
+tessellator,power_mw,30.1245
+tessellator,setup_slack_ns,0.111843
+tessellator,synth_cells,68164
+tessellator,timed_endpoints,53401
+tessellator,wire_length_um,371024
 tessellator_1g2,bench_factor_buffer_patches_max,1
 tessellator_1g2,bench_first_point_latency,28
 tessellator_1g2,bench_isoline_one_segment_cycles_d31,46
@@ -47,20 +47,20 @@ tessellator_1g2,bench_small_tri3_end_cycles,2919
 tessellator_1g2,bench_small_tri3_rate_x1000,925
 tessellator_1g2,bench_small_tri_end_cycles,935
 tessellator_1g2,bench_small_tri_rate_x1000,857
-tessellator_1g2,cell_area_um2,10914.9
+tessellator_1g2,cell_area_um2,10886
 tessellator_1g2,core_area_um2,25594.5
 tessellator_1g2,die_area_um2,27084
-tessellator_1g2,excepted_endpoints,2950
+tessellator_1g2,excepted_endpoints,2964
 tessellator_1g2,exceptions,9
 tessellator_1g2,first_point_latency_spread,0
-tessellator_1g2,hold_slack_ns,0.004609
+tessellator_1g2,hold_slack_ns,0.00246
 tessellator_1g2,max_delays_ns,10.833
 tessellator_1g2,period_ns,0.833
-tessellator_1g2,power_mw,31.6308
-tessellator_1g2,setup_slack_ns,4.1e-05
-tessellator_1g2,synth_cells,68514
-tessellator_1g2,timed_endpoints,53353
-tessellator_1g2,wire_length_um,373940
+tessellator_1g2,power_mw,31.5413
+tessellator_1g2,setup_slack_ns,0.001843
+tessellator_1g2,synth_cells,68164
+tessellator_1g2,timed_endpoints,53401
+tessellator_1g2,wire_length_um,371024
 tessellator_eco1,bench_factor_buffer_patches_max,1
 tessellator_eco1,bench_first_point_latency,28
 tessellator_eco1,bench_isoline_one_segment_cycles_d31,46
