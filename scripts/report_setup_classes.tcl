@@ -76,11 +76,10 @@ proc describe {path_end} {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
     if {$previous eq "" && [is_macro_pin $pin]} {
-      # A macro's path starts at its output pin, so its clock-to-output is taken from its clock pin
-      set inst_name [get_full_name [$pin instance]]
-      set clock_arrival [get_property [get_pins $inst_name/clk] arrival_max_rise]
-      set macro_delay [format "%s %.1f ps" [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] \
-        [expr {$arrival - $clock_arrival}]]
+      # A macro's path starts at its output pin, so its clock-to-output is taken from its clock pin,
+      # once the path's points are read
+      set macro_start [list [get_full_name [$pin instance]] \
+        [[[sta::sta_to_db_inst [$pin instance]] getMaster] getName] $arrival]
     }
     if {$previous ne ""} {
       set step [expr {$arrival - $previous}]
@@ -99,6 +98,11 @@ proc describe {path_end} {
     }
     set previous $arrival
     set previous_inst [expr {[$pin is_top_level_port] ? "" : [$pin instance]}]
+  }
+  if {[info exists macro_start]} {
+    lassign $macro_start inst_name master start_arrival
+    set clock_arrival [get_property [get_pins $inst_name/clk] arrival_max_rise]
+    set macro_delay [format "%s %.1f ps" $master [expr {$start_arrival - $clock_arrival}]]
   }
   set total [expr {$cell_delay + $wire_delay}]
   set share [expr {$total > 0 ? 100.0 * $wire_delay / $total : 0.0}]
@@ -126,7 +130,7 @@ foreach path_end $path_ends {
   set miss [expr {min($slack, 0.0)}]
   dict set tns $class [expr {[dict exists $tns $class] ? [dict get $tns $class] + $miss : $miss}]
   if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
-    dict set worst $class [list $slack $path_end]
+    dict set worst $class [list $slack $start $end]
   }
   set bin [expr {int(floor($slack / 10.0)) * 10}]
   dict incr histogram $bin
@@ -141,16 +145,20 @@ foreach class $classes {
     say [format "%-18s %9d %11.1f %10s" $class 0 0 "-"]
     continue
   }
-  lassign [dict get $worst $class] slack path_end
+  lassign [dict get $worst $class] slack start end
   say [format "%-18s %9d %11.1f %10.1f  %s -> %s" $class [dict get $counts $class] [dict get $tns $class] $slack \
-    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    [get_full_name $start] [get_full_name $end]]
 }
 say ""
+# Each class's worst path is searched again here: a pin's arrival, which describe reads, can free the
+# path objects of an earlier search, and reading a freed one crashed the timer.
 say "Worst path of each class"
 foreach class $classes {
   if {![dict exists $worst $class]} continue
-  lassign [dict get $worst $class] slack path_end
-  say "  $class: [describe $path_end]"
+  lassign [dict get $worst $class] slack start end
+  set again [find_timing_paths -path_delay max -from $start -to $end -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $again]} { puts "FAIL: no path again from [get_full_name $start] to [get_full_name $end]"; exit 1 }
+  say "  $class: [describe [lindex $again 0]]"
 }
 say ""
 say "Slack histogram (10 ps bins, lower edge)"
