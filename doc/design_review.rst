@@ -49,7 +49,8 @@ Rows S1 to S4 come from the review of the plan for the 1.2 GHz grade (one databa
 configuration and the plan, before the limits were locked. Row S5 was found when the locked bench
 first ran at 833 ps. Rows R94 and R95 were found by the seed sweeps of the held-offer bench change
 (``runs/held-offer-bench.rst``). Row R96 comes from a report of release 3.0's control word after
-resets of both domains and at power-up. Row R99 comes from sign-off's mutant run on release 3.1. Rows R97 and R98 come from a review of
+resets of both domains and at power-up. Row R99 comes from sign-off's mutant run on release 3.1.
+Rows R97 and R98 come from a review of
 the first form of its mend, done with only the requirements and the plan beside the diff of ``rtl/``, in scratch
 benches of the review's own. It ran its glitch, power-up and random reset-order cases and a
 random index-cache set of 374 runs, which passed on release 3.1's stitcher and failed 19 on
@@ -870,7 +871,8 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - ``runs/held-offer-bench.rst``: the changed bench passes ``core_reset`` at seeds 1 to 100 and
        takes all 16 pairs of lead and length at both periods, and fails two scratch faults of the
        block at every seed. The lock holds the change, and sign-off ``bench`` passes 16 of 16 with it
-       at both periods on release 3.1's RTL. Gate-level runs wait for release 3.1's layout.
+       at both periods on release 3.1's RTL, and gate-level simulation 24 of 24 at both grades in
+       the release runs of run ``release-3.1``. Closed.
    * - R90
      - After the gate split, the scan enable of 24 clock gates hung on one BUFx2, and its routed net
        read 326.3 ps of slew at SS against 320 ps (trial ``gsplit``, ``electrical`` failed at both
@@ -920,8 +922,8 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Ring bench ``+test=centre_cache`` (a quad, a tri 0x00F1 ending in a single-point centre, a
        quad), which fails on release 3.0 with (11, 4, 12) for (11, 6, 12) at both periods and passes
        on release 3.1; ``scripts/sweep_bench.sh tri_stall`` at seeds 1 to 30 at both periods
-       (``runs/release-3.1/tri-stall.txt``). Closed in ``rtl/``; the layout of release 3.1 is not yet
-       built.
+       (``runs/release-3.1/tri-stall.txt``); sign-off ``bench`` and ``gatesim`` of both grades in
+       run ``release-3.1``. Closed.
    * - R95
      - At 833 ps the main bench alone catches 19 of 20 control mutants of the sign-off draw against
        20 of 20 at 943 ps. Mutant 107 (``setup_watch`` held at 0 in ``tess_patch_in``) passes
@@ -932,7 +934,9 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - A run of ``point_stall`` that meets a small patch's lead limit at every period, in a later
        bench change. The bar (70%) is met.
      - Sign-off ``mutants`` of ``tessellator_1g2`` with the held-offer bench
-       (``runs/held-offer-bench/mutant-107.txt``). Open.
+       (``runs/held-offer-bench/mutant-107.txt``). On release 3.1's RTL the release run of
+       ``tessellator_1g2`` in run ``release-3.1`` catches mutant 107 with ``point_stall`` at seed 1
+       and 20 of 20 in control logic, but the catch still depends on the seed. Open.
    * - R96
      - The held control word had no reset and the core took any toggle edge once out of its own
        reset. After both resets together with the toggle at 1, the reset of the toggle forged an
@@ -947,7 +951,8 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - Extra bench ``tests/tess_ctrl_tb.sv`` (``both_resets_cw1`` fails on release 3.0 at seeds 1 to
        30 at both periods, ``both_resets_cw0`` passes there) and ``scripts/powerup_check.sh`` (six
        start states at both periods, 8 of 12 runs fail on release 3.0); both pass on release 3.1's
-       RTL. Closed in ``rtl/``; the layout of release 3.1 is not yet built.
+       RTL. The release runs of run ``release-3.1`` pass ``crossings`` 11 of 11 with the entries of
+       both new synchronizers, and gate-level simulation 24 of 24. Closed.
    * - R97
      - In the first form of the R96 mend (commit ``92c6dd4``) the core's edge detector held while the
        pin read low and took the edge afterwards. When the end-of-reset toggle and a CTRL write's
@@ -986,4 +991,5 @@ their ``+test=`` value (see *Tessellator slice verification*).
      - ``tess_ctrl_tb`` fails copies of the RTL with two and three stages at every seed and passes
        five (``runs/release-3.1/mutant-20.txt``); ``scripts/sweep_bench.sh`` of the main bench passes
        ``apb_reset``, ``ports``, ``registers`` and ``core_reset`` at seeds 1 to 12 on the two-stage copy
-       (``runs/release-3.1/mutant-20.txt``). Open: the release runs fail ``mutants``.
+       (``runs/release-3.1/mutant-20.txt``). Open: the release runs of run ``release-3.1`` fail
+       ``mutants`` at both grades, 25 of 30 by the main bench alone.

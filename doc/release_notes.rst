@@ -2,8 +2,9 @@ Tessellator slice release notes
 ===============================
 
 Every release of ``tessellator`` is one flat block in the outline frozen at RTL freeze, at 943 ps
-(1.06 GHz) and, from release 3.0 on, also at 833 ps (1.2 GHz). Releases 1.1, 1.2, 2.0 and 3.0 were built in full from synthesis, while releases 1.3 and 1.4
-were metal-only ECOs on the routed database of the release before them. A release is a commit with a
+(1.06 GHz) and, from release 3.0 on, also at 833 ps (1.2 GHz). Releases 1.1, 1.2, 2.0, 3.0 and 3.1
+were built in full from synthesis, while releases 1.3 and 1.4 were metal-only ECOs on the routed
+database of the release before them. A release is a commit with a
 tag. You build it from that tag with ``make signoff`` in an empty build folder, and it counts as
 signed off only when ``signoff run --release`` on the databases of that build gives SIGNOFF PASS with
 nothing open. The run table under ``runs/`` lists every run named here.
@@ -11,8 +12,10 @@ nothing open. The run table under ``runs/`` lists every run named here.
 Release 3.1
 -----------
 
-Release 3.1 is not yet built: it has no tag, views or rows of ``runs/signoff.csv``. Its sources
-are on the main branch from commit ``949a2e9`` on.
+Tag ``release-3.1``: the sources of commit ``0c7123f`` with the records of run ``release-3.1``, both
+grades' views in ``views/`` and both configurations' rows in ``runs/signoff.csv``. The only later
+source change is a fix of ``scripts/report_setup_classes.tcl``, a report that the build does not run.
+Neither grade is signed off.
 
 Release 3.1 mends two faults of release 3.0 that gave wrong triangles on legal input. The stitcher
 takes the index-cache macro from its count of inner rings rather than from the ring slot, so a patch
@@ -22,10 +25,25 @@ while it sees the APB side in reset and, after a core reset, listens to the APB 
 ``apb_rst_n`` reads high, through a synchronizer of four flops (R96 to R98). The locked bench now
 holds the held-offer change (design review S5), and the project's benches gained the ring bench's
 ``centre_cache``, the control-word bench ``tests/tess_ctrl_tb.sv`` and the four-state power-up check.
-Run ``release-3.1``, ``make signoff NUM_CORES=14 RECORD=1`` on a clean clone of ``949a2e9``, met
-setup at global route at 833 ps (+0.51 ps, hold +9.35 ps, no overflow) and was stopped in its
-detailed route. A release run of release 3.1 will fail ``mutants`` until the locked main bench times
-the core's reset value after ``apb_rst_n`` rises (design review R99).
+The flow, the constraints and the outline are release 3.0's.
+
+``make signoff NUM_CORES=14 RECORD=1`` on a clean clone of ``0c7123f`` with an empty build folder and
+an empty HOME (run ``release-3.1``, 1 h 29 min) built the database in one pass. The timing ECO found
+nothing to mend. Setup is met by 1.84 ps at 833 ps and by 111.8 ps at 943 ps, hold by 2.46 ps at FF,
+and power is 30.124 mW at 1.06 GHz and 31.541 mW at 1.2 GHz, each under its goal. Both grades'
+sign-off runs failed only ``rebuilt``, since main still held release 3.0's views.
+
+With the run's views and rows committed (``d063a84``), ``signoff run --release`` on the run's
+databases gave, for both configurations::
+
+    SIGNOFF FAIL tessellator (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+    SIGNOFF FAIL tessellator_1g2 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+A release run counts the main bench alone, which catches 25 of 30 mutants against the bar of 85%.
+The new survivor, mutant 20, cuts the core's synchronizer of ``apb_rst_n`` from four flops to two.
+``tests/tess_ctrl_tb.sv`` catches it, but the main bench is locked and has no check of that edge
+(design review R99). Every timing, power, layout and function check passes at both grades, so the
+only miss is that bar. Release 3.0's ``tessellator`` stays the last signed-off database.
 
 Release 3.0
 -----------

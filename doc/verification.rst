@@ -1193,6 +1193,25 @@ The other is new in release 2.0. It is the arm of ``rtl/tess_core_regs.sv`` line
 PATCHES counter is clocked without an accept. The counters' clock gate opens only in reset, on an
 accept or on a cull, and a cull always comes with its accept, so this arm can't be reached.
 
+Run ``release-3.1`` (``make signoff`` on a clean clone of ``0c7123f``, with the release runs of both
+configurations on its databases) passed the locked bench 16 of 16 and gate-level simulation 24 of 24
+at 943 ps and at 833 ps, with the bench figures of run ``release-2.0`` (quad-64 8,295 cycles, first
+point 28 cycles, group ends 551, 935, 2,087, 2,919 and 3,319). By the main bench alone:
+
+=========================== ========================= =========================
+Figure                      ``tessellator`` (943 ps)  ``tessellator_1g2`` (833 ps)
+=========================== ========================= =========================
+lines covered               100.0% (1,545 of 1,545)   100.0% (1,545 of 1,545)
+branches covered            99.7% (657 of 659)        99.7% (657 of 659)
+mutants caught              25 of 30 (83.3%)          25 of 30 (83.3%)
+control mutants caught      20 of 20                  20 of 20
+=========================== ========================= =========================
+
+The two branches not reached are those above, now at line 146 of ``rtl/tess_core_regs.sv``. The
+survivors are 0, 14, 17 and 21 and the new mutant 20, which cuts the core's synchronizer of
+``apb_rst_n`` to two flops (see Mutants). The release bar of 85% is missed, so the release runs of
+both configurations fail ``mutants``.
+
 Four-state check
 ----------------
 

@@ -44,9 +44,10 @@ reproducible and capped (its clock-tree database is byte for byte that of releas
 release-3.0 the ``make signoff`` on a clean clone of cc5bea8 with the release runs on its databases.
 Runs from release-3.1a on belong to release 3.1 (``release-3.1.rst``): release-3.1a is the ``make
 signoff`` on a clean clone of 92c6dd4, stopped in the detailed route when the RTL changed,
-release-3.1b the same on ec3bc9d, stopped in global placement by the scan check, and release-3.1 the
-``make signoff`` on a clean clone of 949a2e9, stopped in the detailed route when the session's work
-landed.
+release-3.1b the same on ec3bc9d, stopped in global placement by the scan check, release-3.1c the
+same on 949a2e9, stopped in the detailed route to make room for a CI rehearsal (named release-3.1 in the
+records up to commit 0c7123f), and release-3.1 the ``make signoff`` on a clean clone of 0c7123f,
+with the release runs on its databases.
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -322,11 +323,16 @@ release-3.1a 92c6dd4  global       +0.05     0         +10.01    0          not 
 release-3.1b ec3bc9d  global       not       not       not       not run    not    not
                       placement,   timed     timed     timed                run    placed
                       FLW-0053
-release-3.1  949a2e9  global       +0.51     0         +9.35     0          not    10,997
+release-3.1c 949a2e9  global       +0.51     0         +9.35     0          not    10,997
                       route;                                                run
                       stopped in
                       detailed
                       route
+release-3.1  0c7123f  sign-off at  +1.84 at  0         +2.46     0 at       see    10,886
+                      833 ps and   833 ps,                       global     record
+                      943 ps,      +111.8 at                     route
+                      FAIL         943 ps
+                      (mutants)
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records
@@ -364,7 +370,7 @@ Records
   that ``+test=tri_stall`` shows at other seeds. ``held-offer-bench/`` holds the sweeps, the tables
   and the runs' last lines. No flow ran, so it has no row above.
 - ``release-3.1.rst``: the index-cache and control-word faults of release 3.0 and their mends, the
-  review of the first control-word mend, the two stopped runs and run ``release-3.1``.
+  review of the first control-word mend, the three stopped runs, run ``release-3.1`` and its release runs.
 - ``release-3.0.rst``: release 2.0's database at 833 ps by path class, the trials of the clock-gate
   fixes, the locked bench's held-offer fault, the ``make signoff`` on a clean clone resumed once, the
   release runs at both grades and a before-and-after table against release 2.0. ``release-3.0/``

@@ -3,7 +3,7 @@ Release 3.1
 
 Release 3.1 mends two faults of release 3.0's RTL that gave wrong triangles on legal input, and lays
 the design out again in one ``make signoff`` on a clean clone. This record holds the two faults, the
-first form of the control-word mend and the review that replaced it, the two runs that stopped, and
+first form of the control-word mend and the review that replaced it, the three runs that stopped, and
 the run ``release-3.1`` with its release runs. ``release-3.1/`` holds the tool's lines, the tests'
 failures on release 3.0, the review's cases and the layout picture.
 
@@ -74,50 +74,188 @@ The scan stitcher placed each synchronizer's second stage behind its first, one 
 third and fourth stages of the new pin synchronizer were left out of every chain. Commit ``949a2e9``
 follows the stages to the last, in the first stitch and in the restitch along the tree.
 
+Run ``release-3.1c``, the same on commit ``949a2e9``, met setup at global route (+0.51 ps at 833
+ps, hold +9.35 ps, no overflow) and was stopped in its detailed route, 80 minutes in, to make room for
+a CI rehearsal. The records up to commit ``0c7123f`` call it ``release-3.1``.
+
 Run release-3.1
 ---------------
 
-``make signoff NUM_CORES=14 RECORD=1`` on a clean clone of ``949a2e9`` with an empty build folder and
-an empty HOME. It passed the scan check in global placement and met setup after the clock tree
-(+0.02 ps at 833 ps) and at global route::
+``make signoff NUM_CORES=14 RECORD=1`` ran on a clean clone of ``0c7123f`` under the project's folder
+with an empty build folder and an empty HOME. Its RTL, flow and constraints are those of ``949a2e9``,
+and its stages repeated run ``release-3.1c``'s up to global route, figure for figure::
 
     tns max 0.00
     worst slack max 0.51
     worst slack min 9.35
 
-Global route had no overflow on any layer (20.24% of the resources used), 71,740 cells and 10,997 um2
-of standard cells. The detailed route had 16,928 violations after its first pass, 2,012 after the
-second and 879 during the third, 80 minutes in, when the run was stopped so that a CI rehearsal
-could run before the session's work landed. Release 3.0's whole detailed route took 46 minutes. No final database, hand-off view or
-sign-off verdict of release 3.1 exists.
+The whole make took 1 h 29 min on 15 cores with a peak of 27.0 GB in the detailed route. Beside it
+ran only a ``crossings`` check on its placed database (48 s, which passed 11 of 11) and the layout
+picture's instance dump, one thread each:
+
+================================== ============ =======
+Stage                              Time         Share
+================================== ============ =======
+synthesis                          3 min 41 s   4.1%
+floorplan and power grid           0 min 56 s   1.0%
+placement                          2 min 55 s   3.3%
+clock tree                         8 min 32 s   9.6%
+global route                       7 min 16 s   8.2%
+detailed route                     40 min 46 s  45.8%
+timing ECO                         1 min 34 s   1.8%
+final stage and GDS                1 min 23 s   1.6%
+hand-off views                     2 min 9 s    2.4%
+sign-off of ``tessellator``        9 min 57 s   11.2%
+and the own checks
+sign-off of ``tessellator_1g2``    9 min 57 s   11.2%
+and its own checks
+================================== ============ =======
+
+The detailed route ended with no violation after seven passes (10,293, 1,401, 709, 18, 2, 2 and 0
+at the end of each). The timing ECO found nothing to mend, so the final stage took the routed
+database as it was::
+
+    ECO: worst setup slack 1.8 ps, worst hold slack 2.5 ps
+    ECO: 0 setup endpoints below 0 ps, 0 hold endpoints below 1 ps
+    ECO: 0 nets over the slew limit
+
+The run's verdict lines (``release-3.1/make-signoff.txt``)::
+
+    SIGNOFF FAIL tessellator (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF FAIL tessellator_1g2 (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+    14 passed, 2 failed
+
+``rebuilt`` failed at both, by construction, since main held release 3.0's views. The project's own
+checks passed 14 of 14 (the two failures in the count are the two sign-off runs): floorplan, fanout
+(24), SLVT share (5.87%), the four-state runs on the RTL and on the final netlist, the power-up check,
+the scan shift through 8 of 8 chains (362 s), the hold-cell count (1,515), the hand-off reports at
+both corners in each grade and the macro power in each grade (at most 1.154 mW against 2 mW). Commit
+``d063a84`` holds the run's views of both grades, both configurations' rows of ``runs/signoff.csv``
+and the layout picture.
+
+The path classes at 833 ps
+--------------------------
+
+``scripts/report_setup_classes.tcl`` with ``BELOW_PS=150`` on the final database and sign-off's SS
+parasitics (``release-3.1/setup-classes-833ps.txt``) first crashed in the timer, reading a path object
+that an earlier arrival query had freed. Commit ``9a5d11c`` searches each class's worst path again
+before it describes it, and the report then ran to the end:
+
+================== ============ ============ ============================================================
+Class              Release 3.0  Release 3.1  Worst path at 833 ps, release 3.1
+                   (ps)         (ps)
+================== ============ ============ ============================================================
+clock-gate enable  +20.3        +20.9        ``point_ready`` to a point-port gate copy
+``patch_ready``    +47.7        +94.5        ``u_core_reset.rst_n_sync`` to ``patch_ready``
+outputs            +85.0        +67.3        ``u_ring_setup.g_queue[1].stored[164]`` to ``scan_out[2]``
+patch inputs       +27.8        +24.3        ``patch_valid`` to ``u_patch_in.g_cull[3].exponent[7]``
+point and triangle +15.7        +20.0        ``tri_ready`` to ``u_tri_out.free[2]``
+ready inputs
+decision loop      +44.8        +80.8        ``u_tri_out.free[2]`` to ``decide[3]``
+SRAM reads         +0.04        +1.84        factor buffer macro 2 ``rd_out[34]`` to ring setup
+SRAM writes        +28.2        +48.3        ``u_ring_buffer.macro[0].waiting`` to macro 0 ``wd_in[13]``
+inside one unit    +9.7         +2.1         a walker lane's operand index to its product sum
+unit to unit       +14.1        +8.1         ``scan_in[3]`` to a factor-buffer slot flop (scan link)
+================== ============ ============ ============================================================
+
+The worst path of the block is again an SRAM read into the ring setup: 239.8 ps of the macro's
+clock-to-output and 11 cells, 10 of them RVT. 18 endpoints lie between 0 and 10 ps, against 27 in
+release 3.0, and the loop from ``decide[3]`` back to itself keeps +158.0 ps.
+
+Before and after
+----------------
+
+Release 3.0's figures are those of run ``release-3.0`` and release 3.1's those of run
+``release-3.1``, at 943 ps under ``tessellator`` and at 833 ps under ``tessellator_1g2`` where they
+differ.
+
+=================================== ==================== ==================== ====================
+Figure                              Release 3.0          Release 3.1, 943 ps  Release 3.1, 833 ps
+                                    (943 ps / 833 ps)
+=================================== ==================== ==================== ====================
+Setup at SS, func                   +110.0 / +0.04 ps    +111.8 ps            +1.84 ps
+Setup at FF, func                   +258.3 / +148.3 ps   +255.5 ps            +145.5 ps
+Setup at SS, shift                  +4,827.7 ps          +4,824.7 ps          +4,824.7 ps
+Hold at FF, func and shift          +4.6 ps              +2.5 ps              +2.5 ps
+Hold at TT                          +13.6 ps             +9.8 ps              +9.8 ps
+Hold cells                          1,418                1,515                1,515
+Threshold shares, RVT / LVT / SLVT  67.3% / 26.6% /      67.3% / 26.8% /      as at 943 ps
+                                    6.12%                5.87%
+Synthesized cells                   68,514               68,164               68,164
+Placed cells                        71,927               71,740               71,740
+Cell area                           10,915 um2           10,886 um2           10,886 um2
+Wire length                         373,940 um           371,024 um           371,024 um
+Power on the workload               30.206 / 31.631 mW   30.124 mW            31.541 mW
+Clock network (by group)            3.727 / 4.207 mW     3.806 mW             4.297 mW
+Flops (by group)                    2.377 / 2.673 mW     2.386 mW             2.684 mW
+Logic (by group)                    2.261 / 2.541 mW     2.082 mW             2.339 mW
+Macros (Liberty, by group)          3.818 / 4.183 mW     3.826 mW             4.193 mW
+Port-register skew                  15.0 ps              18.6 ps              18.6 ps
+Clock slew at TT                    41.3 ps              57.0 ps              57.0 ps
+Clock latency (mean register)       322 ps               331 ps               331 ps
+Static IR drop                      0.91% / 0.95%        0.90%                0.94%
+Flop fanout                         24                   24                   24
+=================================== ==================== ==================== ====================
+
+The power groups come from ``scripts/report_power_groups.py`` on each run's sign-off power table
+(``release-3.1/power-groups-1g06.txt`` and ``power-groups-1g2.txt``). Every figure that the requirements
+or the limits bound stays inside its bound. Hold at FF fell by 2.1 ps and the clock slew rose by
+15.7 ps to 57.0 ps at one skid register of walker lane 3, under the limit of 60 ps. Setup at 833 ps
+rose from +0.04 ps to +1.84 ps.
+
+Release runs
+------------
+
+In a clone of ``d063a84`` under the project's folder, on the run's databases and with an empty HOME,
+``signoff run signoff/NAME.toml --release -j 7`` ran for both configurations side by side, each in 17
+minutes (``release-3.1/release.txt``)::
+
+    SIGNOFF FAIL tessellator (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+    SIGNOFF FAIL tessellator_1g2 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    note: survivor 20 (all): rtl/tess_sync.sv:18: bit 1 of a constant inverted in 'stage[i - 1]', in the logic of u_core_regs.pin_sync.stage (Yosys's $memrd_v2, pin ADDR, bit 1 of 2)
+
+Both passed ``rebuilt`` and ``record`` against the committed views and rows, ``crossings`` with 11 of
+11 items (the entries of ``side_sync`` and ``pin_sync`` among them), the bench 16 of 16, gate-level
+simulation 24 of 24, coverage (100.0% of lines, 1,545 of 1,545, and 99.7% of branches, 657 of 659) and
+every layout, timing and power check. Each failed only ``mutants``, whose bar a release run holds to
+the main bench alone (see Mutants). Neither grade is signed off.
+
+Beside them, ``scripts/check_handoff.sh`` read back the run's views of both grades, each against its
+own sign-off run (``release-3.1/check-handoff.txt``), and DRC ran at further seeds, each on 58 other
+windows of the die's 288 (``release-3.1/drc-seeds.txt``).
 
 Mutants
 -------
 
 ``signoff run signoff/tessellator.toml --only mutants -j 4`` on the RTL of ``ec3bc9d`` with the
 benches of ``560dbb6`` caught 26 of 30 and 20 of 20 in control logic, and by the main bench alone 25
-of 30 (83.3%), under the release bar of 26. Survivor 20 cuts the core's pin synchronizer from four
-flops to two. ``tess_ctrl_tb`` now checks the edge at which ``patch_ready`` rises after ``apb_rst_n``
-rises and catches it; the locked main bench does not (``release-3.1/mutant-20.txt``, design review
-R99). Coverage on ``ec3bc9d`` with the benches before the pulse runs: 100.0% of lines and 99.7% of
-branches, by the main bench alone.
+of 30 (83.3%), under the release bar of 85%. The runs of ``make signoff`` in run ``release-3.1`` gave
+the same at both grades, and the release runs, which count the main bench alone, failed on it.
+Survivor 20 cuts the core's pin synchronizer from four flops to two. ``tess_ctrl_tb`` checks the edge
+at which ``patch_ready`` rises after ``apb_rst_n`` rises and catches it. The locked main bench does
+not, and passes ``apb_reset``, ``ports``, ``registers`` and ``core_reset`` at seeds 1 to 12 on a copy
+of the RTL with two stages (``release-3.1/mutant-20.txt``, design review R99). The other survivors
+are 0, 14, 17 and 21, as in release 3.0. At 833 ps the main bench alone now catches 20 of 20 in
+control logic, mutant 107 among them (``+test=point_stall``).
 
 Size
 ----
 
 The limits now set ``cells`` to 47,000, the requirements' figure, where they had set 94,000, so
-sign-off's size bar is 70,500 synthesized cells. Release 3.1's RTL synthesized to 68,442 cells by
-sign-off's count on ``92c6dd4`` (1.46 times 47,000), and run ``release-3.1`` had 71,740 cells at
-global route (1.53 times). The README's size row, which had read "within the locked ceiling of
-94,000 cells", now sets the result against 47,000.
+sign-off's size bar is 70,500 cells, buffers and ties aside. Release 3.1 synthesized to 68,164 cells
+(63,600 by that count) and places 71,740, 1.45 and 1.53 times the figure. The README's size row,
+which had read "within the locked ceiling of 94,000 cells", now sets the result against 47,000.
 
 What was not run
 ----------------
 
-No layout of release 3.1 was finished, so its gate-level simulation, equivalence, crossings (the new
-synchronizer's entries), timing, power, IR drop, DRC, LVS and the release runs were not run. No CI
-rehearsal ran only as below.
+The power figures at both grades are sign-off's, on the workload without cell delays, and every
+figure that touches an SRAM rests on its typical-only views. The hold cells were counted but not
+classed by path. The main bench could not gain a check of the edge that mutant 20 moves, since it is
+locked. No CI rehearsal ran on the records of this release. The CI run of commit ``0c7123f``, whose
+RTL, flow and checks the release holds, passed in 1,306 s.
 
-CI rehearsal: ``.ci/run`` on a clean clone of ``4e7ae36`` with an empty HOME passed every check in
-1,351 s (22 min 31 s, over the 20-minute aim): function 822 s, flow through placement 1,153 s,
-power-up 14 s, both grades' early and placed runs.
+CI rehearsal before the run: ``.ci/run`` on a clean clone of ``4e7ae36`` with an empty HOME passed
+every check in 1,351 s (22 min 31 s, over the 20-minute aim): function 822 s, flow through placement
+1,153 s, power-up 14 s, both grades' early and placed runs.

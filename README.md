@@ -12,70 +12,69 @@ configuration `tessellator`) or at 833 ps (1.2 GHz, configuration `tessellator_1
 Release 3.1 (tag `release-3.1`) is that database, built by run `release-3.1`. It mends two faults of
 release 3.0's RTL that gave wrong triangles on legal input: the index-cache macro after a patch that
 ends in a single-point centre (design review R94) and the control word after resets of both domains or
-at power-up (R96, R97, R98). The RTL of this commit holds both mends, and the locked bench now holds
-the held-offer change. Its layout, run `release-3.1` (`make signoff NUM_CORES=14 RECORD=1` on a clean
-clone of commit 949a2e9), met setup at global route at 833 ps (+0.51 ps, hold +9.35 ps, no overflow)
-and was still in the detailed route when this session's work had to land, so release 3.1 is **not
-built and not signed off**. The latest database is release 3.0 (tag `release-3.0`, run `release-3.0`):
-`tessellator` at 1.06 GHz signed off (SIGNOFF PASS, 30 passed, none open), `tessellator_1g2` at
-1.2 GHz not signed off. Release 3.0's RTL has both faults. Even once laid out, a `--release` run of
-release 3.1 fails `mutants`, since the locked main bench alone catches 25 of 30 (design review R99).
+at power-up (R96, R97, R98). Both grades meet every timing, power and routing target. Two targets are
+missed: the size (71,740 placed cells against about 47,000) and the mutant bar of a release, since
+the locked main bench alone catches 25 of the 30 mutants of the draw, one short (design review R99).
+The release runs of both configurations fail `mutants` alone, so release 3.1 is **not signed off**
+in either grade (SIGNOFF FAIL, 29 passed). The last signed-off database is release 3.0's
+`tessellator` at 943 ps (tag `release-3.0`), whose RTL has both faults.
 
-![layout by unit](runs/release-3.0/layout.png)
+![layout by unit](runs/release-3.1/layout.png)
 
-Final placement of run `release-3.0`, each register coloured by its unit. Logic gates, repair, clock
+Final placement of run `release-3.1`, each register coloured by its unit. Logic gates, repair, clock
 and hold cells are light grey and the seven SRAMs dark grey.
 
 ## Targets
 
-The figures come from run `release-3.0`: `make signoff NUM_CORES=14 RECORD=1` on a clean clone of
-commit cc5bea8 with an empty build folder and an empty HOME, resumed on commit 68a3f8d from the
-timing ECO after a fault in that stage (see [runs/release-3.0.rst](runs/release-3.0.rst), which also
-compares every figure with release 2.0's). The locked limits are
+The figures come from run `release-3.1`: `make signoff NUM_CORES=14 RECORD=1` on a clean clone of
+commit 0c7123f with an empty build folder and an empty HOME, and `signoff run --release` of both
+configurations on its databases at commit d063a84, which holds the run's views and rows of
+`runs/signoff.csv` (see [runs/release-3.1.rst](runs/release-3.1.rst), which also compares every
+figure with release 3.0's). The locked limits are
 [signoff/tessellator.limits.toml](signoff/tessellator.limits.toml) (943 ps) and
 [signoff/tessellator_1g2.limits.toml](signoff/tessellator_1g2.limits.toml) (833 ps), and each
-configuration adds its own power goal. They describe release 3.0's RTL and database: the RTL of
-this commit, release 3.1's, has not yet been laid out to the end (see Open items). Figures marked
-(estimate) rest on the SRAMs' typical-only views.
+configuration adds its own power goal. Figures marked (estimate) rest on the SRAMs' typical-only views.
 
 Timing and power are judged in each grade:
 
-| Target | Goal at 1.06 GHz (943 ps) | Release 3.0 at 943 ps | Goal at 1.2 GHz (833 ps) | Release 3.0 at 833 ps |
+| Target | Goal at 1.06 GHz (943 ps) | Release 3.1 at 943 ps | Goal at 1.2 GHz (833 ps) | Release 3.1 at 833 ps |
 |---|---|---|---|---|
-| `core_clk` setup, routed and extracted | met at SS and FF, func and shift, 28 ps uncertainty, 5% OCV | +110.0 ps at SS, +258.3 ps at FF (func) | the same at 833 ps | +0.04 ps at SS (an SRAM read into the ring setup, estimate), +148.3 ps at FF (func); met in every mode and corner |
-| Hold, routed and extracted | met at SS and FF with 8 ps uncertainty | +4.6 ps at FF, +13.6 ps at TT, +21.7 ps at SS, func and shift | the same | as at 943 ps |
-| Port budgets | patch inputs 380 ps, outputs and the point and triangle ready inputs 470 ps, APB 4.5 ns | met; every port path 110 ps above its 833 ps figure | the same budgets in picoseconds | met: `patch_ready` +47.7 ps, patch inputs +27.8 ps, `point_ready` +15.7 ps, outputs +85.0 ps at SS |
-| Port registers at the mean clock arrival | within 47.15 ps (5% of 943 ps) | 15.0 ps | within 41.65 ps (5% of 833 ps) | 15.0 ps |
-| Power on the sustained workload | at most 30.4 mW | 30.206 mW (estimate): clock network 4.158, sequential 2.377, combinational 1.853, macros with their budgets 21.818 | at most 32.0 mW | 31.631 mW (estimate): clock network 4.695, sequential 2.673, combinational 2.079, macros with their budgets 22.183 |
-| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.91% (estimate) | <= 3% per rail | 0.95% (estimate) |
-| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.09 mW (`fakeram7_256x32`, estimate) | the same budgets | at most 1.21 mW (`fakeram7_256x32`, estimate) |
-| Function on the locked bench | every run passes | 16 of 16 runs; gate-level 24 of 24 | every run passes | with the bench now locked, which holds the held-offer change: 16 of 16, gate-level 24 of 24 on release 3.0's netlists in a scratch clone (runs/held-offer-bench.rst); release 3.1's RTL passes 16 of 16 at both periods (not yet on netlists) |
+| `core_clk` setup, routed and extracted | met at SS and FF, func and shift, 28 ps uncertainty, 5% OCV | +111.8 ps at SS (an SRAM read into the ring setup, estimate), +255.5 ps at FF (func) | the same at 833 ps | +1.84 ps at SS (the same SRAM read, estimate), +145.5 ps at FF (func); met in every mode and corner |
+| Hold, routed and extracted | met at SS and FF with 8 ps uncertainty | +2.5 ps at FF, +9.8 ps at TT, +13.9 ps at SS, func and shift | the same | as at 943 ps |
+| Port budgets | patch inputs 380 ps, outputs and the point and triangle ready inputs 470 ps, APB 4.5 ns | met; every port path 110 ps above its 833 ps figure | the same budgets in picoseconds | met: `patch_ready` +94.5 ps, patch inputs +24.3 ps, `tri_ready` +20.0 ps, outputs +67.3 ps (`scan_out[2]`) at SS |
+| Port registers at the mean clock arrival | within 47.15 ps (5% of 943 ps) | 18.6 ps | within 41.65 ps (5% of 833 ps) | 18.6 ps |
+| Power on the sustained workload | at most 30.4 mW | 30.124 mW (estimate): clock network 4.069, sequential 2.386, combinational 1.844, macros with their budgets 21.826 | at most 32.0 mW | 31.541 mW (estimate): clock network 4.593, sequential 2.684, combinational 2.070, macros with their budgets 22.193 |
+| Static IR drop, fed at the M8 crossings | <= 3% per rail | 0.90% (estimate) | <= 3% per rail | 0.94% (estimate) |
+| Macro power | 4 mW for `fakeram_256x128`, 2 mW for the others | at most 1.04 mW (`fakeram7_256x32`, estimate) | the same budgets | at most 1.15 mW (`fakeram7_256x32`, estimate) |
+| Function on the locked bench | every run passes | 16 of 16 runs; gate-level 24 of 24 | every run passes | 16 of 16 runs; gate-level 24 of 24 |
 
 Function and layout have the same goals in both grades, and one database gives one value for each
-(the bench figures are those of the 943 ps run, where every run passes):
+(the bench figures are those of the 943 ps run; the 833 ps run gives the same):
 
-| Target | Goal | Release 3.0 (run `release-3.0`) |
+| Target | Goal | Release 3.1 (run `release-3.1`) |
 |---|---|---|
 | No transfer at the edge at which a reset acts | `patch_ready` low in the cycle before the `core_clk` edge at which the core reset acts and at every edge in reset; `apb_pready` likewise for the APB reset; a held patch transfers once after release and is counted once | the reset-edge checks (`+test=core_reset`, `+test=apb_reset`, `+test=ports` and the reset-edge monitors in every run) pass on the RTL and both netlists (*Tessellator slice verification*, Reset-edge checks at the ports) |
 | Counter snapshot | a culled patch in both PATCHES and CULLED or in neither | 13 timed snapshots at copy offsets -3 to +3 from culled accepts and 2 timed core resets pass (*Tessellator slice verification*, Counter snapshot checks) |
+| Control word after resets | the core runs only on CTRL's reset value or a value written after the last APB reset, in any order of the resets; no control output unknown once the core's reset has acted | `tests/tess_ctrl_tb.sv` (both resets at both toggle parities, CTRL writes across short APB reset pulses) and the four-state power-up check from six start states pass at both periods; the main bench does not cover it |
 | Quad-64 patch (every factor 64) | <= 8,400 cycles | 8,295 |
 | First point after accept | <= 30 cycles, same for every patch | 28, no spread |
 | Point rate | 4 points a cycle | 4.000 while walking rings |
 | Ends of the small-patch groups, edges from the stream's first accept | no later than the ideal block: 551, 935, 2,091, 2,939, 3,338 | 551, 935, 2,087, 2,919, 3,319 |
-| Equivalence, RTL match, crossings | pass | all pass in both configurations |
-| Mutants | 85%, 14 of 20 in control logic, by the main bench | 26 of 30 (86.7%), 20 of 20 in control logic (943 ps) |
-| Coverage | 90% of lines and branches | 100.0% of lines, 99.7% of branches (655 of 657) (943 ps) |
+| `patch_ready` after a core reset | within 12 `apb_clk` cycles while the APB side is out of reset and CTRL.ENABLE is 1 | 5 or 6 `apb_clk` edges after the reset acts (`+test=core_reset`, seeds 1 and 2, both periods) |
+| Equivalence, RTL match, crossings | pass | all pass in both configurations (crossings 11 of 11, with the new synchronizers) |
+| Mutants | 85%, 14 of 20 in control logic, by the main bench | **missed**: 25 of 30 (83.3%) by the main bench alone, 20 of 20 in control logic; 26 of 30 with the project's benches (design review R99) |
+| Coverage | 90% of lines and branches | 100.0% of lines (1,545 of 1,545), 99.7% of branches (657 of 659) |
 | Scan chains | 8 chains, every flop but the reset synchronizers | 8 of 8 shift correctly |
-| Placed cells | about 47,000 (the requirements' figure) | 71,927 placed (1.53 times the figure) and 68,514 synthesized (1.46 times); missed, see Open items |
-| Cell area | compared with release 2.0's 10,816 um2 | 10,915 um2 |
-| Hold cells | at most 2,200 | 1,418 (1,387 HB4xp67, 31 BUFx2) |
+| Placed cells | about 47,000 (the requirements' figure) | 71,740 placed (1.53 times the figure) and 68,164 synthesized (1.45 times); missed, see Open items |
+| Cell area | compared with release 3.0's 10,915 um2 | 10,886 um2 |
+| Hold cells | at most 2,200 | 1,515 (1,489 HB4xp67, 26 BUFx2) |
 | Outline, unchanged since RTL freeze | 27,000 to 27,100 um2, 2:1 | 232.74 x 116.37 um (27,084 um2) |
-| SLVT share | <= 28% | 6.12% (LVT 26.6%, RVT 67.3%) |
+| SLVT share | <= 28% | 5.87% (LVT 26.8%, RVT 67.3%) |
 | Flop fanout after placement | <= 24 | 24 |
-| Clock slew | <= 60 ps | 41.3 ps at TT |
+| Clock slew | <= 60 ps | 57.0 ps at TT |
 | Slew, capacitance, fanout | Liberty and SDC limits | met |
 | Routing congestion | no overflow on M1 to M7 | 0 overflow at global route |
-| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn), and at further seeds 11 to 14, each PASS on its own 58 windows; LVS passes (pins traced, the kit has no device deck) |
+| Routing, DRC, LVS | clean | no router marker; DRC passes (58 of 288 windows drawn), and at further seeds 11 and 12, each PASS on its own 58 windows; LVS passes (pins traced, the kit has no device deck) |
 
 ## Releases
 
@@ -84,6 +83,7 @@ Each release builds from its tag. What each one changed, and how it was signed o
 
 | Release | Tag | Commit | Signed off as | Run |
 |---|---|---|---|---|
+| 3.1 | `release-3.1` | the tagged commit | neither grade: both fail `mutants` alone (R99) | `release-3.1` |
 | 3.0 | `release-3.0` | 1be0477 | `tessellator` at 943 ps; `tessellator_1g2` at 833 ps not signed off (bench fault, S5) | `release-3.0` |
 | 2.0 | `release-2.0` | 6f31e6d | `tessellator` at 943 ps | `release-2.0` |
 | 1.4 | `release-1.4` | 95a4afa | `tessellator`, `tessellator_eco1`, `tessellator_eco2` | `release-1.4` |
@@ -91,16 +91,22 @@ Each release builds from its tag. What each one changed, and how it was signed o
 | 1.2 | `release-1.2` | 8357c78 | `tessellator` | `release-1.2d` |
 | 1.1 | `release-1.1` | 36734c1 | `tessellator` | `release-1.1` |
 
-To build release 3.0, start from an empty `build/` (or make `build/` a link to an empty folder of
+To build release 3.1, start from an empty `build/` (or make `build/` a link to an empty folder of
 your own) and run:
 
-    git clone <this repository> tessellator-3.0
-    cd tessellator-3.0
-    git checkout release-3.0
+    git clone <this repository> tessellator-3.1
+    cd tessellator-3.1
+    git checkout release-3.1
     make signoff NUM_CORES=14
 
+Then run `signoff run signoff/tessellator.toml --release` and the same for `tessellator_1g2`, each
+with an `--out` folder of its own.
+
 The other releases build the same way from their own tags. The hand-off views of releases 1.3 and 1.4
-are their ECO's, in `build/tessellator_eco1/handoff/` and `build/tessellator_eco2/handoff/`. Release
+are their ECO's, in `build/tessellator_eco1/handoff/` and `build/tessellator_eco2/handoff/`, and
+the scripts, patches and sign-off configurations of those two ECOs are in `eco/` and `signoff/` at
+tag `release-1.4` (commit 95a4afa), where they run. Release 3.1 was built in full and needed no ECO
+or metal change on release 3.0's database. Release
 1.1's clock-tree stage can build another tree than the one of its committed views, so its `rebuilt`
 check may fail.
 
@@ -133,12 +139,12 @@ a sign-off.
 | `scripts/powerup_check.sh [RTL_FOLDER]` | the four-state power-up check from six start states at both periods, in Icarus |
 
 The flow closes the one database at 833 ps (`CORE_PERIOD_PS` in the Makefile), and each sign-off
-configuration passes its own period to the constraints. Release 3.0's build and the sign-off of both
-configurations took 1 h 45 min of stages with a peak of 27.7 GB on 15 cores, 44% of it in the
-detailed route (run `release-3.0`). Run `release-3.1` took 2 h 22 min from synthesis to the
-middle of its detailed route, which alone ran over 80 minutes. Each stage runs at a fixed thread count, since placement and routing depend
-on it, and `NUM_CORES` sets only the jobs of the sign-off runs. `build/` may be a link to a folder of your own. A stage reruns when the
-content of its inputs or its settings changes, not their dates.
+configuration passes its own period to the constraints. Release 3.1's build and the sign-off of both
+configurations took 1 h 29 min on 15 cores with a peak of 27.0 GB, 46% of it in the detailed route
+(run `release-3.1`), and each release run took about 17 minutes at `-j 7` beside the other. Each
+stage runs at a fixed thread count, since placement and routing depend on it, and `NUM_CORES` sets
+only the jobs of the sign-off runs. `build/` may be a link to a folder of your own. A stage reruns
+when the content of its inputs or its settings changes, not their dates.
 
 ## Documents
 
@@ -156,34 +162,34 @@ content of its inputs or its settings changes, not their dates.
 
 ## Open items
 
-`tb/pending` lists what fails and is open. These are open, or are limits of the design or of its
-tests that no check fails on:
+`tb/pending` lists what fails and is open, and holds nothing now, since a release run lets nothing
+stand open. These are open, or are limits of the design or of its tests that no check fails on:
 
-- Size: the requirements ask for about 47,000 placed cells. Release 3.0 places 71,927 (1.53 times
-  that) from 68,514 synthesized cells (1.46 times), and release 3.1's RTL synthesized to 68,442 cells
-  by sign-off's count (1.46 times; run `release-3.1a`).
-  Trial synthesis put about 15,600 cells in ring setup, 13,200 in the stitcher, 8,400 in the
-  factor buffer with its slot array, 7,700 in the reciprocal and 9,700 in the four walker lanes
-  (runs/trial-netlist.rst), so meeting the figure needs a smaller architecture, which no release
-  has taken on. Sign-off's size check, at 1.5 times the figure (70,500 synthesized cells), passes.
+- Mutants at a release: the release runs of both grades fail `mutants`, so release 3.1 is not
+  signed off. A release run holds the bar of 85% to the locked main bench alone, which catches 25 of
+  the 30 mutants of the draw (83.3%). Survivor 20, new with release 3.1's RTL, cuts the core's
+  synchronizer of `apb_rst_n` from four flops to two, which only the edge at which `patch_ready`
+  rises after `apb_rst_n` rises shows. `tests/tess_ctrl_tb.sv` checks that edge and catches it, so
+  the runs of `make signoff` pass `mutants` (26 of 30), but the main bench, which the project may not
+  change, has no such check (design review R99).
+- Size: the requirements ask for about 47,000 placed cells. Release 3.1 places 71,740 (1.53 times
+  that) from 68,164 synthesized cells (1.45 times). Trial synthesis put about 15,600 cells in ring
+  setup, 13,200 in the stitcher, 8,400 in the factor buffer with its slot array, 7,700 in the
+  reciprocal and 9,700 in the four walker lanes (runs/trial-netlist.rst), so meeting the figure needs
+  a smaller architecture, which no release has taken on. Sign-off's size check passes, with 63,600
+  cells, buffers and ties aside, against its bar of 70,500 (1.5 times the figure).
 - Figures that rest on the SRAMs' typical-only views are estimates: every setup slack whose worst
-  path starts or ends at a macro (the 1.2 GHz grade's worst path is an SRAM read, timed from a TT view
-  with a 10% derate), power, macro power and IR drop. The 1.2 GHz grade's setup margin is far smaller
-  than the uncertainty of those views.
-- At 833 ps the main bench alone catches 19 of 20 control mutants, against 20 of 20 at 943 ps. Seed
-  1 of `+test=point_stall` misses mutant 107 at that period and the ring bench catches it (design
-  review R95).
-- A release run holds the mutant bar to the locked main bench alone, which catches 25 of 30 of the
-  draw against 26 (83.3%). Survivor 20 cuts the core's synchronizer of `apb_rst_n` from four flops to
-  two, which only the edge at which `patch_ready` rises after `apb_rst_n` shows. `tests/tess_ctrl_tb.sv`
-  checks that edge and catches it, so the runs of `make signoff` pass `mutants` (26 of 30), but a
-  `--release` run fails it until the main bench checks that edge (design review R99).
-- Release 3.1 is not laid out: run `release-3.1` stopped in its detailed route when the session's
-  work landed. The next step is `make signoff NUM_CORES=14 RECORD=1` on a clean clone, then the views
-  and `runs/signoff.csv` committed and `signoff run --release` of both grades. Release 3.0's 1.2 GHz
-  grade met setup by 0.04 ps at SS, on an SRAM read into the ring setup, with 27 endpoints under
-  10 ps, so the new layout may need the timing ECO to close it.
-- Release 3.0's layout has the two faults of the RTL that release 3.1 mends (design review R94, R96).
+  path starts or ends at a macro (the worst path of both grades is an SRAM read, timed from a TT view
+  with a 10% derate), power, macro power and IR drop. The 1.2 GHz grade's setup margin (+1.84 ps) is
+  far smaller than the uncertainty of those views.
+- In run `release-3.1` the main bench alone catches 20 of 20 control mutants at both periods. At
+  release 3.0, seed 1 of `+test=point_stall` missed mutant 107 at 833 ps, and whether that run
+  catches it still depends on the seed (design review R95).
+- `make ci` takes about 22 minutes (1,306 s in the CI run of commit 0c7123f), over its aim of 20
+  minutes. Its longest part is the flow through detailed placement at 833 ps, beside the function
+  checks.
+- Release 3.0's layout has the two faults of the RTL that release 3.1 mends (design review R94, R96),
+  and it stays the last database signed off (`tessellator` at 943 ps).
 - The timing ECO's route of new cells has been run on one change only: two hold buffers and four nets
   on release 1.2's final database with a 15 ps hold target, which routed with no marker and passed the
   routing check (run `eco-11b`). Releases 1.1 to 2.0 needed no new cell, and a change of tens of cells
@@ -199,8 +205,9 @@ tests that no check fails on:
 - The RTL also gates `accept` and the APB write strobe with the reset, but no bench run fails without
   those two gates, since the synchronous reset takes priority at the only edges where they matter
   (R86). The equivalence check holds the database to the RTL with them.
-- PATCHES' branch for a cull without an accept cannot be reached behind its clock gate, so branch
-  coverage is 655 of 657.
+- Two branches are not reached, so branch coverage is 657 of 659: PATCHES' arm for a cull without an
+  accept, which its clock gate makes unreachable, and the ring buffer's arm that takes the written
+  count when it is below the sent count (*Tessellator slice verification*, Figures).
 - The factor buffer keeps the patch ID, domain and mode of each of its 128 slots in a 128 x 20 array of
   flops beside its three SRAMs. With the buffer it came to about 8,400 cells at trial synthesis (run
   `trial-1`). Moving it into a macro needs another macro.
