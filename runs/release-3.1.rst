@@ -253,8 +253,9 @@ What was not run
 The power figures at both grades are sign-off's, on the workload without cell delays, and every
 figure that touches an SRAM rests on its typical-only views. The hold cells were counted but not
 classed by path. The main bench could not gain a check of the edge that mutant 20 moves, since it is
-locked. No CI rehearsal ran on the records of this release. The CI run of commit ``0c7123f``, whose
-RTL, flow and checks the release holds, passed in 1,306 s.
+locked. ``.ci/run`` on a clean clone of ``3d04487``, the records of this run, with an empty HOME
+passed every check in 458 s on the run's machine (``release-3.1/ci.txt``): function 285 s, flow through
+placement 387 s. The CI run of commit ``0c7123f`` had passed in 1,306 s.
 
 CI rehearsal before the run: ``.ci/run`` on a clean clone of ``4e7ae36`` with an empty HOME passed
 every check in 1,351 s (22 min 31 s, over the 20-minute aim): function 822 s, flow through placement

@@ -185,9 +185,10 @@ stand open. These are open, or are limits of the design or of its tests that no 
 - In run `release-3.1` the main bench alone catches 20 of 20 control mutants at both periods. At
   release 3.0, seed 1 of `+test=point_stall` missed mutant 107 at 833 ps, and whether that run
   catches it still depends on the seed (design review R95).
-- `make ci` takes about 22 minutes (1,306 s in the CI run of commit 0c7123f), over its aim of 20
-  minutes. Its longest part is the flow through detailed placement at 833 ps, beside the function
-  checks.
+- `make ci` took 1,306 s in the CI run of commit 0c7123f, over its aim of 20 minutes, while a
+  rehearsal on a clean clone of commit 3d04487 with an empty HOME took 458 s on the 15 cores of the
+  machine that built run `release-3.1` (runs/release-3.1/ci.txt). Its longest part is the flow
+  through detailed placement at 833 ps, beside the function checks.
 - Release 3.0's layout has the two faults of the RTL that release 3.1 mends (design review R94, R96),
   and it stays the last database signed off (`tessellator` at 943 ps).
 - The timing ECO's route of new cells has been run on one change only: two hold buffers and four nets
