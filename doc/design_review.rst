@@ -987,9 +987,13 @@ their ``+test=`` value (see *Tessellator slice verification*).
        bar of 26 that a release run holds it to.
      - medium
      - ``tests/tess_ctrl_tb.sv`` checks that ``patch_ready`` rises 6 to 7 ``core_clk`` edges after
-       ``apb_rst_n`` rises. A check of that edge in the main bench is for the bench's owner.
+       ``apb_rst_n`` rises. A check of that edge in the main bench is for the bench's owner, and
+       ``tb/apb_release_edge.patch`` proposes one, which no make target or CI step applies.
      - ``tess_ctrl_tb`` fails copies of the RTL with two and three stages at every seed and passes
        five (``runs/release-3.1/mutant-20.txt``); ``scripts/sweep_bench.sh`` of the main bench passes
        ``apb_reset``, ``ports``, ``registers`` and ``core_reset`` at seeds 1 to 12 on the two-stage copy
-       (``runs/release-3.1/mutant-20.txt``). Open: the release runs of run ``release-3.1`` fail
-       ``mutants`` at both grades, 25 of 30 by the main bench alone.
+       (``runs/release-3.1/mutant-20.txt``). The main bench with the proposed patch fails copies with
+       two, three and six stages at seeds 1 to 12 of ``apb_reset`` and ``core_reset`` at both
+       periods, passes four and five stages, and brings the main bench alone to 26 of 30 in
+       ``signoff run --only mutants`` (``runs/release-3.1/bench-patch.txt``). Open: the release runs
+       of run ``release-3.1`` fail ``mutants`` at both grades, 25 of 30 by the locked main bench alone.

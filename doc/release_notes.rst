@@ -13,8 +13,9 @@ Release 3.1
 -----------
 
 Tag ``release-3.1``: the sources of commit ``0c7123f`` with the records of run ``release-3.1``, both
-grades' views in ``views/`` and both configurations' rows in ``runs/signoff.csv``. The only later
-source change is a fix of ``scripts/report_setup_classes.tcl``, a report that the build does not run.
+grades' views in ``views/`` and both configurations' rows in ``runs/signoff.csv``. The later changes
+are a fix of ``scripts/report_setup_classes.tcl``, a report that the build does not run, and the
+proposed bench change ``tb/apb_release_edge.patch``, which nothing applies.
 Neither grade is signed off.
 
 Release 3.1 mends two faults of release 3.0 that gave wrong triangles on legal input. The stitcher
@@ -42,8 +43,8 @@ databases gave, for both configurations::
 A release run counts the main bench alone, which catches 25 of 30 mutants against the bar of 85%.
 The new survivor, mutant 20, cuts the core's synchronizer of ``apb_rst_n`` from four flops to two.
 ``tests/tess_ctrl_tb.sv`` catches it, but the main bench is locked and has no check of that edge
-(design review R99). Every timing, power, layout and function check passes at both grades, so the
-only miss is that bar. Release 3.0's ``tessellator`` stays the last signed-off database.
+(design review R99), and ``tb/apb_release_edge.patch`` proposes that check to the bench's owner.
+Every timing, power, layout and function check passes at both grades, so the only miss is that bar. Release 3.0's ``tessellator`` stays the last signed-off database.
 
 Release 3.0
 -----------

@@ -1390,3 +1390,6 @@ mutant 20, which cuts it from four flops to two. Only the edge at which ``patch_
 edges) and fails copies of the RTL with two and three stages at every seed, while the main bench,
 which is locked, passes ``apb_reset``, ``ports``, ``registers`` and ``core_reset`` at seeds 1 to 12 on
 the two-stage copy (design review R99). The survivors are 0, 14, 17 and 21 of the tables above.
+``tb/apb_release_edge.patch`` proposes the check of that edge for the main bench. With it, a scratch
+clone's main bench alone caught 26 of 30, mutant 20 among them (``runs/release-3.1/bench-patch.txt``),
+but the lock holds the bench without it.

@@ -239,6 +239,17 @@ of the RTL with two stages (``release-3.1/mutant-20.txt``, design review R99). T
 are 0, 14, 17 and 21, as in release 3.0. At 833 ps the main bench alone now catches 20 of 20 in
 control logic, mutant 107 among them (``+test=point_stall``).
 
+``tb/apb_release_edge.patch`` proposes the missing check to the bench's owner: 25 lines that time
+``patch_ready`` from the first rise of ``apb_rst_n`` in every run, which always comes after the core's
+release, and fail unless it rises at the sixth or seventh ``core_clk`` edge. It drives nothing, so no
+stream changes. In a scratch clone with the patch (``release-3.1/bench-patch.txt``) the main bench
+passed ``apb_reset`` and ``core_reset`` at seeds 1 to 12 and the other eight tests at seeds 1 to 3 on
+release 3.1's RTL at both periods, and measured 6 edges in every run. Copies with two, three and six
+stages failed every seed of ``apb_reset`` and ``core_reset`` at both periods, and five stages passed,
+since 7 edges lie inside the window. ``signoff run --only mutants -j 4`` there gave "86.7% by the
+design's own bench alone", with mutant 20 caught by ``apb_reset`` at seed 2. Gate-level runs and the
+lock check were not run on the patched bench, and nothing in make or CI applies it.
+
 Size
 ----
 

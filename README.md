@@ -171,7 +171,10 @@ stand open. These are open, or are limits of the design or of its tests that no 
   synchronizer of `apb_rst_n` from four flops to two, which only the edge at which `patch_ready`
   rises after `apb_rst_n` rises shows. `tests/tess_ctrl_tb.sv` checks that edge and catches it, so
   the runs of `make signoff` pass `mutants` (26 of 30), but the main bench, which the project may not
-  change, has no such check (design review R99).
+  change, has no such check (design review R99). `tb/apb_release_edge.patch` proposes that check to
+  the bench's owner. On a scratch copy it passes every test of the main bench on release 3.1's RTL,
+  fails the two- and three-stage copies at every seed tried, and brings the main bench alone to 26
+  of 30 (runs/release-3.1/bench-patch.txt). Neither make nor CI applies it.
 - Size: the requirements ask for about 47,000 placed cells. Release 3.1 places 71,740 (1.53 times
   that) from 68,164 synthesized cells (1.45 times). Trial synthesis put about 15,600 cells in ring
   setup, 13,200 in the stitcher, 8,400 in the factor buffer with its slot array, 7,700 in the
