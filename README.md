@@ -83,7 +83,7 @@ Each release builds from its tag. What each one changed, and how it was signed o
 
 | Release | Tag | Commit | Signed off as | Run |
 |---|---|---|---|---|
-| 3.1 | `release-3.1` | the tagged commit | neither grade: both fail `mutants` alone (R99) | `release-3.1` |
+| 3.1 | `release-3.1` | 6061da0 | neither grade: both fail `mutants` alone (R99) | `release-3.1` |
 | 3.0 | `release-3.0` | 1be0477 | `tessellator` at 943 ps; `tessellator_1g2` at 833 ps not signed off (bench fault, S5) | `release-3.0` |
 | 2.0 | `release-2.0` | 6f31e6d | `tessellator` at 943 ps | `release-2.0` |
 | 1.4 | `release-1.4` | 95a4afa | `tessellator`, `tessellator_eco1`, `tessellator_eco2` | `release-1.4` |
