@@ -192,8 +192,6 @@ stand open. These are open, or are limits of the design or of its tests that no 
   rehearsal on a clean clone of commit 3d04487 with an empty HOME took 458 s on the 15 cores of the
   machine that built run `release-3.1` (runs/release-3.1/ci.txt). Its longest part is the flow
   through detailed placement at 833 ps, beside the function checks.
-- Release 3.0's layout has the two faults of the RTL that release 3.1 mends (design review R94, R96),
-  and it stays the last database signed off (`tessellator` at 943 ps).
 - The timing ECO's route of new cells has been run on one change only: two hold buffers and four nets
   on release 1.2's final database with a 15 ps hold target, which routed with no marker and passed the
   routing check (run `eco-11b`). Releases 1.1 to 2.0 needed no new cell, and a change of tens of cells
