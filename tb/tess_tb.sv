@@ -60,6 +60,11 @@ module tess_tb;
   localparam int SHORT_PULSES = 6;
   localparam int PULSE_STATUS_READS = 4;
   localparam int PULSE_STALL_CYCLES = 200;
+  // A core that waits for its word takes CTRL's reset value at the fifth or sixth core_clk edge
+  // after apb_rst_n rises (four synchronizer flops, then the load), and patch_ready follows at the
+  // next edge.
+  localparam int APB_RELEASE_READY_FIRST = 6;
+  localparam int APB_RELEASE_READY_LAST = 7;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -3674,6 +3679,26 @@ module tess_tb;
     $display("BENCH PASS");
     $finish;
   endtask
+
+  // Time patch_ready after the first release of apb_rst_n, which comes after the core's release
+  initial begin
+    longint release_edge;
+    longint edges;
+    @(posedge apb_rst_n);
+    release_edge = cycle;
+    do begin
+      @(negedge core_clk);
+      edges = cycle - release_edge;
+    end while (patch_ready !== 1'b1 && edges < APB_RELEASE_READY_LAST);
+    if (patch_ready !== 1'b1) begin
+      fail($sformatf("patch_ready still low %0d core_clk edges after apb_rst_n rose, %0d or %0d %s",
+                     edges, APB_RELEASE_READY_FIRST, APB_RELEASE_READY_LAST, "expected"));
+    end else if (edges < APB_RELEASE_READY_FIRST) begin
+      fail($sformatf("patch_ready high %0d core_clk edges after apb_rst_n rose, %0d or %0d expected",
+                     edges, APB_RELEASE_READY_FIRST, APB_RELEASE_READY_LAST));
+    end
+    say($sformatf("patch_ready high %0d core_clk edges after apb_rst_n rose", edges));
+  end
 
   // Main sequence
   longint limit_cycles = 0;
