@@ -872,9 +872,9 @@ Crossing                    Scheme
 =========================== ===================================================================
 Control word to core        word held in ``apb_clk``, taken by the core on each edge of a toggle
                             that passes a two-flop synchronizer; applied at patch boundaries
-APB reset to core           the pin and the APB side's synchronized reset, each through a two-flop
-                            synchronizer; the core holds CTRL's reset value while the APB side is
-                            in reset
+APB reset to core           the pin through a four-flop synchronizer and the APB side's
+                            synchronized reset through a two-flop one; the core holds CTRL's reset
+                            value while the APB side is in reset
 Core waiting for control    core flag set by reset and cleared by a taken toggle; while it reads 1
                             through a two-flop synchronizer, the APB side toggles every 4 cycles
 Counter snapshot            four-phase request and acknowledge, each through two flops; the core
