@@ -982,18 +982,16 @@ their ``+test=`` value (see *Tessellator slice verification*).
        A pin high at power-up stays outside the rule and was not run again.
    * - R99
      - Sign-off's mutant run draws survivor 20, which cuts the core's synchronizer of ``apb_rst_n`` from
-       four flops to two (``tess_sync``, ``stage[i - 1]``). The locked main bench does not time the
-       core's reset value after ``apb_rst_n`` rises, so it catches 25 of 30 mutants alone, under the
-       bar of 26 that a release run holds it to.
+       four flops to two (``tess_sync``, ``stage[i - 1]``). A main bench that does not time the
+       core's reset value after ``apb_rst_n`` rises misses it and catches 25 of 30 mutants alone,
+       under the bar of 26 that a release run holds it to.
      - medium
-     - ``tests/tess_ctrl_tb.sv`` checks that ``patch_ready`` rises 6 to 7 ``core_clk`` edges after
-       ``apb_rst_n`` rises. A check of that edge in the main bench is for the bench's owner, and
-       ``tb/apb_release_edge.patch`` proposes one, which no make target or CI step applies.
-     - ``tess_ctrl_tb`` fails copies of the RTL with two and three stages at every seed and passes
-       five (``runs/release-3.1/mutant-20.txt``); ``scripts/sweep_bench.sh`` of the main bench passes
-       ``apb_reset``, ``ports``, ``registers`` and ``core_reset`` at seeds 1 to 12 on the two-stage copy
-       (``runs/release-3.1/mutant-20.txt``). The main bench with the proposed patch fails copies with
-       two, three and six stages at seeds 1 to 12 of ``apb_reset`` and ``core_reset`` at both
-       periods, passes four and five stages, and brings the main bench alone to 26 of 30 in
-       ``signoff run --only mutants`` (``runs/release-3.1/bench-patch.txt``). Open: the release runs
-       of run ``release-3.1`` fail ``mutants`` at both grades, 25 of 30 by the locked main bench alone.
+     - The locked main bench fails a run unless ``patch_ready`` is high at the sixth or seventh
+       ``core_clk`` edge after ``apb_rst_n`` first rises, and ``tests/tess_ctrl_tb.sv`` checks that
+       ``patch_ready`` rises 6 to 7 ``core_clk`` edges after ``apb_rst_n`` rises.
+     - The release runs of both grades on run ``release-3.1``'s databases: ``mutants`` passes with
+       26 of 30 (86.7%) by the main bench alone and 20 of 20 in control logic, mutant 20 caught,
+       and each bench and gate-level run log shows 6 edges (``runs/release-3.1/release-signed.txt``). The main bench's
+       check fails copies with two, three and six stages at seeds 1 to 12 of ``apb_reset`` and
+       ``core_reset`` at both periods (``runs/release-3.1/bench-patch.txt``); ``tess_ctrl_tb`` fails
+       copies with two and three stages at every seed (``runs/release-3.1/mutant-20.txt``).

@@ -13,10 +13,10 @@ Release 3.1
 -----------
 
 Tag ``release-3.1``: the sources of commit ``0c7123f`` with the records of run ``release-3.1``, both
-grades' views in ``views/`` and both configurations' rows in ``runs/signoff.csv``. The later changes
-are a fix of ``scripts/report_setup_classes.tcl``, a report that the build does not run, and the
-proposed bench change ``tb/apb_release_edge.patch``, which nothing applies.
-Neither grade is signed off.
+grades' views in ``views/``, both configurations' rows in ``runs/signoff.csv`` and the locked main
+bench that times ``patch_ready`` after ``apb_rst_n`` rises. The other later change is a fix of
+``scripts/report_setup_classes.tcl``, a report that the build does not run. Both grades are signed
+off.
 
 Release 3.1 mends two faults of release 3.0 that gave wrong triangles on legal input. The stitcher
 takes the index-cache macro from its count of inner rings rather than from the ring slot, so a patch
@@ -31,20 +31,19 @@ The flow, the constraints and the outline are release 3.0's.
 ``make signoff NUM_CORES=14 RECORD=1`` on a clean clone of ``0c7123f`` with an empty build folder and
 an empty HOME (run ``release-3.1``, 1 h 29 min) built the database in one pass. The timing ECO found
 nothing to mend. Setup is met by 1.84 ps at 833 ps and by 111.8 ps at 943 ps, hold by 2.46 ps at FF,
-and power is 30.124 mW at 1.06 GHz and 31.541 mW at 1.2 GHz, each under its goal. Both grades'
-sign-off runs failed only ``rebuilt``, since main still held release 3.0's views.
+and power is 30.124 mW at 1.06 GHz and 31.541 mW at 1.2 GHz, each under its goal.
 
-With the run's views and rows committed (``d063a84``), ``signoff run --release`` on the run's
-databases gave, for both configurations::
+With the run's views and rows and the locked main bench committed (``bf25d33``), ``signoff run
+--release`` on the run's databases gave::
 
-    SIGNOFF FAIL tessellator (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
-    SIGNOFF FAIL tessellator_1g2 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS tessellator: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS tessellator_1g2: 30 passed; not applicable: frozen, antenna, levels, faults
 
-A release run counts the main bench alone, which catches 25 of 30 mutants against the bar of 85%.
-The new survivor, mutant 20, cuts the core's synchronizer of ``apb_rst_n`` from four flops to two.
-``tests/tess_ctrl_tb.sv`` catches it, but the main bench is locked and has no check of that edge
-(design review R99), and ``tb/apb_release_edge.patch`` proposes that check to the bench's owner.
-Every timing, power, layout and function check passes at both grades, so the only miss is that bar. Release 3.0's ``tessellator`` stays the last signed-off database.
+The main bench alone catches 26 of 30 mutants (86.7%, bar 85%) and 20 of 20 in control logic at
+both grades. It fails a run unless ``patch_ready`` rises at the sixth or seventh ``core_clk`` edge
+after ``apb_rst_n`` first rises, which catches mutant 20, the core's synchronizer of ``apb_rst_n`` cut
+from four flops to two (design review R99). The size stays missed: 71,740 placed cells against the
+requirements' about 47,000.
 
 Release 3.0
 -----------

@@ -47,7 +47,8 @@ signoff`` on a clean clone of 92c6dd4, stopped in the detailed route when the RT
 release-3.1b the same on ec3bc9d, stopped in global placement by the scan check, release-3.1c the
 same on 949a2e9, stopped in the detailed route to make room for a CI rehearsal (named release-3.1 in the
 records up to commit 0c7123f), and release-3.1 the ``make signoff`` on a clean clone of 0c7123f,
-with the release runs on its databases.
+with the release runs on its databases (SIGNOFF PASS at both grades with the locked main bench of
+bf25d33).
 
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 Run          Commit   Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
@@ -331,8 +332,8 @@ release-3.1c 949a2e9  global       +0.51     0         +9.35     0          not 
 release-3.1  0c7123f  sign-off at  +1.84 at  0         +2.46     0 at       see    10,886
                       833 ps and   833 ps,                       global     record
                       943 ps,      +111.8 at                     route
-                      FAIL         943 ps
-                      (mutants)
+                      release      943 ps
+                      runs PASS
 ============ ======== ============ ========= ========= ========= ========== ====== ================
 
 Records

@@ -219,7 +219,24 @@ Both passed ``rebuilt`` and ``record`` against the committed views and rows, ``c
 11 items (the entries of ``side_sync`` and ``pin_sync`` among them), the bench 16 of 16, gate-level
 simulation 24 of 24, coverage (100.0% of lines, 1,545 of 1,545, and 99.7% of branches, 657 of 659) and
 every layout, timing and power check. Each failed only ``mutants``, whose bar a release run holds to
-the main bench alone (see Mutants). Neither grade is signed off.
+the main bench alone (see Mutants). Neither grade was signed off by these runs.
+
+Once the lock held the main bench with the check of that edge, the project took it (``bf25d33``),
+and the same two release runs, in a clone of ``bf25d33`` on the same databases with an empty HOME,
+each took about 20 minutes (``release-3.1/release-signed.txt``)::
+
+    SIGNOFF PASS tessellator: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS tessellator_1g2: 30 passed; not applicable: frozen, antenna, levels, faults
+    pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    pass control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+``rebuilt`` passed 5 of 5 against the committed views, so the databases are the run's. Every check
+passed at both grades with the figures of the first release runs, and coverage stayed at 1,545 of
+1,545 lines and 657 of 659 branches. The survivors are 0, 14, 17 and 21; mutant 20 is caught. Every
+run log of the bench (12 of 12) and of gate-level simulation on both netlists (48 of 48 each) logged
+``patch_ready high 6 core_clk edges after apb_rst_n rose`` at both grades. Both grades are signed off.
+The integration notes' results table was written again from these two reports
+(``make integration-tables RUN=release-3.1 SIGNOFF_OUT=...``), which changed only its verdicts.
 
 Beside them, ``scripts/check_handoff.sh`` read back the run's views of both grades, each against its
 own sign-off run (``release-3.1/check-handoff.txt``), and DRC ran at further seeds, each on 58 other
@@ -239,7 +256,7 @@ of the RTL with two stages (``release-3.1/mutant-20.txt``, design review R99). T
 are 0, 14, 17 and 21, as in release 3.0. At 833 ps the main bench alone now catches 20 of 20 in
 control logic, mutant 107 among them (``+test=point_stall``).
 
-``tb/apb_release_edge.patch`` proposes the missing check to the bench's owner: 25 lines that time
+``tb/apb_release_edge.patch`` (commit ``6061da0``) proposed the missing check: 25 lines that time
 ``patch_ready`` from the first rise of ``apb_rst_n`` in every run, which always comes after the core's
 release, and fail unless it rises at the sixth or seventh ``core_clk`` edge. It drives nothing, so no
 stream changes. In a scratch clone with the patch (``release-3.1/bench-patch.txt``) the main bench
@@ -248,7 +265,9 @@ release 3.1's RTL at both periods, and measured 6 edges in every run. Copies wit
 stages failed every seed of ``apb_reset`` and ``core_reset`` at both periods, and five stages passed,
 since 7 edges lie inside the window. ``signoff run --only mutants -j 4`` there gave "86.7% by the
 design's own bench alone", with mutant 20 caught by ``apb_reset`` at seed 2. Gate-level runs and the
-lock check were not run on the patched bench, and nothing in make or CI applies it.
+lock check were not run on the patched bench there. The lock now holds the bench with that change
+(md5 ``829b6d261871bd0be82488f75af52d8b``); the project took it and removed the patch in ``bf25d33``,
+and the release runs above ran it in full, gate-level simulation included.
 
 Size
 ----
@@ -263,8 +282,7 @@ What was not run
 
 The power figures at both grades are sign-off's, on the workload without cell delays, and every
 figure that touches an SRAM rests on its typical-only views. The hold cells were counted but not
-classed by path. The main bench could not gain a check of the edge that mutant 20 moves, since it is
-locked. ``.ci/run`` on a clean clone of ``3d04487``, the records of this run, with an empty HOME
+classed by path. ``.ci/run`` on a clean clone of ``3d04487``, the records of this run, with an empty HOME
 passed every check in 458 s on the run's machine (``release-3.1/ci.txt``): function 285 s, flow through
 placement 387 s. The CI run of commit ``0c7123f`` had passed in 1,306 s.
 
