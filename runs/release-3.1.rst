@@ -235,7 +235,10 @@ passed at both grades with the figures of the first release runs, and coverage s
 1,545 lines and 657 of 659 branches. The survivors are 0, 14, 17 and 21; mutant 20 is caught. Every
 run log of the bench (12 of 12) and of gate-level simulation on both netlists (48 of 48 each) logged
 ``patch_ready high 6 core_clk edges after apb_rst_n rose`` at both grades. Both grades are signed off.
-The integration notes' results table was written again from these two reports
+On a clean clone of ``d592e5d``, the tag ``release-3.1``, which changed only documents and records
+since ``bf25d33``, the same two runs on the same databases gave SIGNOFF PASS again, 30 passed, with
+26 of 30 mutants at both grades. The integration notes' results table was written again from the two
+reports of ``bf25d33``
 (``make integration-tables RUN=release-3.1 SIGNOFF_OUT=...``), which changed only its verdicts.
 
 Beside them, ``scripts/check_handoff.sh`` read back the run's views of both grades, each against its

@@ -28,7 +28,7 @@ and hold cells are light grey and the seven SRAMs dark grey.
 The figures come from run `release-3.1`: `make signoff NUM_CORES=14 RECORD=1` on a clean clone of
 commit 0c7123f with an empty build folder and an empty HOME, and `signoff run --release` of both
 configurations on its databases at commit bf25d33, which holds the run's views, its rows of
-`runs/signoff.csv` and the locked main bench (see [runs/release-3.1.rst](runs/release-3.1.rst), which
+`runs/signoff.csv` and the locked main bench, and again at the tag's commit d592e5d (see [runs/release-3.1.rst](runs/release-3.1.rst), which
 also compares every figure with release 3.0's). The locked limits are
 [signoff/tessellator.limits.toml](signoff/tessellator.limits.toml) (943 ps) and
 [signoff/tessellator_1g2.limits.toml](signoff/tessellator_1g2.limits.toml) (833 ps), and each
@@ -82,7 +82,7 @@ Each release builds from its tag. What each one changed, and how it was signed o
 
 | Release | Tag | Commit | Signed off as | Run |
 |---|---|---|---|---|
-| 3.1 | `release-3.1` | the tag's | `tessellator` at 943 ps and `tessellator_1g2` at 833 ps | `release-3.1` |
+| 3.1 | `release-3.1` | d592e5d | `tessellator` at 943 ps and `tessellator_1g2` at 833 ps | `release-3.1` |
 | 3.0 | `release-3.0` | 1be0477 | `tessellator` at 943 ps; `tessellator_1g2` at 833 ps not signed off (bench fault, S5) | `release-3.0` |
 | 2.0 | `release-2.0` | 6f31e6d | `tessellator` at 943 ps | `release-2.0` |
 | 1.4 | `release-1.4` | 95a4afa | `tessellator`, `tessellator_eco1`, `tessellator_eco2` | `release-1.4` |
@@ -177,10 +177,11 @@ stand open. These are open, or are limits of the design or of its tests that no 
 - In run `release-3.1` the main bench alone catches 20 of 20 control mutants at both periods. At
   release 3.0, seed 1 of `+test=point_stall` missed mutant 107 at 833 ps, and whether that run
   catches it still depends on the seed (design review R95).
-- `make ci` took 1,306 s in the CI run of commit 0c7123f, over its aim of 20 minutes, while a
-  rehearsal on a clean clone of commit 3d04487 with an empty HOME took 458 s on the 15 cores of the
-  machine that built run `release-3.1` (runs/release-3.1/ci.txt). Its longest part is the flow
-  through detailed placement at 833 ps, beside the function checks.
+- `make ci`'s time on the CI host varies: 1,306 s in the CI run of commit 0c7123f, over its aim of
+  20 minutes, and 522 s in that of commit f74444f. A rehearsal on a clean clone of the tag's commit
+  d592e5d with an empty HOME took 593 s on the 15 cores of the machine that built run `release-3.1`
+  (runs/release-3.1/ci-signed.txt). Its longest part is the flow through detailed placement at
+  833 ps, beside the function checks.
 - The timing ECO's route of new cells has been run on one change only: two hold buffers and four nets
   on release 1.2's final database with a 15 ps hold target, which routed with no marker and passed the
   routing check (run `eco-11b`). Releases 1.1 to 2.0 needed no new cell, and a change of tens of cells
